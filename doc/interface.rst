@@ -1,0 +1,335 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of the three levels: ``ctx_top``, ``ctx_lane`` and ``ctx_store``.
+The function behind them is in the design specification (:doc:`spec`).
+Every bus is little-endian in bit order, and bit 0 of a field is its least significant bit.
+A valid/ready pair transfers on a rising edge of its clock at which both are 1.
+Once a valid is 1 it stays 1, and its data stays the same, until the transfer.
+
+Top ports
+---------
+
+.. table:: ``ctx_top`` ports
+
+   ======================= ===== ======== ======================================================
+   port                    dir   clock    use
+   ======================= ===== ======== ======================================================
+   ``clk``                 in             core clock, 1.188 GHz (841.7 ps)
+   ``rst_n``               in    async    core reset, active low
+   ``pclk``                in             APB clock, 100 MHz, asynchronous to ``clk``
+   ``presetn``             in    async    APB reset, active low
+   ``cand_valid``          in    clk      candidate beat offered
+   ``cand_ready``          out   clk      candidate beat taken
+   ``cand_data[255:0]``    in    clk      candidate beat (formats below)
+   ``dec_valid``           out   clk      decision record offered
+   ``dec_ready``           in    clk      decision record taken
+   ``dec_data[63:0]``      out   clk      decision record
+   ``pass_in[543:0]``      in    clk      reference-pixel bus from motion estimation
+   ``pass_out[543:0]``     out   clk      the same bus, two cycles later
+   ``apb_psel``            in    pclk     APB select
+   ``apb_penable``         in    pclk     APB enable
+   ``apb_pwrite``          in    pclk     APB write
+   ``apb_paddr[11:0]``     in    pclk     byte address
+   ``apb_pwdata[31:0]``    in    pclk     write data
+   ``apb_prdata[31:0]``    out   pclk     read data
+   ``apb_pready``          out   pclk     access ends
+   ``apb_pslverr``         out   pclk     access refused
+   ``scan_en``             in             scan shift enable
+   ``test_mode``           in             test mode, opens every clock gate
+   ``scan_in[11:0]``       in             scan chain inputs
+   ``scan_out[11:0]``      out            scan chain outputs
+   ======================= ===== ======== ======================================================
+
+``pass_out`` is ``pass_in`` delayed by exactly two ``clk`` cycles.
+The two stages have no reset and no enable, so the bus keeps moving through either reset.
+
+Scan chains are assigned as follows.
+Chains 0 and 1 run through lane 0, 2 and 3 through lane 1, 4 and 5 through lane 2, 6 and 7 through lane 3, 8 and 9 through the store, 10 through the top's ``clk`` registers and 11 through the top's ``pclk`` registers.
+In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is driven low.
+
+Candidate beats
+---------------
+
+Every beat on ``cand_data`` has the same first fields.
+
+.. table:: common fields
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [255:252]    tag     candidate tag, 0 to 15 (headers and payload beats)
+   [251:250]    type    0 header, 1 payload, 2 split marker, 3 node marker
+   [249]        last    payload: the last beat of its candidate
+   [248:246]    depth   tree depth of the node, 0 (128x128) to 7
+   [245:241]    x       node position in units of 4 luma samples
+   [240:236]    y       node position in units of 4 luma samples
+   [235:233]    lw      log2 of the node's width, minus 2
+   [232:230]    lh      log2 of the node's height, minus 2
+   ============ ======= =========================================================
+
+Payload beats do not carry depth, position or size, and those bits hold the payload fields below.
+
+.. table:: header (type 0)
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [229:228]    class   0 intra, 1 inter, 2 skip, 3 other (carried, not used)
+   [227:216]    beats   number of payload beats, 1 to 4095 (carried, not used)
+   [215:176]    dist    distortion D, unsigned
+   [175:0]      -       zero
+   ============ ======= =========================================================
+
+.. table:: markers (types 2 and 3)
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [229:227]    split   split type: 1 QT, 2 BT-H, 3 BT-V, 4 TT-H, 5 TT-V
+   [226]        close   0 open, 1 close
+   [225:0]      -       zero
+   ============ ======= =========================================================
+
+A node marker carries the node's own depth and geometry, and ``split`` is zero.
+A split marker carries the depth and geometry of the node that is split.
+
+Payload beats have two formats, chosen by bit [248].
+
+.. table:: CU syntax payload (type 1, bit [248] = 0)
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [247:244]    count   number of elements, 0 to 12
+   [239:0]      elems   element i in bits [20i+19:20i], coded in order of i
+   ============ ======= =========================================================
+
+An element holds ``kind`` in bits [19:16], ``inc`` in [15:14] and ``value`` in [13:0].
+
+.. table:: residual payload (type 1, bit [248] = 1), one 4x4 coefficient group
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [247]        chroma  0 luma, 1 chroma
+   [246:244]    xg      group column inside the transform block, 0 to 7
+   [243:241]    yg      group row inside the transform block, 0 to 7
+   [240]        right   coded-group flag of the group to the right
+   [239]        below   coded-group flag of the group below
+   [207:0]      coef    coefficient n in bits [13n+12:13n], n = 0 to 15
+   ============ ======= =========================================================
+
+A coefficient holds its sign in bit 12 and its absolute level (0 to 4095) in bits [11:0].
+The index n is the position in the 4x4 diagonal scan, and the group is coded from n = 15 down to n = 0.
+Unused bits are zero; the block ignores them.
+
+Order of beats
+~~~~~~~~~~~~~~
+
+The neighbor sends one CTU as a depth-first walk:
+
+* a node marker opens each node, and a node marker closes it;
+* between them come the node's headers (leaf candidates) and its split markers, in any order, except that a split's child nodes lie between its open and close markers;
+* each candidate's payload beats follow its header, and beats of up to sixteen open candidates may be interleaved;
+* a tag is free again once the last payload beat of its candidate has been sent.
+
+The neighbor must keep two rules, and the block may stall the port for as long as it likes when either is broken:
+
+1. The header of a candidate is sent only after the last payload beat of every candidate whose result decides the candidate's entry table (the earlier siblings of its node and of its ancestors at depths up to the chain depth).
+2. At most 4 x ``SLOTS`` candidates are open at once.
+
+With both rules kept, the port never stays stalled for ever.
+The block takes one beat in a cycle at most, and a marker or header may be held back until the tables and slots that it needs are free.
+
+Decision records
+----------------
+
+One record leaves on ``dec_data`` for each closed node, in the order of the node close markers.
+The record of the depth-0 node ends the CTU.
+
+.. table:: decision record
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [63:62]      kind    1 (node decision)
+   [61:59]      depth   node depth
+   [58:54]      x       as in the node marker
+   [53:49]      y       as in the node marker
+   [48:46]      lw      as in the node marker
+   [45:43]      lh      as in the node marker
+   [42:40]      choice  0 a leaf candidate, 1 to 5 a split type, 7 nothing coded
+   [39:36]      tag     tag of the winning leaf candidate (0 unless choice is 0)
+   [35:0]       cost    the node's best J, saturated at 2^36 - 1
+   ============ ======= =========================================================
+
+APB registers
+-------------
+
+The registers are 32 bits wide at word addresses.
+Bits not listed read 0 and ignore writes.
+An access to any other address ends with ``apb_pslverr``.
+Core-domain registers (all but ``STATUS``) are reached through a handshake to the ``clk`` domain, so ``apb_pready`` follows a few cycles of both clocks after ``apb_penable``.
+While the core is in reset, an access to a core-domain register ends in its first cycle with ``apb_pslverr``, and a write then changes nothing.
+
+.. table:: registers
+
+   ======== ============== ====== ==========================================================
+   address  name           access fields
+   ======== ============== ====== ==========================================================
+   0x000    ``CTRL``       RW     [0] ``enable``: candidates are taken; [1] ``hevc``: HEVC state model
+   0x004    ``STATUS``     RO/W1C [0] ``busy`` (RO), [1] ``ctu_done`` (W1C), [3] ``core_reset`` (RO)
+   0x008    ``LAMBDA``     RW     [23:0] λ, unsigned, 8 fraction bits
+   0x00C    ``CTU_CYCLES`` RO     [17:0] cycle count of the last finished CTU
+   0x010    ``INIT_INDEX`` RW     [8:0] entry that the next ``INIT_DATA`` write fills
+   0x014    ``INIT_DATA``  WO     [31:0] initial state of entry ``INIT_INDEX``; the index then steps
+   0x018    ``CTU_COUNT``  RO     [15:0] CTUs finished since the core reset, wrapping
+   ======== ============== ====== ==========================================================
+
+``STATUS`` is kept in the ``pclk`` domain: ``busy`` and ``core_reset`` arrive through two-flop synchronizers, and ``ctu_done`` is a sticky bit set by a synchronized pulse at the end of each CTU.
+A write of 1 to ``ctu_done`` clears it, and a set in the same cycle wins.
+``core_reset`` is 1 from the assertion of ``rst_n`` (asynchronously) until two ``pclk`` edges after its synchronized release.
+B0 adds ``overrun`` at ``STATUS[2]`` (:doc:`spec`, section B0).
+
+``CTRL``, ``LAMBDA`` and the initial-state registers may be written at any time, with these outcomes:
+
+* ``CTRL.hevc`` and ``INIT_DATA`` writes while ``busy`` is 1 end with ``apb_pslverr`` and change nothing.
+* A ``LAMBDA`` write takes effect at the next CTU's first beat; the CTU in flight keeps the λ that it started with.
+* Clearing ``CTRL.enable`` stops the port after the current beat. The CTU in flight resumes when it is set again.
+* ``INIT_DATA`` writes fill the table that depth 0 of the next CTU starts from. After a core reset that table is table 0.
+  Each write is forwarded to the store at once; the 512 entries must be written in order (``INIT_INDEX`` 0 to 511) for the table to be whole.
+
+Partition ports
+---------------
+
+Every output of a partition is driven by a register and every input other than the clock is captured by a register.
+``SLOTS`` is the lane's slot count, and slot numbers are 0 to ``SLOTS`` - 1.
+
+.. table:: ``ctx_lane`` ports
+
+   ========================== ===== ============================================================
+   port                       dir   use
+   ========================== ===== ============================================================
+   ``clk``                    in    core clock
+   ``rst_n``                  in    synchronized core reset, active low, timed as a ``clk`` input
+   ``cfg_hevc``               in    HEVC state model; changes only while the lane is idle
+   ``disp_valid``             in    dispatch word offered
+   ``disp_ready``             out   dispatch word taken
+   ``disp_data[63:0]``        in    dispatch word
+   ``res_valid``              out   result offered
+   ``res_ready``              in    result taken
+   ``res_kind[1:0]``          out   1 rate, 2 restored, 3 saved
+   ``res_slot[2:0]``          out   slot
+   ``res_tag[3:0]``           out   candidate tag (rate results)
+   ``res_rate[39:0]``         out   rate in 1/32768 bit (rate results)
+   ``restore_req``            out   restore request, one cycle
+   ``restore_table[3:0]``     out   table to restore, with ``restore_req``
+   ``restore_valid``          in    restore beat
+   ``restore_data[127:0]``    in    restore beat data
+   ``save_req``               out   save request, one cycle
+   ``save_table[3:0]``        out   table to save into, with ``save_req``
+   ``save_grant``             in    save may start, one cycle
+   ``save_valid``             out   save beat
+   ``save_data[127:0]``       out   save beat data
+   ``scan_en``                in    scan shift enable
+   ``test_mode``              in    test mode
+   ``scan_in[1:0]``           in    scan chains
+   ``scan_out[1:0]``          out   scan chains
+   ========================== ===== ============================================================
+
+.. table:: ``ctx_store`` ports (lane l uses bits of its own index)
+
+   ========================== ===== ============================================================
+   port                       dir   use
+   ========================== ===== ============================================================
+   ``clk``                    in    core clock
+   ``rst_n``                  in    synchronized core reset, active low, timed as a ``clk`` input
+   ``restore_req[3:0]``       in    bit l: lane l's request
+   ``restore_table[15:0]``    in    bits [4l+3:4l]: lane l's table
+   ``restore_valid[3:0]``     out   bit l: a beat for lane l
+   ``restore_data[511:0]``    out   bits [128l+127:128l]: lane l's beat
+   ``save_req[3:0]``          in    bit l: lane l's request
+   ``save_table[15:0]``       in    bits [4l+3:4l]: lane l's table
+   ``save_grant[3:0]``        out   bit l: lane l may start
+   ``save_valid[3:0]``        in    bit l: lane l's beat
+   ``save_data[511:0]``       in    bits [128l+127:128l]: lane l's beat
+   ``init_valid``             in    initial-state write
+   ``init_table[3:0]``        in    table written
+   ``init_entry[8:0]``        in    entry written
+   ``init_data[31:0]``        in    state
+   ``scan_en``                in    scan shift enable
+   ``test_mode``              in    test mode
+   ``scan_in[1:0]``           in    scan chains
+   ``scan_out[1:0]``          out   scan chains
+   ========================== ===== ============================================================
+
+Dispatch words
+~~~~~~~~~~~~~~
+
+A dispatch message is one command word, followed by four data words for ``BEAT``.
+
+.. table:: command word
+
+   ============ ======= ============================================================
+   bits         name    meaning
+   ============ ======= ============================================================
+   [63:60]      op      1 ``RESTORE``, 2 ``SAVE``, 3 ``START``, 4 ``BEAT``
+   [59:55]      mask    ``RESTORE``: the slots to load, one bit a slot
+   [54:52]      slot    ``SAVE``, ``START``, ``BEAT``: the slot
+   [51:48]      table   ``RESTORE``: source table; ``SAVE``: destination table
+   [47:44]      tag     ``START``: the candidate's tag
+   [43:0]       -       zero
+   ============ ======= ============================================================
+
+The data words of a ``BEAT`` carry one payload beat, bits [63:0] first and [255:192] last.
+A slot takes its commands in order:
+
+1. ``RESTORE`` (optional) loads the slot's context table from a table of the store.
+2. ``START`` begins a candidate. The slot's rate is cleared.
+3. ``BEAT`` gives a payload beat. The slot codes its bins once its ``RESTORE`` has finished.
+4. After the beat whose ``last`` bit is 1, the slot returns a rate result.
+5. ``SAVE`` (optional) copies the slot's table into a table of the store, and the slot is then free.
+
+``RESTORE`` may name a slot only after that slot's rate result, and after its ``SAVE`` command if it gets one.
+A slot buffers two payload beats. When the slot named by a word cannot take it, ``disp_ready`` is held low and the words behind it wait.
+
+Results on ``res_`` leave in the order in which they happen; between slots that finish in the same cycle the lower slot goes first.
+A ``RESTORE`` with several slots in its mask loads them together from one pass of the store and returns one ``restored`` result for each slot.
+
+Save and restore links
+~~~~~~~~~~~~~~~~~~~~~~
+
+A table moves as 128 beats of 128 bits in word order.
+Beat w holds entries 4w to 4w+3, entry 4w+k in bits [32k+31:32k].
+
+Restore.
+The lane raises ``restore_req`` for one cycle with ``restore_table``.
+The store answers with 128 beats on consecutive cycles, ``restore_valid`` high with each.
+A lane has at most one restore outstanding.
+With no other stream on the store's macros, the first beat leaves the store's output register at the fourth edge after the lane's request edge, so that the lane writes beat 127 at edge 133.
+The store serves requests for one table that arrive before a pass begins with that one pass; a request that arrives later waits for the next pass.
+
+Save.
+The lane raises ``save_req`` for one cycle with ``save_table``.
+The store raises ``save_grant`` for one cycle when it can take the stream, and the lane then sends 128 beats on consecutive cycles, with ``save_valid`` high with each, the first within eight cycles of the grant.
+A lane has at most one save outstanding.
+
+A restore and a save on one table never overlap in the store.
+A save into a table that a restore pass is reading is granted after the pass ends, and a restore of a table that is being saved begins after the save's last write.
+The sequencer never asks for either.
+
+In a slot, a save reads word w before a restore that follows it writes word w.
+The lane holds a restore into a slot until that slot's save has read word 0, and both then advance one word a cycle.
+
+Initial states
+~~~~~~~~~~~~~~
+
+``init_valid`` writes ``init_data`` into entry ``init_entry`` of ``init_table``.
+Writes come at most once in four cycles, for entries 0 to 511 in order, and only while no save or restore is in progress.
+The store gathers the 32 entries of one macro word before it writes the word, so an incomplete table leaves its last words unwritten.
+
+Configuration
+~~~~~~~~~~~~~
+
+``cfg_hevc`` is ``CTRL.hevc``, carried from the APB registers to every lane through a register at each end.
