@@ -1,0 +1,333 @@
+module lane_xfer #(
+    parameter SLOTS = 4
+) (
+    input  wire                   clk,
+    input  wire                   reset_n,
+
+    input  wire                   restore_push,
+    input  wire [SLOTS-1:0]       restore_mask,
+    input  wire [3:0]             restore_source,
+    output wire                   restore_full,
+    input  wire                   save_push,
+    input  wire [2:0]             save_slot,
+    input  wire [3:0]             save_destination,
+    output wire                   save_full,
+
+    output reg                    restore_req,
+    output reg  [3:0]             restore_table,
+    input  wire                   restore_valid,
+    input  wire [127:0]           restore_data,
+    output reg                    save_req,
+    output reg  [3:0]             save_table,
+    input  wire                   save_grant,
+    output reg                    save_valid,
+    output reg  [127:0]           save_data,
+
+    input  wire [SLOTS-1:0]       slot_busy,
+    output reg  [SLOTS-1:0]       table_ready,
+    output reg  [SLOTS-1:0]       xfer_read_enable,
+    output reg  [6:0]             xfer_read_addr,
+    input  wire [128*SLOTS-1:0]   xfer_read_data,
+    output wire [SLOTS-1:0]       xfer_write_enable,
+    output reg  [6:0]             xfer_write_addr,
+    output wire [127:0]           xfer_write_data,
+
+    output reg  [SLOTS-1:0]       restored,
+    input  wire [SLOTS-1:0]       restored_taken,
+    output reg  [SLOTS-1:0]       saved,
+    input  wire [SLOTS-1:0]       saved_taken
+);
+
+    localparam [SLOTS-1:0] SLOT_ZERO = {{(SLOTS-1){1'b0}}, 1'b1};
+
+    integer i;
+    integer j;
+    integer k;
+
+    // link capture
+    reg         restore_valid_in;
+    reg [127:0] restore_data_in;
+    reg         save_grant_in;
+
+    always @(posedge clk) begin
+        restore_data_in <= restore_data;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            restore_valid_in <= 1'b0;
+            save_grant_in <= 1'b0;
+        end else begin
+            restore_valid_in <= restore_valid;
+            save_grant_in <= save_grant;
+        end
+    end
+
+    // restore queue
+    reg [SLOTS-1:0] restore_queue_mask [0:3];
+    reg [3:0]       restore_queue_source [0:3];
+    reg [SLOTS-1:0] restore_queue_wait [0:3];
+    reg [3:0]       restore_queue_valid;
+    reg [1:0]       restore_queue_head;
+    reg [1:0]       restore_queue_tail;
+
+    // save queue
+    reg [SLOTS-1:0] save_queue_select [0:3];
+    reg [3:0]       save_queue_destination [0:3];
+    reg [3:0]       save_queue_wait;
+    reg [3:0]       save_queue_valid;
+    reg [1:0]       save_queue_head;
+    reg [1:0]       save_queue_tail;
+
+    assign restore_full = restore_queue_valid[restore_queue_tail];
+    assign save_full = save_queue_valid[save_queue_tail];
+
+    // restore state
+    reg             restore_active;
+    reg [SLOTS-1:0] restore_run_mask;
+
+    // save state
+    reg             save_active;
+    reg             save_granted;
+    reg             save_reading;
+    reg [SLOTS-1:0] save_run_select;
+    reg [SLOTS-1:0] save_lock;
+    reg             fetch_valid;
+    reg             fetch_last;
+    reg             stage_valid;
+    reg             stage_last;
+    reg [127:0]     stage_data;
+    reg             save_last;
+
+    // restore write, straight from the link capture register
+    wire restore_write = restore_active & restore_valid_in;
+    wire restore_done = restore_write & (xfer_write_addr == 7'd127);
+    wire [SLOTS-1:0] restore_done_mask = restore_done ? restore_run_mask : {SLOTS{1'b0}};
+
+    assign xfer_write_enable = restore_write ? restore_run_mask : {SLOTS{1'b0}};
+    assign xfer_write_data = restore_data_in;
+
+    // save read events
+    wire save_read = |xfer_read_enable;
+    wire save_first_read = save_read & (xfer_read_addr == 7'd0);
+    wire save_last_read = save_read & (xfer_read_addr == 7'd127);
+    wire [SLOTS-1:0] save_first_read_mask = save_first_read ? save_run_select : {SLOTS{1'b0}};
+    wire [SLOTS-1:0] save_last_read_mask = save_last_read ? save_run_select : {SLOTS{1'b0}};
+    wire save_done = save_valid & save_last;
+
+    // per-slot view of the queues
+    reg [SLOTS-1:0] restore_queued;
+    reg [SLOTS-1:0] save_queued;
+
+    always @* begin
+        restore_queued = {SLOTS{1'b0}};
+        save_queued = {SLOTS{1'b0}};
+        for (i = 0; i < 4; i = i + 1) begin
+            if (restore_queue_valid[i])
+                restore_queued = restore_queued | restore_queue_mask[i];
+            if (save_queue_valid[i])
+                save_queued = save_queued | save_queue_select[i];
+        end
+    end
+
+    wire [SLOTS-1:0] restore_open = restore_queued | (restore_active ? restore_run_mask : {SLOTS{1'b0}});
+    wire [SLOTS-1:0] save_before_first_read = save_queued | ((save_active & ~save_granted) ? save_run_select : {SLOTS{1'b0}});
+    wire [SLOTS-1:0] save_unread = save_queued | ((save_active & (~save_granted | save_reading)) ? save_run_select : {SLOTS{1'b0}});
+    wire [SLOTS-1:0] save_slot_select = SLOT_ZERO << save_slot;
+
+    // a restore waits for saves of its slots that came before it, a save for earlier restores
+    wire [SLOTS-1:0] restore_push_wait = restore_mask & save_before_first_read & ~save_first_read_mask;
+    wire save_push_wait = |(save_slot_select & restore_open & ~restore_done_mask);
+
+    // restore issue
+    wire [1:0]       restore_head = restore_queue_head;
+    wire [SLOTS-1:0] restore_head_mask = restore_queue_mask[restore_head];
+    wire restore_issue = ~restore_active & restore_queue_valid[restore_head] & ~|restore_queue_wait[restore_head] & ~|(restore_head_mask & restored);
+
+    // save issue
+    wire [1:0]       save_head = save_queue_head;
+    wire [SLOTS-1:0] save_head_select = save_queue_select[save_head];
+    wire save_issue = ~save_active & save_queue_valid[save_head] & ~save_queue_wait[save_head] & |(save_head_select & save_lock) & ~|(save_head_select & saved);
+
+    // queue update
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            restore_queue_valid <= 4'd0;
+            restore_queue_head <= 2'd0;
+            restore_queue_tail <= 2'd0;
+            save_queue_valid <= 4'd0;
+            save_queue_head <= 2'd0;
+            save_queue_tail <= 2'd0;
+        end else begin
+            if (restore_push) begin
+                restore_queue_valid[restore_queue_tail] <= 1'b1;
+                restore_queue_tail <= restore_queue_tail + 2'd1;
+            end
+            if (restore_issue) begin
+                restore_queue_valid[restore_head] <= 1'b0;
+                restore_queue_head <= restore_head + 2'd1;
+            end
+            if (save_push) begin
+                save_queue_valid[save_queue_tail] <= 1'b1;
+                save_queue_tail <= save_queue_tail + 2'd1;
+            end
+            if (save_issue) begin
+                save_queue_valid[save_head] <= 1'b0;
+                save_queue_head <= save_head + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            restore_queue_wait[j] <= restore_queue_wait[j] & ~save_first_read_mask;
+            if (|(save_queue_select[j] & restore_done_mask))
+                save_queue_wait[j] <= 1'b0;
+        end
+        if (restore_push) begin
+            restore_queue_mask[restore_queue_tail] <= restore_mask;
+            restore_queue_source[restore_queue_tail] <= restore_source;
+            restore_queue_wait[restore_queue_tail] <= restore_push_wait;
+        end
+        if (save_push) begin
+            save_queue_select[save_queue_tail] <= save_slot_select;
+            save_queue_destination[save_queue_tail] <= save_destination;
+            save_queue_wait[save_queue_tail] <= save_push_wait;
+        end
+    end
+
+    // restore engine
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            restore_req <= 1'b0;
+            restore_active <= 1'b0;
+            restore_run_mask <= {SLOTS{1'b0}};
+            xfer_write_addr <= 7'd0;
+        end else begin
+            restore_req <= restore_issue;
+            if (restore_issue) begin
+                restore_active <= 1'b1;
+                restore_run_mask <= restore_head_mask;
+            end else if (restore_done) begin
+                restore_active <= 1'b0;
+            end
+            if (restore_write)
+                xfer_write_addr <= xfer_write_addr + 7'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            restore_table <= 4'd0;
+        else if (restore_issue)
+            restore_table <= restore_queue_source[restore_head];
+    end
+
+    // save engine
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            save_req <= 1'b0;
+            save_active <= 1'b0;
+            save_granted <= 1'b0;
+            save_reading <= 1'b0;
+            save_run_select <= {SLOTS{1'b0}};
+            xfer_read_enable <= {SLOTS{1'b0}};
+            xfer_read_addr <= 7'd0;
+        end else begin
+            save_req <= save_issue;
+            if (save_issue) begin
+                save_active <= 1'b1;
+                save_run_select <= save_head_select;
+            end else if (save_done) begin
+                save_active <= 1'b0;
+            end
+            if (save_active & ~save_granted & save_grant_in) begin
+                save_granted <= 1'b1;
+                save_reading <= 1'b1;
+                xfer_read_enable <= save_run_select;
+                xfer_read_addr <= 7'd0;
+            end else if (save_last_read) begin
+                save_reading <= 1'b0;
+                xfer_read_enable <= {SLOTS{1'b0}};
+            end else if (save_read) begin
+                xfer_read_addr <= xfer_read_addr + 7'd1;
+            end
+            if (save_done)
+                save_granted <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            save_table <= 4'd0;
+        else if (save_issue)
+            save_table <= save_queue_destination[save_head];
+    end
+
+    // read data leaves the macro unregistered, so it gets a stage before the port
+    reg [127:0] read_word;
+
+    always @* begin
+        read_word = 128'd0;
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            if (save_run_select[k])
+                read_word = read_word | xfer_read_data[128 * k +: 128];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            fetch_valid <= 1'b0;
+            fetch_last <= 1'b0;
+            stage_valid <= 1'b0;
+            stage_last <= 1'b0;
+            save_valid <= 1'b0;
+            save_last <= 1'b0;
+        end else begin
+            fetch_valid <= save_read;
+            fetch_last <= save_last_read;
+            stage_valid <= fetch_valid;
+            stage_last <= fetch_last;
+            save_valid <= stage_valid;
+            save_last <= stage_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage_data <= read_word;
+        save_data <= stage_data;
+    end
+
+    // a save holds its slot from the slot's first idle cycle to the last read, so no bin runs on a table being read
+    wire [SLOTS-1:0] save_lock_next = (save_lock | (save_unread & ~slot_busy)) & ~save_last_read_mask;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            save_lock <= {SLOTS{1'b0}};
+        else
+            save_lock <= save_lock_next;
+    end
+
+    // table state per slot
+    wire [SLOTS-1:0] restore_push_mask = restore_push ? restore_mask : {SLOTS{1'b0}};
+    wire [SLOTS-1:0] restore_open_next = restore_queued | restore_push_mask | ((restore_active & ~restore_done) ? restore_run_mask : {SLOTS{1'b0}});
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            table_ready <= {SLOTS{1'b1}};
+        else
+            table_ready <= ~restore_open_next & ~save_lock_next;
+    end
+
+    // result flags, held until the result port takes them
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            restored <= {SLOTS{1'b0}};
+            saved <= {SLOTS{1'b0}};
+        end else begin
+            restored <= (restored & ~restored_taken) | restore_done_mask;
+            saved <= (saved & ~saved_taken) | (save_done ? save_run_select : {SLOTS{1'b0}});
+        end
+    end
+
+endmodule
