@@ -132,6 +132,7 @@ The neighbor sends one CTU as a depth-first walk:
 * a node marker opens each node, and a node marker closes it;
 * between them come the node's headers (leaf candidates) and its split markers, in any order, except that a split's child nodes lie between its open and close markers;
 * each candidate's payload beats follow its header, and beats of up to sixteen open candidates may be interleaved;
+* payload beats may come after later headers and markers, the close markers of their own node and its ancestors included, but the depth-0 node close marker follows every payload beat of its CTU;
 * a tag is free again once the last payload beat of its candidate has been sent.
 
 The neighbor must keep two rules, and the block may stall the port for as long as it likes when either is broken:
@@ -169,6 +170,7 @@ APB registers
 
 The registers are 32 bits wide at word addresses.
 Bits not listed read 0 and ignore writes.
+A write to an RO register is ignored and ends without ``apb_pslverr``, and a read of ``INIT_DATA`` returns 0.
 An access to any other address ends with ``apb_pslverr``.
 Core-domain registers (all but ``STATUS``) are reached through a handshake to the ``clk`` domain, so ``apb_pready`` follows a few cycles of both clocks after ``apb_penable``.
 While the core is in reset, an access to a core-domain register ends in its first cycle with ``apb_pslverr``, and a write then changes nothing.
@@ -183,18 +185,19 @@ While the core is in reset, an access to a core-domain register ends in its firs
    0x008    ``LAMBDA``     RW     [23:0] λ, unsigned, 8 fraction bits
    0x00C    ``CTU_CYCLES`` RO     [17:0] cycle count of the last finished CTU
    0x010    ``INIT_INDEX`` RW     [8:0] entry that the next ``INIT_DATA`` write fills
-   0x014    ``INIT_DATA``  WO     [31:0] initial state of entry ``INIT_INDEX``; the index then steps
+   0x014    ``INIT_DATA``  WO     [31:0] initial state of entry ``INIT_INDEX``; the index then steps, from 511 to 0
    0x018    ``CTU_COUNT``  RO     [15:0] CTUs finished since the core reset, wrapping
    ======== ============== ====== ==========================================================
 
 ``STATUS`` is kept in the ``pclk`` domain: ``busy`` and ``core_reset`` arrive through two-flop synchronizers, and ``ctu_done`` is a sticky bit set by a synchronized pulse at the end of each CTU.
+``busy`` is 1 from the taking of a depth-0 node open marker until the depth-0 record has been taken and every save and restore has ended.
 A write of 1 to ``ctu_done`` clears it, and a set in the same cycle wins.
 ``core_reset`` is 1 from the assertion of ``rst_n`` (asynchronously) until two ``pclk`` edges after its synchronized release.
 B0 adds ``overrun`` at ``STATUS[2]`` (:doc:`spec`, section B0).
 
 ``CTRL``, ``LAMBDA`` and the initial-state registers may be written at any time, with these outcomes:
 
-* ``CTRL.hevc`` and ``INIT_DATA`` writes while ``busy`` is 1 end with ``apb_pslverr`` and change nothing.
+* ``CTRL`` writes that change ``hevc`` and ``INIT_DATA`` writes while ``busy`` is 1 end with ``apb_pslverr`` and change nothing. A ``CTRL`` write that keeps ``hevc`` is taken.
 * A ``LAMBDA`` write takes effect at the next CTU's first beat; the CTU in flight keeps the λ that it started with.
 * Clearing ``CTRL.enable`` stops the port after the current beat. The CTU in flight resumes when it is set again.
 * ``INIT_DATA`` writes fill the table that depth 0 of the next CTU starts from. After a core reset that table is table 0.

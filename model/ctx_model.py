@@ -1,0 +1,1067 @@
+#!/usr/bin/env python3
+"""Reference model of the Vinnytsia-CTX rate estimator."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+# cost tables
+
+def round_nearest(value):
+    return int(math.floor(value + 0.5))
+
+
+VVC_COST = [round_nearest(-math.log2((i + 0.5) / 256) * 32768) for i in range(256)]
+
+ALPHA = (0.01875 / 0.5) ** (1 / 63)
+HEVC_LPS = [round_nearest(-math.log2(0.5 * ALPHA ** s) * 32768) for s in range(64)]
+HEVC_MPS = [round_nearest(-math.log2(1 - 0.5 * ALPHA ** s) * 32768) for s in range(64)]
+
+TRANS_IDX_LPS = [
+    0, 0, 1, 2, 2, 4, 4, 5, 6, 7, 8, 9, 9, 11, 11, 12,
+    13, 13, 15, 15, 16, 16, 18, 18, 19, 19, 21, 21, 22, 22, 23, 24,
+    24, 25, 26, 26, 27, 27, 28, 29, 29, 30, 30, 30, 31, 32, 32, 33,
+    33, 33, 34, 34, 35, 35, 35, 36, 36, 36, 37, 37, 37, 38, 38, 63,
+]
+
+BYPASS_COST = 32768
+RATE_MAX = (1 << 40) - 1
+J_MAX = (1 << 64) - 1
+RECORD_COST_MAX = (1 << 36) - 1
+
+# kind: cmax, ctxbin, base, nctx, suffix order (None for no suffix)
+ELEMENTS = {
+    0: (1, 1, 0, 1, None),
+    1: (1, 1, 3, 1, None),
+    2: (1, 1, 6, 1, None),
+    3: (1, 1, 9, 1, None),
+    4: (1, 1, 13, 1, None),
+    5: (1, 1, 16, 1, None),
+    6: (1, 1, 18, 1, None),
+    7: (5, 1, 19, 1, None),
+    8: (1, 1, 20, 1, None),
+    9: (5, 0, 0, 1, None),
+    10: (4, 1, 21, 1, None),
+    11: (1, 1, 22, 1, None),
+    12: (1, 1, 26, 1, None),
+    13: (5, 5, 29, 2, 0),
+    14: (2, 2, 31, 2, None),
+    15: (0, 0, 0, 1, 1),
+}
+
+SPLIT_CU, SPLIT_QT, MTT_VERTICAL, MTT_BINARY = 0, 1, 2, 3
+CU_SKIP, PRED_MODE, MERGE_FLAG, MERGE_IDX = 4, 5, 6, 7
+MPM_FLAG, MPM_IDX, CHROMA_MODE = 8, 9, 10
+Y_CODED, C_CODED, QP_DELTA, MVD_GREATER, MVD_MINUS2 = 11, 12, 13, 14, 15
+
+SCAN = [(0, 0), (0, 1), (1, 0), (0, 2), (1, 1), (2, 0), (0, 3), (1, 2),
+        (2, 1), (3, 0), (1, 3), (2, 2), (3, 1), (2, 3), (3, 2), (3, 3)]
+SCAN_INDEX = {position: n for n, position in enumerate(SCAN)}
+TEMPLATE = [(1, 0), (2, 0), (0, 1), (0, 2), (1, 1)]
+
+RICE = [0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 2, 2,
+        2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3]
+
+QT, BT_H, BT_V, TT_H, TT_V = 1, 2, 3, 4, 5
+CHAIN_DEPTH = 2
+RESTORE_CYCLES = 134
+SAVE_CYCLES = 128
+MOVE_CYCLES = 128
+LANES = 4
+
+
+def exp_golomb_bins(value, order):
+    bins = 0
+    while value >= (1 << order):
+        value -= 1 << order
+        order += 1
+        bins += 1
+    return bins + 1 + order
+
+
+# context states
+
+class Coder:
+    def __init__(self, table, hevc):
+        self.table = table
+        self.hevc = hevc
+        self.rate = 0
+        self.context_bins = 0
+        self.bypass_bins = 0
+        self.trace = None
+
+    def add(self, cost):
+        self.rate = min(self.rate + cost, RATE_MAX)
+
+    def bypass(self, count):
+        self.bypass_bins += count
+        self.add(BYPASS_COST * count)
+
+    def bin(self, context, value):
+        entry = self.table[context]
+        if self.hevc:
+            state = entry & 0x3F
+            mps = (entry >> 6) & 1
+            if value == mps:
+                cost = HEVC_MPS[state]
+                state = min(state + 1, 62)
+            else:
+                cost = HEVC_LPS[state]
+                if state == 0:
+                    mps ^= 1
+                state = TRANS_IDX_LPS[state]
+            entry = (entry & ~0x7F) | (mps << 6) | state
+        else:
+            q0 = entry & 0x3FF
+            q1 = (entry >> 10) & 0x3FFF
+            shift = (entry >> 24) & 0xF
+            s0 = 2 + (shift >> 2)
+            s1 = s0 + 3 + (shift & 3)
+            p = 16 * q0 + q1
+            probability = p if value else 32768 - p
+            cost = VVC_COST[min(probability >> 7, 255)]
+            q0 = q0 - (q0 >> s0) + ((1023 * value) >> s0)
+            q1 = q1 - (q1 >> s1) + ((16383 * value) >> s1)
+            entry = (entry & ~0xFFFFFF) | (q1 << 10) | q0
+        self.table[context] = entry
+        self.context_bins += 1
+        self.add(cost)
+        if self.trace is not None:
+            self.trace.append((context, value, cost))
+
+
+def code_element(coder, kind, inc, value):
+    cmax, ctxbin, base, nctx, suffix = ELEMENTS[kind]
+    unary = min(value, cmax)
+    bins = [1] * unary + ([0] if unary < cmax else [])
+    for i, bit in enumerate(bins):
+        if i < ctxbin:
+            coder.bin(base + min(i, nctx - 1) + (inc if i == 0 else 0), bit)
+        else:
+            coder.bypass(1)
+    if suffix is not None and value >= cmax:
+        coder.bypass(exp_golomb_bins(value - cmax, suffix))
+
+
+def code_group(coder, chroma, xg, yg, right, below, levels):
+    coded = 1 if any(levels) else 0
+    coder.bin(150 + 2 * chroma + (right | below), coded)
+    if not coded:
+        return
+    for n in range(15, -1, -1):
+        x, y = SCAN[n]
+        template = [levels[SCAN_INDEX[(x + dx, y + dy)]]
+                    for dx, dy in TEMPLATE if x + dx < 4 and y + dy < 4]
+        t = sum(min(a, 3) for a in template)
+        g = sum(1 for a in template if a > 0)
+        s = min(sum(template), 31)
+        d = 4 * xg + x + 4 * yg + y
+        a = levels[n]
+        if chroma:
+            sig_context = 140 + 4 * (0 if d < 2 else 1) + min((t + 1) >> 1, 3)
+            c = 180 + 5 * (0 if d == 0 else 1) + min(t - g, 4)
+        else:
+            dc = 0 if d < 2 else (1 if d < 5 else 2)
+            sig_context = 128 + 4 * dc + min((t + 1) >> 1, 3)
+            dg = 0 if d == 0 else (1 if d < 3 else (2 if d < 10 else 3))
+            c = 160 + 5 * dg + min(t - g, 4)
+        coder.bin(sig_context, 1 if a > 0 else 0)
+        if a > 0:
+            coder.bin(c, 1 if a > 1 else 0)
+        if a > 1:
+            coder.bin(c + 32, a & 1)
+            coder.bin(c + 64, 1 if a > 3 else 0)
+        if a > 3:
+            r = (a - 4) >> 1
+            k = RICE[s]
+            q = r >> k
+            if q < 5:
+                coder.bypass(q + 1 + k)
+            else:
+                coder.bypass(5 + exp_golomb_bins(r - (5 << k), k + 1))
+        if a > 0:
+            coder.bypass(1)
+
+
+def field(word, high, low):
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def code_beat(coder, word):
+    if field(word, 248, 248) == 0:
+        count = field(word, 247, 244)
+        for i in range(count):
+            element = field(word, 20 * i + 19, 20 * i)
+            code_element(coder, element >> 16, (element >> 14) & 3, element & 0x3FFF)
+    else:
+        levels = [field(word, 13 * n + 11, 13 * n) for n in range(16)]
+        code_group(coder, field(word, 247, 247), field(word, 246, 244), field(word, 243, 241),
+                   field(word, 240, 240), field(word, 239, 239), levels)
+
+
+# beats
+
+def marker_word(kind, node, split=0, close=0):
+    return ((kind << 250) | (node.depth << 246) | (node.x << 241) | (node.y << 236)
+            | (node.lw << 233) | (node.lh << 230) | (split << 227) | (close << 226))
+
+
+def header_word(tag, node, candidate):
+    return ((tag << 252) | (node.depth << 246) | (node.x << 241) | (node.y << 236)
+            | (node.lw << 233) | (node.lh << 230) | (candidate.cls << 228)
+            | (len(candidate.payload) << 216) | (candidate.dist << 176))
+
+
+def syntax_payload(elements):
+    word = (len(elements) << 244)
+    for i, (kind, inc, value) in enumerate(elements):
+        word |= ((kind << 16) | (inc << 14) | value) << (20 * i)
+    return word
+
+
+def residual_payload(chroma, xg, yg, right, below, coefficients):
+    word = (1 << 248) | (chroma << 247) | (xg << 244) | (yg << 241) | (right << 240) | (below << 239)
+    for n, (level, sign) in enumerate(coefficients):
+        word |= ((sign << 12) | level) << (13 * n)
+    return word
+
+
+def payload_word(tag, payload, last):
+    return (tag << 252) | (1 << 250) | (last << 249) | payload
+
+
+# tree
+
+class Candidate:
+    def __init__(self, cls, dist, payload):
+        self.cls = cls
+        self.dist = dist
+        self.payload = payload
+        self.tag = None
+        self.index = None
+        self.rate = None
+        self.cost = None
+        self.cycles = None
+
+
+class Split:
+    def __init__(self, kind, children):
+        self.kind = kind
+        self.children = children
+
+
+class Node:
+    def __init__(self, depth, x, y, lw, lh):
+        self.depth = depth
+        self.x = x
+        self.y = y
+        self.lw = lw
+        self.lh = lh
+        self.items = []
+
+    def candidates(self):
+        for item in self.items:
+            if isinstance(item, Candidate):
+                yield item
+            else:
+                for child in item.children:
+                    yield from child.candidates()
+
+
+def split_children(node, kind):
+    w, h = 1 << node.lw, 1 << node.lh
+    d = node.depth + 1
+    if kind == QT:
+        return [Node(d, node.x + dx * w // 2, node.y + dy * h // 2, node.lw - 1, node.lh - 1)
+                for dy in (0, 1) for dx in (0, 1)]
+    if kind == BT_H:
+        return [Node(d, node.x, node.y + dy * h // 2, node.lw, node.lh - 1) for dy in (0, 1)]
+    if kind == BT_V:
+        return [Node(d, node.x + dx * w // 2, node.y, node.lw - 1, node.lh) for dx in (0, 1)]
+    if kind == TT_H:
+        return [Node(d, node.x, node.y + off, node.lw, lh) for off, lh in
+                ((0, node.lh - 2), (h // 4, node.lh - 1), (3 * h // 4, node.lh - 2))]
+    return [Node(d, node.x + off, node.y, lw, node.lh) for off, lw in
+            ((0, node.lw - 2), (w // 4, node.lw - 1), (3 * w // 4, node.lw - 2))]
+
+
+# walk and tables
+
+class Ctu:
+    def __init__(self, root, lam):
+        self.root = root
+        self.lam = lam
+
+
+def add_saturated(a, b):
+    return min(a + b, J_MAX)
+
+
+def record_word(node, choice, tag, cost):
+    return ((1 << 62) | (node.depth << 59) | (node.x << 54) | (node.y << 49) | (node.lw << 46)
+            | (node.lh << 43) | (choice << 40) | (tag << 36) | min(cost, RECORD_COST_MAX))
+
+
+def run_candidate(candidate, entry, hevc, lam):
+    table = list(entry)
+    coder = Coder(table, hevc)
+    cycles = 0
+    for payload in candidate.payload:
+        before = coder.context_bins
+        code_beat(coder, payload)
+        cycles += max(coder.context_bins - before, 1)
+    candidate.rate = coder.rate
+    candidate.cycles = cycles
+    candidate.context_bins = coder.context_bins
+    candidate.bypass_bins = coder.bypass_bins
+    candidate.cost = candidate.dist + ((lam * coder.rate) >> 23)
+    return table
+
+
+def evaluate(node, entry, hevc, lam, records):
+    best, choice, tag = J_MAX, 7, 0
+    best_final = None
+    leaf_best, leaf_final = J_MAX, None
+    split_best = None
+    for item in node.items:
+        if isinstance(item, Candidate):
+            final = run_candidate(item, entry, hevc, lam)
+            if item.cost < best:
+                best, choice, tag, best_final = item.cost, 0, item.tag, final
+            if item.cost < leaf_best:
+                leaf_best, leaf_final = item.cost, final
+            continue
+        total = 0
+        previous = None
+        for i, child in enumerate(item.children):
+            if child.depth <= CHAIN_DEPTH and i > 0:
+                child_entry = previous
+            else:
+                child_entry = entry
+            child_cost, previous = evaluate(child, child_entry, hevc, lam, records)
+            total = add_saturated(total, child_cost)
+        if total < best:
+            best, choice, tag = total, item.kind, 0
+            split_best = previous
+    records.append(record_word(node, choice, tag, best))
+    if node.depth > CHAIN_DEPTH:
+        return best, None
+    if choice == 0:
+        return best, best_final
+    if choice == 7:
+        return best, entry
+    if node.depth < CHAIN_DEPTH:
+        return best, split_best
+    return best, leaf_final if leaf_final is not None else entry
+
+
+def evaluate_ctus(ctus, table, hevc):
+    records = []
+    entry = table
+    for ctu in ctus:
+        _, entry = evaluate(ctu.root, entry, hevc, ctu.lam, records)
+    return records, entry
+
+
+# neighbor: depth-first walk, up to max_open interleaved candidates
+
+def walk_items(node, required, items, groups):
+    items.append(('node', node, 0))
+    for item in node.items:
+        if isinstance(item, Candidate):
+            item.required = required
+            item.checked = 0
+            items.append(('cand', item))
+            continue
+        items.append(('split', node, item.kind, 0))
+        earlier = []
+        for child in item.children:
+            child_required = required
+            if 1 <= child.depth <= CHAIN_DEPTH:
+                child_required = required + earlier
+            start = len(groups)
+            walk_items(child, child_required, items, groups)
+            earlier = earlier + groups[start:]
+        items.append(('split', node, item.kind, 1))
+    items.append(('node', node, 1))
+    groups.extend(c for c in node.items if isinstance(c, Candidate))
+
+
+def serialize(ctus, max_open=16, seed=None):
+    rng = random.Random(seed) if seed is not None else None
+    beats = []
+    for ctu in ctus:
+        items = []
+        walk_items(ctu.root, [], items, [])
+        open_list = []
+        free_tags = list(range(16))
+        done = set()
+        position = 0
+        turn = 0
+        while position < len(items) or open_list:
+            item = items[position] if position < len(items) else None
+            ready = False
+            if item is not None:
+                if item[0] == 'node':
+                    ready = not (item[1].depth == 0 and item[2] == 1 and open_list)
+                elif item[0] == 'split':
+                    ready = True
+                else:
+                    candidate = item[1]
+                    while candidate.checked < len(candidate.required) and \
+                            id(candidate.required[candidate.checked]) in done:
+                        candidate.checked += 1
+                    ready = (len(open_list) < max_open and bool(free_tags)
+                             and candidate.checked == len(candidate.required))
+            hold = rng is not None and open_list and rng.random() < 0.3
+            if ready and not hold:
+                if item[0] == 'node':
+                    beats.append(marker_word(3, item[1], 0, item[2]))
+                elif item[0] == 'split':
+                    beats.append(marker_word(2, item[1], item[2], item[3]))
+                else:
+                    candidate = item[1]
+                    node = candidate.node
+                    candidate.tag = free_tags.pop(0)
+                    candidate.sent = 0
+                    beats.append(header_word(candidate.tag, node, candidate))
+                    open_list.append(candidate)
+                position += 1
+                continue
+            if not open_list:
+                raise RuntimeError('walk cannot proceed')
+            turn %= len(open_list)
+            if rng is not None:
+                turn = rng.randrange(len(open_list))
+            candidate = open_list[turn]
+            last = 1 if candidate.sent == len(candidate.payload) - 1 else 0
+            beats.append(payload_word(candidate.tag, candidate.payload[candidate.sent], last))
+            candidate.sent += 1
+            if last:
+                open_list.pop(turn)
+                done.add(id(candidate))
+                free_tags.append(candidate.tag)
+                free_tags.sort()
+            else:
+                turn += 1
+    return beats
+
+
+def attach(node):
+    for item in node.items:
+        if isinstance(item, Candidate):
+            item.node = node
+        else:
+            for child in item.children:
+                attach(child)
+
+
+# workload generation
+
+CODED_SHARE = {8: 0.45, 16: 0.30, 32: 0.20, 64: 0.10, 128: 0.10}
+LUMA_CODED = {8: (0.80, 0.40), 16: (0.70, 0.35), 32: (0.60, 0.30), 64: (0.50, 0.25), 128: (0.50, 0.25)}
+SKIP_SHARE = 0.3
+NONZERO_SHARE = 0.25
+LEVEL_SHARES = [(1, 0.55), (2, 0.20), (3, 0.10), (4, 0.05)]
+LEVEL_TAIL = 0.3
+DIST_PER_SAMPLE = {8: 17, 16: 19, 32: 22, 64: 26, 128: 30}
+
+
+def draw_level(rng):
+    u = rng.random()
+    for level, share in LEVEL_SHARES:
+        if u < share:
+            return level
+        u -= share
+    level = 5
+    while rng.random() > LEVEL_TAIL and level < 4095:
+        level += 1
+    return level
+
+
+def draw_group(rng):
+    count = 1 + sum(1 for _ in range(15) if rng.random() < NONZERO_SHARE)
+    positions = rng.choices(range(16), weights=[16 - n for n in range(16)], k=64)
+    chosen = []
+    for n in positions:
+        if n not in chosen:
+            chosen.append(n)
+        if len(chosen) == count:
+            break
+    levels = [0] * 16
+    for n in chosen:
+        levels[n] = draw_level(rng)
+    return levels
+
+
+def transform_blocks(width, height, chroma, hevc):
+    limit = 32 if (chroma or hevc) else 64
+    tw, th = min(width, limit), min(height, limit)
+    blocks = []
+    for by in range(height // th):
+        for bx in range(width // tw):
+            if not hevc and not chroma and tw == 64:
+                blocks.append((8, min(th, 32) // 4))
+            elif not hevc and not chroma and th == 64:
+                blocks.append((min(tw, 32) // 4, 8))
+            else:
+                blocks.append((tw // 4, th // 4))
+    return blocks
+
+
+def group_order(columns, rows):
+    order = [(xg, yg) for s in range(columns + rows - 1) for yg in range(rows) for xg in range(columns)
+             if xg + yg == s]
+    return order[::-1]
+
+
+def residual_beats(rng, width, height, chroma, share, hevc):
+    beats = []
+    for columns, rows in transform_blocks(width, height, chroma, hevc):
+        coded = {(xg, yg): rng.random() < share for xg in range(columns) for yg in range(rows)}
+        coded[(0, 0)] = True
+        for xg, yg in group_order(columns, rows):
+            right = 1 if coded.get((xg + 1, yg), False) else 0
+            below = 1 if coded.get((xg, yg + 1), False) else 0
+            if coded[(xg, yg)]:
+                coefficients = [(level, rng.randrange(2) if level else 0) for level in draw_group(rng)]
+            else:
+                coefficients = [(0, 0)] * 16
+            beats.append(residual_payload(chroma, xg, yg, right, below, coefficients))
+    return beats
+
+
+def size_key(width, height):
+    return max(width, height)
+
+
+def make_candidate(rng, node, intra, split_flags, can_split, hevc):
+    width, height = 4 << node.lw, 4 << node.lh
+    size = size_key(width, height)
+    elements = list(split_flags)
+    if can_split:
+        elements.append((SPLIT_CU, rng.randrange(3), 0))
+    skip = False
+    if intra:
+        elements.append((CU_SKIP, rng.randrange(3), 0))
+        elements.append((PRED_MODE, rng.randrange(2), 1))
+        mpm = rng.random() < 0.7
+        elements.append((MPM_FLAG, 0, 1 if mpm else 0))
+        if mpm:
+            elements.append((MPM_IDX, 0, rng.randrange(5)))
+        elements.append((CHROMA_MODE, 0, 0 if rng.random() < 0.6 else rng.randrange(1, 5)))
+    else:
+        skip = rng.random() < SKIP_SHARE
+        elements.append((CU_SKIP, rng.randrange(3), 1 if skip else 0))
+        if not skip:
+            elements.append((PRED_MODE, rng.randrange(2), 0))
+        merge = skip or rng.random() < 0.5
+        if not skip:
+            elements.append((MERGE_FLAG, 0, 1 if merge else 0))
+        if merge:
+            index = 0
+            while index < 5 and rng.random() < 0.4:
+                index += 1
+            elements.append((MERGE_IDX, 0, index))
+        else:
+            for _ in range(2):
+                greater = rng.choice((0, 1, 2, 2))
+                elements.append((MVD_GREATER, 0, greater))
+                if greater == 2:
+                    elements.append((MVD_MINUS2, 0, min(int(rng.expovariate(1 / 12)), 16383)))
+    residual = []
+    if not skip:
+        luma_share = LUMA_CODED[size][0 if intra else 1]
+        luma = rng.random() < luma_share
+        chroma = [rng.random() < luma_share / 2 for _ in range(2)]
+        elements.append((Y_CODED, rng.randrange(4), 1 if luma else 0))
+        for component in chroma:
+            elements.append((C_CODED, rng.randrange(3), 1 if component else 0))
+        if luma or any(chroma):
+            value = 0 if rng.random() < 0.7 else min(int(rng.expovariate(1 / 2.5)) + 1, 40)
+            elements.append((QP_DELTA, 0, value))
+        share = CODED_SHARE[size]
+        if luma:
+            residual += residual_beats(rng, width, height, 0, share, hevc)
+        for component in chroma:
+            if component:
+                residual += residual_beats(rng, width // 2, height // 2, 1, share, hevc)
+    payload = [syntax_payload(elements[i:i + 12]) for i in range(0, len(elements), 12)]
+    payload += residual
+    dist_scale = DIST_PER_SAMPLE[size] * (1.0 if intra else 0.9)
+    dist = int(width * height * dist_scale * rng.uniform(0.5, 1.5))
+    return Candidate(0 if intra else (2 if skip else 1), dist, payload)
+
+
+def split_flag_elements(rng, kind):
+    if kind == QT:
+        return [(SPLIT_CU, rng.randrange(3), 1), (SPLIT_QT, rng.randrange(3), 1)]
+    vertical = 1 if kind in (BT_V, TT_V) else 0
+    binary = 1 if kind in (BT_H, BT_V) else 0
+    return [(SPLIT_CU, rng.randrange(3), 1), (SPLIT_QT, rng.randrange(3), 0),
+            (MTT_VERTICAL, rng.randrange(3), vertical), (MTT_BINARY, rng.randrange(4), binary)]
+
+
+def build_tree(rng, node, preset, hevc, split_flags=(), leaf_only=False):
+    width, height = 4 << node.lw, 4 << node.lh
+    leaves, splits = preset(width, height)
+    if leaf_only:
+        leaves, splits = True, []
+    if leaves:
+        for intra in (True, False):
+            node.items.append(make_candidate(rng, node, intra, split_flags, bool(splits), hevc))
+    for kind, child_leaf_only in splits:
+        children = split_children(node, kind)
+        flags = split_flag_elements(rng, kind)
+        for i, child in enumerate(children):
+            build_tree(rng, child, preset, hevc, flags if i == 0 else (), child_leaf_only)
+        node.items.append(Split(kind, children))
+    return node
+
+
+def reference_preset(width, height):
+    splits = []
+    if width == height and width > 8:
+        splits.append((QT, False))
+    if width == height and width in (32, 16):
+        splits += [(BT_H, True), (BT_V, True)]
+    return True, splits
+
+
+def small_preset(width, height):
+    splits = []
+    if width == height and width > 32:
+        splits.append((QT, False))
+    if width == height and width == 32:
+        splits += [(BT_H, True), (BT_V, True)]
+    return True, splits
+
+
+def chain_preset(width, height):
+    return True, ([(QT, False)] if width == height and width > 32 else [])
+
+
+def hevc_preset(width, height):
+    return width <= 64, ([(QT, False)] if width == height and width > 16 else [])
+
+
+def random_table(rng, hevc):
+    table = []
+    for _ in range(512):
+        top = rng.randrange(16) << 28
+        if hevc:
+            table.append(top | (rng.randrange(1 << 21) << 7) | (rng.randrange(2) << 6) | rng.randrange(63))
+        else:
+            q0 = rng.randrange(1024)
+            q1 = min(16383, max(0, 16 * q0 + rng.randrange(-512, 512)))
+            table.append(top | (rng.randrange(16) << 24) | (q1 << 10) | q0)
+    return table
+
+
+def make_ctu(rng, preset, lam, hevc=False):
+    root = Node(0, 0, 0, 5, 5)
+    build_tree(rng, root, preset, hevc)
+    attach(root)
+    return Ctu(root, lam)
+
+
+# directed cases
+
+def leaf(node, cls, dist, payload):
+    candidate = Candidate(cls, dist, payload)
+    node.items.append(candidate)
+    return candidate
+
+
+def big_group(level):
+    return [(level, n & 1) for n in range(16)]
+
+
+def corner_ctus(rng):
+    ctus = []
+
+    # same-context bins at distances 1, 2 and 3
+    root = Node(0, 0, 0, 5, 5)
+    distance_one = [syntax_payload([(CU_SKIP, 0, v & 1) for v in range(12)]),
+                    syntax_payload([(QP_DELTA, 0, 5 + v) for v in range(12)])]
+    distance_two = [syntax_payload([(SPLIT_CU, 0, v & 1) if v % 2 == 0 else (SPLIT_QT, 0, (v >> 1) & 1)
+                                    for v in range(12)])]
+    distance_three = [syntax_payload([[(SPLIT_CU, 1, v & 1), (SPLIT_QT, 1, 1), (MTT_VERTICAL, 1, 0)][v % 3]
+                                      for v in range(12)])]
+    bypass_between = [syntax_payload([(MERGE_IDX, 0, 4), (MERGE_IDX, 0, 5)] * 6)]
+    leaf(root, 0, 1000, distance_one + distance_two + distance_three + bypass_between)
+    residual = [residual_payload(0, 0, 0, 0, 0, [(1 + (n % 3), n & 1) for n in range(16)]),
+                residual_payload(0, 1, 0, 1, 0, [(2 if n % 2 else 0, 0) for n in range(16)]),
+                residual_payload(1, 0, 0, 0, 0, [(3, 1)] * 16)]
+    leaf(root, 1, 900, residual * 3)
+    ctus.append(Ctu(root, 7680))
+
+    # all-zero groups, escape codes and suffixes
+    root = Node(0, 0, 0, 5, 5)
+    zeros = [residual_payload(c, x, y, x & 1, y & 1, [(0, 0)] * 16)
+             for c in (0, 1) for x in range(8) for y in range(2)]
+    leaf(root, 0, 5000, zeros)
+    escapes = []
+    for level_set in ([4, 5, 6, 7, 8, 9, 12, 13], [20, 21, 40, 41, 100, 101, 4094, 4095],
+                      [4095] * 8, [17, 18, 19, 33, 34, 35, 66, 67]):
+        coefficients = [(level_set[n % 8], n & 1) for n in range(16)]
+        escapes.append(residual_payload(0, 3, 2, 1, 1, coefficients))
+        escapes.append(residual_payload(1, 7, 7, 0, 0, coefficients))
+    single = [[(0, 0)] * 16 for _ in range(4)]
+    for n, level in ((0, 4095), (15, 4095), (5, 9), (10, 6)):
+        single[n % 4][n] = (level, 1)
+    escapes += [residual_payload(0, 0, 0, 0, 0, s) for s in single]
+    suffixes = [syntax_payload([(QP_DELTA, 0, v) for v in (0, 4, 5, 6, 7, 20, 100, 16383, 1, 2, 3, 12)]),
+                syntax_payload([(MVD_MINUS2, 0, v) for v in (0, 1, 2, 3, 5, 6, 100, 1000, 8191, 16383, 13, 14)]),
+                syntax_payload([(MVD_GREATER, i % 2, i % 3) for i in range(12)]),
+                syntax_payload([(MPM_IDX, 0, v) for v in (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16383, 2)]),
+                syntax_payload([(CHROMA_MODE, 3, v) for v in (0, 1, 2, 3, 4, 5, 0, 4, 1, 9, 2, 3)]),
+                syntax_payload([(kind, 3, 1) for kind in range(12)]),
+                syntax_payload([])]
+    leaf(root, 1, 4000, escapes + suffixes)
+    ctus.append(Ctu(root, 7680))
+
+    # split that wins against a rate above 2^32
+    root = Node(0, 0, 0, 5, 5)
+    heavy = [residual_payload(0, i % 8, (i // 8) % 8, 1, 1, big_group(4095)) for i in range(360)]
+    leaf(root, 0, 0, heavy)
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        leaf(child, 1, 10000 + i,
+             [syntax_payload([(CU_SKIP, 0, 1), (MERGE_IDX, 0, i)])] +
+             [residual_payload(0, 0, 0, 0, 0, big_group(4095)) for _ in range(40)])
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, 256))
+
+    # sixteen open tags, one node below the chain
+    root = Node(0, 0, 0, 5, 5)
+    children = split_children(root, QT)
+    for child in children:
+        grandchildren = split_children(child, QT)
+        for region in grandchildren:
+            quarters = split_children(region, QT)
+            if region is grandchildren[0] and child is children[0]:
+                for quarter in quarters:
+                    if quarter is quarters[0]:
+                        for i in range(16):
+                            payload = [residual_payload(i & 1, j % 4, 0, 0, 0, [(j % 3, 0), (1, 1)] + [(0, 0)] * 14)
+                                       for j in range(6 + i % 3)]
+                            leaf(quarter, i % 3, 300 + 7 * i, payload)
+                    else:
+                        leaf(quarter, 0, 100, [syntax_payload([(CU_SKIP, 1, 0)])])
+                region.items.append(Split(QT, quarters))
+            else:
+                leaf(region, 1, 500, [syntax_payload([(CU_SKIP, 2, 1), (MERGE_IDX, 0, 1)])])
+        child.items.append(Split(QT, grandchildren))
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, 7680))
+
+    # nodes with no candidates
+    root = Node(0, 0, 0, 5, 5)
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        if i == 1:
+            continue
+        if i == 2:
+            grandchildren = split_children(child, BT_H)
+            leaf(grandchildren[0], 0, 2000, [syntax_payload([(CU_SKIP, 0, 0), (Y_CODED, 0, 0)])])
+            child.items.append(Split(BT_H, grandchildren))
+            continue
+        leaf(child, 1, 3000 + i, [syntax_payload([(CU_SKIP, 0, 1), (MERGE_IDX, 0, 0)])])
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, 7680))
+
+    # depth-0 node with nothing coded
+    ctus.append(Ctu(Node(0, 0, 0, 5, 5), 7680))
+
+    # the chain after an empty CTU
+    root = Node(0, 0, 0, 5, 5)
+    leaf(root, 0, 100, [syntax_payload([(CU_SKIP, 0, 0)] * 12)])
+    ctus.append(Ctu(root, 7680))
+
+    for ctu in ctus:
+        attach(ctu.root)
+    return ctus
+
+
+def protocol_ctus(rng):
+    ctus = []
+    tiny = lambda i: [syntax_payload([(CU_SKIP, i % 3, i & 1), (MERGE_IDX, 0, i % 6)])]
+
+    # saves that a restore of the same table follows at once, and table reuse
+    root = Node(0, 0, 0, 5, 5)
+    leaf(root, 0, 900000, tiny(0))
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        leaf(child, 1, 200000 + i, tiny(i))
+        grandchildren = split_children(child, QT)
+        for j, region in enumerate(grandchildren):
+            for k in range(3):
+                leaf(region, k % 3, 40000 + 13 * j + k, tiny(j + k))
+        child.items.append(Split(QT, grandchildren))
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, 7680))
+
+    # restores of one table joining a pass at different times
+    root = Node(0, 0, 0, 5, 5)
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        grandchildren = split_children(child, QT)
+        for j, region in enumerate(grandchildren):
+            leaf(region, 0, 30000 + j, tiny(j))
+            for kind in (BT_H, BT_V):
+                halves = split_children(region, kind)
+                for h, half in enumerate(halves):
+                    length = 1 + (h + j + i) % 4
+                    leaf(half, 1, 14000 + h, [residual_payload(0, 0, 0, 0, 0, [(1, 0)] * 16)] * length)
+                region.items.append(Split(kind, halves))
+        child.items.append(Split(QT, grandchildren))
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, 7680))
+
+    # sixteen open candidates at depths 0 to 2
+    root = Node(0, 0, 0, 5, 5)
+    for i in range(8):
+        leaf(root, i % 3, 500000 + i, [residual_payload(0, i % 8, 0, 0, 0, [(1, 0)] * 16)] * 4)
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        count = 8 if i == 0 else 2
+        for k in range(count):
+            leaf(child, k % 3, 100000 + k, [residual_payload(1, k % 8, 0, 0, 0, [(2, 1)] * 16)] * 3)
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, 7680))
+
+    for ctu in ctus:
+        attach(ctu.root)
+    return ctus
+
+
+# cases
+
+def write_hex(path, words, digits):
+    with open(path, 'w') as handle:
+        for word in words:
+            handle.write('%0*x\n' % (digits, word))
+
+
+def write_case(folder, name, ctus, table, hevc, max_open=16, seed=None):
+    beats = serialize(ctus, max_open, seed)
+    records, _ = evaluate_ctus(ctus, table, hevc)
+    lambdas = [ctu.lam for ctu in ctus] + [0] * (16 - len(ctus))
+    meta = [len(beats), len(records), 1 if hevc else 0, len(ctus)] + lambdas
+    write_hex(os.path.join(folder, name + '.beats.hex'), beats, 64)
+    write_hex(os.path.join(folder, name + '.records.hex'), records, 16)
+    write_hex(os.path.join(folder, name + '.table.hex'), table, 8)
+    write_hex(os.path.join(folder, name + '.meta.hex'), meta, 8)
+    return beats, records
+
+
+def generate(folder, seed, max_open):
+    os.makedirs(folder, exist_ok=True)
+    summary = []
+
+    rng = random.Random(seed)
+    table = random_table(rng, False)
+    ctus = [make_ctu(rng, reference_preset, 7680)]
+    beats, records = write_case(folder, 'reference', ctus, table, False, max_open)
+    summary.append(('reference', ctus, beats, records))
+
+    rng = random.Random(seed + 1)
+    hevc_table = random_table(rng, True)
+    ctus = [make_ctu(rng, hevc_preset, 5120, True)]
+    beats, records = write_case(folder, 'hevc', ctus, hevc_table, True, max_open)
+    summary.append(('hevc', ctus, beats, records))
+
+    rng = random.Random(seed + 2)
+    ctus = [make_ctu(rng, small_preset, 7680)]
+    beats, records = write_case(folder, 'small', ctus, table, False, max_open)
+    summary.append(('small', ctus, beats, records))
+
+    rng = random.Random(seed + 3)
+    ctus = [make_ctu(rng, chain_preset, lam) for lam in (7680, 2560, 12800)]
+    beats, records = write_case(folder, 'sequence', ctus, table, False, max_open, seed=seed + 3)
+    summary.append(('sequence', ctus, beats, records))
+
+    rng = random.Random(seed + 4)
+    ctus = [make_ctu(rng, chain_preset, lam) for lam in (7680, 1280)]
+    beats, records = write_case(folder, 'lambda', ctus, table, False, max_open)
+    summary.append(('lambda', ctus, beats, records))
+
+    rng = random.Random(seed + 5)
+    ctus = corner_ctus(rng)
+    beats, records = write_case(folder, 'corners', ctus, table, False, max_open)
+    summary.append(('corners', ctus, beats, records))
+
+    rng = random.Random(seed + 6)
+    ctus = protocol_ctus(rng)
+    beats, records = write_case(folder, 'protocol', ctus, table, False, max_open)
+    summary.append(('protocol', ctus, beats, records))
+
+    for name, ctus, beats, records in summary:
+        rate_max = max(c.rate for ctu in ctus for c in ctu.root.candidates())
+        print('%-10s ctus %d beats %6d records %4d candidates %5d max rate %d' % (
+            name, len(ctus), len(beats), len(records),
+            sum(1 for ctu in ctus for _ in ctu.root.candidates()), rate_max))
+
+
+# throughput bounds
+
+def chain_elements(node, entry_key, elements, key_counter):
+    """Map each candidate to the key of its entry table; return the node's best-table key."""
+    for item in node.items:
+        if isinstance(item, Candidate):
+            elements.setdefault(entry_key, []).append(item)
+            continue
+        previous = None
+        for i, child in enumerate(item.children):
+            if child.depth <= CHAIN_DEPTH and i > 0:
+                key_counter[0] += 1
+                child_key = key_counter[0]
+            else:
+                child_key = entry_key
+            chain_elements(child, child_key, elements, key_counter)
+
+
+def bounds(ctu, slots):
+    slot_count = LANES * slots
+    candidates = list(ctu.root.candidates())
+    cycles = sum(c.cycles for c in candidates)
+    bins_bound = cycles / slot_count
+    occupancy_bound = (cycles + RESTORE_CYCLES * len(candidates)) / slot_count
+    early_bound = sum(max(RESTORE_CYCLES, c.cycles) for c in candidates) / slot_count
+
+    elements = {}
+    chain_elements(ctu.root, 0, elements, [0])
+    restores = sum(math.ceil(len(members) / slots) for members in elements.values())
+    saves = sum(1 for c in candidates if c.node.depth <= CHAIN_DEPTH)
+    link_bound = max(restores, saves) / LANES * MOVE_CYCLES
+
+    keys = sorted(elements)
+    chain = sum(RESTORE_CYCLES + max(c.cycles for c in elements[key]) for key in keys)
+    chain += SAVE_CYCLES * (len(keys) - 1)
+
+    # regions follow one another, so each waits for the larger of its longest candidate and its slot load
+    combined = {}
+    for name, occupancy in (('combined', lambda c: c.cycles + RESTORE_CYCLES),
+                            ('combined_early', lambda c: max(c.cycles, RESTORE_CYCLES))):
+        total = SAVE_CYCLES * (len(keys) - 1)
+        for key in keys:
+            members = elements[key]
+            load = sum(occupancy(c) for c in members) / slot_count
+            total += RESTORE_CYCLES + max(max(c.cycles for c in members), load)
+        combined[name] = total
+    return {
+        'candidates': len(candidates),
+        'context_bins': sum(c.context_bins for c in candidates),
+        'bypass_bins': sum(c.bypass_bins for c in candidates),
+        'slot_cycles': cycles,
+        'bins': bins_bound,
+        'occupancy': occupancy_bound,
+        'early': early_bound,
+        'restores': restores,
+        'saves': saves,
+        'links': link_bound,
+        'hops': len(keys) - 1,
+        'chain': chain,
+        'combined': combined['combined'],
+        'combined_early': combined['combined_early'],
+    }
+
+
+def print_bounds(seed):
+    rng = random.Random(seed)
+    table = random_table(rng, False)
+    ctu = make_ctu(rng, reference_preset, 7680)
+    serialize([ctu])
+    records, _ = evaluate_ctus([ctu], table, False)
+    nodes = len(records)
+    candidates = list(ctu.root.candidates())
+    beats = sum(len(c.payload) for c in candidates)
+    print('nodes %d candidates %d payload beats %d' % (nodes, len(candidates), beats))
+    by_size = {}
+    for c in candidates:
+        key = '%dx%d' % (4 << c.node.lw, 4 << c.node.lh)
+        entry = by_size.setdefault(key, [0, 0, 0])
+        entry[0] += 1
+        entry[1] += c.context_bins
+        entry[2] += c.cycles
+    for key in sorted(by_size, key=lambda k: -int(k.split('x')[0]) * int(k.split('x')[1])):
+        count, bins, cycles = by_size[key]
+        print('  %-7s candidates %4d context bins %7d mean %6.1f' % (key, count, bins, bins / count))
+    for slots in (2, 3, 4, 5):
+        b = bounds(ctu, slots)
+        print('SLOTS %d: bins %d cycles, bins and restores %d (early issue %d), links %d '
+              '(%d restores, %d saves), chain %d (%d hops), combined %d (early issue %d)' % (
+                  slots, round(b['bins']), round(b['occupancy']), round(b['early']), round(b['links']),
+                  b['restores'], b['saves'], round(b['chain']), b['hops'], round(b['combined']),
+                  round(b['combined_early'])))
+    b = bounds(ctu, 4)
+    print('context bins %d bypass bins %d slot cycles %d' % (b['context_bins'], b['bypass_bins'], b['slot_cycles']))
+    groups = [p for c in candidates for p in c.payload if (p >> 248) & 1]
+    coded = sum(1 for p in groups if p & ((1 << 208) - 1))
+    print('residual beats %d, coded %d (%.1f%%)' % (len(groups), coded, 100.0 * coded / max(len(groups), 1)))
+    wins = {}
+    for r in records:
+        wins[(r >> 40) & 7] = wins.get((r >> 40) & 7, 0) + 1
+    print('choices', sorted(wins.items()))
+
+
+# self-check of the cost tables and coder
+
+def self_check():
+    failures = []
+    if VVC_COST[0] != 9 * 32768:
+        failures.append('vvc_cost[0] %d' % VVC_COST[0])
+    if VVC_COST[128] != round_nearest(-math.log2(128.5 / 256) * 32768):
+        failures.append('vvc_cost[128]')
+    if HEVC_LPS[0] != 32768 or HEVC_MPS[0] != 32768:
+        failures.append('hevc cost at state 0')
+    if exp_golomb_bins(0, 0) != 1 or exp_golomb_bins(1, 0) != 3 or exp_golomb_bins(3, 0) != 5:
+        failures.append('EG0 length')
+    if exp_golomb_bins(0, 1) != 2 or exp_golomb_bins(2, 1) != 4:
+        failures.append('EG1 length')
+    coder = Coder([0] * 512, True)
+    coder.bin(0, 1)
+    if coder.table[0] != 0x40 or coder.rate != HEVC_LPS[0]:
+        failures.append('hevc mps flip at state 0')
+    coder = Coder([(5 << 24) | (8192 << 10) | 512] * 512, False)
+    coder.bin(7, 1)
+    if coder.table[7] & 0x3FF != 512 - (512 >> 3) + (1023 >> 3):
+        failures.append('vvc q0 update')
+    if coder.rate != VVC_COST[(16 * 512 + 8192) >> 7]:
+        failures.append('vvc cost')
+    for failure in failures:
+        print('FAIL ' + failure)
+    print('self-check %s' % ('FAIL' if failures else 'PASS'))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest='command', required=True)
+    cases = sub.add_parser('cases', help='write the test cases')
+    cases.add_argument('--out', default='tests/cases')
+    cases.add_argument('--seed', type=int, default=2026)
+    cases.add_argument('--open', type=int, default=16, help='open candidates at most, 4 x SLOTS')
+    throughput = sub.add_parser('bounds', help='print the throughput bounds of the reference CTU')
+    throughput.add_argument('--seed', type=int, default=2026)
+    tables = sub.add_parser('tables', help='print the cost tables')
+    sub.add_parser('check', help='check the cost tables and the coder')
+    args = parser.parse_args()
+    if args.command == 'cases':
+        generate(args.out, args.seed, args.open)
+    elif args.command == 'bounds':
+        print_bounds(args.seed)
+    elif args.command == 'tables':
+        print('vvc_cost', VVC_COST)
+        print('hevc_lps', HEVC_LPS)
+        print('hevc_mps', HEVC_MPS)
+    else:
+        return self_check()
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
