@@ -1,0 +1,348 @@
+module slot_bin (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         beat_valid,
+    output wire         beat_ready,
+    input  wire [249:0] beat_data,
+    input  wire         issue_enable,
+    output wire         pending,
+    output wire         last_issued,
+    output reg          bin_valid,
+    output reg  [8:0]   bin_ctx,
+    output reg          bin_value,
+    output reg  [9:0]   bypass_count,
+    output wire         bypass_busy
+);
+
+    localparam ITEMS = 17;
+
+    // beat buffer, two entries, head first
+    reg  [249:0] head;
+    reg  [249:0] tail;
+    reg  [1:0]   fill;
+    wire         load;
+    wire         push = beat_valid & beat_ready;
+    wire         head_valid = (fill != 2'd0);
+
+    assign beat_ready = ~fill[1];
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            fill <= 2'd0;
+        else if (push && !load)
+            fill <= fill + 2'd1;
+        else if (load && !push)
+            fill <= fill - 2'd1;
+    end
+
+    always @(posedge clk) begin
+        if (push && (fill == 2'd0 || (fill == 2'd1 && load)))
+            head <= beat_data;
+        else if (load && fill == 2'd2)
+            head <= tail;
+        if (push && fill == 2'd1 && !load)
+            tail <= beat_data;
+    end
+
+    // beat fields
+    wire         head_last = head[249];
+    wire         head_residual = head[248];
+    wire [3:0]   element_count = head[247:244];
+    wire [191:0] levels;
+    wire [47:0]  elem_kind;
+    wire [23:0]  elem_inc;
+
+    genvar j;
+
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : g_levels
+            assign levels[12*j +: 12] = head[13*j +: 12];
+        end
+        for (j = 0; j < 12; j = j + 1) begin : g_elements
+            assign elem_kind[4*j +: 4] = head[20*j+16 +: 4];
+            assign elem_inc[2*j +: 2] = head[20*j+14 +: 2];
+        end
+    endgenerate
+
+    wire [35:0] elem_cmax;
+    wire [35:0] elem_ctxbin;
+    wire [23:0] elem_suffix;
+    wire [71:0] elem_ctx_first;
+    wire [71:0] elem_ctx_rest;
+    wire [5:0]  flag_ctx;
+    wire [79:0] sig_ctx;
+    wire [79:0] gt1_ctx;
+    wire [31:0] rice;
+
+    slot_ctxsel u_ctxsel (
+        .elem_kind      (elem_kind),
+        .elem_inc       (elem_inc),
+        .chroma         (head[247]),
+        .group_x        (head[246:244]),
+        .group_y        (head[243:241]),
+        .right_coded    (head[240]),
+        .below_coded    (head[239]),
+        .levels         (levels),
+        .elem_cmax      (elem_cmax),
+        .elem_ctxbin    (elem_ctxbin),
+        .elem_suffix    (elem_suffix),
+        .elem_ctx_first (elem_ctx_first),
+        .elem_ctx_rest  (elem_ctx_rest),
+        .flag_ctx       (flag_ctx),
+        .sig_ctx        (sig_ctx),
+        .gt1_ctx        (gt1_ctx),
+        .rice           (rice)
+    );
+
+    wire group_coded = |levels;
+
+    // item list of the head beat: cu element j, or coefficient 16 - j after the group flag
+    wire [ITEMS-1:0]    next_mask;
+    wire [ITEMS*6-1:0]  next_first;
+    wire [ITEMS*6-1:0]  next_rest;
+    wire [ITEMS*3-1:0]  next_last;
+    wire [ITEMS*5-1:0]  next_values;
+    wire [ITEMS*19-1:0] next_info;
+
+    generate
+        for (j = 0; j < ITEMS; j = j + 1) begin : g_item
+            wire        cu_mask;
+            wire [5:0]  cu_first;
+            wire [5:0]  cu_rest;
+            wire [2:0]  cu_last;
+            wire [4:0]  cu_values;
+            wire [18:0] cu_info;
+            wire        res_mask;
+            wire [5:0]  res_first;
+            wire [5:0]  res_rest;
+            wire [2:0]  res_last;
+            wire [4:0]  res_values;
+            wire [18:0] res_info;
+
+            if (j < 12) begin : g_cu
+                wire [13:0] value = head[20*j +: 14];
+                wire [2:0]  cmax = elem_cmax[3*j +: 3];
+                wire [2:0]  ctxbin = elem_ctxbin[3*j +: 3];
+                localparam [3:0] INDEX = j;
+                wire        present = (element_count > INDEX);
+                wire        capped = (value >= {11'd0, cmax});
+                wire [2:0]  clipped = capped ? cmax : value[2:0];
+                wire [2:0]  unary_length = capped ? cmax : value[2:0] + 3'd1;
+                wire [2:0]  coded = (ctxbin < unary_length) ? ctxbin : unary_length;
+                wire [2:0]  unary_bypass = unary_length - coded;
+                wire [1:0]  suffix = capped ? elem_suffix[2*j +: 2] : 2'd0;
+                assign cu_mask = present & (coded != 3'd0);
+                assign cu_first = elem_ctx_first[6*j +: 6];
+                assign cu_rest = elem_ctx_rest[6*j +: 6];
+                assign cu_last = coded - 3'd1;
+                assign cu_values = {clipped > 3'd4, clipped > 3'd3, clipped > 3'd2, clipped > 3'd1, clipped > 3'd0};
+                assign cu_info = present ? {suffix, unary_bypass, value} : 19'd0;
+            end else begin : g_no_cu
+                assign cu_mask = 1'b0;
+                assign cu_first = 6'd0;
+                assign cu_rest = 6'd0;
+                assign cu_last = 3'd0;
+                assign cu_values = 5'd0;
+                assign cu_info = 19'd0;
+            end
+
+            if (j == 0) begin : g_flag
+                assign res_mask = 1'b1;
+                assign res_first = flag_ctx;
+                assign res_rest = 6'd0;
+                assign res_last = 3'd0;
+                assign res_values = {4'd0, group_coded};
+                assign res_info = 19'd0;
+            end else begin : g_coef
+                wire [11:0] level = levels[12*(16-j) +: 12];
+                wire        above0 = |level;
+                wire        above1 = |level[11:1];
+                wire        above3 = |level[11:2];
+                wire [10:0] remainder = level[11:1] - 11'd2;
+                assign res_mask = group_coded;
+                assign res_first = {1'b0, sig_ctx[5*(16-j) +: 5]};
+                assign res_rest = {1'b0, gt1_ctx[5*(16-j) +: 5]};
+                assign res_last = above1 ? 3'd3 : {2'd0, above0};
+                assign res_values = {1'b0, above3, level[0], above1, above0};
+                assign res_info = {rice[2*(16-j) +: 2], 6'd0, remainder};
+            end
+
+            assign next_mask[j] = head_residual ? res_mask : cu_mask;
+            assign next_first[6*j +: 6] = head_residual ? res_first : cu_first;
+            assign next_rest[6*j +: 6] = head_residual ? res_rest : cu_rest;
+            assign next_last[3*j +: 3] = head_residual ? res_last : cu_last;
+            assign next_values[5*j +: 5] = head_residual ? res_values : cu_values;
+            assign next_info[19*j +: 19] = head_residual ? res_info : cu_info;
+        end
+    endgenerate
+
+    // beat being issued
+    reg                 issue_valid;
+    reg                 issue_residual;
+    reg                 issue_last;
+    reg                 issue_first;
+    reg  [ITEMS-1:0]    remaining;
+    reg  [2:0]          bin_index;
+    reg  [ITEMS*6-1:0]  item_first;
+    reg  [ITEMS*6-1:0]  item_rest;
+    reg  [ITEMS*3-1:0]  item_last;
+    reg  [ITEMS*5-1:0]  item_values;
+    reg  [ITEMS*19-1:0] item_info;
+
+    wire [ITEMS-1:0] current = remaining & (~remaining + 1'b1);
+    wire [ITEMS-1:0] later = remaining & ~current;
+
+    reg  [5:0] select_first;
+    reg  [5:0] select_rest;
+    reg  [2:0] select_last;
+    reg  [4:0] select_values;
+    integer    k;
+
+    always @(*) begin
+        select_first = 6'd0;
+        select_rest = 6'd0;
+        select_last = 3'd0;
+        select_values = 5'd0;
+        for (k = 0; k < ITEMS; k = k + 1) begin
+            select_first = select_first | ({6{current[k]}} & item_first[6*k +: 6]);
+            select_rest = select_rest | ({6{current[k]}} & item_rest[6*k +: 6]);
+            select_last = select_last | ({3{current[k]}} & item_last[3*k +: 3]);
+            select_values = select_values | ({5{current[k]}} & item_values[5*k +: 5]);
+        end
+    end
+
+    wire issue = issue_valid & issue_enable;
+    wire has_bins = |remaining;
+    wire item_done = (bin_index == select_last);
+    wire beat_done = issue & (~has_bins | (item_done & ~|later));
+
+    assign load = head_valid & (~issue_valid | beat_done);
+    assign last_issued = beat_done & issue_last;
+    assign pending = head_valid | issue_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            issue_valid <= 1'b0;
+        else if (load)
+            issue_valid <= 1'b1;
+        else if (beat_done)
+            issue_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            issue_residual <= head_residual;
+            issue_last <= head_last;
+            issue_first <= 1'b1;
+            remaining <= next_mask;
+            bin_index <= 3'd0;
+            item_first <= next_first;
+            item_rest <= next_rest;
+            item_last <= next_last;
+            item_values <= next_values;
+            item_info <= next_info;
+        end else if (issue) begin
+            issue_first <= 1'b0;
+            if (item_done) begin
+                remaining <= later;
+                bin_index <= 3'd0;
+            end else begin
+                bin_index <= bin_index + 3'd1;
+            end
+        end
+    end
+
+    // context index and bin value
+    wire [8:0] residual_ctx = (bin_index == 3'd0) ? {3'b010, select_first} : {2'b01, bin_index[1:0], select_rest[4:0]};
+    wire [8:0] syntax_ctx = {3'b000, (bin_index == 3'd0) ? select_first : select_rest};
+    wire       select_value = |(select_values & (5'd1 << bin_index));
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            bin_valid <= 1'b0;
+        else
+            bin_valid <= issue & has_bins;
+    end
+
+    always @(posedge clk) begin
+        bin_ctx <= issue_residual ? residual_ctx : syntax_ctx;
+        bin_value <= select_value;
+    end
+
+    // bypass bins of each item
+    wire [ITEMS*6-1:0] item_bypass;
+
+    generate
+        for (j = 0; j < ITEMS; j = j + 1) begin : g_bypass
+            wire [18:0] info = item_info[19*j +: 19];
+            wire [1:0]  code = info[18:17];
+            wire [2:0]  unary = info[16:14];
+            wire [13:0] value = info[13:0];
+            wire [10:0] quotient = info[10:0] >> info[18:17];
+            reg  [3:0]  eg0_order;
+            reg  [3:0]  eg1_order;
+            reg  [3:0]  rice_order;
+            integer     m;
+
+            // exp-golomb prefix lengths as threshold counts
+            always @(*) begin
+                eg0_order = 4'd0;
+                eg1_order = 4'd0;
+                rice_order = 4'd0;
+                for (m = 1; m < 15; m = m + 1) begin
+                    eg0_order = eg0_order + {3'd0, ({1'b0, value} >= (15'd1 << m) + 15'd4)};
+                    eg1_order = eg1_order + {3'd0, ({1'b0, value} >= (15'd1 << m) - 15'd2)};
+                end
+                for (m = 1; m < 11; m = m + 1) begin
+                    rice_order = rice_order + {3'd0, ({1'b0, quotient} >= (12'd1 << m) + 12'd3)};
+                end
+            end
+
+            wire [5:0] syntax_suffix = (code == 2'd1) ? {1'b0, eg0_order, 1'b1} : (code == 2'd2) ? {1'b0, eg1_order, 1'b0} : 6'd0;
+            wire [5:0] syntax_bypass = syntax_suffix + {3'd0, unary};
+
+            // the group flag has no bypass bins, a coefficient has its remainder and sign
+            if (j == 0) begin : g_flag
+                assign item_bypass[6*j +: 6] = issue_residual ? 6'd0 : syntax_bypass;
+            end else begin : g_coef
+                wire       above0 = item_values[5*j];
+                wire       above3 = item_values[5*j+3];
+                wire [5:0] escape = (quotient < 11'd5) ? {3'd0, quotient[2:0]} + 6'd1 : {1'b0, rice_order, 1'b0} + 6'd5;
+                wire [5:0] remainder_bypass = above3 ? escape + {4'd0, code} : 6'd0;
+                assign item_bypass[6*j +: 6] = issue_residual ? remainder_bypass + {5'd0, above0} : syntax_bypass;
+            end
+        end
+    endgenerate
+
+    reg [ITEMS*6-1:0] bypass_length;
+    reg               bypass_length_valid;
+    reg               bypass_count_valid;
+    reg [9:0]         bypass_sum;
+    integer           l;
+
+    always @(*) begin
+        bypass_sum = 10'd0;
+        for (l = 0; l < ITEMS; l = l + 1) begin
+            bypass_sum = bypass_sum + {4'd0, bypass_length[6*l +: 6]};
+        end
+    end
+
+    always @(posedge clk) begin
+        bypass_length <= item_bypass;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bypass_length_valid <= 1'b0;
+            bypass_count_valid <= 1'b0;
+            bypass_count <= 10'd0;
+        end else begin
+            bypass_length_valid <= issue & issue_first;
+            bypass_count_valid <= bypass_length_valid;
+            bypass_count <= bypass_length_valid ? bypass_sum : 10'd0;
+        end
+    end
+
+    assign bypass_busy = bypass_length_valid | bypass_count_valid;
+
+endmodule
