@@ -194,7 +194,7 @@ module ctx_lane #(
         end
     end
 
-    // age order, so results leave in the order in which they happen
+    // age order of the pending results
     reg  [SOURCES-1:0]         seen;
     reg  [SOURCES*SOURCES-1:0] older;
     wire [SOURCES-1:0]         arrive = pending & ~seen;

@@ -264,7 +264,7 @@ module lane_xfer #(
             save_table <= save_queue_destination[save_head];
     end
 
-    // read data leaves the macro unregistered, so it gets a stage before the port
+    // the macro output is unregistered in the slot, so the read word is staged once before the port register
     reg [127:0] read_word;
 
     always @* begin
@@ -298,7 +298,7 @@ module lane_xfer #(
         save_data <= stage_data;
     end
 
-    // a save holds its slot from the slot's first idle cycle to the last read, so no bin runs on a table being read
+    // a save holds its slot from the first idle cycle to the last read, to keep bins off a table that is being read
     wire [SLOTS-1:0] save_lock_next = (save_lock | (save_unread & ~slot_busy)) & ~save_last_read_mask;
 
     always @(posedge clk) begin
