@@ -207,6 +207,8 @@ Partition ports
 ---------------
 
 Every output of a partition is driven by a register and every input other than the clock is captured by a register.
+The scan pins and ``test_mode`` are the exceptions: ``scan_en`` and ``scan_in`` go to the scan flops and ``test_mode`` to the clock gates without a register.
+A ready input steers only the load of the register that drives its valid, because that valid must fall or change in the cycle after a transfer.
 ``SLOTS`` is the lane's slot count, and slot numbers are 0 to ``SLOTS`` - 1.
 
 .. table:: ``ctx_lane`` ports
@@ -295,9 +297,24 @@ A slot takes its commands in order:
 5. ``SAVE`` (optional) copies the slot's table into a table of the store, and the slot is then free.
 
 ``RESTORE`` may name a slot only after that slot's rate result, and after its ``SAVE`` command if it gets one.
-A slot buffers two payload beats. When the slot named by a word cannot take it, ``disp_ready`` is held low and the words behind it wait.
+A slot buffers two payload beats, and the lane holds one more beat and queues four dispatch words.
+When the slot named by a word cannot take it, the word and the words behind it wait, and ``disp_ready`` falls once the word queue is full.
+``RESTORE`` and ``SAVE`` commands go to queues of four entries each, beside the restore and the save in progress, so a command that waits for a link does not hold up the words behind it.
+A command that finds its queue full waits like a blocked beat.
 
-Results on ``res_`` leave in the order in which they happen; between slots that finish in the same cycle the lower slot goes first.
+A slot codes no bin from the taking of a ``RESTORE`` that names it until the restore has written word 127.
+Once a slot is idle, it also codes no bin from the taking of its ``SAVE`` until the save has read word 127.
+A ``START`` and its beats may therefore follow a ``SAVE`` into the same slot at once.
+
+A word with any other ``op`` is taken and ignored.
+So is a ``RESTORE`` whose mask names no slot of the lane, and a ``SAVE``, ``START`` or ``BEAT`` that names a slot that the lane does not have.
+The four data words of such a ``BEAT`` are taken and dropped.
+
+Results on ``res_`` leave in the order in which they happen.
+A rate happens when its slot offers it, a ``restored`` result when the restore writes word 127 into the slot, and a ``saved`` result when the last save beat leaves the lane.
+Results that happen in the same cycle leave lower slot first, and for one slot in the order rate, ``restored``, ``saved``.
+``res_tag`` and ``res_rate`` are 0 in ``restored`` and ``saved`` results.
+A restore or a save does not begin while a result of its kind for one of its slots still waits for the port, so a held ``res_ready`` can delay the links but loses no result.
 A ``RESTORE`` with several slots in its mask loads them together from one pass of the store and returns one ``restored`` result for each slot.
 
 Save and restore links
