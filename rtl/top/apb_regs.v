@@ -1,0 +1,247 @@
+module apb_regs (
+    input  wire        pclk,
+    input  wire        apb_rst_n,
+    input  wire        core_reset_pclk,
+
+    input  wire        apb_psel,
+    input  wire        apb_penable,
+    input  wire        apb_pwrite,
+    input  wire [11:0] apb_paddr,
+    input  wire [31:0] apb_pwdata,
+    output reg  [31:0] apb_prdata,
+    output reg         apb_pready,
+    output reg         apb_pslverr,
+
+    input  wire        clk,
+    input  wire        core_rst_n,
+    output reg         enable,
+    output reg         hevc,
+    output reg  [23:0] lambda,
+    input  wire        busy,
+    input  wire        ctu_done,
+    input  wire [17:0] ctu_cycles,
+    input  wire [15:0] ctu_count,
+    input  wire [3:0]  init_target,
+    output reg         init_valid,
+    output reg  [3:0]  init_table,
+    output reg  [8:0]  init_entry,
+    output reg  [31:0] init_data
+);
+
+    localparam REG_CTRL       = 3'd0;
+    localparam REG_STATUS     = 3'd1;
+    localparam REG_LAMBDA     = 3'd2;
+    localparam REG_CTU_CYCLES = 3'd3;
+    localparam REG_INIT_INDEX = 3'd4;
+    localparam REG_INIT_DATA  = 3'd5;
+    localparam REG_CTU_COUNT  = 3'd6;
+
+    localparam STATE_IDLE    = 2'd0;
+    localparam STATE_REQUEST = 2'd1;
+    localparam STATE_DRAIN   = 2'd2;
+
+    // pclk side
+    reg  [1:0]  state;
+    reg         request;
+    reg  [2:0]  request_reg;
+    reg         request_write;
+    reg  [31:0] request_data;
+    reg         done_sticky;
+    reg         done_seen;
+    reg  [1:0]  settle;
+
+    wire        acknowledge_pclk;
+    wire        busy_pclk;
+    wire        done_toggle_pclk;
+
+    // core side
+    wire        request_core;
+    reg         acknowledge;
+    reg  [31:0] read_core;
+    reg         error_core;
+    reg         done_toggle;
+    reg  [8:0]  init_index;
+
+    // address decode
+    wire [2:0]  address_reg = apb_paddr[4:2];
+    wire        address_ok = (apb_paddr[11:5] == 7'd0) && (apb_paddr[1:0] == 2'd0) && (address_reg != 3'd7);
+    wire        is_status = (address_reg == REG_STATUS);
+
+    wire        start = apb_psel && !apb_pready && (state != STATE_REQUEST);
+    wire        start_local = start && (!address_ok || is_status || core_reset_pclk);
+    wire        start_core = start && !start_local && (state == STATE_IDLE) && !acknowledge_pclk;
+    wire        finish = apb_psel && apb_penable && apb_pready;
+
+    wire [31:0] status_word = {28'd0, core_reset_pclk, 1'b0, done_sticky, busy_pclk};
+
+    always @(posedge pclk) begin
+        if (!apb_rst_n) begin
+            state <= STATE_IDLE;
+            request <= 1'b0;
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+        end else begin
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+            case (state)
+                STATE_IDLE: begin
+                    if (start_core) begin
+                        state <= STATE_REQUEST;
+                        request <= 1'b1;
+                    end
+                end
+
+                STATE_REQUEST: begin
+                    // a core reset drops the access; the acknowledge then falls with the core
+                    if (core_reset_pclk || acknowledge_pclk) begin
+                        state <= STATE_DRAIN;
+                        request <= 1'b0;
+                        apb_pready <= 1'b1;
+                        apb_pslverr <= core_reset_pclk || error_core;
+                    end
+                end
+
+                default: begin
+                    if (!acknowledge_pclk) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+            if (start_local) begin
+                apb_pready <= 1'b1;
+                apb_pslverr <= !address_ok || !is_status;
+            end
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (start_core) begin
+            request_reg <= address_reg;
+            request_write <= apb_pwrite;
+            request_data <= apb_pwdata;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (start_local) begin
+            apb_prdata <= (address_ok && is_status) ? status_word : 32'd0;
+        end else if (state == STATE_REQUEST && acknowledge_pclk && !core_reset_pclk) begin
+            apb_prdata <= read_core;
+        end
+    end
+
+    // status, ctu_done set by a toggle from the core; a set wins over a clear
+    always @(posedge pclk) begin
+        if (!apb_rst_n) begin
+            done_sticky <= 1'b0;
+            done_seen <= 1'b0;
+            settle <= 2'd3;
+        end else begin
+            done_seen <= done_toggle_pclk;
+            if (core_reset_pclk) begin
+                settle <= 2'd3;
+            end else if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+            if (settle == 2'd0 && done_toggle_pclk != done_seen) begin
+                done_sticky <= 1'b1;
+            end else if (finish && apb_pwrite && address_ok && is_status && apb_pwdata[1]) begin
+                done_sticky <= 1'b0;
+            end
+        end
+    end
+
+    ctx_sync2 u_sync_acknowledge (
+        .clk      (pclk),
+        .reset_n  (apb_rst_n),
+        .data_in  (acknowledge),
+        .data_out (acknowledge_pclk)
+    );
+
+    ctx_sync2 u_sync_busy (
+        .clk      (pclk),
+        .reset_n  (apb_rst_n),
+        .data_in  (busy),
+        .data_out (busy_pclk)
+    );
+
+    ctx_sync2 u_sync_done (
+        .clk      (pclk),
+        .reset_n  (apb_rst_n),
+        .data_in  (done_toggle),
+        .data_out (done_toggle_pclk)
+    );
+
+    ctx_sync2 u_sync_request (
+        .clk      (clk),
+        .reset_n  (core_rst_n),
+        .data_in  (request),
+        .data_out (request_core)
+    );
+
+    // core side of the handshake; request fields are stable while request is high
+    wire access = request_core && !acknowledge;
+    wire write_ctrl = access && request_write && (request_reg == REG_CTRL);
+    wire write_init = access && request_write && (request_reg == REG_INIT_DATA);
+    wire refuse_ctrl = busy && (request_data[1] != hevc);
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            acknowledge <= 1'b0;
+            error_core <= 1'b0;
+            enable <= 1'b0;
+            hevc <= 1'b0;
+            lambda <= 24'd0;
+            init_index <= 9'd0;
+            init_valid <= 1'b0;
+            done_toggle <= 1'b0;
+        end else begin
+            init_valid <= 1'b0;
+            if (ctu_done) begin
+                done_toggle <= !done_toggle;
+            end
+            if (access) begin
+                acknowledge <= 1'b1;
+                error_core <= (write_ctrl && refuse_ctrl) || (write_init && busy);
+            end else if (!request_core) begin
+                acknowledge <= 1'b0;
+            end
+            if (write_ctrl && !refuse_ctrl) begin
+                enable <= request_data[0];
+                hevc <= request_data[1];
+            end
+            if (access && request_write && request_reg == REG_LAMBDA) begin
+                lambda <= request_data[23:0];
+            end
+            if (access && request_write && request_reg == REG_INIT_INDEX) begin
+                init_index <= request_data[8:0];
+            end
+            if (write_init && !busy) begin
+                init_valid <= 1'b1;
+                init_index <= init_index + 9'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_init && !busy) begin
+            init_table <= init_target;
+            init_entry <= init_index;
+            init_data <= request_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (access) begin
+            case (request_reg)
+                REG_CTRL: read_core <= {30'd0, hevc, enable};
+                REG_LAMBDA: read_core <= {8'd0, lambda};
+                REG_CTU_CYCLES: read_core <= {14'd0, ctu_cycles};
+                REG_INIT_INDEX: read_core <= {23'd0, init_index};
+                REG_CTU_COUNT: read_core <= {16'd0, ctu_count};
+                default: read_core <= 32'd0;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,652 @@
+module ctu_seq #(
+    parameter SLOTS = 4
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         cand_valid,
+    output wire         cand_ready,
+    input  wire [255:0] cand_data,
+
+    output wire         dec_valid,
+    input  wire         dec_ready,
+    output wire [63:0]  dec_data,
+
+    output wire [3:0]   disp_valid,
+    input  wire [3:0]   disp_ready,
+    output wire [255:0] disp_data,
+
+    input  wire [3:0]   res_valid,
+    output wire [3:0]   res_ready,
+    input  wire [7:0]   res_kind,
+    input  wire [11:0]  res_slot,
+    input  wire [15:0]  res_tag,
+    input  wire [159:0] res_rate,
+
+    input  wire         enable,
+    input  wire [23:0]  lambda,
+    input  wire         init_write,
+    output wire [3:0]   init_table,
+    output wire         busy,
+    output wire         ctu_done,
+    output reg  [17:0]  ctu_cycles,
+    output reg  [15:0]  ctu_count
+);
+
+    localparam NS = 4 * SLOTS;
+    localparam SW = (NS > 16) ? 5 : ((NS > 8) ? 4 : 3);
+
+    localparam OP_RESTORE = 4'd1;
+    localparam OP_SAVE    = 4'd2;
+    localparam OP_START   = 4'd3;
+    localparam OP_BEAT    = 4'd4;
+
+    localparam KIND_RATE     = 2'd1;
+    localparam KIND_RESTORED = 2'd2;
+    localparam KIND_SAVED    = 2'd3;
+
+    integer i;
+
+    // candidate input buffer, two beats so that the registered ready keeps full rate
+    reg [255:0] in_buf0;
+    reg [255:0] in_buf1;
+    reg         in_read;
+    reg [1:0]   in_count;
+    reg         in_ready;
+
+    wire        in_push = cand_valid && in_ready;
+    wire        in_pop;
+    wire        in_write = in_read ^ in_count[0];
+    wire [1:0]  in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
+
+    always @(posedge clk) begin
+        if (in_push && !in_write) begin
+            in_buf0 <= cand_data;
+        end
+        if (in_push && in_write) begin
+            in_buf1 <= cand_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            in_read <= 1'b0;
+            in_count <= 2'd0;
+            in_ready <= 1'b0;
+        end else begin
+            if (in_pop) begin
+                in_read <= !in_read;
+            end
+            in_count <= in_count_next;
+            in_ready <= enable && (in_count_next != 2'd2);
+        end
+    end
+
+    assign cand_ready = in_ready;
+
+    // head beat fields
+    wire [255:0] head = in_read ? in_buf1 : in_buf0;
+    wire         head_valid = (in_count != 2'd0);
+    wire [3:0]   head_tag = head[255:252];
+    wire [1:0]   head_type = head[251:250];
+    wire         head_last = head[249];
+    wire [2:0]   head_depth = head[248:246];
+    wire [15:0]  head_geom = head[245:230];
+    wire [2:0]   head_split = head[229:227];
+    wire         head_close = head[226];
+    wire [39:0]  head_dist = head[215:176];
+    wire [1:0]   head_level = (head_depth > 3'd2) ? 2'd2 : head_depth[1:0];
+
+    // event queue and evaluator
+    wire         queue_full;
+    wire         queue_empty;
+    wire [5:0]   write_index;
+    wire [11:0]  entry_tables;
+    wire         open_seen;
+    wire [5:0]   open_seen_index;
+    wire [15:0]  free_mask;
+    wire         root_taken;
+    wire         push_valid;
+    wire         cost_valid;
+    wire [41:0]  cost_value;
+    wire [5:0]   cost_index;
+    wire [3:0]   cost_tag;
+    reg          table_valid;
+    reg  [5:0]   table_index;
+    reg  [3:0]   table_id;
+    reg          saved_valid;
+    reg  [5:0]   saved_index;
+
+    wire [3:0]   head_entry = entry_tables[4 * head_level +: 4];
+
+    // slot state, slot g is slot g mod SLOTS of lane g / SLOTS
+    reg [NS-1:0] slot_busy;
+    reg [NS-1:0] slot_need_save;
+    reg [NS-1:0] slot_save_pending;
+    reg [NS-1:0] slot_restore_pending;
+    reg [NS-1:0] slot_hold_valid;
+    reg [3:0]    slot_hold [0:NS-1];
+    reg [3:0]    slot_restore_table [0:NS-1];
+    reg [3:0]    slot_save_table [0:NS-1];
+    reg [2:0]    slot_depth [0:NS-1];
+    reg [39:0]   slot_dist [0:NS-1];
+    reg [5:0]    slot_index [0:NS-1];
+    reg [NS-1:0] slot_parity;
+
+    // lane and local number of each slot
+    wire [1:0]    slot_lane [0:NS-1];
+    wire [2:0]    slot_local [0:NS-1];
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < NS; slot = slot + 1) begin : g_slot_number
+            localparam integer LANE = slot / SLOTS;
+            localparam integer LOCAL = slot % SLOTS;
+            assign slot_lane[slot] = LANE[1:0];
+            assign slot_local[slot] = LOCAL[2:0];
+        end
+    endgenerate
+
+    // table state
+    reg [15:0]   table_alloc;
+    reg [4:0]    table_readers [0:15];
+    reg [5:0]    table_index_of [0:15];
+
+    // tag table
+    reg [15:0]   tag_valid;
+    reg [1:0]    tag_lane [0:15];
+    reg [2:0]    tag_local [0:15];
+
+    // entry tables become known when the evaluator scans the node open
+    reg [2:0]    open_pending;
+    reg [5:0]    open_index [0:2];
+
+    // ctu bookkeeping
+    reg          front_parity;
+    reg          eval_parity;
+    reg [23:0]   ctu_lambda [0:1];
+    reg [1:0]    ctu_running;
+    reg [17:0]   ctu_counter [0:1];
+    reg [1:0]    ctu_open;
+
+    // dispatch
+    wire [3:0]   room_one;
+    wire [3:0]   room_two;
+    wire [3:0]   data_free;
+    wire [3:0]   lane_idle;
+    reg  [3:0]   push_one;
+    reg  [3:0]   push_two;
+    reg  [19:0]  cmd_first;
+    reg  [19:0]  cmd_second;
+    reg  [3:0]   beat_load;
+
+    // save issue: a finished slot at depth 0 to 2 takes a free table
+    reg          save_found;
+    reg  [SW-1:0] save_slot;
+    reg  [1:0]   save_lane;
+    reg  [2:0]   save_local;
+    reg          table_found;
+    reg  [3:0]   free_table;
+
+    always @(*) begin
+        save_found = 1'b0;
+        save_slot = {SW{1'b0}};
+        save_lane = 2'd0;
+        save_local = 3'd0;
+        for (i = NS - 1; i >= 0; i = i - 1) begin
+            if (slot_need_save[i] && room_one[slot_lane[i]]) begin
+                save_found = 1'b1;
+                save_slot = i[SW-1:0];
+                save_lane = slot_lane[i];
+                save_local = slot_local[i];
+            end
+        end
+    end
+
+    always @(*) begin
+        table_found = 1'b0;
+        free_table = 4'd0;
+        for (i = 15; i >= 0; i = i - 1) begin
+            if (!table_alloc[i] && table_readers[i] == 5'd0) begin
+                table_found = 1'b1;
+                free_table = i[3:0];
+            end
+        end
+    end
+
+    wire       save_issue = save_found && table_found;
+
+    // header slot choice: a free slot that holds the entry table first
+    reg        match_found;
+    reg  [SW-1:0] match_slot;
+    reg  [1:0] match_lane;
+    reg  [2:0] match_local;
+    reg        idle_found;
+    reg  [SW-1:0] idle_slot;
+    reg  [1:0] idle_lane;
+    reg  [2:0] idle_local;
+    reg  [NS-1:0] slot_idle;
+    reg  [NS-1:0] slot_match;
+
+    always @(*) begin
+        for (i = 0; i < NS; i = i + 1) begin
+            slot_idle[i] = !slot_busy[i] && !slot_need_save[i] && !slot_restore_pending[i];
+            slot_match[i] = !slot_busy[i] && !slot_need_save[i] && slot_hold_valid[i] && (slot_hold[i] == head_entry);
+        end
+    end
+
+    always @(*) begin
+        match_found = 1'b0;
+        match_slot = {SW{1'b0}};
+        match_lane = 2'd0;
+        match_local = 3'd0;
+        idle_found = 1'b0;
+        idle_slot = {SW{1'b0}};
+        idle_lane = 2'd0;
+        idle_local = 3'd0;
+        for (i = NS - 1; i >= 0; i = i - 1) begin
+            if (slot_match[i] && room_one[slot_lane[i]]) begin
+                match_found = 1'b1;
+                match_slot = i[SW-1:0];
+                match_lane = slot_lane[i];
+                match_local = slot_local[i];
+            end
+            if (slot_idle[i] && room_two[slot_lane[i]]) begin
+                idle_found = 1'b1;
+                idle_slot = i[SW-1:0];
+                idle_lane = slot_lane[i];
+                idle_local = slot_local[i];
+            end
+        end
+    end
+
+    wire       need_restore = !match_found;
+    wire [SW-1:0] pick_slot = match_found ? match_slot : idle_slot;
+    wire [1:0] pick_lane = match_found ? match_lane : idle_lane;
+    wire [2:0] pick_local = match_found ? match_local : idle_local;
+
+    // every idle slot of the lane that lacks the entry table is loaded by the same restore
+    reg [4:0]  restore_mask;
+    reg [4:0]  restore_count;
+
+    always @(*) begin
+        restore_mask = 5'd0;
+        restore_count = 5'd0;
+        for (i = 0; i < NS; i = i + 1) begin
+            if (slot_lane[i] == pick_lane && slot_idle[i] && !slot_match[i]) begin
+                restore_mask[slot_local[i]] = 1'b1;
+                restore_count = restore_count + 5'd1;
+            end
+        end
+    end
+
+    // payload routing
+    wire [1:0] beat_lane = tag_lane[head_tag];
+    wire [2:0] beat_local = tag_local[head_tag];
+    wire       beat_known = tag_valid[head_tag];
+
+    // front end
+    wire is_header = (head_type == 2'd0);
+    wire is_payload = (head_type == 2'd1);
+    wire is_marker = head_type[1];
+    wire is_root_open = (head_type == 2'd3) && !head_close && (head_depth == 3'd0);
+    wire entry_known = !open_pending[head_level];
+
+    // a header whose entry table comes from a node that the evaluator has not yet
+    // scanned waits here; the scan passes candidates without waiting for their rates
+    // and stops only at a node close with outstanding candidates of that node, and
+    // rule 1 makes those candidates complete before this header arrives
+    wire take_marker = head_valid && is_marker && !queue_full && !save_issue;
+    wire take_header = head_valid && is_header && entry_known && !queue_full && (match_found || idle_found) && !save_issue;
+    wire take_payload = head_valid && is_payload && !save_issue && (!beat_known || (room_one[beat_lane] && data_free[beat_lane]));
+
+    assign in_pop = take_marker || take_header || take_payload;
+    assign push_valid = take_marker || take_header;
+
+    wire [41:0] push_body = is_marker ? {22'd0, head_split, head_close, head_geom} : 42'd0;
+    wire        push_need_save = is_header && (head_depth <= 3'd2);
+
+    always @(*) begin
+        push_one = 4'd0;
+        push_two = 4'd0;
+        cmd_first = 20'd0;
+        cmd_second = 20'd0;
+        beat_load = 4'd0;
+        if (save_issue) begin
+            push_one[save_lane] = 1'b1;
+            cmd_first = {OP_SAVE, 5'd0, save_local, free_table, 4'd0};
+        end else if (take_header) begin
+            if (need_restore) begin
+                push_two[pick_lane] = 1'b1;
+                cmd_first = {OP_RESTORE, restore_mask, 3'd0, head_entry, 4'd0};
+                cmd_second = {OP_START, 5'd0, pick_local, 4'd0, head_tag};
+            end else begin
+                push_one[pick_lane] = 1'b1;
+                cmd_first = {OP_START, 5'd0, pick_local, 4'd0, head_tag};
+            end
+        end else if (take_payload && beat_known) begin
+            push_one[beat_lane] = 1'b1;
+            beat_load[beat_lane] = 1'b1;
+            cmd_first = {OP_BEAT, 5'd0, beat_local, 4'd0, 4'd0};
+        end
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_dispatch
+            seq_dispatch u_dispatch (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .push_one   (push_one[lane]),
+                .push_two   (push_two[lane]),
+                .cmd_first  (cmd_first),
+                .cmd_second (cmd_second),
+                .beat_load  (beat_load[lane]),
+                .beat_data  (head),
+                .room_one   (room_one[lane]),
+                .room_two   (room_two[lane]),
+                .data_free  (data_free[lane]),
+                .idle       (lane_idle[lane]),
+                .disp_valid (disp_valid[lane]),
+                .disp_ready (disp_ready[lane]),
+                .disp_data  (disp_data[64 * lane +: 64])
+            );
+        end
+    endgenerate
+
+    // results, one lane a cycle in turn
+    reg [3:0]   cap_valid;
+    reg [1:0]   cap_kind [0:3];
+    reg [2:0]   cap_slot [0:3];
+    reg [3:0]   cap_tag [0:3];
+    reg [39:0]  cap_rate [0:3];
+    reg [3:0]   cap_ready;
+    reg [1:0]   turn;
+    reg         grant_found;
+    reg [1:0]   grant_lane;
+
+    always @(*) begin
+        grant_found = 1'b0;
+        grant_lane = 2'd0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            if (cap_valid[turn + i[1:0]]) begin
+                grant_found = 1'b1;
+                grant_lane = turn + i[1:0];
+            end
+        end
+    end
+
+    wire [3:0] cap_take = grant_found ? (4'd1 << grant_lane) : 4'd0;
+    wire [3:0] cap_fill = res_valid & cap_ready;
+    wire [3:0] cap_next = (cap_valid & ~cap_take) | cap_fill;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cap_valid <= 4'd0;
+            cap_ready <= 4'd0;
+            turn <= 2'd0;
+        end else begin
+            cap_valid <= cap_next;
+            cap_ready <= ~cap_next;
+            if (grant_found) begin
+                turn <= grant_lane + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (cap_fill[i]) begin
+                cap_kind[i] <= res_kind[2 * i +: 2];
+                cap_slot[i] <= res_slot[3 * i +: 3];
+                cap_tag[i] <= res_tag[4 * i +: 4];
+                cap_rate[i] <= res_rate[40 * i +: 40];
+            end
+        end
+    end
+
+    assign res_ready = cap_ready;
+
+    wire [1:0] grant_kind = cap_kind[grant_lane];
+    reg  [SW-1:0] grant_slot;
+
+    always @(*) begin
+        grant_slot = {SW{1'b0}};
+        for (i = 0; i < NS; i = i + 1) begin
+            if (slot_lane[i] == grant_lane && slot_local[i] == cap_slot[grant_lane]) begin
+                grant_slot = i[SW-1:0];
+            end
+        end
+    end
+    wire       got_rate = grant_found && (grant_kind == KIND_RATE);
+    wire       got_restored = grant_found && (grant_kind == KIND_RESTORED);
+    wire       got_saved = grant_found && (grant_kind == KIND_SAVED);
+
+    // j = d + (lambda r >> 23)
+    seq_mul u_mul (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (got_rate),
+        .in_rate   (cap_rate[grant_lane]),
+        .in_lambda (ctu_lambda[slot_parity[grant_slot]]),
+        .in_dist   (slot_dist[grant_slot]),
+        .in_index  (slot_index[grant_slot]),
+        .in_tag    (cap_tag[grant_lane]),
+        .out_valid (cost_valid),
+        .out_cost  (cost_value),
+        .out_index (cost_index),
+        .out_tag   (cost_tag)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_valid <= 1'b0;
+            saved_valid <= 1'b0;
+        end else begin
+            table_valid <= save_issue;
+            saved_valid <= got_saved;
+        end
+    end
+
+    always @(posedge clk) begin
+        table_index <= slot_index[save_slot];
+        table_id <= free_table;
+        saved_index <= table_index_of[slot_save_table[grant_slot]];
+    end
+
+    // slot bookkeeping
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_busy <= {NS{1'b0}};
+            slot_need_save <= {NS{1'b0}};
+            slot_save_pending <= {NS{1'b0}};
+            slot_restore_pending <= {NS{1'b0}};
+            slot_hold_valid <= {NS{1'b0}};
+        end else begin
+            for (i = 0; i < NS; i = i + 1) begin
+                if (slot_hold_valid[i] && free_mask[slot_hold[i]]) begin
+                    slot_hold_valid[i] <= 1'b0;
+                end
+                if (init_write && slot_hold[i] == entry_tables[3:0]) begin
+                    slot_hold_valid[i] <= 1'b0;
+                end
+                if (got_saved && grant_slot == i[SW-1:0]) begin
+                    slot_save_pending[i] <= 1'b0;
+                    if (!slot_busy[i] && !slot_need_save[i] && !slot_restore_pending[i] && !slot_hold_valid[i]) begin
+                        slot_hold_valid[i] <= 1'b1;
+                        slot_hold[i] <= slot_save_table[i];
+                    end
+                end
+                if (got_restored && grant_slot == i[SW-1:0]) begin
+                    slot_restore_pending[i] <= 1'b0;
+                end
+                if (got_rate && grant_slot == i[SW-1:0]) begin
+                    slot_busy[i] <= 1'b0;
+                    slot_need_save[i] <= (slot_depth[i] <= 3'd2);
+                end
+                if (save_issue && save_slot == i[SW-1:0]) begin
+                    slot_need_save[i] <= 1'b0;
+                    slot_save_pending[i] <= 1'b1;
+                    slot_save_table[i] <= free_table;
+                end
+                if (take_header && need_restore && slot_lane[i] == pick_lane && restore_mask[slot_local[i]]) begin
+                    slot_restore_pending[i] <= 1'b1;
+                    slot_restore_table[i] <= head_entry;
+                    slot_hold[i] <= head_entry;
+                    slot_hold_valid[i] <= 1'b1;
+                end
+                if (take_header && pick_slot == i[SW-1:0]) begin
+                    slot_busy[i] <= 1'b1;
+                    slot_hold_valid[i] <= 1'b0;
+                    slot_depth[i] <= head_depth;
+                    slot_dist[i] <= head_dist;
+                    slot_index[i] <= write_index;
+                    slot_parity[i] <= front_parity;
+                end
+            end
+        end
+    end
+
+    // table bookkeeping
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_alloc <= 16'h0001;
+            for (i = 0; i < 16; i = i + 1) begin
+                table_readers[i] <= 5'd0;
+            end
+        end else begin
+            table_alloc <= (table_alloc & ~free_mask) | ((save_issue ? 16'd1 : 16'd0) << free_table);
+            for (i = 0; i < 16; i = i + 1) begin
+                table_readers[i] <= table_readers[i]
+                    + ((take_header && need_restore && head_entry == i[3:0]) ? restore_count : 5'd0)
+                    - ((got_restored && slot_restore_table[grant_slot] == i[3:0]) ? 5'd1 : 5'd0);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (save_issue) begin
+            table_index_of[free_table] <= slot_index[save_slot];
+        end
+    end
+
+    // tags
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tag_valid <= 16'd0;
+        end else begin
+            if (take_payload && head_last) begin
+                tag_valid[head_tag] <= 1'b0;
+            end
+            if (take_header) begin
+                tag_valid[head_tag] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_header) begin
+            tag_lane[head_tag] <= pick_lane;
+            tag_local[head_tag] <= pick_local;
+        end
+    end
+
+    // entry table of the latest node open at each depth up to 2
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_pending <= 3'd0;
+        end else begin
+            for (i = 0; i < 3; i = i + 1) begin
+                if (open_seen && open_seen_index == open_index[i]) begin
+                    open_pending[i] <= 1'b0;
+                end
+                if (take_marker && head_type == 2'd3 && !head_close && head_depth == i[2:0]) begin
+                    open_pending[i] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            if (take_marker && head_type == 2'd3 && !head_close && head_depth == i[2:0]) begin
+                open_index[i] <= write_index;
+            end
+        end
+    end
+
+    // lambda and cycle count per ctu, two ctus may overlap at the ports
+    wire root_open = take_marker && is_root_open;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            front_parity <= 1'b0;
+            eval_parity <= 1'b0;
+            ctu_running <= 2'd0;
+            ctu_open <= 2'd0;
+            ctu_cycles <= 18'd0;
+            ctu_count <= 16'd0;
+        end else begin
+            for (i = 0; i < 2; i = i + 1) begin
+                if (ctu_running[i] && ctu_counter[i] != {18{1'b1}}) begin
+                    ctu_counter[i] <= ctu_counter[i] + 18'd1;
+                end
+            end
+            if (root_taken) begin
+                eval_parity <= !eval_parity;
+                ctu_running[!eval_parity] <= 1'b0;
+                ctu_cycles <= (ctu_counter[!eval_parity] == {18{1'b1}}) ? {18{1'b1}} : ctu_counter[!eval_parity] + 18'd1;
+                ctu_count <= ctu_count + 16'd1;
+            end
+            if (root_open) begin
+                front_parity <= !front_parity;
+                ctu_running[!front_parity] <= 1'b1;
+                ctu_counter[!front_parity] <= 18'd0;
+            end
+            ctu_open <= ctu_open + {1'b0, root_open} - {1'b0, root_taken};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (root_open) begin
+            ctu_lambda[!front_parity] <= lambda;
+        end
+    end
+
+    seq_eval u_eval (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .push_valid      (push_valid),
+        .push_type       (head_type),
+        .push_depth      (head_depth),
+        .push_body       (push_body),
+        .push_need_save  (push_need_save),
+        .queue_full      (queue_full),
+        .queue_empty     (queue_empty),
+        .write_index     (write_index),
+        .cost_valid      (cost_valid),
+        .cost_index      (cost_index),
+        .cost_value      (cost_value),
+        .cost_tag        (cost_tag),
+        .table_valid     (table_valid),
+        .table_index     (table_index),
+        .table_id        (table_id),
+        .saved_valid     (saved_valid),
+        .saved_index     (saved_index),
+        .entry_tables    (entry_tables),
+        .open_seen       (open_seen),
+        .open_seen_index (open_seen_index),
+        .free_mask       (free_mask),
+        .dec_valid       (dec_valid),
+        .dec_ready       (dec_ready),
+        .dec_data        (dec_data),
+        .root_taken      (root_taken)
+    );
+
+    assign init_table = entry_tables[3:0];
+    assign ctu_done = root_taken;
+    assign busy = (ctu_open != 2'd0) || !queue_empty || (lane_idle != 4'hf) || (cap_valid != 4'd0)
+        || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
+        || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
+
+endmodule

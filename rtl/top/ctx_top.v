@@ -1,0 +1,312 @@
+module ctx_top (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         pclk,
+    input  wire         presetn,
+
+    input  wire         cand_valid,
+    output wire         cand_ready,
+    input  wire [255:0] cand_data,
+
+    output wire         dec_valid,
+    input  wire         dec_ready,
+    output wire [63:0]  dec_data,
+
+    input  wire [543:0] pass_in,
+    output wire [543:0] pass_out,
+
+    input  wire         apb_psel,
+    input  wire         apb_penable,
+    input  wire         apb_pwrite,
+    input  wire [11:0]  apb_paddr,
+    input  wire [31:0]  apb_pwdata,
+    output wire [31:0]  apb_prdata,
+    output wire         apb_pready,
+    output wire         apb_pslverr,
+
+    input  wire         scan_en,
+    input  wire         test_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [11:0]  scan_out
+);
+
+    // resets
+    wire core_rst_n;
+    wire apb_rst_n;
+    wire core_rst_pclk_n;
+
+    rst_sync u_core_rst (
+        .clk       (clk),
+        .arst_n    (rst_n),
+        .rst_n_out (core_rst_n)
+    );
+
+    rst_sync u_apb_rst (
+        .clk       (pclk),
+        .arst_n    (presetn),
+        .rst_n_out (apb_rst_n)
+    );
+
+    // core reset seen in pclk: asserts with rst_n, releases two pclk edges after the core
+    rst_sync u_core_rst_pclk (
+        .clk       (pclk),
+        .arst_n    (core_rst_n),
+        .rst_n_out (core_rst_pclk_n)
+    );
+
+    // reference-pixel bus
+    pass_pipe u_pass (
+        .clk      (clk),
+        .pass_in  (pass_in),
+        .pass_out (pass_out)
+    );
+
+    // registers
+    wire        enable;
+    wire        hevc;
+    wire [23:0] lambda;
+    wire        busy;
+    wire        ctu_done;
+    wire [17:0] ctu_cycles;
+    wire [15:0] ctu_count;
+    wire [3:0]  init_target;
+    wire        init_valid;
+    wire [3:0]  init_table;
+    wire [8:0]  init_entry;
+    wire [31:0] init_data;
+    wire        pready;
+
+    apb_regs u_regs (
+        .pclk            (pclk),
+        .apb_rst_n       (apb_rst_n),
+        .core_reset_pclk (!core_rst_pclk_n),
+        .apb_psel        (apb_psel),
+        .apb_penable     (apb_penable),
+        .apb_pwrite      (apb_pwrite),
+        .apb_paddr       (apb_paddr),
+        .apb_pwdata      (apb_pwdata),
+        .apb_prdata      (apb_prdata),
+        .apb_pready      (pready),
+        .apb_pslverr     (apb_pslverr),
+        .clk             (clk),
+        .core_rst_n      (core_rst_n),
+        .enable          (enable),
+        .hevc            (hevc),
+        .lambda          (lambda),
+        .busy            (busy),
+        .ctu_done        (ctu_done),
+        .ctu_cycles      (ctu_cycles),
+        .ctu_count       (ctu_count),
+        .init_target     (init_target),
+        .init_valid      (init_valid),
+        .init_table      (init_table),
+        .init_entry      (init_entry),
+        .init_data       (init_data)
+    );
+
+    assign apb_pready = pready && apb_rst_n;
+
+    // sequencer
+    wire         seq_ready;
+    wire [3:0]   disp_valid;
+    wire [3:0]   disp_ready;
+    wire [255:0] disp_data;
+    wire [3:0]   res_valid;
+    wire [3:0]   res_ready;
+    wire [7:0]   res_kind;
+    wire [11:0]  res_slot;
+    wire [15:0]  res_tag;
+    wire [159:0] res_rate;
+
+    ctu_seq u_seq (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .cand_valid (cand_valid),
+        .cand_ready (seq_ready),
+        .cand_data  (cand_data),
+        .dec_valid  (dec_valid),
+        .dec_ready  (dec_ready),
+        .dec_data   (dec_data),
+        .disp_valid (disp_valid),
+        .disp_ready (disp_ready),
+        .disp_data  (disp_data),
+        .res_valid  (res_valid),
+        .res_ready  (res_ready),
+        .res_kind   (res_kind),
+        .res_slot   (res_slot),
+        .res_tag    (res_tag),
+        .res_rate   (res_rate),
+        .enable     (enable),
+        .lambda     (lambda),
+        .init_write (init_valid),
+        .init_table (init_target),
+        .busy       (busy),
+        .ctu_done   (ctu_done),
+        .ctu_cycles (ctu_cycles),
+        .ctu_count  (ctu_count)
+    );
+
+    assign cand_ready = seq_ready && core_rst_n;
+
+    // codec setting to the lanes
+    reg cfg_hevc;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            cfg_hevc <= 1'b0;
+        end else begin
+            cfg_hevc <= hevc;
+        end
+    end
+
+    // lanes and store, save and restore links connected straight
+    wire [3:0]   restore_req;
+    wire [15:0]  restore_table;
+    wire [3:0]   restore_valid;
+    wire [511:0] restore_data;
+    wire [3:0]   save_req;
+    wire [15:0]  save_table;
+    wire [3:0]   save_grant;
+    wire [3:0]   save_valid;
+    wire [511:0] save_data;
+
+    ctx_lane u_lane0 (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .cfg_hevc      (cfg_hevc),
+        .disp_valid    (disp_valid[0]),
+        .disp_ready    (disp_ready[0]),
+        .disp_data     (disp_data[63:0]),
+        .res_valid     (res_valid[0]),
+        .res_ready     (res_ready[0]),
+        .res_kind      (res_kind[1:0]),
+        .res_slot      (res_slot[2:0]),
+        .res_tag       (res_tag[3:0]),
+        .res_rate      (res_rate[39:0]),
+        .restore_req   (restore_req[0]),
+        .restore_table (restore_table[3:0]),
+        .restore_valid (restore_valid[0]),
+        .restore_data  (restore_data[127:0]),
+        .save_req      (save_req[0]),
+        .save_table    (save_table[3:0]),
+        .save_grant    (save_grant[0]),
+        .save_valid    (save_valid[0]),
+        .save_data     (save_data[127:0]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in[1:0]),
+        .scan_out      (scan_out[1:0])
+    );
+
+    ctx_lane u_lane1 (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .cfg_hevc      (cfg_hevc),
+        .disp_valid    (disp_valid[1]),
+        .disp_ready    (disp_ready[1]),
+        .disp_data     (disp_data[127:64]),
+        .res_valid     (res_valid[1]),
+        .res_ready     (res_ready[1]),
+        .res_kind      (res_kind[3:2]),
+        .res_slot      (res_slot[5:3]),
+        .res_tag       (res_tag[7:4]),
+        .res_rate      (res_rate[79:40]),
+        .restore_req   (restore_req[1]),
+        .restore_table (restore_table[7:4]),
+        .restore_valid (restore_valid[1]),
+        .restore_data  (restore_data[255:128]),
+        .save_req      (save_req[1]),
+        .save_table    (save_table[7:4]),
+        .save_grant    (save_grant[1]),
+        .save_valid    (save_valid[1]),
+        .save_data     (save_data[255:128]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in[3:2]),
+        .scan_out      (scan_out[3:2])
+    );
+
+    ctx_lane u_lane2 (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .cfg_hevc      (cfg_hevc),
+        .disp_valid    (disp_valid[2]),
+        .disp_ready    (disp_ready[2]),
+        .disp_data     (disp_data[191:128]),
+        .res_valid     (res_valid[2]),
+        .res_ready     (res_ready[2]),
+        .res_kind      (res_kind[5:4]),
+        .res_slot      (res_slot[8:6]),
+        .res_tag       (res_tag[11:8]),
+        .res_rate      (res_rate[119:80]),
+        .restore_req   (restore_req[2]),
+        .restore_table (restore_table[11:8]),
+        .restore_valid (restore_valid[2]),
+        .restore_data  (restore_data[383:256]),
+        .save_req      (save_req[2]),
+        .save_table    (save_table[11:8]),
+        .save_grant    (save_grant[2]),
+        .save_valid    (save_valid[2]),
+        .save_data     (save_data[383:256]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in[5:4]),
+        .scan_out      (scan_out[5:4])
+    );
+
+    ctx_lane u_lane3 (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .cfg_hevc      (cfg_hevc),
+        .disp_valid    (disp_valid[3]),
+        .disp_ready    (disp_ready[3]),
+        .disp_data     (disp_data[255:192]),
+        .res_valid     (res_valid[3]),
+        .res_ready     (res_ready[3]),
+        .res_kind      (res_kind[7:6]),
+        .res_slot      (res_slot[11:9]),
+        .res_tag       (res_tag[15:12]),
+        .res_rate      (res_rate[159:120]),
+        .restore_req   (restore_req[3]),
+        .restore_table (restore_table[15:12]),
+        .restore_valid (restore_valid[3]),
+        .restore_data  (restore_data[511:384]),
+        .save_req      (save_req[3]),
+        .save_table    (save_table[15:12]),
+        .save_grant    (save_grant[3]),
+        .save_valid    (save_valid[3]),
+        .save_data     (save_data[511:384]),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in[7:6]),
+        .scan_out      (scan_out[7:6])
+    );
+
+    ctx_store u_store (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .restore_req   (restore_req),
+        .restore_table (restore_table),
+        .restore_valid (restore_valid),
+        .restore_data  (restore_data),
+        .save_req      (save_req),
+        .save_table    (save_table),
+        .save_grant    (save_grant),
+        .save_valid    (save_valid),
+        .save_data     (save_data),
+        .init_valid    (init_valid),
+        .init_table    (init_table),
+        .init_entry    (init_entry),
+        .init_data     (init_data),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in[9:8]),
+        .scan_out      (scan_out[9:8])
+    );
+
+    // the top's own chains are stitched after placement
+    assign scan_out[11:10] = 2'b00;
+
+endmodule
