@@ -1,0 +1,148 @@
+include tools/tools.mk
+
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD := build
+REV := HEAD
+
+LEVELS := ctx_lane ctx_store ctx_top
+PARTITIONS := ctx_lane ctx_store
+
+.PHONY: all flow ci FORCE
+all: flow
+flow: $(addprefix place-,$(LEVELS))
+
+# every stage reads a snapshot of the committed tree, so results follow commits alone
+tree = $(shell git ls-tree -r --name-only $(REV) -- $(1))
+sources = $(filter %.v %.sv,$(call tree,$(1)))
+snapshot = rm -rf $(BUILD)/$(1)/src && mkdir -p $(BUILD)/$(1)/src && git archive $(REV) rtl flow tools | tar -x -C $(BUILD)/$(1)/src
+
+MACROS := fakeregfile_128x64 fakeram7_64x256
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# levels
+RTL_ctx_lane = $(call sources,rtl/lane rtl/common rtl/macros)
+RTL_ctx_store = $(call sources,rtl/store rtl/common rtl/macros)
+RTL_ctx_top = $(call sources,rtl/top rtl/lane rtl/store rtl/common rtl/macros)
+INCLUDES_ctx_lane := rtl/lane rtl/common
+INCLUDES_ctx_store := rtl/store rtl/common
+INCLUDES_ctx_top := rtl/top rtl/common
+
+BOXES_ctx_lane := $(MACROS)
+BOXES_ctx_store := $(MACROS)
+BOXES_ctx_top := ctx_lane ctx_store $(MACROS)
+
+VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_ss.lib)
+VIEW_LEFS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+VIEW_LIBS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_ss.lib)
+LIBS_ctx_lane := $(MACRO_LIBS)
+LIBS_ctx_store := $(MACRO_LIBS)
+LIBS_ctx_top = $(VIEW_LIBS)
+LEFS_ctx_lane := $(MACRO_LEFS)
+LEFS_ctx_store := $(MACRO_LEFS)
+LEFS_ctx_top = $(VIEW_LEFS)
+INPUTS_ctx_top = $(VIEWS)
+
+SYNTH_EFFORT := medium
+
+LAYERS_ctx_lane := M2-M5
+LAYERS_ctx_store := M2-M5
+LAYERS_ctx_top := M2-M7
+PDN_ctx_lane := flow/pdn_partition.tcl
+PDN_ctx_store := flow/pdn_partition.tcl
+PDN_ctx_top := flow/pdn_top.tcl
+DENSITY_ctx_lane := 0.72
+DENSITY_ctx_store := 0.66
+DENSITY_ctx_top := 0.55
+CHAINS_ctx_lane := {clk 0} {clk 1}
+CHAINS_ctx_store := {clk 0} {clk 1}
+CHAINS_ctx_top := {clk 10} {pclk 11}
+
+layout_env = LEVEL=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_FILE=flow/sdc/$(1).func.sdc \
+  BLOCK_LEFS='$(abspath $(LEFS_$(1)))' BLOCK_LIBS='$(abspath $(LIBS_$(1)))' \
+  ROUTING_LAYERS=$(LAYERS_$(1)) PDN_SCRIPT=$(PDN_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) \
+  SCAN_CHAINS='$(CHAINS_$(1))'
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1)
+
+$(BUILD)/$(1)/synth.sum: FORCE
+	@STAMP_TEXT="$(SYNTH_EFFORT) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1))" \
+	  scripts/stamp.sh $$@ $$(RTL_$(1)) tools flow/sdc/$(1).func.sdc $$(INPUTS_$(1))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
+	$$(call snapshot,$(1))
+	mkdir -p $(BUILD)/$(1)/synth
+	cd $(BUILD)/$(1)/src && RTL_FILES='$$(RTL_$(1))' RTL_INCLUDES='$(INCLUDES_$(1))' \
+	  BLACKBOXES='$(BOXES_$(1))' MACRO_LIBS='$$(abspath $$(LIBS_$(1)))' SDC_FILE=flow/sdc/$(1).func.sdc \
+	  LIB_DIR=$(LIB_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS='$(CELL_LEFS) $$(abspath $$(LEFS_$(1)))' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $$(call synthesize,$(1),$(abspath $(BUILD)/$(1)/synth))
+	@grep -h -E "FLOW-040|FLOW-046" $(BUILD)/$(1)/synth/synth.log || true
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v FORCE
+	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow $$(INPUTS_$(1))
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) $$(call layout,flow/floorplan.tcl,$(abspath $(BUILD)/$(1)/floorplan.log))
+
+floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/place.tcl flow/scan.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+
+$(BUILD)/$(1)/2_placed.odb: $(BUILD)/$(1)/place.sum
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) $$(call layout,flow/place.tcl,$(abspath $(BUILD)/$(1)/place.log))
+	@cat $(BUILD)/$(1)/reports/placed.rpt
+
+place-$(1): $(BUILD)/$(1)/2_placed.odb
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/2_placed.odb
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) $$(call picture,flow/picture.tcl,$(abspath $(BUILD)/$(1)/picture.log))
+
+picture-$(1): $(BUILD)/$(1)/$(1).png
+	cp $$< runs/$(1).png
+
+check-$(1): $(BUILD)/$(1)/2_placed.odb
+	python3 scripts/check_layout.py $(1) $(BUILD)/$(1)/2_placed.def
+
+early-$(1): $(BUILD)/$(1)/2_placed.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/2_placed.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition views for the top, one corner a session
+define view_rules
+.PHONY: views-$(1)
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/2_placed.odb
+	$$(call snapshot,$(1))
+	mkdir -p $(BUILD)/$(1)/views
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=SS $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ss.log))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=FF $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ff.log))
+
+views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# checks that run without a layout
+CI_TARGETS += check-flow
+ci: $(CI_TARGETS)
+
+check-flow:
+	python3 scripts/check_layout.py --settings
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+print-%:
+	@echo '$($*)'

@@ -1,0 +1,39 @@
+# the south band of four rows is left free under the pins
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $lane_width $lane_height] \
+  -core_area [list 0 1.08 $lane_width $lane_height]
+source $platform/openRoad/make_tracks.tcl
+
+# slot columns, each with its pair of register files at the north end
+set rams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+set slots [expr {[llength $rams] / 2}]
+set column [expr {$lane_width / $slots}]
+set ram_width 8.36
+set ram_top [expr {0.27 * floor(($lane_height - 33.6) / 0.27)}]
+
+# pins face the 13 um strip between the two macros: the first of a slot is mirrored
+foreach ram [lsort -dictionary [lmap cell $rams { get_full_name $cell }]] {
+  regexp {\[(\d+)\]} $ram -> slot
+  lappend slot_rams($slot) $ram
+}
+foreach slot [lsort -integer [array names slot_rams]] {
+  lassign [lsort -dictionary $slot_rams($slot)] west east
+  set left [expr {$slot * $column}]
+  place_macro -macro_name $west -location [list $left $ram_top] -orientation MY
+  place_macro -macro_name $east -location [list [expr {$left + $column - $ram_width}] $ram_top] -orientation R0
+}
+
+# link pins sit straight above the store's pins for this lane
+set links [link_ports 0 lane]
+set index 0
+foreach name $links {
+  place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} \
+    -location [list [link_pin_x [expr {$lane_width / 2}] $index [llength $links]] 0.12]
+  incr index
+}
+
+set_io_pin_constraint -region bottom:3-28 -pin_names \
+  [lmap port [get_ports {disp_* res_*}] { get_full_name $port }]
+set_io_pin_constraint -region bottom:92-117 -pin_names \
+  [lmap port [get_ports {clk rst_n cfg_hevc scan_* test_mode}] { get_full_name $port }]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

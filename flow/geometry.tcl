@@ -1,0 +1,49 @@
+# block origins sit on 0.432 um in x (sites and M5 tracks) and on rows in y
+set lane_width 120.096
+set lane_height 146.88
+set lane_pitch 126.144
+set store_width 470.016
+set store_height 120.96
+
+set top_width 574.992
+set top_height 289.98
+set store_origin {57.456 4.32}
+set lane_origin_y 137.43
+set lane_origin_x0 43.2
+
+proc lane_origin {lane} {
+  list [expr {$::lane_origin_x0 + $lane * $::lane_pitch}] $::lane_origin_y
+}
+
+# link pins of lane l lie at the same x in the lane and in the store, so each link crosses the channel straight
+set link_pin_step 0.192
+proc link_pin_x {lane_center index count} {
+  set x [expr {$lane_center + ($index - ($count - 1) / 2.0) * $::link_pin_step}]
+  expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}
+}
+
+# the store's ports carry the lane's bits at offset 4l (tables) and 128l (data)
+proc link_ports {lane form} {
+  if {$form eq "lane"} {
+    set one ""
+    set table0 0
+    set data0 0
+  } else {
+    set one "\[$lane\]"
+    set table0 [expr {4 * $lane}]
+    set data0 [expr {128 * $lane}]
+  }
+  set names [list restore_req$one]
+  for {set i 0} {$i < 4} {incr i} { lappend names "restore_table\[[expr {$table0 + $i}]\]" }
+  lappend names restore_valid$one
+  for {set i 0} {$i < 128} {incr i} { lappend names "restore_data\[[expr {$data0 + $i}]\]" }
+  lappend names save_req$one
+  for {set i 0} {$i < 4} {incr i} { lappend names "save_table\[[expr {$table0 + $i}]\]" }
+  lappend names save_grant$one save_valid$one
+  for {set i 0} {$i < 128} {incr i} { lappend names "save_data\[[expr {$data0 + $i}]\]" }
+  return $names
+}
+
+proc lane_center_in_store {lane} {
+  expr {[lindex [lane_origin $lane] 0] + $::lane_width / 2 - [lindex $::store_origin 0]}
+}

@@ -1,0 +1,36 @@
+source flow/setup.tcl
+read_db $out/1_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source flow/scan.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+write_db $out/2_1_global.odb
+
+# chains follow the global placement
+scan_stitch $::env(SCAN_CHAINS)
+global_connect
+write_db $out/2_2_stitched.odb
+write_def $out/2_2_stitched.def
+
+# repair at the placement's wires
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+write_db $out/2_placed.odb
+write_def $out/2_placed.def
+write_verilog $out/2_placed.v
+
+file mkdir $out/reports
+estimate_parasitics -placement
+report_worst_slack -max > $out/reports/placed.rpt
+report_tns >> $out/reports/placed.rpt
+report_worst_slack -min >> $out/reports/placed.rpt
+report_design_area >> $out/reports/placed.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $out/reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $out/reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/electrical.rpt
+report_cell_usage > $out/reports/cells.rpt

@@ -1,0 +1,40 @@
+# run-time settings come from the Makefile's environment
+set level $::env(LEVEL)
+set out $::env(OUT_DIR)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+
+set_thread_count 8
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+
+# slow corner: LVT first, then RVT and SLVT, then macros and blocks
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
+}
+
+source $platform/setRC.tcl
+# the platform's clock wire value is far above M5's, where the trunk runs
+set_wire_rc -clock -layer M5
+
+set_dont_use {
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+
+set tap_master TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
