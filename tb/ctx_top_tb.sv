@@ -1,0 +1,804 @@
+`timescale 1ns/1ps
+
+module ctx_top_tb;
+
+    localparam int MAX_BEATS = 16384;
+    localparam int MAX_RECORDS = 1024;
+    localparam int MAX_CTUS = 16;
+
+    localparam logic [11:0] ADDR_CTRL = 12'h000;
+    localparam logic [11:0] ADDR_STATUS = 12'h004;
+    localparam logic [11:0] ADDR_LAMBDA = 12'h008;
+    localparam logic [11:0] ADDR_CTU_CYCLES = 12'h00C;
+    localparam logic [11:0] ADDR_INIT_INDEX = 12'h010;
+    localparam logic [11:0] ADDR_INIT_DATA = 12'h014;
+    localparam logic [11:0] ADDR_CTU_COUNT = 12'h018;
+
+    // ports
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+    logic rst_n = 1'b0;
+    logic presetn = 1'b0;
+    logic cand_valid = 1'b0;
+    wire cand_ready;
+    logic [255:0] cand_data = '0;
+    wire dec_valid;
+    logic dec_ready = 1'b0;
+    wire [63:0] dec_data;
+    logic [543:0] pass_in = '0;
+    wire [543:0] pass_out;
+    logic apb_psel = 1'b0;
+    logic apb_penable = 1'b0;
+    logic apb_pwrite = 1'b0;
+    logic [11:0] apb_paddr = '0;
+    logic [31:0] apb_pwdata = '0;
+    wire [31:0] apb_prdata;
+    wire apb_pready;
+    wire apb_pslverr;
+    logic scan_en = 1'b0;
+    logic test_mode = 1'b0;
+    logic [11:0] scan_in = '0;
+    wire [11:0] scan_out;
+
+    ctx_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .cand_valid  (cand_valid),
+        .cand_ready  (cand_ready),
+        .cand_data   (cand_data),
+        .dec_valid   (dec_valid),
+        .dec_ready   (dec_ready),
+        .dec_data    (dec_data),
+        .pass_in     (pass_in),
+        .pass_out    (pass_out),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // run settings
+    string test_name;
+    string case_name;
+    int seed = 1;
+    real clk_period = 0.8417;
+    real pclk_period = 10.0;
+    real pclk_phase = 0.0;
+    int errors = 0;
+    bit done = 1'b0;
+
+    // case
+    logic [255:0] beat_mem [0:MAX_BEATS-1];
+    logic [63:0] record_mem [0:MAX_RECORDS-1];
+    logic [31:0] table_mem [0:511];
+    logic [31:0] meta_mem [0:19];
+    int beat_count;
+    int record_count;
+    int ctu_count;
+    bit case_hevc;
+    int ctu_first [0:MAX_CTUS];
+
+    // traffic state
+    int cycle = 0;
+    int send_index = 0;
+    int send_limit = 0;
+    int gap_percent = 0;
+    int ready_percent = 100;
+    bit traffic_on = 1'b0;
+    int record_index = 0;
+    int ctus_started = 0;
+    int ctus_finished = 0;
+    int ctu_start_cycle = 0;
+    int last_ctu_cycles = 0;
+    int ctu_cycles [0:MAX_CTUS-1];
+    int last_progress = 0;
+    int progress_limit = 60000;
+    int cycle_limit = 400000;
+    bit check_pass = 1'b0;
+    bit check_known = 1'b0;
+    logic [543:0] pass_history [0:3];
+    int pass_filled = 0;
+
+    function automatic void fail(string message);
+        errors++;
+        $error("%s", message);
+    endfunction
+
+    function automatic bit is_ctu_open(logic [255:0] beat);
+        return beat[251:250] == 2'd3 && beat[248:246] == 3'd0 && beat[226] == 1'b0;
+    endfunction
+
+    function automatic string record_text(logic [63:0] record);
+        return $sformatf("kind %0d depth %0d x %0d y %0d lw %0d lh %0d choice %0d tag %0d cost %0d",
+                         record[63:62], record[61:59], record[58:54], record[53:49], record[48:46],
+                         record[45:43], record[42:40], record[39:36], record[35:0]);
+    endfunction
+
+    task automatic load_case(string name);
+        int k;
+        case_name = name;
+        $readmemh({"tests/cases/", name, ".meta.hex"}, meta_mem);
+        $readmemh({"tests/cases/", name, ".beats.hex"}, beat_mem);
+        $readmemh({"tests/cases/", name, ".records.hex"}, record_mem);
+        $readmemh({"tests/cases/", name, ".table.hex"}, table_mem);
+        if ($isunknown(meta_mem[0]) || meta_mem[0] == 0 || meta_mem[0] > MAX_BEATS || meta_mem[1] > MAX_RECORDS) begin
+            fail($sformatf("case %s cannot be read", name));
+            $display("BENCH FAIL");
+            $finish;
+        end
+        beat_count = meta_mem[0];
+        record_count = meta_mem[1];
+        case_hevc = meta_mem[2][0];
+        ctu_count = meta_mem[3];
+        k = 0;
+        for (int i = 0; i < beat_count; i++) begin
+            if (is_ctu_open(beat_mem[i]) && k < MAX_CTUS) begin
+                ctu_first[k] = i;
+                k++;
+            end
+        end
+        ctu_first[k] = beat_count;
+        if (k != ctu_count) fail($sformatf("case %s: %0d CTUs in the beats, %0d in the header", name, k, ctu_count));
+        $display("case %s: %0d beats, %0d records, %0d CTUs, hevc %0d", name, beat_count, record_count, ctu_count, case_hevc);
+    endtask
+
+    // clocks
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        #0.001;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #0.002;
+        #(pclk_phase);
+        forever #(pclk_period / 2.0) pclk = ~pclk;
+    end
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // candidate beats
+    always @(posedge clk) begin
+        bit taken;
+        taken = cand_valid && cand_ready;
+        if (taken) begin
+            if (is_ctu_open(cand_data)) begin
+                ctu_start_cycle = cycle;
+                ctus_started++;
+            end
+            send_index++;
+            last_progress = cycle;
+        end
+        if (!rst_n && traffic_on) begin
+            cand_valid <= 1'b0;
+        end else if (cand_valid && !taken) begin
+            cand_valid <= 1'b1;
+        end else if (traffic_on && send_index < send_limit && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
+            cand_valid <= 1'b1;
+            cand_data <= beat_mem[send_index];
+        end else begin
+            cand_valid <= 1'b0;
+        end
+    end
+
+    // decision records
+    always @(posedge clk) begin
+        if (dec_valid && dec_ready) begin
+            last_progress = cycle;
+            if (record_index >= record_count) begin
+                fail($sformatf("case %s: record %0d not expected: %s", case_name, record_index, record_text(dec_data)));
+            end else if (dec_data !== record_mem[record_index]) begin
+                fail($sformatf("case %s: record %0d expected %016h (%s) seen %016h (%s)", case_name, record_index,
+                               record_mem[record_index], record_text(record_mem[record_index]),
+                               dec_data, record_text(dec_data)));
+            end
+            if (dec_data[61:59] == 3'd0) begin
+                last_ctu_cycles = cycle - ctu_start_cycle;
+                if (ctus_finished < MAX_CTUS) ctu_cycles[ctus_finished] = last_ctu_cycles;
+                $display("CTU %0d of case %s: %0d cycles", ctus_finished, case_name, last_ctu_cycles);
+                ctus_finished++;
+            end
+            record_index++;
+        end
+        dec_ready <= $urandom_range(99) < ready_percent;
+    end
+
+    // reference-pixel bus
+    always @(posedge clk) begin
+        logic [543:0] next_value;
+        if (check_pass && pass_filled >= 3 && pass_out !== pass_history[1])
+            fail($sformatf("pass_out at cycle %0d is not pass_in of two cycles before", cycle));
+        for (int i = 0; i < 17; i++) next_value[32*i +: 32] = $urandom;
+        pass_history[1] <= pass_history[0];
+        pass_history[0] <= pass_in;
+        pass_in <= next_value;
+        if (pass_filled < 3) pass_filled <= pass_filled + 1;
+    end
+
+    // outputs after reset
+    always @(posedge clk) begin
+        if (check_known) begin
+            if ($isunknown({cand_ready, dec_valid}))
+                fail($sformatf("cand_ready or dec_valid unknown at cycle %0d", cycle));
+            if (scan_out !== 12'd0)
+                fail($sformatf("scan_out %h in functional mode at cycle %0d", scan_out, cycle));
+        end
+    end
+
+    // watchdog
+    always @(posedge clk) begin
+        if (!done && traffic_on && cycle - last_progress > progress_limit) begin
+            fail($sformatf("no beat or record for %0d cycles: case %s, beat %0d of %0d, record %0d of %0d",
+                           progress_limit, case_name, send_index, beat_count, record_index, record_count));
+            $display("BENCH FAIL");
+            $finish;
+        end
+        if (cycle > cycle_limit) begin
+            fail($sformatf("watchdog at cycle %0d", cycle));
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+    // APB
+    int apb_resets = 0;
+    int apb_wait = 0;
+    bit apb_dropped = 1'b0;
+
+    // an access that an APB reset cuts is dropped without a result
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr);
+        int resets;
+        resets = apb_resets;
+        rdata = 'x;
+        slverr = 1'b0;
+        apb_wait = 0;
+        @(posedge pclk);
+        if (apb_resets == resets) begin
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= write;
+            apb_paddr <= address;
+            apb_pwdata <= wdata;
+        end
+        @(posedge pclk);
+        if (apb_resets == resets) apb_penable <= 1'b1;
+        @(posedge pclk);
+        while (apb_resets == resets && apb_pready !== 1'b1) begin
+            apb_wait++;
+            if (apb_wait > 2000) begin
+                fail($sformatf("APB access to %h never ends", address));
+                $display("BENCH FAIL");
+                $finish;
+            end
+            @(posedge pclk);
+        end
+        apb_dropped = apb_resets != resets;
+        if (!apb_dropped) begin
+            rdata = apb_prdata;
+            slverr = apb_pslverr;
+            if (!write && $isunknown({apb_pslverr, apb_prdata}))
+                fail($sformatf("APB read of %h returns unknown data", address));
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+        end
+        last_progress = cycle;
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit error_expected = 1'b0);
+        logic [31:0] rdata;
+        bit slverr;
+        apb_access(1'b1, address, wdata, rdata, slverr);
+        if (slverr !== error_expected)
+            fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", wdata, address, slverr, error_expected));
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit error_expected = 1'b0);
+        bit slverr;
+        apb_access(1'b0, address, 32'd0, rdata, slverr);
+        if (slverr !== error_expected)
+            fail($sformatf("APB read of %h: pslverr %b, expected %b", address, slverr, error_expected));
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF);
+        logic [31:0] value;
+        apb_read(address, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    endtask
+
+    task automatic wait_core_ready();
+        logic [31:0] value;
+        int tries = 0;
+        do begin
+            apb_read(ADDR_STATUS, value);
+            tries++;
+            if (tries > 200) begin
+                fail("STATUS.core_reset stays 1");
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end while (value[3] !== 1'b0);
+    endtask
+
+    task automatic write_table();
+        apb_write(ADDR_INIT_INDEX, 32'd0);
+        for (int i = 0; i < 512; i++) apb_write(ADDR_INIT_DATA, table_mem[i]);
+    endtask
+
+    task automatic configure();
+        wait_core_ready();
+        apb_write(ADDR_CTRL, {30'd0, case_hevc, 1'b0});
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        write_table();
+        apb_write(ADDR_CTRL, {30'd0, case_hevc, 1'b1});
+    endtask
+
+    // sends the case one CTU at a time, writing each CTU's LAMBDA once the CTU before it has begun
+    task automatic send_case(input int first_ctu = 0);
+        for (int k = first_ctu; k < ctu_count; k++) begin
+            if (k > first_ctu) begin
+                wait (ctus_started >= k);
+                apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
+            end
+            send_limit = ctu_first[k + 1];
+        end
+    endtask
+
+    task automatic start_traffic();
+        send_index = 0;
+        send_limit = 0;
+        record_index = 0;
+        ctus_started = 0;
+        ctus_finished = 0;
+        last_progress = cycle;
+        traffic_on = 1'b1;
+    endtask
+
+    task automatic wait_records(input int count);
+        while (record_index < count) @(posedge clk);
+        repeat (20) @(posedge clk);
+    endtask
+
+    task automatic finish_case();
+        wait_records(record_count);
+        if (send_index != beat_count)
+            fail($sformatf("case %s: %0d of %0d beats taken", case_name, send_index, beat_count));
+        if (dec_valid === 1'b1)
+            fail($sformatf("case %s: a record beyond the expected %0d", case_name, record_count));
+    endtask
+
+    task automatic core_reset_pulse(input int cycles);
+        @(negedge clk);
+        #(clk_period * 0.21);
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk);
+        #(clk_period * 0.37);
+        rst_n = 1'b1;
+    endtask
+
+    // a reset of N periods holds exactly N rising edges, since it starts between edges
+    task automatic apb_reset_pulse(input int cycles);
+        #(pclk_period * 0.29);
+        presetn = 1'b0;
+        apb_resets++;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        #(pclk_period * cycles);
+        presetn = 1'b1;
+    endtask
+
+    task automatic core_reset_minimum();
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        #(clk_period * 8);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic check_status_idle(input int finished);
+        logic [31:0] value;
+        repeat (200) @(posedge clk);
+        apb_read(ADDR_STATUS, value);
+        if (value[0] !== 1'b0) fail($sformatf("STATUS.busy is 1 after the last CTU (%h)", value));
+        if (value[1] !== 1'b1) fail($sformatf("STATUS.ctu_done is 0 after a CTU (%h)", value));
+        if (value[3] !== 1'b0) fail($sformatf("STATUS.core_reset is 1 (%h)", value));
+        expect_register(ADDR_CTU_COUNT, finished, 32'h0000FFFF);
+        expect_register(ADDR_CTU_CYCLES, last_ctu_cycles, 32'h0003FFFF);
+    endtask
+
+    task automatic power_up();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        repeat (12) @(posedge clk);
+        repeat (3) @(posedge pclk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        #(pclk_period * 0.45);
+        presetn = 1'b1;
+        repeat (4) @(posedge clk);
+        check_known = 1'b1;
+        check_pass = 1'b1;
+    endtask
+
+    // runs
+
+    task automatic run_case(string name, int gaps, int ready);
+        load_case(name);
+        configure();
+        gap_percent = gaps;
+        ready_percent = ready;
+        start_traffic();
+        send_case();
+        finish_case();
+    endtask
+
+    task automatic test_workload();
+        run_case("reference", 0, 100);
+        check_status_idle(1);
+        $display("FIGURE ctu_cycles %0d", ctu_cycles[0]);
+    endtask
+
+    task automatic test_hevc();
+        run_case("hevc", 0, 100);
+        check_status_idle(1);
+    endtask
+
+    task automatic test_stalls();
+        run_case("sequence", 35, 60);
+        check_status_idle(3);
+    endtask
+
+    task automatic test_corners();
+        run_case("corners", 0, 100);
+        check_status_idle(ctu_count);
+    endtask
+
+    task automatic test_protocol();
+        run_case("protocol", 0, 100);
+        check_status_idle(ctu_count);
+    endtask
+
+    logic [11:0] undefined_addresses [0:5] = '{12'h01C, 12'h020, 12'h100, 12'hFFC, 12'h002, 12'h005};
+
+    task automatic test_apb();
+        logic [31:0] value;
+        logic [31:0] previous;
+        bit slverr;
+        int set_seen;
+
+        // reset values and widths
+        wait_core_ready();
+        expect_register(ADDR_CTRL, 32'd0);
+        expect_register(ADDR_LAMBDA, 32'd0);
+        expect_register(ADDR_INIT_INDEX, 32'd0);
+        expect_register(ADDR_CTU_COUNT, 32'd0);
+        expect_register(ADDR_STATUS, 32'd0);
+        apb_write(ADDR_CTRL, 32'hFFFF_FFFC);
+        expect_register(ADDR_CTRL, 32'd0);
+        apb_write(ADDR_CTRL, 32'h0000_0002);
+        expect_register(ADDR_CTRL, 32'h0000_0002);
+        apb_write(ADDR_CTRL, 32'd0);
+        apb_write(ADDR_LAMBDA, 32'hFFFF_FFFF);
+        expect_register(ADDR_LAMBDA, 32'h00FF_FFFF);
+        apb_write(ADDR_LAMBDA, 32'h00A5_5A5A);
+        expect_register(ADDR_LAMBDA, 32'h00A5_5A5A);
+        apb_write(ADDR_INIT_INDEX, 32'hFFFF_FFFF);
+        expect_register(ADDR_INIT_INDEX, 32'h0000_01FF);
+        apb_write(ADDR_INIT_INDEX, 32'h0000_0155);
+        expect_register(ADDR_INIT_INDEX, 32'h0000_0155);
+        apb_write(ADDR_INIT_DATA, 32'h1234_5678);
+        expect_register(ADDR_INIT_INDEX, 32'h0000_0156);
+        apb_write(ADDR_INIT_INDEX, 32'h0000_01FF);
+        apb_write(ADDR_INIT_DATA, 32'h1234_5678);
+        expect_register(ADDR_INIT_INDEX, 32'h0000_0000);
+        expect_register(ADDR_INIT_DATA, 32'd0);
+
+        // read-only registers ignore writes
+        apb_write(ADDR_CTU_CYCLES, 32'hFFFF_FFFF);
+        expect_register(ADDR_CTU_CYCLES, 32'd0);
+        apb_write(ADDR_CTU_COUNT, 32'hFFFF_FFFF);
+        expect_register(ADDR_CTU_COUNT, 32'd0);
+        apb_write(ADDR_STATUS, 32'hFFFF_FFF5);
+        expect_register(ADDR_STATUS, 32'd0);
+
+        // undefined addresses
+        foreach (undefined_addresses[i]) begin
+            apb_write(undefined_addresses[i], 32'hFFFF_FFFF, 1'b1);
+            apb_read(undefined_addresses[i], value, 1'b1);
+        end
+        expect_register(ADDR_CTRL, 32'd0);
+        expect_register(ADDR_LAMBDA, 32'h00A5_5A5A);
+
+        // two CTUs, LAMBDA of the second written during the first
+        load_case("lambda");
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        write_table();
+        expect_register(ADDR_INIT_INDEX, 32'd0);
+        apb_write(ADDR_CTRL, 32'h0000_0001);
+        gap_percent = 0;
+        ready_percent = 100;
+        start_traffic();
+        send_limit = ctu_first[1];
+        wait (ctus_started >= 1);
+        repeat (200) @(posedge clk);
+        apb_read(ADDR_STATUS, value);
+        if (value[0] !== 1'b1) fail($sformatf("STATUS.busy is 0 during a CTU (%h)", value));
+
+        // refused while busy
+        apb_write(ADDR_CTRL, 32'h0000_0003, 1'b1);
+        expect_register(ADDR_CTRL, 32'h0000_0001);
+        apb_read(ADDR_INIT_INDEX, previous);
+        apb_write(ADDR_INIT_DATA, 32'hDEAD_BEEF, 1'b1);
+        expect_register(ADDR_INIT_INDEX, previous);
+        apb_write(ADDR_CTRL, 32'h0000_0001);
+
+        // enable cleared and set again
+        apb_write(ADDR_CTRL, 32'h0000_0000);
+        repeat (60) @(posedge clk);
+        previous = send_index;
+        repeat (300) @(posedge clk);
+        if (send_index != previous)
+            fail($sformatf("%0d beats taken with CTRL.enable at 0", send_index - previous));
+        apb_write(ADDR_CTRL, 32'h0000_0001);
+
+        apb_write(ADDR_LAMBDA, meta_mem[5]);
+        expect_register(ADDR_LAMBDA, meta_mem[5]);
+        send_limit = ctu_first[2];
+        finish_case();
+        check_status_idle(2);
+
+        // W1C of ctu_done, and a clear swept over the set
+        apb_write(ADDR_STATUS, 32'h0000_0002);
+        expect_register(ADDR_STATUS, 32'd0, 32'h0000_0002);
+        load_case("corners");
+        apb_write(ADDR_CTRL, 32'h0000_0000);
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        write_table();
+        apb_write(ADDR_CTRL, 32'h0000_0001);
+        start_traffic();
+        set_seen = 0;
+        for (int k = 0; k < ctu_count; k++) begin
+            if (k > 0) apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
+            send_limit = ctu_first[k + 1];
+            wait (ctus_finished > k);
+            repeat (k % 4) @(posedge pclk);
+            apb_write(ADDR_STATUS, 32'h0000_0002);
+            apb_read(ADDR_STATUS, value);
+            if (value[1] === 1'b1) set_seen++;
+        end
+        finish_case();
+        apb_read(ADDR_STATUS, value);
+        if (value[1] !== 1'b0) fail($sformatf("STATUS.ctu_done is 1 with no CTU since its clear (%h)", value));
+        $display("ctu_done still set after a clear near its set: %0d of %0d", set_seen, ctu_count);
+    endtask
+
+    task automatic test_core_reset();
+        logic [31:0] value;
+        bit slverr;
+        int start;
+
+        load_case("small");
+        configure();
+        start_traffic();
+        send_case();
+        wait (record_index >= record_count / 2);
+        repeat (37) @(posedge clk);
+
+        // core reset alone, in traffic
+        check_known = 1'b0;
+        fork
+            core_reset_pulse(60);
+            begin
+                #(clk_period * 2.0);
+                if (cand_ready !== 1'b0) fail("cand_ready high during the core reset");
+                repeat (4) @(posedge clk);
+                if (dec_valid !== 1'b0) fail("dec_valid high during the core reset");
+                apb_access(1'b1, ADDR_LAMBDA, 32'h0000_1234, value, slverr);
+                if (slverr !== 1'b1 || apb_wait != 0)
+                    fail($sformatf("APB write during the core reset: pslverr %b after %0d wait cycles", slverr, apb_wait));
+                apb_read(ADDR_STATUS, value);
+                if (value[3] !== 1'b1) fail($sformatf("STATUS.core_reset is 0 during the core reset (%h)", value));
+            end
+        join
+        traffic_on = 1'b0;
+
+        // every port in the first cycle after the reset
+        send_index = 0;
+        send_limit = ctu_first[1];
+        record_index = 0;
+        ctus_started = 0;
+        ctus_finished = 0;
+        cand_valid <= 1'b1;
+        cand_data <= beat_mem[0];
+        traffic_on = 1'b1;
+        fork
+            begin
+                @(posedge clk);
+                check_known = 1'b1;
+                if (dec_valid !== 1'b0) fail("dec_valid high after the core reset");
+            end
+            begin
+                apb_access(1'b0, ADDR_CTRL, 32'd0, value, slverr);
+                if (!slverr && value !== 32'd0) fail($sformatf("CTRL reads %h after the core reset", value));
+            end
+        join
+        wait_core_ready();
+        expect_register(ADDR_CTRL, 32'd0);
+        expect_register(ADDR_LAMBDA, 32'd0);
+        expect_register(ADDR_INIT_INDEX, 32'd0);
+        expect_register(ADDR_CTU_COUNT, 32'd0);
+        repeat (50) @(posedge clk);
+        if (send_index != 0) fail("a beat taken before CTRL.enable was set");
+
+        // a full CTU after rewriting the initial states
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        write_table();
+        apb_write(ADDR_CTRL, 32'h0000_0001);
+        last_progress = cycle;
+        finish_case();
+        check_status_idle(1);
+    endtask
+
+    task automatic test_apb_reset();
+        logic [31:0] value;
+        bit slverr;
+        int finished_before;
+
+        load_case("sequence");
+        configure();
+        start_traffic();
+        send_case();
+        wait (ctus_finished >= 1);
+        repeat (100) @(posedge clk);
+        apb_read(ADDR_STATUS, value);
+        if (value[1] !== 1'b1) fail($sformatf("STATUS.ctu_done is 0 after a CTU (%h)", value));
+
+        // APB reset alone, during a LAMBDA write of its current value
+        wait (ctus_started >= 3);
+        repeat (300) @(posedge clk);
+        finished_before = ctus_finished;
+        fork
+            apb_access(1'b1, ADDR_LAMBDA, meta_mem[6], value, slverr);
+            begin
+                repeat (2) @(posedge pclk);
+                apb_reset_pulse(3);
+            end
+        join
+        fork
+            apb_read(ADDR_STATUS, value);
+        join
+        if (ctus_finished == finished_before && value[1] !== 1'b0)
+            fail($sformatf("STATUS.ctu_done survives the APB reset (%h)", value));
+        expect_register(ADDR_CTRL, {30'd0, case_hevc, 1'b1});
+        expect_register(ADDR_LAMBDA, meta_mem[6]);
+        finish_case();
+        check_status_idle(3);
+    endtask
+
+    task automatic test_reset_min();
+        logic [31:0] value;
+        bit slverr;
+        int transfer_cycles;
+
+        // both resets at their minimum from the start state
+        fork
+            begin
+                rst_n = 1'b0;
+                #(clk_period * 8 + 0.001);
+                rst_n = 1'b1;
+            end
+            begin
+                presetn = 1'b0;
+                #(pclk_period * 2 + 0.001);
+                presetn = 1'b1;
+            end
+        join
+        repeat (4) @(posedge clk);
+        check_known = 1'b1;
+        check_pass = 1'b1;
+        wait_core_ready();
+        expect_register(ADDR_CTRL, 32'd0);
+        expect_register(ADDR_LAMBDA, 32'd0);
+
+        // length of a LAMBDA write in clk cycles
+        begin
+            int start;
+            start = cycle;
+            apb_write(ADDR_LAMBDA, 32'h0000_0100);
+            transfer_cycles = cycle - start + 6;
+        end
+
+        // core reset at its minimum, in each cycle of a write
+        for (int k = 0; k <= transfer_cycles; k++) begin
+            fork
+                apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0200 + k, value, slverr);
+                begin
+                    repeat (k) @(posedge clk);
+                    core_reset_minimum();
+                end
+            join
+            wait_core_ready();
+            expect_register(ADDR_LAMBDA, 32'd0);
+        end
+
+        // APB reset at its minimum, in each cycle of a write
+        apb_write(ADDR_LAMBDA, 32'h0000_0300);
+        for (int k = 0; k <= transfer_cycles; k++) begin
+            logic [31:0] old_value;
+            old_value = 32'h0000_0300 + k;
+            fork
+                apb_access(1'b1, ADDR_LAMBDA, old_value + 1, value, slverr);
+                begin
+                    repeat (k) @(posedge clk);
+                    apb_reset_pulse(2);
+                end
+            join
+            apb_read(ADDR_LAMBDA, value);
+            if (value !== old_value && value !== old_value + 1)
+                fail($sformatf("LAMBDA reads %h after an APB reset at cycle %0d of a write of %h over %h", value, k,
+                               old_value + 1, old_value));
+            apb_write(ADDR_LAMBDA, old_value + 1);
+        end
+
+        // both at their minimum, in each cycle of a write
+        for (int k = 0; k <= transfer_cycles; k += 2) begin
+            fork
+                apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0400 + k, value, slverr);
+                begin
+                    repeat (k) @(posedge clk);
+                    fork
+                        core_reset_minimum();
+                        apb_reset_pulse(2);
+                    join
+                end
+            join
+            wait_core_ready();
+            expect_register(ADDR_LAMBDA, 32'd0);
+            expect_register(ADDR_CTRL, 32'd0);
+        end
+
+        // the block still works
+        run_case("lambda", 0, 100);
+        check_status_idle(2);
+    endtask
+
+    // main
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", clk_period));
+        void'($urandom(seed));
+        pclk_period = (test_name == "apb") ? 10.0 : 4.0 * clk_period;
+        pclk_phase = (test_name == "reset_min") ? ($urandom_range(999) / 1000.0) * pclk_period : 0.37 * pclk_period;
+        $display("test %s seed %0d clk %.4f ns pclk %.4f ns", test_name, seed, clk_period, pclk_period);
+
+        if (test_name != "reset_min") power_up();
+        case (test_name)
+            "workload": test_workload();
+            "hevc": test_hevc();
+            "stalls": test_stalls();
+            "apb": test_apb();
+            "core_reset": test_core_reset();
+            "apb_reset": test_apb_reset();
+            "reset_min": test_reset_min();
+            "corners": test_corners();
+            "protocol": test_protocol();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        done = 1'b1;
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
