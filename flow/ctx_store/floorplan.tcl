@@ -1,0 +1,43 @@
+# the north band of four rows is left free under the pins
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $store_width $store_height] \
+  -core_area [list 0 0 $store_width [expr {$store_height - 1.08}]]
+source $platform/openRoad/make_tracks.tcl
+
+# one group of four macros under each lane: two mirrored pairs facing a vertical strip,
+# with the band between the pairs for the ports and link wires
+set ram_width 33.25
+set ram_height 46.8
+set strip 14.256
+set north_y [expr {0.27 * floor(($store_height - 1.08 - $ram_height) / 0.27)}]
+foreach ram [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram7_64x256" *] { get_full_name $cell }]] {
+  regexp {\[(\d+)\]} $ram -> group
+  lappend group_rams($group) $ram
+}
+foreach group [lsort -integer [array names group_rams]] {
+  set center [lane_center_in_store $group]
+  set west_x [expr {$center - $strip / 2 - $ram_width}]
+  set east_x [expr {$center + $strip / 2}]
+  lassign [lsort -dictionary $group_rams($group)] north_west north_east south_west south_east
+  place_macro -macro_name $north_west -location [list $west_x $north_y] -orientation MY
+  place_macro -macro_name $north_east -location [list $east_x $north_y] -orientation R0
+  place_macro -macro_name $south_west -location [list $west_x 0] -orientation R180
+  place_macro -macro_name $south_east -location [list $east_x 0] -orientation MX
+}
+
+# link pins of each lane sit straight under that lane's pins
+foreach group [lsort -integer [array names group_rams]] {
+  set links [link_ports $group store]
+  set index 0
+  foreach name $links {
+    set x [link_pin_x [lane_center_in_store $group] $index [llength $links]]
+    place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} -location [list $x [expr {$store_height - 0.12}]]
+    incr index
+  }
+}
+
+set_io_pin_constraint -region top:2-19 -pin_names \
+  [lmap port [get_ports init_*] { get_full_name $port }]
+set_io_pin_constraint -region top:452-468 -pin_names \
+  [lmap port [get_ports {clk rst_n scan_* test_mode}] { get_full_name $port }]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
