@@ -14,14 +14,16 @@ foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef
 }
 
-# slow corner: LVT first, then RVT and SLVT, then macros and blocks
+# one corner a session, slow unless CORNER says otherwise: LVT first, then RVT and SLVT, then macros and blocks
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+# flops and clock gates stay LVT
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
 foreach lib $::env(BLOCK_LIBS) {
   read_liberty $lib
 }
