@@ -32,6 +32,10 @@ set_dont_use {
   DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+# the reset synchronizers at the top need the flop with an asynchronous clear, and stay off the scan chains
+if {$::env(ALLOW_CELLS) ne ""} {
+  unset_dont_use $::env(ALLOW_CELLS)
+}
 
 # registers pair by name with the RTL, for the sign-off check and for scan
 set_register_policy keep
