@@ -56,7 +56,7 @@ module ctx_store (
     wire         write_valid;
     wire [1:0]   write_macro;
     wire [5:0]   write_address;
-    wire [4:0]   write_source;
+    wire [3:0]   write_source;
     wire [31:0]  init_load;
     wire         unused_scan;
 
@@ -129,7 +129,7 @@ module ctx_store (
         .save_table_busy   (save_table_busy)
     );
 
-    // initial states, a word is written once its 32nd entry is gathered
+    // initial states, a word is written from lane 0's gather once its 32nd entry is in
     always @(posedge clk) begin
         if (reset)
             init_write <= 1'b0;
@@ -151,7 +151,7 @@ module ctx_store (
     assign write_valid = save_write || init_write;
     assign write_macro = save_write ? save_macro : init_macro;
     assign write_address = save_write ? save_address : init_address;
-    assign write_source = {init_write && !save_write, save_lane};
+    assign write_source = save_write ? save_lane : {3'd0, init_write};
 
     generate
         for (group = 0; group < 4; group = group + 1) begin : g_group

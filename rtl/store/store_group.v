@@ -7,7 +7,7 @@ module store_group (
     input  wire         write_valid,
     input  wire [1:0]   write_macro,
     input  wire [5:0]   write_address,
-    input  wire [4:0]   write_source,
+    input  wire [3:0]   write_source,
     input  wire [3:0]   buffer_load,
     input  wire [3:0]   lane_first,
     input  wire [15:0]  lane_select,
@@ -25,8 +25,7 @@ module store_group (
     wire [255:0]  write_bus;
 
     wire [3:0]    read_select;
-    reg  [4:0]    source_q;
-    reg  [255:0]  init_word;
+    reg  [3:0]    source_q;
 
     genvar        index;
 
@@ -125,36 +124,44 @@ module store_group (
             always @(posedge clk) begin
                 beat_q <= save_slice[32*index +: 32];
                 gather_q <= {beat_q, gather_q[223:32]};
-                if (hold_load[index])
-                    hold_q <= {beat_q, gather_q};
+            end
+
+            // lane 0 also gathers initial states, which never run beside a save
+            if (index == 0) begin : g_init
+                always @(posedge clk) begin : init_gather
+                    integer slot;
+
+                    if (hold_load[index]) begin
+                        hold_q <= {beat_q, gather_q};
+                    end else begin
+                        for (slot = 0; slot < 8; slot = slot + 1) begin
+                            if (init_load[slot])
+                                hold_q[32*slot +: 32] <= init_data;
+                        end
+                    end
+                end
+            end else begin : g_hold
+                always @(posedge clk) begin
+                    if (hold_load[index])
+                        hold_q <= {beat_q, gather_q};
+                end
             end
 
             assign hold_word[256*index +: 256] = hold_q;
         end
     endgenerate
 
-    // initial states, eight entries a word
-    always @(posedge clk) begin : init_gather
-        integer slot;
-
-        for (slot = 0; slot < 8; slot = slot + 1) begin
-            if (init_load[slot])
-                init_word[32*slot +: 32] <= init_data;
-        end
-    end
-
     // write bus
     always @(posedge clk) begin
         if (write_valid)
             source_q <= write_source;
         else
-            source_q <= 5'd0;
+            source_q <= 4'd0;
     end
 
     assign write_bus = ({256{source_q[0]}} & hold_word[255:0])
                      | ({256{source_q[1]}} & hold_word[511:256])
                      | ({256{source_q[2]}} & hold_word[767:512])
-                     | ({256{source_q[3]}} & hold_word[1023:768])
-                     | ({256{source_q[4]}} & init_word);
+                     | ({256{source_q[3]}} & hold_word[1023:768]);
 
 endmodule
