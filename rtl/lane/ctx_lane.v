@@ -34,10 +34,12 @@ module ctx_lane #(
 
     // three result sources per slot, in tie order: rate, restored, saved
     localparam SOURCES = 3 * SLOTS;
+    localparam PAIRS = SOURCES * (SOURCES - 1) / 2;
     localparam ENTRY = 49;
 
     integer n;
     integer g;
+    integer h;
     integer i;
     integer j;
     integer k;
@@ -195,18 +197,26 @@ module ctx_lane #(
     end
 
     // age order of the pending results
-    reg  [SOURCES-1:0]         seen;
-    reg  [SOURCES*SOURCES-1:0] older;
-    wire [SOURCES-1:0]         arrive = pending & ~seen;
-    wire [SOURCES-1:0]         ranked = pending & seen;
-    reg  [SOURCES-1:0]         grant;
-    reg  [SOURCES-1:0]         take;
-    reg  [ENTRY-1:0]           grant_entry;
+    reg  [SOURCES-1:0] seen;
+    reg  [PAIRS-1:0]   ahead;
+    wire [SOURCES-1:0] arrive = pending & ~seen;
+    reg  [SOURCES-1:0] grant;
+    reg                blocked;
+    reg  [SOURCES-1:0] take;
+    reg  [ENTRY-1:0]   grant_entry;
 
-    // a source competes from the cycle after it arrives, once its order is recorded
+    // a source competes from the cycle after it arrives, once its order is recorded, and a seen source stays pending until taken
     always @* begin
-        for (g = 0; g < SOURCES; g = g + 1)
-            grant[g] = ranked[g] & ~|(older[SOURCES * g +: SOURCES] & ranked);
+        for (g = 0; g < SOURCES; g = g + 1) begin
+            blocked = 1'b0;
+            for (h = 0; h < SOURCES; h = h + 1) begin
+                if (h < g)
+                    blocked = blocked | (seen[h] & ahead[g * (g - 1) / 2 + h]);
+                else if (h > g)
+                    blocked = blocked | (seen[h] & ~ahead[h * (h - 1) / 2 + g]);
+            end
+            grant[g] = seen[g] & ~blocked;
+        end
     end
 
     always @* begin
@@ -217,23 +227,19 @@ module ctx_lane #(
         end
     end
 
-    // older[SOURCES*i + j] set means source j is ahead of source i
+    // ahead[i*(i-1)/2 + j] set means source j is ahead of source i (j < i), and a tie goes to j
     always @(posedge clk) begin
         if (!lane_reset_n) begin
             seen <= {SOURCES{1'b0}};
-            older <= {(SOURCES*SOURCES){1'b0}};
+            ahead <= {PAIRS{1'b0}};
         end else begin
             seen <= pending & ~take;
-            for (i = 0; i < SOURCES; i = i + 1) begin
-                for (j = 0; j < SOURCES; j = j + 1) begin
-                    if (i == j)
-                        older[SOURCES * i + j] <= 1'b0;
-                    else if (arrive[i] & arrive[j])
-                        older[SOURCES * i + j] <= (j < i);
-                    else if (arrive[i])
-                        older[SOURCES * i + j] <= 1'b1;
+            for (i = 1; i < SOURCES; i = i + 1) begin
+                for (j = 0; j < i; j = j + 1) begin
+                    if (arrive[i])
+                        ahead[i * (i - 1) / 2 + j] <= 1'b1;
                     else if (arrive[j])
-                        older[SOURCES * i + j] <= 1'b0;
+                        ahead[i * (i - 1) / 2 + j] <= 1'b0;
                 end
             end
         end
@@ -241,12 +247,13 @@ module ctx_lane #(
 
     // result queue, two entries, filled from registered state only
     reg [ENTRY-1:0] result_queue [0:1];
+    reg [1:0]       result_full;
     reg             result_head;
     reg             result_tail;
-    reg [1:0]       result_count;
 
-    wire result_push = (result_count != 2'd2) & (|grant);
-    wire result_pop = (result_count != 2'd0) & (~res_valid | res_ready);
+    // the age order is total, so a seen source always has a grant
+    wire result_push = ~result_full[result_tail] & (|seen);
+    wire result_pop = result_full[result_head] & (~res_valid | res_ready);
 
     always @* begin
         take = result_push ? grant : {SOURCES{1'b0}};
@@ -264,19 +271,22 @@ module ctx_lane #(
 
     always @(posedge clk) begin
         if (!lane_reset_n) begin
+            result_full <= 2'b00;
             result_head <= 1'b0;
             result_tail <= 1'b0;
-            result_count <= 2'd0;
         end else begin
-            if (result_push)
+            if (result_push) begin
+                result_full[result_tail] <= 1'b1;
                 result_tail <= ~result_tail;
-            if (result_pop)
+            end
+            if (result_pop) begin
+                result_full[result_head] <= 1'b0;
                 result_head <= ~result_head;
-            result_count <= result_count + {1'b0, result_push} - {1'b0, result_pop};
+            end
         end
     end
 
-    // result port, the ready input steers only this register's load
+    // result port, the ready input steers only the load of these registers
     wire [ENTRY-1:0] result_word = result_queue[result_head];
 
     always @(posedge clk) begin

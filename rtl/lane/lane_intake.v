@@ -50,38 +50,52 @@ module lane_intake #(
 
     wire word_in = disp_valid_in & disp_ready_in;
 
-    // word queue
+    // word queue behind a head register, so the decode starts at a flop
     reg [63:0] queue_word [0:3];
-    reg [1:0]  queue_head;
-    reg [1:0]  queue_tail;
+    reg [1:0]  queue_read;
+    reg [1:0]  queue_write;
     reg [2:0]  queue_count;
+    reg [63:0] head_word;
+    reg        head_valid;
+    wire       word_pop;
 
-    wire        head_valid = (queue_count != 3'd0);
-    wire [63:0] head_word = queue_word[queue_head];
-    wire        word_pop;
+    wire queue_empty = (queue_count == 3'd0);
+    wire head_load = ~head_valid | word_pop;
+    wire word_bypass = head_load & queue_empty & word_in;
+    wire word_push = word_in & ~word_bypass;
+    wire word_refill = head_load & ~queue_empty;
 
     always @(posedge clk) begin
-        if (word_in)
-            queue_word[queue_tail] <= disp_data_in;
+        if (word_push)
+            queue_word[queue_write] <= disp_data_in;
     end
 
-    wire [2:0] queue_count_next = queue_count + {2'b00, word_in} - {2'b00, word_pop};
-    wire [2:0] queue_claim = queue_count_next + {2'b00, disp_ready};
+    always @(posedge clk) begin
+        if (word_refill)
+            head_word <= queue_word[queue_read];
+        else if (word_bypass)
+            head_word <= disp_data_in;
+    end
 
-    // ready covers the word in the capture register and one more on the port
+    // ready ignores the pop, to keep the decode off this path, and still runs at one word a cycle
+    wire [2:0] queue_claim = queue_count + {2'b00, head_valid} + {2'b00, word_in} + {2'b00, disp_ready};
+
     always @(posedge clk) begin
         if (!reset_n) begin
-            queue_head <= 2'd0;
-            queue_tail <= 2'd0;
+            queue_read <= 2'd0;
+            queue_write <= 2'd0;
             queue_count <= 3'd0;
+            head_valid <= 1'b0;
             disp_ready <= 1'b0;
         end else begin
-            if (word_in)
-                queue_tail <= queue_tail + 2'd1;
-            if (word_pop)
-                queue_head <= queue_head + 2'd1;
-            queue_count <= queue_count_next;
-            disp_ready <= (queue_claim < 3'd4);
+            if (word_push)
+                queue_write <= queue_write + 2'd1;
+            if (word_refill)
+                queue_read <= queue_read + 2'd1;
+            queue_count <= queue_count + {2'b00, word_push} - {2'b00, word_refill};
+            if (head_load)
+                head_valid <= word_refill | word_bypass;
+            disp_ready <= (queue_claim < 3'd5);
         end
     end
 
@@ -98,8 +112,8 @@ module lane_intake #(
     reg [1:0]       data_count;
     reg [SLOTS-1:0] data_slot_select;
 
-    wire beat_taken = |(beat_valid & beat_ready);
-    wire beat_free = ~|beat_valid | beat_taken;
+    // the command word of the next beat covers the cycle in which the slot takes the last one
+    wire beat_free = ~|beat_valid;
 
     wire is_restore = ~data_phase & (head_op == OP_RESTORE);
     wire is_save = ~data_phase & (head_op == OP_SAVE);
@@ -113,6 +127,8 @@ module lane_intake #(
     wire word_blocked = (data_phase & ~beat_free) | (restore_wanted & restore_full) | (save_wanted & save_full);
 
     assign word_pop = head_valid & ~word_blocked;
+
+    wire data_take = data_phase & head_valid & beat_free;
 
     assign restore_push = word_pop & restore_wanted;
     assign restore_mask = head_mask;
@@ -142,21 +158,19 @@ module lane_intake #(
             data_phase <= 1'b0;
             data_count <= 2'd0;
             data_slot_select <= {SLOTS{1'b0}};
-        end else if (word_pop) begin
-            if (is_beat) begin
-                data_phase <= 1'b1;
-                data_count <= 2'd0;
-                data_slot_select <= head_slot_select;
-            end else if (data_phase) begin
-                data_count <= data_count + 2'd1;
-                if (data_count == 2'd3)
-                    data_phase <= 1'b0;
-            end
+        end else if (data_take) begin
+            data_count <= data_count + 2'd1;
+            if (data_count == 2'd3)
+                data_phase <= 1'b0;
+        end else if (word_pop & is_beat) begin
+            data_phase <= 1'b1;
+            data_count <= 2'd0;
+            data_slot_select <= head_slot_select;
         end
     end
 
     always @(posedge clk) begin
-        if (word_pop & data_phase)
+        if (data_take)
             beat_data[64 * data_count +: 64] <= head_word;
     end
 
@@ -164,10 +178,10 @@ module lane_intake #(
     always @(posedge clk) begin
         if (!reset_n)
             beat_valid <= {SLOTS{1'b0}};
-        else if (word_pop & data_phase & (data_count == 2'd3))
+        else if (data_take & (data_count == 2'd3))
             beat_valid <= data_slot_select;
-        else if (beat_taken)
-            beat_valid <= {SLOTS{1'b0}};
+        else
+            beat_valid <= beat_valid & ~beat_ready;
     end
 
 endmodule
