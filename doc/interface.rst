@@ -297,7 +297,7 @@ A slot takes its commands in order:
 5. ``SAVE`` (optional) copies the slot's table into a table of the store, and the slot is then free.
 
 ``RESTORE`` may name a slot only after that slot's rate result, and after its ``SAVE`` command if it gets one.
-A slot buffers two payload beats, and the lane holds one more beat and queues four dispatch words.
+A slot buffers two payload beats, and the lane holds one more beat and queues five dispatch words.
 When the slot named by a word cannot take it, the word and the words behind it wait, and ``disp_ready`` falls once the word queue is full.
 ``RESTORE`` and ``SAVE`` commands go to queues of four entries each, beside the restore and the save in progress, so a command that waits for a link does not hold up the words behind it.
 A command that finds its queue full waits like a blocked beat.
