@@ -89,7 +89,6 @@ module lane_xfer #(
     // save state
     reg             save_active;
     reg             save_granted;
-    reg             save_reading;
     reg [SLOTS-1:0] save_run_select;
     reg [SLOTS-1:0] save_lock;
     reg             fetch_valid;
@@ -132,7 +131,7 @@ module lane_xfer #(
 
     wire [SLOTS-1:0] restore_open = restore_queued | (restore_active ? restore_run_mask : {SLOTS{1'b0}});
     wire [SLOTS-1:0] save_before_first_read = save_queued | ((save_active & ~save_granted) ? save_run_select : {SLOTS{1'b0}});
-    wire [SLOTS-1:0] save_unread = save_queued | ((save_active & (~save_granted | save_reading)) ? save_run_select : {SLOTS{1'b0}});
+    wire [SLOTS-1:0] save_unread = save_queued | ((save_active & (~save_granted | save_read)) ? save_run_select : {SLOTS{1'b0}});
     wire [SLOTS-1:0] save_slot_select = SLOT_ZERO << save_slot;
 
     // a restore waits for saves of its slots that came before it, a save for earlier restores
@@ -140,14 +139,12 @@ module lane_xfer #(
     wire save_push_wait = |(save_slot_select & restore_open & ~restore_done_mask);
 
     // restore issue
-    wire [1:0]       restore_head = restore_queue_head;
-    wire [SLOTS-1:0] restore_head_mask = restore_queue_mask[restore_head];
-    wire restore_issue = ~restore_active & restore_queue_valid[restore_head] & ~|restore_queue_wait[restore_head] & ~|(restore_head_mask & restored);
+    wire [SLOTS-1:0] restore_head_mask = restore_queue_mask[restore_queue_head];
+    wire restore_issue = ~restore_active & restore_queue_valid[restore_queue_head] & ~|restore_queue_wait[restore_queue_head] & ~|(restore_head_mask & restored);
 
     // save issue
-    wire [1:0]       save_head = save_queue_head;
-    wire [SLOTS-1:0] save_head_select = save_queue_select[save_head];
-    wire save_issue = ~save_active & save_queue_valid[save_head] & ~save_queue_wait[save_head] & |(save_head_select & save_lock) & ~|(save_head_select & saved);
+    wire [SLOTS-1:0] save_head_select = save_queue_select[save_queue_head];
+    wire save_issue = ~save_active & save_queue_valid[save_queue_head] & ~save_queue_wait[save_queue_head] & |(save_head_select & save_lock) & ~|(save_head_select & saved);
 
     // queue update
     always @(posedge clk) begin
@@ -164,16 +161,16 @@ module lane_xfer #(
                 restore_queue_tail <= restore_queue_tail + 2'd1;
             end
             if (restore_issue) begin
-                restore_queue_valid[restore_head] <= 1'b0;
-                restore_queue_head <= restore_head + 2'd1;
+                restore_queue_valid[restore_queue_head] <= 1'b0;
+                restore_queue_head <= restore_queue_head + 2'd1;
             end
             if (save_push) begin
                 save_queue_valid[save_queue_tail] <= 1'b1;
                 save_queue_tail <= save_queue_tail + 2'd1;
             end
             if (save_issue) begin
-                save_queue_valid[save_head] <= 1'b0;
-                save_queue_head <= save_head + 2'd1;
+                save_queue_valid[save_queue_head] <= 1'b0;
+                save_queue_head <= save_queue_head + 2'd1;
             end
         end
     end
@@ -220,7 +217,7 @@ module lane_xfer #(
         if (!reset_n)
             restore_table <= 4'd0;
         else if (restore_issue)
-            restore_table <= restore_queue_source[restore_head];
+            restore_table <= restore_queue_source[restore_queue_head];
     end
 
     // save engine
@@ -229,7 +226,6 @@ module lane_xfer #(
             save_req <= 1'b0;
             save_active <= 1'b0;
             save_granted <= 1'b0;
-            save_reading <= 1'b0;
             save_run_select <= {SLOTS{1'b0}};
             xfer_read_enable <= {SLOTS{1'b0}};
             xfer_read_addr <= 7'd0;
@@ -243,11 +239,9 @@ module lane_xfer #(
             end
             if (save_active & ~save_granted & save_grant_in) begin
                 save_granted <= 1'b1;
-                save_reading <= 1'b1;
                 xfer_read_enable <= save_run_select;
                 xfer_read_addr <= 7'd0;
             end else if (save_last_read) begin
-                save_reading <= 1'b0;
                 xfer_read_enable <= {SLOTS{1'b0}};
             end else if (save_read) begin
                 xfer_read_addr <= xfer_read_addr + 7'd1;
@@ -261,7 +255,7 @@ module lane_xfer #(
         if (!reset_n)
             save_table <= 4'd0;
         else if (save_issue)
-            save_table <= save_queue_destination[save_head];
+            save_table <= save_queue_destination[save_queue_head];
     end
 
     // the macro output is unregistered in the slot, so the read word is staged once before the port register
