@@ -99,25 +99,26 @@ module ctu_seq #(
 
     // event queue and evaluator
     wire         queue_full;
-    wire         queue_empty;
     wire [5:0]   write_index;
-    wire [11:0]  entry_tables;
-    wire         open_seen;
-    wire [5:0]   open_seen_index;
+    wire         record_free;
+    wire [4:0]   record_id;
+    wire         notify_valid;
+    wire [5:0]   notify_index;
+    wire [3:0]   notify_entry;
+    wire [3:0]   ctu_entry;
     wire [15:0]  free_mask;
+    wire         eval_idle;
     wire         root_taken;
     wire         push_valid;
     wire         cost_valid;
     wire [41:0]  cost_value;
-    wire [5:0]   cost_index;
+    wire [4:0]   cost_record;
     wire [3:0]   cost_tag;
     reg          table_valid;
-    reg  [5:0]   table_index;
+    reg  [4:0]   table_record;
     reg  [3:0]   table_id;
     reg          saved_valid;
-    reg  [5:0]   saved_index;
-
-    wire [3:0]   head_entry = entry_tables[4 * head_level +: 4];
+    reg  [4:0]   saved_record;
 
     // slot state, slot g is slot g mod SLOTS of lane g / SLOTS
     reg [NS-1:0] slot_busy;
@@ -130,7 +131,7 @@ module ctu_seq #(
     reg [3:0]    slot_save_table [0:NS-1];
     reg [2:0]    slot_depth [0:NS-1];
     reg [39:0]   slot_dist [0:NS-1];
-    reg [5:0]    slot_index [0:NS-1];
+    reg [4:0]    slot_record [0:NS-1];
     reg [NS-1:0] slot_parity;
 
     // lane and local number of each slot
@@ -150,16 +151,19 @@ module ctu_seq #(
     // table state
     reg [15:0]   table_alloc;
     reg [4:0]    table_readers [0:15];
-    reg [5:0]    table_index_of [0:15];
+    reg [4:0]    table_holder [0:15];
 
     // tag table
     reg [15:0]   tag_valid;
     reg [1:0]    tag_lane [0:15];
     reg [2:0]    tag_local [0:15];
 
-    // entry tables become known when the evaluator scans the node open
+    // entry table of the latest node open at each depth up to 2, once the evaluator knows it
     reg [2:0]    open_pending;
     reg [5:0]    open_index [0:2];
+    reg [3:0]    front_entry [0:2];
+
+    wire [3:0]   head_entry = front_entry[head_level];
 
     // ctu bookkeeping
     reg          front_parity;
@@ -297,14 +301,14 @@ module ctu_seq #(
     // and stops only at a node close with outstanding candidates of that node, and
     // rule 1 makes those candidates complete before this header arrives
     wire take_marker = head_valid && is_marker && !queue_full && !save_issue;
-    wire take_header = head_valid && is_header && entry_known && !queue_full && (match_found || idle_found) && !save_issue;
+    wire take_header = head_valid && is_header && entry_known && !queue_full && record_free && (match_found || idle_found) && !save_issue;
     wire take_payload = head_valid && is_payload && !save_issue && (!beat_known || (room_one[beat_lane] && data_free[beat_lane]));
 
     assign in_pop = take_marker || take_header || take_payload;
     assign push_valid = take_marker || take_header;
 
-    wire [41:0] push_body = is_marker ? {22'd0, head_split, head_close, head_geom} : 42'd0;
-    wire        push_need_save = is_header && (head_depth <= 3'd2);
+    wire [19:0]  push_body = is_marker ? {head_split, head_close, head_geom} : {15'd0, record_id};
+    wire         push_need_save = (head_depth <= 3'd2);
 
     always @(*) begin
         push_one = 4'd0;
@@ -430,12 +434,12 @@ module ctu_seq #(
         .in_rate   (cap_rate[grant_lane]),
         .in_lambda (ctu_lambda[slot_parity[grant_slot]]),
         .in_dist   (slot_dist[grant_slot]),
-        .in_index  (slot_index[grant_slot]),
-        .in_tag    (cap_tag[grant_lane]),
-        .out_valid (cost_valid),
-        .out_cost  (cost_value),
-        .out_index (cost_index),
-        .out_tag   (cost_tag)
+        .in_record  (slot_record[grant_slot]),
+        .in_tag     (cap_tag[grant_lane]),
+        .out_valid  (cost_valid),
+        .out_cost   (cost_value),
+        .out_record (cost_record),
+        .out_tag    (cost_tag)
     );
 
     always @(posedge clk) begin
@@ -449,9 +453,9 @@ module ctu_seq #(
     end
 
     always @(posedge clk) begin
-        table_index <= slot_index[save_slot];
+        table_record <= slot_record[save_slot];
         table_id <= free_table;
-        saved_index <= table_index_of[slot_save_table[grant_slot]];
+        saved_record <= table_holder[slot_save_table[grant_slot]];
     end
 
     // slot bookkeeping
@@ -467,7 +471,7 @@ module ctu_seq #(
                 if (slot_hold_valid[i] && free_mask[slot_hold[i]]) begin
                     slot_hold_valid[i] <= 1'b0;
                 end
-                if (init_write && slot_hold[i] == entry_tables[3:0]) begin
+                if (init_write && slot_hold[i] == ctu_entry) begin
                     slot_hold_valid[i] <= 1'b0;
                 end
                 if (got_saved && grant_slot == i[SW-1:0]) begin
@@ -500,7 +504,7 @@ module ctu_seq #(
                     slot_hold_valid[i] <= 1'b0;
                     slot_depth[i] <= head_depth;
                     slot_dist[i] <= head_dist;
-                    slot_index[i] <= write_index;
+                    slot_record[i] <= record_id;
                     slot_parity[i] <= front_parity;
                 end
             end
@@ -526,7 +530,7 @@ module ctu_seq #(
 
     always @(posedge clk) begin
         if (save_issue) begin
-            table_index_of[free_table] <= slot_index[save_slot];
+            table_holder[free_table] <= slot_record[save_slot];
         end
     end
 
@@ -557,7 +561,7 @@ module ctu_seq #(
             open_pending <= 3'd0;
         end else begin
             for (i = 0; i < 3; i = i + 1) begin
-                if (open_seen && open_seen_index == open_index[i]) begin
+                if (notify_valid && notify_index == open_index[i]) begin
                     open_pending[i] <= 1'b0;
                 end
                 if (take_marker && head_type == 2'd3 && !head_close && head_depth == i[2:0]) begin
@@ -571,6 +575,9 @@ module ctu_seq #(
         for (i = 0; i < 3; i = i + 1) begin
             if (take_marker && head_type == 2'd3 && !head_close && head_depth == i[2:0]) begin
                 open_index[i] <= write_index;
+            end
+            if (notify_valid && notify_index == open_index[i] && open_pending[i]) begin
+                front_entry[i] <= notify_entry;
             end
         end
     end
@@ -614,38 +621,42 @@ module ctu_seq #(
     end
 
     seq_eval u_eval (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .push_valid      (push_valid),
-        .push_type       (head_type),
-        .push_depth      (head_depth),
-        .push_body       (push_body),
-        .push_need_save  (push_need_save),
-        .queue_full      (queue_full),
-        .queue_empty     (queue_empty),
-        .write_index     (write_index),
-        .cost_valid      (cost_valid),
-        .cost_index      (cost_index),
-        .cost_value      (cost_value),
-        .cost_tag        (cost_tag),
-        .table_valid     (table_valid),
-        .table_index     (table_index),
-        .table_id        (table_id),
-        .saved_valid     (saved_valid),
-        .saved_index     (saved_index),
-        .entry_tables    (entry_tables),
-        .open_seen       (open_seen),
-        .open_seen_index (open_seen_index),
-        .free_mask       (free_mask),
-        .dec_valid       (dec_valid),
-        .dec_ready       (dec_ready),
-        .dec_data        (dec_data),
-        .root_taken      (root_taken)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .push_valid       (push_valid),
+        .push_type        (head_type),
+        .push_depth       (head_depth),
+        .push_body        (push_body),
+        .queue_full       (queue_full),
+        .write_index      (write_index),
+        .record_alloc     (take_header),
+        .record_need_save (push_need_save),
+        .record_free      (record_free),
+        .record_id        (record_id),
+        .cost_valid       (cost_valid),
+        .cost_record      (cost_record),
+        .cost_value       (cost_value),
+        .cost_tag         (cost_tag),
+        .table_valid      (table_valid),
+        .table_record     (table_record),
+        .table_id         (table_id),
+        .saved_valid      (saved_valid),
+        .saved_record     (saved_record),
+        .notify_valid     (notify_valid),
+        .notify_index     (notify_index),
+        .notify_entry     (notify_entry),
+        .ctu_entry        (ctu_entry),
+        .free_mask        (free_mask),
+        .idle             (eval_idle),
+        .dec_valid        (dec_valid),
+        .dec_ready        (dec_ready),
+        .dec_data         (dec_data),
+        .root_taken       (root_taken)
     );
 
-    assign init_table = entry_tables[3:0];
+    assign init_table = ctu_entry;
     assign ctu_done = root_taken;
-    assign busy = (ctu_open != 2'd0) || !queue_empty || (lane_idle != 4'hf) || (cap_valid != 4'd0)
+    assign busy = (ctu_open != 2'd0) || !eval_idle || (lane_idle != 4'hf) || (cap_valid != 4'd0)
         || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
         || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
 

@@ -5,26 +5,30 @@ module seq_eval (
     input  wire        push_valid,
     input  wire [1:0]  push_type,
     input  wire [2:0]  push_depth,
-    input  wire [41:0] push_body,
-    input  wire        push_need_save,
+    input  wire [19:0] push_body,
     output wire        queue_full,
-    output wire        queue_empty,
     output wire [5:0]  write_index,
 
+    input  wire        record_alloc,
+    input  wire        record_need_save,
+    output reg         record_free,
+    output reg  [4:0]  record_id,
     input  wire        cost_valid,
-    input  wire [5:0]  cost_index,
+    input  wire [4:0]  cost_record,
     input  wire [41:0] cost_value,
     input  wire [3:0]  cost_tag,
     input  wire        table_valid,
-    input  wire [5:0]  table_index,
+    input  wire [4:0]  table_record,
     input  wire [3:0]  table_id,
     input  wire        saved_valid,
-    input  wire [5:0]  saved_index,
+    input  wire [4:0]  saved_record,
 
-    output wire [11:0] entry_tables,
-    output reg         open_seen,
-    output reg  [5:0]  open_seen_index,
+    output reg         notify_valid,
+    output reg  [5:0]  notify_index,
+    output reg  [3:0]  notify_entry,
+    output reg  [3:0]  ctu_entry,
     output reg  [15:0] free_mask,
+    output wire        idle,
 
     output wire        dec_valid,
     input  wire        dec_ready,
@@ -34,14 +38,16 @@ module seq_eval (
 
     localparam TYPE_CAND  = 2'd0;
     localparam TYPE_SPLIT = 2'd2;
-    localparam TYPE_NODE  = 2'd3;
 
-    localparam OP_FOLD        = 3'd0;
-    localparam OP_DEFER       = 3'd1;
-    localparam OP_NODE_OPEN   = 3'd2;
-    localparam OP_NODE_CLOSE  = 3'd3;
-    localparam OP_SPLIT_OPEN  = 3'd4;
-    localparam OP_SPLIT_CLOSE = 3'd5;
+    localparam OP_FOLD        = 4'd0;
+    localparam OP_SPLIT_DONE  = 4'd1;
+    localparam OP_NODE_DONE   = 4'd2;
+    localparam OP_NOTIFY      = 4'd3;
+    localparam OP_CAND        = 4'd4;
+    localparam OP_NODE_OPEN   = 4'd5;
+    localparam OP_NODE_CLOSE  = 4'd6;
+    localparam OP_SPLIT_OPEN  = 4'd7;
+    localparam OP_SPLIT_CLOSE = 4'd8;
 
     localparam [63:0] COST_MAX = {64{1'b1}};
 
@@ -50,106 +56,274 @@ module seq_eval (
     // event queue
     reg [1:0]  q_type [0:63];
     reg [2:0]  q_depth [0:63];
-    reg [3:0]  q_tag [0:63];
-    reg [41:0] q_body [0:63];
-    reg [3:0]  q_table [0:63];
-    reg [63:0] q_need;
-    reg [63:0] q_cost_done;
-    reg [63:0] q_saved;
-    reg [63:0] q_deferred;
-    reg [63:0] q_done;
-
+    reg [19:0] q_body [0:63];
     reg [6:0]  write_ptr;
     reg [6:0]  scan_ptr;
-    reg [6:0]  free_ptr;
 
-    // stage b operation
-    reg        b_valid;
-    reg [2:0]  b_op;
-    reg        b_deferred;
-    reg [5:0]  b_index;
-    reg [2:0]  b_depth;
-    reg [3:0]  b_tag;
-    reg [41:0] b_body;
-    reg [3:0]  b_table;
-    reg        b_need;
+    wire [6:0] used = write_ptr - scan_ptr;
+    wire [5:0] head = scan_ptr[5:0];
 
-    // per-depth walk state
-    reg [63:0] best [0:7];
-    reg [2:0]  choice [0:7];
-    reg [3:0]  best_tag [0:7];
-    reg [5:0]  best_index [0:7];
-    reg [7:0]  best_queued;
-    reg [63:0] split_sum [0:7];
-    reg [5:0]  pending [0:7];
+    assign queue_full = used[6];
+    assign write_index = write_ptr[5:0];
 
-    // table pointers, depths 0 to 2
-    reg [3:0]  entry [0:2];
-    reg [3:0]  leaf_table [0:2];
-    reg [41:0] leaf_cost [0:2];
-    reg [5:0]  leaf_index [0:2];
-    reg [2:0]  leaf_valid;
-    reg [2:0]  leaf_queued;
-    reg [3:0]  chain [0:1];
-    reg [1:0]  chain_own;
-    reg [3:0]  split_table [0:1];
-    reg [1:0]  split_valid;
-    reg [1:0]  split_own;
+    always @(posedge clk) begin
+        if (push_valid) begin
+            q_type[write_ptr[5:0]] <= push_type;
+            q_depth[write_ptr[5:0]] <= push_depth;
+            q_body[write_ptr[5:0]] <= push_body;
+        end
+    end
 
+    // candidate records
+    reg [31:0] r_valid;
+    reg [31:0] r_scanned;
+    reg [31:0] r_cost_done;
+    reg [31:0] r_need;
+    reg [31:0] r_saved;
+    reg [41:0] r_cost [0:31];
+    reg [3:0]  r_tag [0:31];
+    reg [3:0]  r_table [0:31];
+    reg [4:0]  r_node [0:31];
+    reg [7:0]  r_order [0:31];
+
+    // node contexts
+    reg [31:0] n_valid;
+    reg [31:0] n_closed;
+    reg [2:0]  n_depth [0:31];
+    reg [63:0] n_best [0:31];
+    reg [2:0]  n_choice [0:31];
+    reg [3:0]  n_tag [0:31];
+    reg [7:0]  n_best_order [0:31];
+    reg [7:0]  n_order [0:31];
+    reg [5:0]  n_pending [0:31];
+    reg [5:0]  n_slot [0:31];
+    reg [3:0]  n_split [0:31];
+    reg [2:0]  n_tables [0:31];
+
+    // table contexts of nodes at depths 0 to 2
+    reg [7:0]  t_valid;
+    reg [7:0]  t_known;
+    reg [7:0]  t_new;
+    reg [7:0]  t_from_best;
+    reg [4:0]  t_node [0:7];
+    reg [4:0]  t_source [0:7];
+    reg [5:0]  t_index [0:7];
+    reg [3:0]  t_entry [0:7];
+    reg [7:0]  t_leaf_valid;
+    reg [3:0]  t_leaf [0:7];
+    reg [41:0] t_leaf_cost [0:7];
+    reg [7:0]  t_leaf_order [0:7];
+    reg [7:0]  t_win_valid;
+    reg [7:0]  t_win_own;
+    reg [3:0]  t_win [0:7];
+
+    // split contexts
+    reg [15:0] s_valid;
+    reg [15:0] s_closed;
+    reg [4:0]  s_node [0:15];
+    reg [2:0]  s_type [0:15];
+    reg [63:0] s_sum [0:15];
+    reg [2:0]  s_open [0:15];
+    reg [2:0]  s_children [0:15];
+    reg [7:0]  s_order [0:15];
+    reg [4:0]  s_last_child [0:15];
+    reg [15:0] s_chain_valid;
+    reg [15:0] s_chain_own;
+    reg [3:0]  s_chain [0:15];
+
+    // path of the scan
+    reg [4:0]  path_node [0:7];
+    reg [3:0]  path_split [0:7];
+
+    // previous root, whose best table the next ctu starts from
+    reg        root_known;
+    reg [4:0]  root_node;
+
+    // decision records in close order
+    reg [63:0] rob_done;
+    reg [18:0] rob_place [0:63];
+    reg [42:0] rob_result [0:63];
+    reg [6:0]  rob_tail;
+    reg [6:0]  rob_head;
     reg        out_valid;
     reg [63:0] out_data;
 
-    wire [5:0] write_slot = write_ptr[5:0];
-    wire [5:0] scan_slot = scan_ptr[5:0];
-    wire [5:0] free_slot = free_ptr[5:0];
-    wire [6:0] used = write_ptr - free_ptr;
+    wire [6:0] rob_used = rob_tail - rob_head;
 
-    assign queue_full = used[6];
-    assign queue_empty = (used == 7'd0);
-    assign write_index = write_slot;
+    // free entries
+    reg        node_free;
+    reg [4:0]  node_free_id;
+    reg        tables_free;
+    reg [2:0]  tables_free_id;
+    reg        split_free;
+    reg [3:0]  split_free_id;
 
-    // deferred candidates whose results are in
-    wire [63:0] fold_ready = q_deferred & ~q_done & q_cost_done & (q_saved | ~q_need);
+    always @(*) begin
+        record_free = 1'b0;
+        record_id = 5'd0;
+        node_free = 1'b0;
+        node_free_id = 5'd0;
+        for (i = 31; i >= 0; i = i - 1) begin
+            if (!r_valid[i]) begin
+                record_free = 1'b1;
+                record_id = i[4:0];
+            end
+            if (!n_valid[i]) begin
+                node_free = 1'b1;
+                node_free_id = i[4:0];
+            end
+        end
+    end
 
-    reg        fold_found;
-    reg [5:0]  fold_slot;
+    always @(*) begin
+        tables_free = 1'b0;
+        tables_free_id = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (!t_valid[i]) begin
+                tables_free = 1'b1;
+                tables_free_id = i[2:0];
+            end
+        end
+    end
+
+    always @(*) begin
+        split_free = 1'b0;
+        split_free_id = 4'd0;
+        for (i = 15; i >= 0; i = i - 1) begin
+            if (!s_valid[i]) begin
+                split_free = 1'b1;
+                split_free_id = i[3:0];
+            end
+        end
+    end
+
+    // work that resolves outstanding results comes first
+    wire [31:0] fold_ready = r_valid & r_scanned & r_cost_done & (r_saved | ~r_need);
+    reg         fold_found;
+    reg  [4:0]  fold_pick;
+    reg         node_found;
+    reg  [4:0]  node_pick;
+    reg         split_found;
+    reg  [3:0]  split_pick;
+    reg         notify_found;
+    reg  [2:0]  notify_pick;
 
     always @(*) begin
         fold_found = 1'b0;
-        fold_slot = 6'd0;
-        for (i = 63; i >= 0; i = i - 1) begin
+        fold_pick = 5'd0;
+        node_found = 1'b0;
+        node_pick = 5'd0;
+        for (i = 31; i >= 0; i = i - 1) begin
             if (fold_ready[i]) begin
                 fold_found = 1'b1;
-                fold_slot = i[5:0];
+                fold_pick = i[4:0];
+            end
+            if (n_valid[i] && n_closed[i] && n_pending[i] == 6'd0 && (n_depth[i] > 3'd2 || t_known[n_tables[i]])) begin
+                node_found = 1'b1;
+                node_pick = i[4:0];
+            end
+        end
+    end
+
+    always @(*) begin
+        split_found = 1'b0;
+        split_pick = 4'd0;
+        for (i = 15; i >= 0; i = i - 1) begin
+            if (s_valid[i] && s_closed[i] && s_open[i] == 3'd0) begin
+                split_found = 1'b1;
+                split_pick = i[3:0];
+            end
+        end
+    end
+
+    always @(*) begin
+        notify_found = 1'b0;
+        notify_pick = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (t_valid[i] && t_new[i]) begin
+                notify_found = 1'b1;
+                notify_pick = i[2:0];
             end
         end
     end
 
     // head of the scan
-    wire       scan_any = (scan_ptr != write_ptr);
-    wire [1:0] head_type = q_type[scan_slot];
-    wire [2:0] head_depth = q_depth[scan_slot];
-    wire       head_close = q_body[scan_slot][16];
-    wire       head_ready = q_cost_done[scan_slot] && (q_saved[scan_slot] || !q_need[scan_slot]);
+    wire [1:0]  head_type = q_type[head];
+    wire [2:0]  head_depth = q_depth[head];
+    wire [19:0] head_body = q_body[head];
+    wire        head_close = head_body[16];
+    wire        head_shallow = (head_depth <= 3'd2);
+    wire        head_any = (used != 7'd0);
 
-    // a node close waits for its own deferred candidates and for the record register
-    wire       head_blocked = (head_type == TYPE_NODE) && head_close && ((pending[head_depth] != 6'd0) || out_valid);
-
-    wire       take_fold = !b_valid && fold_found;
-    wire       take_scan = !b_valid && !fold_found && scan_any && !head_blocked;
-    wire [5:0] take_slot = take_fold ? fold_slot : scan_slot;
-
-    reg [2:0]  take_op;
+    reg [3:0]   scan_op;
+    reg         scan_go;
 
     always @(*) begin
-        if (take_fold) begin
-            take_op = OP_FOLD;
-        end else if (head_type == TYPE_CAND) begin
-            take_op = head_ready ? OP_FOLD : OP_DEFER;
+        if (head_type == TYPE_CAND) begin
+            scan_op = OP_CAND;
+            scan_go = 1'b1;
         end else if (head_type == TYPE_SPLIT) begin
-            take_op = head_close ? OP_SPLIT_CLOSE : OP_SPLIT_OPEN;
+            scan_op = head_close ? OP_SPLIT_CLOSE : OP_SPLIT_OPEN;
+            scan_go = head_close || split_free;
         end else begin
-            take_op = head_close ? OP_NODE_CLOSE : OP_NODE_OPEN;
+            scan_op = head_close ? OP_NODE_CLOSE : OP_NODE_OPEN;
+            scan_go = head_close ? !rob_used[6] : (node_free && (tables_free || !head_shallow));
+        end
+    end
+
+    // stage a: pick one operation, stage b: apply it
+    reg        b_valid;
+    reg [3:0]  b_op;
+    reg [4:0]  b_record;
+    reg [4:0]  b_node;
+    reg [2:0]  b_tables;
+    reg [3:0]  b_split;
+    reg [2:0]  b_depth;
+    reg [5:0]  b_index;
+    reg [18:0] b_body;
+
+    wire take_resolve = !b_valid && (fold_found || split_found || node_found || notify_found);
+    wire take_scan = !b_valid && !take_resolve && head_any && scan_go;
+    wire take = take_resolve || take_scan;
+
+    reg [3:0]  a_op;
+    reg [4:0]  a_record;
+    reg [4:0]  a_node;
+    reg [3:0]  a_split;
+    reg [2:0]  a_depth;
+
+    always @(*) begin
+        a_record = head_body[4:0];
+        a_split = 4'd0;
+        a_depth = head_depth;
+        a_node = path_node[head_depth];
+        a_op = scan_op;
+        if (fold_found) begin
+            a_op = OP_FOLD;
+            a_record = fold_pick;
+            a_node = r_node[fold_pick];
+            a_depth = n_depth[a_node];
+        end else if (split_found) begin
+            a_op = OP_SPLIT_DONE;
+            a_split = split_pick;
+            a_node = s_node[split_pick];
+            a_depth = n_depth[a_node];
+        end else if (node_found) begin
+            a_op = OP_NODE_DONE;
+            a_node = node_pick;
+            a_split = n_split[node_pick];
+            a_depth = n_depth[node_pick];
+        end else if (notify_found) begin
+            a_op = OP_NOTIFY;
+            a_node = t_node[notify_pick];
+            a_depth = n_depth[a_node];
+        end else if (scan_op == OP_NODE_OPEN) begin
+            a_node = node_free_id;
+            a_split = path_split[head_depth - 3'd1];
+        end else if (scan_op == OP_SPLIT_OPEN) begin
+            a_split = split_free_id;
+        end else if (scan_op == OP_SPLIT_CLOSE) begin
+            a_split = path_split[head_depth];
         end
     end
 
@@ -157,31 +331,33 @@ module seq_eval (
         if (!rst_n) begin
             b_valid <= 1'b0;
         end else begin
-            b_valid <= take_fold || take_scan;
+            b_valid <= take;
         end
     end
 
     always @(posedge clk) begin
-        if (take_fold || take_scan) begin
-            b_op <= take_op;
-            b_deferred <= take_fold;
-            b_index <= take_slot;
-            b_depth <= q_depth[take_slot];
-            b_tag <= q_tag[take_slot];
-            b_body <= q_body[take_slot];
-            b_table <= q_table[take_slot];
-            b_need <= q_need[take_slot];
+        if (take) begin
+            b_op <= a_op;
+            b_record <= a_record;
+            b_node <= a_node;
+            b_split <= a_split;
+            b_depth <= a_depth;
+            b_index <= head;
+            b_body <= {head_body[19:17], head_body[15:0]};
+            if (notify_found && !fold_found && !split_found && !node_found) begin
+                b_tables <= notify_pick;
+            end else if (take_scan && scan_op == OP_NODE_OPEN) begin
+                b_tables <= tables_free_id;
+            end else begin
+                b_tables <= n_tables[a_node];
+            end
         end
     end
-
-    // queue pointers
-    wire free_step = (free_ptr != scan_ptr) && q_done[free_slot];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_ptr <= 7'd0;
             scan_ptr <= 7'd0;
-            free_ptr <= 7'd0;
         end else begin
             if (push_valid) begin
                 write_ptr <= write_ptr + 7'd1;
@@ -189,152 +365,127 @@ module seq_eval (
             if (take_scan) begin
                 scan_ptr <= scan_ptr + 7'd1;
             end
-            if (free_step) begin
-                free_ptr <= free_ptr + 7'd1;
-            end
-        end
-    end
-
-    // queue storage
-    always @(posedge clk) begin
-        if (push_valid) begin
-            q_type[write_slot] <= push_type;
-            q_depth[write_slot] <= push_depth;
-        end
-        if (cost_valid) begin
-            q_tag[cost_index] <= cost_tag;
-        end
-        if (push_valid) begin
-            q_body[write_slot] <= push_body;
-        end else if (cost_valid) begin
-            q_body[cost_index] <= cost_value;
-        end
-        if (table_valid) begin
-            q_table[table_index] <= table_id;
-        end
-    end
-
-    wire b_done = b_valid && (b_op != OP_DEFER);
-    wire b_defer = b_valid && (b_op == OP_DEFER);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            q_need <= 64'd0;
-            q_cost_done <= 64'd0;
-            q_saved <= 64'd0;
-            q_deferred <= 64'd0;
-            q_done <= 64'd0;
-        end else begin
-            for (i = 0; i < 64; i = i + 1) begin
-                if (push_valid && write_slot == i[5:0]) begin
-                    q_need[i] <= push_need_save;
-                    q_cost_done[i] <= (push_type != TYPE_CAND);
-                    q_saved[i] <= 1'b0;
-                    q_deferred[i] <= 1'b0;
-                    q_done[i] <= 1'b0;
-                end else begin
-                    if (cost_valid && cost_index == i[5:0]) begin
-                        q_cost_done[i] <= 1'b1;
-                    end
-                    if (saved_valid && saved_index == i[5:0]) begin
-                        q_saved[i] <= 1'b1;
-                    end
-                    if (b_defer && b_index == i[5:0]) begin
-                        q_deferred[i] <= 1'b1;
-                    end
-                    if (b_done && b_index == i[5:0]) begin
-                        q_done[i] <= 1'b1;
-                    end
-                end
-            end
         end
     end
 
     // stage b operands
-    wire [2:0]  d = b_depth;
-    wire [2:0]  parent = b_depth - 3'd1;
-    wire [1:0]  d2 = (b_depth > 3'd2) ? 2'd2 : b_depth[1:0];
+    wire        op_fold = b_valid && (b_op == OP_FOLD);
+    wire        op_split_done = b_valid && (b_op == OP_SPLIT_DONE);
+    wire        op_node_done = b_valid && (b_op == OP_NODE_DONE);
+    wire        op_notify = b_valid && (b_op == OP_NOTIFY);
+    wire        op_cand = b_valid && (b_op == OP_CAND);
+    wire        op_node_open = b_valid && (b_op == OP_NODE_OPEN);
+    wire        op_node_close = b_valid && (b_op == OP_NODE_CLOSE);
+    wire        op_split_open = b_valid && (b_op == OP_SPLIT_OPEN);
+    wire        op_split_close = b_valid && (b_op == OP_SPLIT_CLOSE);
+
     wire        shallow = (b_depth <= 3'd2);
     wire        chained = (b_depth <= 3'd1);
-    wire [63:0] cost = {22'd0, b_body[41:0]};
-    wire [2:0]  b_split = b_body[19:17];
-    wire [15:0] b_geom = b_body[15:0];
+    wire [7:0]  order_next = (n_order[b_node] == 8'hff) ? 8'hff : n_order[b_node] + 8'd1;
 
-    wire [5:0]  rel_self = b_index - free_slot;
-    wire [5:0]  rel_best = best_index[d] - free_slot;
-    wire [5:0]  rel_leaf = leaf_index[d2] - free_slot;
+    wire [41:0] fold_cost = r_cost[b_record];
+    wire [63:0] fold_wide = {22'd0, fold_cost};
+    wire [7:0]  fold_order = r_order[b_record];
+    wire        fold_best = (fold_wide < n_best[b_node]) || ((fold_wide == n_best[b_node]) && (fold_order < n_best_order[b_node]));
+    wire        fold_leaf = !t_leaf_valid[b_tables] || (fold_cost < t_leaf_cost[b_tables])
+        || ((fold_cost == t_leaf_cost[b_tables]) && (fold_order < t_leaf_order[b_tables]));
+    wire        fold_tables = shallow && r_need[b_record];
 
-    wire        before_best = best_queued[d] && (rel_self < rel_best);
-    wire        before_leaf = leaf_queued[d2] && (rel_self < rel_leaf);
-    wire        beats_best = (cost < best[d]) || ((cost == best[d]) && before_best);
-    wire        beats_leaf = !leaf_valid[d2] || (b_body < leaf_cost[d2]) || ((b_body == leaf_cost[d2]) && before_leaf);
-    wire        split_wins = (split_sum[d] < best[d]);
+    wire [63:0] split_cost = s_sum[b_split];
+    wire        split_best = (split_cost < n_best[b_node]) || ((split_cost == n_best[b_node]) && (s_order[b_split] < n_best_order[b_node]));
 
-    wire [64:0] sum_wide = {1'b0, split_sum[parent]} + {1'b0, best[d]};
+    wire [64:0] sum_wide = {1'b0, s_sum[b_split]} + {1'b0, n_best[b_node]};
     wire [63:0] sum_next = sum_wide[64] ? COST_MAX : sum_wide[63:0];
 
-    // best table of a closing node
-    reg [3:0]  node_best;
+    // first child of a split starts from its parent's entry, later ones from the child before
+    wire [4:0]  parent_node = path_node[b_depth - 3'd1];
+    wire [2:0]  parent_tables = n_tables[parent_node];
+    wire        first_child = (s_children[b_split] == 3'd0);
+    reg         open_known;
+    reg  [3:0]  open_entry;
+    reg  [4:0]  open_source;
+    reg         open_from_best;
+
+    always @(*) begin
+        open_known = 1'b0;
+        open_entry = 4'd0;
+        open_source = 5'd0;
+        open_from_best = 1'b1;
+        if (b_depth == 3'd0) begin
+            open_known = root_known;
+            open_entry = ctu_entry;
+            open_source = root_node;
+        end else if (first_child) begin
+            open_known = t_known[parent_tables];
+            open_entry = t_entry[parent_tables];
+            open_source = parent_node;
+            open_from_best = 1'b0;
+        end else begin
+            open_known = (s_open[b_split] == 3'd0) && s_chain_valid[b_split];
+            open_entry = s_chain[b_split];
+            open_source = s_last_child[b_split];
+        end
+    end
+
+    // best table of a finished node
+    wire [2:0] node_choice = n_choice[b_node];
+    reg  [3:0] node_table;
     reg        node_own;
 
     always @(*) begin
-        node_best = entry[d2];
+        node_table = t_entry[b_tables];
         node_own = 1'b0;
-        if (choice[d] == 3'd0) begin
-            node_best = leaf_table[d2];
+        if (node_choice == 3'd0) begin
+            node_table = t_leaf[b_tables];
             node_own = 1'b1;
-        end else if (choice[d] != 3'd7) begin
+        end else if (node_choice != 3'd7) begin
             if (chained) begin
-                node_best = split_table[d[0]];
-                node_own = split_own[d[0]];
-            end else if (leaf_valid[2]) begin
-                node_best = leaf_table[2];
+                node_table = t_win[b_tables];
+                node_own = t_win_own[b_tables];
+            end else if (t_leaf_valid[b_tables]) begin
+                node_table = t_leaf[b_tables];
                 node_own = 1'b1;
             end
         end
     end
 
-    wire [35:0] record_cost = (best[d][63:36] != 28'd0) ? {36{1'b1}} : best[d][35:0];
-    wire [3:0]  record_tag = (choice[d] == 3'd0) ? best_tag[d] : 4'd0;
+    wire [35:0] record_cost = (n_best[b_node][63:36] != 28'd0) ? {36{1'b1}} : n_best[b_node][35:0];
+    wire [3:0]  result_tag = (node_choice == 3'd0) ? n_tag[b_node] : 4'd0;
 
     // table releases
     reg [15:0] release_mask;
 
     always @(*) begin
         release_mask = 16'd0;
-        if (b_valid && b_op == OP_FOLD && shallow && b_need) begin
-            if (beats_leaf) begin
-                if (leaf_valid[d2]) begin
-                    release_mask[leaf_table[d2]] = 1'b1;
-                end
-            end else begin
-                release_mask[b_table] = 1'b1;
+        if (op_fold && fold_tables) begin
+            if (!fold_leaf) begin
+                release_mask[r_table[b_record]] = 1'b1;
+            end else if (t_leaf_valid[b_tables]) begin
+                release_mask[t_leaf[b_tables]] = 1'b1;
             end
         end
-        if (b_valid && b_op == OP_SPLIT_CLOSE && chained) begin
-            if (split_wins) begin
-                if (split_valid[d[0]] && split_own[d[0]]) begin
-                    release_mask[split_table[d[0]]] = 1'b1;
+        if (op_split_done && chained) begin
+            if (!split_best) begin
+                if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
+                    release_mask[s_chain[b_split]] = 1'b1;
                 end
-            end else if (chain_own[d[0]]) begin
-                release_mask[chain[d[0]]] = 1'b1;
+            end else if (t_win_valid[b_tables] && t_win_own[b_tables]) begin
+                release_mask[t_win[b_tables]] = 1'b1;
             end
         end
-        if (b_valid && b_op == OP_NODE_CLOSE && shallow) begin
-            if (choice[d] == 3'd0) begin
-                if (chained && split_valid[d[0]] && split_own[d[0]]) begin
-                    release_mask[split_table[d[0]]] = 1'b1;
+        if (op_node_done && shallow) begin
+            if (node_choice == 3'd0) begin
+                if (chained && t_win_valid[b_tables] && t_win_own[b_tables]) begin
+                    release_mask[t_win[b_tables]] = 1'b1;
                 end
-            end else if (choice[d] != 3'd7) begin
-                if (chained && leaf_valid[d2]) begin
-                    release_mask[leaf_table[d2]] = 1'b1;
-                end
+            end else if (node_choice != 3'd7 && chained && t_leaf_valid[b_tables]) begin
+                release_mask[t_leaf[b_tables]] = 1'b1;
             end
             if (node_own) begin
-                if (d == 3'd0) begin
-                    release_mask[entry[0]] = 1'b1;
-                end else if (chain_own[parent[0]]) begin
-                    release_mask[chain[parent[0]]] = 1'b1;
+                if (b_depth == 3'd0) begin
+                    release_mask[ctu_entry] = 1'b1;
+                end else if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
+                    release_mask[s_chain[b_split]] = 1'b1;
                 end
             end
         end
@@ -348,190 +499,336 @@ module seq_eval (
         end
     end
 
-    // walk state update
+    // candidate records
     always @(posedge clk) begin
         if (!rst_n) begin
-            best_queued <= 8'd0;
-            leaf_valid <= 3'd0;
-            leaf_queued <= 3'd0;
-            chain_own <= 2'd0;
-            split_valid <= 2'd0;
-            split_own <= 2'd0;
-            for (i = 0; i < 8; i = i + 1) begin
-                pending[i] <= 6'd0;
-            end
-            entry[0] <= 4'd0;
-            entry[1] <= 4'd0;
-            entry[2] <= 4'd0;
+            r_valid <= 32'd0;
+            r_scanned <= 32'd0;
+            r_cost_done <= 32'd0;
+            r_need <= 32'd0;
+            r_saved <= 32'd0;
         end else begin
-            for (i = 0; i < 8; i = i + 1) begin
-                if (free_step && best_index[i] == free_slot) begin
-                    best_queued[i] <= 1'b0;
+            for (i = 0; i < 32; i = i + 1) begin
+                if (record_alloc && record_id == i[4:0]) begin
+                    r_valid[i] <= 1'b1;
+                    r_scanned[i] <= 1'b0;
+                    r_cost_done[i] <= 1'b0;
+                    r_need[i] <= record_need_save;
+                    r_saved[i] <= 1'b0;
                 end
-            end
-            for (i = 0; i < 3; i = i + 1) begin
-                if (free_step && leaf_index[i] == free_slot) begin
-                    leaf_queued[i] <= 1'b0;
+                if (cost_valid && cost_record == i[4:0]) begin
+                    r_cost_done[i] <= 1'b1;
                 end
-            end
-
-            if (b_valid) begin
-                case (b_op)
-                    OP_DEFER: begin
-                        pending[d] <= pending[d] + 6'd1;
-                    end
-
-                    OP_FOLD: begin
-                        if (b_deferred) begin
-                            pending[d] <= pending[d] - 6'd1;
-                        end
-                        if (beats_best) begin
-                            best_queued[d] <= 1'b1;
-                        end
-                        if (shallow && b_need && beats_leaf) begin
-                            leaf_valid[d2] <= 1'b1;
-                            leaf_queued[d2] <= 1'b1;
-                        end
-                    end
-
-                    OP_NODE_OPEN: begin
-                        best_queued[d] <= 1'b0;
-                        if (shallow) begin
-                            leaf_valid[d2] <= 1'b0;
-                            leaf_queued[d2] <= 1'b0;
-                        end
-                        if (chained) begin
-                            split_valid[d[0]] <= 1'b0;
-                        end
-                        if (d == 3'd1) begin
-                            entry[1] <= chain[0];
-                        end
-                        if (d == 3'd2) begin
-                            entry[2] <= chain[1];
-                        end
-                    end
-
-                    OP_SPLIT_OPEN: begin
-                        if (chained) begin
-                            chain[d[0]] <= entry[d2];
-                            chain_own[d[0]] <= 1'b0;
-                        end
-                    end
-
-                    OP_SPLIT_CLOSE: begin
-                        if (split_wins) begin
-                            best_queued[d] <= 1'b1;
-                        end
-                        if (chained) begin
-                            chain_own[d[0]] <= 1'b0;
-                            if (split_wins) begin
-                                split_table[d[0]] <= chain[d[0]];
-                                split_own[d[0]] <= chain_own[d[0]];
-                                split_valid[d[0]] <= 1'b1;
-                            end
-                        end
-                    end
-
-                    OP_NODE_CLOSE: begin
-                        if (shallow && node_own) begin
-                            if (d == 3'd0) begin
-                                entry[0] <= node_best;
-                            end else begin
-                                chain[parent[0]] <= node_best;
-                                chain_own[parent[0]] <= 1'b1;
-                            end
-                        end
-                    end
-
-                    default: begin
-                    end
-                endcase
+                if (saved_valid && saved_record == i[4:0]) begin
+                    r_saved[i] <= 1'b1;
+                end
+                if (op_cand && b_record == i[4:0]) begin
+                    r_scanned[i] <= 1'b1;
+                end
+                if (op_fold && b_record == i[4:0]) begin
+                    r_valid[i] <= 1'b0;
+                end
             end
         end
     end
 
-    // costs and choices
     always @(posedge clk) begin
-        if (b_valid) begin
-            case (b_op)
-                OP_FOLD: begin
-                    if (beats_best) begin
-                        best[d] <= cost;
-                        choice[d] <= 3'd0;
-                        best_tag[d] <= b_tag;
-                        best_index[d] <= b_index;
-                    end
-                    if (shallow && b_need && beats_leaf) begin
-                        leaf_table[d2] <= b_table;
-                        leaf_cost[d2] <= b_body;
-                        leaf_index[d2] <= b_index;
-                    end
-                end
-
-                OP_NODE_OPEN: begin
-                    best[d] <= COST_MAX;
-                    choice[d] <= 3'd7;
-                    best_tag[d] <= 4'd0;
-                end
-
-                OP_SPLIT_OPEN: begin
-                    split_sum[d] <= 64'd0;
-                end
-
-                OP_SPLIT_CLOSE: begin
-                    if (split_wins) begin
-                        best[d] <= split_sum[d];
-                        choice[d] <= b_split;
-                        best_tag[d] <= 4'd0;
-                        best_index[d] <= b_index;
-                    end
-                end
-
-                OP_NODE_CLOSE: begin
-                    if (d != 3'd0) begin
-                        split_sum[parent] <= sum_next;
-                    end
-                end
-
-                default: begin
-                end
-            endcase
+        if (cost_valid) begin
+            r_cost[cost_record] <= cost_value;
+            r_tag[cost_record] <= cost_tag;
+        end
+        if (table_valid) begin
+            r_table[table_record] <= table_id;
+        end
+        if (op_cand) begin
+            r_node[b_record] <= b_node;
+            r_order[b_record] <= n_order[b_node];
         end
     end
 
-    // entry table known to the front end once its node open is scanned
+    // node contexts
     always @(posedge clk) begin
         if (!rst_n) begin
-            open_seen <= 1'b0;
+            n_valid <= 32'd0;
+            n_closed <= 32'd0;
         end else begin
-            open_seen <= b_valid && (b_op == OP_NODE_OPEN);
+            if (op_node_open) begin
+                n_valid[b_node] <= 1'b1;
+                n_closed[b_node] <= 1'b0;
+            end
+            if (op_node_close) begin
+                n_closed[b_node] <= 1'b1;
+            end
+            if (op_node_done) begin
+                n_valid[b_node] <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        open_seen_index <= b_index;
+        if (op_node_open) begin
+            n_depth[b_node] <= b_depth;
+            n_best[b_node] <= COST_MAX;
+            n_choice[b_node] <= 3'd7;
+            n_tag[b_node] <= 4'd0;
+            n_best_order[b_node] <= 8'd0;
+            n_order[b_node] <= 8'd0;
+            n_pending[b_node] <= 6'd0;
+            n_split[b_node] <= b_split;
+            n_tables[b_node] <= b_tables;
+        end
+        if (op_node_close) begin
+            n_slot[b_node] <= rob_tail[5:0];
+        end
+        if (op_cand || op_split_open) begin
+            n_pending[b_node] <= n_pending[b_node] + 6'd1;
+        end
+        if (op_cand || op_split_close) begin
+            n_order[b_node] <= order_next;
+        end
+        if (op_fold) begin
+            n_pending[b_node] <= n_pending[b_node] - 6'd1;
+            if (fold_best) begin
+                n_best[b_node] <= fold_wide;
+                n_choice[b_node] <= 3'd0;
+                n_tag[b_node] <= r_tag[b_record];
+                n_best_order[b_node] <= fold_order;
+            end
+        end
+        if (op_split_done) begin
+            n_pending[b_node] <= n_pending[b_node] - 6'd1;
+            if (split_best) begin
+                n_best[b_node] <= split_cost;
+                n_choice[b_node] <= s_type[b_split];
+                n_tag[b_node] <= 4'd0;
+                n_best_order[b_node] <= s_order[b_split];
+            end
+        end
+    end
+
+    // split contexts
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s_valid <= 16'd0;
+            s_closed <= 16'd0;
+            s_chain_valid <= 16'd0;
+            s_chain_own <= 16'd0;
+        end else begin
+            if (op_split_open) begin
+                s_valid[b_split] <= 1'b1;
+                s_closed[b_split] <= 1'b0;
+                s_chain_valid[b_split] <= 1'b0;
+                s_chain_own[b_split] <= 1'b0;
+            end
+            if (op_split_close) begin
+                s_closed[b_split] <= 1'b1;
+            end
+            if (op_split_done) begin
+                s_valid[b_split] <= 1'b0;
+            end
+            if (op_node_done && shallow && b_depth != 3'd0) begin
+                if (node_own) begin
+                    s_chain_valid[b_split] <= 1'b1;
+                    s_chain_own[b_split] <= 1'b1;
+                end else if (!s_chain_valid[b_split]) begin
+                    s_chain_valid[b_split] <= 1'b1;
+                    s_chain_own[b_split] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (op_split_open) begin
+            s_node[b_split] <= b_node;
+            s_type[b_split] <= b_body[18:16];
+            s_sum[b_split] <= 64'd0;
+            s_open[b_split] <= 3'd0;
+            s_children[b_split] <= 3'd0;
+        end
+        if (op_split_close) begin
+            s_order[b_split] <= n_order[b_node];
+        end
+        if (op_node_open && b_depth != 3'd0) begin
+            s_open[b_split] <= s_open[b_split] + 3'd1;
+            s_children[b_split] <= s_children[b_split] + 3'd1;
+            s_last_child[b_split] <= b_node;
+        end
+        if (op_node_done && b_depth != 3'd0) begin
+            s_open[b_split] <= s_open[b_split] - 3'd1;
+            s_sum[b_split] <= sum_next;
+            if (shallow && (node_own || !s_chain_valid[b_split])) begin
+                s_chain[b_split] <= node_table;
+            end
+        end
+    end
+
+    // table contexts
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            t_valid <= 8'd0;
+            t_known <= 8'd0;
+            t_new <= 8'd0;
+            t_leaf_valid <= 8'd0;
+            t_win_valid <= 8'd0;
+            t_win_own <= 8'd0;
+        end else begin
+            for (i = 0; i < 8; i = i + 1) begin
+                // a node that waited for this entry table gets it now
+                if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == b_node) begin
+                    t_known[i] <= 1'b1;
+                    t_new[i] <= 1'b1;
+                end
+                if (op_node_done && shallow && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
+                    t_known[i] <= 1'b1;
+                    t_new[i] <= 1'b1;
+                end
+            end
+            if (op_notify) begin
+                t_new[b_tables] <= 1'b0;
+            end
+            if (op_node_open && shallow) begin
+                t_valid[b_tables] <= 1'b1;
+                t_known[b_tables] <= open_known;
+                t_new[b_tables] <= open_known;
+                t_leaf_valid[b_tables] <= 1'b0;
+                t_win_valid[b_tables] <= 1'b0;
+            end
+            if (op_fold && fold_tables && fold_leaf) begin
+                t_leaf_valid[b_tables] <= 1'b1;
+            end
+            if (op_split_done && chained && split_best) begin
+                t_win_valid[b_tables] <= s_chain_valid[b_split];
+                t_win_own[b_tables] <= s_chain_own[b_split];
+            end
+            if (op_node_done && shallow) begin
+                t_valid[b_tables] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == b_node) begin
+                t_entry[i] <= t_entry[b_tables];
+            end
+            if (op_node_done && shallow && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
+                t_entry[i] <= node_table;
+            end
+        end
+        if (op_node_open && shallow) begin
+            t_node[b_tables] <= b_node;
+            t_source[b_tables] <= open_source;
+            t_from_best[b_tables] <= open_from_best;
+            t_index[b_tables] <= b_index;
+            t_entry[b_tables] <= open_entry;
+        end
+        if (op_fold && fold_tables && fold_leaf) begin
+            t_leaf[b_tables] <= r_table[b_record];
+            t_leaf_cost[b_tables] <= fold_cost;
+            t_leaf_order[b_tables] <= fold_order;
+        end
+        if (op_split_done && chained && split_best) begin
+            t_win[b_tables] <= s_chain[b_split];
+        end
+    end
+
+    // scan path and the root's best table
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            root_known <= 1'b1;
+            root_node <= 5'd0;
+            ctu_entry <= 4'd0;
+        end else begin
+            if (op_node_open && b_depth == 3'd0) begin
+                root_known <= 1'b0;
+                root_node <= b_node;
+            end
+            if (op_node_done && b_depth == 3'd0) begin
+                ctu_entry <= node_table;
+                if (root_node == b_node) begin
+                    root_known <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (op_node_open) begin
+            path_node[b_depth] <= b_node;
+        end
+        if (op_split_open) begin
+            path_split[b_depth] <= b_split;
+        end
+    end
+
+    // the front end learns an entry table once it is known
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            notify_valid <= 1'b0;
+        end else begin
+            notify_valid <= op_notify;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (op_notify) begin
+            notify_index <= t_index[b_tables];
+            notify_entry <= t_entry[b_tables];
+        end
     end
 
     // decision records
     always @(posedge clk) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
-        end else if (b_valid && b_op == OP_NODE_CLOSE) begin
-            out_valid <= 1'b1;
-        end else if (dec_ready) begin
-            out_valid <= 1'b0;
+            rob_done <= 64'd0;
+            rob_tail <= 7'd0;
+        end else begin
+            if (op_node_close) begin
+                rob_tail <= rob_tail + 7'd1;
+                rob_done[rob_tail[5:0]] <= 1'b0;
+            end
+            if (op_node_done) begin
+                rob_done[n_slot[b_node]] <= 1'b1;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (b_valid && b_op == OP_NODE_CLOSE) begin
-            out_data <= {2'b01, d, b_geom, choice[d], record_tag, record_cost};
+        if (op_node_close) begin
+            rob_place[rob_tail[5:0]] <= {b_depth, b_body[15:0]};
+        end
+        if (op_node_done) begin
+            rob_result[n_slot[b_node]] <= {node_choice, result_tag, record_cost};
+        end
+    end
+
+    wire rob_ready = (rob_used != 7'd0) && rob_done[rob_head[5:0]];
+    wire rob_load = rob_ready && (!out_valid || dec_ready);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rob_head <= 7'd0;
+            out_valid <= 1'b0;
+        end else begin
+            if (rob_load) begin
+                rob_head <= rob_head + 7'd1;
+                out_valid <= 1'b1;
+            end else if (dec_ready) begin
+                out_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rob_load) begin
+            out_data <= {2'b01, rob_place[rob_head[5:0]], rob_result[rob_head[5:0]]};
         end
     end
 
     assign dec_valid = out_valid;
     assign dec_data = out_data;
     assign root_taken = out_valid && dec_ready && (out_data[61:59] == 3'd0);
-    assign entry_tables = {entry[2], entry[1], entry[0]};
+    assign idle = (used == 7'd0) && (r_valid == 32'd0) && (n_valid == 32'd0) && (rob_used == 7'd0) && !out_valid;
 
 endmodule

@@ -6,12 +6,12 @@ module seq_mul (
     input  wire [39:0] in_rate,
     input  wire [23:0] in_lambda,
     input  wire [39:0] in_dist,
-    input  wire [5:0]  in_index,
+    input  wire [4:0]  in_record,
     input  wire [3:0]  in_tag,
 
     output wire        out_valid,
     output wire [41:0] out_cost,
-    output wire [5:0]  out_index,
+    output wire [4:0]  out_record,
     output wire [3:0]  out_tag
 );
 
@@ -20,7 +20,7 @@ module seq_mul (
     reg [39:0] rate1;
     reg [23:0] lambda1;
     reg [39:0] dist1;
-    reg [5:0]  index1;
+    reg [4:0]  record1;
     reg [3:0]  tag1;
 
     always @(posedge clk) begin
@@ -35,7 +35,7 @@ module seq_mul (
         rate1 <= in_rate;
         lambda1 <= in_lambda;
         dist1 <= in_dist;
-        index1 <= in_index;
+        record1 <= in_record;
         tag1 <= in_tag;
     end
 
@@ -46,7 +46,7 @@ module seq_mul (
     reg [33:0] part2;
     reg [33:0] part3;
     reg [39:0] dist2;
-    reg [5:0]  index2;
+    reg [4:0]  record2;
     reg [3:0]  tag2;
 
     always @(posedge clk) begin
@@ -63,7 +63,7 @@ module seq_mul (
         part2 <= {10'd0, lambda1} * {24'd0, rate1[29:20]};
         part3 <= {10'd0, lambda1} * {24'd0, rate1[39:30]};
         dist2 <= dist1;
-        index2 <= index1;
+        record2 <= record1;
         tag2 <= tag1;
     end
 
@@ -72,7 +72,7 @@ module seq_mul (
     reg [43:0] low3;
     reg [43:0] high3;
     reg [39:0] dist3;
-    reg [5:0]  index3;
+    reg [4:0]  record3;
     reg [3:0]  tag3;
 
     always @(posedge clk) begin
@@ -87,7 +87,7 @@ module seq_mul (
         low3 <= {10'd0, part0} + {part1, 10'd0};
         high3 <= {10'd0, part2} + {part3, 10'd0};
         dist3 <= dist2;
-        index3 <= index2;
+        record3 <= record2;
         tag3 <= tag2;
     end
 
@@ -95,7 +95,7 @@ module seq_mul (
     reg        valid4;
     reg [40:0] scaled4;
     reg [39:0] dist4;
-    reg [5:0]  index4;
+    reg [4:0]  record4;
     reg [3:0]  tag4;
 
     // the 23 fraction bits are dropped
@@ -114,14 +114,14 @@ module seq_mul (
     always @(posedge clk) begin
         scaled4 <= product[63:23];
         dist4 <= dist3;
-        index4 <= index3;
+        record4 <= record3;
         tag4 <= tag3;
     end
 
     // stage 5: cost
     reg        valid5;
     reg [41:0] cost5;
-    reg [5:0]  index5;
+    reg [4:0]  record5;
     reg [3:0]  tag5;
 
     always @(posedge clk) begin
@@ -134,13 +134,13 @@ module seq_mul (
 
     always @(posedge clk) begin
         cost5 <= {2'b00, dist4} + {1'b0, scaled4};
-        index5 <= index4;
+        record5 <= record4;
         tag5 <= tag4;
     end
 
     assign out_valid = valid5;
     assign out_cost = cost5;
-    assign out_index = index5;
+    assign out_record = record5;
     assign out_tag = tag5;
 
 endmodule
