@@ -76,13 +76,13 @@ module store_pass (
         end
     end
 
-    // waiting passes, new ones included
+    // waiting passes, new ones included, and the table of an idle engine follows its lane's request
     always @* begin : waiting_pass
         integer engine;
 
         waiting_now = waiting | create;
         for (engine = 0; engine < 4; engine = engine + 1) begin
-            if (create[engine])
+            if (request[engine])
                 table_now[4*engine +: 4] = request_table[4*engine +: 4];
             else
                 table_now[4*engine +: 4] = table_q[4*engine +: 4];

@@ -28,6 +28,7 @@ module store_save (
     reg  [11:0] beat_count;
     reg  [15:0] word_count;
     reg  [3:0]  word_ready;
+    reg  [3:0]  phase_match;
 
     reg  [3:0]  incoming;
     reg  [7:0]  phase_mask;
@@ -98,7 +99,7 @@ module store_save (
         write_address = 6'd0;
         for (lane = 0; lane < 4; lane = lane + 1) begin
             complete[lane] = active[lane] && beat_valid[lane] && beat_count[3*lane +: 3] == 3'd7;
-            write_now[lane] = active[lane] && phase_q[3*lane +: 3] == phase && (word_ready[lane] || complete[lane]);
+            write_now[lane] = active[lane] && phase_match[lane] && (word_ready[lane] || complete[lane]);
             last_write[lane] = write_now[lane] && word_count[4*lane +: 4] == 4'd15;
             if (write_now[lane]) begin
                 write_valid = 1'b1;
@@ -130,26 +131,24 @@ module store_save (
         if (reset) begin
             pending <= 4'd0;
             active <= 4'd0;
-            word_ready <= 4'd0;
             grant <= 4'd0;
         end else begin
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 if (accept[lane]) begin
                     pending[lane] <= 1'b0;
                     active[lane] <= 1'b1;
-                    word_ready[lane] <= 1'b0;
                 end else begin
                     if (request[lane])
                         pending[lane] <= 1'b1;
                     if (last_write[lane])
                         active[lane] <= 1'b0;
-                    word_ready[lane] <= (word_ready[lane] || complete[lane]) && !write_now[lane];
                 end
             end
             grant <= accept;
         end
     end
 
+    // counters rest at zero while a lane is idle, so a grant need not clear them
     always @(posedge clk) begin : save_track
         integer lane;
 
@@ -159,14 +158,21 @@ module store_save (
             if (accept[lane]) begin
                 table_q[4*lane +: 4] <= table_now[4*lane +: 4];
                 phase_q[3*lane +: 3] <= pick[3*lane +: 3];
+            end
+            if (!active[lane]) begin
                 beat_count[3*lane +: 3] <= 3'd0;
                 word_count[4*lane +: 4] <= 4'd0;
+                word_ready[lane] <= 1'b0;
             end else begin
-                if (active[lane] && beat_valid[lane])
+                if (beat_valid[lane])
                     beat_count[3*lane +: 3] <= beat_count[3*lane +: 3] + 3'd1;
                 if (write_now[lane])
                     word_count[4*lane +: 4] <= word_count[4*lane +: 4] + 4'd1;
+                word_ready[lane] <= (word_ready[lane] || complete[lane]) && !write_now[lane];
             end
+
+            // wrong for one cycle after a grant, when the lane has no word to write
+            phase_match[lane] <= phase_q[3*lane +: 3] == phase + 3'd1;
         end
     end
 
