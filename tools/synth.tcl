@@ -42,6 +42,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# units kept as modules carry their names onto every cell, so the layout can hold them to a region
+if {$::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(KEEP_MODULES)
+}
+
 # the level below and the macros stay instances, timed by their Liberty where one is read
 set options {}
 foreach box $::env(BLACKBOXES) {
