@@ -11,6 +11,7 @@ proc scan_swap {} {
     if {![regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $master -> edge size kit]} continue
     set scan_master [$db findMaster "SDF${edge}x${size}_$kit"]
     set name [$inst getName]
+    set group [$inst getGroup]
     set links {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -22,6 +23,7 @@ proc scan_swap {} {
       [$scan findITerm $pin] connect $net
     }
     [$scan findITerm SE] connect $enable
+    if {$group ne "NULL"} { $group addInst $scan }
     incr swapped
   }
   puts "scan flops swapped: $swapped"

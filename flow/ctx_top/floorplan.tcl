@@ -61,6 +61,6 @@ set east_x [expr {[lindex [lane_origin 3] 0] + $lane_width}]
 keep_in_region west [list \
     [list 1.08 1.08 $store_x $store_top] \
     [list 1.08 $store_top $lane_origin_x0 [expr {$top_height - 1.08}]]] \
-  {u_seq.* u_regs.* u_core_rst* u_apb_rst* u_pass.stage1*} {u_seq.g_dispatch*}
+  {u_seq/* u_regs/* u_core_rst* u_apb_rst* u_pass/stage1*} {u_seq/g_dispatch*}
 keep_in_region east [list [list $east_x 1.08 [expr {$top_width - 1.08}] [expr {$top_height - 1.08}]]] \
-  {u_pass.stage2*}
+  {u_pass/stage2*}
