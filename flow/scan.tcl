@@ -94,12 +94,19 @@ proc scan_stitch {chains} {
     foreach index $indexes {
       set chain [serpentine [lrange $flops $first [expr {$first + $share - 1}]]]
       incr first $share
-      # a chain must not end on a synchronizer's first stage
+      # the chain starts at the end nearer its scan input, and never ends on a synchronizer's first stage
+      set pin [[$block findBTerm "scan_in\[$index\]"] getBBox]
+      if {[distance $pin [lindex $chain end]] < [distance $pin [lindex $chain 0]]} { set chain [lreverse $chain] }
       if {[string match *stage1* [[lindex $chain end] getName]]} { set chain [lreverse $chain] }
       scan_connect $chain $index $enable
       puts "scan chain $index on $clock: [llength $chain] flops"
     }
   }
+}
+
+proc distance {box inst} {
+  lassign [$inst getLocation] x y
+  expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}
 }
 
 proc scan_connect {chain index enable} {

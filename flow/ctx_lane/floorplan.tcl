@@ -32,8 +32,9 @@ foreach name $links {
   incr index
 }
 
+# scan chain 0 runs through the west half and chain 1 through the east half
 set_io_pin_constraint -region bottom:3-28 -pin_names \
-  [lmap port [get_ports {disp_* res_*}] { get_full_name $port }]
+  [lmap port [get_ports {disp_* res_* scan_in[0] scan_out[0]}] { get_full_name $port }]
 set_io_pin_constraint -region bottom:92-117 -pin_names \
-  [lmap port [get_ports {clk rst_n cfg_hevc scan_* test_mode}] { get_full_name $port }]
+  [lmap port [get_ports {clk rst_n cfg_hevc scan_en test_mode scan_in[1] scan_out[1]}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

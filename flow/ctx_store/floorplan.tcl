@@ -36,8 +36,9 @@ foreach group [lsort -integer [array names group_rams]] {
   }
 }
 
+# scan chain 0 runs through the west half and chain 1 through the east half
 set_io_pin_constraint -region top:2-19 -pin_names \
-  [lmap port [get_ports init_*] { get_full_name $port }]
+  [lmap port [get_ports {init_* scan_in[0] scan_out[0]}] { get_full_name $port }]
 set_io_pin_constraint -region top:452-468 -pin_names \
-  [lmap port [get_ports {clk rst_n scan_* test_mode}] { get_full_name $port }]
+  [lmap port [get_ports {clk rst_n scan_en test_mode scan_in[1] scan_out[1]}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

@@ -33,8 +33,8 @@ set_io_pin_constraint -region top:2-41 -pin_names \
   [lmap port [get_ports {apb_* clk pclk rst_n presetn scan_* test_mode}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
-# the sequencer, registers and synchronizers keep to the west column, the first pixel stage too,
-# and the second pixel stage to the east; the lane-facing dispatch registers stay free to follow their lanes
+# the sequencer, registers and synchronizers keep to the west column, the first pixel stage too, and the
+# second pixel stage and the decision register to the east; the lane-facing dispatch registers follow their lanes
 proc keep_in_region {name boxes patterns {except {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -61,6 +61,6 @@ set east_x [expr {[lindex [lane_origin 3] 0] + $lane_width}]
 keep_in_region west [list \
     [list 1.08 1.08 $store_x $store_top] \
     [list 1.08 $store_top $lane_origin_x0 [expr {$top_height - 1.08}]]] \
-  {u_seq/* u_regs/* u_core_rst* u_apb_rst* u_pass/stage1*} {u_seq/g_dispatch*}
+  {u_seq/* u_regs/* u_core_rst* u_apb_rst* u_pass/stage1*} {u_seq/g_dispatch* u_seq/u_eval.out_*}
 keep_in_region east [list [list $east_x 1.08 [expr {$top_width - 1.08}] [expr {$top_height - 1.08}]]] \
-  {u_pass/stage2*}
+  {u_pass/stage2* u_seq/u_eval.out_*}

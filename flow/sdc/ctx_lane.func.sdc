@@ -54,7 +54,7 @@ set_input_delay {*}$outside -max 505 [get_ports {rst_n cfg_hevc}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_hevc}]
 
 # scan
-set_input_delay {*}$outside -max 505 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan_en is 0 in this mode, so the scan inputs reach no register through the scan flops' muxes
+set_false_path -from [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 505 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -42,7 +42,7 @@ set_input_delay {*}$outside -max 505 [get_ports {init_valid init_table[*] init_e
 set_input_delay {*}$outside -min 0 [get_ports {init_valid init_table[*] init_entry[*] init_data[*] rst_n}]
 
 # scan
-set_input_delay {*}$outside -max 505 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan_en is 0 in this mode, so the scan inputs reach no register through the scan flops' muxes
+set_false_path -from [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 505 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
