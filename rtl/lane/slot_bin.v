@@ -176,12 +176,23 @@ module slot_bin (
         end
     endgenerate
 
-    // beat being issued
+    function [ITEMS-1:0] lowest;
+        input [ITEMS-1:0] mask;
+        begin
+            lowest = mask & (~mask + 1'b1);
+        end
+    endfunction
+
+    // beat being issued, the item in progress is held one-hot apart from the later ones
     reg                 issue_valid;
     reg                 issue_residual;
     reg                 issue_last;
     reg                 issue_first;
-    reg  [ITEMS-1:0]    remaining;
+    reg                 issue_empty;
+    reg  [ITEMS-1:0]    current;
+    reg  [ITEMS-1:0]    later;
+    reg                 final_item;
+    reg  [2:0]          current_last;
     reg  [2:0]          bin_index;
     reg  [ITEMS*6-1:0]  item_first;
     reg  [ITEMS*6-1:0]  item_rest;
@@ -189,32 +200,36 @@ module slot_bin (
     reg  [ITEMS*5-1:0]  item_values;
     reg  [ITEMS*19-1:0] item_info;
 
-    wire [ITEMS-1:0] current = remaining & (~remaining + 1'b1);
-    wire [ITEMS-1:0] later = remaining & ~current;
+    wire [ITEMS-1:0] next_current = lowest(next_mask);
+    wire [ITEMS-1:0] next_later = next_mask & ~next_current;
+    wire [ITEMS-1:0] following = lowest(later);
+    wire [ITEMS-1:0] after_following = later & ~following;
 
     reg  [5:0] select_first;
     reg  [5:0] select_rest;
-    reg  [2:0] select_last;
     reg  [4:0] select_values;
+    reg  [2:0] next_current_last;
+    reg  [2:0] following_last;
     integer    k;
 
     always @(*) begin
         select_first = 6'd0;
         select_rest = 6'd0;
-        select_last = 3'd0;
         select_values = 5'd0;
+        next_current_last = 3'd0;
+        following_last = 3'd0;
         for (k = 0; k < ITEMS; k = k + 1) begin
             select_first = select_first | ({6{current[k]}} & item_first[6*k +: 6]);
             select_rest = select_rest | ({6{current[k]}} & item_rest[6*k +: 6]);
-            select_last = select_last | ({3{current[k]}} & item_last[3*k +: 3]);
             select_values = select_values | ({5{current[k]}} & item_values[5*k +: 5]);
+            next_current_last = next_current_last | ({3{next_current[k]}} & next_last[3*k +: 3]);
+            following_last = following_last | ({3{following[k]}} & item_last[3*k +: 3]);
         end
     end
 
     wire issue = issue_valid & issue_enable;
-    wire has_bins = |remaining;
-    wire item_done = (bin_index == select_last);
-    wire beat_done = issue & (~has_bins | (item_done & ~|later));
+    wire item_done = (bin_index == current_last);
+    wire beat_done = issue & (issue_empty | (item_done & final_item));
 
     assign load = head_valid & (~issue_valid | beat_done);
     assign last_issued = beat_done & issue_last;
@@ -234,7 +249,11 @@ module slot_bin (
             issue_residual <= head_residual;
             issue_last <= head_last;
             issue_first <= 1'b1;
-            remaining <= next_mask;
+            issue_empty <= ~|next_mask;
+            current <= next_current;
+            later <= next_later;
+            final_item <= ~|next_later;
+            current_last <= next_current_last;
             bin_index <= 3'd0;
             item_first <= next_first;
             item_rest <= next_rest;
@@ -244,7 +263,10 @@ module slot_bin (
         end else if (issue) begin
             issue_first <= 1'b0;
             if (item_done) begin
-                remaining <= later;
+                current <= following;
+                later <= after_following;
+                final_item <= ~|after_following;
+                current_last <= following_last;
                 bin_index <= 3'd0;
             end else begin
                 bin_index <= bin_index + 3'd1;
@@ -261,7 +283,7 @@ module slot_bin (
         if (!rst_n)
             bin_valid <= 1'b0;
         else
-            bin_valid <= issue & has_bins;
+            bin_valid <= issue & ~issue_empty;
     end
 
     always @(posedge clk) begin

@@ -36,10 +36,14 @@ module slot_bins (
         input        hevc;
         reg   [9:0]  q0;
         reg   [13:0] q1;
-        reg   [9:0]  q0_step_down;
-        reg   [9:0]  q0_step_up;
-        reg   [13:0] q1_step_down;
-        reg   [13:0] q1_step_up;
+        reg   [3:0]  coarse;
+        reg   [3:0]  fine;
+        reg   [9:0]  q0_down;
+        reg   [9:0]  q0_up;
+        reg   [13:0] q1_coarse_down;
+        reg   [13:0] q1_coarse_up;
+        reg   [13:0] q1_down;
+        reg   [13:0] q1_up;
         reg   [5:0]  state;
         reg          mps;
         reg   [6:0]  after_mps;
@@ -48,15 +52,32 @@ module slot_bins (
         reg   [31:0] vvc_one;
         reg   [31:0] hevc_zero;
         reg   [31:0] hevc_one;
+        integer      i;
         begin
             q0 = entry[9:0];
             q1 = entry[23:10];
-            q0_step_down = ((q0 >> 2) >> entry[27:26]);
-            q0_step_up = ((~q0 >> 2) >> entry[27:26]);
-            q1_step_down = ((q1 >> 5) >> entry[27:26]) >> entry[25:24];
-            q1_step_up = ((~q1 >> 5) >> entry[27:26]) >> entry[25:24];
-            vvc_zero = {entry[31:24], q1 - q1_step_down, q0 - q0_step_down};
-            vvc_one = {entry[31:24], q1 + q1_step_up, q0 + q0_step_up};
+
+            // shifts as one-hot and-or selects, s0 = 2 + coarse and s1 = 5 + coarse + fine
+            coarse = 4'b0001 << entry[27:26];
+            fine = 4'b0001 << entry[25:24];
+            q0_down = 10'd0;
+            q0_up = 10'd0;
+            q1_coarse_down = 14'd0;
+            q1_coarse_up = 14'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                q0_down = q0_down | ({10{coarse[i]}} & (q0 >> (2 + i)));
+                q0_up = q0_up | ({10{coarse[i]}} & (~q0 >> (2 + i)));
+                q1_coarse_down = q1_coarse_down | ({14{coarse[i]}} & (q1 >> (5 + i)));
+                q1_coarse_up = q1_coarse_up | ({14{coarse[i]}} & (~q1 >> (5 + i)));
+            end
+            q1_down = 14'd0;
+            q1_up = 14'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                q1_down = q1_down | ({14{fine[i]}} & (q1_coarse_down >> i));
+                q1_up = q1_up | ({14{fine[i]}} & (q1_coarse_up >> i));
+            end
+            vvc_zero = {entry[31:24], q1 - q1_down, q0 - q0_down};
+            vvc_one = {entry[31:24], q1 + q1_up, q0 + q0_up};
 
             state = entry[5:0];
             mps = entry[6];
