@@ -1,0 +1,37 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the register file has a typical view only, so it carries 10% instead of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# scan
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# functional ports
+set_input_delay {*}$outside -max 4000 [get_ports {disp_valid disp_data[*] res_ready restore_valid restore_data[*] save_grant rst_n cfg_hevc}]
+set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*] res_ready restore_valid restore_data[*] save_grant rst_n cfg_hevc}]
+set_output_delay {*}$outside -max 4000 [get_ports {disp_ready res_valid res_kind[*] res_slot[*] res_tag[*] res_rate[*] restore_req restore_table[*] save_req save_table[*] save_valid save_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {disp_ready res_valid res_kind[*] res_slot[*] res_tag[*] res_rate[*] restore_req restore_table[*] save_req save_table[*] save_valid save_data[*]}]
