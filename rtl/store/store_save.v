@@ -31,6 +31,10 @@ module store_save (
     reg  [3:0]  phase_match;
 
     reg  [3:0]  incoming;
+    reg  [3:0]  incoming_q;
+    reg  [31:0] pass_phase_q;
+    reg  [15:0] pass_table_q;
+    reg  [3:0]  pass_waiting_q;
     reg  [7:0]  phase_mask;
     reg  [3:0]  wanted;
     reg  [15:0] table_now;
@@ -43,7 +47,7 @@ module store_save (
     reg  [3:0]  write_now;
     reg  [3:0]  last_write;
 
-    // restore requests of this cycle hold back saves on their macros
+    // restore requests hold back saves on their macros
     always @* begin : macro_state
         integer lane;
         integer other;
@@ -73,13 +77,13 @@ module store_save (
             else
                 table_now[4*lane +: 4] = pending_table[4*lane +: 4];
             macro = table_now[4*lane+2 +: 2];
-            free[8*lane +: 8] = ~(phase_mask | pass_phase_busy[8*macro +: 8]);
+            free[8*lane +: 8] = ~(phase_mask | pass_phase_q[8*macro +: 8]);
             pick[3*lane +: 3] = 3'd0;
             for (slot = 7; slot >= 0; slot = slot - 1) begin
                 if (free[8*lane + slot])
                     pick[3*lane +: 3] = slot[2:0];
             end
-            eligible[lane] = wanted[lane] && !active[lane] && !pass_table_busy[table_now[4*lane +: 4]] && !pass_waiting_macro[macro] && !incoming[macro] && free[8*lane +: 8] != 8'd0;
+            eligible[lane] = wanted[lane] && !active[lane] && !pass_table_q[table_now[4*lane +: 4]] && !pass_waiting_q[macro] && !incoming[macro] && !incoming_q[macro] && free[8*lane +: 8] != 8'd0;
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             accept[lane] = eligible[lane];
@@ -146,6 +150,14 @@ module store_save (
             end
             grant <= accept;
         end
+    end
+
+    // the pass state is seen a cycle late, and the restore requests of two cycles cover the difference
+    always @(posedge clk) begin
+        incoming_q <= incoming;
+        pass_phase_q <= pass_phase_busy;
+        pass_table_q <= pass_table_busy;
+        pass_waiting_q <= pass_waiting_macro;
     end
 
     // counters rest at zero while a lane is idle, so a grant need not clear them
