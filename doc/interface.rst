@@ -135,12 +135,14 @@ The neighbor sends one CTU as a depth-first walk:
 * payload beats may come after later headers and markers, the close markers of their own node and its ancestors included, but the depth-0 node close marker follows every payload beat of its CTU;
 * a tag is free again once the last payload beat of its candidate has been sent.
 
-The neighbor must keep two rules, and the block may stall the port for as long as it likes when either is broken:
+The neighbor must keep three rules, and the block may stall the port for as long as it likes when one is broken:
 
 1. The header of a candidate is sent only after the last payload beat of every candidate whose result decides the candidate's entry table (the earlier siblings of its node and of its ancestors at depths up to the chain depth).
 2. At most 4 x ``SLOTS`` candidates are open at once.
+3. After the header of a candidate, at most 48 headers and markers are sent until its last payload beat has been sent.
 
-With both rules kept, the port never stays stalled for ever.
+Rule 3 is needed because the sequencer keeps markers and candidates in order in a queue of 64 entries, and waits for each candidate's rate in that order.
+With the three rules kept, the port never stays stalled for ever.
 The block takes one beat in a cycle at most, and a marker or header may be held back until the tables and slots that it needs are free.
 
 Decision records

@@ -66,6 +66,7 @@ RICE = [0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 2, 2,
 
 QT, BT_H, BT_V, TT_H, TT_V = 1, 2, 3, 4, 5
 CHAIN_DEPTH = 2
+EVENT_LIMIT = 48
 RESTORE_CYCLES = 134
 SAVE_CYCLES = 128
 MOVE_CYCLES = 128
@@ -389,7 +390,7 @@ def walk_items(node, required, items, groups):
     groups.extend(c for c in node.items if isinstance(c, Candidate))
 
 
-def serialize(ctus, max_open=16, seed=None):
+def serialize(ctus, max_open=16, seed=None, close_waits=False, event_limit=EVENT_LIMIT):
     rng = random.Random(seed) if seed is not None else None
     beats = []
     for ctu in ctus:
@@ -405,7 +406,13 @@ def serialize(ctus, max_open=16, seed=None):
             ready = False
             if item is not None:
                 if item[0] == 'node':
-                    ready = not (item[1].depth == 0 and item[2] == 1 and open_list)
+                    closing = item[2] == 1
+                    if closing and item[1].depth == 0:
+                        ready = not open_list
+                    elif closing and close_waits:
+                        ready = not any(c.node is item[1] for c in open_list)
+                    else:
+                        ready = True
                 elif item[0] == 'split':
                     ready = True
                 else:
@@ -416,7 +423,12 @@ def serialize(ctus, max_open=16, seed=None):
                     ready = (len(open_list) < max_open and bool(free_tags)
                              and candidate.checked == len(candidate.required))
             hold = rng is not None and open_list and rng.random() < 0.3
+            if open_list and open_list[0].events >= event_limit:
+                ready = False
+                turn = 0
             if ready and not hold:
+                for candidate in open_list:
+                    candidate.events += 1
                 if item[0] == 'node':
                     beats.append(marker_word(3, item[1], 0, item[2]))
                 elif item[0] == 'split':
@@ -426,6 +438,7 @@ def serialize(ctus, max_open=16, seed=None):
                     node = candidate.node
                     candidate.tag = free_tags.pop(0)
                     candidate.sent = 0
+                    candidate.events = 0
                     beats.append(header_word(candidate.tag, node, candidate))
                     open_list.append(candidate)
                 position += 1
@@ -433,7 +446,7 @@ def serialize(ctus, max_open=16, seed=None):
             if not open_list:
                 raise RuntimeError('walk cannot proceed')
             turn %= len(open_list)
-            if rng is not None:
+            if rng is not None and open_list[0].events < event_limit:
                 turn = rng.randrange(len(open_list))
             candidate = open_list[turn]
             last = 1 if candidate.sent == len(candidate.payload) - 1 else 0

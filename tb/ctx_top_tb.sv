@@ -474,7 +474,7 @@ module ctx_top_tb;
         logic [31:0] value;
         logic [31:0] previous;
         bit slverr;
-        int set_seen;
+        int set_latency;
 
         // reset values and widths
         wait_core_ready();
@@ -557,7 +557,7 @@ module ctx_top_tb;
         finish_case();
         check_status_idle(2);
 
-        // W1C of ctu_done, and a clear swept over the set
+        // W1C of ctu_done, and a clear swept over its set
         apb_write(ADDR_STATUS, 32'h0000_0002);
         expect_register(ADDR_STATUS, 32'd0, 32'h0000_0002);
         load_case("corners");
@@ -566,20 +566,31 @@ module ctx_top_tb;
         write_table();
         apb_write(ADDR_CTRL, 32'h0000_0001);
         start_traffic();
-        set_seen = 0;
-        for (int k = 0; k < ctu_count; k++) begin
-            if (k > 0) apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
+        send_limit = ctu_first[1];
+        wait (ctus_finished >= 1);
+        set_latency = 0;
+        do begin
+            apb_read(ADDR_STATUS, value);
+            set_latency++;
+        end while (value[1] !== 1'b1 && set_latency < 400);
+        $display("ctu_done seen %0d STATUS reads after the depth-0 record", set_latency);
+        for (int k = 1; k < ctu_count; k++) begin
+            int offset;
+            repeat (400) @(posedge clk);
+            apb_write(ADDR_STATUS, 32'h0000_0002);
+            apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
+            offset = set_latency * 3 - 12 + 3 * k;
             send_limit = ctu_first[k + 1];
             wait (ctus_finished > k);
-            repeat (k % 4) @(posedge pclk);
+            repeat (offset > 0 ? offset : 0) @(posedge pclk);
             apb_write(ADDR_STATUS, 32'h0000_0002);
+            repeat (400) @(posedge clk);
             apb_read(ADDR_STATUS, value);
-            if (value[1] === 1'b1) set_seen++;
+            $display("clear %0d pclk cycles after the record: ctu_done %b", offset, value[1]);
+            if (k == 1 && offset >= 0 && value[1] !== 1'b1) fail("a clear well before the set of ctu_done loses the set");
+            if (k == ctu_count - 1 && value[1] !== 1'b0) fail("a clear well after the set of ctu_done leaves it set");
         end
         finish_case();
-        apb_read(ADDR_STATUS, value);
-        if (value[1] !== 1'b0) fail($sformatf("STATUS.ctu_done is 1 with no CTU since its clear (%h)", value));
-        $display("ctu_done still set after a clear near its set: %0d of %0d", set_seen, ctu_count);
     endtask
 
     task automatic test_core_reset();
