@@ -33,8 +33,9 @@ set_io_pin_constraint -region top:2-41 -pin_names \
   [lmap port [get_ports {apb_* clk pclk rst_n presetn scan_* test_mode}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
-# the sequencer, registers and synchronizers keep to the west column, the first pixel stage too, and the
-# second pixel stage and the decision register to the east; the lane-facing dispatch registers follow their lanes
+# registers of the sequencer, APB block and synchronizers keep to the west column, the first pixel stage too, and the
+# second pixel stage and the decision register to the east; their logic follows them, and the lane-facing dispatch
+# registers follow their lanes
 proc keep_in_region {name boxes patterns {except {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -46,7 +47,7 @@ proc keep_in_region {name boxes patterns {except {}}} {
   set count 0
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {[$inst isBlock]} continue
+    if {![[$inst getMaster] isSequential]} continue
     set hit 0
     foreach pattern $patterns { if {[string match $pattern $inst_name]} { set hit 1 } }
     foreach pattern $except { if {[string match $pattern $inst_name]} { set hit 0 } }
