@@ -98,7 +98,7 @@ module ctx_top_tb;
     int record_index = 0;
     int ctus_started = 0;
     int ctus_finished = 0;
-    int ctu_start_cycle = 0;
+    int ctu_start [0:MAX_CTUS-1];
     int last_ctu_cycles = 0;
     int ctu_cycles [0:MAX_CTUS-1];
     int last_progress = 0;
@@ -173,7 +173,7 @@ module ctx_top_tb;
         taken = cand_valid && cand_ready;
         if (taken) begin
             if (is_ctu_open(cand_data)) begin
-                ctu_start_cycle = cycle;
+                if (ctus_started < MAX_CTUS) ctu_start[ctus_started] = cycle;
                 ctus_started++;
             end
             send_index++;
@@ -203,7 +203,7 @@ module ctx_top_tb;
                                dec_data, record_text(dec_data)));
             end
             if (dec_data[61:59] == 3'd0) begin
-                last_ctu_cycles = cycle - ctu_start_cycle;
+                last_ctu_cycles = cycle - ctu_start[ctus_finished < MAX_CTUS ? ctus_finished : 0];
                 if (ctus_finished < MAX_CTUS) ctu_cycles[ctus_finished] = last_ctu_cycles;
                 $display("CTU %0d of case %s: %0d cycles", ctus_finished, case_name, last_ctu_cycles);
                 ctus_finished++;
