@@ -39,6 +39,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 proc keep_in_region {name boxes patterns {except {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
   foreach box $boxes {
     lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
     odb::dbBox_create $region $x0 $y0 $x1 $y1
