@@ -76,6 +76,7 @@ module ctx_top_tb;
     real pclk_phase = 0.0;
     int errors = 0;
     bit done = 1'b0;
+    bit verbose = 1'b0;
 
     // case
     logic [255:0] beat_mem [0:MAX_BEATS-1];
@@ -208,6 +209,7 @@ module ctx_top_tb;
                 $display("CTU %0d of case %s: %0d cycles", ctus_finished, case_name, last_ctu_cycles);
                 ctus_finished++;
             end
+            if (verbose) $display("record %0d at cycle %0d: %s", record_index, cycle, record_text(dec_data));
             record_index++;
         end
         dec_ready <= $urandom_range(99) < ready_percent;
@@ -787,6 +789,7 @@ module ctx_top_tb;
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
         void'($value$plusargs("period_ns=%f", clk_period));
         void'($urandom(seed));
         pclk_period = (test_name == "apb") ? 10.0 : 4.0 * clk_period;
