@@ -33,36 +33,3 @@ set_io_pin_constraint -region top:2-41 -pin_names \
   [lmap port [get_ports {apb_* clk pclk rst_n presetn scan_* test_mode}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
-# registers of the sequencer, APB block and synchronizers keep to the west column, the first pixel stage too, and the
-# second pixel stage and the decision register to the east; their logic follows them, and the lane-facing dispatch
-# registers follow their lanes
-proc keep_in_region {name boxes patterns {except {}}} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-  }
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {![[$inst getMaster] isSequential]} continue
-    set hit 0
-    foreach pattern $patterns { if {[string match $pattern $inst_name]} { set hit 1 } }
-    foreach pattern $except { if {[string match $pattern $inst_name]} { set hit 0 } }
-    if {$hit} { $group addInst $inst; incr count }
-  }
-  puts "region $name: $count cells"
-}
-
-set store_x [lindex $store_origin 0]
-set store_top [expr {[lindex $store_origin 1] + $store_height}]
-set east_x [expr {[lindex [lane_origin 3] 0] + $lane_width}]
-keep_in_region west [list \
-    [list 1.08 1.08 $store_x $store_top] \
-    [list 1.08 $store_top $lane_origin_x0 [expr {$top_height - 1.08}]]] \
-  {u_seq/* u_regs/* u_core_rst* u_apb_rst* u_pass/stage1*} {u_seq/g_dispatch* u_seq/u_eval.out_*}
-keep_in_region east [list [list $east_x 1.08 [expr {$top_width - 1.08}] [expr {$top_height - 1.08}]]] \
-  {u_pass/stage2* u_seq/u_eval.out_*}
