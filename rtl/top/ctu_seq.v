@@ -167,11 +167,13 @@ module ctu_seq #(
 
     // ctu bookkeeping
     reg          front_parity;
-    reg          eval_parity;
+    reg [1:0]    front_open;
     reg [23:0]   ctu_lambda [0:1];
-    reg [1:0]    ctu_running;
-    reg [17:0]   ctu_counter [0:1];
-    reg [1:0]    ctu_open;
+    reg [1:0]    arrive_ptr;
+    reg [1:0]    done_ptr;
+    reg [3:0]    ctu_running;
+    reg [17:0]   ctu_counter [0:3];
+    reg [2:0]    ctu_open;
 
     // dispatch
     wire [3:0]   room_one;
@@ -294,13 +296,17 @@ module ctu_seq #(
     wire is_payload = (head_type == 2'd1);
     wire is_marker = head_type[1];
     wire is_root_open = (head_type == 2'd3) && !head_close && (head_depth == 3'd0);
+
+    // at most two ctus between the front end and their depth-0 record, so that two
+    // lambda registers suffice; the older ctu has all its beats, so this wait ends
+    wire root_wait = is_root_open && front_open[1];
     wire entry_known = !open_pending[head_level];
 
     // a header whose entry table comes from a node that the evaluator has not yet
     // scanned waits here; the scan passes candidates without waiting for their rates
     // and stops only at a node close with outstanding candidates of that node, and
     // rule 1 makes those candidates complete before this header arrives
-    wire take_marker = head_valid && is_marker && !queue_full && !save_issue;
+    wire take_marker = head_valid && is_marker && !queue_full && !save_issue && !root_wait;
     wire take_header = head_valid && is_header && entry_known && !queue_full && record_free && (match_found || idle_found) && !save_issue;
     wire take_payload = head_valid && is_payload && !save_issue && (!beat_known || (room_one[beat_lane] && data_free[beat_lane]));
 
@@ -584,33 +590,40 @@ module ctu_seq #(
 
     // lambda and cycle count per ctu, two ctus may overlap at the ports
     wire root_open = take_marker && is_root_open;
+    wire root_arrive = in_push && (cand_data[251:250] == 2'd3) && !cand_data[226] && (cand_data[248:246] == 3'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             front_parity <= 1'b0;
-            eval_parity <= 1'b0;
-            ctu_running <= 2'd0;
-            ctu_open <= 2'd0;
+            front_open <= 2'd0;
+            arrive_ptr <= 2'd0;
+            done_ptr <= 2'd0;
+            ctu_running <= 4'd0;
+            ctu_open <= 3'd0;
             ctu_cycles <= 18'd0;
             ctu_count <= 16'd0;
         end else begin
-            for (i = 0; i < 2; i = i + 1) begin
+            for (i = 0; i < 4; i = i + 1) begin
                 if (ctu_running[i] && ctu_counter[i] != {18{1'b1}}) begin
                     ctu_counter[i] <= ctu_counter[i] + 18'd1;
                 end
             end
             if (root_taken) begin
-                eval_parity <= !eval_parity;
-                ctu_running[!eval_parity] <= 1'b0;
-                ctu_cycles <= (ctu_counter[!eval_parity] == {18{1'b1}}) ? {18{1'b1}} : ctu_counter[!eval_parity] + 18'd1;
+                done_ptr <= done_ptr + 2'd1;
+                ctu_running[done_ptr] <= 1'b0;
+                ctu_cycles <= (ctu_counter[done_ptr] == {18{1'b1}}) ? {18{1'b1}} : ctu_counter[done_ptr] + 18'd1;
                 ctu_count <= ctu_count + 16'd1;
+            end
+            if (root_arrive) begin
+                arrive_ptr <= arrive_ptr + 2'd1;
+                ctu_running[arrive_ptr] <= 1'b1;
+                ctu_counter[arrive_ptr] <= 18'd0;
             end
             if (root_open) begin
                 front_parity <= !front_parity;
-                ctu_running[!front_parity] <= 1'b1;
-                ctu_counter[!front_parity] <= 18'd0;
             end
-            ctu_open <= ctu_open + {1'b0, root_open} - {1'b0, root_taken};
+            front_open <= front_open + {1'b0, root_open} - {1'b0, root_taken};
+            ctu_open <= ctu_open + {2'b00, root_arrive} - {2'b00, root_taken};
         end
     end
 
@@ -656,7 +669,7 @@ module ctu_seq #(
 
     assign init_table = ctu_entry;
     assign ctu_done = root_taken;
-    assign busy = (ctu_open != 2'd0) || !eval_idle || (lane_idle != 4'hf) || (cap_valid != 4'd0)
+    assign busy = (ctu_open != 3'd0) || !eval_idle || (lane_idle != 4'hf) || (cap_valid != 4'd0)
         || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
         || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
 
