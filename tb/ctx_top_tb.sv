@@ -551,6 +551,8 @@ module ctx_top_tb;
         repeat (300) @(posedge clk);
         if (send_index != previous)
             fail($sformatf("%0d beats taken with CTRL.enable at 0", send_index - previous));
+        if (previous >= ctu_first[1])
+            fail("the CTU had no beats left when CTRL.enable was cleared, so the stop was not seen");
         apb_write(ADDR_CTRL, 32'h0000_0001);
 
         apb_write(ADDR_LAMBDA, meta_mem[5]);
