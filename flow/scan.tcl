@@ -12,6 +12,9 @@ proc scan_swap {} {
     set scan_master [$db findMaster "SDF${edge}x${size}_$kit"]
     set name [$inst getName]
     set group [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
     set links {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -24,6 +27,11 @@ proc scan_swap {} {
     }
     [$scan findITerm SE] connect $enable
     if {$group ne "NULL"} { $group addInst $scan }
+    if {$status ne "NONE"} {
+      $scan setOrient $orient
+      $scan setLocation $x $y
+      $scan setPlacementStatus $status
+    }
     incr swapped
   }
   puts "scan flops swapped: $swapped"
