@@ -1,0 +1,219 @@
+Floorplan
+=========
+
+Vinnytsia-CTX is laid out in three levels in ASAP7: four copies of the hardened lane ``ctx_lane``, one hardened store ``ctx_store``, and the top ``ctx_top``, which places them as blocks beside its own cells.
+The die is 574.992 by 289.98 um.
+The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane, so that every save and restore link crosses the 12 um channel between them straight.
+All sizes below are in um, times in ps and loads in fF.
+The block origins sit on multiples of 0.432 um in x, the common pitch of the placement sites (0.054) and of the M5 tracks (0.048), and on rows (0.27) in y, so that the blocks' pins and rows line up with the top's.
+
+Top
+---
+
+.. table:: block positions in the top
+
+   =========== ============= ====================== ====================
+   instance    block         origin (x, y)          size
+   =========== ============= ====================== ====================
+   ``u_lane0`` ``ctx_lane``  43.2, 137.43           120.096 x 146.88
+   ``u_lane1`` ``ctx_lane``  169.344, 137.43        120.096 x 146.88
+   ``u_lane2`` ``ctx_lane``  295.488, 137.43        120.096 x 146.88
+   ``u_lane3`` ``ctx_lane``  421.632, 137.43        120.096 x 146.88
+   ``u_store`` ``ctx_store`` 57.456, 4.32           470.016 x 120.96
+   =========== ============= ====================== ====================
+
+Every block is placed in R0.
+The lanes are 126.144 apart, which leaves gaps of 6.048 between them for the repeaters of the pixel bus.
+The store is centred under the lane row.
+
+The top's own cells fill the rest of the core, which is the die less 1.08 at each edge.
+
+.. table:: areas of the top's own cells
+
+   ============== ========================================== ===================================================
+   area           extent                                     contents
+   ============== ========================================== ===================================================
+   west column    x below 43.2 (57.456 beside the store)     sequencer, APB registers, reset synchronizers,
+                                                             candidate input, first pixel stage
+   channel        y from 125.28 to 137.43                    dispatch and result registers of each lane,
+                                                             ``cfg_`` and ``init_`` registers, repeaters
+   east column    x above 541.728                            decision output, second pixel stage
+   ============== ========================================== ===================================================
+
+The two stages of the reference-pixel bus are placed beside their pins and set firm before placement: bit i of the first stage stands in the row of ``pass_in[i]``, 2.16 from the west core edge, and bit i of the second stage in the row of ``pass_out[i]`` at the east edge.
+Where two bits fall into one row, the second takes a column 1.62 further in.
+The stage-to-stage wire then runs the whole width of the die and is repaired with buffers in the gaps between lanes.
+
+Lane
+----
+
+A lane is 120.096 by 146.88.
+It is split into ``SLOTS`` columns of 30.024, one a slot.
+Each column holds the slot's two ``fakeregfile_128x64`` (8.36 by 33.6) at its north end, the lower-numbered one (``u_ram0``) in MY on the west and ``u_ram1`` in R0 on the east, so that both pin edges face the 13.304 strip of the slot's logic between them.
+Neighbouring columns put their macros back to back.
+The macros' tops sit 0.15 below the north edge, on the row grid.
+``lane_xfer`` and ``lane_intake`` are left to the placer, which draws them to the link and dispatch pins on the south edge.
+The four rows along the south edge (1.08) carry no cells, so the pins there stay reachable.
+
+Store
+-----
+
+The store is 470.016 by 120.96 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
+Group z is centred under lane z, at x = 45.792 + 126.144 z in the store.
+Its north pair stands at y = 72.9 with the west macro in MY and the east one in R0, and its south pair at y = 0 with R180 on the west and MX on the east.
+All four pin edges face a vertical strip of 14.256 between the pairs, and the band of 26.1 between the north and south pairs carries the ports and the link wires.
+The four rows under the north edge carry no cells.
+
+Macro placement rules
+---------------------
+
+Both macros have every signal pin on the west edge on M4, the horizontal layer, so they are placed only in R0, MY, MX or R180.
+Every macro keeps a keep-out of 1.08 (20 sites) to its sides and 0.54 (two rows) above and below, where rows are cut.
+Rows beside the lane's macros are under 14 long, so each still gets a tap at its ends.
+
+Derivation of the main sizes
+----------------------------
+
+.. table:: main sizes
+
+   ===================== =========== ================================================================================
+   size                  value       derivation
+   ===================== =========== ================================================================================
+   slot column           30.024      2 x 8.36 (macros) + 13.304 (strip); 11.144 of the strip is placeable after keep-outs
+   lane width            120.096     4 columns of 30.024, on the 0.432 grid
+   lane height           146.88      544 rows: 1.08 of pin rows, 112.05 of logic below the macros, 33.6 + 0.15 of macros
+   group width           80.756      2 x 33.25 + 14.256
+   store width           470.016     3 x 126.144 (lane pitch) + 80.756, plus about 5.4 at each end for the end groups' logic
+   store height          120.96      2 x 46.8 + 26.1 (band) + 0.18 to the row grid + 1.08 (pin rows)
+   channel               12.15       45 rows: one row of registers a lane, repeaters and spare cells
+   die height            289.98      4.32 + 120.96 (store) + 12.15 + 146.88 (lanes) + 5.67
+   die width             574.992     43.2 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
+   ===================== =========== ================================================================================
+
+.. table:: utilization (cells and macros over the core)
+
+   =========== ======== =============================================
+   level       target   placed
+   =========== ======== =============================================
+   ctx_lane    62%      56%
+   ctx_store   56%      58%
+   ctx_top     (blocks) 87%, of which 77 points are the blocks
+   =========== ======== =============================================
+
+The layout check holds each partition within 8 points of its target.
+
+Pins
+----
+
+.. table:: pin plan
+
+   =========== ======= ========== ===================================================================
+   level       edge    layer      ports
+   =========== ======= ========== ===================================================================
+   ctx_lane    south   M5         links in the middle, dispatch, results and chain 0 at 3 to 28,
+                                  clock, reset, ``cfg_hevc``, scan control and chain 1 at 92 to 117
+   ctx_store   north   M5         each lane's links under that lane, ``init_`` and chain 0 at 2 to 19,
+                                  clock, reset, scan control and chain 1 at 452 to 468
+   ctx_top     west    M6         ``pass_in``, bit i at y = 140.43 + 0.256 i
+   ctx_top     west    M4         ``cand_``, y from 10 to 120
+   ctx_top     east    M6         ``pass_out``, at the same heights as ``pass_in``
+   ctx_top     east    M4         ``dec_``, y from 10 to 120
+   ctx_top     north   M5         APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, scan, x from 2 to 41
+   =========== ======= ========== ===================================================================
+
+The link pins of lane l are listed in one order in both blocks (request, table, valid, the 128 data bits of the restore link, then request, table, grant, valid and data of the save link), 269 pins at a pitch of 0.192 (four M5 tracks), centred on the lane's centre.
+The store places the same list for lane l at the same absolute x, so each link wire drops straight down through the channel on M5.
+The window is 51.6 wide, inside both the lane and the group.
+
+Power
+-----
+
+.. table:: power grid
+
+   ========== ============ ========= ========= ======= ======== ================================
+   level      layer        width     spacing   pitch   offset   use
+   ========== ============ ========= ========= ======= ======== ================================
+   partition  M1, M2       0.018               0.54    0        rails
+   partition  M5           0.12      0.072     5.4     1.5      straps and supply pins
+   top        M1, M2       0.018               0.54    0        rails
+   top        M5           0.12      0.072     5.4     1.5      straps of the top's own rows
+   top        M6           0.288     0.096     5.4     1.0      straps over the whole die
+   top        M7           0.544     0.128     10.8    2.0      straps over the whole die, pins
+   ========== ============ ========= ========= ======= ======== ================================
+
+In the partitions the M5 straps run on over the macros and drop onto their M4 supply pins.
+At the top the M6 straps drop onto the partitions' M5 pins, and the top's own rails reach M6 through short M5 straps that stop at the partitions, since M2 and M6 run alike.
+The vias between M6 and M7 use a cut pitch of 0.078, because the default arrays stand 34 nm apart against the 45 nm rule.
+Partitions route on M2 to M5 and the top on M2 to M7.
+
+Clocks
+------
+
+``clk`` enters at the north-west and runs as a trunk along the channel to the partitions' clock pins, which sit on the lanes' south edges (x from 92 to 117 in each lane) and at the east end of the store's north edge.
+Only the registers that face the partitions (``disp_``, ``res_``, ``cfg_``, ``init_``) are balanced to the latency of the partitions' views.
+The registers at the top's ports hang on early taps with latency caps of about 260 in the west column and 340 in the east.
+Macro clock pins are placed on the tree at least 30 ahead of the registers that drive them, since every macro input needs 55 of hold after derate.
+``pclk`` serves only the APB registers and synchronizers in the west column.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and chains are stitched by location after global placement.
+A partition has two chains on ``clk``: chain 0 through the western half of its flops and chain 1 through the eastern half, each a serpentine through columns 10 wide that starts at the end nearer its scan input.
+The top has chain 10 through its ``clk`` flops and chain 11 through its ``pclk`` flops, and passes chains 0 to 9 through the lanes and the store.
+Each scan output is driven through an AND with ``scan_en``, so it is low in ``func``.
+
+Constraints
+-----------
+
+The constraints stand in ``flow/sdc/LEVEL.MODE.sdc``, one file a level and mode.
+Every level uses a setup uncertainty of 25 and a hold uncertainty of 8, derates of 5% early and late on cells and nets, and 10% on the delays and checks of both macros, whose Liberty is typical only.
+Inputs are driven by ``BUFx4_ASAP7_75t_L``.
+Outputs carry 3 at the partitions (12 of channel wire and one input pin) and 5 at the top.
+The partitions' views are written without the driving cell, so that its delay does not enter their arcs.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers.
+
+.. table:: top port budgets in func
+
+   ================================ ======= ========== ========== ==========
+   ports                            clock   input max  output max min
+   ================================ ======= ========== ========== ==========
+   ``cand_``                        clk     460        460        0
+   ``pass_``                        clk     380        380        0
+   ``dec_``                         clk     340        340        0
+   ``apb_``                         pclk    4000       4000       0
+   ``scan_out[10:0]``               clk                420        0
+   ``scan_out[11]``                 pclk               5000       0
+   ================================ ======= ========== ========== ==========
+
+In ``shift`` every port has 4000 on its clock, and chain 11 runs on ``pclk``.
+The scan inputs are false paths in ``func``, since ``scan_en`` is 0 there and the scan flops' muxes pass only functional data.
+``rst_n`` and ``presetn`` assert asynchronously, so each keeps only a bound of 841.7, without clock latency and without a hold check.
+The crossings between ``clk`` and ``pclk`` have the same bound in both directions.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is driven or captured by a register, and the register at the far end is in the channel or in the other partition.
+A port path across the channel therefore has two halves inside blocks, the channel wire, the latency difference between the two blocks and the uncertainty.
+
+.. table:: budget of one cycle across the channel
+
+   ========================================= ========
+   part                                      ps
+   ========================================= ========
+   period                                    841.7
+   uncertainty                               25
+   inside the driving block                  311.7
+   inside the capturing block                311.7
+   channel wire (12.15 on M5, one buffer)    30
+   latency difference between blocks         163.3
+   ========================================= ========
+
+Each partition port therefore gets 505 (60% of the period) as its outside delay, in both directions, with a minimum of 0.
+The 163.3 left for the latency difference covers the difference between a lane's and the store's insertion delay and the top's trunk to the two pins.
+In ``shift`` every partition port has 4000.
