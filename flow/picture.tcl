@@ -11,5 +11,9 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $out/2_placed.def
 
-# supply straps would hide the cells
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$level.png
+# a thousand pixels across, with the placement density over the cells, which are too small to see at that scale
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+save_image -resolution [expr {$width / 1000.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $out/$level.png
