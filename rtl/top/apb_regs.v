@@ -130,20 +130,27 @@ module apb_regs (
         end
     end
 
-    // status, ctu_done set by a toggle from the core; a set wins over a clear
+    // status, ctu_done set by a toggle from the core; a set wins over a clear.
+    // The toggle synchronizer has no reset and the last level follows it through an
+    // APB reset, so no edge is lost or made up there. A core reset returns the toggle to 0,
+    // so edges are ignored until two pclk cycles after the core reset indicator falls.
+    wire suppress = core_reset_pclk || (settle != 2'd0);
+
+    always @(posedge pclk) begin
+        done_seen <= done_toggle_pclk;
+    end
+
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
             done_sticky <= 1'b0;
-            done_seen <= 1'b0;
-            settle <= 2'd3;
+            settle <= 2'd0;
         end else begin
-            done_seen <= done_toggle_pclk;
             if (core_reset_pclk) begin
-                settle <= 2'd3;
+                settle <= 2'd2;
             end else if (settle != 2'd0) begin
                 settle <= settle - 2'd1;
             end
-            if (settle == 2'd0 && done_toggle_pclk != done_seen) begin
+            if (!suppress && done_toggle_pclk != done_seen) begin
                 done_sticky <= 1'b1;
             end else if (finish && apb_pwrite && address_ok && is_status && apb_pwdata[1]) begin
                 done_sticky <= 1'b0;
@@ -167,7 +174,7 @@ module apb_regs (
 
     ctx_sync2 u_sync_done (
         .clk      (pclk),
-        .reset_n  (apb_rst_n),
+        .reset_n  (1'b1),
         .data_in  (done_toggle),
         .data_out (done_toggle_pclk)
     );

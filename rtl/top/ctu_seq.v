@@ -132,7 +132,7 @@ module ctu_seq #(
     reg [2:0]    slot_depth [0:NS-1];
     reg [39:0]   slot_dist [0:NS-1];
     reg [4:0]    slot_record [0:NS-1];
-    reg [NS-1:0] slot_parity;
+    reg [1:0]    slot_ctu [0:NS-1];
 
     // lane and local number of each slot
     wire [1:0]    slot_lane [0:NS-1];
@@ -166,9 +166,9 @@ module ctu_seq #(
     wire [3:0]   head_entry = front_entry[head_level];
 
     // ctu bookkeeping
-    reg          front_parity;
+    reg [1:0]    front_ctu;
     reg [1:0]    front_open;
-    reg [23:0]   ctu_lambda [0:1];
+    reg [23:0]   ctu_lambda [0:3];
     reg [1:0]    arrive_ptr;
     reg [1:0]    done_ptr;
     reg [3:0]    ctu_running;
@@ -297,8 +297,8 @@ module ctu_seq #(
     wire is_marker = head_type[1];
     wire is_root_open = (head_type == 2'd3) && !head_close && (head_depth == 3'd0);
 
-    // at most two ctus between the front end and their depth-0 record, so that two
-    // lambda registers suffice; the older ctu has all its beats, so this wait ends
+    // at most two ctus between the front end and their depth-0 record, so that no more
+    // than four have arrived; the older ctu has all its beats, so this wait ends
     wire root_wait = is_root_open && front_open[1];
     wire entry_known = !open_pending[head_level];
 
@@ -438,7 +438,7 @@ module ctu_seq #(
         .rst_n     (rst_n),
         .in_valid  (got_rate),
         .in_rate   (cap_rate[grant_lane]),
-        .in_lambda (ctu_lambda[slot_parity[grant_slot]]),
+        .in_lambda (ctu_lambda[slot_ctu[grant_slot]]),
         .in_dist   (slot_dist[grant_slot]),
         .in_record  (slot_record[grant_slot]),
         .in_tag     (cap_tag[grant_lane]),
@@ -511,7 +511,7 @@ module ctu_seq #(
                     slot_depth[i] <= head_depth;
                     slot_dist[i] <= head_dist;
                     slot_record[i] <= record_id;
-                    slot_parity[i] <= front_parity;
+                    slot_ctu[i] <= front_ctu;
                 end
             end
         end
@@ -594,7 +594,7 @@ module ctu_seq #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            front_parity <= 1'b0;
+            front_ctu <= 2'd3;
             front_open <= 2'd0;
             arrive_ptr <= 2'd0;
             done_ptr <= 2'd0;
@@ -620,16 +620,17 @@ module ctu_seq #(
                 ctu_counter[arrive_ptr] <= 18'd0;
             end
             if (root_open) begin
-                front_parity <= !front_parity;
+                front_ctu <= front_ctu + 2'd1;
             end
             front_open <= front_open + {1'b0, root_open} - {1'b0, root_taken};
             ctu_open <= ctu_open + {2'b00, root_arrive} - {2'b00, root_taken};
         end
     end
 
+    // lambda of each ctu from the edge at which its first beat is taken
     always @(posedge clk) begin
-        if (root_open) begin
-            ctu_lambda[!front_parity] <= lambda;
+        if (root_arrive) begin
+            ctu_lambda[arrive_ptr] <= lambda;
         end
     end
 
