@@ -141,7 +141,7 @@ The neighbor must keep three rules, and the block may stall the port for as long
 2. At most 4 x ``SLOTS`` candidates are open at once.
 3. After the header of a candidate, at most 48 headers and markers are sent until its last payload beat has been sent.
 
-Rule 3 is needed because the sequencer keeps markers and candidates in order in a queue of 64 entries, and waits for each candidate's rate in that order.
+Rule 3 is needed because the sequencer keeps markers and candidates in order in a queue of 64 entries, and its pools of open and unresolved nodes are finite (:doc:`spec`, section Sequencer operation).
 With the three rules kept, the port never stays stalled for ever.
 The block takes one beat in a cycle at most, and a marker or header may be held back until the tables and slots that it needs are free.
 
