@@ -106,7 +106,7 @@ $(BUILD)/$(1)/2_placed.odb: $(BUILD)/$(1)/place.sum
 
 place-$(1): $(BUILD)/$(1)/2_placed.odb
 
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/2_placed.odb
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/2_placed.odb FORCE
 	$$(call snapshot,$(1))
 	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) $$(call picture,flow/picture.tcl,$(abspath $(BUILD)/$(1)/picture.log))
 
