@@ -14,6 +14,6 @@ read_def $out/2_placed.def
 # a thousand pixels across, with the placement density in place of the cells, which are too small to see at that scale
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image -resolution [expr {$width / 1000.0}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Instances/StdCells false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Instances/StdCells/Sequential false} -display_option {Instances/StdCells/Combinational false} \
   -display_option {{Heat Maps/Placement Density} true} \
   $out/$level.png
