@@ -11,9 +11,9 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $out/2_placed.def
 
-# a thousand pixels across, with the placement density in place of the cells, which are too small to see at that scale
+# six hundred pixels across, with the placement density in place of the cells, which are too small to see at that scale
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1000.0}] \
+save_image -resolution [expr {$width / 600.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Instances/StdCells/Sequential false} -display_option {Instances/StdCells/Combinational false} \
   -display_option {{Heat Maps/Placement Density} true} \
   $out/$level.png
