@@ -110,8 +110,9 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/2_placed.odb FORCE
 	$$(call snapshot,$(1))
 	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) $$(call picture,flow/picture.tcl,$(abspath $(BUILD)/$(1)/picture.log))
 
+# a palette of 64 colours keeps the committed picture small
 picture-$(1): $(BUILD)/$(1)/$(1).png
-	cp $$< runs/$(1).png
+	convert $$< -colors 64 runs/$(1).png
 
 check-$(1): $(BUILD)/$(1)/2_placed.odb
 	python3 scripts/check_layout.py $(1) $(BUILD)/$(1)/2_placed.def
