@@ -167,8 +167,9 @@ Constraints
 -----------
 
 The constraints stand in ``flow/sdc/LEVEL.MODE.sdc``, one file a level and mode.
-Every level uses a setup uncertainty of 25 and a hold uncertainty of 8, derates of 5% early and late on cells and nets, and 10% on the delays and checks of both macros, whose Liberty is typical only.
-Inputs are driven by ``BUFx4_ASAP7_75t_L``.
+Every level uses a setup uncertainty of 25 and a hold uncertainty of 8, and derates of 5% early and late on cells and nets.
+Both macros have a typical Liberty only, so their delays carry 10% either way, and their setup and hold checks grow by 10%.
+Inputs, clocks included, are driven by ``BUFx4_ASAP7_75t_L``.
 Outputs carry 3 at the partitions (12 of channel wire and one input pin) and 5 at the top.
 The partitions' views are written without the driving cell, so that its delay does not enter their arcs.
 
@@ -186,12 +187,12 @@ The budgets count from the mean clock arrival at the registers.
    ``pass_``                        clk     380        380        0
    ``dec_``                         clk     340        340        0
    ``apb_``                         pclk    4000       4000       0
-   ``scan_out[10:0]``               clk                420        0
-   ``scan_out[11]``                 pclk               5000       0
+   ``scan_in``, ``scan_out`` 0-10   clk     420        420        0
+   ``scan_in``, ``scan_out`` 11     pclk    5000       5000       0
    ================================ ======= ========== ========== ==========
 
 In ``shift`` every port has 4000 on its clock, and chain 11 runs on ``pclk``.
-The scan inputs are false paths in ``func``, since ``scan_en`` is 0 there and the scan flops' muxes pass only functional data.
+In ``func`` the scan ports are idle, since ``scan_en`` is 0 there, and they keep half a period so that every port has a delay in both modes.
 ``rst_n`` and ``presetn`` assert asynchronously, so each keeps only a bound of 841.7, without clock latency and without a hold check.
 The crossings between ``clk`` and ``pclk`` have the same bound in both directions.
 

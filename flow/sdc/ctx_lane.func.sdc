@@ -3,22 +3,24 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
+# scan is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# clock gates follow their enables in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the register file has a typical view only, so it carries 10% instead of 5%
+# the register file has a typical view only, so it carries 10% instead of 5%, and its setup and hold grow by 10% alike
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
 # the block's timing views are written without drivers, since the driver's delay would enter every arc
 if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 3 [all_outputs]
 
@@ -54,7 +56,7 @@ set_input_delay {*}$outside -max 505 [get_ports {rst_n cfg_hevc}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_hevc}]
 
 # scan
-# scan_en is 0 in this mode, so the scan inputs reach no register through the scan flops' muxes
-set_false_path -from [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 505 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 505 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -3,21 +3,23 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
+# the chains shift in this mode
 set_case_analysis 1 [get_ports scan_en]
+# test mode holds every clock gate open
 set_case_analysis 1 [get_ports test_mode]
 
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the checkpoint macro has a typical view only, so it carries 10% instead of 5%
+# the checkpoint macro has a typical view only, so it carries 10% instead of 5%, and its setup and hold grow by 10% alike
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 # drivers and loads
 if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 3 [all_outputs]
 

@@ -4,7 +4,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# scan is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# clock gates follow their enables in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 # derates
@@ -12,7 +14,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -43,15 +45,17 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# scan
-# scan_en is 0 in this mode, so the scan inputs reach no register through the scan flops' muxes
-set_false_path -from [get_ports {scan_in[*]}]
-# the scan outputs are held low in this mode and keep half a period on their chain's clock
+# scan ports are idle in this mode and keep half a period on their chain's clock, pclk for chain 11
 for {set chain 0} {$chain < 11} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
+set_input_delay {*}$core -max 420 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 420 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[11]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[11]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 

@@ -4,7 +4,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# the chains shift in this mode
 set_case_analysis 1 [get_ports scan_en]
+# test mode holds every clock gate open
 set_case_analysis 1 [get_ports test_mode]
 
 # derates
@@ -12,7 +14,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
