@@ -11,6 +11,11 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
 source flow/taps.tcl
 
+# cells that a level places by hand come after the rows are cut, since tapcell leaves a row with placed cells whole
+if {[file exists flow/$level/fixed_cells.tcl]} {
+  source flow/$level/fixed_cells.tcl
+}
+
 source $::env(PDN_SCRIPT)
 pdngen
 
