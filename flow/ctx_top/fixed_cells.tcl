@@ -6,7 +6,7 @@ foreach row [$block getRows] {
   set row_orient($y) [$row getOrient]
 }
 set row_step [ord::microns_to_dbu 0.27]
-set row_base [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set row_base [tcl::mathfunc::min {*}[array names row_orient]]
 set placed 0
 foreach stage {stage1 stage2} side {in out} near [list 2.16 [expr {$top_width - 1.08 - 2.16 - 1.35}]] step {1.62 -1.62} {
   array unset taken
