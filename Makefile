@@ -45,7 +45,9 @@ LEFS_ctx_store := $(MACRO_LEFS)
 LEFS_ctx_top = $(VIEW_LEFS)
 INPUTS_ctx_top = $(VIEWS)
 
-SYNTH_EFFORT := medium
+EFFORT_ctx_lane := medium
+EFFORT_ctx_store := medium
+EFFORT_ctx_top := high
 ALLOW_ctx_top := DFFASRHQNx1_ASAP7_75t_L
 KEEP_ctx_top := ctu_seq apb_regs pass_pipe
 
@@ -72,7 +74,7 @@ define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1)
 
 $(BUILD)/$(1)/synth.sum: FORCE
-	@STAMP_TEXT="$(SYNTH_EFFORT) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1)) $(ALLOW_$(1)) $(KEEP_$(1))" \
+	@STAMP_TEXT="$(EFFORT_$(1)) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1)) $(ALLOW_$(1)) $(KEEP_$(1))" \
 	  scripts/stamp.sh $$@ $$(RTL_$(1)) tools flow/sdc/$(1).func.sdc $$(INPUTS_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
@@ -81,7 +83,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	cd $(BUILD)/$(1)/src && RTL_FILES='$$(RTL_$(1))' RTL_INCLUDES='$(INCLUDES_$(1))' \
 	  BLACKBOXES='$(BOXES_$(1))' MACRO_LIBS='$$(abspath $$(LIBS_$(1)))' SDC_FILE=flow/sdc/$(1).func.sdc \
 	  LIB_DIR=$(LIB_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  CELL_LEFS='$(CELL_LEFS) $$(abspath $$(LEFS_$(1)))' SYNTH_EFFORT=$(SYNTH_EFFORT) ALLOW_CELLS='$(ALLOW_$(1))' KEEP_MODULES='$(KEEP_$(1))' \
+	  CELL_LEFS='$(CELL_LEFS) $$(abspath $$(LEFS_$(1)))' SYNTH_EFFORT=$(EFFORT_$(1)) ALLOW_CELLS='$(ALLOW_$(1))' KEEP_MODULES='$(KEEP_$(1))' \
 	  $$(call synthesize,$(1),$(abspath $(BUILD)/$(1)/synth))
 	@grep -h -E "FLOW-040|FLOW-046" $(BUILD)/$(1)/synth/synth.log || true
 
