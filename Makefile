@@ -47,7 +47,7 @@ INPUTS_ctx_top = $(VIEWS)
 
 EFFORT_ctx_lane := medium
 EFFORT_ctx_store := medium
-EFFORT_ctx_top := high
+EFFORT_ctx_top := medium
 ALLOW_ctx_top := DFFASRHQNx1_ASAP7_75t_L
 KEEP_ctx_top := ctu_seq apb_regs pass_pipe
 
