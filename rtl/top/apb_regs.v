@@ -70,7 +70,6 @@ module apb_regs (
     wire        start = apb_psel && !apb_pready && (state != STATE_REQUEST);
     wire        start_local = start && (!address_ok || is_status || core_reset_pclk);
     wire        start_core = start && !start_local && (state == STATE_IDLE) && !acknowledge_pclk;
-    wire        finish = apb_psel && apb_penable && apb_pready;
 
     wire [31:0] status_word = {28'd0, core_reset_pclk, 1'b0, done_sticky, busy_pclk};
 
@@ -81,8 +80,12 @@ module apb_regs (
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
-            apb_pready <= 1'b0;
-            apb_pslverr <= 1'b0;
+            // the response stays up until the access phase ends, so a master that samples
+            // late still sees it, and the access is not started a second time
+            if (!(apb_psel && apb_penable)) begin
+                apb_pready <= 1'b0;
+                apb_pslverr <= 1'b0;
+            end
             case (state)
                 STATE_IDLE: begin
                     if (start_core) begin
@@ -131,6 +134,8 @@ module apb_regs (
     end
 
     // status, ctu_done set by a toggle from the core; a set wins over a clear.
+    // The clear is taken when the write is decoded, so it does not depend on when the
+    // master drops psel after the response.
     // The toggle synchronizer has no reset and the last level follows it through an
     // APB reset, so no edge is lost or made up there. A core reset returns the toggle to 0,
     // so edges are ignored until two pclk cycles after the core reset indicator falls.
@@ -152,7 +157,7 @@ module apb_regs (
             end
             if (!suppress && done_toggle_pclk != done_seen) begin
                 done_sticky <= 1'b1;
-            end else if (finish && apb_pwrite && address_ok && is_status && apb_pwdata[1]) begin
+            end else if (start_local && apb_pwrite && address_ok && is_status && apb_pwdata[1]) begin
                 done_sticky <= 1'b0;
             end
         end
