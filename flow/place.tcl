@@ -14,7 +14,8 @@ write_def $out/2_2_stitched.def
 
 # repair at the placement's wires
 estimate_parasitics -placement
-repair_design
+# wires over 120 um get buffers, which the pixel bus needs between the lanes
+repair_design -max_wire_length 120
 detailed_placement
 repair_timing -setup
 detailed_placement
