@@ -71,7 +71,7 @@ module slot_bin (
     wire [71:0] elem_ctx_rest;
     wire [5:0]  flag_ctx;
     wire [79:0] sig_ctx;
-    wire [79:0] gt1_ctx;
+    wire [95:0] gt1_class;
     wire [31:0] rice;
 
     slot_ctxsel u_ctxsel (
@@ -90,7 +90,7 @@ module slot_bin (
         .elem_ctx_rest  (elem_ctx_rest),
         .flag_ctx       (flag_ctx),
         .sig_ctx        (sig_ctx),
-        .gt1_ctx        (gt1_ctx),
+        .gt1_class      (gt1_class),
         .rice           (rice)
     );
 
@@ -161,7 +161,7 @@ module slot_bin (
                 wire [10:0] remainder = level[11:1] - 11'd2;
                 assign res_mask = group_coded;
                 assign res_first = {1'b0, sig_ctx[5*(16-j) +: 5]};
-                assign res_rest = {1'b0, gt1_ctx[5*(16-j) +: 5]};
+                assign res_rest = gt1_class[6*(16-j) +: 6];
                 assign res_last = above1 ? 3'd3 : {2'd0, above0};
                 assign res_values = {1'b0, above3, level[0], above1, above0};
                 assign res_info = {rice[2*(16-j) +: 2], 6'd0, remainder};
@@ -192,6 +192,7 @@ module slot_bin (
     reg  [ITEMS-1:0]    current;
     reg  [ITEMS-1:0]    later;
     reg                 final_item;
+    reg                 finishing;
     reg  [2:0]          current_last;
     reg  [2:0]          bin_index;
     reg  [ITEMS*6-1:0]  item_first;
@@ -229,7 +230,10 @@ module slot_bin (
 
     wire issue = issue_valid & issue_enable;
     wire item_done = (bin_index == current_last);
-    wire beat_done = issue & (issue_empty | (item_done & final_item));
+    wire [2:0] bin_next = bin_index + 3'd1;
+
+    // finishing is 1 when the next bin to issue ends the beat, so that the reload does not wait for the compare
+    wire beat_done = issue & finishing;
 
     assign load = head_valid & (~issue_valid | beat_done);
     assign last_issued = beat_done & issue_last;
@@ -253,6 +257,7 @@ module slot_bin (
             current <= next_current;
             later <= next_later;
             final_item <= ~|next_later;
+            finishing <= ~|next_later & (next_current_last == 3'd0);
             current_last <= next_current_last;
             bin_index <= 3'd0;
             item_first <= next_first;
@@ -266,16 +271,19 @@ module slot_bin (
                 current <= following;
                 later <= after_following;
                 final_item <= ~|after_following;
+                finishing <= ~|after_following & (following_last == 3'd0);
                 current_last <= following_last;
                 bin_index <= 3'd0;
             end else begin
-                bin_index <= bin_index + 3'd1;
+                finishing <= final_item & (bin_next == current_last);
+                bin_index <= bin_next;
             end
         end
     end
 
     // context index and bin value
-    wire [8:0] residual_ctx = (bin_index == 3'd0) ? {3'b010, select_first} : {2'b01, bin_index[1:0], select_rest[4:0]};
+    wire [4:0] gt1_offset = {select_rest[5:3], 2'b00} + {2'b00, select_rest[5:3]} + {2'b00, select_rest[2:0]};
+    wire [8:0] residual_ctx = (bin_index == 3'd0) ? {3'b010, select_first} : {2'b01, bin_index[1:0], gt1_offset};
     wire [8:0] syntax_ctx = {3'b000, (bin_index == 3'd0) ? select_first : select_rest};
     wire       select_value = |(select_values & (5'd1 << bin_index));
 
@@ -301,22 +309,45 @@ module slot_bin (
             wire [2:0]  unary = info[16:14];
             wire [13:0] value = info[13:0];
             wire [10:0] quotient = info[10:0] >> info[18:17];
+            // exp-golomb prefix lengths: the thresholds met form a thermometer code, and its top step is the order
+            wire [15:0] eg0_reached;
+            wire [15:0] eg1_reached;
+            wire [11:0] rice_reached;
             reg  [3:0]  eg0_order;
             reg  [3:0]  eg1_order;
             reg  [3:0]  rice_order;
             integer     m;
 
-            // exp-golomb prefix lengths as threshold counts
+            genvar t;
+            assign eg0_reached[0] = 1'b1;
+            assign eg0_reached[15] = 1'b0;
+            assign eg1_reached[1:0] = 2'b11;
+            assign eg1_reached[15] = 1'b0;
+            assign rice_reached[0] = 1'b1;
+            assign rice_reached[11] = 1'b0;
+            for (t = 1; t < 15; t = t + 1) begin : g_eg
+                localparam [14:0] EG0_LIMIT = (15'd1 << t) + 15'd4;
+                assign eg0_reached[t] = ({1'b0, value} >= EG0_LIMIT);
+                if (t > 1) begin : g_eg1
+                    localparam [14:0] EG1_LIMIT = (15'd1 << t) - 15'd2;
+                    assign eg1_reached[t] = ({1'b0, value} >= EG1_LIMIT);
+                end
+            end
+            for (t = 1; t < 11; t = t + 1) begin : g_rice
+                localparam [10:0] RICE_LIMIT = (11'd1 << t) + 11'd3;
+                assign rice_reached[t] = (quotient >= RICE_LIMIT);
+            end
+
             always @(*) begin
                 eg0_order = 4'd0;
                 eg1_order = 4'd0;
                 rice_order = 4'd0;
-                for (m = 1; m < 15; m = m + 1) begin
-                    eg0_order = eg0_order + {3'd0, ({1'b0, value} >= (15'd1 << m) + 15'd4)};
-                    eg1_order = eg1_order + {3'd0, ({1'b0, value} >= (15'd1 << m) - 15'd2)};
+                for (m = 0; m < 15; m = m + 1) begin
+                    eg0_order = eg0_order | ({4{eg0_reached[m] & ~eg0_reached[m+1]}} & m[3:0]);
+                    eg1_order = eg1_order | ({4{eg1_reached[m] & ~eg1_reached[m+1]}} & m[3:0]);
                 end
-                for (m = 1; m < 11; m = m + 1) begin
-                    rice_order = rice_order + {3'd0, ({1'b0, quotient} >= (12'd1 << m) + 12'd3)};
+                for (m = 0; m < 11; m = m + 1) begin
+                    rice_order = rice_order | ({4{rice_reached[m] & ~rice_reached[m+1]}} & m[3:0]);
                 end
             end
 

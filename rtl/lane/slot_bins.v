@@ -30,8 +30,8 @@ module slot_bins (
         6'd12, 6'd11, 6'd11, 6'd9, 6'd9, 6'd8, 6'd7, 6'd6, 6'd5, 6'd4, 6'd4, 6'd2, 6'd2, 6'd1, 6'd0, 6'd0
     };
 
-    // next entry for bin 1 in the upper half and for bin 0 in the lower half
-    function [63:0] update;
+    // the update as a base entry and a step that stage W adds, for bin 1 in the upper half and bin 0 in the lower
+    function [113:0] advance;
         input [31:0] entry;
         input        hevc;
         reg   [9:0]  q0;
@@ -48,10 +48,6 @@ module slot_bins (
         reg          mps;
         reg   [6:0]  after_mps;
         reg   [6:0]  after_lps;
-        reg   [31:0] vvc_zero;
-        reg   [31:0] vvc_one;
-        reg   [31:0] hevc_zero;
-        reg   [31:0] hevc_one;
         integer      i;
         begin
             q0 = entry[9:0];
@@ -76,17 +72,19 @@ module slot_bins (
                 q1_down = q1_down | ({14{fine[i]}} & (q1_coarse_down >> i));
                 q1_up = q1_up | ({14{fine[i]}} & (q1_coarse_up >> i));
             end
-            vvc_zero = {entry[31:24], q1 - q1_down, q0 - q0_down};
-            vvc_one = {entry[31:24], q1 + q1_up, q0 + q0_up};
 
             state = entry[5:0];
             mps = entry[6];
             after_mps = {mps, (state >= 6'd62) ? 6'd62 : state + 6'd1};
             after_lps = {mps ^ (state == 6'd0), TRANS_LPS[6*state +: 6]};
-            hevc_zero = {entry[31:7], mps ? after_lps : after_mps};
-            hevc_one = {entry[31:7], mps ? after_mps : after_lps};
 
-            update = hevc ? {hevc_one, hevc_zero} : {vvc_one, vvc_zero};
+            // a step down is added as its complement with a carry
+            if (hevc)
+                advance = {entry[31:7], mps ? after_mps : after_lps, 25'd0,
+                           entry[31:7], mps ? after_lps : after_mps, 25'd0};
+            else
+                advance = {entry, q1_up, q0_up, 1'b0,
+                           entry, ~q1_down, ~q0_down, 1'b1};
         end
     endfunction
 
@@ -100,7 +98,10 @@ module slot_bins (
     reg        w_valid;
     reg  [8:0] w_ctx;
     reg        w_value;
-    reg [31:0] w_entry;
+    reg [31:0] w_base;
+    reg [13:0] w_step1;
+    reg  [9:0] w_step0;
+    reg        w_carry;
     reg [14:0] w_probability;
     reg  [6:0] w_state;
     reg [31:0] a_entry;
@@ -127,17 +128,21 @@ module slot_bins (
         s_half <= {bin_ctx[1] & bin_ctx[0], bin_ctx[1] & ~bin_ctx[0], ~bin_ctx[1] & bin_ctx[0], ~bin_ctx[1] & ~bin_ctx[0]};
     end
 
-    // stage S: the macro word and the forwarded entry are updated apart and chosen late
+    // stage W sum, written back and forwarded
+    wire [31:0] w_entry = {w_base[31:24], w_base[23:10] + w_step1 + {13'd0, w_carry}, w_base[9:0] + w_step0 + {9'd0, w_carry}};
+
+    // stage S: the macro word and the forwarded entry are stepped apart and chosen late
     wire [31:0] memory_entry = ({32{s_half[0]}} & read_data0[31:0])
                              | ({32{s_half[1]}} & read_data0[63:32])
                              | ({32{s_half[2]}} & read_data1[31:0])
                              | ({32{s_half[3]}} & read_data1[63:32]);
-    wire [31:0] forward_entry = s_from_w ? w_entry : a_entry;
-    wire        forward = s_from_w | s_from_a;
-    wire [63:0] memory_next = update(memory_entry, cfg_hevc);
-    wire [63:0] forward_next = update(forward_entry, cfg_hevc);
-    wire [63:0] next = forward ? forward_next : memory_next;
-    wire [23:0] old_entry = forward ? forward_entry[23:0] : memory_entry[23:0];
+    wire [31:0]  forward_entry = s_from_w ? w_entry : a_entry;
+    wire         forward = s_from_w | s_from_a;
+    wire [113:0] memory_next = advance(memory_entry, cfg_hevc);
+    wire [113:0] forward_next = advance(forward_entry, cfg_hevc);
+    wire [113:0] next = forward ? forward_next : memory_next;
+    wire [56:0]  chosen = s_value ? next[113:57] : next[56:0];
+    wire [23:0]  old_entry = forward ? forward_entry[23:0] : memory_entry[23:0];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -149,7 +154,10 @@ module slot_bins (
     always @(posedge clk) begin
         w_ctx <= s_ctx;
         w_value <= s_value;
-        w_entry <= s_value ? next[63:32] : next[31:0];
+        w_base <= chosen[56:25];
+        w_step1 <= chosen[24:11];
+        w_step0 <= chosen[10:1];
+        w_carry <= chosen[0];
         w_probability <= {old_entry[9:0], 4'd0} + {1'b0, old_entry[23:10]};
         w_state <= old_entry[6:0];
         a_entry <= w_entry;

@@ -36,16 +36,18 @@ module slot_cost (
         a_cost <= bin_valid ? (cfg_hevc ? hevc_cost : vvc_cost) : 19'd0;
     end
 
-    // stage A: saturating rate
-    wire [40:0] total = {1'b0, rate} + {22'd0, a_cost} + {16'd0, bypass_count, 15'd0};
+    // stage A: saturating rate, a bin and a beat add less than 2^26, so the upper bits only count carries
+    wire [26:0] low_sum = {1'b0, rate[25:0]} + {8'd0, a_cost} + {2'd0, bypass_count, 15'd0};
+    wire [13:0] high_next = rate[39:26] + 14'd1;
+    wire        saturate = low_sum[26] & (&rate[39:26]);
 
     always @(posedge clk) begin
         if (clear)
             rate <= 40'd0;
-        else if (total[40])
+        else if (saturate)
             rate <= {40{1'b1}};
         else
-            rate <= total[39:0];
+            rate <= {low_sum[26] ? high_next : rate[39:26], low_sum[25:0]};
     end
 
     assign busy = a_valid;

@@ -14,7 +14,7 @@ module slot_ctxsel (
     output wire [71:0]  elem_ctx_rest,
     output wire [5:0]   flag_ctx,
     output wire [79:0]  sig_ctx,
-    output wire [79:0]  gt1_ctx,
+    output wire [95:0]  gt1_class,
     output wire [31:0]  rice
 );
 
@@ -127,8 +127,8 @@ module slot_ctxsel (
 
             assign sig_ctx[5*n +: 5] = chroma ? (chroma_sig_far ? 5'd16 : 5'd12) + {3'd0, sig_step}
                                               : {1'b0, sig_band, sig_step};
-            assign gt1_ctx[5*n +: 5] = (chroma ? (chroma_far ? 5'd25 : 5'd20) : {gt1_band, 2'b00} + {3'd0, gt1_band})
-                                     + {2'd0, excess_min4};
+            // gt1 context offset is 5 band + excess, added when the bin issues
+            assign gt1_class[6*n +: 6] = {chroma ? {2'b10, chroma_far} : {1'b0, gt1_band}, excess_min4};
             assign rice[2*n +: 2] = (sum_level >= 8'd28) ? 2'd3 : (sum_level >= 8'd14) ? 2'd2 : (sum_level >= 8'd7) ? 2'd1 : 2'd0;
         end
     endgenerate
