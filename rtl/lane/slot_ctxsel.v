@@ -104,10 +104,10 @@ module slot_ctxsel (
             wire [3:0] sum_min3 = {1'b0, t0} + {1'b0, t1} + {1'b0, t2} + {1'b0, t3} + {1'b0, t4};
 
             // t - g counts the neighbours above 1 and above 2
-            wire [4:0] ge = MASK & {level_ge2[N4], level_ge2[N3], level_ge2[N2], level_ge2[N1], level_ge2[N0]};
-            wire [4:0] gt = MASK & {level_ge3[N4], level_ge3[N3], level_ge3[N2], level_ge3[N1], level_ge3[N0]};
-            wire [3:0] excess = {3'd0, ge[0]} + {3'd0, ge[1]} + {3'd0, ge[2]} + {3'd0, ge[3]} + {3'd0, ge[4]}
-                              + {3'd0, gt[0]} + {3'd0, gt[1]} + {3'd0, gt[2]} + {3'd0, gt[3]} + {3'd0, gt[4]};
+            wire [4:0] above_one = MASK & {level_ge2[N4], level_ge2[N3], level_ge2[N2], level_ge2[N1], level_ge2[N0]};
+            wire [4:0] above_two = MASK & {level_ge3[N4], level_ge3[N3], level_ge3[N2], level_ge3[N1], level_ge3[N0]};
+            wire [3:0] excess = {3'd0, above_one[0]} + {3'd0, above_one[1]} + {3'd0, above_one[2]} + {3'd0, above_one[3]} + {3'd0, above_one[4]}
+                              + {3'd0, above_two[0]} + {3'd0, above_two[1]} + {3'd0, above_two[2]} + {3'd0, above_two[3]} + {3'd0, above_two[4]};
             wire [2:0] excess_min4 = (excess > 4'd4) ? 3'd4 : excess[2:0];
 
             wire [4:0] s0 = MASK[0] ? level_min31[5*N0 +: 5] : 5'd0;
@@ -129,6 +129,7 @@ module slot_ctxsel (
                                               : {1'b0, sig_band, sig_step};
             // gt1 context offset is 5 band + excess, added when the bin issues
             assign gt1_class[6*n +: 6] = {chroma ? {2'b10, chroma_far} : {1'b0, gt1_band}, excess_min4};
+            // the rice parameter steps at template sums of 7, 14 and 28
             assign rice[2*n +: 2] = (sum_level >= 8'd28) ? 2'd3 : (sum_level >= 8'd14) ? 2'd2 : (sum_level >= 8'd7) ? 2'd1 : 2'd0;
         end
     endgenerate
