@@ -137,6 +137,7 @@ module ctu_seq #(
     // lane and local number of each slot
     wire [1:0]    slot_lane [0:NS-1];
     wire [2:0]    slot_local [0:NS-1];
+    wire [NS-1:0] lane_slots [0:3];
 
     genvar slot;
     generate
@@ -145,6 +146,9 @@ module ctu_seq #(
             localparam integer LOCAL = slot % SLOTS;
             assign slot_lane[slot] = LANE[1:0];
             assign slot_local[slot] = LOCAL[2:0];
+        end
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_lane_slots
+            assign lane_slots[slot] = {{(NS - SLOTS){1'b0}}, {SLOTS{1'b1}}} << (slot * SLOTS);
         end
     endgenerate
 
@@ -164,6 +168,24 @@ module ctu_seq #(
     reg [3:0]    front_entry [0:2];
 
     wire [3:0]   head_entry = front_entry[head_level];
+
+    // a header that finds no free slot is parked, so that beats of other candidates go on
+    reg          park_valid;
+    reg  [3:0]   park_tag;
+    reg  [3:0]   park_entry;
+    reg  [2:0]   park_depth;
+    reg  [39:0]  park_dist;
+    reg  [4:0]   park_record;
+    reg  [1:0]   park_ctu;
+    reg  [15:0]  tag_parked;
+
+    wire [3:0]   want_tag = park_valid ? park_tag : head_tag;
+    wire [3:0]   want_entry = park_valid ? park_entry : head_entry;
+
+    // the deepest node open up to depth 2, whose latest entry table is loaded ahead
+    reg  [1:0]   front_level;
+    wire [3:0]   ahead_table = front_entry[front_level];
+    wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level];
 
     // ctu bookkeeping
     reg [1:0]    front_ctu;
@@ -228,16 +250,24 @@ module ctu_seq #(
     reg  [1:0] match_lane;
     reg  [2:0] match_local;
     reg        idle_found;
+    reg        idle_quiet;
     reg  [SW-1:0] idle_slot;
     reg  [1:0] idle_lane;
     reg  [2:0] idle_local;
     reg  [NS-1:0] slot_idle;
     reg  [NS-1:0] slot_match;
+    reg  [NS-1:0] slot_stale;
+    reg  [3:0]    lane_restoring;
 
     always @(*) begin
+        lane_restoring = 4'd0;
         for (i = 0; i < NS; i = i + 1) begin
             slot_idle[i] = !slot_busy[i] && !slot_need_save[i] && !slot_restore_pending[i];
-            slot_match[i] = !slot_busy[i] && !slot_need_save[i] && slot_hold_valid[i] && (slot_hold[i] == head_entry);
+            slot_match[i] = !slot_busy[i] && !slot_need_save[i] && slot_hold_valid[i] && (slot_hold[i] == want_entry);
+            slot_stale[i] = slot_idle[i] && !(slot_hold_valid[i] && slot_hold[i] == ahead_table);
+            if (slot_restore_pending[i]) begin
+                lane_restoring[slot_lane[i]] = 1'b1;
+            end
         end
     end
 
@@ -247,6 +277,7 @@ module ctu_seq #(
         match_lane = 2'd0;
         match_local = 3'd0;
         idle_found = 1'b0;
+        idle_quiet = 1'b0;
         idle_slot = {SW{1'b0}};
         idle_lane = 2'd0;
         idle_local = 3'd0;
@@ -257,8 +288,10 @@ module ctu_seq #(
                 match_lane = slot_lane[i];
                 match_local = slot_local[i];
             end
-            if (slot_idle[i] && room_two[slot_lane[i]]) begin
+            // a lane that is not restoring is preferred, so that restores load more slots at once
+            if (slot_idle[i] && room_two[slot_lane[i]] && !(idle_found && idle_quiet && lane_restoring[slot_lane[i]])) begin
                 idle_found = 1'b1;
+                idle_quiet = !lane_restoring[slot_lane[i]];
                 idle_slot = i[SW-1:0];
                 idle_lane = slot_lane[i];
                 idle_local = slot_local[i];
@@ -286,10 +319,36 @@ module ctu_seq #(
         end
     end
 
+    // free slots of an idle lane are loaded with the latest entry table ahead of its headers
+    reg        ahead_found;
+    reg  [1:0] ahead_lane;
+    reg  [4:0] ahead_mask;
+    reg  [4:0] ahead_count;
+
+    always @(*) begin
+        ahead_found = 1'b0;
+        ahead_lane = 2'd0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            if (ahead_ready && !lane_restoring[i] && room_one[i] && (slot_stale & lane_slots[i]) != {NS{1'b0}}) begin
+                ahead_found = 1'b1;
+                ahead_lane = i[1:0];
+            end
+        end
+        ahead_mask = 5'd0;
+        ahead_count = 5'd0;
+        for (i = 0; i < NS; i = i + 1) begin
+            if (slot_lane[i] == ahead_lane && slot_stale[i]) begin
+                ahead_mask[slot_local[i]] = 1'b1;
+                ahead_count = ahead_count + 5'd1;
+            end
+        end
+    end
+
     // payload routing
     wire [1:0] beat_lane = tag_lane[head_tag];
     wire [2:0] beat_local = tag_local[head_tag];
     wire       beat_known = tag_valid[head_tag];
+    wire       beat_parked = tag_parked[head_tag];
 
     // front end
     wire is_header = (head_type == 2'd0);
@@ -307,11 +366,38 @@ module ctu_seq #(
     // and stops only at a node close with outstanding candidates of that node, and
     // rule 1 makes those candidates complete before this header arrives
     wire take_marker = head_valid && is_marker && !queue_full && !save_issue && !root_wait;
-    wire take_header = head_valid && is_header && entry_known && !queue_full && record_free && (match_found || idle_found) && !save_issue;
-    wire take_payload = head_valid && is_payload && !save_issue && (!beat_known || (room_one[beat_lane] && data_free[beat_lane]));
+    wire slot_found = match_found || idle_found;
+    wire take_header = head_valid && is_header && entry_known && !queue_full && record_free && !park_valid && !save_issue;
+    wire place = !save_issue && slot_found && (park_valid || take_header);
+    wire park_set = take_header && !slot_found;
+    wire take_payload = head_valid && is_payload && !save_issue && !place && !beat_parked
+        && (!beat_known || (room_one[beat_lane] && data_free[beat_lane]));
 
     assign in_pop = take_marker || take_header || take_payload;
     assign push_valid = take_marker || take_header;
+
+    wire ahead_issue = ahead_found && !save_issue && !place && !(take_payload && beat_known);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            park_valid <= 1'b0;
+        end else if (park_set) begin
+            park_valid <= 1'b1;
+        end else if (place) begin
+            park_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (park_set) begin
+            park_tag <= head_tag;
+            park_entry <= head_entry;
+            park_depth <= head_depth;
+            park_dist <= head_dist;
+            park_record <= record_id;
+            park_ctu <= front_ctu;
+        end
+    end
 
     wire [19:0]  push_body = is_marker ? {head_split, head_close, head_geom} : {15'd0, record_id};
     wire         push_need_save = (head_depth <= 3'd2);
@@ -325,19 +411,22 @@ module ctu_seq #(
         if (save_issue) begin
             push_one[save_lane] = 1'b1;
             cmd_first = {OP_SAVE, 5'd0, save_local, free_table, 4'd0};
-        end else if (take_header) begin
+        end else if (place) begin
             if (need_restore) begin
                 push_two[pick_lane] = 1'b1;
-                cmd_first = {OP_RESTORE, restore_mask, 3'd0, head_entry, 4'd0};
-                cmd_second = {OP_START, 5'd0, pick_local, 4'd0, head_tag};
+                cmd_first = {OP_RESTORE, restore_mask, 3'd0, want_entry, 4'd0};
+                cmd_second = {OP_START, 5'd0, pick_local, 4'd0, want_tag};
             end else begin
                 push_one[pick_lane] = 1'b1;
-                cmd_first = {OP_START, 5'd0, pick_local, 4'd0, head_tag};
+                cmd_first = {OP_START, 5'd0, pick_local, 4'd0, want_tag};
             end
         end else if (take_payload && beat_known) begin
             push_one[beat_lane] = 1'b1;
             beat_load[beat_lane] = 1'b1;
             cmd_first = {OP_BEAT, 5'd0, beat_local, 4'd0, 4'd0};
+        end else if (ahead_issue) begin
+            push_one[ahead_lane] = 1'b1;
+            cmd_first = {OP_RESTORE, ahead_mask, 3'd0, ahead_table, 4'd0};
         end
     end
 
@@ -499,19 +588,25 @@ module ctu_seq #(
                     slot_save_pending[i] <= 1'b1;
                     slot_save_table[i] <= free_table;
                 end
-                if (take_header && need_restore && slot_lane[i] == pick_lane && restore_mask[slot_local[i]]) begin
+                if (place && need_restore && slot_lane[i] == pick_lane && restore_mask[slot_local[i]]) begin
                     slot_restore_pending[i] <= 1'b1;
-                    slot_restore_table[i] <= head_entry;
-                    slot_hold[i] <= head_entry;
+                    slot_restore_table[i] <= want_entry;
+                    slot_hold[i] <= want_entry;
                     slot_hold_valid[i] <= 1'b1;
                 end
-                if (take_header && pick_slot == i[SW-1:0]) begin
+                if (ahead_issue && slot_lane[i] == ahead_lane && ahead_mask[slot_local[i]]) begin
+                    slot_restore_pending[i] <= 1'b1;
+                    slot_restore_table[i] <= ahead_table;
+                    slot_hold[i] <= ahead_table;
+                    slot_hold_valid[i] <= 1'b1;
+                end
+                if (place && pick_slot == i[SW-1:0]) begin
                     slot_busy[i] <= 1'b1;
                     slot_hold_valid[i] <= 1'b0;
-                    slot_depth[i] <= head_depth;
-                    slot_dist[i] <= head_dist;
-                    slot_record[i] <= record_id;
-                    slot_ctu[i] <= front_ctu;
+                    slot_depth[i] <= park_valid ? park_depth : head_depth;
+                    slot_dist[i] <= park_valid ? park_dist : head_dist;
+                    slot_record[i] <= park_valid ? park_record : record_id;
+                    slot_ctu[i] <= park_valid ? park_ctu : front_ctu;
                 end
             end
         end
@@ -528,7 +623,8 @@ module ctu_seq #(
             table_alloc <= (table_alloc & ~free_mask) | ((save_issue ? 16'd1 : 16'd0) << free_table);
             for (i = 0; i < 16; i = i + 1) begin
                 table_readers[i] <= table_readers[i]
-                    + ((take_header && need_restore && head_entry == i[3:0]) ? restore_count : 5'd0)
+                    + ((place && need_restore && want_entry == i[3:0]) ? restore_count : 5'd0)
+                    + ((ahead_issue && ahead_table == i[3:0]) ? ahead_count : 5'd0)
                     - ((got_restored && slot_restore_table[grant_slot] == i[3:0]) ? 5'd1 : 5'd0);
             end
         end
@@ -544,6 +640,7 @@ module ctu_seq #(
     always @(posedge clk) begin
         if (!rst_n) begin
             tag_valid <= 16'd0;
+            tag_parked <= 16'd0;
         end else begin
             if (take_payload && head_last) begin
                 tag_valid[head_tag] <= 1'b0;
@@ -551,13 +648,19 @@ module ctu_seq #(
             if (take_header) begin
                 tag_valid[head_tag] <= 1'b1;
             end
+            if (park_set) begin
+                tag_parked[head_tag] <= 1'b1;
+            end
+            if (place && park_valid) begin
+                tag_parked[park_tag] <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (take_header) begin
-            tag_lane[head_tag] <= pick_lane;
-            tag_local[head_tag] <= pick_local;
+        if (place) begin
+            tag_lane[want_tag] <= pick_lane;
+            tag_local[want_tag] <= pick_local;
         end
     end
 
@@ -574,6 +677,14 @@ module ctu_seq #(
                     open_pending[i] <= 1'b1;
                 end
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            front_level <= 2'd0;
+        end else if (take_marker && head_type == 2'd3 && !head_close && head_depth <= 3'd2) begin
+            front_level <= head_depth[1:0];
         end
     end
 
