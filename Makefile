@@ -128,11 +128,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # partition views for the top, one corner a session
 define view_rules
 .PHONY: views-$(1)
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/2_placed.odb
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/2_placed.odb
 	$$(call snapshot,$(1))
 	mkdir -p $(BUILD)/$(1)/views
 	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=SS $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ss.log))
 	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=FF $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ff.log))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=TT $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_tt.log))
 
 views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
 endef
