@@ -1,0 +1,89 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, by reviewers who had only the statement of work and the plan, and who worked concrete cases through it to find the ones that fail.
+Each row gives such a case, its severity, the change that followed and the testbench run, model or flow run that covers it.
+
+The testbench runs are those of the top-level testbench, and the two protocol models run with ``make model``.
+The flow has reached placement at every level, so the rows that depend on the clock tree, routing or sign-off are not yet covered.
+
+.. list-table:: review findings
+   :header-rows: 1
+   :widths: 40 9 31 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Every node's entry table is the best table of the sibling before it, so each node on the walk waits for one save (128 cycles) and one restore (133 cycles). A quad tree to 16x16 has 85 such steps, about 23,800 cycles before the first bin, and a tree to 8x8 needs about 95,500 cycles and 852 table moves against a budget of 16,384 cycles and 512 moves.
+     - serious
+     - The specification budgets the chain beside bins and link moves. A slot's save overlaps its next restore, free slots are loaded ahead of their candidates, a slot that holds its table skips the restore, and split flags are coded at the head of the first child. The reference CTU is fixed from the encoder's search preset before any RTL result.
+     - ``+test=workload`` (``FIGURE ctu_cycles``)
+   * - All sixteen slots of a node restore the same entry table from one single-port macro. A 256-bit read gives two beats a cycle where four lanes want four, so the second pair of lanes finishes near edge 261, and alternating reads with writes does not help.
+     - serious
+     - One read pass of a table serves every lane that asked for it before the pass began, in word order.
+     - ``checkpoint.m``, ``+test=protocol``, ``+test=workload``
+   * - A store in which any lane reaches any of the sixteen one-table macros needs 4 x 512 = 2,048 data wires across every cut between lane spans. The planned band holds 2,016 tracks at full use, before pins and logic.
+     - serious
+     - Each table is striped over four macro groups, one under each lane (group z holds bits 32z to 32z+31 of every beat). A cut then carries about 512 wires, and a stream touches a macro once in eight beats.
+     - routing run of ``ctx_top``, not yet covered
+   * - Both macros have every signal pin on the west edge in M4. Turned by 90 degrees, the pin edge runs along M4 and the supply stripes along the M5 straps, and a turned register file (33.6 um) is wider than a 30 um slot column.
+     - serious
+     - Macros are placed only as R0, MY, MX or R180, in mirrored pairs facing a logic strip (13 um in a lane, a vertical strip and a 25 um band in the store).
+     - placement runs of ``ctx_lane`` and ``ctx_store`` (floorplan check)
+   * - A top port register balanced to the partitions' clock latency sits at 355 ps or more (trunk to lane 3 at least 205 ps, lane at least 150 ps). ``cand_ready`` then needs about 438 ps against 357 ps, and ``pass_out`` misses by 11 ps.
+     - serious
+     - Port registers hang on early taps with latency caps (about 260 ps west, 340 ps east). Only the registers that face the partitions are balanced, and the skew is budgeted on paths with more than 400 ps of slack.
+     - clock tree run of ``ctx_top``, not yet covered
+   * - Firmware holds ``rst_n`` low and writes ``LAMBDA``. The core side of the APB handshake is in reset, never acknowledges, and ``apb_pready`` stays low.
+     - serious
+     - The core's reset state is synchronized into ``pclk``, asserting with the reset, and every core-domain access then ends at once with ``apb_pslverr``.
+     - ``+test=core_reset``, ``+test=apb``
+   * - A 32-bit rate in 1/32768 bit holds 131,072 bits. A near-lossless 128x128 candidate at 11 bits a coefficient costs 135,168 bits, wraps to 4,096 and wins its node.
+     - serious
+     - The rate is 40 bits and saturates at 2^40 - 1, and sums of J saturate at 2^64 - 1.
+     - ``+test=corners``
+   * - B0 early issue: restore beat w writes word w of both macros at every edge from 6 to 133, so every early bin's write-back meets a beat. Holding the bin, holding the beat or dropping the write each break a rule, and a compare per slot costs 32 to 60 gates at four slots.
+     - serious
+     - The restore keeps the write port, and the bin waits through a term in its slot's clock-gate enable. One compare in ``lane_xfer`` serves the slot being restored, and the specification states the small gain. Both B0 patches are drafted with gate lists before ``SLOTS`` is fixed, and a patch over 30 gates stays open.
+     - ``bin_pipe.m``; testbench on the B0 netlist not yet covered
+   * - A slot cannot hold a candidate's payload, so a large candidate streams at the bin rate and holds the in-order port for about 1,333 cycles. A node of sixteen such candidates runs at 0.9 bins a cycle.
+     - serious
+     - Every beat carries a tag, and the neighbor may interleave up to sixteen open candidates.
+     - ``+test=workload``, ``+test=stalls``, ``+test=protocol``
+   * - Bins on contexts 17, 40 and 17 again: the third bin captures its read address at the edge that writes the first, while W holds the second, so forwarding from W alone gives it a stale state.
+     - moderate
+     - Every bin whose write has not reached the macro is forwarded, from W and from A, the younger first. The macro model returns the old word to a read at the edge that writes it.
+     - ``bin_pipe.m`` (fails without forwarding from A), ``+test=corners``, ``+test=hevc``
+   * - Macro inputs need 50 ps of hold, 55 ps after derate, plus 8 ps uncertainty, against 29 to 36 ps clock to output of a flop at FF. That is about 30 ps short on 4,224 store pins and 1,152 pins per lane.
+     - moderate
+     - Macro clock pins are placed on the tree at least 30 ps ahead of the registers that drive them, or the hold cells are counted in the estimates.
+     - clock tree runs of ``ctx_lane`` and ``ctx_store``, not yet covered
+   * - ``rst_n`` falls 300 ps before an edge at which ``cand_valid`` and ``cand_ready`` are both high. Synchronously reset flops clear only at that edge, so the neighbor retires a beat into logic that is entering reset.
+     - moderate
+     - ``cand_ready`` and ``apb_pready`` are forced low by the asynchronously asserted output of their domain's reset synchronizer.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_min``
+   * - B0 overrun flag: a CTU ends at 40,000 cycles and its count holds there. After a W1C clear, the compare sets the flag again in the next cycle.
+     - moderate
+     - The flag is set on the step from 32,768 to 32,769 only, and a set wins over a clear in the same cycle.
+     - testbench on the B0 netlist, not yet covered
+   * - The 64x256 macro has no write mask, so an initial-state write to entry 1 rewrites the bits of entry 0.
+     - moderate
+     - Initial states are written for a whole table in entry order and gathered into macro words.
+     - ``+test=apb``, every run (initial states before the first CTU)
+   * - With the chain running through every depth, a quad tree to 8x8 has 256 leaf positions, each waiting for a save and a restore of about 256 cycles, which is 65,536 cycles against 16,384. The links cannot move that many tables in the budget either.
+     - serious
+     - Only depths 0 to 2 chain their tables, and nodes below share the entry table of their depth-2 ancestor. The specification states this approximation of the standard's sequential state and budgets the remaining chain.
+     - ``+test=workload`` (``FIGURE ctu_cycles``)
+   * - Interleaved candidates can stall the single candidate port for ever: a header waits for an entry table that depends on a candidate whose payload is behind it, or the open candidates outnumber the slots. The protocol model found two more: a node close that waited for an open leaf candidate of an ancestor, and save tables taken at the header while the candidates that would free one are still open.
+     - serious
+     - The neighbor keeps the interface's three rules on the order of beats. The evaluator never waits in the queue for a result, a node close waits only for its own candidates and splits, and a save table is taken at the rate result.
+     - ``checkpoint.m``, ``+test=protocol``, ``+test=corners`` (16 open candidates on one node)
+   * - A rate that saturates at 32 bits clips an expensive unsplit CU, so its J can come out below that of a cheaper split, which then loses.
+     - serious
+     - The rate is 40 bits, which a 128x128 candidate cannot fill (below 2^38), and J and its sums are 64 bits with saturation.
+     - ``+test=corners`` (a rate above 2^32 that a split beats)
+   * - B0 early bins share the macro's one read port with the slot's save. A slot whose gate is closed keeps its macros clocked, so a bin held in I reads again at every edge and replaces the word that the bin held in S is using.
+     - serious
+     - Bins do not issue while the slot's save reads, and the gate term also disables the macro's read enable. A bin held in W at an edge at which the restore writes loses the port to it and waits.
+     - ``bin_pipe.m``; testbench on the B0 netlist not yet covered
