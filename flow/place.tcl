@@ -5,6 +5,7 @@ source flow/scan.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $out/2_1_global.odb
+write_def $out/2_1_global.def
 
 # chains follow the global placement
 scan_stitch $::env(SCAN_CHAINS)

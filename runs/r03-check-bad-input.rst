@@ -13,3 +13,11 @@ A path to a DEF that does not exist fails too (``missing ...``), so the check ne
 
 The first runs on the real lane failed on the chains, because repair had put inverter pairs and buffers between a flop's output and the next scan input.
 The check now follows buffers and inverters on the way, and the same lane passes.
+
+The settings part fails the same way when a level's routing layers are set past its limit::
+
+   $ make check-flow LAYERS_ctx_lane=M2-M6
+   FAIL ctx_lane: routing layers M2-M6, top layer must be M5
+   1 failures
+
+On the real top, the check found 4,579 cells inside the partitions' keep-outs after the pixel stages had been placed before the taps (R06), which was a real fault of the flow.
