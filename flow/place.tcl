@@ -36,4 +36,4 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins 
 report_checks -path_delay min -group_path_count 5 > $out/reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/electrical.rpt
 report_cell_usage > $out/reports/cells.rpt
-report_checks -path_delay max -group_path_count 2000 -format end > $out/reports/setup_ends.rpt
+report_checks -path_delay max -slack_max 0 -group_path_count 100000 -format end > $out/reports/setup_ends.rpt
