@@ -152,3 +152,6 @@ clean-%:
 
 print-%:
 	@echo '$($*)'
+
+# simulation and models keep their own make includes beside their sources
+-include $(wildcard tb/*.mk model/*/*.mk)
