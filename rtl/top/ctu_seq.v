@@ -47,36 +47,33 @@ module ctu_seq #(
 
     integer i;
 
-    // candidate input buffer, two beats so that the registered ready keeps full rate
-    reg [255:0] in_buf0;
-    reg [255:0] in_buf1;
-    reg         in_read;
+    // candidate input buffer, two beats so that the registered ready keeps full rate.
+    // The head beat always sits in the same register, since its fields fan out widely.
+    reg [255:0] in_head;
+    reg [255:0] in_next;
     reg [1:0]   in_count;
     reg         in_ready;
 
     wire        in_push = cand_valid && in_ready;
     wire        in_pop;
-    wire        in_write = in_read ^ in_count[0];
     wire [1:0]  in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
 
     always @(posedge clk) begin
-        if (in_push && !in_write) begin
-            in_buf0 <= cand_data;
+        if (in_push && (in_count == 2'd0 || (in_count == 2'd1 && in_pop))) begin
+            in_head <= cand_data;
+        end else if (in_pop) begin
+            in_head <= in_next;
         end
-        if (in_push && in_write) begin
-            in_buf1 <= cand_data;
+        if (in_push && !(in_count == 2'd0 || (in_count == 2'd1 && in_pop))) begin
+            in_next <= cand_data;
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            in_read <= 1'b0;
             in_count <= 2'd0;
             in_ready <= 1'b0;
         end else begin
-            if (in_pop) begin
-                in_read <= !in_read;
-            end
             in_count <= in_count_next;
             in_ready <= enable && (in_count_next != 2'd2);
         end
@@ -85,7 +82,7 @@ module ctu_seq #(
     assign cand_ready = in_ready;
 
     // head beat fields
-    wire [255:0] head = in_read ? in_buf1 : in_buf0;
+    wire [255:0] head = in_head;
     wire         head_valid = (in_count != 2'd0);
     wire [3:0]   head_tag = head[255:252];
     wire [1:0]   head_type = head[251:250];

@@ -51,6 +51,9 @@ module seq_eval (
 
     localparam [63:0] COST_MAX = {64{1'b1}};
 
+    localparam NODES  = 24;
+    localparam SPLITS = 12;
+
     integer i;
 
     // event queue
@@ -87,18 +90,18 @@ module seq_eval (
     reg [7:0]  r_order [0:31];
 
     // node contexts
-    reg [31:0] n_valid;
-    reg [31:0] n_closed;
-    reg [2:0]  n_depth [0:31];
-    reg [63:0] n_best [0:31];
-    reg [2:0]  n_choice [0:31];
-    reg [3:0]  n_tag [0:31];
-    reg [7:0]  n_best_order [0:31];
-    reg [7:0]  n_order [0:31];
-    reg [5:0]  n_pending [0:31];
-    reg [5:0]  n_slot [0:31];
-    reg [3:0]  n_split [0:31];
-    reg [2:0]  n_tables [0:31];
+    reg [NODES-1:0] n_valid;
+    reg [NODES-1:0] n_closed;
+    reg [2:0]  n_depth [0:NODES-1];
+    reg [63:0] n_best [0:NODES-1];
+    reg [2:0]  n_choice [0:NODES-1];
+    reg [3:0]  n_tag [0:NODES-1];
+    reg [7:0]  n_best_order [0:NODES-1];
+    reg [7:0]  n_order [0:NODES-1];
+    reg [5:0]  n_pending [0:NODES-1];
+    reg [4:0]  n_slot [0:NODES-1];
+    reg [3:0]  n_split [0:NODES-1];
+    reg [2:0]  n_tables [0:NODES-1];
 
     // table contexts of nodes at depths 0 to 2
     reg [7:0]  t_valid;
@@ -118,18 +121,18 @@ module seq_eval (
     reg [3:0]  t_win [0:7];
 
     // split contexts
-    reg [15:0] s_valid;
-    reg [15:0] s_closed;
-    reg [4:0]  s_node [0:15];
-    reg [2:0]  s_type [0:15];
-    reg [63:0] s_sum [0:15];
-    reg [2:0]  s_open [0:15];
-    reg [2:0]  s_children [0:15];
-    reg [7:0]  s_order [0:15];
-    reg [4:0]  s_last_child [0:15];
-    reg [15:0] s_chain_valid;
-    reg [15:0] s_chain_own;
-    reg [3:0]  s_chain [0:15];
+    reg [SPLITS-1:0] s_valid;
+    reg [SPLITS-1:0] s_closed;
+    reg [4:0]  s_node [0:SPLITS-1];
+    reg [2:0]  s_type [0:SPLITS-1];
+    reg [63:0] s_sum [0:SPLITS-1];
+    reg [2:0]  s_open [0:SPLITS-1];
+    reg [2:0]  s_children [0:SPLITS-1];
+    reg [7:0]  s_order [0:SPLITS-1];
+    reg [4:0]  s_last_child [0:SPLITS-1];
+    reg [SPLITS-1:0] s_chain_valid;
+    reg [SPLITS-1:0] s_chain_own;
+    reg [3:0]  s_chain [0:SPLITS-1];
 
     // path of the scan
     reg [4:0]  path_node [0:7];
@@ -140,15 +143,15 @@ module seq_eval (
     reg [4:0]  root_node;
 
     // decision records in close order
-    reg [63:0] rob_done;
-    reg [18:0] rob_place [0:63];
-    reg [42:0] rob_result [0:63];
-    reg [6:0]  rob_tail;
-    reg [6:0]  rob_head;
+    reg [31:0] rob_done;
+    reg [18:0] rob_place [0:31];
+    reg [42:0] rob_result [0:31];
+    reg [5:0]  rob_tail;
+    reg [5:0]  rob_head;
     reg        out_valid;
     reg [63:0] out_data;
 
-    wire [6:0] rob_used = rob_tail - rob_head;
+    wire [5:0] rob_used = rob_tail - rob_head;
 
     // free entries
     reg        node_free;
@@ -168,6 +171,8 @@ module seq_eval (
                 record_free = 1'b1;
                 record_id = i[4:0];
             end
+        end
+        for (i = NODES - 1; i >= 0; i = i - 1) begin
             if (!n_valid[i]) begin
                 node_free = 1'b1;
                 node_free_id = i[4:0];
@@ -189,7 +194,7 @@ module seq_eval (
     always @(*) begin
         split_free = 1'b0;
         split_free_id = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
+        for (i = SPLITS - 1; i >= 0; i = i - 1) begin
             if (!s_valid[i]) begin
                 split_free = 1'b1;
                 split_free_id = i[3:0];
@@ -218,6 +223,8 @@ module seq_eval (
                 fold_found = 1'b1;
                 fold_pick = i[4:0];
             end
+        end
+        for (i = NODES - 1; i >= 0; i = i - 1) begin
             if (n_valid[i] && n_closed[i] && n_pending[i] == 6'd0 && (n_depth[i] > 3'd2 || t_known[n_tables[i]])) begin
                 node_found = 1'b1;
                 node_pick = i[4:0];
@@ -228,7 +235,7 @@ module seq_eval (
     always @(*) begin
         split_found = 1'b0;
         split_pick = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
+        for (i = SPLITS - 1; i >= 0; i = i - 1) begin
             if (s_valid[i] && s_closed[i] && s_open[i] == 3'd0) begin
                 split_found = 1'b1;
                 split_pick = i[3:0];
@@ -267,12 +274,14 @@ module seq_eval (
             scan_go = head_close || split_free;
         end else begin
             scan_op = head_close ? OP_NODE_CLOSE : OP_NODE_OPEN;
-            scan_go = head_close ? !rob_used[6] : (node_free && (tables_free || !head_shallow));
+            scan_go = head_close ? !rob_used[5] : (node_free && (tables_free || !head_shallow));
         end
     end
 
-    // stage a: pick one operation, stage b: apply it
+    // stage a picks one operation, b reads its operands, c compares, d applies
     reg        b_valid;
+    reg        c_valid;
+    reg        d_valid;
     reg [3:0]  b_op;
     reg [4:0]  b_record;
     reg [4:0]  b_node;
@@ -282,8 +291,8 @@ module seq_eval (
     reg [5:0]  b_index;
     reg [18:0] b_body;
 
-    wire take_resolve = !b_valid && (fold_found || split_found || node_found || notify_found);
-    wire take_scan = !b_valid && !take_resolve && head_any && scan_go;
+    wire take_resolve = !b_valid && !c_valid && !d_valid && (fold_found || split_found || node_found || notify_found);
+    wire take_scan = !b_valid && !c_valid && !d_valid && !take_resolve && head_any && scan_go;
     wire take = take_resolve || take_scan;
 
     reg [3:0]  a_op;
@@ -330,8 +339,12 @@ module seq_eval (
     always @(posedge clk) begin
         if (!rst_n) begin
             b_valid <= 1'b0;
+            c_valid <= 1'b0;
+            d_valid <= 1'b0;
         end else begin
             b_valid <= take;
+            c_valid <= b_valid;
+            d_valid <= c_valid;
         end
     end
 
@@ -368,33 +381,58 @@ module seq_eval (
         end
     end
 
-    // stage b operands
-    wire        op_fold = b_valid && (b_op == OP_FOLD);
-    wire        op_split_done = b_valid && (b_op == OP_SPLIT_DONE);
-    wire        op_node_done = b_valid && (b_op == OP_NODE_DONE);
-    wire        op_notify = b_valid && (b_op == OP_NOTIFY);
-    wire        op_cand = b_valid && (b_op == OP_CAND);
-    wire        op_node_open = b_valid && (b_op == OP_NODE_OPEN);
-    wire        op_node_close = b_valid && (b_op == OP_NODE_CLOSE);
-    wire        op_split_open = b_valid && (b_op == OP_SPLIT_OPEN);
-    wire        op_split_close = b_valid && (b_op == OP_SPLIT_CLOSE);
+    // operation applied in stage d
+    wire        op_fold = d_valid && (b_op == OP_FOLD);
+    wire        op_split_done = d_valid && (b_op == OP_SPLIT_DONE);
+    wire        op_node_done = d_valid && (b_op == OP_NODE_DONE);
+    wire        op_notify = d_valid && (b_op == OP_NOTIFY);
+    wire        op_cand = d_valid && (b_op == OP_CAND);
+    wire        op_node_open = d_valid && (b_op == OP_NODE_OPEN);
+    wire        op_node_close = d_valid && (b_op == OP_NODE_CLOSE);
+    wire        op_split_open = d_valid && (b_op == OP_SPLIT_OPEN);
+    wire        op_split_close = d_valid && (b_op == OP_SPLIT_CLOSE);
 
     wire        shallow = (b_depth <= 3'd2);
     wire        chained = (b_depth <= 3'd1);
     wire [7:0]  order_next = (n_order[b_node] == 8'hff) ? 8'hff : n_order[b_node] + 8'd1;
 
-    wire [41:0] fold_cost = r_cost[b_record];
+    // operands of the compares, read in stage b
+    reg [41:0] cost_o;
+    reg [7:0]  order_o;
+    reg [63:0] best_o;
+    reg [7:0]  best_order_o;
+    reg        leaf_valid_o;
+    reg [41:0] leaf_cost_o;
+    reg [7:0]  leaf_order_o;
+    reg [63:0] sum_o;
+    reg [7:0]  split_order_o;
+
+    always @(posedge clk) begin
+        if (b_valid) begin
+            cost_o <= r_cost[b_record];
+            order_o <= r_order[b_record];
+            best_o <= n_best[b_node];
+            best_order_o <= n_best_order[b_node];
+            leaf_valid_o <= t_leaf_valid[b_tables];
+            leaf_cost_o <= t_leaf_cost[b_tables];
+            leaf_order_o <= t_leaf_order[b_tables];
+            sum_o <= s_sum[b_split];
+            split_order_o <= s_order[b_split];
+        end
+    end
+
+    wire [41:0] fold_cost = cost_o;
     wire [63:0] fold_wide = {22'd0, fold_cost};
-    wire [7:0]  fold_order = r_order[b_record];
-    wire        fold_best = (fold_wide < n_best[b_node]) || ((fold_wide == n_best[b_node]) && (fold_order < n_best_order[b_node]));
-    wire        fold_leaf = !t_leaf_valid[b_tables] || (fold_cost < t_leaf_cost[b_tables])
-        || ((fold_cost == t_leaf_cost[b_tables]) && (fold_order < t_leaf_order[b_tables]));
+    wire [7:0]  fold_order = order_o;
+    wire        fold_best = (fold_wide < best_o) || ((fold_wide == best_o) && (fold_order < best_order_o));
+    wire        fold_leaf = !leaf_valid_o || (fold_cost < leaf_cost_o)
+        || ((fold_cost == leaf_cost_o) && (fold_order < leaf_order_o));
     wire        fold_tables = shallow && r_need[b_record];
 
-    wire [63:0] split_cost = s_sum[b_split];
-    wire        split_best = (split_cost < n_best[b_node]) || ((split_cost == n_best[b_node]) && (s_order[b_split] < n_best_order[b_node]));
+    wire [63:0] split_cost = sum_o;
+    wire        split_best = (split_cost < best_o) || ((split_cost == best_o) && (split_order_o < best_order_o));
 
-    wire [64:0] sum_wide = {1'b0, s_sum[b_split]} + {1'b0, n_best[b_node]};
+    wire [64:0] sum_wide = {1'b0, sum_o} + {1'b0, best_o};
     wire [63:0] sum_next = sum_wide[64] ? COST_MAX : sum_wide[63:0];
 
     // first child of a split starts from its parent's entry, later ones from the child before
@@ -449,23 +487,54 @@ module seq_eval (
         end
     end
 
-    wire [35:0] record_cost = (n_best[b_node][63:36] != 28'd0) ? {36{1'b1}} : n_best[b_node][35:0];
+    wire [35:0] record_cost = (best_o[63:36] != 28'd0) ? {36{1'b1}} : best_o[35:0];
     wire [3:0]  result_tag = (node_choice == 3'd0) ? n_tag[b_node] : 4'd0;
 
-    // table releases
+    // decisions of stage c, applied in stage d
+    reg fold_best_q;
+    reg fold_leaf_q;
+    reg split_best_q;
+    reg node_own_q;
+    reg open_known_q;
+    reg open_from_best_q;
+    reg [63:0] sum_next_q;
+    reg [3:0] node_table_q;
+    reg [3:0] open_entry_q;
+    reg [4:0] open_source_q;
+    reg [35:0] record_cost_q;
+    reg [3:0] result_tag_q;
+
+    always @(posedge clk) begin
+        if (c_valid) begin
+            fold_best_q <= fold_best;
+            fold_leaf_q <= fold_leaf;
+            split_best_q <= split_best;
+            node_own_q <= node_own;
+            open_known_q <= open_known;
+            open_from_best_q <= open_from_best;
+            sum_next_q <= sum_next;
+            node_table_q <= node_table;
+            open_entry_q <= open_entry;
+            open_source_q <= open_source;
+            record_cost_q <= record_cost;
+            result_tag_q <= result_tag;
+        end
+    end
+
+    // table releases, in stage d
     reg [15:0] release_mask;
 
     always @(*) begin
         release_mask = 16'd0;
         if (op_fold && fold_tables) begin
-            if (!fold_leaf) begin
+            if (!fold_leaf_q) begin
                 release_mask[r_table[b_record]] = 1'b1;
             end else if (t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
         end
         if (op_split_done && chained) begin
-            if (!split_best) begin
+            if (!split_best_q) begin
                 if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
                     release_mask[s_chain[b_split]] = 1'b1;
                 end
@@ -481,7 +550,7 @@ module seq_eval (
             end else if (node_choice != 3'd7 && chained && t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
-            if (node_own) begin
+            if (node_own_q) begin
                 if (b_depth == 3'd0) begin
                     release_mask[ctu_entry] = 1'b1;
                 end else if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
@@ -549,8 +618,8 @@ module seq_eval (
     // node contexts
     always @(posedge clk) begin
         if (!rst_n) begin
-            n_valid <= 32'd0;
-            n_closed <= 32'd0;
+            n_valid <= {NODES{1'b0}};
+            n_closed <= {NODES{1'b0}};
         end else begin
             if (op_node_open) begin
                 n_valid[b_node] <= 1'b1;
@@ -578,7 +647,7 @@ module seq_eval (
             n_tables[b_node] <= b_tables;
         end
         if (op_node_close) begin
-            n_slot[b_node] <= rob_tail[5:0];
+            n_slot[b_node] <= rob_tail[4:0];
         end
         if (op_cand || op_split_open) begin
             n_pending[b_node] <= n_pending[b_node] + 6'd1;
@@ -588,7 +657,7 @@ module seq_eval (
         end
         if (op_fold) begin
             n_pending[b_node] <= n_pending[b_node] - 6'd1;
-            if (fold_best) begin
+            if (fold_best_q) begin
                 n_best[b_node] <= fold_wide;
                 n_choice[b_node] <= 3'd0;
                 n_tag[b_node] <= r_tag[b_record];
@@ -597,7 +666,7 @@ module seq_eval (
         end
         if (op_split_done) begin
             n_pending[b_node] <= n_pending[b_node] - 6'd1;
-            if (split_best) begin
+            if (split_best_q) begin
                 n_best[b_node] <= split_cost;
                 n_choice[b_node] <= s_type[b_split];
                 n_tag[b_node] <= 4'd0;
@@ -609,10 +678,10 @@ module seq_eval (
     // split contexts
     always @(posedge clk) begin
         if (!rst_n) begin
-            s_valid <= 16'd0;
-            s_closed <= 16'd0;
-            s_chain_valid <= 16'd0;
-            s_chain_own <= 16'd0;
+            s_valid <= {SPLITS{1'b0}};
+            s_closed <= {SPLITS{1'b0}};
+            s_chain_valid <= {SPLITS{1'b0}};
+            s_chain_own <= {SPLITS{1'b0}};
         end else begin
             if (op_split_open) begin
                 s_valid[b_split] <= 1'b1;
@@ -627,7 +696,7 @@ module seq_eval (
                 s_valid[b_split] <= 1'b0;
             end
             if (op_node_done && shallow && b_depth != 3'd0) begin
-                if (node_own) begin
+                if (node_own_q) begin
                     s_chain_valid[b_split] <= 1'b1;
                     s_chain_own[b_split] <= 1'b1;
                 end else if (!s_chain_valid[b_split]) begin
@@ -656,9 +725,9 @@ module seq_eval (
         end
         if (op_node_done && b_depth != 3'd0) begin
             s_open[b_split] <= s_open[b_split] - 3'd1;
-            s_sum[b_split] <= sum_next;
-            if (shallow && (node_own || !s_chain_valid[b_split])) begin
-                s_chain[b_split] <= node_table;
+            s_sum[b_split] <= sum_next_q;
+            if (shallow && (node_own_q || !s_chain_valid[b_split])) begin
+                s_chain[b_split] <= node_table_q;
             end
         end
     end
@@ -689,15 +758,15 @@ module seq_eval (
             end
             if (op_node_open && shallow) begin
                 t_valid[b_tables] <= 1'b1;
-                t_known[b_tables] <= open_known;
-                t_new[b_tables] <= open_known;
+                t_known[b_tables] <= open_known_q;
+                t_new[b_tables] <= open_known_q;
                 t_leaf_valid[b_tables] <= 1'b0;
                 t_win_valid[b_tables] <= 1'b0;
             end
-            if (op_fold && fold_tables && fold_leaf) begin
+            if (op_fold && fold_tables && fold_leaf_q) begin
                 t_leaf_valid[b_tables] <= 1'b1;
             end
-            if (op_split_done && chained && split_best) begin
+            if (op_split_done && chained && split_best_q) begin
                 t_win_valid[b_tables] <= s_chain_valid[b_split];
                 t_win_own[b_tables] <= s_chain_own[b_split];
             end
@@ -713,22 +782,22 @@ module seq_eval (
                 t_entry[i] <= t_entry[b_tables];
             end
             if (op_node_done && shallow && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
-                t_entry[i] <= node_table;
+                t_entry[i] <= node_table_q;
             end
         end
         if (op_node_open && shallow) begin
             t_node[b_tables] <= b_node;
-            t_source[b_tables] <= open_source;
-            t_from_best[b_tables] <= open_from_best;
+            t_source[b_tables] <= open_source_q;
+            t_from_best[b_tables] <= open_from_best_q;
             t_index[b_tables] <= b_index;
-            t_entry[b_tables] <= open_entry;
+            t_entry[b_tables] <= open_entry_q;
         end
-        if (op_fold && fold_tables && fold_leaf) begin
+        if (op_fold && fold_tables && fold_leaf_q) begin
             t_leaf[b_tables] <= r_table[b_record];
             t_leaf_cost[b_tables] <= fold_cost;
             t_leaf_order[b_tables] <= fold_order;
         end
-        if (op_split_done && chained && split_best) begin
+        if (op_split_done && chained && split_best_q) begin
             t_win[b_tables] <= s_chain[b_split];
         end
     end
@@ -745,7 +814,7 @@ module seq_eval (
                 root_node <= b_node;
             end
             if (op_node_done && b_depth == 3'd0) begin
-                ctu_entry <= node_table;
+                ctu_entry <= node_table_q;
                 if (root_node == b_node) begin
                     root_known <= 1'b1;
                 end
@@ -781,12 +850,12 @@ module seq_eval (
     // decision records
     always @(posedge clk) begin
         if (!rst_n) begin
-            rob_done <= 64'd0;
-            rob_tail <= 7'd0;
+            rob_done <= 32'd0;
+            rob_tail <= 6'd0;
         end else begin
             if (op_node_close) begin
-                rob_tail <= rob_tail + 7'd1;
-                rob_done[rob_tail[5:0]] <= 1'b0;
+                rob_tail <= rob_tail + 6'd1;
+                rob_done[rob_tail[4:0]] <= 1'b0;
             end
             if (op_node_done) begin
                 rob_done[n_slot[b_node]] <= 1'b1;
@@ -796,23 +865,23 @@ module seq_eval (
 
     always @(posedge clk) begin
         if (op_node_close) begin
-            rob_place[rob_tail[5:0]] <= {b_depth, b_body[15:0]};
+            rob_place[rob_tail[4:0]] <= {b_depth, b_body[15:0]};
         end
         if (op_node_done) begin
-            rob_result[n_slot[b_node]] <= {node_choice, result_tag, record_cost};
+            rob_result[n_slot[b_node]] <= {node_choice, result_tag_q, record_cost_q};
         end
     end
 
-    wire rob_ready = (rob_used != 7'd0) && rob_done[rob_head[5:0]];
+    wire rob_ready = (rob_used != 6'd0) && rob_done[rob_head[4:0]];
     wire rob_load = rob_ready && (!out_valid || dec_ready);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rob_head <= 7'd0;
+            rob_head <= 6'd0;
             out_valid <= 1'b0;
         end else begin
             if (rob_load) begin
-                rob_head <= rob_head + 7'd1;
+                rob_head <= rob_head + 6'd1;
                 out_valid <= 1'b1;
             end else if (dec_ready) begin
                 out_valid <= 1'b0;
@@ -822,13 +891,13 @@ module seq_eval (
 
     always @(posedge clk) begin
         if (rob_load) begin
-            out_data <= {2'b01, rob_place[rob_head[5:0]], rob_result[rob_head[5:0]]};
+            out_data <= {2'b01, rob_place[rob_head[4:0]], rob_result[rob_head[4:0]]};
         end
     end
 
     assign dec_valid = out_valid;
     assign dec_data = out_data;
     assign root_taken = out_valid && dec_ready && (out_data[61:59] == 3'd0);
-    assign idle = (used == 7'd0) && (r_valid == 32'd0) && (n_valid == 32'd0) && (rob_used == 7'd0) && !out_valid;
+    assign idle = (used == 7'd0) && (r_valid == 32'd0) && (n_valid == {NODES{1'b0}}) && (rob_used == 6'd0) && !out_valid;
 
 endmodule
