@@ -180,13 +180,13 @@ module ctu_seq #(
     wire [3:0]   want_entry = park_valid ? park_entry : head_entry;
 
     // the deepest node open up to depth 2, whose latest entry table is loaded ahead
+    reg  [1:0]   front_open;
     reg  [1:0]   front_level;
     wire [3:0]   ahead_table = front_entry[front_level];
     wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level];
 
     // ctu bookkeeping
     reg [1:0]    front_ctu;
-    reg [1:0]    front_open;
     reg [23:0]   ctu_lambda [0:3];
     reg [1:0]    arrive_ptr;
     reg [1:0]    done_ptr;
