@@ -95,9 +95,9 @@ Derivation of the main sizes
    =========== ======== =============================================
    level       target   placed
    =========== ======== =============================================
-   ctx_lane    62%      56%
-   ctx_store   56%      58%
-   ctx_top     (blocks) 87%, of which 77 points are the blocks
+   ctx_lane    62%      55.5%
+   ctx_store   56%      58.1%
+   ctx_top     (blocks) 84.8%, of which 77 points are the blocks
    =========== ======== =============================================
 
 The layout check holds each partition within 8 points of its target.

@@ -9,11 +9,12 @@ Timing is read at the slow corner with ideal clocks and placement parasitics.
    ========== ======== ========= ========= ============ ========== ======================
    level      cells    WNS (ps)  TNS (ps)  hold (ps)    overflow   area (um2), use
    ========== ======== ========= ========= ============ ========== ======================
-   ctx_lane   53,272   +23.00    0         -8.10        0.0997     9,896, 56.5%
-   ctx_store  41,326   +46.86    0         -8.24        0.0993     32,724, 58.0%
+   ctx_lane   52,787   +35.88    0         -8.09        0.0986     9,714, 55.5%
+   ctx_store  41,326   +46.86    0         -8.24        0.0993     32,724, 58.1%
    ========== ======== ========= ========= ============ ========== ======================
 
 Repair buffers every wire over 120 um since R06, which moved the lane by +0.18 ps and the store by -6 ps, both within the noise of placement.
+The lane's last numbers are from a later RTL commit (52,787 cells).
 Hold is left to the step after the clock tree, since the clocks are still ideal.
 Nothing is routed, so there is no router violation count yet.
 
@@ -24,5 +25,5 @@ The store's first RTL gave 44,322 cells against the estimate of 35,000, nearly a
 Later RTL took it to 41,326 (12,819 registers), still 18% over.
 Its worst placed paths run from the save and pass schedulers (``u_save.active``, ``u_pass.table_q``) to the macro address registers of the groups.
 
-The layout check passes on both (``make check-ctx_lane``, ``make check-ctx_store``), with two chains each of 3,754 and 3,753 flops in the lane and 6,410 and 6,409 in the store.
+The layout check passes on both (``make check-ctx_lane``, ``make check-ctx_store``), with two chains each of 3,806 and 3,805 flops in the lane and 6,410 and 6,409 in the store.
 The early sign-off run on the lane passes lock, placement (taps), exceptions and constrained, and fails sdc only on port entries that the level's sign-off configuration does not give yet.

@@ -13,25 +13,26 @@ Nothing is routed yet, so no run has a router violation count.
    run    level       stage reached             cells     WNS (ps)  TNS (ps)       hold (ps)   overflow   area (um2), use          record
    ====== =========== ========================= ========= ========= ============== =========== ========== ======================== ===================================
    R01    ctx_lane    synthesis, SLOTS 3 to 5   53,272    -16 (est) n/a            n/a         n/a        9,064 (cells and macros) :doc:`r01-lane-slots`
-   R02    ctx_lane    placement                 53,272    +23.00    0              -8.10       0.0997     9,896, 56.5%             :doc:`r02-partitions-placed`
-   R02    ctx_store   placement                 41,326    +46.86    0              -8.24       0.0993     32,724, 58.0%            :doc:`r02-partitions-placed`
+   R02    ctx_lane    placement                 52,787    +35.88    0              -8.09       0.0986     9,714, 55.5%             :doc:`r02-partitions-placed`
+   R02    ctx_store   placement                 41,326    +46.86    0              -8.24       0.0993     32,724, 58.1%            :doc:`r02-partitions-placed`
    R03    ctx_lane    layout check, bad input   53,272    n/a       n/a            n/a         n/a        n/a                      :doc:`r03-check-bad-input`
    R04    ctx_top     placement                 42,416    -368.28   -434,570.78    +13.78      n/a        136,361, 83%             :doc:`r04-top-first`
    R05    ctx_top     floorplan (regions)       73,299    -248.78   -411,922.13    n/a         n/a        n/a                      :doc:`r05-top-regions`
    R06    ctx_top     placement                 74,312    -446.20   -1,235,248.49  -7.66       0.0993     141,864, 86%             :doc:`r06-top-pixel-stages`
+   R07    ctx_top     placement                 64,614    -64.25    -3,779.53      -7.66       0.0991     139,795, 84.8%           :doc:`r07-top-density`
    ====== =========== ========================= ========= ========= ============== =========== ========== ======================== ===================================
 
 The top's cell counts are its own cells, without the five blocks.
-Its area and use include the blocks, which take 77 of its 86 points.
+Its area and use include the blocks, which take 77 points of its use.
 
 .. table:: cell counts against the plan
 
    =========== ========= =========== =========
    level       cells     estimate    over
    =========== ========= =========== =========
-   ctx_lane    53,272    58,000      -8%
+   ctx_lane    52,787    58,000      -9%
    ctx_store   41,326    35,000      +18%
-   ctx_top     74,312    22,000      +238%
+   ctx_top     64,614    22,000      +194%
    =========== ========= =========== =========
 
 Pictures of the placed levels, with the placement density over the blocks and macros: ``ctx_lane.png``, ``ctx_store.png`` and ``ctx_top.png``.
