@@ -40,6 +40,7 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    east column    x above 541.728                            decision output, second pixel stage
    ============== ========================================== ===================================================
 
+The placer is held to these areas by timing alone, since the detailed placer treats every region as a fence.
 The two stages of the reference-pixel bus are placed beside their pins and set firm before placement: bit i of the first stage stands in the row of ``pass_in[i]``, 2.16 from the west core edge, and bit i of the second stage in the row of ``pass_out[i]`` at the east edge.
 Where two bits fall into one row, the second takes a column 1.62 further in.
 The stage-to-stage wire then runs the whole width of the die and is repaired with buffers in the gaps between lanes.
