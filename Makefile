@@ -8,6 +8,7 @@ REV := HEAD
 LEVELS := ctx_lane ctx_store ctx_top
 PARTITIONS := ctx_lane ctx_store
 
+# every synthesis and layout run takes 8 threads, so make takes -j2 at most
 .PHONY: all flow ci FORCE
 all: flow
 flow: $(addprefix place-,$(LEVELS))
@@ -73,7 +74,7 @@ layout_env = LEVEL=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1)
 
-$(BUILD)/$(1)/synth.sum: FORCE
+$(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)) FORCE
 	@STAMP_TEXT="$(EFFORT_$(1)) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1)) $(ALLOW_$(1)) $(KEEP_$(1))" \
 	  scripts/stamp.sh $$@ $$(RTL_$(1)) tools flow/sdc/$(1).func.sdc $$(INPUTS_$(1))
 
