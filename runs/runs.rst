@@ -20,6 +20,7 @@ Nothing is routed yet, so no run has a router violation count.
    R05    ctx_top     floorplan (regions)       73,299    -248.78   -411,922.13    n/a         n/a        n/a                      :doc:`r05-top-regions`
    R06    ctx_top     placement                 74,312    -446.20   -1,235,248.49  -7.66       0.0993     141,864, 86%             :doc:`r06-top-pixel-stages`
    R07    ctx_top     placement                 64,614    -64.25    -3,779.53      -7.66       0.0991     139,795, 84.8%           :doc:`r07-top-density`
+   R08    all         early sign-off            n/a       n/a       n/a            n/a         n/a        n/a                      :doc:`r08-early-signoff`
    ====== =========== ========================= ========= ========= ============== =========== ========== ======================== ===================================
 
 The top's cell counts are its own cells, without the five blocks.
