@@ -109,7 +109,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "places": {}}
             elif name is None:
                 continue
             elif words[0] == "SIZE":
@@ -120,6 +120,9 @@ def read_lef(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin is not None:
                 macros[name]["pins"][pin] = words[1]
+            elif words[0] == "RECT" and pin is not None and pin not in macros[name]["places"]:
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                macros[name]["places"][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -215,6 +218,8 @@ def check_layout(level, def_path):
     check_pins(level, design)
     check_chains(level, design, library)
     check_layers(level, design)
+    if level == "ctx_top":
+        check_links(library, macros)
 
 
 def box(library, master, location):
@@ -408,6 +413,36 @@ def check_chains(level, design, library):
         fail(f"{level}: {len(left)} scan flops on no chain, such as {sorted(left)[0]}")
     else:
         passed(f"{level}: every one of {len(flops)} scan flops on a chain")
+
+
+def check_links(library, macros):
+    # each lane's link pins must lie straight above the store's pins for that lane
+    stores = [item for item in macros.values() if item[0] == "ctx_store"]
+    lanes = {name: item for name, item in macros.items() if item[0] == "ctx_lane"}
+    if len(stores) != 1 or not lanes:
+        fail("ctx_top: expected one store and the lanes as blocks")
+        return
+    store_places = library["ctx_store"]["places"]
+    store_x = stores[0][1][0]
+    lane_places = library["ctx_lane"]["places"]
+    crooked = []
+    compared = 0
+    for name, (_, location) in lanes.items():
+        lane = int(re.search(r"(\d+)$", name).group(1))
+        for pin, (x, _) in lane_places.items():
+            bus = re.fullmatch(r"(restore|save)_(\w+?)(?:\[(\d+)\])?", pin)
+            if not bus:
+                continue
+            width = {"data": 128, "table": 4}.get(bus.group(2), 1)
+            bit = int(bus.group(3) or 0) + width * lane
+            partner = f"{bus.group(1)}_{bus.group(2)}[{bit}]"
+            compared += 1
+            if partner not in store_places or abs(x + location[0] - store_places[partner][0] - store_x) > 0.001:
+                crooked.append(f"{name}/{pin}")
+    if crooked:
+        fail(f"ctx_top: {len(crooked)} link pins not above their store pins, such as {crooked[0]}")
+    else:
+        passed(f"ctx_top: {compared} link pins of {len(lanes)} lanes straight above the store's")
 
 
 def check_layers(level, design):
