@@ -21,3 +21,11 @@ The settings part fails the same way when a level's routing layers are set past 
    1 failures
 
 On the real top, the check found 4,579 cells inside the partitions' keep-outs after the pixel stages had been placed before the taps (R06), which was a real fault of the flow.
+
+The link alignment at the top fails when one lane is moved by a single M5 track (48 nm)::
+
+   FAIL ctx_top: 548 cells inside a macro keep-out, such as PHY_EDGE_ROW_1000_4_Left_5725
+   FAIL ctx_top: 269 link pins not above their store pins, such as u_lane2/restore_data[0]
+   2 failures
+
+On the real top all 1,076 link pins lie straight above their store pins.
