@@ -46,6 +46,7 @@ module ctu_seq #(
     localparam KIND_SAVED    = 2'd3;
 
     integer i;
+    integer j;
 
     // candidate input buffer, two beats so that the registered ready keeps full rate.
     // The head beat always sits in the same register, since its fields fan out widely.
@@ -248,6 +249,7 @@ module ctu_seq #(
     reg  [2:0] match_local;
     reg        idle_found;
     reg        idle_quiet;
+    reg  [1:0] next_lane;
     reg  [SW-1:0] idle_slot;
     reg  [1:0] idle_lane;
     reg  [2:0] idle_local;
@@ -278,20 +280,25 @@ module ctu_seq #(
         idle_slot = {SW{1'b0}};
         idle_lane = 2'd0;
         idle_local = 3'd0;
-        for (i = NS - 1; i >= 0; i = i - 1) begin
-            if (slot_match[i] && room_one[slot_lane[i]]) begin
-                match_found = 1'b1;
-                match_slot = i[SW-1:0];
-                match_lane = slot_lane[i];
-                match_local = slot_local[i];
-            end
-            // a lane that is not restoring is preferred, so that restores load more slots at once
-            if (slot_idle[i] && room_two[slot_lane[i]] && !(idle_found && idle_quiet && lane_restoring[slot_lane[i]])) begin
-                idle_found = 1'b1;
-                idle_quiet = !lane_restoring[slot_lane[i]];
-                idle_slot = i[SW-1:0];
-                idle_lane = slot_lane[i];
-                idle_local = slot_local[i];
+        // lanes are tried in turn from the one after the last placement, to spread the beats
+        for (j = 3; j >= 0; j = j - 1) begin
+            for (i = NS - 1; i >= 0; i = i - 1) begin
+                if (slot_lane[i] == next_lane + j[1:0]) begin
+                    if (slot_match[i] && room_one[slot_lane[i]]) begin
+                        match_found = 1'b1;
+                        match_slot = i[SW-1:0];
+                        match_lane = slot_lane[i];
+                        match_local = slot_local[i];
+                    end
+                    // a lane that is not restoring is preferred, so that restores load more slots at once
+                    if (slot_idle[i] && room_two[slot_lane[i]] && !(idle_found && idle_quiet && lane_restoring[slot_lane[i]])) begin
+                        idle_found = 1'b1;
+                        idle_quiet = !lane_restoring[slot_lane[i]];
+                        idle_slot = i[SW-1:0];
+                        idle_lane = slot_lane[i];
+                        idle_local = slot_local[i];
+                    end
+                end
             end
         end
     end
@@ -374,6 +381,14 @@ module ctu_seq #(
     assign push_valid = take_marker || take_header;
 
     wire ahead_issue = ahead_found && !save_issue && !place && !(take_payload && beat_known);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_lane <= 2'd0;
+        end else if (place) begin
+            next_lane <= pick_lane + 2'd1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
