@@ -141,6 +141,8 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
+include verify.mk
+
 # checks that run without a layout
 CI_TARGETS += check-flow
 ci: $(CI_TARGETS)

@@ -1,6 +1,41 @@
 include = "signoff/ctx_lane.limits.toml"
 design = "designs/ctx_lane.json"
 
+[files]
+synth = "build/ctx_lane/synth/ctx_lane.v"
+def = "build/ctx_lane/2_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ctx_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ctx_lane.shift.sdc"]
+
+# partition budgets, derived in the floorplan document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]

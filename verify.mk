@@ -1,0 +1,24 @@
+# verification targets: benches, protocol models and the sign-off runs of CI
+
+SIGNOFF_OUT := $(BUILD)/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function signoff model
+
+# benches, coverage and mutants at one level, in a folder of its own
+function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$*.function
+
+function: $(addprefix function-,$(LEVELS))
+
+# one whole sign-off run per level, never two at once
+signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+signoff:
+	$(MAKE) signoff-ctx_lane
+	$(MAKE) signoff-ctx_store
+	$(MAKE) signoff-ctx_top
+
+# the flow to placement at every level, then its checks
+CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix early-,$(LEVELS))
