@@ -365,10 +365,11 @@ module ctu_seq #(
     wire root_wait = is_root_open && front_open[1];
     wire entry_known = !open_pending[head_level];
 
-    // a header whose entry table comes from a node that the evaluator has not yet
-    // scanned waits here; the scan passes candidates without waiting for their rates
-    // and stops only at a node close with outstanding candidates of that node, and
-    // rule 1 makes those candidates complete before this header arrives
+    // A header waits here until the entry table of its node is known. The evaluator
+    // never waits for a result in its scan, so the table is known once the candidates
+    // that it depends on have their rates and saves, and rule 1 has sent all their beats
+    // ahead of this header. A header without a free slot is parked; with rule 2 some slot
+    // holds a candidate whose beats are all in, so a slot frees without help from the port.
     wire take_marker = head_valid && is_marker && !queue_full && !save_issue && !root_wait;
     wire slot_found = match_found || idle_found;
     wire take_header = head_valid && is_header && entry_known && !queue_full && record_free && !park_valid && !save_issue;
