@@ -254,9 +254,8 @@ module seq_eval (
         end
     end
 
-    // head of the scan; it waits only for a free context or record place, which results
-    // that are already on their way release, since rule 3 keeps the events behind an
-    // incomplete candidate within the queue
+    // head of the scan; it waits only for a free context or record place, and rule 3
+    // bounds what the nodes behind an incomplete candidate can hold
     wire [1:0]  head_type = q_type[head];
     wire [2:0]  head_depth = q_depth[head];
     wire [19:0] head_body = q_body[head];
