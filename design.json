@@ -71,6 +71,8 @@
   "spec": "doc/spec.rst",
   "model": "model/ctx_model.py",
   "macros": [
+    "ctx_lane",
+    "ctx_store",
     "fakeregfile_128x64",
     "fakeram7_64x256"
   ],
