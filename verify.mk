@@ -1,7 +1,7 @@
 # verification targets: benches, protocol models and the sign-off runs of CI
 
 SIGNOFF_OUT := $(BUILD)/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,goals
 
 .PHONY: function signoff model
 
@@ -20,5 +20,9 @@ signoff:
 	$(MAKE) signoff-ctx_store
 	$(MAKE) signoff-ctx_top
 
+# placed setup slack, held to the pending list
+slack-%: $(BUILD)/%/2_placed.odb
+	python3 scripts/check_placed.py $* $(BUILD)/$*/reports/placed.rpt signoff/pending
+
 # the flow to placement at every level, then its checks
-CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS)) $(addprefix early-,$(LEVELS))
