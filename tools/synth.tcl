@@ -59,7 +59,9 @@ read_rtl -top $level {*}$options {*}$::env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the stages guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/$level.v
 report_results > $out_dir/results.rpt

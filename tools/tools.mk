@@ -8,6 +8,9 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
 # one layout step: $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > $(2).out 2>&1
 
+# equivalence of the placed netlist with the RTL: $(call equivalence,LEVEL,LEVEL_DIR)
+equivalence = tools/equiv/run.sh $(1) $(2)
+
 # the layout tool writes its own database, so pictures start from DEF in OpenROAD
 picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>&1
 
