@@ -72,7 +72,7 @@ layout_env = LEVEL=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM
   SCAN_CHAINS='$(CHAINS_$(1))'
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1) equiv-$(1)
 
 $(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)) FORCE
 	@STAMP_TEXT="$(EFFORT_$(1)) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1)) $(ALLOW_$(1)) $(KEEP_$(1))" \
@@ -122,6 +122,12 @@ check-$(1): $(BUILD)/$(1)/2_placed.odb
 
 early-$(1): $(BUILD)/$(1)/2_placed.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/2_placed.def
+
+# the placed netlist against the RTL of the same snapshot
+equiv-$(1): $(BUILD)/$(1)/2_placed.odb
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && RTL_FILES='$$(RTL_$(1))' RTL_INCLUDES='$(INCLUDES_$(1))' BLACKBOXES='$(BOXES_$(1))' \
+	  BLOCK_LIBS='$$(abspath $$(LIBS_$(1)))' LIB_DIR=$(LIB_DIR) $$(call equivalence,$(1),$(abspath $(BUILD)/$(1)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -26,3 +26,4 @@ slack-%: $(BUILD)/%/2_placed.odb
 
 # the flow to placement at every level, then its checks
 CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+CI_TARGETS += $(addprefix equiv-,$(LEVELS))
