@@ -21,6 +21,7 @@ Nothing is routed yet, so no run has a router violation count.
    R06    ctx_top     placement                 74,312    -446.20   -1,235,248.49  -7.66       0.0993     141,864, 86%             :doc:`r06-top-pixel-stages`
    R07    ctx_top     placement                 64,614    -64.25    -3,779.53      -7.66       0.0991     139,795, 84.8%           :doc:`r07-top-density`
    R08    all         early sign-off            n/a       n/a       n/a            n/a         n/a        n/a                      :doc:`r08-early-signoff`
+   R09    all         equivalence, bad input    n/a       n/a       n/a            n/a         n/a        n/a                      :doc:`r09-equivalence`
    ====== =========== ========================= ========= ========= ============== =========== ========== ======================== ===================================
 
 The top's cell counts are its own cells, without the five blocks.
