@@ -15,17 +15,28 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 
 # one corner a session, slow unless CORNER says otherwise: LVT first, then RVT and SLVT, then macros and blocks
+# repair after the tree takes CORNERS (SS FF) into one session, since hold binds at FF and setup at SS
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
-  }
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set scene {}
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
 }
-# flops and clock gates stay LVT
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-foreach lib $::env(BLOCK_LIBS) {
-  read_liberty $lib
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set scene [list -corner [string tolower $corner]]
+  }
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  # flops and clock gates stay LVT
+  read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty {*}$scene $lib
+  }
 }
 
 source $platform/setRC.tcl

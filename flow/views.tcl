@@ -1,10 +1,12 @@
 source flow/setup.tcl
-read_db $out/2_placed.odb
+read_db $out/5_route.odb
 
 # no driving cell in the views, so the top reads the block's own arcs
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name $out/views/$name.lib

@@ -1,0 +1,54 @@
+source flow/setup.tcl
+source flow/clocks.tcl
+read_db $out/2_placed.odb
+read_sdc $::env(SDC_FILE)
+
+# without a skew limit timing repair keeps the tree
+clock_tree_synthesis
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# every macro input needs 55 ps of hold after derate, so the macros are clocked ahead of the registers that feed them
+hang_macros 40
+estimate_parasitics -placement
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+file mkdir $out/reports
+report_worst_slack -max > $out/reports/cts_before_repair.rpt
+report_tns >> $out/reports/cts_before_repair.rpt
+report_worst_slack -min >> $out/reports/cts_before_repair.rpt
+
+# setup repair would otherwise size the tree's buffers and skew the registers by up to 90 ps at FF
+set_dont_touch [get_cells clkbuf_*]
+repair_design
+# the last steps of setup repair would skew the tree again
+repair_timing -setup -hold -hold_margin 5 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out/3_cts.odb
+write_def $out/3_cts.def
+
+set report $out/reports/cts.rpt
+file delete $report
+report_tree $report
+report_macro_leads 30 $report
+foreach corner {ss ff} {
+  append_line $report "$corner setup"
+  report_check_types -scenes $corner -max_delay >> $report
+  append_line $report "$corner hold"
+  report_check_types -scenes $corner -min_delay >> $report
+}
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap input_pins fanout} > $out/reports/cts_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 > $out/reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.rpt

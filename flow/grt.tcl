@@ -1,0 +1,41 @@
+source flow/setup.tcl
+source flow/clocks.tcl
+read_db $out/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+global_route -congestion_report_file $out/reports/congestion.rpt
+
+# repair on the global routes, with the tree and the macro branch held as built
+estimate_parasitics -global_routing
+set_dont_touch [get_cells {clkbuf_* macro_clock_*}]
+repair_design
+# extraction after routing takes about 13 ps of hold from the global routes' estimate
+repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $out/reports/congestion.rpt
+estimate_parasitics -global_routing
+
+write_db $out/4_grt.odb
+write_def $out/4_grt.def
+
+set report $out/reports/grt.rpt
+file delete $report
+foreach corner {ss ff} {
+  append_line $report "$corner setup"
+  report_check_types -scenes $corner -max_delay >> $report
+  append_line $report "$corner hold"
+  report_check_types -scenes $corner -min_delay >> $report
+}
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_tree $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $out/reports/grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 > $out/reports/grt_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.rpt

@@ -1,0 +1,46 @@
+source flow/setup.tcl
+source flow/clocks.tcl
+read_db $out/4_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# fill before the router, so that the wires make room for the decap cells' metal; every threshold has its own fill,
+# since a gap takes the implant of its neighbours
+set fill {}
+foreach vt {L R SL} {
+  lappend fill DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt     FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+global_route
+# ASAP7 has no antenna rules, so the router's own cure has nothing to do
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+# the database and DEF come before extraction, which drops the router's patches
+write_db $out/5_route.odb
+write_def $out/5_route.def
+write_verilog $out/5_route.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set report $out/reports/route.rpt
+file delete $report
+foreach corner {ss ff} {
+  append_line $report "$corner setup"
+  report_check_types -scenes $corner -max_delay >> $report
+  append_line $report "$corner hold"
+  report_check_types -scenes $corner -min_delay >> $report
+}
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_tree $report
+report_macro_leads 30 $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $out/reports/route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 > $out/reports/route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/route_electrical.rpt
