@@ -132,10 +132,68 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views for the top, one corner a session
+# clock tree, routing and GDS of the partitions; repair after the tree times SS and FF in one session
+STAGE_CORNERS := SS FF
+# a detailed route that has not closed after this many seconds is stopped with its violations
+ROUTE_TIME_LIMIT := 3000
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the register files and memories ship no layout, so they stay empty cells and sign-off takes them as black boxes
+GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
+
+stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+
+define stage_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/2_placed.odb FORCE
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+
+$(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/cts.sum
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call stage_env,$(1)) $$(call layout,flow/cts.tcl,$(abspath $(BUILD)/$(1)/cts.log))
+	@cat $(BUILD)/$(1)/reports/cts.rpt
+
+cts-$(1): $(BUILD)/$(1)/3_cts.odb
+
+$(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/3_cts.odb FORCE
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/grt.tcl flow/clocks.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+
+$(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/grt.sum
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call stage_env,$(1)) $$(call layout,flow/grt.tcl,$(abspath $(BUILD)/$(1)/grt.log))
+	@cat $(BUILD)/$(1)/reports/grt.rpt
+
+grt-$(1): $(BUILD)/$(1)/4_grt.odb
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_grt.odb FORCE
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/route.tcl flow/clocks.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call stage_env,$(1)) $$(call layout,flow/route.tcl,$(abspath $(BUILD)/$(1)/route.log))
+	@cat $(BUILD)/$(1)/reports/route.rpt
+
+route-$(1): $(BUILD)/$(1)/5_route.odb
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/5_route.odb FORCE
+	@STAMP_TEXT="$(KIT_GDS) $(GDS_ALLOW_EMPTY)" scripts/stamp.sh $$@ $$< $(BUILD)/$(1)/5_route.def flow/gds.py
+
+# the GDS merge is KLayout's, with the platform's layer map and every cell kept as an instance
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_$(1))" \
+	  -rd gds_files="$(KIT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd def_file=$(BUILD)/$(1)/5_route.def -rd out_file=$$@
+
+final-$(1): $(BUILD)/$(1)/6_final.gds
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level))))
+
+# partition views for the top from the routed database, one corner a session
 define view_rules
 .PHONY: views-$(1)
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/2_placed.odb
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/5_route.odb
 	$$(call snapshot,$(1))
 	mkdir -p $(BUILD)/$(1)/views
 	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=SS $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ss.log))
