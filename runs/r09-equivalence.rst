@@ -24,6 +24,11 @@ The target's time includes the synthesis that the new stages called for, and at 
 The top that was placed before this run was also proved equal to the RTL that it was built from.
 ``test_mode`` was left free at every level, and no level needed it held.
 
+A second pass followed the commits that add the clock tree and routing to the partitions.
+The lane and the store (placed again for the new flow) proved equal in 22 s and 6 s.
+The top's target now builds the partitions' routed views first, and on that tree it stopped at the store's clock tree check (41 macro clocks less than 30 ps ahead at the fast corner) before the equivalence step.
+The top as placed, from the same RTL, proved equal in 13 s with ``make -o build/ctx_top/2_placed.odb equiv-ctx_top``.
+
 Setup faults found on the way
 -----------------------------
 
