@@ -23,7 +23,7 @@ report_worst_slack -max > $out/reports/cts_before_repair.rpt
 report_tns >> $out/reports/cts_before_repair.rpt
 report_worst_slack -min >> $out/reports/cts_before_repair.rpt
 
-# setup repair would otherwise size the tree's buffers and skew the registers by up to 90 ps at FF
+# the tree's buffers are held, so that setup repair spends no skew
 set_dont_touch [get_cells clkbuf_*]
 repair_design
 # the last steps of setup repair would skew the tree again

@@ -9,15 +9,17 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -congestion_report_file $out/reports/congestion.rpt
 
-# repair on the global routes, with the tree and the macro branch held as built
+# repair on the global routes, with the tree and the macro branch held as built; only the nets that the repair
+# touched are routed again, so the repair's slack stands
 estimate_parasitics -global_routing
 set_dont_touch [get_cells {clkbuf_* macro_clock_*}]
+global_route -start_incremental
 repair_design
 # extraction after routing takes about 13 ps of hold from the global routes' estimate
 repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $out/reports/congestion.rpt
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 write_db $out/4_grt.odb

@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 # since a gap takes the implant of its neighbours
 set fill {}
 foreach vt {L R SL} {
-  lappend fill DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt     FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  lappend fill DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt
+  lappend fill DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill
 global_connect
@@ -19,6 +20,19 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route
 # ASAP7 has no antenna rules, so the router's own cure has nothing to do
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+# hold on extracted wires, mended in one round of buffers that only their own nets route around
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set_dont_touch [get_cells {clkbuf_* macro_clock_*}]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 3
+detailed_placement
+filler_placement $fill
+global_connect
+check_placement -verbose
+global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
 # the database and DEF come before extraction, which drops the router's patches
