@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/clocks.tcl
+# wire estimates follow the extraction rules, so that the lead of the macros' branch, whose delay is mostly wire, is seen as routed
+set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
