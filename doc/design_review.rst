@@ -70,7 +70,7 @@ The flow has reached placement at every level, so the rows that depend on the cl
    * - The 64x256 macro has no write mask, so an initial-state write to entry 1 rewrites the bits of entry 0.
      - moderate
      - Initial states are written for a whole table in entry order and gathered into macro words.
-     - ``+test=apb``, every run (initial states before the first CTU)
+     - ``+test=apb``, every run (initial states before the first CTU), ``+test=protocol`` (initial states written again between CTUs, refused while busy)
    * - With the chain running through every depth, a quad tree to 8x8 has 256 leaf positions, each waiting for a save and a restore of about 256 cycles, which is 65,536 cycles against 16,384. The links cannot move that many tables in the budget either.
      - serious
      - Only depths 0 to 2 chain their tables, and nodes below share the entry table of their depth-2 ancestor. The specification states this approximation of the standard's sequential state and budgets the remaining chain.
@@ -78,7 +78,7 @@ The flow has reached placement at every level, so the rows that depend on the cl
    * - Interleaved candidates can stall the single candidate port for ever: a header waits for an entry table that depends on a candidate whose payload is behind it, or the open candidates outnumber the slots. The protocol model found two more: a node close that waited for an open leaf candidate of an ancestor, and save tables taken at the header while the candidates that would free one are still open.
      - serious
      - The neighbor keeps the interface's three rules on the order of beats. The evaluator never waits in the queue for a result, a node close waits only for its own candidates and splits, and a save table is taken at the rate result.
-     - ``checkpoint.m``, ``+test=protocol``, ``+test=corners`` (16 open candidates on one node)
+     - ``checkpoint.m``, ``+test=protocol`` (a depth-0 leaf finishing after the first child of its split, 16 open candidates over depths 0 to 2), ``+test=corners`` (16 open candidates on one node)
    * - A rate that saturates at 32 bits clips an expensive unsplit CU, so its J can come out below that of a cheaper split, which then loses.
      - serious
      - The rate is 40 bits, which a 128x128 candidate cannot fill (below 2^38), and J and its sums are 64 bits with saturation.

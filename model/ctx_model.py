@@ -245,6 +245,7 @@ class Candidate:
         self.rate = None
         self.cost = None
         self.cycles = None
+        self.hold_for = None
 
 
 class Split:
@@ -291,9 +292,10 @@ def split_children(node, kind):
 # walk and tables
 
 class Ctu:
-    def __init__(self, root, lam):
+    def __init__(self, root, lam, init_table=None):
         self.root = root
         self.lam = lam
+        self.init_table = init_table
 
 
 def add_saturated(a, b):
@@ -362,6 +364,8 @@ def evaluate_ctus(ctus, table, hevc):
     records = []
     entry = table
     for ctu in ctus:
+        if ctu.init_table is not None:
+            entry = ctu.init_table
         _, entry = evaluate(ctu.root, entry, hevc, ctu.lam, records)
     return records, entry
 
@@ -388,6 +392,11 @@ def walk_items(node, required, items, groups):
         items.append(('split', node, item.kind, 1))
     items.append(('node', node, 1))
     groups.extend(c for c in node.items if isinstance(c, Candidate))
+
+
+def held(candidate, done):
+    return (candidate.hold_for is not None and candidate.sent == len(candidate.payload) - 1
+            and id(candidate.hold_for) not in done)
 
 
 def serialize(ctus, max_open=16, seed=None, close_waits=False, event_limit=EVENT_LIMIT):
@@ -448,6 +457,12 @@ def serialize(ctus, max_open=16, seed=None, close_waits=False, event_limit=EVENT
             turn %= len(open_list)
             if rng is not None and open_list[0].events < event_limit:
                 turn = rng.randrange(len(open_list))
+            for _ in range(len(open_list)):
+                if not held(open_list[turn], done):
+                    break
+                turn = (turn + 1) % len(open_list)
+            else:
+                raise RuntimeError('every open candidate holds its last beat')
             candidate = open_list[turn]
             last = 1 if candidate.sent == len(candidate.payload) - 1 else 0
             beats.append(payload_word(candidate.tag, candidate.payload[candidate.sent], last))
@@ -692,6 +707,93 @@ def big_group(level):
     return [(level, n & 1) for n in range(16)]
 
 
+FINE_LAMBDA = (1 << 24) - 1
+RACES = 8
+SYNTAX_INC = {SPLIT_CU: 2, SPLIT_QT: 2, MTT_VERTICAL: 2, MTT_BINARY: 3, CU_SKIP: 2, PRED_MODE: 1,
+              Y_CODED: 3, C_CODED: 2}
+
+
+def sweep_ctu(payload, lam):
+    """Sixteen one-candidate nodes at depth 4 under one depth-2 region, so that every slot codes the
+    payload and every rate shows in a record."""
+    root = Node(0, 0, 0, 5, 5)
+    children = split_children(root, QT)
+    regions = split_children(children[0], QT)
+    quarters = split_children(regions[0], QT)
+    for i, quarter in enumerate(quarters):
+        cells = split_children(quarter, QT)
+        for j, cell in enumerate(cells):
+            leaf(cell, (i + j) % 3, 1000 + 4 * i + j, payload)
+        quarter.items.append(Split(QT, cells))
+    regions[0].items.append(Split(QT, quarters))
+    children[0].items.append(Split(QT, regions))
+    root.items.append(Split(QT, children))
+    return Ctu(root, lam)
+
+
+SWEEP_VALUES = [0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 20, 100, 4, 3]
+
+
+def syntax_sweep(rng, beats):
+    """Every kind at every element position, with values below, at and above its cmax."""
+    payload = []
+    for b in range(beats):
+        elements = []
+        for i in range(12):
+            kind = (b + 5 * i) % 16
+            value = SWEEP_VALUES[(b * 7 + i * 3) % len(SWEEP_VALUES)]
+            elements.append((kind, rng.randint(0, SYNTAX_INC.get(kind, 0)), value))
+        payload.append(syntax_payload(elements))
+    return payload
+
+
+def residual_sweep(rng, beats):
+    """Groups of small levels with escapes spread over the positions, for a range of Rice parameters."""
+    payload = []
+    for b in range(beats):
+        levels = []
+        for n in range(16):
+            level = rng.choice((0, 0, 0, 1, 1, 2, 3))
+            if rng.random() < 0.2:
+                level = rng.choice((4, 5, 6, 7, 8, 9, 10, 12, 14, 16, 18, 24, 30, 40, 60, 100, 300))
+            levels.append((level, rng.randrange(2)))
+        payload.append(residual_payload(b & 1, rng.randrange(8), rng.randrange(8), rng.randrange(2),
+                                        rng.randrange(2), levels))
+    return payload
+
+
+HEVC_SWEEP_CONTEXTS = [(SPLIT_CU, 0), (SPLIT_CU, 1), (SPLIT_CU, 2), (SPLIT_QT, 0), (SPLIT_QT, 1), (SPLIT_QT, 2),
+                       (MTT_VERTICAL, 0), (MTT_VERTICAL, 1), (MTT_VERTICAL, 2), (MTT_BINARY, 0),
+                       (MTT_BINARY, 1), (MTT_BINARY, 2)]
+
+
+def hevc_state_sweep(entry):
+    """One-bin flags that climb each of twelve contexts to every HEVC state and code an LPS there,
+    so that every entry of both cost tables is used."""
+    coder = Coder(list(entry), True)
+    plans = []
+    for i, (kind, inc) in enumerate(HEVC_SWEEP_CONTEXTS):
+        plans.append([t for t in range(63) if t % 12 == i])
+    payload = []
+    while any(plans):
+        elements = []
+        for i, (kind, inc) in enumerate(HEVC_SWEEP_CONTEXTS):
+            context = ELEMENTS[kind][2] + inc
+            state, mps = coder.table[context] & 63, (coder.table[context] >> 6) & 1
+            if not plans[i]:
+                value = mps
+            elif state == plans[i][0]:
+                value = 1 - mps
+                plans[i].pop(0)
+            else:
+                value = mps if state < plans[i][0] else 1 - mps
+            elements.append((kind, inc, value))
+        word = syntax_payload(elements)
+        code_beat(coder, word)
+        payload.append(word)
+    return payload
+
+
 def corner_ctus(rng):
     ctus = []
 
@@ -789,6 +891,9 @@ def corner_ctus(rng):
     # depth-0 node with nothing coded
     ctus.append(Ctu(Node(0, 0, 0, 5, 5), 7680))
 
+    # every slot through the syntax and residual coders
+    ctus.append(sweep_ctu(syntax_sweep(rng, 32) + residual_sweep(rng, 24), FINE_LAMBDA))
+
     # the chain after an empty CTU
     root = Node(0, 0, 0, 5, 5)
     leaf(root, 0, 100, [syntax_payload([(CU_SKIP, 0, 0)] * 12)])
@@ -799,7 +904,16 @@ def corner_ctus(rng):
     return ctus
 
 
-def protocol_ctus(rng):
+def probe_payload(rng):
+    kinds = rng.sample(range(15), 12)
+    syntax = syntax_payload([(kind, rng.randint(0, SYNTAX_INC.get(kind, 0)), rng.randrange(7)) for kind in kinds])
+    groups = [residual_payload(chroma, rng.randrange(4), rng.randrange(4), rng.randrange(2), rng.randrange(2),
+                               [(rng.choice((0, 0, 1, 1, 2, 3, 6)), rng.randrange(2)) for _ in range(16)])
+              for chroma in (0, 1)]
+    return [syntax] + groups
+
+
+def protocol_ctus(rng, table):
     ctus = []
     tiny = lambda i: [syntax_payload([(CU_SKIP, i % 3, i & 1), (MERGE_IDX, 0, i % 6)])]
 
@@ -846,6 +960,87 @@ def protocol_ctus(rng):
     root.items.append(Split(QT, children))
     ctus.append(Ctu(root, 7680))
 
+    # a root leaf whose last beat waits behind the first child of its split
+    root = Node(0, 0, 0, 5, 5)
+    late = leaf(root, 0, 3 << 20, probe_payload(rng))
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        first = leaf(child, 1, (1 << 20) + i, probe_payload(rng))
+        if i == 0:
+            late.hold_for = first
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, FINE_LAMBDA))
+
+    # sixteen open candidates at depths 0 to 2 that take every table, with the winners moved around.
+    # Save tables go out lowest first in the order of the rates, so the lengths are drawn to spread
+    # the winners' tables over the store. The next node's first header goes to the slot that already
+    # holds the table, so the last of three wins there, to show a table read back from the store.
+    def racer(node, cls, dist, wins):
+        payload = probe_payload(rng)
+        return leaf(node, cls, dist, payload + payload[1:] * rng.randrange(4))
+
+    races = [(5, 4, 4, 1), (0, None, 1, 0), (3, 0, None, 1), (2, 3, 0, 0)]
+    races += [(rng.randrange(6), rng.choice((None, 0, 1, 2, 3, 4)), rng.choice((None, 0, 1, 2, 3, 4)),
+               rng.randrange(2)) for _ in range(RACES - len(races))]
+    for root_best, child_best, region_best, split_wins in races:
+        root = Node(0, 0, 0, 5, 5)
+        for i in range(6):
+            racer(root, i % 3, (1 << 33 if split_wins else 1 << 20) + (0 if i == root_best else 1 << 31),
+                  i == root_best)
+        children = split_children(root, QT)
+        for i, child in enumerate(children):
+            if i in (1, 3):
+                for k in range(3 if i == 1 else 1):
+                    leaf(child, 1, (1 << 20) + ((2 - k) << 28), probe_payload(rng))
+                continue
+            if i == 2:
+                child_best, region_best = rng.choice((None, 0, 2, 4)), rng.choice((None, 1, 3))
+            for k in range(5):
+                losing = child_best is not None and k != child_best
+                racer(child, k % 3, (1 << 20 if child_best is not None else 1 << 30) + (1 << 30 if losing else 0),
+                      k == child_best)
+            regions = split_children(child, QT)
+            for j, region in enumerate(regions):
+                for k in range(5 if j == 0 else 3 if j == 1 else 1):
+                    losing = j == 0 and region_best is not None and k != region_best
+                    racer(region, k % 3, (1 << 20) + (1 << 30 if losing else 0) + ((2 - k) << 28 if j == 1 else 0),
+                          j == 0 and k == region_best)
+            child.items.append(Split(QT, regions))
+        root.items.append(Split(QT, children))
+        ctus.append(Ctu(root, FINE_LAMBDA))
+
+    # equal costs, the earlier candidate's rate arriving last
+    root = Node(0, 0, 0, 5, 5)
+    ties = [(leaf(root, 0, 1 << 24, probe_payload(rng) * 2), leaf(root, 1, 0, probe_payload(rng)[:1]))]
+    leaf(root, 2, 1 << 30, probe_payload(rng))
+    children = split_children(root, QT)
+    ties.append((leaf(children[0], 0, 1 << 24, probe_payload(rng) * 2),
+                 leaf(children[0], 1, 0, probe_payload(rng)[:1])))
+    for child in children[1:]:
+        leaf(child, 1, 1 << 32, probe_payload(rng))
+    root.items.append(Split(QT, children))
+    for ctu in ctus:
+        attach(ctu.root)
+    serialize(ctus)
+    _, entry = evaluate_ctus(ctus, table, False)
+    for earlier, later in ties:
+        run_candidate(earlier, entry, False, 7680)
+        run_candidate(later, entry, False, 7680)
+        later.dist = earlier.cost - ((7680 * later.rate) >> 23)
+    ctus.append(Ctu(root, 7680))
+
+    # initial states written again after an empty CTU, whose record comes while the lanes still load
+    root = Node(0, 0, 0, 5, 5)
+    root.items.append(Split(QT, split_children(root, QT)))
+    ctus.append(Ctu(root, 7680))
+    root = Node(0, 0, 0, 5, 5)
+    leaf(root, 0, 1 << 20, probe_payload(rng))
+    children = split_children(root, QT)
+    for i, child in enumerate(children):
+        leaf(child, 1, (1 << 18) + i, probe_payload(rng))
+    root.items.append(Split(QT, children))
+    ctus.append(Ctu(root, FINE_LAMBDA, init_table=random_table(rng, False)))
+
     for ctu in ctus:
         attach(ctu.root)
     return ctus
@@ -862,11 +1057,17 @@ def write_hex(path, words, digits):
 def write_case(folder, name, ctus, table, hevc, max_open=16, seed=None):
     beats = serialize(ctus, max_open, seed)
     records, _ = evaluate_ctus(ctus, table, hevc)
+    if len(ctus) > 16:
+        raise RuntimeError('a case holds 16 CTUs at most')
     lambdas = [ctu.lam for ctu in ctus] + [0] * (16 - len(ctus))
-    meta = [len(beats), len(records), 1 if hevc else 0, len(ctus)] + lambdas
+    rewritten = [k for k, ctu in enumerate(ctus) if ctu.init_table is not None]
+    if len(rewritten) > 1 or rewritten == [0]:
+        raise RuntimeError('initial states may be rewritten once, ahead of a later CTU')
+    meta = [len(beats), len(records), 1 if hevc else 0, len(ctus)] + lambdas + rewritten[:1] + [0] * (1 - len(rewritten))
+    tables = table + (ctus[rewritten[0]].init_table if rewritten else [])
     write_hex(os.path.join(folder, name + '.beats.hex'), beats, 64)
     write_hex(os.path.join(folder, name + '.records.hex'), records, 16)
-    write_hex(os.path.join(folder, name + '.table.hex'), table, 8)
+    write_hex(os.path.join(folder, name + '.table.hex'), tables, 8)
     write_hex(os.path.join(folder, name + '.meta.hex'), meta, 8)
     return beats, records
 
@@ -884,6 +1085,10 @@ def generate(folder, seed, max_open):
     rng = random.Random(seed + 1)
     hevc_table = random_table(rng, True)
     ctus = [make_ctu(rng, hevc_preset, 5120, True)]
+    serialize(ctus)
+    _, entry = evaluate_ctus(ctus, hevc_table, True)
+    ctus.append(sweep_ctu(hevc_state_sweep(entry), FINE_LAMBDA))
+    attach(ctus[-1].root)
     beats, records = write_case(folder, 'hevc', ctus, hevc_table, True, max_open)
     summary.append(('hevc', ctus, beats, records))
 
@@ -908,7 +1113,7 @@ def generate(folder, seed, max_open):
     summary.append(('corners', ctus, beats, records))
 
     rng = random.Random(seed + 6)
-    ctus = protocol_ctus(rng)
+    ctus = protocol_ctus(rng, table)
     beats, records = write_case(folder, 'protocol', ctus, table, False, max_open)
     summary.append(('protocol', ctus, beats, records))
 

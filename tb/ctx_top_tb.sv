@@ -81,11 +81,12 @@ module ctx_top_tb;
     // case
     logic [255:0] beat_mem [0:MAX_BEATS-1];
     logic [63:0] record_mem [0:MAX_RECORDS-1];
-    logic [31:0] table_mem [0:511];
-    logic [31:0] meta_mem [0:19];
+    logic [31:0] table_mem [0:1023];
+    logic [31:0] meta_mem [0:20];
     int beat_count;
     int record_count;
     int ctu_count;
+    int rewrite_ctu;
     bit case_hevc;
     int ctu_first [0:MAX_CTUS];
 
@@ -141,6 +142,7 @@ module ctx_top_tb;
         record_count = meta_mem[1];
         case_hevc = meta_mem[2][0];
         ctu_count = meta_mem[3];
+        rewrite_ctu = meta_mem[20];
         k = 0;
         for (int i = 0; i < beat_count; i++) begin
             if (is_ctu_open(beat_mem[i]) && k < MAX_CTUS) begin
@@ -150,6 +152,8 @@ module ctx_top_tb;
         end
         ctu_first[k] = beat_count;
         if (k != ctu_count) fail($sformatf("case %s: %0d CTUs in the beats, %0d in the header", name, k, ctu_count));
+        if (rewrite_ctu >= ctu_count || (rewrite_ctu > 0 && $isunknown(table_mem[1023])))
+            fail($sformatf("case %s: no initial states to write ahead of CTU %0d", name, rewrite_ctu));
         $display("case %s: %0d beats, %0d records, %0d CTUs, hevc %0d", name, beat_count, record_count, ctu_count, case_hevc);
     endtask
 
@@ -346,11 +350,37 @@ module ctx_top_tb;
         apb_write(ADDR_CTRL, {30'd0, case_hevc, 1'b1});
     endtask
 
+    // INIT_DATA is refused while the block is still busy after the depth-0 record, and retried
+    task automatic rewrite_table();
+        logic [31:0] rdata;
+        bit slverr;
+        int refused = 0;
+        for (int i = 0; i < 512; i++) begin
+            apb_access(1'b1, ADDR_INIT_DATA, table_mem[512 + i], rdata, slverr);
+            while (slverr === 1'b1 && refused <= 200) begin
+                if (i > 0) fail($sformatf("INIT_DATA write %0d refused with no CTU in flight", i));
+                refused++;
+                expect_register(ADDR_INIT_INDEX, 32'd0);
+                apb_access(1'b1, ADDR_INIT_DATA, table_mem[512 + i], rdata, slverr);
+            end
+            if (slverr !== 1'b0) fail($sformatf("INIT_DATA write %0d: pslverr %b", i, slverr));
+        end
+        $display("%0d INIT_DATA writes refused after the depth-0 record", refused);
+        if (refused == 0) fail("no INIT_DATA write was refused after the depth-0 record, so the busy window was not seen");
+        expect_register(ADDR_INIT_INDEX, 32'd0);
+    endtask
+
     // sends the case one CTU at a time, writing each CTU's LAMBDA once the CTU before it has begun
     task automatic send_case(input int first_ctu = 0);
         for (int k = first_ctu; k < ctu_count; k++) begin
-            if (k > first_ctu) begin
-                wait (ctus_started >= k);
+            if (k > first_ctu && k == rewrite_ctu) begin
+                wait (ctus_finished >= k);
+                rewrite_table();
+                apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
+            end else if (k > first_ctu) begin
+                // the CTU ahead of a rewrite starts with the lanes idle, so that they load its table
+                if (k + 1 == rewrite_ctu) wait (ctus_finished >= k);
+                else wait (ctus_started >= k);
                 apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
             end
             send_limit = ctu_first[k + 1];
@@ -452,7 +482,7 @@ module ctx_top_tb;
 
     task automatic test_hevc();
         run_case("hevc", 0, 100);
-        check_status_idle(1);
+        check_status_idle(ctu_count);
     endtask
 
     task automatic test_stalls();
@@ -591,7 +621,7 @@ module ctx_top_tb;
             repeat (400) @(posedge clk);
             apb_read(ADDR_STATUS, value);
             $display("clear %0d pclk cycles after the record: ctu_done %b", offset, value[1]);
-            if (k == 1 && offset >= 0 && value[1] !== 1'b1) fail("a clear well before the set of ctu_done loses the set");
+            if (k == 1 && value[1] !== 1'b1) fail("a clear taken before the set of ctu_done reaches pclk loses the set");
             if (k == ctu_count - 1 && value[1] !== 1'b0) fail("a clear well after the set of ctu_done leaves it set");
         end
         finish_case();
