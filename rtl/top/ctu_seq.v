@@ -184,7 +184,7 @@ module ctu_seq #(
     reg  [1:0]   front_open;
     reg  [1:0]   front_level;
     wire [3:0]   ahead_table = front_entry[front_level];
-    wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level];
+    wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level] && table_alloc[ahead_table];
 
     // ctu bookkeeping
     reg [1:0]    front_ctu;

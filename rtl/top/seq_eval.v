@@ -256,12 +256,20 @@ module seq_eval (
 
     // head of the scan; it waits only for a free context or record place, and rule 3
     // bounds what the nodes behind an incomplete candidate can hold
-    wire [1:0]  head_type = q_type[head];
-    wire [2:0]  head_depth = q_depth[head];
-    wire [19:0] head_body = q_body[head];
+    // the head event is registered, since the scan picks at most every fourth cycle
+    reg  [1:0]  head_type;
+    reg  [2:0]  head_depth;
+    reg  [19:0] head_body;
+    reg         head_any;
+
+    always @(posedge clk) begin
+        head_type <= q_type[head];
+        head_depth <= q_depth[head];
+        head_body <= q_body[head];
+    end
+
     wire        head_close = head_body[16];
     wire        head_shallow = (head_depth <= 3'd2);
-    wire        head_any = (used != 7'd0);
 
     reg [3:0]   scan_op;
     reg         scan_go;
@@ -295,6 +303,14 @@ module seq_eval (
     wire take_resolve = !b_valid && !c_valid && !d_valid && (fold_found || split_found || node_found || notify_found);
     wire take_scan = !b_valid && !c_valid && !d_valid && !take_resolve && head_any && scan_go;
     wire take = take_resolve || take_scan;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_any <= 1'b0;
+        end else begin
+            head_any <= (used != 7'd0) && !take_scan;
+        end
+    end
 
     reg [3:0]  a_op;
     reg [4:0]  a_record;
