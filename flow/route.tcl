@@ -24,12 +24,12 @@ global_route
 # ASAP7 has no antenna rules, so the router's own cure has nothing to do
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
-# hold on extracted wires, mended in one round of buffers that only their own nets route around
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# timing on extracted wires, mended in one round whose new and changed nets alone are routed again
 set_dont_touch [get_cells {clkbuf_* macro_clock_*}]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 3
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+repair_timing -setup -hold -hold_margin 3 -skip_last_gasp
 detailed_placement
 filler_placement $fill
 global_connect
