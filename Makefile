@@ -143,7 +143,7 @@ GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
 stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
 
 define stage_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) picture-routed-$(1)
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/2_placed.odb FORCE
 	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
@@ -186,6 +186,13 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
 	  -rd def_file=$(BUILD)/$(1)/5_route.def -rd out_file=$$@
 
 final-$(1): $(BUILD)/$(1)/6_final.gds
+
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) PICTURE_STAGE=5_route $$(call picture,flow/picture.tcl,$(abspath $(BUILD)/$(1)/picture_routed.log))
+
+picture-routed-$(1): $(BUILD)/$(1)/$(1)_routed.png
+	convert $$< -colors 64 runs/$(1)_routed.png
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level))))

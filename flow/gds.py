@@ -18,7 +18,18 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# cells are instances of the kit's layouts, read over the empty cells that the DEF gave
+# the DEF reader draws each LEF macro from its pins and obstructions; those drawings are cleared, so that every cell
+# comes from a GDS or stays empty
+macros = set()
+for path in lefs.split():
+    with open(path) as lef:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.name in macros:
+        cell.clear()
+
+# cells are instances of the kit's layouts, read over the cleared ones
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds_files.split():
@@ -33,7 +44,7 @@ allowed = re.compile(allow_empty) if allow_empty else None
 missing = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if cell.is_empty() or cell.bbox().empty():
+    if cell.name in macros and cell.is_empty():
         if allowed and allowed.fullmatch(cell.name):
             print(f"black box: {cell.name}")
         else:
