@@ -15,6 +15,8 @@ module seq_mul (
     output wire [3:0]  out_tag
 );
 
+    integer i;
+
     // stage 1: operands
     reg        valid1;
     reg [39:0] rate1;
@@ -39,13 +41,28 @@ module seq_mul (
         tag1 <= in_tag;
     end
 
-    // stage 2: four 24x10 partial products
+    // stage 2: carry-save sum of the product rows and the distance
+    // the distance enters above the 23 dropped bits, since d + ((lambda r) >> 23) equals
+    // (lambda r + (d << 23)) >> 23, and that sum stays below 2^65
+    // rows are taken three at a time from the front and their results added at the back,
+    // which gives eight full-adder levels
+    reg [64:0] row [0:118];
+
+    always @(*) begin
+        for (i = 0; i < 40; i = i + 1) begin
+            row[i] = rate1[i] ? ({41'd0, lambda1} << i) : 65'd0;
+        end
+        row[40] = {2'b00, dist1, 23'd0};
+        for (i = 0; i < 39; i = i + 1) begin
+            row[41 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
+            row[42 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
+                | (row[3 * i + 1] & row[3 * i + 2])) << 1;
+        end
+    end
+
     reg        valid2;
-    reg [33:0] part0;
-    reg [33:0] part1;
-    reg [33:0] part2;
-    reg [33:0] part3;
-    reg [39:0] dist2;
+    reg [64:0] sum2;
+    reg [64:0] carry2;
     reg [4:0]  record2;
     reg [3:0]  tag2;
 
@@ -58,20 +75,22 @@ module seq_mul (
     end
 
     always @(posedge clk) begin
-        part0 <= {10'd0, lambda1} * {24'd0, rate1[9:0]};
-        part1 <= {10'd0, lambda1} * {24'd0, rate1[19:10]};
-        part2 <= {10'd0, lambda1} * {24'd0, rate1[29:20]};
-        part3 <= {10'd0, lambda1} * {24'd0, rate1[39:30]};
-        dist2 <= dist1;
+        sum2 <= row[117];
+        carry2 <= row[118];
         record2 <= record1;
         tag2 <= tag1;
     end
 
-    // stage 3: pairs
+    // stage 3: low 32 bits added, of which bits 23 to 31 and the carry are kept
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] low = {1'b0, sum2[31:0]} + {1'b0, carry2[31:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     reg        valid3;
-    reg [43:0] low3;
-    reg [43:0] high3;
-    reg [39:0] dist3;
+    reg [8:0]  low3;
+    reg        low_carry3;
+    reg [32:0] sum3;
+    reg [32:0] carry3;
     reg [4:0]  record3;
     reg [3:0]  tag3;
 
@@ -84,24 +103,23 @@ module seq_mul (
     end
 
     always @(posedge clk) begin
-        low3 <= {10'd0, part0} + {part1, 10'd0};
-        high3 <= {10'd0, part2} + {part3, 10'd0};
-        dist3 <= dist2;
+        low3 <= low[31:23];
+        low_carry3 <= low[32];
+        sum3 <= sum2[64:32];
+        carry3 <= carry2[64:32];
         record3 <= record2;
         tag3 <= tag2;
     end
 
-    // stage 4: full product, scaled
+    // stage 4: high bits, which hold no carry out since the sum stays below 2^65
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [33:0] high = {1'b0, sum3} + {1'b0, carry3} + {33'd0, low_carry3};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     reg        valid4;
-    reg [40:0] scaled4;
-    reg [39:0] dist4;
+    reg [41:0] cost4;
     reg [4:0]  record4;
     reg [3:0]  tag4;
-
-    // the 23 fraction bits are dropped
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] product = {20'd0, low3} + {high3, 20'd0};
-    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -112,35 +130,14 @@ module seq_mul (
     end
 
     always @(posedge clk) begin
-        scaled4 <= product[63:23];
-        dist4 <= dist3;
+        cost4 <= {high[32:0], low3};
         record4 <= record3;
         tag4 <= tag3;
     end
 
-    // stage 5: cost
-    reg        valid5;
-    reg [41:0] cost5;
-    reg [4:0]  record5;
-    reg [3:0]  tag5;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            valid5 <= 1'b0;
-        end else begin
-            valid5 <= valid4;
-        end
-    end
-
-    always @(posedge clk) begin
-        cost5 <= {2'b00, dist4} + {1'b0, scaled4};
-        record5 <= record4;
-        tag5 <= tag4;
-    end
-
-    assign out_valid = valid5;
-    assign out_cost = cost5;
-    assign out_record = record5;
-    assign out_tag = tag5;
+    assign out_valid = valid4;
+    assign out_cost = cost4;
+    assign out_record = record4;
+    assign out_tag = tag4;
 
 endmodule
