@@ -21,7 +21,7 @@ if {$stage eq "2_placed"} {
   lappend options -display_option {{Heat Maps/Placement Density} true}
   set name $level
 } else {
-  lappend options -display_option {Instances/StdCells false}
+  lappend options -display_option {{Instances/Physical/Fill cell} false}
   set name ${level}_routed
 }
 save_image -resolution [expr {$width / 600.0}] {*}$options $out/$name.png
