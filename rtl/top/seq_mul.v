@@ -17,127 +17,122 @@ module seq_mul (
 
     integer i;
 
-    // stage 1: operands
-    reg        valid1;
-    reg [39:0] rate1;
-    reg [23:0] lambda1;
-    reg [39:0] dist1;
-    reg [4:0]  record1;
-    reg [3:0]  tag1;
+    // valid through the six stages
+    reg [5:0] valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid1 <= 1'b0;
+            valid <= 6'd0;
         end else begin
-            valid1 <= in_valid;
+            valid <= {valid[4:0], in_valid};
         end
     end
+
+    // record and tag alongside
+    reg [8:0] ident [0:5];
+
+    always @(posedge clk) begin
+        ident[0] <= {in_record, in_tag};
+        for (i = 1; i < 6; i = i + 1) begin
+            ident[i] <= ident[i - 1];
+        end
+    end
+
+    // stage 1: operands
+    reg [39:0] rate1;
+    reg [23:0] lambda1;
+    reg [39:0] dist1;
 
     always @(posedge clk) begin
         rate1 <= in_rate;
         lambda1 <= in_lambda;
         dist1 <= in_dist;
-        record1 <= in_record;
-        tag1 <= in_tag;
     end
 
-    // stage 2: carry-save sum of the product rows and the distance
+    // stage 2: eight 12 x 10 partial products
+    reg [21:0] part2 [0:7];
+    reg [39:0] dist2;
+
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            part2[i] <= {10'd0, lambda1[12 * (i % 2) +: 12]} * {12'd0, rate1[10 * (i / 2) +: 10]};
+        end
+        dist2 <= dist1;
+    end
+
+    // stage 3: carry-save sum of the products and the distance
     // the distance enters above the 23 dropped bits, since d + ((lambda r) >> 23) equals
     // (lambda r + (d << 23)) >> 23, and that sum stays below 2^65
-    // rows are taken three at a time from the front and their results added at the back,
-    // which gives eight full-adder levels
-    reg [64:0] row [0:118];
+    // rows are taken three at a time from the front and their results added at the back
+    reg [64:0] row [0:22];
 
     always @(*) begin
-        for (i = 0; i < 40; i = i + 1) begin
-            row[i] = rate1[i] ? ({41'd0, lambda1} << i) : 65'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            row[i] = {43'd0, part2[i]} << (12 * (i % 2) + 10 * (i / 2));
         end
-        row[40] = {2'b00, dist1, 23'd0};
-        for (i = 0; i < 39; i = i + 1) begin
-            row[41 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
-            row[42 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
+        row[8] = {2'b00, dist2, 23'd0};
+        for (i = 0; i < 7; i = i + 1) begin
+            row[9 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
+            row[10 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
                 | (row[3 * i + 1] & row[3 * i + 2])) << 1;
         end
     end
 
-    reg        valid2;
-    reg [64:0] sum2;
-    reg [64:0] carry2;
-    reg [4:0]  record2;
-    reg [3:0]  tag2;
+    reg [64:0] sum3;
+    reg [64:0] carry3;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            valid2 <= 1'b0;
-        end else begin
-            valid2 <= valid1;
-        end
+        sum3 <= row[21];
+        carry3 <= row[22];
     end
 
-    always @(posedge clk) begin
-        sum2 <= row[117];
-        carry2 <= row[118];
-        record2 <= record1;
-        tag2 <= tag1;
-    end
-
-    // stage 3: low 32 bits added, of which bits 23 to 31 and the carry are kept
+    // final add in three chunks, each carry registered
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] low = {1'b0, sum2[31:0]} + {1'b0, carry2[31:0]};
+    wire [24:0] low = {1'b0, sum3[23:0]} + {1'b0, carry3[23:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg        valid3;
-    reg [8:0]  low3;
-    reg        low_carry3;
-    reg [32:0] sum3;
-    reg [32:0] carry3;
-    reg [4:0]  record3;
-    reg [3:0]  tag3;
+    reg        bit4;
+    reg        carry_in4;
+    reg [40:0] sum4;
+    reg [40:0] carry4;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            valid3 <= 1'b0;
-        end else begin
-            valid3 <= valid2;
-        end
+        bit4 <= low[23];
+        carry_in4 <= low[24];
+        sum4 <= sum3[64:24];
+        carry4 <= carry3[64:24];
     end
 
-    always @(posedge clk) begin
-        low3 <= low[31:23];
-        low_carry3 <= low[32];
-        sum3 <= sum2[64:32];
-        carry3 <= carry2[64:32];
-        record3 <= record2;
-        tag3 <= tag2;
-    end
-
-    // stage 4: high bits, which hold no carry out since the sum stays below 2^65
+    // the low bit of each add carries the chunk below in
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [33:0] high = {1'b0, sum3} + {1'b0, carry3} + {33'd0, low_carry3};
+    wire [25:0] middle = {1'b0, sum4[23:0], 1'b1} + {1'b0, carry4[23:0], carry_in4};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg        valid4;
-    reg [41:0] cost4;
-    reg [4:0]  record4;
-    reg [3:0]  tag4;
+    reg [24:0] bits5;
+    reg        carry_in5;
+    reg [16:0] sum5;
+    reg [16:0] carry5;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            valid4 <= 1'b0;
-        end else begin
-            valid4 <= valid3;
-        end
+        bits5 <= {middle[24:1], bit4};
+        carry_in5 <= middle[25];
+        sum5 <= sum4[40:24];
+        carry5 <= carry4[40:24];
     end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [17:0] high = {sum5, 1'b1} + {carry5, carry_in5};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg [41:0] cost6;
 
     always @(posedge clk) begin
-        cost4 <= {high[32:0], low3};
-        record4 <= record3;
-        tag4 <= tag3;
+        cost6 <= {high[17:1], bits5};
     end
 
-    assign out_valid = valid4;
-    assign out_cost = cost4;
-    assign out_record = record4;
-    assign out_tag = tag4;
+    assign out_valid = valid[5];
+    assign out_cost = cost6;
+    assign out_record = ident[5][8:4];
+    assign out_tag = ident[5][3:0];
 
 endmodule
