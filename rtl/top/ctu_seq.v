@@ -106,6 +106,10 @@ module ctu_seq #(
     wire [3:0]   ctu_entry;
     wire [15:0]  free_mask;
     wire         eval_idle;
+    wire         record_valid;
+    wire         record_ready;
+    wire [63:0]  record_data;
+    wire         dec_idle;
     wire         root_taken;
     wire         push_valid;
     wire         cost_valid;
@@ -131,6 +135,7 @@ module ctu_seq #(
     reg [39:0]   slot_dist [0:NS-1];
     reg [4:0]    slot_record [0:NS-1];
     reg [1:0]    slot_ctu [0:NS-1];
+    reg [4:0]    slot_save_record [0:NS-1];
 
     // lane and local number of each slot
     wire [1:0]    slot_lane [0:NS-1];
@@ -152,8 +157,10 @@ module ctu_seq #(
 
     // table state
     reg [15:0]   table_alloc;
+    reg          readers_add;
+    reg  [3:0]   readers_table;
+    reg  [4:0]   readers_mask;
     reg [4:0]    table_readers [0:15];
-    reg [4:0]    table_holder [0:15];
 
     // tag table
     reg [15:0]   tag_valid;
@@ -233,7 +240,7 @@ module ctu_seq #(
         table_found = 1'b0;
         free_table = 4'd0;
         for (i = 15; i >= 0; i = i - 1) begin
-            if (!table_alloc[i] && table_readers[i] == 5'd0) begin
+            if (!table_alloc[i] && table_readers[i] == 5'd0 && !(readers_add && readers_table == i[3:0])) begin
                 table_found = 1'b1;
                 free_table = i[3:0];
             end
@@ -310,15 +317,12 @@ module ctu_seq #(
 
     // every idle slot of the lane that lacks the entry table is loaded by the same restore
     reg [4:0]  restore_mask;
-    reg [4:0]  restore_count;
 
     always @(*) begin
         restore_mask = 5'd0;
-        restore_count = 5'd0;
         for (i = 0; i < NS; i = i + 1) begin
             if (slot_lane[i] == pick_lane && slot_idle[i] && !slot_match[i]) begin
                 restore_mask[slot_local[i]] = 1'b1;
-                restore_count = restore_count + 5'd1;
             end
         end
     end
@@ -327,7 +331,6 @@ module ctu_seq #(
     reg        ahead_found;
     reg  [1:0] ahead_lane;
     reg  [4:0] ahead_mask;
-    reg  [4:0] ahead_count;
 
     always @(*) begin
         ahead_found = 1'b0;
@@ -339,11 +342,9 @@ module ctu_seq #(
             end
         end
         ahead_mask = 5'd0;
-        ahead_count = 5'd0;
         for (i = 0; i < NS; i = i + 1) begin
             if (slot_lane[i] == ahead_lane && slot_stale[i]) begin
                 ahead_mask[slot_local[i]] = 1'b1;
-                ahead_count = ahead_count + 5'd1;
             end
         end
     end
@@ -563,7 +564,7 @@ module ctu_seq #(
     always @(posedge clk) begin
         table_record <= slot_record[save_slot];
         table_id <= free_table;
-        saved_record <= table_holder[slot_save_table[grant_slot]];
+        saved_record <= slot_save_record[grant_slot];
     end
 
     // slot bookkeeping
@@ -600,6 +601,7 @@ module ctu_seq #(
                     slot_need_save[i] <= 1'b0;
                     slot_save_pending[i] <= 1'b1;
                     slot_save_table[i] <= free_table;
+                    slot_save_record[i] <= slot_record[i];
                 end
                 if (place && need_restore && slot_lane[i] == pick_lane && restore_mask[slot_local[i]]) begin
                     slot_restore_pending[i] <= 1'b1;
@@ -626,6 +628,25 @@ module ctu_seq #(
     end
 
     // table bookkeeping
+    // The readers of a restore are counted one cycle after its issue, out of the slot
+    // choice. The table stays out of the free search meanwhile, and its restored results
+    // come many cycles later.
+    wire [2:0] readers_count = {2'b00, readers_mask[0]} + {2'b00, readers_mask[1]} + {2'b00, readers_mask[2]}
+        + {2'b00, readers_mask[3]} + {2'b00, readers_mask[4]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            readers_add <= 1'b0;
+        end else begin
+            readers_add <= (place && need_restore) || ahead_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        readers_table <= ahead_issue ? ahead_table : want_entry;
+        readers_mask <= ahead_issue ? ahead_mask : restore_mask;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             table_alloc <= 16'h0001;
@@ -636,16 +657,9 @@ module ctu_seq #(
             table_alloc <= (table_alloc & ~free_mask) | ((save_issue ? 16'd1 : 16'd0) << free_table);
             for (i = 0; i < 16; i = i + 1) begin
                 table_readers[i] <= table_readers[i]
-                    + ((place && need_restore && want_entry == i[3:0]) ? restore_count : 5'd0)
-                    + ((ahead_issue && ahead_table == i[3:0]) ? ahead_count : 5'd0)
+                    + ((readers_add && readers_table == i[3:0]) ? {2'b00, readers_count} : 5'd0)
                     - ((got_restored && slot_restore_table[grant_slot] == i[3:0]) ? 5'd1 : 5'd0);
             end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (save_issue) begin
-            table_holder[free_table] <= slot_record[save_slot];
         end
     end
 
@@ -735,7 +749,7 @@ module ctu_seq #(
             if (root_taken) begin
                 done_ptr <= done_ptr + 2'd1;
                 ctu_running[done_ptr] <= 1'b0;
-                ctu_cycles <= (ctu_counter[done_ptr] == {18{1'b1}}) ? {18{1'b1}} : ctu_counter[done_ptr] + 18'd1;
+                ctu_cycles <= ctu_counter[done_ptr];
                 ctu_count <= ctu_count + 16'd1;
             end
             if (root_arrive) begin
@@ -786,16 +800,42 @@ module ctu_seq #(
         .ctu_entry        (ctu_entry),
         .free_mask        (free_mask),
         .idle             (eval_idle),
-        .dec_valid        (dec_valid),
-        .dec_ready        (dec_ready),
-        .dec_data         (dec_data),
-        .root_taken       (root_taken)
+        .rec_valid        (record_valid),
+        .rec_ready        (record_ready),
+        .rec_data         (record_data)
+    );
+
+    // decision port
+    // dec_ready only loads the registers at the port, and a ctu's end is seen one edge
+    // after its depth-0 record is taken
+    dec_skid u_dec (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .in_valid   (record_valid),
+        .in_ready   (record_ready),
+        .in_data    (record_data),
+        .dec_valid  (dec_valid),
+        .dec_ready  (dec_ready),
+        .dec_data   (dec_data),
+        .root_taken (root_taken),
+        .idle       (dec_idle)
     );
 
     assign init_table = ctu_entry;
     assign ctu_done = root_taken;
-    assign busy = (ctu_open != 3'd0) || !eval_idle || (lane_idle != 4'hf) || (cap_valid != 4'd0)
-        || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
-        || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
+    // the work still in flight is registered, so busy falls one cycle after it ends
+    reg busy_work;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy_work <= 1'b0;
+        end else begin
+            busy_work <= !eval_idle || !dec_idle || (lane_idle != 4'hf) || (cap_valid != 4'd0)
+                || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
+                || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
+        end
+    end
+
+    assign busy = (ctu_open != 3'd0) || busy_work;
 
 endmodule

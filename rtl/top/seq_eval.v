@@ -30,10 +30,9 @@ module seq_eval (
     output reg  [15:0] free_mask,
     output wire        idle,
 
-    output wire        dec_valid,
-    input  wire        dec_ready,
-    output wire [63:0] dec_data,
-    output wire        root_taken
+    output wire        rec_valid,
+    input  wire        rec_ready,
+    output wire [63:0] rec_data
 );
 
     localparam TYPE_CAND  = 2'd0;
@@ -148,8 +147,6 @@ module seq_eval (
     reg [42:0] rob_result [0:31];
     reg [5:0]  rob_tail;
     reg [5:0]  rob_head;
-    reg        out_valid;
-    reg [63:0] out_data;
 
     wire [5:0] rob_used = rob_tail - rob_head;
 
@@ -889,32 +886,19 @@ module seq_eval (
         end
     end
 
+    // the head record goes to the port's buffer, whose ready is a register
     wire rob_ready = (rob_used != 6'd0) && rob_done[rob_head[4:0]];
-    wire rob_load = rob_ready && (!out_valid || dec_ready);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             rob_head <= 6'd0;
-            out_valid <= 1'b0;
-        end else begin
-            if (rob_load) begin
-                rob_head <= rob_head + 6'd1;
-                out_valid <= 1'b1;
-            end else if (dec_ready) begin
-                out_valid <= 1'b0;
-            end
+        end else if (rob_ready && rec_ready) begin
+            rob_head <= rob_head + 6'd1;
         end
     end
 
-    always @(posedge clk) begin
-        if (rob_load) begin
-            out_data <= {2'b01, rob_place[rob_head[4:0]], rob_result[rob_head[4:0]]};
-        end
-    end
-
-    assign dec_valid = out_valid;
-    assign dec_data = out_data;
-    assign root_taken = out_valid && dec_ready && (out_data[61:59] == 3'd0);
-    assign idle = (used == 7'd0) && (r_valid == 32'd0) && (n_valid == {NODES{1'b0}}) && (rob_used == 6'd0) && !out_valid;
+    assign rec_valid = rob_ready;
+    assign rec_data = {2'b01, rob_place[rob_head[4:0]], rob_result[rob_head[4:0]]};
+    assign idle = (used == 7'd0) && (r_valid == 32'd0) && (n_valid == {NODES{1'b0}}) && (rob_used == 6'd0);
 
 endmodule
