@@ -109,8 +109,7 @@ module ctu_seq #(
     wire         record_valid;
     wire         record_ready;
     wire [63:0]  record_data;
-    wire         dec_idle;
-    wire         root_taken;
+    reg          root_taken;
     wire         push_valid;
     wire         cost_valid;
     wire [41:0]  cost_value;
@@ -806,20 +805,46 @@ module ctu_seq #(
     );
 
     // decision port
-    // dec_ready only loads the registers at the port, and a ctu's end is seen one edge
-    // after its depth-0 record is taken
-    dec_skid u_dec (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .in_valid   (record_valid),
-        .in_ready   (record_ready),
-        .in_data    (record_data),
-        .dec_valid  (dec_valid),
-        .dec_ready  (dec_ready),
-        .dec_data   (dec_data),
-        .root_taken (root_taken),
-        .idle       (dec_idle)
-    );
+    // dec_ready only loads the port register and the skid register, which catches the
+    // record sent while the port stalls; a ctu's end is seen one edge after its depth-0
+    // record is taken
+    reg        port_valid;
+    reg [63:0] port_data;
+    reg        skid_valid;
+    reg [63:0] skid_data;
+
+    wire port_take = port_valid && dec_ready;
+    wire port_load = !port_valid || port_take;
+    wire record_take = record_valid && !skid_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            root_taken <= 1'b0;
+        end else begin
+            if (port_load) begin
+                port_valid <= skid_valid || record_take;
+                skid_valid <= 1'b0;
+            end else if (record_take) begin
+                skid_valid <= 1'b1;
+            end
+            root_taken <= port_take && (port_data[61:59] == 3'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (port_load) begin
+            port_data <= skid_valid ? skid_data : record_data;
+        end
+        if (!port_load && record_take) begin
+            skid_data <= record_data;
+        end
+    end
+
+    assign record_ready = !skid_valid;
+    assign dec_valid = port_valid;
+    assign dec_data = port_data;
 
     assign init_table = ctu_entry;
     assign ctu_done = root_taken;
@@ -830,7 +855,7 @@ module ctu_seq #(
         if (!rst_n) begin
             busy_work <= 1'b0;
         end else begin
-            busy_work <= !eval_idle || !dec_idle || (lane_idle != 4'hf) || (cap_valid != 4'd0)
+            busy_work <= !eval_idle || port_valid || skid_valid || (lane_idle != 4'hf) || (cap_valid != 4'd0)
                 || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
                 || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
         end
