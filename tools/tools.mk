@@ -8,6 +8,9 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1
 # one layout step: $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > $(2).out 2>&1
 
+# the tree builder turns the negative latency that the clock tree stage sets on the macros' clock pins into skew
+CTS_ARGS := -latency_as_skew
+
 # equivalence of the placed netlist with the RTL: $(call equivalence,LEVEL,LEVEL_DIR)
 equivalence = tools/equiv/run.sh $(1) $(2)
 
