@@ -140,7 +140,12 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # the register files and memories ship no layout, so they stay empty cells and sign-off takes them as black boxes
 GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
 
-stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+# the macros' clock lead at SS as the tree builder takes it, derived in the floorplan document
+MACRO_LEAD_ctx_lane := 140
+MACRO_LEAD_ctx_store := 140
+
+stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+  MACRO_LEAD=$(MACRO_LEAD_$(1)) CTS_ARGS='$(CTS_ARGS)'
 
 define stage_rules
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) picture-routed-$(1)

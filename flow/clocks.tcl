@@ -15,6 +15,18 @@ proc iterm_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# clock pins of the register files and memories
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend pins [iterm_pin $iterm] }
+    }
+  }
+  return $pins
+}
+
 proc is_register {inst} {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -49,57 +61,6 @@ proc feeding_registers {inst} {
   dict values $found
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-# nets of the tree that carry the rising edge upright; clock gates end a branch
-proc tree_nets {} {
-  set nets {}
-  set front [list [list [[ord::get_db_block] findNet clk] 0]]
-  while {[llength $front]} {
-    set next {}
-    foreach item $front {
-      lassign $item net inverted
-      if {!$inverted} { lappend nets $net }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} continue
-        set output [driver_of_inst [$iterm getInst]]
-        if {$output ne ""} {
-          lappend next [list [$output getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
-        }
-      }
-    }
-    set front $next
-  }
-  return $nets
-}
-
-proc driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
-  }
-  return ""
-}
-
-proc net_arrival {net scene} {
-  set driver [driver_of $net]
-  if {$driver eq ""} { return 0.0 }
-  clock_arrival [iterm_pin $driver] $scene late
-}
-
-proc distance_um {box net} {
-  set driver [driver_of $net]
-  if {$driver eq ""} { return 1e9 }
-  set other [[$driver getInst] getBBox]
-  ord::dbu_to_microns [expr {abs([$box xCenter] - [$other xMin]) + abs([$box yCenter] - [$other yMin])}]
-}
-
 # lead at FF of each macro's clock pins over the earliest register that feeds it
 proc macro_lead {inst} {
   set launch [earliest_register $inst]
@@ -118,82 +79,6 @@ proc earliest_register {inst} {
     set launch [expr {min($launch, [clock_arrival [get_pins [$reg getName]/CLK] ff early])}]
   }
   return $launch
-}
-
-# the builder gives each macro a leaf of its own, balanced with the registers; those leaves then move onto a branch of
-# their own from the clock port, so the main tree keeps its load, and the branch gets buffers until the lead is no larger than needed
-proc hang_macros {lead} {
-  set block [ord::get_db_block]
-  set clock [$block findNet clk]
-  set leaves {}
-  set macros {}
-  set index 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend pins $iterm }
-    }
-    set net [[lindex $pins 0] getNet]
-    foreach iterm $pins {
-      if {[$iterm getNet] ne $net} { $iterm disconnect; $iterm connect $net }
-    }
-    if {[llength [$net getITerms]] != [llength $pins] + 1} {
-      incr index
-      set box [[lindex $pins 0] getBBox]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $pins { iterm_pin $iterm }] \
-        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-        -buffer_name macro_clock_leaf_$index -net_name macro_clock_leaf_$index
-      set net [[lindex $pins 0] getNet]
-    }
-    set leaf [[driver_of $net] getInst]
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $clock
-    lappend leaves $leaf
-    lappend macros $inst
-  }
-
-  # leaves in groups of four from west to east, each group behind a head amid its leaves, and every head behind one
-  # repeater halfway from the clock port, since the long wires cost more than the cells
-  set ordered [lsort -integer -index 0 [lmap leaf $leaves { list [lindex [$leaf getLocation] 0] $leaf }]]
-  set heads {}
-  for {set first 0} {$first < [llength $ordered]} {incr first 4} {
-    set group [lmap item [lrange $ordered $first [expr {$first + 3}]] { lindex $item 1 }]
-    set x 0
-    set y 0
-    foreach leaf $group {
-      lassign [$leaf getLocation] lx ly
-      set x [expr {$x + $lx / double([llength $group])}]
-      set y [expr {$y + $ly / double([llength $group])}]
-    }
-    lappend heads [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap leaf $group { get_pins [$leaf getName]/A }] \
-      -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
-      -buffer_name macro_clock_head -net_name macro_clock]
-    lappend centres [list $x $y]
-  }
-  set port [[$block findBTerm clk] getBBox]
-  set x [expr {([$port xCenter] + [tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres]) / 2}]
-  set y [expr {([$port yCenter] + [tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres]) / 2}]
-  set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap head $heads { get_pins [get_full_name $head]/A }] \
-    -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
-    -buffer_name macro_clock_repeater -net_name macro_clock_trunk]
-  set branch [concat [list $repeater] $heads]
-  estimate_parasitics -placement
-
-  # each added buffer takes about 10 ps at FF from the lead
-  for {set added 0} {$added < 12} {incr added} {
-    set least [tcl::mathfunc::min {*}[lmap inst $macros { lindex [macro_lead $inst] 2 }]]
-    if {$least < $lead + 10} break
-    set first [[ord::get_db_block] findInst [get_full_name [lindex $branch 0]]]
-    lassign [$first getLocation] bx by
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name [lindex $branch 0]]/A] \
-      -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay]
-    set branch [linsert $branch 0 $buffer]
-    estimate_parasitics -placement
-  }
-  foreach cell [concat $branch [lmap leaf $leaves { get_cells [$leaf getName] }]] { set_dont_touch $cell }
-  puts "macro branch: [llength $branch] buffers ahead of [llength $leaves] leaves, least lead [format %.1f $least] ps at FF"
 }
 
 proc append_line {file text} {

@@ -1,17 +1,16 @@
 source flow/setup.tcl
 source flow/clocks.tcl
-# wire estimates follow the extraction rules, so that the lead of the macros' branch, whose delay is mostly wire, is seen as routed
+# wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/2_placed.odb
 read_sdc $::env(SDC_FILE)
 
-# without a skew limit timing repair keeps the tree
-clock_tree_synthesis
+# every macro input needs 55 ps of hold after derate, so the macros' clock pins are given a negative latency, which
+# the tree builder turns into skew: the register tree is made that much later at SS, and the macros lead by about a
+# third of it at FF. Without a skew limit timing repair keeps the tree.
+set_clock_latency -$::env(MACRO_LEAD) [macro_clock_pins]
+clock_tree_synthesis {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# every macro input needs 55 ps of hold after derate, so the macros are clocked ahead of the registers that feed them
-hang_macros 40
 estimate_parasitics -placement
 
 # port budgets now count from the tree's mean arrival

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/clocks.tcl
-# wire estimates follow the extraction rules, so that the lead of the macros' branch, whose delay is mostly wire, is seen as routed
+# wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/3_cts.odb
 set ::clock_tree_built 1
@@ -11,10 +11,10 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -congestion_report_file $out/reports/congestion.rpt
 
-# repair on the global routes, with the tree and the macro branch held as built; only the nets that the repair
+# repair on the global routes, with the tree held as built; only the nets that the repair
 # touched are routed again, so the repair's slack stands
 estimate_parasitics -global_routing
-set_dont_touch [get_cells {clkbuf_* macro_clock_*}]
+set_dont_touch [get_cells clkbuf_*]
 global_route -start_incremental
 repair_design
 # extraction after routing takes about 13 ps of hold from the global routes' estimate

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/clocks.tcl
-# wire estimates follow the extraction rules, so that the lead of the macros' branch, whose delay is mostly wire, is seen as routed
+# wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/4_grt.odb
 set ::clock_tree_built 1
@@ -25,7 +25,7 @@ global_route
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
 # timing on extracted wires, mended in one round whose new and changed nets alone are routed again
-set_dont_touch [get_cells {clkbuf_* macro_clock_*}]
+set_dont_touch [get_cells clkbuf_*]
 remove_fillers
 global_route -start_incremental
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
