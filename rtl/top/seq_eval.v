@@ -309,44 +309,43 @@ module seq_eval (
         end
     end
 
+    // stage a names the operation's record, node and split; a node's depth, tables and
+    // split, and a record's node, are looked up in stage b
     reg [3:0]  a_op;
     reg [4:0]  a_record;
     reg [4:0]  a_node;
     reg [3:0]  a_split;
-    reg [2:0]  a_depth;
+    reg        a_resolve;
 
     always @(*) begin
         a_record = head_body[4:0];
         a_split = 4'd0;
-        a_depth = head_depth;
         a_node = path_node[head_depth];
         a_op = scan_op;
+        a_resolve = 1'b1;
         if (fold_found) begin
             a_op = OP_FOLD;
             a_record = fold_pick;
-            a_node = r_node[fold_pick];
-            a_depth = n_depth[a_node];
         end else if (split_found) begin
             a_op = OP_SPLIT_DONE;
             a_split = split_pick;
             a_node = s_node[split_pick];
-            a_depth = n_depth[a_node];
         end else if (node_found) begin
             a_op = OP_NODE_DONE;
             a_node = node_pick;
-            a_split = n_split[node_pick];
-            a_depth = n_depth[node_pick];
         end else if (notify_found) begin
             a_op = OP_NOTIFY;
             a_node = t_node[notify_pick];
-            a_depth = n_depth[a_node];
-        end else if (scan_op == OP_NODE_OPEN) begin
-            a_node = node_free_id;
-            a_split = path_split[head_depth - 3'd1];
-        end else if (scan_op == OP_SPLIT_OPEN) begin
-            a_split = split_free_id;
-        end else if (scan_op == OP_SPLIT_CLOSE) begin
-            a_split = path_split[head_depth];
+        end else begin
+            a_resolve = 1'b0;
+            if (scan_op == OP_NODE_OPEN) begin
+                a_node = node_free_id;
+                a_split = path_split[head_depth - 3'd1];
+            end else if (scan_op == OP_SPLIT_OPEN) begin
+                a_split = split_free_id;
+            end else if (scan_op == OP_SPLIT_CLOSE) begin
+                a_split = path_split[head_depth];
+            end
         end
     end
 
@@ -362,22 +361,44 @@ module seq_eval (
         end
     end
 
+    reg [4:0]  pick_node;
+    reg [3:0]  pick_split;
+    reg [2:0]  pick_tables;
+    reg [2:0]  pick_depth;
+    reg        pick_fold;
+    reg        pick_node_done;
+    reg        pick_resolve;
+    reg        pick_tables_given;
+
     always @(posedge clk) begin
         if (take) begin
             b_op <= a_op;
             b_record <= a_record;
-            b_node <= a_node;
-            b_split <= a_split;
-            b_depth <= a_depth;
             b_index <= head;
             b_body <= {head_body[19:17], head_body[15:0]};
-            if (notify_found && !fold_found && !split_found && !node_found) begin
-                b_tables <= notify_pick;
-            end else if (take_scan && scan_op == OP_NODE_OPEN) begin
-                b_tables <= tables_free_id;
-            end else begin
-                b_tables <= n_tables[a_node];
-            end
+            pick_node <= a_node;
+            pick_split <= a_split;
+            pick_depth <= head_depth;
+            pick_fold <= fold_found;
+            pick_node_done <= !fold_found && !split_found && node_found;
+            pick_resolve <= a_resolve;
+            pick_tables_given <= (a_op == OP_NOTIFY) || (a_op == OP_NODE_OPEN);
+            pick_tables <= (a_op == OP_NOTIFY) ? notify_pick : tables_free_id;
+        end
+    end
+
+    // stage b lookups, held for stages c and d
+    wire [4:0] node_b = pick_fold ? r_node[b_record] : pick_node;
+    wire [3:0] split_b = pick_node_done ? n_split[node_b] : pick_split;
+    wire [2:0] tables_b = pick_tables_given ? pick_tables : n_tables[node_b];
+    wire [2:0] depth_b = pick_resolve ? n_depth[node_b] : pick_depth;
+
+    always @(posedge clk) begin
+        if (b_valid) begin
+            b_node <= node_b;
+            b_split <= split_b;
+            b_tables <= tables_b;
+            b_depth <= depth_b;
         end
     end
 
@@ -425,26 +446,29 @@ module seq_eval (
         if (b_valid) begin
             cost_o <= r_cost[b_record];
             order_o <= r_order[b_record];
-            best_o <= n_best[b_node];
-            best_order_o <= n_best_order[b_node];
-            leaf_valid_o <= t_leaf_valid[b_tables];
-            leaf_cost_o <= t_leaf_cost[b_tables];
-            leaf_order_o <= t_leaf_order[b_tables];
-            sum_o <= s_sum[b_split];
-            split_order_o <= s_order[b_split];
+            best_o <= n_best[node_b];
+            best_order_o <= n_best_order[node_b];
+            leaf_valid_o <= t_leaf_valid[tables_b];
+            leaf_cost_o <= t_leaf_cost[tables_b];
+            leaf_order_o <= t_leaf_order[tables_b];
+            sum_o <= s_sum[split_b];
+            split_order_o <= s_order[split_b];
         end
     end
 
     wire [41:0] fold_cost = cost_o;
     wire [63:0] fold_wide = {22'd0, fold_cost};
     wire [7:0]  fold_order = order_o;
-    wire        fold_best = (fold_wide < best_o) || ((fold_wide == best_o) && (fold_order < best_order_o));
-    wire        fold_leaf = !leaf_valid_o || (fold_cost < leaf_cost_o)
-        || ((fold_cost == leaf_cost_o) && (fold_order < leaf_order_o));
     wire        fold_tables = shallow && r_need[b_record];
-
     wire [63:0] split_cost = sum_o;
-    wire        split_best = (split_cost < best_o) || ((split_cost == best_o) && (split_order_o < best_order_o));
+
+    // compares in two halves, whose results stage d joins
+    wire [4:0]  fold_best_parts = {fold_wide[63:32] < best_o[63:32], fold_wide[63:32] == best_o[63:32],
+        fold_wide[31:0] < best_o[31:0], fold_wide[31:0] == best_o[31:0], fold_order < best_order_o};
+    wire [4:0]  fold_leaf_parts = {fold_cost[41:21] < leaf_cost_o[41:21], fold_cost[41:21] == leaf_cost_o[41:21],
+        fold_cost[20:0] < leaf_cost_o[20:0], fold_cost[20:0] == leaf_cost_o[20:0], fold_order < leaf_order_o};
+    wire [4:0]  split_best_parts = {split_cost[63:32] < best_o[63:32], split_cost[63:32] == best_o[63:32],
+        split_cost[31:0] < best_o[31:0], split_cost[31:0] == best_o[31:0], split_order_o < best_order_o};
 
     wire [64:0] sum_wide = {1'b0, sum_o} + {1'b0, best_o};
     wire [63:0] sum_next = sum_wide[64] ? COST_MAX : sum_wide[63:0];
@@ -505,9 +529,10 @@ module seq_eval (
     wire [3:0]  result_tag = (node_choice == 3'd0) ? n_tag[b_node] : 4'd0;
 
     // decisions of stage c, applied in stage d
-    reg fold_best_q;
-    reg fold_leaf_q;
-    reg split_best_q;
+    reg [4:0] fold_best_c;
+    reg [4:0] fold_leaf_c;
+    reg [4:0] split_best_c;
+    reg leaf_valid_c;
     reg node_own_q;
     reg open_known_q;
     reg open_from_best_q;
@@ -520,9 +545,10 @@ module seq_eval (
 
     always @(posedge clk) begin
         if (c_valid) begin
-            fold_best_q <= fold_best;
-            fold_leaf_q <= fold_leaf;
-            split_best_q <= split_best;
+            fold_best_c <= fold_best_parts;
+            fold_leaf_c <= fold_leaf_parts;
+            split_best_c <= split_best_parts;
+            leaf_valid_c <= leaf_valid_o;
             node_own_q <= node_own;
             open_known_q <= open_known;
             open_from_best_q <= open_from_best;
@@ -535,20 +561,27 @@ module seq_eval (
         end
     end
 
+    // less in the high half, or equal there and less in the low half, or equal in both
+    // and earlier in order
+    wire fold_best_d = fold_best_c[4] || (fold_best_c[3] && (fold_best_c[2] || (fold_best_c[1] && fold_best_c[0])));
+    wire fold_leaf_d = !leaf_valid_c
+        || fold_leaf_c[4] || (fold_leaf_c[3] && (fold_leaf_c[2] || (fold_leaf_c[1] && fold_leaf_c[0])));
+    wire split_best_d = split_best_c[4] || (split_best_c[3] && (split_best_c[2] || (split_best_c[1] && split_best_c[0])));
+
     // table releases, in stage d
     reg [15:0] release_mask;
 
     always @(*) begin
         release_mask = 16'd0;
         if (op_fold && fold_tables) begin
-            if (!fold_leaf_q) begin
+            if (!fold_leaf_d) begin
                 release_mask[r_table[b_record]] = 1'b1;
             end else if (t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
         end
         if (op_split_done && chained) begin
-            if (!split_best_q) begin
+            if (!split_best_d) begin
                 if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
                     release_mask[s_chain[b_split]] = 1'b1;
                 end
@@ -671,7 +704,7 @@ module seq_eval (
         end
         if (op_fold) begin
             n_pending[b_node] <= n_pending[b_node] - 6'd1;
-            if (fold_best_q) begin
+            if (fold_best_d) begin
                 n_best[b_node] <= fold_wide;
                 n_choice[b_node] <= 3'd0;
                 n_tag[b_node] <= r_tag[b_record];
@@ -680,7 +713,7 @@ module seq_eval (
         end
         if (op_split_done) begin
             n_pending[b_node] <= n_pending[b_node] - 6'd1;
-            if (split_best_q) begin
+            if (split_best_d) begin
                 n_best[b_node] <= split_cost;
                 n_choice[b_node] <= s_type[b_split];
                 n_tag[b_node] <= 4'd0;
@@ -777,10 +810,10 @@ module seq_eval (
                 t_leaf_valid[b_tables] <= 1'b0;
                 t_win_valid[b_tables] <= 1'b0;
             end
-            if (op_fold && fold_tables && fold_leaf_q) begin
+            if (op_fold && fold_tables && fold_leaf_d) begin
                 t_leaf_valid[b_tables] <= 1'b1;
             end
-            if (op_split_done && chained && split_best_q) begin
+            if (op_split_done && chained && split_best_d) begin
                 t_win_valid[b_tables] <= s_chain_valid[b_split];
                 t_win_own[b_tables] <= s_chain_own[b_split];
             end
@@ -806,12 +839,12 @@ module seq_eval (
             t_index[b_tables] <= b_index;
             t_entry[b_tables] <= open_entry_q;
         end
-        if (op_fold && fold_tables && fold_leaf_q) begin
+        if (op_fold && fold_tables && fold_leaf_d) begin
             t_leaf[b_tables] <= r_table[b_record];
             t_leaf_cost[b_tables] <= fold_cost;
             t_leaf_order[b_tables] <= fold_order;
         end
-        if (op_split_done && chained && split_best_q) begin
+        if (op_split_done && chained && split_best_d) begin
             t_win[b_tables] <= s_chain[b_split];
         end
     end
