@@ -731,31 +731,31 @@ def sweep_ctu(payload, lam):
     return Ctu(root, lam)
 
 
-SWEEP_VALUES = [0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 20, 100, 4, 3]
+SWEEP_VALUES = [0, 1, 2, 3, 4, 5, 7, 40]
 
 
-def syntax_sweep(rng, beats):
-    """Every kind at every element position, with values below, at and above its cmax."""
+def syntax_sweep(rng):
+    """Every kind at every element position with each of the sweep's values, below, at and above cmax."""
     payload = []
-    for b in range(beats):
+    for b in range(16 * len(SWEEP_VALUES)):
         elements = []
         for i in range(12):
             kind = (b + 5 * i) % 16
-            value = SWEEP_VALUES[(b * 7 + i * 3) % len(SWEEP_VALUES)]
+            value = SWEEP_VALUES[(b // 16 + i) % len(SWEEP_VALUES)]
             elements.append((kind, rng.randint(0, SYNTAX_INC.get(kind, 0)), value))
         payload.append(syntax_payload(elements))
     return payload
 
 
 def residual_sweep(rng, beats):
-    """Groups of small levels with escapes spread over the positions, for a range of Rice parameters."""
+    """Groups of small levels with escapes at every position, for a range of Rice parameters and prefixes."""
     payload = []
     for b in range(beats):
         levels = []
         for n in range(16):
             level = rng.choice((0, 0, 0, 1, 1, 2, 3))
-            if rng.random() < 0.2:
-                level = rng.choice((4, 5, 6, 7, 8, 9, 10, 12, 14, 16, 18, 24, 30, 40, 60, 100, 300))
+            if rng.random() < 0.35:
+                level = 4 + int(2 ** rng.uniform(0, 8))
             levels.append((level, rng.randrange(2)))
         payload.append(residual_payload(b & 1, rng.randrange(8), rng.randrange(8), rng.randrange(2),
                                         rng.randrange(2), levels))
@@ -892,7 +892,7 @@ def corner_ctus(rng):
     ctus.append(Ctu(Node(0, 0, 0, 5, 5), 7680))
 
     # every slot through the syntax and residual coders
-    ctus.append(sweep_ctu(syntax_sweep(rng, 32) + residual_sweep(rng, 24), FINE_LAMBDA))
+    ctus.append(sweep_ctu(syntax_sweep(rng) + residual_sweep(rng, 64), FINE_LAMBDA))
 
     # the chain after an empty CTU
     root = Node(0, 0, 0, 5, 5)
