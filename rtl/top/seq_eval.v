@@ -310,7 +310,7 @@ module seq_eval (
     end
 
     // stage a names the operation's record, node and split; a node's depth, tables and
-    // split, and a record's node, are looked up in stage b
+    // split are looked up in stage b
     reg [3:0]  a_op;
     reg [4:0]  a_record;
     reg [4:0]  a_node;
@@ -326,6 +326,7 @@ module seq_eval (
         if (fold_found) begin
             a_op = OP_FOLD;
             a_record = fold_pick;
+            a_node = r_node[fold_pick];
         end else if (split_found) begin
             a_op = OP_SPLIT_DONE;
             a_split = split_pick;
@@ -361,11 +362,9 @@ module seq_eval (
         end
     end
 
-    reg [4:0]  pick_node;
     reg [3:0]  pick_split;
     reg [2:0]  pick_tables;
     reg [2:0]  pick_depth;
-    reg        pick_fold;
     reg        pick_node_done;
     reg        pick_resolve;
     reg        pick_tables_given;
@@ -376,10 +375,9 @@ module seq_eval (
             b_record <= a_record;
             b_index <= head;
             b_body <= {head_body[19:17], head_body[15:0]};
-            pick_node <= a_node;
+            b_node <= a_node;
             pick_split <= a_split;
             pick_depth <= head_depth;
-            pick_fold <= fold_found;
             pick_node_done <= !fold_found && !split_found && node_found;
             pick_resolve <= a_resolve;
             pick_tables_given <= (a_op == OP_NOTIFY) || (a_op == OP_NODE_OPEN);
@@ -388,14 +386,12 @@ module seq_eval (
     end
 
     // stage b lookups, held for stages c and d
-    wire [4:0] node_b = pick_fold ? r_node[b_record] : pick_node;
-    wire [3:0] split_b = pick_node_done ? n_split[node_b] : pick_split;
-    wire [2:0] tables_b = pick_tables_given ? pick_tables : n_tables[node_b];
-    wire [2:0] depth_b = pick_resolve ? n_depth[node_b] : pick_depth;
+    wire [3:0] split_b = pick_node_done ? n_split[b_node] : pick_split;
+    wire [2:0] tables_b = pick_tables_given ? pick_tables : n_tables[b_node];
+    wire [2:0] depth_b = pick_resolve ? n_depth[b_node] : pick_depth;
 
     always @(posedge clk) begin
         if (b_valid) begin
-            b_node <= node_b;
             b_split <= split_b;
             b_tables <= tables_b;
             b_depth <= depth_b;
@@ -446,8 +442,8 @@ module seq_eval (
         if (b_valid) begin
             cost_o <= r_cost[b_record];
             order_o <= r_order[b_record];
-            best_o <= n_best[node_b];
-            best_order_o <= n_best_order[node_b];
+            best_o <= n_best[b_node];
+            best_order_o <= n_best_order[b_node];
             leaf_valid_o <= t_leaf_valid[tables_b];
             leaf_cost_o <= t_leaf_cost[tables_b];
             leaf_order_o <= t_leaf_order[tables_b];
