@@ -646,6 +646,23 @@ module ctu_seq #(
         readers_mask <= ahead_issue ? ahead_mask : restore_mask;
     end
 
+    // a finished restore is taken off its table's count one cycle late, which only holds
+    // the table out of the free search a cycle longer
+    reg       readers_done;
+    reg [3:0] readers_done_table;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            readers_done <= 1'b0;
+        end else begin
+            readers_done <= got_restored;
+        end
+    end
+
+    always @(posedge clk) begin
+        readers_done_table <= slot_restore_table[grant_slot];
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             table_alloc <= 16'h0001;
@@ -657,7 +674,7 @@ module ctu_seq #(
             for (i = 0; i < 16; i = i + 1) begin
                 table_readers[i] <= table_readers[i]
                     + ((readers_add && readers_table == i[3:0]) ? {2'b00, readers_count} : 5'd0)
-                    - ((got_restored && slot_restore_table[grant_slot] == i[3:0]) ? 5'd1 : 5'd0);
+                    - ((readers_done && readers_done_table == i[3:0]) ? 5'd1 : 5'd0);
             end
         end
     end
