@@ -49,6 +49,15 @@ module ctx_top (
         .rst_n_out (apb_rst_n)
     );
 
+    // a copy of the core reset for the cand_ready gate alone, away from the reset tree
+    wire port_rst_n;
+
+    rst_sync u_port_rst (
+        .clk       (clk),
+        .arst_n    (rst_n),
+        .rst_n_out (port_rst_n)
+    );
+
     // core reset seen in pclk: asserts with rst_n, releases two pclk edges after the core
     rst_sync u_core_rst_pclk (
         .clk       (pclk),
@@ -148,7 +157,7 @@ module ctx_top (
         .ctu_count  (ctu_count)
     );
 
-    assign cand_ready = seq_ready && core_rst_n;
+    assign cand_ready = seq_ready && port_rst_n;
 
     // codec setting to the lanes
     reg cfg_hevc;
