@@ -458,15 +458,13 @@ module seq_eval (
     wire        fold_tables = shallow && r_need[b_record];
     wire [63:0] split_cost = sum_o;
 
-    // compares in parts of at most 22 bits, whose results stage d joins
-    wire [6:0]  fold_best_parts = {best_o[63:42] != 22'd0, best_o[63:42] == 22'd0,
-        fold_wide[41:21] < best_o[41:21], fold_wide[41:21] == best_o[41:21],
-        fold_wide[20:0] < best_o[20:0], fold_wide[20:0] == best_o[20:0], fold_order < best_order_o};
+    // compares in two halves, whose results stage d joins
+    wire [4:0]  fold_best_parts = {fold_wide[63:32] < best_o[63:32], fold_wide[63:32] == best_o[63:32],
+        fold_wide[31:0] < best_o[31:0], fold_wide[31:0] == best_o[31:0], fold_order < best_order_o};
     wire [4:0]  fold_leaf_parts = {fold_cost[41:21] < leaf_cost_o[41:21], fold_cost[41:21] == leaf_cost_o[41:21],
         fold_cost[20:0] < leaf_cost_o[20:0], fold_cost[20:0] == leaf_cost_o[20:0], fold_order < leaf_order_o};
-    wire [6:0]  split_best_parts = {split_cost[63:42] < best_o[63:42], split_cost[63:42] == best_o[63:42],
-        split_cost[41:21] < best_o[41:21], split_cost[41:21] == best_o[41:21],
-        split_cost[20:0] < best_o[20:0], split_cost[20:0] == best_o[20:0], split_order_o < best_order_o};
+    wire [4:0]  split_best_parts = {split_cost[63:32] < best_o[63:32], split_cost[63:32] == best_o[63:32],
+        split_cost[31:0] < best_o[31:0], split_cost[31:0] == best_o[31:0], split_order_o < best_order_o};
 
     wire [64:0] sum_wide = {1'b0, sum_o} + {1'b0, best_o};
     wire [63:0] sum_next = sum_wide[64] ? COST_MAX : sum_wide[63:0];
@@ -527,9 +525,9 @@ module seq_eval (
     wire [3:0]  result_tag = (node_choice == 3'd0) ? n_tag[b_node] : 4'd0;
 
     // decisions of stage c, applied in stage d
-    reg [6:0] fold_best_c;
+    reg [4:0] fold_best_c;
     reg [4:0] fold_leaf_c;
-    reg [6:0] split_best_c;
+    reg [4:0] split_best_c;
     reg leaf_valid_c;
     reg node_own_q;
     reg open_known_q;
@@ -559,13 +557,12 @@ module seq_eval (
         end
     end
 
-    // less in the highest part that differs, or equal in all and earlier in order
-    wire fold_best_d = fold_best_c[6] || (fold_best_c[5]
-        && (fold_best_c[4] || (fold_best_c[3] && (fold_best_c[2] || (fold_best_c[1] && fold_best_c[0])))));
+    // less in the high half, or equal there and less in the low half, or equal in both
+    // and earlier in order
+    wire fold_best_d = fold_best_c[4] || (fold_best_c[3] && (fold_best_c[2] || (fold_best_c[1] && fold_best_c[0])));
     wire fold_leaf_d = !leaf_valid_c
         || fold_leaf_c[4] || (fold_leaf_c[3] && (fold_leaf_c[2] || (fold_leaf_c[1] && fold_leaf_c[0])));
-    wire split_best_d = split_best_c[6] || (split_best_c[5]
-        && (split_best_c[4] || (split_best_c[3] && (split_best_c[2] || (split_best_c[1] && split_best_c[0])))));
+    wire split_best_d = split_best_c[4] || (split_best_c[3] && (split_best_c[2] || (split_best_c[1] && split_best_c[0])));
 
     // table releases, in stage d
     reg [15:0] release_mask;
