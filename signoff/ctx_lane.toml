@@ -3,7 +3,8 @@ design = "designs/ctx_lane.json"
 
 [files]
 synth = "build/ctx_lane/synth/ctx_lane.v"
-def = "build/ctx_lane/2_placed.def"
+def = "build/ctx_lane/5_route.def"
+gds = "build/ctx_lane/6_final.gds"
 
 [[mode]]
 name = "func"
