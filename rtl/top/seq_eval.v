@@ -455,13 +455,18 @@ module seq_eval (
     wire [41:0] fold_cost = cost_o;
     wire [63:0] fold_wide = {22'd0, fold_cost};
     wire [7:0]  fold_order = order_o;
-    wire        fold_best = (fold_wide < best_o) || ((fold_wide == best_o) && (fold_order < best_order_o));
-    wire        fold_leaf = !leaf_valid_o || (fold_cost < leaf_cost_o)
-        || ((fold_cost == leaf_cost_o) && (fold_order < leaf_order_o));
     wire        fold_tables = shallow && r_need[b_record];
-
     wire [63:0] split_cost = sum_o;
-    wire        split_best = (split_cost < best_o) || ((split_cost == best_o) && (split_order_o < best_order_o));
+
+    // compares in parts of at most 22 bits, whose results stage d joins
+    wire [6:0]  fold_best_parts = {best_o[63:42] != 22'd0, best_o[63:42] == 22'd0,
+        fold_wide[41:21] < best_o[41:21], fold_wide[41:21] == best_o[41:21],
+        fold_wide[20:0] < best_o[20:0], fold_wide[20:0] == best_o[20:0], fold_order < best_order_o};
+    wire [4:0]  fold_leaf_parts = {fold_cost[41:21] < leaf_cost_o[41:21], fold_cost[41:21] == leaf_cost_o[41:21],
+        fold_cost[20:0] < leaf_cost_o[20:0], fold_cost[20:0] == leaf_cost_o[20:0], fold_order < leaf_order_o};
+    wire [6:0]  split_best_parts = {split_cost[63:42] < best_o[63:42], split_cost[63:42] == best_o[63:42],
+        split_cost[41:21] < best_o[41:21], split_cost[41:21] == best_o[41:21],
+        split_cost[20:0] < best_o[20:0], split_cost[20:0] == best_o[20:0], split_order_o < best_order_o};
 
     wire [64:0] sum_wide = {1'b0, sum_o} + {1'b0, best_o};
     wire [63:0] sum_next = sum_wide[64] ? COST_MAX : sum_wide[63:0];
@@ -522,9 +527,10 @@ module seq_eval (
     wire [3:0]  result_tag = (node_choice == 3'd0) ? n_tag[b_node] : 4'd0;
 
     // decisions of stage c, applied in stage d
-    reg fold_best_q;
-    reg fold_leaf_q;
-    reg split_best_q;
+    reg [6:0] fold_best_c;
+    reg [4:0] fold_leaf_c;
+    reg [6:0] split_best_c;
+    reg leaf_valid_c;
     reg node_own_q;
     reg open_known_q;
     reg open_from_best_q;
@@ -537,9 +543,10 @@ module seq_eval (
 
     always @(posedge clk) begin
         if (c_valid) begin
-            fold_best_q <= fold_best;
-            fold_leaf_q <= fold_leaf;
-            split_best_q <= split_best;
+            fold_best_c <= fold_best_parts;
+            fold_leaf_c <= fold_leaf_parts;
+            split_best_c <= split_best_parts;
+            leaf_valid_c <= leaf_valid_o;
             node_own_q <= node_own;
             open_known_q <= open_known;
             open_from_best_q <= open_from_best;
@@ -552,20 +559,28 @@ module seq_eval (
         end
     end
 
+    // less in the highest part that differs, or equal in all and earlier in order
+    wire fold_best_d = fold_best_c[6] || (fold_best_c[5]
+        && (fold_best_c[4] || (fold_best_c[3] && (fold_best_c[2] || (fold_best_c[1] && fold_best_c[0])))));
+    wire fold_leaf_d = !leaf_valid_c
+        || fold_leaf_c[4] || (fold_leaf_c[3] && (fold_leaf_c[2] || (fold_leaf_c[1] && fold_leaf_c[0])));
+    wire split_best_d = split_best_c[6] || (split_best_c[5]
+        && (split_best_c[4] || (split_best_c[3] && (split_best_c[2] || (split_best_c[1] && split_best_c[0])))));
+
     // table releases, in stage d
     reg [15:0] release_mask;
 
     always @(*) begin
         release_mask = 16'd0;
         if (op_fold && fold_tables) begin
-            if (!fold_leaf_q) begin
+            if (!fold_leaf_d) begin
                 release_mask[r_table[b_record]] = 1'b1;
             end else if (t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
         end
         if (op_split_done && chained) begin
-            if (!split_best_q) begin
+            if (!split_best_d) begin
                 if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
                     release_mask[s_chain[b_split]] = 1'b1;
                 end
@@ -688,7 +703,7 @@ module seq_eval (
         end
         if (op_fold) begin
             n_pending[b_node] <= n_pending[b_node] - 6'd1;
-            if (fold_best_q) begin
+            if (fold_best_d) begin
                 n_best[b_node] <= fold_wide;
                 n_choice[b_node] <= 3'd0;
                 n_tag[b_node] <= r_tag[b_record];
@@ -697,7 +712,7 @@ module seq_eval (
         end
         if (op_split_done) begin
             n_pending[b_node] <= n_pending[b_node] - 6'd1;
-            if (split_best_q) begin
+            if (split_best_d) begin
                 n_best[b_node] <= split_cost;
                 n_choice[b_node] <= s_type[b_split];
                 n_tag[b_node] <= 4'd0;
@@ -794,10 +809,10 @@ module seq_eval (
                 t_leaf_valid[b_tables] <= 1'b0;
                 t_win_valid[b_tables] <= 1'b0;
             end
-            if (op_fold && fold_tables && fold_leaf_q) begin
+            if (op_fold && fold_tables && fold_leaf_d) begin
                 t_leaf_valid[b_tables] <= 1'b1;
             end
-            if (op_split_done && chained && split_best_q) begin
+            if (op_split_done && chained && split_best_d) begin
                 t_win_valid[b_tables] <= s_chain_valid[b_split];
                 t_win_own[b_tables] <= s_chain_own[b_split];
             end
@@ -823,12 +838,12 @@ module seq_eval (
             t_index[b_tables] <= b_index;
             t_entry[b_tables] <= open_entry_q;
         end
-        if (op_fold && fold_tables && fold_leaf_q) begin
+        if (op_fold && fold_tables && fold_leaf_d) begin
             t_leaf[b_tables] <= r_table[b_record];
             t_leaf_cost[b_tables] <= fold_cost;
             t_leaf_order[b_tables] <= fold_order;
         end
-        if (op_split_done && chained && split_best_q) begin
+        if (op_split_done && chained && split_best_d) begin
             t_win[b_tables] <= s_chain[b_split];
         end
     end
