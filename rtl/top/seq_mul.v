@@ -49,13 +49,13 @@ module seq_mul (
         dist1 <= in_dist;
     end
 
-    // stage 2: ten 12 x 8 partial products
-    reg [19:0] part2 [0:9];
+    // stage 2: fifteen 8 x 8 partial products
+    reg [15:0] part2 [0:14];
     reg [39:0] dist2;
 
     always @(posedge clk) begin
-        for (i = 0; i < 10; i = i + 1) begin
-            part2[i] <= {8'd0, lambda1[12 * (i % 2) +: 12]} * {12'd0, rate1[8 * (i / 2) +: 8]};
+        for (i = 0; i < 15; i = i + 1) begin
+            part2[i] <= {8'd0, lambda1[8 * (i % 3) +: 8]} * {8'd0, rate1[8 * (i / 3) +: 8]};
         end
         dist2 <= dist1;
     end
@@ -64,16 +64,16 @@ module seq_mul (
     // the distance enters above the 23 dropped bits, since d + ((lambda r) >> 23) equals
     // (lambda r + (d << 23)) >> 23, and that sum stays below 2^65
     // rows are taken three at a time from the front and their results added at the back
-    reg [64:0] row [0:28];
+    reg [64:0] row [0:43];
 
     always @(*) begin
-        for (i = 0; i < 10; i = i + 1) begin
-            row[i] = {45'd0, part2[i]} << (12 * (i % 2) + 8 * (i / 2));
+        for (i = 0; i < 15; i = i + 1) begin
+            row[i] = {49'd0, part2[i]} << (8 * (i % 3) + 8 * (i / 3));
         end
-        row[10] = {2'b00, dist2, 23'd0};
-        for (i = 0; i < 9; i = i + 1) begin
-            row[11 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
-            row[12 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
+        row[15] = {2'b00, dist2, 23'd0};
+        for (i = 0; i < 14; i = i + 1) begin
+            row[16 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
+            row[17 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
                 | (row[3 * i + 1] & row[3 * i + 2])) << 1;
         end
     end
@@ -82,8 +82,8 @@ module seq_mul (
     reg [64:0] carry3;
 
     always @(posedge clk) begin
-        sum3 <= row[27];
-        carry3 <= row[28];
+        sum3 <= row[42];
+        carry3 <= row[43];
     end
 
     // final add in three chunks, each carry registered
