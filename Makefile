@@ -151,7 +151,7 @@ define stage_rules
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) picture-routed-$(1)
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/2_placed.odb FORCE
-	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call snapshot,$(1))

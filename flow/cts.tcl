@@ -1,9 +1,11 @@
 source flow/setup.tcl
 source flow/clocks.tcl
+source flow/ports.tcl
 # wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/2_placed.odb
 read_sdc $::env(SDC_FILE)
+buffer_bare_ports {clk scan_en test_mode}
 
 # every macro input needs 55 ps of hold after derate, so the macros' clock pins are given a negative latency, which
 # the tree builder turns into skew: the register tree is made that much later at SS, and the macros lead by about a
@@ -12,6 +14,14 @@ set_clock_latency -$::env(MACRO_LEAD) [macro_clock_pins]
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the tree's buffers are held from here on, so that repair spends no skew
+set_dont_touch [get_cells clkbuf_*]
+
+# the scan enable and test mode nets are constant in the constraints, which keeps them from repair until the
+# constraints are read again
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -24,8 +34,6 @@ report_worst_slack -max > $out/reports/cts_before_repair.rpt
 report_tns >> $out/reports/cts_before_repair.rpt
 report_worst_slack -min >> $out/reports/cts_before_repair.rpt
 
-# the tree's buffers are held, so that setup repair spends no skew
-set_dont_touch [get_cells clkbuf_*]
 repair_design
 # the last steps of setup repair would skew the tree again
 repair_timing -setup -hold -hold_margin 5 -skip_last_gasp

@@ -29,6 +29,10 @@ set_dont_touch [get_cells clkbuf_*]
 remove_fillers
 global_route -start_incremental
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_1_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_1_route.spef
+}
 repair_timing -setup -hold -hold_margin 3 -skip_last_gasp
 detailed_placement
 filler_placement $fill
@@ -42,7 +46,12 @@ write_db $out/5_route.odb
 write_def $out/5_route.def
 write_verilog $out/5_route.v
 
+# the timer sees the extraction only once it is read back, one corner at a time
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_route.spef
+}
 set report $out/reports/route.rpt
 file delete $report
 foreach corner {ss ff} {

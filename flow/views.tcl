@@ -6,7 +6,8 @@ set ::abstract_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# the routed stage's extraction, which the timer takes only from SPEF
+read_spef $out/5_route.spef
 
 set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name $out/views/$name.lib
