@@ -627,9 +627,8 @@ module ctu_seq #(
     end
 
     // table bookkeeping
-    // The readers of a restore are counted one cycle after its issue, out of the slot
-    // choice. The table stays out of the free search meanwhile, and its restored results
-    // come many cycles later.
+    // a restore's readers are counted one cycle after its issue, out of the slot choice;
+    // the table stays out of the free search meanwhile
     wire [2:0] readers_count = {2'b00, readers_mask[0]} + {2'b00, readers_mask[1]} + {2'b00, readers_mask[2]}
         + {2'b00, readers_mask[3]} + {2'b00, readers_mask[4]};
 
@@ -765,6 +764,7 @@ module ctu_seq #(
             if (root_taken) begin
                 done_ptr <= done_ptr + 2'd1;
                 ctu_running[done_ptr] <= 1'b0;
+                // root_taken is an edge late, so the counter already holds the count
                 ctu_cycles <= ctu_counter[done_ptr];
                 ctu_count <= ctu_count + 16'd1;
             end
