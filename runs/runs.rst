@@ -22,6 +22,11 @@ Nothing is routed yet, so no run has a router violation count.
    R07    ctx_top     placement                 64,614    -64.25    -3,779.53      -7.66       0.0991     139,795, 84.8%           :doc:`r07-top-density`
    R08    all         early sign-off            n/a       n/a       n/a            n/a         n/a        n/a                      :doc:`r08-early-signoff`
    R09    all         equivalence, bad input    n/a       n/a       n/a            n/a         n/a        n/a                      :doc:`r09-equivalence`
+   R10    ctx_top     placement                 67,445    -107.70   -19,292.03     -7.66       n/a        140,045, 85%             :doc:`r10-top-multiplier`
+   R11    ctx_top     placement                 64,028    -64.12    -3,401.10      -7.66       n/a        139,772, 85%             :doc:`r10-top-multiplier`
+   R12    ctx_top     placement                 64,195    -18.93    -59.48         -7.66       n/a        139,859, 85%             :doc:`r12-top-decision-port`
+   R13    ctx_top     placement                 65,938    +34.49    0              -7.66       n/a        139,840, 85%             :doc:`r13-top-evaluator`
+   R14    ctx_top     placement                 65,433    -10.61    -16.06         -7.66       0.0989     139,965, 85%             :doc:`r14-top-lane-views`
    ====== =========== ========================= ========= ========= ============== =========== ========== ======================== ===================================
 
 The top's cell counts are its own cells, without the five blocks.
@@ -34,7 +39,7 @@ Its area and use include the blocks, which take 77 points of its use.
    =========== ========= =========== =========
    ctx_lane    52,787    58,000      -9%
    ctx_store   41,326    35,000      +18%
-   ctx_top     64,614    22,000      +194%
+   ctx_top     65,433    22,000      +197%
    =========== ========= =========== =========
 
 Pictures of the placed levels, with the placement density over the blocks and macros: ``ctx_lane.png``, ``ctx_store.png`` and ``ctx_top.png``.
