@@ -1,13 +1,13 @@
-# a port that meets a logic gate directly gets a buffer of its own; registers and inverters may sit at a port, and the
-# clock and the constant test ports are left out
+# a port whose net holds no buffer, inverter or register, only logic gates, gets a buffer of its own; the clock and the
+# constant test ports are left out
 proc buffer_bare_ports {skip} {
   set index 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getName] in $skip || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set bare 0
+    set bare 1
     foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV|HB|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+      if {[regexp {^(BUF|INV|HB|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set bare 0 }
     }
     if {!$bare} continue
     incr index
