@@ -202,15 +202,21 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level))))
 
-# partition views for the top from the routed database, one corner a session
+# the lane routes in about four minutes at 8 threads, so CI takes it through detailed routing
+CI_TARGETS += route-ctx_lane
+
+# partition views for the top, one corner a session, from the routed database once the level routes
+VIEW_STAGE_ctx_lane := 5_route
+VIEW_STAGE_ctx_store := 2_placed
+
 define view_rules
 .PHONY: views-$(1)
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/5_route.odb
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb
 	$$(call snapshot,$(1))
 	mkdir -p $(BUILD)/$(1)/views
-	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=SS $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ss.log))
-	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=FF $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ff.log))
-	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) CORNER=TT $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_tt.log))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) VIEW_STAGE=$(VIEW_STAGE_$(1)) CORNER=SS $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ss.log))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) VIEW_STAGE=$(VIEW_STAGE_$(1)) CORNER=FF $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ff.log))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) VIEW_STAGE=$(VIEW_STAGE_$(1)) CORNER=TT $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_tt.log))
 
 views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
 endef

@@ -1,13 +1,19 @@
 source flow/setup.tcl
-read_db $out/5_route.odb
+set stage $::env(VIEW_STAGE)
+read_db $out/$stage.odb
 
 # no driving cell in the views, so the top reads the block's own arcs
 set ::abstract_view 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-# the routed stage's extraction, which the timer takes only from SPEF
-read_spef $out/5_route.spef
+if {$stage eq "2_placed"} {
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # the routed stage's extraction, which the timer takes only from SPEF
+  read_spef $out/$stage.spef
+}
 
 set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name $out/views/$name.lib
