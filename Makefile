@@ -141,7 +141,7 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
 
 # the macros' clock lead at SS as the tree builder takes it, derived in the floorplan document
-MACRO_LEAD_ctx_lane := 200
+MACRO_LEAD_ctx_lane := 140
 MACRO_LEAD_ctx_store := 140
 
 stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \

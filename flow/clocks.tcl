@@ -116,8 +116,8 @@ proc report_tree {file} {
   }
 }
 
-# a macro whose clock comes less than floor ps ahead of its registers at FF stops the stage
-proc report_macro_leads {floor file} {
+# a macro whose clock comes less than floor ps ahead of its registers at FF is listed, and stops the stage if stop is set
+proc report_macro_leads {floor file {stop 1}} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend names [$inst getName] }
@@ -129,5 +129,8 @@ proc report_macro_leads {floor file} {
     append_line $file [format "%-40s %12.1f %12.1f %8.1f" $name $launch $capture $lead]
     if {$lead < $floor} { lappend short $name }
   }
-  if {[llength $short]} { error "macro clocks under $floor ps ahead at FF: $short" }
+  if {[llength $short]} {
+    append_line $file "under $floor ps ahead at FF: $short"
+    if {$stop} { error "macro clocks under $floor ps ahead at FF: $short" }
+  }
 }
