@@ -156,6 +156,41 @@ The registers at the top's ports hang on early taps with latency caps of about 2
 Macro clock pins are placed on the tree at least 30 ahead of the registers that drive them, since every macro input needs 55 of hold after derate.
 ``pclk`` serves only the APB registers and synchronizers in the west column.
 
+Partition clock trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's tree is built from its clock pin after placement, with wires estimated by the extraction rules, and its buffers are held fixed through every later repair.
+The macros get their lead from the tree builder: their clock pins carry a latency of -140 at SS while the tree is built, and the builder turns it into skew, mostly by making the register tree later.
+The lead is judged at FF against the earliest register that reaches each macro through at most four gates, as the macro's late arrival against that register's early one.
+The clock tree stage stops when a macro leads by less than 30, and the routed stage lists those under 30.
+
+.. table:: macro lead at FF on the store's placement against the latency given at SS
+
+   ============ =============
+   latency      lead at FF
+   ============ =============
+   -80          -10 to 6
+   -110         24 to 32
+   -140         36 to 51
+   -160         51 to 62
+   ============ =============
+
+A branch of its own from the clock pin reached the lane's register files 32 ahead, but came 59 late at the store's west groups, which lie 400 from the pin, so both partitions take the builder's lead.
+The lead is about three times as large at SS as at FF, and costs setup into the macros there.
+
+.. table:: partition clock trees as built (mean insertion, skew between the earliest early and the latest late arrival)
+
+   =========== ============= ============ ========= ============ ========= ============
+   level       stage         insertion SS skew SS   insertion FF skew FF   macro lead
+   =========== ============= ============ ========= ============ ========= ============
+   ctx_lane    routed        297.8        76.1      194.4        50.6      11.0 to 56.9
+   ctx_store   clock tree    405.0        72.0      272.2        59.4      36.1 to 50.9
+   =========== ============= ============ ========= ============ ========= ============
+
+The midpoints of the routed lane's register arrivals spread by 33.2 at SS and 23.4 at FF.
+Routing made the clock nets of slots 0 and 3 up to 41 later than estimated, so four of the lane's register files lead by less than 30 there, with hold met.
+The two insertion delays differ by 107 at SS, inside the 163.3 that the port budgets leave for the latency difference between blocks and the top's trunk.
+
 Scan
 ----
 

@@ -1,0 +1,78 @@
+R10 lane routed
+===============
+
+The lane was taken from its placement through the clock tree, global route, detailed route and the GDS merge with ``make final-ctx_lane``, and its views were written from the routed database.
+Timing after routing is read from the stage's own extraction, read back as SPEF for SS and FF, which is also what the views use.
+
+.. table:: lane by stage (setup at SS, hold at FF, after the stage's repair)
+
+   ============== ========= ========= ========== ============== ============ ====================
+   stage          WNS (ps)  TNS (ps)  hold (ps)  overflow       violations   area (um2), use
+   ============== ========= ========= ========== ============== ============ ====================
+   placement      +35.88    0         -8.09      0.0986 (gpl)   n/a          9,714, 55.5%
+   clock tree     +14.61    0         +6.59      n/a            n/a          9,907, 57%
+   global route   +0.26     0         +14.99     0              n/a          10,032, 57%
+   detailed route +5.40     0         +12.37     0              0            10,035, 57%
+   ============== ========= ========= ========== ============== ============ ====================
+
+Global route ends with 43 gcell edges over the adjusted capacity of 0.25, each with free tracks left, so nothing overflows.
+The detailed router closed in one run, and the repair round on extracted wires (32 hold buffers) routed again without violations.
+The GDS holds 227 cells under ``ctx_lane``, every standard cell as an instance of the kit's layout, and the register files as empty cells that sign-off takes as black boxes.
+
+Cause and fix of the deciding runs
+----------------------------------
+
+The first routed reports read +16 ps to +21 ps of setup and a clock 60 ps faster than at global route.
+The layout tool's extraction reaches the timer only through SPEF, so those reports had timed the routed lane without any wire.
+The routing stage now writes the extraction as ``5_route.spef``, reads it back for each corner and times and repairs from it, and the views read the same file.
+
+The first sign-off run on the routed lane passed slack (setup +11.19 ps, hold +12.87 ps), clocks, routing, placement, macros and grid, and failed electrical::
+
+   fail slew/func/SS: 34 pins over; worst g_slot[2].u_slot.u_bin.item_info[257]$_DFFE_PP_/SE 0.478 ns (at most 0.32)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: restore_valid, save_grant, scan_out[0]
+
+The scan enable is held at 0 by the constraints, which keeps its net from repair.
+The clock tree stage now lifts that case analysis for one round of repair before the constraints are read again, and gives a buffer to every port whose net holds only logic gates (the three above).
+
+.. table:: lane sign-off before and after the fixes
+
+   ============== ==================== ====================
+   check          first routed run     after the fixes
+   ============== ==================== ====================
+   slack          pass                 see the sign-off table
+   electrical     fail (34 + 3 pins,   see the sign-off table
+                  3 bare ports)
+   clocks         pass                 see the sign-off table
+   routing        pass                 see the sign-off table
+   placement      pass                 see the sign-off table
+   macros         pass                 see the sign-off table
+   grid           pass                 see the sign-off table
+   ============== ==================== ====================
+
+Stage times
+-----------
+
+.. table:: lane stage times at 8 threads
+
+   ============== =========
+   stage          wall (s)
+   ============== =========
+   synthesis      9
+   floorplan      2
+   placement      13
+   clock tree     36
+   global route   13
+   detailed route 122
+   GDS merge      31
+   views (3)      9
+   ============== =========
+
+The lane takes about 3.5 minutes from its netlist to detailed routing, so CI runs ``route-ctx_lane``.
+The GDS merge and views add 40 s, and sign-off with the layout checks took 444 s.
+
+Left open
+---------
+
+Two register files in slot 0 and two in slot 3 lead their registers by 11 ps to 28 ps at FF after routing, against 47 ps to 53 ps at the clock tree stage (R09).
+Hold into them is met at every corner.
+The layout tool's detailed router, not KLayout's deck, is the only DRC that has run on the lane, and LVS has not run.
