@@ -176,7 +176,7 @@ The clock tree stage stops when a macro leads by less than 30, and the routed st
    ============ =============
 
 A branch of its own from the clock pin reached the lane's register files 32 ahead, but came 59 late at the store's west groups, which lie 400 from the pin, so both partitions take the builder's lead.
-The lead is about three times as large at SS as at FF, and costs setup into the macros there.
+At SS the lead is about 40 larger than at FF, and costs setup into the macros there.
 
 .. table:: partition clock trees as built (mean insertion, skew between the earliest early and the latest late arrival)
 

@@ -39,7 +39,7 @@ The third try has the tree builder make the register tree later instead, so ever
    ============ ============= =================== ===================
 
 -140 ps is kept for both partitions.
-The lead is about three times as large at SS as at FF, and that share of it costs setup into the macros, which repair recovers at the clock tree stage (the lane went from -44.5 ps to +14.6 ps at SS).
+At SS the lead is about 40 ps larger than at FF (53 ps to 100 ps on the routed lane), and it costs setup into the macros, which repair recovers at the clock tree stage (the lane went from -44.5 ps to +14.6 ps at SS).
 
 Two other findings of these runs are kept in the flow:
 
