@@ -66,8 +66,8 @@ proc macro_lead {inst} {
   set launch [earliest_register $inst]
   set capture -1e9
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      if {[$iterm getNet] ne "NULL"} { set capture [expr {max($capture, [clock_arrival [iterm_pin $iterm] ff late])}] }
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      set capture [expr {max($capture, [clock_arrival [iterm_pin $iterm] ff late])}]
     }
   }
   list $launch $capture [expr {$launch - $capture}]

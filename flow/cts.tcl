@@ -41,13 +41,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $out/3_cts.odb
-write_def $out/3_cts.def
-
+# the stage writes no database while a macro leads by less than 30 ps
 set report $out/reports/cts.rpt
 file delete $report
 report_tree $report
 report_macro_leads 30 $report
+
+write_db $out/3_cts.odb
+write_def $out/3_cts.def
+
 foreach corner {ss ff} {
   append_line $report "$corner setup"
   report_check_types -scenes $corner -max_delay >> $report
