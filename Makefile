@@ -140,7 +140,8 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # the register files and memories ship no layout, so they stay empty cells and sign-off takes them as black boxes
 GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
 
-# the macros' clock lead at SS as the tree builder takes it, derived in the floorplan document
+# negative clock latency at SS on the macros' clock pins, which the tree builder turns into their lead; derived in the
+# floorplan document
 MACRO_LEAD_ctx_lane := 140
 MACRO_LEAD_ctx_store := 140
 
@@ -202,7 +203,7 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level))))
 
-# the lane routes in about four minutes at 8 threads, so CI takes it through detailed routing
+# the lane takes about three and a half minutes from its netlist to detailed routing at 8 threads, so CI routes it
 CI_TARGETS += route-ctx_lane
 
 # partition views for the top, one corner a session, from the routed database once the level routes
