@@ -33,6 +33,11 @@ write_spef $out/5_1_route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/5_1_route.spef
 }
+# the scan enable tree meets its slew limit on estimates and misses it on extracted wires, so it is repaired here too
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_timing -setup -hold -hold_margin 3 -skip_last_gasp
 detailed_placement
 filler_placement $fill
