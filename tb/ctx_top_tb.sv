@@ -534,6 +534,7 @@ module ctx_top_tb;
         apb_write(ADDR_INIT_DATA, 32'h1234_5678);
         expect_register(ADDR_INIT_INDEX, 32'h0000_0000);
         expect_register(ADDR_INIT_DATA, 32'd0);
+        expect_register(ADDR_INIT_INDEX, 32'h0000_0000);
 
         // read-only registers ignore writes
         apb_write(ADDR_CTU_CYCLES, 32'hFFFF_FFFF);
@@ -570,6 +571,7 @@ module ctx_top_tb;
         apb_write(ADDR_CTRL, 32'h0000_0003, 1'b1);
         expect_register(ADDR_CTRL, 32'h0000_0001);
         apb_read(ADDR_INIT_INDEX, previous);
+        expect_register(ADDR_INIT_DATA, 32'd0);
         apb_write(ADDR_INIT_DATA, 32'hDEAD_BEEF, 1'b1);
         expect_register(ADDR_INIT_INDEX, previous);
         apb_write(ADDR_CTRL, 32'h0000_0001);
