@@ -37,6 +37,9 @@ That is a floorplan decision, outside the routing stages.
 The ways open are a taller store with a wider band between the pairs, groups whose pairs stand side by side rather than stacked, so that the macros leave horizontal channels, or fewer wires between the groups from the RTL.
 The store keeps its placed views and its placed DEF in the sign-off configuration until it routes.
 
+Sign-off with ``--only slack,electrical,clocks,routing,placement,macros,grid`` on the store's configuration, which still names the placed DEF, passes placement, grid and macros, and fails routing (50,524 of 50,525 signal nets open, no routed net).
+Slack, clocks and electrical stop at extraction, which finds no routed net, so the store has no sign-off timing yet.
+
 .. table:: store stage times at 8 threads
 
    =============== =========

@@ -22,7 +22,7 @@ From R09 on the clocks are propagated, hold is read at the fast corner (FF) afte
    R08 all       early sign-off          n/a     n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r08-early-signoff`
    R09 ctx_lane  clock tree              56,922  +14.61    0             +6.59     n/a      n/a        9,907, 57%               :doc:`r09-macro-clock-lead`
    R09 ctx_store clock tree              49,412  +8.05     0             +6.34     n/a      n/a        33,079, 59%              :doc:`r09-macro-clock-lead`
-   R10 ctx_lane  detailed route, GDS     58,483  +5.40     0             +12.37    0        0          10,035, 57%              :doc:`r10-lane-routed`
+   R10 ctx_lane  detailed route, GDS     58,471  +5.14     0             +12.37    0        0          10,034, 57%              :doc:`r10-lane-routed`
    R11 ctx_store global route (stopped)  n/a     n/a       n/a           n/a       110,729  n/a        n/a                      :doc:`r11-store-global-route`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
