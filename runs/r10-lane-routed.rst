@@ -59,6 +59,14 @@ The last run ends ``SIGNOFF PARTIAL`` with all seven checks passed, in 403 s.
 Its figures: setup +9.00 ps at SS (TT +99.7 ps, FF +145.1 ps), hold +12.17 ps at FF (SS +16.5 ps), mean clock arrival 297.8 ps at SS, 231.5 ps at TT and 195.5 ps at FF, clock skew 31.5 ps, clock slew 26 ps at TT, port skew 22.1 ps, 375,361 um of signal wire with 605,967 vias, 58,463 placed cells and 57.3% use.
 The layout's own report read +5.14 ps and +12.37 ps, within 4 ps of sign-off.
 
+The GDS merge clears every cell that the DEF reader drew from LEF before it reads the kit's layouts, and stops when a cell is still empty and is not one of the macros allowed as black boxes.
+Run on the routed lane with the SLVT layouts left out, it failed as it must, and wrote no GDS::
+
+   black box: fakeregfile_128x64
+   cells without a layout: AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL ... XOR2x2_ASAP7_75t_SL
+
+Its exit code was 1.
+
 Stage times
 -----------
 
