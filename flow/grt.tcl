@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 set_dont_touch [get_cells clkbuf_*]
 global_route -start_incremental
 repair_design
-# extraction after routing takes about 13 ps of hold from the global routes' estimate
+# 15 ps of hold in hand for the routed wires, so that the repair round after routing adds few buffers
 repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
 detailed_placement
 check_placement -verbose
