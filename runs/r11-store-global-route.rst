@@ -24,7 +24,10 @@ A global route that accepts congestion gives the whole picture: the overflow lie
    ============================== ============ ============ ============ ============ ==============
    as placed                      40,193       12,863       42,888       14,785       28.6%
    soft blockages over the strips 46,026       9,763        46,270       9,499        25.1%
+   as placed, M2 to M6 (trial)    108          265          86           286          1.9%
    ============================== ============ ============ ============ ============ ==============
+
+The trial on M2 to M6 adds 2,359 of overflow on M6 itself, 3,104 in all, with the worst spot left under the link pins of group 2 (121% of capacity).
 
 Soft placement blockages over the eight strips (hard ones stop legalization, since the taps stand there) moved the worst spot from the strip of group 2 to the gap between groups 1 and 2, where 2,837 nets must cross 1,707 tracks.
 Placed setup went from +46.9 ps to +51.7 ps, but the total overflow stayed at about 111,000, so the change was not kept.
@@ -33,7 +36,8 @@ What is needed
 --------------
 
 The store cannot route on M2 to M5 with its groups as they stand: about twice the horizontal tracks are needed where the groups' macros block M2 and M4.
-That is a floorplan decision, outside the routing stages.
+One horizontal layer over the macros nearly closes it, as the M6 trial shows, but the top's M6 straps run over the whole die.
+Either is a floorplan decision, outside the routing stages.
 The ways open are a taller store with a wider band between the pairs, groups whose pairs stand side by side rather than stacked, so that the macros leave horizontal channels, or fewer wires between the groups from the RTL.
 The store keeps its placed views and its placed DEF in the sign-off configuration until it routes.
 
