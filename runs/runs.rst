@@ -3,32 +3,38 @@ Run records
 
 Each run that decided something about the flow or the floorplan is listed here, with its own record beside it.
 Timing is read against a period of 841.7 ps, setup at the slow corner (SS, 0.63 V, 100 C).
-Up to R08 the clocks are ideal with placement parasitics, hold is the worst hold slack at SS before any hold repair, and overflow is the global placer's final overflow.
-From R09 on the clocks are propagated, hold is read at the fast corner (FF) after the stage's repair, overflow is the global router's, and violations are the detailed router's.
+Placement runs are read with ideal clocks and placement parasitics, hold is the worst hold slack at SS before any hold repair, and overflow is the global placer's final overflow.
+Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold at the fast corner (FF) after the stage's repair, overflow is the global router's, and violations are the detailed router's.
 
 .. table:: runs
 
-   === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
-   run level     stage reached           cells   WNS (ps)  TNS (ps)      hold (ps) overflow violations area (um2), use          record
-   === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
-   R01 ctx_lane  synthesis, SLOTS 3 to 5 53,272  -16 (est) n/a           n/a       n/a      n/a        9,064 (cells and macros) :doc:`r01-lane-slots`
-   R02 ctx_lane  placement               52,787  +35.88    0             -8.09     0.0986   n/a        9,714, 55.5%             :doc:`r02-partitions-placed`
-   R02 ctx_store placement               41,326  +46.86    0             -8.24     0.0993   n/a        32,724, 58.1%            :doc:`r02-partitions-placed`
-   R03 ctx_lane  layout check, bad input 53,272  n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r03-check-bad-input`
-   R04 ctx_top   placement               42,416  -368.28   -434,570.78   +13.78    n/a      n/a        136,361, 83%             :doc:`r04-top-first`
-   R05 ctx_top   floorplan (regions)     73,299  -248.78   -411,922.13   n/a       n/a      n/a        n/a                      :doc:`r05-top-regions`
-   R06 ctx_top   placement               74,312  -446.20   -1,235,248.49 -7.66     0.0993   n/a        141,864, 86%             :doc:`r06-top-pixel-stages`
-   R07 ctx_top   placement               64,614  -64.25    -3,779.53     -7.66     0.0991   n/a        139,795, 84.8%           :doc:`r07-top-density`
-   R08 all       early sign-off          n/a     n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r08-early-signoff`
-   R09 ctx_lane  clock tree              56,922  +14.61    0             +6.59     n/a      n/a        9,907, 57%               :doc:`r09-macro-clock-lead`
-   R09 ctx_store clock tree              49,412  +8.05     0             +6.34     n/a      n/a        33,079, 59%              :doc:`r09-macro-clock-lead`
-   R10 ctx_lane  detailed route, GDS     58,471  +5.14     0             +12.37    0        0          10,034, 57%              :doc:`r10-lane-routed`
-   R11 ctx_store global route (stopped)  n/a     n/a       n/a           n/a       110,729  n/a        n/a                      :doc:`r11-store-global-route`
-   === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
+   === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
+   run level     stage reached           cells  WNS (ps)  TNS (ps)      hold (ps) overflow violations area (um2), use          record
+   === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
+   R01 ctx_lane  synthesis, SLOTS 3 to 5 53,272 -16 (est) n/a           n/a       n/a      n/a        9,064 (cells and macros) :doc:`r01-lane-slots`
+   R02 ctx_lane  placement               52,787 +35.88    0             -8.09     0.0986   n/a        9,714, 55.5%             :doc:`r02-partitions-placed`
+   R02 ctx_store placement               41,326 +46.86    0             -8.24     0.0993   n/a        32,724, 58.1%            :doc:`r02-partitions-placed`
+   R03 ctx_lane  layout check, bad input 53,272 n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r03-check-bad-input`
+   R04 ctx_top   placement               42,416 -368.28   -434,570.78   +13.78    n/a      n/a        136,361, 83%             :doc:`r04-top-first`
+   R05 ctx_top   floorplan (regions)     73,299 -248.78   -411,922.13   n/a       n/a      n/a        n/a                      :doc:`r05-top-regions`
+   R06 ctx_top   placement               74,312 -446.20   -1,235,248.49 -7.66     0.0993   n/a        141,864, 86%             :doc:`r06-top-pixel-stages`
+   R07 ctx_top   placement               64,614 -64.25    -3,779.53     -7.66     0.0991   n/a        139,795, 84.8%           :doc:`r07-top-density`
+   R08 all       early sign-off          n/a    n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r08-early-signoff`
+   R09 all       equivalence, bad input  n/a    n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r09-equivalence`
+   R10 ctx_top   placement               67,445 -107.70   -19,292.03    -7.66     n/a      n/a        140,045, 85%             :doc:`r10-top-multiplier`
+   R11 ctx_top   placement               64,028 -64.12    -3,401.10     -7.66     n/a      n/a        139,772, 85%             :doc:`r10-top-multiplier`
+   R12 ctx_top   placement               64,195 -18.93    -59.48        -7.66     n/a      n/a        139,859, 85%             :doc:`r12-top-decision-port`
+   R13 ctx_top   placement               65,938 +34.49    0             -7.66     n/a      n/a        139,840, 85%             :doc:`r13-top-evaluator`
+   R14 ctx_top   placement               65,433 -10.61    -16.06        -7.66     0.0989   n/a        139,965, 85%             :doc:`r14-top-lane-views`
+   R15 ctx_lane  clock tree              56,922 +14.61    0             +6.59     n/a      n/a        9,907, 57%               :doc:`r15-macro-clock-lead`
+   R15 ctx_store clock tree              49,412 +8.05     0             +6.34     n/a      n/a        33,079, 59%              :doc:`r15-macro-clock-lead`
+   R16 ctx_lane  detailed route, GDS     58,471 +5.14     0             +12.37    0        0          10,034, 57%              :doc:`r16-lane-routed`
+   R17 ctx_store global route (stopped)  n/a    n/a       n/a           n/a       110,729  n/a        n/a                      :doc:`r17-store-global-route`
+   === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
 Its area and use include the blocks, which take 77 points of its use.
-From R09 on the counts are taken from the stage's DEF without fill, decap and tap cells, which gives 55,063 for the placed lane of R02.
+From R15 on the counts are taken from the stage's DEF without fill, decap and tap cells, which gives 55,063 for the placed lane of R02.
 
 .. table:: cell counts against the plan
 
@@ -42,4 +48,4 @@ From R09 on the counts are taken from the stage's DEF without fill, decap and ta
 
 Pictures of the placed levels, with the placement density over the blocks and macros: ``ctx_lane.png``, ``ctx_store.png`` and ``ctx_top.png``.
 The routed lane, with its signal wires: ``ctx_lane_routed.png``.
-The store has no routed picture, since it stops at global route (R11).
+The store has no routed picture, since it stops at global route (R17).

@@ -1,4 +1,4 @@
-R09 partition clock trees and the macros' lead
+R15 partition clock trees and the macros' lead
 ==============================================
 
 Every macro input needs 55 ps of hold after derate, so each macro's clock pins must come at least 30 ps at FF ahead of the registers that feed it.

@@ -1,4 +1,4 @@
-R10 lane routed
+R16 lane routed
 ===============
 
 The lane was taken from its placement through the clock tree, global route, detailed route and the GDS merge with ``make final-ctx_lane``, and its views were written from the routed database.
@@ -91,6 +91,6 @@ The GDS merge and views add 44 s, and sign-off with the layout checks took about
 Left open
 ---------
 
-Two register files in slot 0 and two in slot 3 lead their registers by 11 ps to 28 ps at FF after routing, against 47 ps to 53 ps at the clock tree stage (R09).
+Two register files in slot 0 and two in slot 3 lead their registers by 11 ps to 28 ps at FF after routing, against 47 ps to 53 ps at the clock tree stage (R15).
 Hold into them is met at every corner.
 The layout tool's detailed router, not KLayout's deck, is the only DRC that has run on the lane, and LVS has not run.

@@ -1,4 +1,4 @@
-R11 store global route
+R17 store global route
 ======================
 
 The store was taken through the clock tree (setup +8.05 ps at SS, hold +6.34 ps at FF, macro lead 36.1 to 50.9 ps at FF) and then stopped at global route, which ends with congestion::
