@@ -3,7 +3,7 @@ R15 partition clock trees and the macros' lead
 
 Every macro input needs 55 ps of hold after derate, so each macro's clock pins must come at least 30 ps at FF ahead of the registers that feed it.
 The lead is judged against the earliest register that reaches the macro through at most four gates, with the macro's late arrival against that register's early one, and the clock tree stage stops below 30 ps.
-Four ways to reach the lead were tried on the placed partitions, all with repair at SS and FF in one session.
+Three ways to reach the lead were tried on the placed partitions, all with repair at SS and FF in one session.
 
 .. table:: macro lead at FF after the clock tree stage
 
