@@ -94,7 +94,7 @@ The flow has reached placement at every level, so the rows that depend on the cl
    * - The store's band of 26 um between its north and south macro pairs carries every horizontal wire across a group, since the macros block M2 to M4 and M5 runs vertically. The restore and save data of the four lanes, striped over the four groups, need about 1,000 such wires at each cut, and global routing on M2 to M5 overflows on 28% of the store.
      - serious
      - None yet. A trial global route with M6 added leaves 3,104 of overflow against 110,729, but the partitions are limited to M5. The store's floorplan, or the striping that sets its wire count, has to change.
-     - global route run of ``ctx_store`` (runs R11 and R17)
+     - global route run of ``ctx_store`` (run R17)
    * - The top's own logic is about 65,000 cells against an estimate of 22,000. The evaluator resolves candidates, splits and nodes as their results arrive, with pools of node, split and table contexts and a 32-place record buffer, because an evaluator that waits in queue order deadlocks on legal streams. The west column of about 25 um cannot hold it, and placement closes only at high density.
      - moderate
      - The top's columns were widened to 43.2 um (west) and 33.3 um (east), and the timing closes at placement (-10.6 ps). The pool sizes cover the cases but are not proven sufficient for every legal stream.
