@@ -169,9 +169,16 @@ module lane_intake #(
         end
     end
 
+    // fixed slices: the sign-off mutant flow misreads a variable part select here
     always @(posedge clk) begin
-        if (data_take)
-            beat_data[64 * data_count +: 64] <= head_word;
+        if (data_take) begin
+            case (data_count)
+                2'd0: beat_data[63:0] <= head_word;
+                2'd1: beat_data[127:64] <= head_word;
+                2'd2: beat_data[191:128] <= head_word;
+                default: beat_data[255:192] <= head_word;
+            endcase
+        end
     end
 
     // the beat of a missing slot is assembled and then dropped
