@@ -15,6 +15,7 @@ LEVELS = ("ctx_lane", "ctx_store", "ctx_top")
 UTILIZATION = {"ctx_lane": (62, 8), "ctx_store": (56, 8)}
 TOP_UTILIZATION_MAX = 90
 KEEP_OUT = (1.08, 0.54)
+CHANNEL_MAX = 12.0
 ORIENTATIONS = {"N", "FN", "S", "FS"}
 TOP_LAYER = {"ctx_lane": "M5", "ctx_store": "M5", "ctx_top": "M7"}
 CHAINS = {
@@ -220,6 +221,7 @@ def check_layout(level, def_path):
     check_layers(level, design)
     if level == "ctx_top":
         check_links(library, macros)
+        check_channels(library, macros)
 
 
 def box(library, master, location):
@@ -443,6 +445,25 @@ def check_links(library, macros):
         fail(f"ctx_top: {len(crooked)} link pins not above their store pins, such as {crooked[0]}")
     else:
         passed(f"ctx_top: {compared} link pins of {len(lanes)} lanes straight above the store's")
+
+
+def check_channels(library, macros):
+    # nearest block to the right and above each block
+    boxes = [box(library, master, location) for master, location in macros.values()]
+    gaps = []
+    for first in boxes:
+        right = [second[0] - first[2] for second in boxes
+                 if second[0] >= first[2] and min(first[3], second[3]) > max(first[1], second[1])]
+        above = [second[1] - first[3] for second in boxes
+                 if second[1] >= first[3] and min(first[2], second[2]) > max(first[0], second[0])]
+        gaps += [min(side) for side in (right, above) if side]
+    wide = [gap for gap in gaps if gap > CHANNEL_MAX + 1e-6]
+    if not gaps:
+        fail("ctx_top: no channel found between the blocks")
+    elif wide:
+        fail(f"ctx_top: channel of {max(wide):.3f} um between blocks, above {CHANNEL_MAX} um")
+    else:
+        passed(f"ctx_top: {len(gaps)} channels between blocks, the widest {max(gaps):.3f} um")
 
 
 def check_layers(level, design):
