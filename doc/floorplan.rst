@@ -3,7 +3,7 @@ Floorplan
 
 Vinnytsia-CTX is laid out in three levels in ASAP7: four copies of the hardened lane ``ctx_lane``, one hardened store ``ctx_store``, and the top ``ctx_top``, which places them as blocks beside its own cells.
 The die is 574.992 by 289.98 um.
-The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane, so that every save and restore link crosses the 12 um channel between them straight.
+The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane, so that every save and restore link crosses the 11.88 um channel between them straight.
 All sizes below are in um, times in ps and loads in fF.
 The block origins sit on multiples of 0.432 um in x, the common pitch of the placement sites (0.054) and of the M5 tracks (0.048), and on rows (0.27) in y, so that the blocks' pins and rows line up with the top's.
 
@@ -15,10 +15,10 @@ Top
    =========== ============= ====================== ====================
    instance    block         origin (x, y)          size
    =========== ============= ====================== ====================
-   ``u_lane0`` ``ctx_lane``  43.2, 137.43           120.096 x 146.88
-   ``u_lane1`` ``ctx_lane``  169.344, 137.43        120.096 x 146.88
-   ``u_lane2`` ``ctx_lane``  295.488, 137.43        120.096 x 146.88
-   ``u_lane3`` ``ctx_lane``  421.632, 137.43        120.096 x 146.88
+   ``u_lane0`` ``ctx_lane``  43.2, 137.16           120.096 x 146.88
+   ``u_lane1`` ``ctx_lane``  169.344, 137.16        120.096 x 146.88
+   ``u_lane2`` ``ctx_lane``  295.488, 137.16        120.096 x 146.88
+   ``u_lane3`` ``ctx_lane``  421.632, 137.16        120.096 x 146.88
    ``u_store`` ``ctx_store`` 57.456, 4.32           470.016 x 120.96
    =========== ============= ====================== ====================
 
@@ -35,7 +35,7 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    ============== ========================================== ===================================================
    west column    x below 43.2 (57.456 beside the store)     sequencer, APB registers, reset synchronizers,
                                                              candidate input, first pixel stage
-   channel        y from 125.28 to 137.43                    dispatch and result registers of each lane,
+   channel        y from 125.28 to 137.16                    dispatch and result registers of each lane,
                                                              ``cfg_`` and ``init_`` registers, repeaters
    east column    x above 541.728                            decision output, second pixel stage
    ============== ========================================== ===================================================
@@ -86,8 +86,8 @@ Derivation of the main sizes
    group width           80.756      2 x 33.25 + 14.256
    store width           470.016     3 x 126.144 (lane pitch) + 80.756, plus about 5.4 at each end for the end groups' logic
    store height          120.96      2 x 46.8 + 26.1 (band) + 0.18 to the row grid + 1.08 (pin rows)
-   channel               12.15       45 rows: one row of registers a lane, repeaters and spare cells
-   die height            289.98      4.32 + 120.96 (store) + 12.15 + 146.88 (lanes) + 5.67
+   channel               11.88       44 rows: one row of registers a lane, repeaters and spare cells
+   die height            289.98      4.32 + 120.96 (store) + 11.88 + 146.88 (lanes) + 5.94
    die width             574.992     43.2 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
    ===================== =========== ================================================================================
 
@@ -115,7 +115,7 @@ Pins
                                   clock, reset, ``cfg_hevc``, scan control and chain 1 at 92 to 117
    ctx_store   north   M5         each lane's links under that lane, ``init_`` and chain 0 at 2 to 19,
                                   clock, reset, scan control and chain 1 at 452 to 468
-   ctx_top     west    M6         ``pass_in``, bit i at y = 140.43 + 0.256 i
+   ctx_top     west    M6         ``pass_in``, bit i at y = 140.16 + 0.256 i
    ctx_top     west    M4         ``cand_``, y from 10 to 120
    ctx_top     east    M6         ``pass_out``, at the same heights as ``pass_in``
    ctx_top     east    M4         ``dec_``, y from 10 to 120
@@ -247,7 +247,7 @@ A port path across the channel therefore has two halves inside blocks, the chann
    uncertainty                               25
    inside the driving block                  311.7
    inside the capturing block                311.7
-   channel wire (12.15 on M5, one buffer)    30
+   channel wire (11.88 on M5, one buffer)    30
    latency difference between blocks         163.3
    ========================================= ========
 

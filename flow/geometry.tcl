@@ -8,7 +8,7 @@ set store_height 120.96
 set top_width 574.992
 set top_height 289.98
 set store_origin {57.456 4.32}
-set lane_origin_y 137.43
+set lane_origin_y 137.16
 set lane_origin_x0 43.2
 
 proc lane_origin {lane} {
