@@ -49,13 +49,14 @@ module seq_mul (
         dist1 <= in_dist;
     end
 
-    // stage 2: fifteen 8 x 8 partial products
-    reg [15:0] part2 [0:14];
+    // stage 2: thirty 8 x 4 partial products
+    // 8 x 8 products missed the clock at placement on their carry chains
+    reg [11:0] part2 [0:29];
     reg [39:0] dist2;
 
     always @(posedge clk) begin
-        for (i = 0; i < 15; i = i + 1) begin
-            part2[i] <= {8'd0, lambda1[8 * (i % 3) +: 8]} * {8'd0, rate1[8 * (i / 3) +: 8]};
+        for (i = 0; i < 30; i = i + 1) begin
+            part2[i] <= {4'd0, lambda1[8 * (i % 3) +: 8]} * {8'd0, rate1[4 * (i / 3) +: 4]};
         end
         dist2 <= dist1;
     end
@@ -64,16 +65,16 @@ module seq_mul (
     // the distance enters above the 23 dropped bits, since d + ((lambda r) >> 23) equals
     // (lambda r + (d << 23)) >> 23, and that sum stays below 2^65
     // rows are taken three at a time from the front and their results added at the back
-    reg [64:0] row [0:43];
+    reg [64:0] row [0:88];
 
     always @(*) begin
-        for (i = 0; i < 15; i = i + 1) begin
-            row[i] = {49'd0, part2[i]} << (8 * (i % 3) + 8 * (i / 3));
+        for (i = 0; i < 30; i = i + 1) begin
+            row[i] = {53'd0, part2[i]} << (8 * (i % 3) + 4 * (i / 3));
         end
-        row[15] = {2'b00, dist2, 23'd0};
-        for (i = 0; i < 14; i = i + 1) begin
-            row[16 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
-            row[17 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
+        row[30] = {2'b00, dist2, 23'd0};
+        for (i = 0; i < 29; i = i + 1) begin
+            row[31 + 2 * i] = row[3 * i] ^ row[3 * i + 1] ^ row[3 * i + 2];
+            row[32 + 2 * i] = ((row[3 * i] & row[3 * i + 1]) | (row[3 * i] & row[3 * i + 2])
                 | (row[3 * i + 1] & row[3 * i + 2])) << 1;
         end
     end
@@ -82,8 +83,8 @@ module seq_mul (
     reg [64:0] carry3;
 
     always @(posedge clk) begin
-        sum3 <= row[42];
-        carry3 <= row[43];
+        sum3 <= row[87];
+        carry3 <= row[88];
     end
 
     // final add in three chunks, each carry registered
