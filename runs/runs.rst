@@ -30,6 +30,7 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R15 ctx_store clock tree              49,412 +8.05     0             +6.34     n/a      n/a        33,079, 59%              :doc:`r15-macro-clock-lead`
    R16 ctx_lane  detailed route, GDS     58,471 +5.14     0             +12.37    0        0          10,034, 57%              :doc:`r16-lane-routed`
    R17 ctx_store global route (stopped)  n/a    n/a       n/a           n/a       110,729  n/a        n/a                      :doc:`r17-store-global-route`
+   R18 ctx_top   placement               64,808 -6.15     -7.45         -7.66     n/a      n/a        139,937, 85%             :doc:`r18-top-channel`
    === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
@@ -43,7 +44,7 @@ From R15 on the counts are taken from the stage's DEF without fill, decap and ta
    =========== ========= =========== =========
    ctx_lane    52,787    58,000      -9%
    ctx_store   41,326    35,000      +18%
-   ctx_top     65,433    22,000      +197%
+   ctx_top     64,808    22,000      +195%
    =========== ========= =========== =========
 
 Pictures of the placed levels, with the placement density over the blocks and macros: ``ctx_lane.png``, ``ctx_store.png`` and ``ctx_top.png``.
