@@ -22,6 +22,7 @@ Levels
 The lane and the store are hardened partitions.
 ``SLOTS`` is the lane's slot count, planned 4 and accepted from 2 to 5.
 It is fixed at the first synthesis, from the cell counts in the run records, and the bin rate, the macro count and the throughput figure follow it.
+The first synthesis gave 39,833 cells at 3 slots, 53,272 at 4 and 66,362 at 5, so ``SLOTS`` is 4: sixteen slots, eight register files a lane and one context-coded bin a cycle in each slot.
 
 .. table:: units
 
