@@ -75,8 +75,8 @@ In func, ``scan_en`` and ``test_mode`` must be 0, and every ``scan_out`` is then
 Hand-off views
 --------------
 
-``make`` builds from a clean checkout, today as far as placement: the gate netlist and SDC of each level, and LEF and Liberty (SS, TT and FF) of the two partitions from their placed databases.
-SPEF and GDS follow once the flow routes, which it does not yet.
+``make`` builds from a clean checkout the gate netlist and SDC of each level, and LEF and Liberty (SS, TT and FF) of the two partitions.
+The lane is routed, with its SPEF, GDS and views from the routed database; the store and the top stop at placement, since the store's global route overflows.
 The block is not signed off, and the README gives its status.
 
 Revisions
