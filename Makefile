@@ -4,6 +4,7 @@ PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 BUILD := build
 REV := HEAD
+export REV
 
 LEVELS := ctx_lane ctx_store ctx_top
 PARTITIONS := ctx_lane ctx_store
@@ -144,6 +145,7 @@ GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
 # floorplan document
 MACRO_LEAD_ctx_lane := 140
 MACRO_LEAD_ctx_store := 140
+MACRO_LEAD_ctx_top := 0
 
 stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
   MACRO_LEAD=$(MACRO_LEAD_$(1)) CTS_ARGS='$(CTS_ARGS)'
@@ -201,7 +203,7 @@ picture-routed-$(1): $(BUILD)/$(1)/$(1)_routed.png
 	convert $$< -colors 64 runs/$(1)_routed.png
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call stage_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 
 # the lane takes about three and a half minutes from its netlist to detailed routing at 8 threads, so CI routes it
 CI_TARGETS += route-ctx_lane

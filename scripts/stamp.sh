@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: stamp.sh STAMP INPUT...
 # Rewrites STAMP only when the inputs' content changes, so make rebuilds on content and never on dates.
-# Inputs in the repository count by their committed blobs, and one that is not committed stops the build.
+# Inputs in the repository count by their blobs at REV (HEAD by default), and one that is not committed stops the build.
 # Inputs under build/ count by their bytes. STAMP_TEXT adds settings that are not files.
 set -eu
 stamp=$1
@@ -15,7 +15,7 @@ for input in "$@"; do
       find "$input" -type f | LC_ALL=C sort | xargs sha256sum >> "$listing"
       ;;
     *)
-      blobs=$(git ls-tree -r HEAD -- "$input")
+      blobs=$(git ls-tree -r "${REV:-HEAD}" -- "$input")
       [ -n "$blobs" ] || { echo "stamp: $input is not committed" >&2; exit 1; }
       echo "$blobs" >> "$listing"
       ;;
