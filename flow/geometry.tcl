@@ -47,3 +47,22 @@ proc link_ports {lane form} {
 proc lane_center_in_store {lane} {
   expr {[lindex [lane_origin $lane] 0] + $::lane_width / 2 - [lindex $::store_origin 0]}
 }
+
+# the store's groups share its width evenly, on the 0.432 grid
+proc group_center_in_store {group} {
+  expr {0.432 * round($::store_width * ($group + 0.5) / 4 / 0.432)}
+}
+
+# group g's window: lane g's requests and tables, then the 32-bit slices of group g for lanes 0 to 3 from west to east
+proc group_ports {group} {
+  set names {}
+  foreach name [link_ports $group store] {
+    if {![string match *_data* $name]} { lappend names $name }
+  }
+  for {set lane 0} {$lane < 4} {incr lane} {
+    foreach bus {restore_data save_data} {
+      for {set i 0} {$i < 32} {incr i} { lappend names "$bus\[[expr {128 * $lane + 32 * $group + $i}]\]" }
+    }
+  }
+  return $names
+}

@@ -418,33 +418,32 @@ def check_chains(level, design, library):
 
 
 def check_links(library, macros):
-    # each lane's link pins must lie straight above the store's pins for that lane
+    # every store pin of a link lies over the quarter of the store that holds its group: data bit b of lane l belongs to
+    # group (b mod 128) / 32, and a lane's requests, tables, valids and grants to the group under that lane
     stores = [item for item in macros.values() if item[0] == "ctx_store"]
-    lanes = {name: item for name, item in macros.items() if item[0] == "ctx_lane"}
-    if len(stores) != 1 or not lanes:
-        fail("ctx_top: expected one store and the lanes as blocks")
+    lanes = [item for item in macros.values() if item[0] == "ctx_lane"]
+    if len(stores) != 1 or len(lanes) != 4:
+        fail("ctx_top: expected one store and four lanes as blocks")
         return
-    store_places = library["ctx_store"]["places"]
-    store_x = stores[0][1][0]
-    lane_places = library["ctx_lane"]["places"]
-    crooked = []
+    store_width = library["ctx_store"]["size"][0]
+    astray = []
     compared = 0
-    for name, (_, location) in lanes.items():
-        lane = int(re.search(r"(\d+)$", name).group(1))
-        for pin, (x, _) in lane_places.items():
-            bus = re.fullmatch(r"(restore|save)_(\w+?)(?:\[(\d+)\])?", pin)
-            if not bus:
-                continue
-            width = {"data": 128, "table": 4}.get(bus.group(2), 1)
-            bit = int(bus.group(3) or 0) + width * lane
-            partner = f"{bus.group(1)}_{bus.group(2)}[{bit}]"
-            compared += 1
-            if partner not in store_places or abs(x + location[0] - store_places[partner][0] - store_x) > 0.001:
-                crooked.append(f"{name}/{pin}")
-    if crooked:
-        fail(f"ctx_top: {len(crooked)} link pins not above their store pins, such as {crooked[0]}")
+    for pin, (x, _) in library["ctx_store"]["places"].items():
+        bus = re.fullmatch(r"(restore|save)_(\w+?)\[(\d+)\]", pin)
+        if not bus:
+            continue
+        bit = int(bus.group(3))
+        width = {"data": 128, "table": 4}.get(bus.group(2), 1)
+        group = (bit % 128) // 32 if width == 128 else bit // width
+        compared += 1
+        if not group * store_width / 4 <= x <= (group + 1) * store_width / 4:
+            astray.append(pin)
+    if compared != 4 * (2 * 128 + 2 * 4 + 5):
+        fail(f"ctx_top: {compared} store link pins found, expected {4 * (2 * 128 + 2 * 4 + 5)}")
+    elif astray:
+        fail(f"ctx_top: {len(astray)} store link pins outside their group's quarter, such as {astray[0]}")
     else:
-        passed(f"ctx_top: {compared} link pins of {len(lanes)} lanes straight above the store's")
+        passed(f"ctx_top: {compared} store link pins over their groups")
 
 
 def check_channels(library, macros):

@@ -4,18 +4,19 @@ initialize_floorplan -site $site \
   -core_area [list 0 0 $store_width [expr {$store_height - 1.08}]]
 source $platform/openRoad/make_tracks.tcl
 
-# one group of four macros under each lane: two mirrored pairs facing a vertical strip,
-# with the band between the pairs for the ports and link wires
+# one group of four macros under each lane: two mirrored pairs facing a vertical strip, with the band between the pairs
+# for the group's logic. The strip carries about 780 nets from its four macro pin edges to the band (the shared write
+# data, both read words, addresses and enables), so it is 30.24 wide, which leaves each track about half used.
 set ram_width 33.25
 set ram_height 46.8
-set strip 14.256
+set strip 30.24
 set north_y [expr {0.27 * floor(($store_height - 1.08 - $ram_height) / 0.27)}]
 foreach ram [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram7_64x256" *] { get_full_name $cell }]] {
   regexp {\[(\d+)\]} $ram -> group
   lappend group_rams($group) $ram
 }
 foreach group [lsort -integer [array names group_rams]] {
-  set center [lane_center_in_store $group]
+  set center [group_center_in_store $group]
   set west_x [expr {$center - $strip / 2 - $ram_width}]
   set east_x [expr {$center + $strip / 2}]
   lassign [lsort -dictionary $group_rams($group)] north_west north_east south_west south_east
@@ -25,12 +26,13 @@ foreach group [lsort -integer [array names group_rams]] {
   place_macro -macro_name $south_east -location [list $east_x 0] -orientation MX
 }
 
-# link pins of each lane sit straight under that lane's pins
+# each group's slices of the four links sit over that group, so that no link bit crosses another group inside the
+# store; the top spreads them over the store on M6
 foreach group [lsort -integer [array names group_rams]] {
-  set links [link_ports $group store]
+  set links [group_ports $group]
   set index 0
   foreach name $links {
-    set x [link_pin_x [lane_center_in_store $group] $index [llength $links]]
+    set x [link_pin_x [group_center_in_store $group] $index [llength $links]]
     place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} -location [list $x [expr {$store_height - 0.12}]]
     incr index
   }
