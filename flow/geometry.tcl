@@ -16,9 +16,8 @@ proc lane_origin {lane} {
 }
 
 # link pins of lane l lie at the same x in the lane and in the store, so each link crosses the channel straight
-set link_pin_step 0.192
-proc link_pin_x {lane_center index count} {
-  set x [expr {$lane_center + ($index - ($count - 1) / 2.0) * $::link_pin_step}]
+proc link_pin_x {lane_center index count {step 0.192}} {
+  set x [expr {$lane_center + ($index - ($count - 1) / 2.0) * $step}]
   expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}
 }
 

@@ -26,21 +26,35 @@ foreach group [lsort -integer [array names group_rams]] {
   place_macro -macro_name $south_east -location [list $east_x 0] -orientation MX
 }
 
+# the strips are kept for the macros' pin nets, so the group's logic is placed in the band and the gaps
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach group [lsort -integer [array names group_rams]] {
+  set center [group_center_in_store $group]
+  foreach {bottom top} [list 0 $ram_height $north_y [expr {$north_y + $ram_height}]] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round(($center - $strip / 2) * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round(($center + $strip / 2) * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 # each group's slices of the four links sit over that group, so that no link bit crosses another group inside the
-# store; the top spreads them over the store on M6
+# store; the top spreads them over the store on M6. At 0.336 apart they span the group and come down over the macros
+# on M5 instead of through the strip.
 foreach group [lsort -integer [array names group_rams]] {
   set links [group_ports $group]
   set index 0
   foreach name $links {
-    set x [link_pin_x [group_center_in_store $group] $index [llength $links]]
+    set x [link_pin_x [group_center_in_store $group] $index [llength $links] 0.336]
     place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} -location [list $x [expr {$store_height - 0.12}]]
     incr index
   }
 }
 
 # scan chain 0 runs through the west half and chain 1 through the east half
-set_io_pin_constraint -region top:2-19 -pin_names \
+set_io_pin_constraint -region top:1-13 -pin_names \
   [lmap port [get_ports {init_* scan_in[0] scan_out[0]}] { get_full_name $port }]
-set_io_pin_constraint -region top:452-468 -pin_names \
+set_io_pin_constraint -region top:458-469 -pin_names \
   [lmap port [get_ports {clk rst_n scan_en test_mode scan_in[1] scan_out[1]}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
