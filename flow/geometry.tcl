@@ -3,12 +3,12 @@ set lane_width 120.096
 set lane_height 146.88
 set lane_pitch 126.144
 set store_width 470.016
-set store_height 120.96
+set store_height 131.76
 
 set top_width 574.992
-set top_height 289.98
+set top_height 300.78
 set store_origin {57.456 4.32}
-set lane_origin_y 137.16
+set lane_origin_y 147.96
 set lane_origin_x0 43.2
 
 proc lane_origin {lane} {
