@@ -144,7 +144,7 @@ GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
 # negative clock latency at SS on the macros' clock pins, which the tree builder turns into their lead; derived in the
 # floorplan document
 MACRO_LEAD_ctx_lane := 140
-MACRO_LEAD_ctx_store := 140
+MACRO_LEAD_ctx_store := 180
 MACRO_LEAD_ctx_top := 0
 
 stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
@@ -210,7 +210,7 @@ CI_TARGETS += route-ctx_lane
 
 # partition views for the top, one corner a session, from the routed database once the level routes
 VIEW_STAGE_ctx_lane := 5_route
-VIEW_STAGE_ctx_store := 2_placed
+VIEW_STAGE_ctx_store := 5_route
 
 define view_rules
 .PHONY: views-$(1)

@@ -3,7 +3,8 @@ design = "designs/ctx_store.json"
 
 [files]
 synth = "build/ctx_store/synth/ctx_store.v"
-def = "build/ctx_store/2_placed.def"
+def = "build/ctx_store/5_route.def"
+gds = "build/ctx_store/6_final.gds"
 
 [[mode]]
 name = "func"
