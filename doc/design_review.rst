@@ -93,8 +93,8 @@ The flow has reached placement at every level, so the rows that depend on the cl
      - ``+test=workload`` (``FIGURE ctu_cycles`` 75,497)
    * - The store's band of 26 um between its north and south macro pairs carries every horizontal wire across a group, since the macros block M2 to M4 and M5 runs vertically. The restore and save data of the four lanes, striped over the four groups, need about 1,000 such wires at each cut, and global routing on M2 to M5 overflows on 28% of the store.
      - serious
-     - None yet. A trial global route with M6 added leaves 3,104 of overflow against 110,729, but the partitions are limited to M5. The store's floorplan, or the striping that sets its wire count, has to change.
-     - global route run of ``ctx_store`` (run R17)
+     - Each group's slices of the four links are now pins over that group, so no link bit crosses a group inside the store and the top spreads them over the store on M6, where the statement expects the links. The strips between each group's macros are 30.24 wide and kept free of logic, since about 780 macro pin nets leave each one, and the band grows to 36.9 (store 131.76 tall, die 300.78). Global route then leaves 6 of overflow, and the store routes with no violations.
+     - global route run of ``ctx_store`` (run R17), store routed (run R19)
    * - The top's own logic is about 65,000 cells against an estimate of 22,000. The evaluator resolves candidates, splits and nodes as their results arrive, with pools of node, split and table contexts and a 32-place record buffer, because an evaluator that waits in queue order deadlocks on legal streams. The west column of about 25 um cannot hold it, and placement closes only at high density.
      - moderate
      - The top's columns were widened to 43.2 um (west) and 33.3 um (east), and the timing closes at placement (-10.6 ps). The pool sizes cover the cases but are not proven sufficient for every legal stream.

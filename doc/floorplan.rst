@@ -2,8 +2,9 @@ Floorplan
 =========
 
 Vinnytsia-CTX is laid out in three levels in ASAP7: four copies of the hardened lane ``ctx_lane``, one hardened store ``ctx_store``, and the top ``ctx_top``, which places them as blocks beside its own cells.
-The die is 574.992 by 289.98 um.
-The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane, so that every save and restore link crosses the 11.88 um channel between them straight.
+The die is 574.992 by 300.78 um.
+The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane.
+Each store group has its own slices of the four lanes' save and restore links as pins over it, so the top carries each link bit from its lane across the 11.88 um channel to its group, spreading them over the store on M6.
 All sizes below are in um, times in ps and loads in fF.
 The block origins sit on multiples of 0.432 um in x, the common pitch of the placement sites (0.054) and of the M5 tracks (0.048), and on rows (0.27) in y, so that the blocks' pins and rows line up with the top's.
 
@@ -15,11 +16,11 @@ Top
    =========== ============= ====================== ====================
    instance    block         origin (x, y)          size
    =========== ============= ====================== ====================
-   ``u_lane0`` ``ctx_lane``  43.2, 137.16           120.096 x 146.88
-   ``u_lane1`` ``ctx_lane``  169.344, 137.16        120.096 x 146.88
-   ``u_lane2`` ``ctx_lane``  295.488, 137.16        120.096 x 146.88
-   ``u_lane3`` ``ctx_lane``  421.632, 137.16        120.096 x 146.88
-   ``u_store`` ``ctx_store`` 57.456, 4.32           470.016 x 120.96
+   ``u_lane0`` ``ctx_lane``  43.2, 147.96           120.096 x 146.88
+   ``u_lane1`` ``ctx_lane``  169.344, 147.96        120.096 x 146.88
+   ``u_lane2`` ``ctx_lane``  295.488, 147.96        120.096 x 146.88
+   ``u_lane3`` ``ctx_lane``  421.632, 147.96        120.096 x 146.88
+   ``u_store`` ``ctx_store`` 57.456, 4.32           470.016 x 131.76
    =========== ============= ====================== ====================
 
 Every block is placed in R0.
@@ -35,7 +36,7 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    ============== ========================================== ===================================================
    west column    x below 43.2 (57.456 beside the store)     sequencer, APB registers, reset synchronizers,
                                                              candidate input, first pixel stage
-   channel        y from 125.28 to 137.16                    dispatch and result registers of each lane,
+   channel        y from 136.08 to 147.96                    dispatch and result registers of each lane,
                                                              ``cfg_`` and ``init_`` registers, repeaters
    east column    x above 541.728                            decision output, second pixel stage
    ============== ========================================== ===================================================
@@ -59,10 +60,12 @@ The four rows along the south edge (1.08) carry no cells, so the pins there stay
 Store
 -----
 
-The store is 470.016 by 120.96 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
-Group z is centred under lane z, at x = 45.792 + 126.144 z in the store.
-Its north pair stands at y = 72.9 with the west macro in MY and the east one in R0, and its south pair at y = 0 with R180 on the west and MX on the east.
-All four pin edges face a vertical strip of 14.256 between the pairs, and the band of 26.1 between the north and south pairs carries the ports and the link wires.
+The store is 470.016 by 131.76 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
+The groups share the width evenly, so group z is centred at x = 58.752 + 117.504 z in the store (rounded to the 0.432 grid), within 13 of the centre of lane z.
+Its north pair stands at y = 83.7 with the west macro in MY and the east one in R0, and its south pair at y = 0 with R180 on the west and MX on the east.
+All four pin edges face a vertical strip of 30.24 between the pairs.
+The strip carries about 780 nets from the macros' pin edges to the band (the shared write word, the four read words, addresses and enables), and soft placement blockages keep the group's logic out of it.
+The band of 36.9 between the north and south pairs holds that logic, and the gaps of about 21 between the groups take what the band cannot.
 The four rows under the north edge carry no cells.
 
 Macro placement rules
@@ -83,11 +86,12 @@ Derivation of the main sizes
    slot column           30.024      2 x 8.36 (macros) + 13.304 (strip); 11.144 of the strip is placeable after keep-outs
    lane width            120.096     4 columns of 30.024, on the 0.432 grid
    lane height           146.88      544 rows: 1.08 of pin rows, 112.05 of logic below the macros, 33.6 + 0.15 of macros
-   group width           80.756      2 x 33.25 + 14.256
-   store width           470.016     3 x 126.144 (lane pitch) + 80.756, plus about 5.4 at each end for the end groups' logic
-   store height          120.96      2 x 46.8 + 26.1 (band) + 0.18 to the row grid + 1.08 (pin rows)
+   strip                 30.24       about 780 nets leave a strip at its band end, on about 48 vertical tracks a um (M3 and M5), half used
+   group width           96.74       2 x 33.25 + 30.24
+   store width           470.016     four groups and their gaps under the lane row, left as it was when the strips were 14.256
+   store height          131.76      2 x 46.8 + 36.9 (band) + 0.18 to the row grid + 1.08 (pin rows); with a band of 26.1 global route overflowed by 5,300
    channel               11.88       44 rows: one row of registers a lane, repeaters and spare cells
-   die height            289.98      4.32 + 120.96 (store) + 11.88 + 146.88 (lanes) + 5.94
+   die height            300.78      4.32 + 131.76 (store) + 11.88 + 146.88 (lanes) + 5.94
    die width             574.992     43.2 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
    ===================== =========== ================================================================================
 
@@ -113,18 +117,20 @@ Pins
    =========== ======= ========== ===================================================================
    ctx_lane    south   M5         links in the middle, dispatch, results and chain 0 at 3 to 28,
                                   clock, reset, ``cfg_hevc``, scan control and chain 1 at 92 to 117
-   ctx_store   north   M5         each lane's links under that lane, ``init_`` and chain 0 at 2 to 19,
-                                  clock, reset, scan control and chain 1 at 452 to 468
-   ctx_top     west    M6         ``pass_in``, bit i at y = 140.16 + 0.256 i
+   ctx_store   north   M5         each group's link slices over that group, ``init_`` and chain 0 at 1 to 13,
+                                  clock, reset, scan control and chain 1 at 458 to 469
+   ctx_top     west    M6         ``pass_in``, bit i at y = 150.96 + 0.256 i
    ctx_top     west    M4         ``cand_``, y from 10 to 120
    ctx_top     east    M6         ``pass_out``, at the same heights as ``pass_in``
    ctx_top     east    M4         ``dec_``, y from 10 to 120
    ctx_top     north   M5         APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, scan, x from 2 to 41
    =========== ======= ========== ===================================================================
 
-The link pins of lane l are listed in one order in both blocks (request, table, valid, the 128 data bits of the restore link, then request, table, grant, valid and data of the save link), 269 pins at a pitch of 0.192 (four M5 tracks), centred on the lane's centre.
-The store places the same list for lane l at the same absolute x, so each link wire drops straight down through the channel on M5.
-The window is 51.6 wide, inside both the lane and the group.
+The link pins of a lane are listed in one order (request, table, valid, the 128 data bits of the restore link, then request, table, grant, valid and data of the save link), 269 pins at a pitch of 0.192 (four M5 tracks), centred on the lane's centre.
+The store places over group g the requests, tables, valids and grant of lane g, then the 32-bit slices of group g of the restore and save links of lanes 0 to 3 from west to east, 268 pins at a pitch of 0.336, centred on the group.
+The window is 90 wide, so the link wires come down over the macros on M5 rather than through the strip.
+No link bit then crosses another group inside the store, where only the band carries horizontal wires.
+At the top a quarter of the link bits drop nearly straight through the channel, and the rest run along it or over the store on M6 to their group, with the longest (lane 0 to group 3) about 370 long.
 
 Power
 -----

@@ -44,3 +44,8 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the store has no clock gate, so test_mode reaches no cell; it stays a port so that every partition has the same scan controls"
