@@ -515,7 +515,7 @@ Resets.
 Both resets assert asynchronously and release through a two-flop synchronizer in their own domain.
 Functional registers use a synchronous reset from those synchronizers, because ASAP7 scan flops have none.
 The partitions receive the core reset already synchronized and capture it in a register.
-``cand_ready`` is forced low by the asynchronous output of the core's synchronizer, and ``apb_pready`` by that of the APB's, so no port takes a transfer on the edge at which its logic enters reset.
+``cand_ready`` and ``dec_valid`` are forced low by the asynchronous output of the core's synchronizer, and ``apb_pready`` by that of the APB's, so no port takes a transfer on the edge at which its logic enters reset and no record is offered before the decision register has been cleared.
 
 .. table:: reset behaviour
 

@@ -49,7 +49,7 @@ module ctx_top (
         .rst_n_out (apb_rst_n)
     );
 
-    // a copy of the core reset for the cand_ready gate alone, away from the reset tree
+    // a copy of the core reset for the cand_ready and dec_valid gates alone, away from the reset tree
     wire port_rst_n;
 
     rst_sync u_port_rst (
@@ -119,6 +119,7 @@ module ctx_top (
 
     // sequencer
     wire         seq_ready;
+    wire         seq_dec_valid;
     wire [3:0]   disp_valid;
     wire [3:0]   disp_ready;
     wire [255:0] disp_data;
@@ -135,7 +136,7 @@ module ctx_top (
         .cand_valid (cand_valid),
         .cand_ready (seq_ready),
         .cand_data  (cand_data),
-        .dec_valid  (dec_valid),
+        .dec_valid  (seq_dec_valid),
         .dec_ready  (dec_ready),
         .dec_data   (dec_data),
         .disp_valid (disp_valid),
@@ -158,6 +159,7 @@ module ctx_top (
     );
 
     assign cand_ready = seq_ready && port_rst_n;
+    assign dec_valid = seq_dec_valid && port_rst_n;
 
     // codec setting to the lanes
     reg cfg_hevc;
