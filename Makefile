@@ -47,6 +47,11 @@ LEFS_ctx_store := $(MACRO_LEFS)
 LEFS_ctx_top = $(VIEW_LEFS)
 INPUTS_ctx_top = $(VIEWS)
 
+# the stage whose netlist the equivalence check takes: the routed one once a level routes in CI
+EQUIV_STAGE_ctx_lane := 5_route
+EQUIV_STAGE_ctx_store := 5_route
+EQUIV_STAGE_ctx_top := 2_placed
+
 EFFORT_ctx_lane := medium
 EFFORT_ctx_store := medium
 EFFORT_ctx_top := medium
@@ -124,11 +129,12 @@ check-$(1): $(BUILD)/$(1)/2_placed.odb
 early-$(1): $(BUILD)/$(1)/2_placed.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/2_placed.def
 
-# the placed netlist against the RTL of the same snapshot
-equiv-$(1): $(BUILD)/$(1)/2_placed.odb
+# the last netlist of the flow against the RTL of the same snapshot
+equiv-$(1): $(BUILD)/$(1)/$$(EQUIV_STAGE_$(1)).odb
 	$$(call snapshot,$(1))
 	cd $(BUILD)/$(1)/src && RTL_FILES='$$(RTL_$(1))' RTL_INCLUDES='$(INCLUDES_$(1))' BLACKBOXES='$(BOXES_$(1))' \
-	  BLOCK_LIBS='$$(abspath $$(LIBS_$(1)))' LIB_DIR=$(LIB_DIR) $$(call equivalence,$(1),$(abspath $(BUILD)/$(1)))
+	  BLOCK_LIBS='$$(abspath $$(LIBS_$(1)))' LIB_DIR=$(LIB_DIR) EQUIV_DB=$(abspath $(BUILD)/$(1)/$$(EQUIV_STAGE_$(1)).odb) \
+	  $$(call equivalence,$(1),$(abspath $(BUILD)/$(1)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -205,8 +211,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 
-# the lane takes about three and a half minutes from its netlist to detailed routing at 8 threads, so CI routes it
-CI_TARGETS += route-ctx_lane
+# the partitions take a few minutes each from their netlists to detailed routing at 8 threads, so CI routes them
+CI_TARGETS += route-ctx_lane route-ctx_store
 
 # partition views for the top, one corner a session, from the routed database once the level routes
 VIEW_STAGE_ctx_lane := 5_route

@@ -24,6 +24,12 @@ signoff:
 slack-%: $(BUILD)/%/2_placed.odb
 	python3 scripts/check_placed.py $* $(BUILD)/$*/reports/placed.rpt signoff/pending
 
+# routed slack, router violations and open nets, held to the pending list
+routed-%: $(BUILD)/%/5_route.odb
+	python3 scripts/check_routed.py $* $(BUILD)/$*/reports/route.rpt $(BUILD)/$*/reports/route_drc.rpt \
+	  $(BUILD)/$*/5_route.def signoff/pending
+
 # the flow to placement at every level, then its checks
 CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 CI_TARGETS += $(addprefix equiv-,$(LEVELS))
+CI_TARGETS += routed-ctx_lane routed-ctx_store
