@@ -43,8 +43,8 @@ for dir in $RTL_INCLUDES; do
 done
 gatesyn ref "${options[@]}" $RTL_FILES > "$out/ref.log" 2>&1
 
-# placed netlist, scan stitched
-PLACED_DB=$work/2_placed.odb NETLIST=$out/net.v \
+# the level's last netlist, scan stitched (EQUIV_DB, else the placed database)
+PLACED_DB=${EQUIV_DB:-$work/2_placed.odb} NETLIST=$out/net.v \
   laypnr -threads 4 -no_splash -exit -log "$out/netlist.log" "$jobs/netlist.tcl" > /dev/null 2>&1
 
 # job
