@@ -71,14 +71,14 @@ CHAINS_ctx_lane := {clk 0} {clk 1}
 CHAINS_ctx_store := {clk 0} {clk 1}
 CHAINS_ctx_top := {clk 10} {pclk 11}
 
-layout_env = LEVEL=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+layout_env = LEVEL=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_FILE=flow/sdc/$(1).func.sdc \
   BLOCK_LEFS='$(abspath $(LEFS_$(1)))' BLOCK_LIBS='$(abspath $(LIBS_$(1)))' \
   ROUTING_LAYERS=$(LAYERS_$(1)) PDN_SCRIPT=$(PDN_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) \
   SCAN_CHAINS='$(CHAINS_$(1))'
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1) equiv-$(1) spares-$(1)
 
 $(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)) FORCE
 	@STAMP_TEXT="$(EFFORT_$(1)) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1)) $(ALLOW_$(1)) $(KEEP_$(1))" \
@@ -106,7 +106,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/1_floorplan.odb FORCE
-	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/place.tcl flow/scan.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/2_placed.odb: $(BUILD)/$(1)/place.sum
 	$$(call snapshot,$(1))
@@ -125,6 +125,9 @@ picture-$(1): $(BUILD)/$(1)/$(1).png
 
 check-$(1): $(BUILD)/$(1)/2_placed.odb
 	python3 scripts/check_layout.py $(1) $(BUILD)/$(1)/2_placed.def
+
+spares-$(1): $(BUILD)/$(1)/2_placed.odb
+	python3 scripts/check_spares.py $(1) $(BUILD)/$(1)/2_placed.def
 
 early-$(1): $(BUILD)/$(1)/2_placed.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/2_placed.def
@@ -157,7 +160,10 @@ stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=
   MACRO_LEAD=$(MACRO_LEAD_$(1)) CTS_ARGS='$(CTS_ARGS)'
 
 define stage_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) picture-routed-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) picture-routed-$(1) spares-routed-$(1)
+
+spares-routed-$(1): $(BUILD)/$(1)/5_route.odb
+	python3 scripts/check_spares.py $(1) $(BUILD)/$(1)/5_route.def
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/2_placed.odb FORCE
 	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc

@@ -33,3 +33,4 @@ routed-%: $(BUILD)/%/5_route.odb
 CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 CI_TARGETS += $(addprefix equiv-,$(LEVELS))
 CI_TARGETS += routed-ctx_lane routed-ctx_store
+CI_TARGETS += $(addprefix spares-,$(LEVELS)) spares-routed-ctx_lane spares-routed-ctx_store

@@ -2,10 +2,14 @@ source flow/setup.tcl
 read_db $out/1_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source flow/scan.tcl
+source flow/spares.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $out/2_1_global.odb
 write_def $out/2_1_global.def
+
+# spare clusters go in before the chains, which take their flops by location like any other
+insert_spares $::env(SCAN_CHAINS)
 
 # chains follow the global placement
 scan_stitch $::env(SCAN_CHAINS)

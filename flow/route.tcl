@@ -35,7 +35,8 @@ foreach corner {ss ff} {
 }
 # the scan enable tree meets its slew limit on estimates and misses it on extracted wires, so it is repaired here too
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# 10 ps of slew in hand, since the last route can lengthen a repaired net
+repair_design -slew_margin 10
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -setup -hold -hold_margin 3 -skip_last_gasp

@@ -4,7 +4,7 @@ set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
