@@ -205,6 +205,35 @@ A partition has two chains on ``clk``: chain 0 through the western half of its f
 The top has chain 10 through its ``clk`` flops and chain 11 through its ``pclk`` flops, and passes chains 0 to 9 through the lanes and the store.
 Each scan output is driven through an AND with ``scan_en``, so it is low in ``func``.
 
+Spare cells
+-----------
+
+Spare cells are placed after global placement, before the chains are stitched, as clusters of 27 cells named ``spare_<cluster>_<cell>``.
+A cluster holds four ``SDFHx1`` scan flops and 23 RVT gates: two ``INVx1``, ``BUFx2``, two each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XNOR2x1`` and ``AO21x1``, and one each of ``NAND3x1``, ``NOR3x1``, ``AND4x1``, ``OR4x1``, ``XOR2x1``, ``OA21x2``, ``AO22x1`` and ``AO222x2``.
+The gates' inputs are tied to the cluster's ``TIELOx1``, and the gates are held from repair.
+The flops have their data input tied low, their clock on the level's clock net and their scan enable on ``scan_en``, so the tree builder hangs them on existing leaves and the stitch puts them on the chains.
+At the top, clusters in the west column and the channel put two of their four flops on ``pclk``.
+
+The mix follows the two B0 gate lists in the specification.
+The kit has no multiplexer cell, so a four-way select of the restored slot's word is built from ``AO222`` and ``AO21``.
+
+Each level gets as many clusters as 2.4% of its cell area at global placement needs, or as many as keep every point of its rows within 40 of a cluster, whichever is more.
+The margin over 2% covers the cell area that the tree and repair add later.
+The grid keeps 10 from macros and blocks, because clusters in the lane's strips between register files left router violations at the strips' corners.
+Clusters needed only for the 40 reach go into the free rows that remain (the channel, the gaps between lanes and the strips along the top's edges).
+
+.. table:: spare clusters at placement (run R22)
+
+   =========== ============= ================ ================ ========== ============
+   level       cell area     clusters (area)  clusters (reach) clusters   spare share
+   =========== ============= ================ ================ ========== ============
+   ctx_lane    7,345.9       45               13               45         2.40%
+   ctx_store   7,444.9       46               39               46         2.43%
+   ctx_top     12,068.6      74               59               74         2.29%
+   =========== ============= ================ ================ ========== ============
+
+``scripts/check_spares.py`` holds a placed or routed DEF to the share, the 40 reach (rows sampled every 2), the ties and the flops' clocks and chains.
+
 Constraints
 -----------
 

@@ -598,3 +598,4 @@ Both lists are counted from the A0 RTL as it stands and are not yet built as net
 
 The lane's A0 already holds a slot's bins while its own save reads the table, so that term costs nothing in B0.
 At 29 of its 30 gates, the early issue has no margin, and it stays open if the built patch needs more.
+The draft counts a multiplexer cell, which the kit does not have: built from ``AO222`` and ``AO21``, the word select takes 14 gates, and the patch about 36.
