@@ -13,7 +13,7 @@ function: $(addprefix function-,$(LEVELS))
 
 # one whole sign-off run per level, never two at once
 signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
 signoff:
 	$(MAKE) signoff-ctx_lane
