@@ -2,6 +2,33 @@ source flow/setup.tcl
 source flow/clocks.tcl
 # wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
+
+# nets that the router leaves in violation lose their wires and are routed again, at most twice
+proc reroute_violations {report} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 2} {incr round} {
+    set channel [open $report]
+    set names {}
+    foreach line [split [read $channel] \n] {
+      if {![regexp {srcs:(.*)} $line -> sources]} continue
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+      }
+    }
+    close $channel
+    set nets {}
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
+    }
+    if {![llength $nets]} return
+    puts "routing again [llength $nets] nets in violation"
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $report -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  }
+}
 read_db $out/4_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -23,6 +50,7 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route
 # ASAP7 has no antenna rules, so the router's own cure has nothing to do
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+reroute_violations $out/reports/route_drc.rpt
 
 # timing on extracted wires, mended in one round whose new and changed nets alone are routed again
 set_dont_touch [get_cells clkbuf_*]
@@ -46,6 +74,7 @@ global_connect
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+reroute_violations $out/reports/route_drc.rpt
 
 # the database and DEF come before extraction, which drops the router's patches
 write_db $out/5_route.odb
