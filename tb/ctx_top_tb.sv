@@ -491,8 +491,12 @@ module ctx_top_tb;
     endtask
 
     task automatic test_corners();
+        int finished;
         run_case("corners", 0, 100);
         check_status_idle(ctu_count);
+        finished = ctu_count;
+        run_case("edges", 0, 100);
+        check_status_idle(finished + ctu_count);
     endtask
 
     task automatic test_protocol();
