@@ -52,15 +52,23 @@ proc group_center_in_store {group} {
   expr {0.432 * round($::store_width * ($group + 0.5) / 4 / 0.432)}
 }
 
-# group g's window: lane g's requests and tables, then the 32-bit slices of group g for lanes 0 to 3 from west to east
+# group g's window: the 32-bit slices of group g for lanes 0 to 3 from west to east
 proc group_ports {group} {
   set names {}
-  foreach name [link_ports $group store] {
-    if {![string match *_data* $name]} { lappend names $name }
-  }
   for {set lane 0} {$lane < 4} {incr lane} {
     foreach bus {restore_data save_data} {
       for {set i 0} {$i < 32} {incr i} { lappend names "$bus\[[expr {128 * $lane + 32 * $group + $i}]\]" }
+    }
+  }
+  return $names
+}
+
+# the requests, tables, valids and grants of the four lanes, lane 0 first
+proc control_ports {} {
+  set names {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    foreach name [link_ports $lane store] {
+      if {![string match *_data* $name]} { lappend names $name }
     }
   }
   return $names

@@ -418,8 +418,8 @@ def check_chains(level, design, library):
 
 
 def check_links(library, macros):
-    # every store pin of a link lies over the quarter of the store that holds its group: data bit b of lane l belongs to
-    # group (b mod 128) / 32, and a lane's requests, tables, valids and grants to the group under that lane
+    # every data pin of a link lies over the quarter of the store that holds its group (bit b of lane l belongs to group
+    # (b mod 128) / 32), and the lanes' requests, tables, valids and grants over the middle gap, within 10 um of the centre
     stores = [item for item in macros.values() if item[0] == "ctx_store"]
     lanes = [item for item in macros.values() if item[0] == "ctx_lane"]
     if len(stores) != 1 or len(lanes) != 4:
@@ -434,16 +434,20 @@ def check_links(library, macros):
             continue
         bit = int(bus.group(3))
         width = {"data": 128, "table": 4}.get(bus.group(2), 1)
-        group = (bit % 128) // 32 if width == 128 else bit // width
         compared += 1
-        if not group * store_width / 4 <= x <= (group + 1) * store_width / 4:
+        if width == 128:
+            group = (bit % 128) // 32
+            inside = group * store_width / 4 <= x <= (group + 1) * store_width / 4
+        else:
+            inside = abs(x - store_width / 2) <= 10
+        if not inside:
             astray.append(pin)
     if compared != 4 * (2 * 128 + 2 * 4 + 5):
         fail(f"ctx_top: {compared} store link pins found, expected {4 * (2 * 128 + 2 * 4 + 5)}")
     elif astray:
-        fail(f"ctx_top: {len(astray)} store link pins outside their group's quarter, such as {astray[0]}")
+        fail(f"ctx_top: {len(astray)} store link pins away from their group or the middle gap, such as {astray[0]}")
     else:
-        passed(f"ctx_top: {compared} store link pins over their groups")
+        passed(f"ctx_top: {compared} store link pins over their groups and the middle gap")
 
 
 def check_channels(library, macros):

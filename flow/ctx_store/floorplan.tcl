@@ -52,6 +52,16 @@ foreach group [lsort -integer [array names group_rams]] {
   }
 }
 
+# the lanes' requests and grants serve the store's shared control, so they sit over the middle gap between groups 1 and
+# 2, which no macro blocks; over a group their wires had to drop to the band and climb back
+set links [control_ports]
+set index 0
+foreach name $links {
+  set x [link_pin_x [expr {$store_width / 2}] $index [llength $links]]
+  place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} -location [list $x [expr {$store_height - 0.12}]]
+  incr index
+}
+
 # scan chain 0 runs through the west half and chain 1 through the east half
 set_io_pin_constraint -region top:1-13 -pin_names \
   [lmap port [get_ports {init_* scan_in[0] scan_out[0]}] { get_full_name $port }]
