@@ -117,7 +117,8 @@ Pins
    =========== ======= ========== ===================================================================
    ctx_lane    south   M5         links in the middle, dispatch, results and chain 0 at 3 to 28,
                                   clock, reset, ``cfg_hevc``, scan control and chain 1 at 92 to 117
-   ctx_store   north   M5         each group's link slices over that group, ``init_`` and chain 0 at 1 to 13,
+   ctx_store   north   M5         each group's link slices over that group, the lanes' link control in the middle,
+                                  ``init_`` and chain 0 at 1 to 13,
                                   clock, reset, scan control and chain 1 at 458 to 469
    ctx_top     west    M6         ``pass_in``, bit i at y = 150.96 + 0.256 i
    ctx_top     west    M4         ``cand_``, y from 10 to 120
@@ -127,8 +128,9 @@ Pins
    =========== ======= ========== ===================================================================
 
 The link pins of a lane are listed in one order (request, table, valid, the 128 data bits of the restore link, then request, table, grant, valid and data of the save link), 269 pins at a pitch of 0.192 (four M5 tracks), centred on the lane's centre.
-The store places over group g the requests, tables, valids and grant of lane g, then the 32-bit slices of group g of the restore and save links of lanes 0 to 3 from west to east, 268 pins at a pitch of 0.336, centred on the group.
-The window is 90 wide, so the link wires come down over the macros on M5 rather than through the strip.
+The store places over group g the 32-bit slices of group g of the restore and save links of lanes 0 to 3 from west to east, 256 pins at a pitch of 0.336, centred on the group.
+The window is 86 wide, so the link wires come down over the macros on M5 rather than through the strip.
+The four lanes' requests, tables, valids and grants (48 pins at 0.192) sit over the middle of the store, in the gap between groups 1 and 2, since they serve the store's shared control and the gap is free of macros.
 No link bit then crosses another group inside the store, where only the band carries horizontal wires.
 At the top a quarter of the link bits drop nearly straight through the channel, and the rest run along it or over the store on M6 to their group, with the longest (lane 0 to group 3) about 370 long.
 
