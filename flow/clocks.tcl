@@ -1,8 +1,8 @@
 # early and late arrival of the rising clock at a pin, in one scene
-proc clock_window {pin scene} {
+proc clock_window {pin scene {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin] in $scene"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin] in $scene"
   }
   list $early $late
 }
@@ -88,10 +88,12 @@ proc append_line {file text} {
 }
 
 # insertion and skew over the register clock pins, taken from the timer pin by pin
-proc report_tree {file} {
+proc report_tree {file {clock ""}} {
   set pins {}
   set block [ord::get_db_block]
-  foreach pin [all_registers -clock_pins] {
+  set only [expr {$clock eq "" ? {} : [list -clock $clock]}]
+  if {$clock eq ""} { set clock clk }
+  foreach pin [all_registers -clock_pins {*}$only] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     if {![[$inst getMaster] isBlock]} { lappend pins $pin }
   }
@@ -103,7 +105,7 @@ proc report_tree {file} {
     set mid_low 1e9
     set mid_high -1e9
     foreach pin $pins {
-      lassign [clock_window $pin $scene] early late
+      lassign [clock_window $pin $scene $clock] early late
       set mid [expr {($early + $late) / 2}]
       set low [expr {min($low, $early)}]
       set high [expr {max($high, $late)}]

@@ -7,13 +7,17 @@ read_db $out/2_placed.odb
 read_sdc $::env(SDC_FILE)
 buffer_bare_ports {clk scan_en test_mode}
 
-# every macro input needs 55 ps of hold after derate, so the macros' clock pins are given a negative latency, which
-# the tree builder turns into skew: the register tree is made that much later at SS, and the macros lead by about a
-# third of it at FF. Without a skew limit timing repair keeps the tree.
-set_clock_latency -$::env(MACRO_LEAD) [macro_clock_pins]
-clock_tree_synthesis {*}$::env(CTS_ARGS)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$level eq "ctx_top"} {
+  source flow/ctx_top/clock_tree.tcl
+} else {
+  # every macro input needs 55 ps of hold after derate, so the macros' clock pins are given a negative latency, which
+  # the tree builder turns into skew: the register tree is made that much later at SS, and the macros lead by about a
+  # third of it at FF. Without a skew limit timing repair keeps the tree.
+  set_clock_latency -$::env(MACRO_LEAD) [macro_clock_pins]
+  clock_tree_synthesis {*}$::env(CTS_ARGS)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # the tree's buffers are held from here on, so that repair spends no skew
 set_dont_touch [get_cells clkbuf_*]
@@ -44,8 +48,12 @@ estimate_parasitics -placement
 # the stage writes no database while a macro leads by less than 30 ps
 set report $out/reports/cts.rpt
 file delete $report
-report_tree $report
-report_macro_leads 30 $report
+if {$level eq "ctx_top"} {
+  report_clock_groups $report [register_groups]
+} else {
+  report_tree $report
+  report_macro_leads 30 $report
+}
 
 write_db $out/3_cts.odb
 write_def $out/3_cts.def

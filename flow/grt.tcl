@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# the top takes settings of the layout tool's own for its wires over the partitions, which stand in the tools folder
+if {$level eq "ctx_top"} {
+  source tools/top_route.tcl
+}
+
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -congestion_report_file $out/reports/congestion.rpt
@@ -39,7 +44,12 @@ report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_design_area >> $report
-report_tree $report
+if {$level eq "ctx_top"} {
+  source flow/ctx_top/clock_groups.tcl
+  report_clock_groups $report [register_groups]
+} else {
+  report_tree $report
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $out/reports/grt_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 > $out/reports/grt_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.rpt

@@ -99,10 +99,15 @@ report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_design_area >> $report
-report_tree $report
-# routing moves the macros' clock arrivals by up to 60 ps against the estimate, so the lead is reported here and held
-# at the clock tree stage, while sign-off judges the hold that it serves
-report_macro_leads 30 $report 0
+if {$level eq "ctx_top"} {
+  source flow/ctx_top/clock_groups.tcl
+  report_clock_groups $report [register_groups]
+} else {
+  report_tree $report
+  # routing moves the macros' clock arrivals by up to 60 ps against the estimate, so the lead is reported here and
+  # held at the clock tree stage, while sign-off judges the hold that it serves
+  report_macro_leads 30 $report 0
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $out/reports/route_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 > $out/reports/route_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/route_electrical.rpt

@@ -34,7 +34,8 @@ foreach corner $corners {
   }
   # flops and clock gates stay LVT
   read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-  foreach lib $::env(BLOCK_LIBS) {
+  # the partitions' views of this corner, so that hold at FF sees their fast arcs
+  foreach lib [string map [list _ss.lib _[string tolower $corner].lib] $::env(BLOCK_LIBS)] {
     read_liberty {*}$scene $lib
   }
 }
