@@ -149,6 +149,8 @@ ROUTE_TIME_LIMIT := 3000
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # the register files and memories ship no layout, so they stay empty cells and sign-off takes them as black boxes
 GDS_ALLOW_EMPTY := fakeregfile_.*|fakeram7_.*
+# the top's GDS takes the partitions' own
+BLOCK_GDS_ctx_top = $(BUILD)/ctx_lane/6_final.gds $(BUILD)/ctx_store/6_final.gds
 
 # negative clock latency at SS on the macros' clock pins, which the tree builder turns into their lead; derived in the
 # floorplan document
@@ -195,14 +197,14 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
 
 route-$(1): $(BUILD)/$(1)/5_route.odb
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/5_route.odb FORCE
-	@STAMP_TEXT="$(KIT_GDS) $(GDS_ALLOW_EMPTY)" scripts/stamp.sh $$@ $$< $(BUILD)/$(1)/5_route.def flow/gds.py
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/5_route.odb $$(BLOCK_GDS_$(1)) FORCE
+	@STAMP_TEXT="$(KIT_GDS) $(GDS_ALLOW_EMPTY)" scripts/stamp.sh $$@ $$< $(BUILD)/$(1)/5_route.def flow/gds.py $$(BLOCK_GDS_$(1))
 
 # the GDS merge is KLayout's, with the platform's layer map and every cell kept as an instance
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_$(1))" \
-	  -rd gds_files="$(KIT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd gds_files="$(KIT_GDS) $$(BLOCK_GDS_$(1))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd def_file=$(BUILD)/$(1)/5_route.def -rd out_file=$$@
 
 final-$(1): $(BUILD)/$(1)/6_final.gds
