@@ -542,7 +542,7 @@ Modes.
 In ``func`` both clocks run at speed and ``scan_en`` and ``test_mode`` are 0.
 In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 Scan is full scan with chains of one clock each and no lockup latches, stitched by location after global placement.
-The six flops of the reset synchronizers (``rst_sync``) clear asynchronously and have no scan twin in the kit, so they are the only flops left off the chains.
+The eight flops of the four reset synchronizers (``rst_sync``) clear asynchronously and have no scan twin in the kit, so they are the only flops left off the chains.
 In ``shift`` every scan port has 4 ns outside the block, on the clock of its chain.
 In ``func`` the scan inputs reach no register, and the scan outputs are held low.
 
