@@ -23,3 +23,5 @@ tool-versions:
 	@poppy --version
 	@eqcheck --version
 	@openroad -version
+
+include tools/fourstate.mk
