@@ -143,7 +143,7 @@ Power
    level      layer        width     spacing   pitch   offset   use
    ========== ============ ========= ========= ======= ======== ================================
    partition  M1, M2       0.018               0.54    0        rails
-   partition  M5           0.12      0.072     5.4     1.5      straps and supply pins
+   partition  M5           0.12      0.072     2.7     1.5      straps and supply pins
    top        M1, M2       0.018               0.54    0        rails
    top        M5           0.12      0.072     5.4     1.5      straps of the top's own rows
    top        M6           0.288     0.096     5.4     1.0      straps over the whole die
