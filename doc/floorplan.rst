@@ -158,11 +158,17 @@ Partitions route on M2 to M5 and the top on M2 to M7.
 Clocks
 ------
 
-``clk`` enters at the north-west and runs as a trunk along the channel to the partitions' clock pins, which sit on the lanes' south edges (x from 92 to 117 in each lane) and at the east end of the store's north edge.
-Only the registers that face the partitions (``disp_``, ``res_``, ``cfg_``, ``init_``) are balanced to the latency of the partitions' views.
-The registers at the top's ports hang on early taps with latency caps of about 260 in the west column and 340 in the east.
-Macro clock pins are placed on the tree at least 30 ahead of the registers that drive them, since every macro input needs 55 of hold after derate.
-``pclk`` serves only the APB registers and synchronizers in the west column.
+``clk`` enters at the north-west and drives a root buffer with two taps beside it.
+One tap feeds the partitions' clock pins, which sit on the lanes' south edges (x from 92 to 117 in each lane) and at the east end of the store's north edge, through a tree of the builder's own that runs through the gaps between the lanes.
+The other feeds a tree over all of the top's own registers.
+Every register inside a partition comes at its pin's arrival plus the insertion of its view (316 at SS in the lane, 448 in the store), and the top's registers and the six branches are lined up at the latest of them, about 698 at SS, with delay cells added at the earlier taps (``flow/ctx_top/clock_tree.tcl``).
+The store's pin therefore leads the lanes' by the difference of their views.
+``pclk`` is a small tree of its own in the west column.
+
+The plan hung the top's port registers on early taps with latency caps of about 260 in the west column and 340 in the east, because a balanced ``cand_ready`` would miss its budget counted from the clock port.
+The port budgets count from the mean arrival of the top's registers, and sign-off holds the registers on port paths within 5% of the period of that mean, so an early tap fails as soon as the top is lined up with the partitions.
+The port registers therefore stay on the common tree, within 6 of the top's mean at both corners, and the cost is the derate on the long insertion, up to about 100 at SS on the input ports (run R20).
+A plain trunk along the channel, which the plan gave, reached the store's pin at 400 at best, against 251 for the builder's branch through the gaps, and was dropped.
 
 Partition clock trees
 ~~~~~~~~~~~~~~~~~~~~~
