@@ -34,7 +34,7 @@ The flow has reached placement at every level, so the rows that depend on the cl
    * - A top port register balanced to the partitions' clock latency sits at 355 ps or more (trunk to lane 3 at least 205 ps, lane at least 150 ps). ``cand_ready`` then needs about 438 ps against 357 ps, and ``pass_out`` misses by 11 ps.
      - serious
      - Planned: port registers on early taps with latency caps (about 260 ps west, 340 ps east). As built, the port budgets count from the mean arrival of the top's registers and sign-off holds port registers within 5% of the period of that mean, so every top register is lined up with the partitions' insides (about 698 ps at SS) and the budgets follow the tree; the cost is the derate on the long insertion (run R20).
-     - clock tree run of ``ctx_top``, not yet covered
+     - clock tree run of ``ctx_top`` (run R20)
    * - Firmware holds ``rst_n`` low and writes ``LAMBDA``. The core side of the APB handshake is in reset, never acknowledges, and ``apb_pready`` stays low.
      - serious
      - The core's reset state is synchronized into ``pclk``, asserting with the reset, and every core-domain access then ends at once with ``apb_pslverr``.
