@@ -31,6 +31,11 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R16 ctx_lane  detailed route, GDS     58,471 +5.14     0             +12.37    0        0          10,034, 57%              :doc:`r16-lane-routed`
    R17 ctx_store global route (stopped)  n/a    n/a       n/a           n/a       110,729  n/a        n/a                      :doc:`r17-store-global-route`
    R18 ctx_top   placement               64,808 -6.15     -7.45         -7.66     n/a      n/a        139,937, 85%             :doc:`r18-top-channel`
+   R19 ctx_store detailed route          n/a    +1.18     0             +11.71    6, trial 0          33,338, 54%              :doc:`r19-store-routed`
+   R20 ctx_top   placement               85,075 -172.86   -18,465.44    -7.66     n/a      n/a        145,553, 85%             :doc:`r20-top-clock-tree`
+   R20 ctx_top   clock tree              89,881 -121.26   -34,982.52    +1.67     n/a      n/a        145,859, 85%             :doc:`r20-top-clock-tree`
+   R21 ctx_top   global route            93,315 -261.96   -138,748.89   -3.73     0        n/a        146,138, 85%             :doc:`r21-top-global-route`
+   R22 ctx_lane  detailed route, spares  n/a    +17.10    0             +13.33    n/a      0          10,222, 58%              :doc:`r22-spares`
    === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
@@ -49,4 +54,5 @@ From R15 on the counts are taken from the stage's DEF without fill, decap and ta
 
 Pictures of the placed levels, with the placement density over the blocks and macros: ``ctx_lane.png``, ``ctx_store.png`` and ``ctx_top.png``.
 The routed lane, with its signal wires: ``ctx_lane_routed.png``.
+The overflow of R19 is that of a global route on the placement of the same floorplan, before the clock tree.
 The store has no routed picture, since it stops at global route (R17).
