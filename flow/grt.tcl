@@ -14,6 +14,10 @@ if {$level eq "ctx_top"} {
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+# the top's M6 and M7 run over the blocks, with no pin or cell under them, so they keep 90% of their tracks
+if {$level eq "ctx_top"} {
+  set_global_routing_layer_adjustment M6-M7 0.1
+}
 global_route -congestion_report_file $out/reports/congestion.rpt
 
 # repair on the global routes, with the tree held as built; only the nets that the repair

@@ -47,6 +47,10 @@ check_placement -verbose
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+# the top's M6 and M7 run over the blocks, with no pin or cell under them, so they keep 90% of their tracks
+if {$level eq "ctx_top"} {
+  set_global_routing_layer_adjustment M6-M7 0.1
+}
 global_route
 # ASAP7 has no antenna rules, so the router's own cure has nothing to do
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
