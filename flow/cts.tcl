@@ -15,9 +15,6 @@ if {$level eq "ctx_top"} {
   # third of it at FF. Without a skew limit timing repair keeps the tree.
   set_clock_latency -$::env(MACRO_LEAD) [macro_clock_pins]
   clock_tree_synthesis {*}$::env(CTS_ARGS)
-  # spare flops stand apart from other sinks, and the leaves built for them drove long wires (68 ps of slew at TT,
-  # against 60)
-  repair_clock_nets
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }

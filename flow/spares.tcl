@@ -115,11 +115,15 @@ proc insert_spares {chains} {
 
   set cluster 0
   set flops 0
+  set spare_area 0.0
   foreach point $points {
     lassign $point x y segment
     set row [lindex $segment 4]
     lassign [$row getOrigin] row_x row_y
     set site [[$row getSite] getWidth]
+    # flops only where the row runs 20 um or more: in a lane's strip between register files a spare flop got a leaf
+    # of its own over a long wire around the macros (68 ps of clock slew at TT, against 60)
+    set with_flops [expr {[lindex $segment 1] - [lindex $segment 0] >= 20.0}]
     set flop_nets [list [lindex $clock_nets 0]]
     if {[llength $clock_nets] > 1 && [spare_west_or_channel $blocks $x $y]} {
       set flop_nets [lrange $clock_nets 0 1]
@@ -131,6 +135,7 @@ proc insert_spares {chains} {
     set cells [list $tie]
     foreach {kind name count} $::spare_mix {
       set master [$db findMaster $name]
+      if {$kind eq "flop" && !$with_flops} continue
       for {set index 0} {$index < $count} {incr index} {
         set inst [odb::dbInst_create $block $master "spare_${cluster}_$kind$index"]
         if {$kind eq "flop"} {
@@ -155,6 +160,7 @@ proc insert_spares {chains} {
     # which would stop the tree builder from hanging them on a leaf
     foreach inst $cells {
       set width [[$inst getMaster] getWidth]
+      set spare_area [expr {$spare_area + $width * [[$inst getMaster] getHeight] / double($dbu) / $dbu}]
       set cell_x [expr {$row_x + $site * round(($x * $dbu - $row_x) / $site)}]
       set cell_x [expr {min($cell_x, int([lindex $segment 1] * $dbu) - $width)}]
       $inst setOrient [$row getOrient]
@@ -165,7 +171,6 @@ proc insert_spares {chains} {
     incr cluster
   }
 
-  set spare_area [expr {$cluster * $cluster_area}]
   puts [format "spares: standard cell area %.1f um2, cluster of %.3f um2" $cell_area $cluster_area]
   puts [format "spares: %d clusters (%d for the area, %d for a reach of %.0f um), %d flops on %s" \
     $cluster $needed $covering $reach $flops [join $clocks {, }]]
