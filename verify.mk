@@ -15,10 +15,27 @@ function: $(addprefix function-,$(LEVELS))
 signoff-%:
 	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
-signoff:
-	$(MAKE) signoff-ctx_lane
-	$(MAKE) signoff-ctx_store
-	$(MAKE) signoff-ctx_top
+# every level to its GDS, one whole sign-off run after another, then the project's own checks of what the command
+# does not judge; -k lets every run report before the target fails
+signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
+	$(MAKE) -k $(addprefix signoff-,$(LEVELS)) own-checks
+
+OWN_CHECKS := $(addprefix check-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix spares-routed-,$(LEVELS))
+OWN_CHECKS += $(addprefix slvt-,$(LEVELS)) scan four-state four-state-netlist ir-sum flat-timing
+.PHONY: own-checks ir-sum flat-timing
+own-checks: $(OWN_CHECKS)
+
+# share of SLVT cells in the last stage's DEF of a level
+slvt-%: $(BUILD)/%/2_placed.odb
+	python3 scripts/check_slvt.py $(BUILD)/$*
+
+# static drop of the top and the worst partition added up per rail, from each level's whole sign-off run
+ir-sum:
+	python3 scripts/check_ir_sum.py --build $(BUILD)
+
+# the top and every partition timed flat, one session a mode and corner, two at a time
+flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_placed.odb)
+	python3 scripts/flat_timing.py --build $(BUILD) --out $(BUILD)/flat_timing --jobs 2
 
 # placed setup slack, held to the pending list
 slack-%: $(BUILD)/%/2_placed.odb
@@ -34,3 +51,4 @@ CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS
 CI_TARGETS += $(addprefix equiv-,$(LEVELS))
 CI_TARGETS += routed-ctx_lane routed-ctx_store
 CI_TARGETS += $(addprefix spares-,$(LEVELS)) spares-routed-ctx_lane spares-routed-ctx_store
+CI_TARGETS += $(addprefix slvt-,$(LEVELS)) scan four-state
