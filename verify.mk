@@ -1,7 +1,7 @@
 # verification targets: benches, protocol models and the sign-off runs of CI
 
 SIGNOFF_OUT := $(BUILD)/signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants,goals
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
 .PHONY: function signoff model
 
