@@ -66,7 +66,7 @@ PDN_ctx_store := flow/pdn_partition.tcl
 PDN_ctx_top := flow/pdn_top.tcl
 DENSITY_ctx_lane := 0.72
 DENSITY_ctx_store := 0.66
-DENSITY_ctx_top := 0.8
+DENSITY_ctx_top := 0.9
 CHAINS_ctx_lane := {clk 0} {clk 1}
 CHAINS_ctx_store := {clk 0} {clk 1}
 CHAINS_ctx_top := {clk 10} {pclk 11}
@@ -106,7 +106,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/1_floorplan.odb FORCE
-	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/setup.tcl flow/$(1) flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/2_placed.odb: $(BUILD)/$(1)/place.sum
 	$$(call snapshot,$(1))

@@ -5,6 +5,9 @@ source flow/scan.tcl
 source flow/spares.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {[file exists flow/$level/global_placed.tcl]} {
+  source flow/$level/global_placed.tcl
+}
 write_db $out/2_1_global.odb
 write_def $out/2_1_global.def
 

@@ -12,6 +12,25 @@ foreach store [lmap cell [get_cells -filter "ref_name == ctx_store" *] { get_ful
   place_macro -macro_name $store -location $store_origin -orientation R0 -exact
 }
 
+# strips north of the lanes, between the lanes and south of the store
+# Soft blockages keep global placement out of these rows, where the evaluator's registers were strung out far from
+# the sequencer. They are removed after global placement, so repeaters and spare clusters can still stand there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_top [expr {$lane_origin_y + $lane_height}]
+set lane_row_east [expr {[lindex [lane_origin 3] 0] + $lane_width}]
+set strips [list [list $lane_origin_x0 $lane_top $lane_row_east $top_height]]
+for {set lane 0} {$lane < 3} {incr lane} {
+  set gap_west [expr {[lindex [lane_origin $lane] 0] + $lane_width}]
+  lappend strips [list $gap_west $lane_origin_y [lindex [lane_origin [expr {$lane + 1}]] 0] $lane_top]
+}
+lassign $store_origin store_x store_y
+lappend strips [list $store_x 0 [expr {$store_x + $store_width}] $store_y]
+foreach strip $strips {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $strip { expr {round($value * $dbu)} }]]
+  $blockage setSoft
+}
+
 # the pixel bus crosses the die straight on M6 over the lane row, bit i at the same height on both sides
 set pass_step 0.256
 set pass_y0 [expr {$lane_origin_y + 3}]
