@@ -381,6 +381,21 @@ def check_connections(level, design, library, clusters):
             net = pin_net.get((driver[0], through[cell]))
         return None
 
+    # the scan enable reaches a spare through buffers and pairs of inverters that repair adds
+    def enable_source(net):
+        inverted = False
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return None if inverted else driver
+            master = components[driver[0]][0]
+            if master.startswith("INV"):
+                inverted = not inverted
+            elif not master.startswith(("BUF", "HB")):
+                return driver
+            net = pin_net.get((driver[0], "A"))
+        return None
+
     # flops reached from each scan input through SI and QN, across buffers and inverters
     on_chain = set()
     for port, direction in design["pins"].items():
@@ -411,8 +426,7 @@ def check_connections(level, design, library, clusters):
                 clock = source(pin_net.get((name, "CLK")), CLOCK_CELLS)
                 spare_flops[name] = clock[1] if clock and clock[0] == "PIN" else None
                 inputs = ["D"]
-                enable = source(pin_net.get((name, "SE")), {"BUF": "A", "HB": "A"})
-                if enable != ("PIN", "scan_en"):
+                if enable_source(pin_net.get((name, "SE"))) != ("PIN", "scan_en"):
                     untied.append(f"{name}/SE")
             else:
                 inputs = [pin for pin, item in library[master]["pins"].items()
