@@ -67,6 +67,10 @@ PDN_ctx_top := flow/pdn_top.tcl
 DENSITY_ctx_lane := 0.72
 DENSITY_ctx_store := 0.66
 DENSITY_ctx_top := 0.9
+# spare cells as a share of the cell area at global placement, derived in the floorplan document
+SPARE_SHARE_ctx_lane := 0.024
+SPARE_SHARE_ctx_store := 0.031
+SPARE_SHARE_ctx_top := 0.024
 CHAINS_ctx_lane := {clk 0} {clk 1}
 CHAINS_ctx_store := {clk 0} {clk 1}
 CHAINS_ctx_top := {clk 10} {pclk 11}
@@ -75,7 +79,7 @@ layout_env = LEVEL=$(1) OUT_DIR=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM
   NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) SDC_FILE=flow/sdc/$(1).func.sdc \
   BLOCK_LEFS='$(abspath $(LEFS_$(1)))' BLOCK_LIBS='$(abspath $(LIBS_$(1)))' \
   ROUTING_LAYERS=$(LAYERS_$(1)) PDN_SCRIPT=$(PDN_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) \
-  SCAN_CHAINS='$(CHAINS_$(1))'
+  SCAN_CHAINS='$(CHAINS_$(1))' SPARE_SHARE=$(SPARE_SHARE_$(1))
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) early-$(1) equiv-$(1) spares-$(1)

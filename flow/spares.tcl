@@ -68,9 +68,9 @@ proc insert_spares {chains} {
     }
   }
 
-  # the cell area grows by 5% from here to the routed lane, and more where hold repair is heavier, so the count
-  # is laid for 2.4%
-  set share 0.024
+  # the count is laid for more than 2%, since the cell area grows from here to routing, by 5% in the lane and by 40%
+  # in the store, whose memory inputs take over 3,000 hold buffers (SPARE_SHARE in the Makefile)
+  set share $::env(SPARE_SHARE)
   set needed [expr {int(ceil($share * $cell_area / $cluster_area))}]
   # legalization spreads a cluster over a few um, so the grid is laid for 33 um against the reach of 40
   set reach 33.0
