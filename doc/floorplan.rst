@@ -226,7 +226,7 @@ The mix follows the two B0 gate lists in the specification.
 The kit has no multiplexer cell, so a four-way select of the restored slot's word is built from ``AO222`` and ``AO21``.
 
 Each level gets as many clusters as a share of its cell area at global placement needs (2.4% in the lane and at the top, 3.1% in the store), or as many as keep every point of its rows within 40 of a cluster, whichever is more.
-The margin over 2% covers the cell area that the tree and repair add later: 5% in the lane, and 40% in the store, whose memory inputs take over 3,000 hold buffers, so that 2.43% at placement came to 1.73% after routing (run R25).
+The margin over 2% covers the cell area that the tree and repair add later (5% in the lane, 12% in the store, whose memory inputs take over 3,000 hold buffers) and, in the store, the clusters without flops in the gaps between groups, whose rows are under 20 long. With 2.4% the store's routed share was 1.73% (run R25).
 The grid keeps 10 from macros and blocks, because clusters in the lane's strips between register files left router violations at the strips' corners.
 Clusters needed only for the 40 reach go into the free rows that remain (the channel, the gaps between lanes and the strips along the top's edges).
 

@@ -68,8 +68,8 @@ proc insert_spares {chains} {
     }
   }
 
-  # the count is laid for more than 2%, since the cell area grows from here to routing, by 5% in the lane and by 40%
-  # in the store, whose memory inputs take over 3,000 hold buffers (SPARE_SHARE in the Makefile)
+  # the count is laid for more than 2% (SPARE_SHARE in the Makefile), since the cell area grows from here to routing
+  # and clusters on short rows have no flops
   set share $::env(SPARE_SHARE)
   set needed [expr {int(ceil($share * $cell_area / $cluster_area))}]
   # legalization spreads a cluster over a few um, so the grid is laid for 33 um against the reach of 40
