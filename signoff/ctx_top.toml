@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/ctx_top/synth/ctx_top.v"
-def = "build/ctx_top/2_placed.def"
+def = "build/ctx_top/5_route.def"
+gds = "build/ctx_top/6_final.gds"
 
 [[mode]]
 name = "func"
