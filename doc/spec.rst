@@ -546,6 +546,13 @@ The eight flops of the four reset synchronizers (``rst_sync``) clear asynchronou
 In ``shift`` every scan port has 4 ns outside the block, on the clock of its chain.
 In ``func`` the scan inputs reach no register, and the scan outputs are held low.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8865b14, the last change that the first layout and sign-off runs of every level called for.
+Every later change to ``rtl/`` needs a reason from a report, a review or a failing test.
+The known reasons that stand are the reference CTU's cycle count (75,497 against 16,384) and the top's dispatch links to the far lanes, which miss setup after routing and need one more register stage.
+
 B0 changes
 ----------
 
