@@ -36,6 +36,10 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R20 ctx_top   clock tree              89,881 -121.26   -34,982.52    +1.67     n/a      n/a        145,859, 85%             :doc:`r20-top-clock-tree`
    R21 ctx_top   global route            93,315 -261.96   -138,748.89   -3.73     0        n/a        146,138, 85%             :doc:`r21-top-global-route`
    R22 ctx_lane  detailed route, spares  n/a    +17.10    0             +13.33    n/a      0          10,222, 58%              :doc:`r22-spares`
+   R23 ctx_top   placement               n/a    +15.21    0             -7.66     n/a      n/a        145,234, 85%             :doc:`r23-top-placement`
+   R24 ctx_lane  sign-off, whole         61,027 +6.44     0             +3.45     n/a      0          10,228, 58.9%            :doc:`r24-lane-signoff`
+   R25 ctx_store sign-off, whole         54,998 -4.51     -6.27         +11.98    n/a      0          33,376, 54.7%            :doc:`r25-store-signoff`
+   R26 ctx_top   detailed route          n/a    n/a       n/a           n/a       0        2,086      145,880, 85%             :doc:`r26-top-routed`
    === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
@@ -55,4 +59,5 @@ From R15 on the counts are taken from the stage's DEF without fill, decap and ta
 Pictures of the placed levels, with the placement density over the blocks and macros: ``ctx_lane.png``, ``ctx_store.png`` and ``ctx_top.png``.
 The routed lane, with its signal wires: ``ctx_lane_routed.png``.
 The overflow of R19 is that of a global route on the placement of the same floorplan, before the clock tree.
+Sign-off rows (R24, R25) give the command's own figures: setup at SS and hold at FF from its extraction, placed cells, and cell and macro area.
 The store has no routed picture, since it stops at global route (R17).
