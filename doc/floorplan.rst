@@ -241,6 +241,7 @@ Clusters needed only for the 40 reach go into the free rows that remain (the cha
    =========== ============= ================ ================ ========== ============
 
 ``scripts/check_spares.py`` holds a placed or routed DEF to the share, the 40 reach (rows sampled every 2), the ties and the flops' clocks and chains.
+After routing, the lane's spares are 2.22% of its cell area (168 flops, farthest row point 32.8 from a cluster) and the store's 2.42% with the 3.1% share (60 clusters, 136 flops, 30.6), from ``make spares-routed-LEVEL`` on the builds of runs R24 and R25.
 
 Constraints
 -----------

@@ -50,3 +50,7 @@ The routing stage's repair needs a margin of a few ps over sign-off, which will 
    ============================ ================================
 
 Every figure that touches the memories rests on their typical-only views and is an estimate.
+
+After this run the spare check on the routed store read 1.73% of the cell area, under the 2% target, because hold repair grows the store's cells by 12% after the spares are laid and the clusters in the gaps between groups carry no flops.
+The store's share at placement is now 3.1%, and the rebuilt store reads 2.42% after routing, with 0 router violations, -0.81 ps of setup and +11.66 ps of hold in the layout's own extraction.
+That rebuilt store has not been through a whole sign-off run.
