@@ -191,7 +191,7 @@ While the core is in reset, an access to a core-domain register ends in its firs
    0x018    ``CTU_COUNT``  RO     [15:0] CTUs finished since the core reset, wrapping
    ======== ============== ====== ==========================================================
 
-``STATUS`` is kept in the ``pclk`` domain: ``busy`` and ``core_reset`` arrive through two-flop synchronizers, and ``ctu_done`` is a sticky bit set by a synchronized pulse at the end of each CTU.
+``STATUS`` is kept in the ``pclk`` domain: ``busy`` (registered once in the core domain) and ``core_reset`` arrive through two-flop synchronizers, and ``ctu_done`` is a sticky bit set by a synchronized pulse at the end of each CTU.
 ``busy`` is 1 from the taking of a depth-0 node open marker until the depth-0 record has been taken and every save and restore has ended.
 A write of 1 to ``ctu_done`` clears it, and a set in the same cycle wins.
 ``core_reset`` is 1 from the assertion of ``rst_n`` (asynchronously) until two ``pclk`` edges after its synchronized release.

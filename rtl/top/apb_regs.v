@@ -170,10 +170,20 @@ module apb_regs (
         .data_out (acknowledge_pclk)
     );
 
+    // busy is an OR of several core registers, which can glitch as they change, so it crosses from a register
+    reg         busy_core;
+
+    always @(posedge clk) begin
+        if (!core_rst_n)
+            busy_core <= 1'b0;
+        else
+            busy_core <= busy;
+    end
+
     ctx_sync2 u_sync_busy (
         .clk      (pclk),
         .reset_n  (apb_rst_n),
-        .data_in  (busy),
+        .data_in  (busy_core),
         .data_out (busy_pclk)
     );
 
