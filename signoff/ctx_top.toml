@@ -55,3 +55,30 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
+
+# clock-domain crossings of the APB registers, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core"]
+reason = "four-phase handshake of an APB access to a core register, the CTU-done toggle and the busy flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_reg", "u_regs.request_write", "u_regs.request_data"]
+reason = "address, direction and data of an access, held in the pclk domain from before the request rises until the acknowledge is seen, and taken in the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_core", "u_regs.error_core"]
+reason = "read data and error of an access, held in the core domain while the acknowledge is high, and taken in pclk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "u_core_rst.stage2"]
+reason = "asynchronous assertion of the three reset synchronizers, whose release is synchronized in their own domain; the core reset also asserts its pclk copy"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_lane*.scan_out", "u_store.scan_out"]
+modes = ["func"]
+reason = "scan chain data, which in func mode reaches only scan inputs that scan_en holds unselected, and is timed on its chain's clock in shift mode"
