@@ -551,6 +551,7 @@ RTL freeze
 
 The RTL is frozen at commit 8865b14, the last change that the first layout and sign-off runs of every level called for.
 Every later change to ``rtl/`` needs a reason from a report, a review or a failing test.
+Since the freeze, ``busy`` is registered in the core domain before its synchronizer, because the top's crossings check found it formed by an OR in front of the first stage.
 The known reasons that stand are the reference CTU's cycle count (75,497 against 16,384) and the top's dispatch links to the far lanes, which miss setup after routing and need one more register stage.
 
 B0 changes
