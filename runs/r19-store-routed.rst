@@ -65,3 +65,8 @@ Whole sign-off runs are now made with ``--record``.
 
 DRC ran on 135 of the die's 672 windows and judged no marker; 44,496 markers lie in rules that stock blocks break too.
 The layout was rebuilt with spare cells (run R22) after this run, so its figures are superseded by the next whole run.
+
+The layout check's link rule follows the new pins: every data pin of a link lies over the quarter of the store that holds its group, and the lanes' requests, tables, valids and grants within 10 um of the store's centre.
+With ``restore_data[0]`` moved 400 um east in a copy of the store's LEF it fails::
+
+   FAIL ctx_top: 1 store link pins away from their group or the middle gap, such as restore_data[0]
