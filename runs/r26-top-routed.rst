@@ -40,3 +40,15 @@ The links to the far lanes and groups need repeaters in the channel or a registe
 A register placed under its lane moved the long wire onto the path from the beat buffer (run R23), so the dispatch path needs one more stage, which is an RTL change.
 The hold misses between the top and the partitions come from the same long wires at FF, and their repair buffers crowd the channel where the detailed router already runs short of tracks.
 None of these has been tried in a layout yet.
+
+Whole sign-off
+--------------
+
+Two whole sign-off runs of the top (``make signoff-ctx_top``) were stopped by the kernel's out-of-memory killer, after about 8 and 7 minutes::
+
+   Out of memory: Killed process 18809 (python3) total-vm:15763700kB, anon-rss:10374848kB
+
+The first ran beside a CI rehearsal whose mutant proofs held two processes of 14.5 GB each, and the second ran alone at the command's default core count, so the top's own mutant proofs and the command's own process together passed the machine's 47 GB.
+Before they stopped, the runs passed lock, size, placement, structure, design, bench, grid, macros, equivalence of the routed netlist and coverage.
+The first also ran crossings and failed on 537 crossings with no entry, which are now listed (see the pending list for the one that the routed top predates).
+Slack, electrical, clocks, routing, DRC, LVS, IR drop, power, gate simulation and mutants of the top have not run yet.
