@@ -52,3 +52,7 @@ The first ran beside a CI rehearsal whose mutant proofs held two processes of 14
 Before they stopped, the runs passed lock, size, placement, structure, design, bench, grid, macros, equivalence of the routed netlist and coverage.
 The first also ran crossings and failed on 537 crossings with no entry, which are now listed (see the pending list for the one that the routed top predates).
 Slack, electrical, clocks, routing, DRC, LVS, IR drop, power, gate simulation and mutants of the top have not run yet.
+A third run with two cores, beside the CI rehearsal, passed lock, design, grid, placement and equivalence and failed LVS on the router's shorts before the same killer stopped it after 25 minutes::
+
+   FAIL  lvs          6 of 7 items passed, 759 s
+           fail shorts: 185 shorts: net2248 to net46453 to net47221 to net49352, _1048_ to net1432 to net2797, ...
