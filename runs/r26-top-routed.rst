@@ -56,3 +56,18 @@ A third run with two cores, beside the CI rehearsal, passed lock, design, grid, 
 
    FAIL  lvs          6 of 7 items passed, 759 s
            fail shorts: 185 shorts: net2248 to net46453 to net47221 to net49352, _1048_ to net1432 to net2797, ...
+
+A fourth run on one core, alone, reached the timing and electrical checks after 58 minutes and was stopped at the end of the working session, before routing, DRC, IR drop, power, gate simulation and mutants::
+
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 54 pins over; worst load_slew77410/A 0.6181 ns (at most 0.32)
+           fail port_buffers: 5 ports meet logic with no buffer or pad between: apb_paddr[2], apb_paddr[3], apb_paddr[4], cand_valid, presetn
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        34 of 42 items passed
+           fail setup/func/SS: -0.17928 ns (at least 0), u_seq/g_dispatch[2].u_dispatch.out_data[37]$_DFFE_PP_/QN to u_lane2/disp_data[37]; 1190 of 36226 endpoints miss, by 34.69 ns in all
+           fail hold/func/FF: -0.031042 ns (at least 0), cand_valid to u_seq/in_head[250]$_DFFE_PP_/D; 144 of 36236 endpoints miss, by 0.9281 ns in all
+           fail min_period/func/SS: -0.000108 ns (at least 0), u_lane0/clk; 4 of 4 endpoints miss
+   PASS  corners      11 of 11 items passed
+
+Sign-off's own extraction read the routed top although the layout tool's refused it.
+Setup misses by 179.3 ps at SS on the dispatch link into lane 2, hold by 33.1 ps at SS and 31.0 ps at FF on the candidate input, whose register sits on the common tree at the long insertion, and the lanes' clock pins miss their minimum pulse by 0.1 ps.
