@@ -231,6 +231,7 @@ When the front end has no command for the lanes, a lane without a restore in pro
 
 Dispatch.
 The front end takes beats in order through a buffer of two beats, sends headers and payload beats to the lanes through per-lane queues of four commands and one beat, and places markers and candidates in an event queue of 64 entries.
+Each lane's words leave through a link register and a skid register of one word each, so a word reaches ``disp_data`` one edge after it leaves the queue, and ``disp_ready`` loads only those registers.
 
 Evaluation.
 The evaluator scans the queue in order and never waits there for a result.
@@ -552,7 +553,8 @@ RTL freeze
 The RTL is frozen at commit 8865b14, the last change that the first layout and sign-off runs of every level called for.
 Every later change to ``rtl/`` needs a reason from a report, a review or a failing test.
 Since the freeze, ``busy`` is registered in the core domain before its synchronizer, because the top's crossings check found it formed by an OR in front of the first stage.
-The known reasons that stand are the reference CTU's cycle count (75,497 against 16,384) and the top's dispatch links to the far lanes, which miss setup after routing and need one more register stage.
+Each dispatch link has a link register and a skid register in front of its lane, because the routed top missed setup by 179 ps at SS from the queue's word register to the pins of lanes 2 and 3 (run R26); the reference CTU then takes 75,751 cycles instead of 75,497.
+The known reason that stands is the reference CTU's cycle count (75,751 against 16,384).
 
 B0 changes
 ----------

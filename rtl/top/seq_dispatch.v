@@ -29,8 +29,15 @@ module seq_dispatch (
     reg [2:0]   phase;
     reg         out_valid;
     reg [63:0]  out_data;
+    reg         link_valid;
+    reg [63:0]  link_data;
+    reg         skid_valid;
+    reg [63:0]  skid_data;
 
-    wire        load = !out_valid || disp_ready;
+    wire        link_room = !skid_valid;
+    wire        word_take = out_valid && link_room;
+    wire        link_load = !link_valid || disp_ready;
+    wire        load = !out_valid || link_room;
     wire [19:0] head = fifo[read_ptr];
     wire        send_data = load && (phase != 3'd0);
     wire        pop = load && (phase == 3'd0) && (count != 3'd0);
@@ -108,11 +115,35 @@ module seq_dispatch (
         end
     end
 
+    // link stage
+    // the far lanes stand too far from the beat buffer for one cycle, so each word passes a register and a skid
+    // register on its way, and disp_ready loads only those
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (link_load) begin
+            link_valid <= skid_valid || word_take;
+            skid_valid <= 1'b0;
+        end else if (word_take) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (link_load) begin
+            link_data <= skid_valid ? skid_data : out_data;
+        end
+        if (word_take && !link_load) begin
+            skid_data <= out_data;
+        end
+    end
+
     assign room_one = (count != 3'd4);
     assign room_two = (count < 3'd3);
     assign data_free = !data_valid;
-    assign idle = (count == 3'd0) && !out_valid && !data_valid;
-    assign disp_valid = out_valid;
-    assign disp_data = out_data;
+    assign idle = (count == 3'd0) && !out_valid && !data_valid && !link_valid && !skid_valid;
+    assign disp_valid = link_valid;
+    assign disp_data = link_data;
 
 endmodule
