@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clocks.tcl
+source flow/ports.tcl
 # wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/3_cts.odb
@@ -27,7 +28,18 @@ set_dont_touch [get_cells clkbuf_*]
 global_route -start_incremental
 repair_design
 # 15 ps of hold in hand for the routed wires, so that the repair round after routing adds few buffers
-repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
+if {$level eq "ctx_top"} {
+  repair_timing -setup -skip_last_gasp
+  # the top's inputs need up to 150 ps of hold against registers late on the deep tree, which takes about ten fast
+  # buffers a bit, so hold repair there may use the delay cells
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin 15
+  set_dont_use [get_lib_cells HB*]
+} else {
+  repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
+}
+# repair can take a port's buffer out or hang a gate beside it
+buffer_bare_ports {clk scan_en test_mode}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clocks.tcl
+source flow/ports.tcl
 # wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 
@@ -95,7 +96,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_timing -setup -hold -hold_margin 3 -skip_last_gasp
+# 8 ps of setup in hand, since sign-off's extraction read a store input path 4 ps worse than this one (run R25)
+if {$level eq "ctx_top"} {
+  repair_timing -setup -setup_margin 8 -skip_last_gasp
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin 3
+  set_dont_use [get_lib_cells HB*]
+} else {
+  repair_timing -setup -hold -setup_margin 8 -hold_margin 3 -skip_last_gasp
+}
+buffer_bare_ports {clk scan_en test_mode}
 detailed_placement
 filler_placement $fill
 global_connect
