@@ -13,7 +13,13 @@ if {$level eq "ctx_top"} {
   source tools/top_route.tcl
 }
 
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+# the top's tree is balanced on M5's resistance, and with its leaves on M2 and M3 the registers' arrivals spread from
+# 23 to 113 ps at global route (run R26), so the top's clock nets keep to M4 and above
+set clock_layers $::env(ROUTING_LAYERS)
+if {$level eq "ctx_top"} {
+  set clock_layers M4-M7
+}
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $clock_layers
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 # the top's M6 and M7 run over the blocks, with no pin or cell under them, so they keep 90% of their tracks
 if {$level eq "ctx_top"} {

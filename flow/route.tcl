@@ -70,7 +70,11 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set clock_layers $::env(ROUTING_LAYERS)
+if {$level eq "ctx_top"} {
+  set clock_layers M4-M7
+}
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $clock_layers
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 # the top's M6 and M7 run over the blocks, with no pin or cell under them, so they keep 90% of their tracks
 if {$level eq "ctx_top"} {
