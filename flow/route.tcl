@@ -85,38 +85,52 @@ global_route
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 reroute_violations $out/reports/route_drc.rpt
 
-# timing on extracted wires, mended in one round whose new and changed nets alone are routed again
+# timing on extracted wires, mended in a round whose new and changed nets alone are routed again
+proc repair_round {spef fill} {
+  global out platform level
+  remove_fillers
+  global_route -start_incremental
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  # the scan enable tree meets its slew limit on estimates and misses it on extracted wires, so it is repaired here too
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  # 10 ps of slew in hand, since the last route can lengthen a repaired net
+  repair_design -slew_margin 10
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # 8 ps of setup in hand, since sign-off's extraction read a store input path 4 ps worse than this one (run R25)
+  if {$level eq "ctx_top"} {
+    repair_timing -setup -setup_margin 8 -skip_last_gasp
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin 3
+    set_dont_use [get_lib_cells HB*]
+  } else {
+    repair_timing -setup -hold -setup_margin 8 -hold_margin 3 -skip_last_gasp
+  }
+  buffer_bare_ports {clk scan_en test_mode}
+  detailed_placement
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  reroute_violations $out/reports/route_drc.rpt
+}
+
+proc final_extraction {} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_route.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/5_route.spef
+  }
+}
+
 set_dont_touch [get_cells clkbuf_*]
-remove_fillers
-global_route -start_incremental
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_1_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/5_1_route.spef
-}
-# the scan enable tree meets its slew limit on estimates and misses it on extracted wires, so it is repaired here too
-unset_case_analysis [get_ports {scan_en test_mode}]
-# 10 ps of slew in hand, since the last route can lengthen a repaired net
-repair_design -slew_margin 10
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-# 8 ps of setup in hand, since sign-off's extraction read a store input path 4 ps worse than this one (run R25)
-if {$level eq "ctx_top"} {
-  repair_timing -setup -setup_margin 8 -skip_last_gasp
-  unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin 3
-  set_dont_use [get_lib_cells HB*]
-} else {
-  repair_timing -setup -hold -setup_margin 8 -hold_margin 3 -skip_last_gasp
-}
-buffer_bare_ports {clk scan_en test_mode}
-detailed_placement
-filler_placement $fill
-global_connect
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-reroute_violations $out/reports/route_drc.rpt
+repair_round $out/5_1_route.spef $fill
 
 # the database and DEF come before extraction, which drops the router's patches
 write_db $out/5_route.odb
@@ -124,11 +138,22 @@ write_def $out/5_route.def
 write_verilog $out/5_route.v
 
 # the timer sees the extraction only once it is read back, one corner at a time
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/5_route.spef
+final_extraction
+
+# the last route can lengthen a net far past its repair (a store macro address took 421 ps of wire, 43 ps short), so
+# a miss within a tenth of the period gets one more round
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set near [expr {-0.1 * 841.7}]
+if {($setup < 0 && $setup > $near) || ($hold < 0 && $hold > $near)} {
+  puts [format "second repair round: setup %.2f ps, hold %.2f ps" $setup $hold]
+  repair_round $out/5_2_route.spef $fill
+  write_db $out/5_route.odb
+  write_def $out/5_route.def
+  write_verilog $out/5_route.v
+  final_extraction
 }
+
 set report $out/reports/route.rpt
 file delete $report
 foreach corner {ss ff} {
