@@ -141,13 +141,14 @@ write_verilog $out/5_route.v
 final_extraction
 
 # the last route can lengthen a net far past its repair (a store macro address took 421 ps of wire, 43 ps short), so
-# a miss within a tenth of the period gets one more round
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+# a miss within a tenth of the period gets up to three more rounds
 set near [expr {-0.1 * 841.7}]
-if {($setup < 0 && $setup > $near) || ($hold < 0 && $hold > $near)} {
-  puts [format "second repair round: setup %.2f ps, hold %.2f ps" $setup $hold]
-  repair_round $out/5_2_route.spef $fill
+for {set round 2} {$round <= 4} {incr round} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  if {!(($setup < 0 && $setup > $near) || ($hold < 0 && $hold > $near))} break
+  puts [format "repair round %d: setup %.2f ps, hold %.2f ps" $round $setup $hold]
+  repair_round $out/5_${round}_route.spef $fill
   write_db $out/5_route.odb
   write_def $out/5_route.def
   write_verilog $out/5_route.v
