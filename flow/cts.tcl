@@ -5,7 +5,7 @@ source flow/ports.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 read_db $out/2_placed.odb
 read_sdc $::env(SDC_FILE)
-buffer_bare_ports {clk scan_en test_mode}
+buffer_bare_ports {clk pclk scan_en test_mode}
 
 if {$level eq "ctx_top"} {
   source flow/ctx_top/clock_tree.tcl

@@ -45,7 +45,7 @@ if {$level eq "ctx_top"} {
   repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
 }
 # repair can take a port's buffer out or hang a gate beside it
-buffer_bare_ports {clk scan_en test_mode}
+buffer_bare_ports {clk pclk scan_en test_mode}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

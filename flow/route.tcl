@@ -110,7 +110,7 @@ proc repair_round {spef fill} {
   } else {
     repair_timing -setup -hold -setup_margin 8 -hold_margin 3 -skip_last_gasp
   }
-  buffer_bare_ports {clk scan_en test_mode}
+  buffer_bare_ports {clk pclk scan_en test_mode}
   detailed_placement
   filler_placement $fill
   global_connect
