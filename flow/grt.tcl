@@ -37,9 +37,10 @@ repair_design
 if {$level eq "ctx_top"} {
   repair_timing -setup -skip_last_gasp
   # the top's inputs need up to 150 ps of hold against registers late on the deep tree, which takes about ten fast
-  # buffers a bit, so hold repair there may use the delay cells
+  # buffers a bit, so hold repair there may use the delay cells. A margin of 15 ps took 4,068 buffers, mostly
+  # between neighbouring registers 5 to 12 ps clear of hold, and the channel then overflowed, so the top keeps 5 ps.
   unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 5
   set_dont_use [get_lib_cells HB*]
 } else {
   repair_timing -setup -hold -hold_margin 15 -skip_last_gasp
