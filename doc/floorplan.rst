@@ -45,6 +45,7 @@ The placer is held to these areas by timing alone, since the detailed placer tre
 The two stages of the reference-pixel bus are placed beside their pins and set firm before placement: bit i of the first stage stands in the row of ``pass_in[i]``, 2.16 from the west core edge, and bit i of the second stage in the row of ``pass_out[i]`` at the east edge.
 Where two bits fall into one row, the second takes a column 1.62 further in.
 The stage-to-stage wire then runs the whole width of the die and is repaired with buffers in the gaps between lanes.
+Each lane's dispatch link stage (the link and skid registers of its 64-bit word and their two valid bits) is set firm in the channel under the lane's dispatch pins, from the top row of the channel down, so that the long wire from the queue's word register is a cycle of its own.
 
 Lane
 ----
@@ -164,6 +165,7 @@ The other feeds a tree over all of the top's own registers.
 Every register inside a partition comes at its pin's arrival plus the insertion of its view (316 at SS in the lane, 448 in the store), and the top's registers and the six branches are lined up at the latest of them, about 698 at SS, with delay cells added at the earlier taps (``flow/ctx_top/clock_tree.tcl``).
 The store's pin therefore leads the lanes' by the difference of their views.
 ``pclk`` is a small tree of its own in the west column.
+The top's clock nets are routed on M4 to M7, because the trees are balanced on M5's resistance, and with leaves on M2 and M3 the arrivals of the top's registers spread by 113 at global route instead of 23 after the tree (run R26).
 
 The plan hung the top's port registers on early taps with latency caps of about 260 in the west column and 340 in the east, because a balanced ``cand_ready`` would miss its budget counted from the clock port.
 The port budgets count from the mean arrival of the top's registers, and sign-off holds the registers on port paths within 5% of the period of that mean, so an early tap fails as soon as the top is lined up with the partitions.
