@@ -25,7 +25,13 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 if {$level eq "ctx_top"} {
   set_global_routing_layer_adjustment M6-M7 0.1
 }
-global_route -congestion_report_file $out/reports/congestion.rpt
+# the channel under lane 0 is full to a few gcell edges (2,585 nets across 2,818 tracks), and the top's incremental
+# route after repair then stopped, so the top leaves those few edges to the detailed router
+if {$level eq "ctx_top"} {
+  global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion
+} else {
+  global_route -congestion_report_file $out/reports/congestion.rpt
+}
 
 # repair on the global routes, with the tree held as built; only the nets that the repair
 # touched are routed again, so the repair's slack stands

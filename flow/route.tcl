@@ -80,7 +80,11 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 if {$level eq "ctx_top"} {
   set_global_routing_layer_adjustment M6-M7 0.1
 }
-global_route
+if {$level eq "ctx_top"} {
+  global_route -allow_congestion
+} else {
+  global_route
+}
 # ASAP7 has no antenna rules, so the router's own cure has nothing to do
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 reroute_violations $out/reports/route_drc.rpt

@@ -38,10 +38,12 @@ set link_placed 0
 for {set lane 0} {$lane < 4} {incr lane} {
   set stage {}
   foreach inst [$block getInsts] {
-    if {[string match "u_seq/g_dispatch?$lane?.u_dispatch.link_*" [$inst getName]] ||
-        [string match "u_seq/g_dispatch?$lane?.u_dispatch.skid_*" [$inst getName]]} {
+    if {[regexp "^u_seq/g_dispatch\\\\?\\\[$lane\\\\?\\\]\\.u_dispatch\\.(link|skid)_" [$inst getName]]} {
       lappend stage $inst
     }
+  }
+  if {![llength $stage]} {
+    error "dispatch link stage of lane $lane not found"
   }
   set stage [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage]
   set pins [lmap iterm [[$block findInst u_lane$lane] getITerms] {
