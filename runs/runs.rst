@@ -40,6 +40,9 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R24 ctx_lane  sign-off, whole         61,027 +6.44     0             +3.45     n/a      0          10,228, 58.9%            :doc:`r24-lane-signoff`
    R25 ctx_store sign-off, whole         54,998 -4.51     -6.27         +11.98    n/a      0          33,376, 54.7%            :doc:`r25-store-signoff`
    R26 ctx_top   detailed route          n/a    n/a       n/a           n/a       0        2,086      145,880, 85%             :doc:`r26-top-routed`
+   R27 ctx_lane  sign-off, whole         52,779 +10.70    0             +13.04    n/a      0          n/a                      :doc:`r27-repair-rounds`
+   R27 ctx_store sign-off, whole         41,310 +0.93     0             +11.70    n/a      0          n/a                      :doc:`r27-repair-rounds`
+   R27 ctx_top   global route            n/a    -211.44   n/a           -0.72     n/a      n/a        n/a                      :doc:`r27-repair-rounds`
    === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
