@@ -1,27 +1,27 @@
 name,figure,value
-ctx_lane,bench_ctu_cycles,75497
-ctx_lane,cell_area_um2,7980.98
+ctx_lane,bench_ctu_cycles,75751
+ctx_lane,cell_area_um2,7981.62
 ctx_lane,core_area_um2,17510
 ctx_lane,die_area_um2,17639.7
 ctx_lane,excepted_endpoints,0
 ctx_lane,exceptions,4
-ctx_lane,hold_slack_ns,0.00345
+ctx_lane,hold_slack_ns,0.013039
 ctx_lane,period_ns,0.8417
-ctx_lane,power_mw,75.3663
-ctx_lane,setup_slack_ns,0.006436
+ctx_lane,power_mw,75.3591
+ctx_lane,setup_slack_ns,0.010702
 ctx_lane,synth_cells,52779
 ctx_lane,timed_endpoints,33466
-ctx_lane,wire_length_um,377150
-ctx_store,bench_ctu_cycles,75497
-ctx_store,cell_area_um2,8478.65
+ctx_lane,wire_length_um,384943
+ctx_store,bench_ctu_cycles,75751
+ctx_store,cell_area_um2,8471.5
 ctx_store,core_area_um2,61421.7
 ctx_store,die_area_um2,61929.3
 ctx_store,excepted_endpoints,0
 ctx_store,exceptions,4
-ctx_store,hold_slack_ns,0.011981
+ctx_store,hold_slack_ns,0.011696
 ctx_store,period_ns,0.8417
-ctx_store,power_mw,141.32
-ctx_store,setup_slack_ns,-0.004509
+ctx_store,power_mw,141.182
+ctx_store,setup_slack_ns,0.000933
 ctx_store,synth_cells,41310
-ctx_store,timed_endpoints,60926
-ctx_store,wire_length_um,673701
+ctx_store,timed_endpoints,61038
+ctx_store,wire_length_um,684262
