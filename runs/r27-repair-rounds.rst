@@ -25,7 +25,7 @@ Every port buffer is checked again after each repair, with a stricter rule for i
    ========= ========================= ================== ================== =================
 
 The lane's whole sign-off run passes (SIGNOFF PASS).
-The store's passes every check, and its only failure was the pending row for its slack, which was then removed; the run after that is recorded in runs/signoff.csv.
+The store's first run passed every check and failed only on the pending row for its slack, which was then removed, and its next whole run passes (SIGNOFF PASS).
 
 Top
 ---
