@@ -25,6 +25,15 @@ estimate_parasitics -placement
 # wires over 120 um get buffers, which the pixel bus needs between the lanes
 repair_design -max_wire_length 120
 detailed_placement
+# At the top, the setup repair below moved a spare flop of the cluster in the strip under the store 25 um away
+# from its cluster (run R28), past the spares' reach, so there the spare cells stay where this legalization put them.
+if {$level eq "ctx_top"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 repair_timing -setup
 detailed_placement
 check_placement -verbose
