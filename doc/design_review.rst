@@ -90,7 +90,7 @@ The flow has reached placement at every level, so the rows that depend on the cl
    * - The reference CTU sends 13,250 beats through a port that takes one a cycle, and each payload beat crosses a 64-bit dispatch link as five words, so the port and the links alone need 81% of the 16,384-cycle budget. With the walk's waits on entry tables and a 134-cycle restore ahead of every candidate, the slots code bins about a tenth of their busy time.
      - serious
      - None yet. The specification now states both limits beside the chain, links and bins, and the miss stands in the pending list with its figure. The candidates are a wider dispatch link or a routing of payload beats by tag that drops the command word, restores of only the words that a candidate changed, and fewer beats for uncoded groups.
-     - ``+test=workload`` (``FIGURE ctu_cycles`` 75,749)
+     - ``+test=workload`` (``FIGURE ctu_cycles`` 75,751)
    * - The store's band of 26 um between its north and south macro pairs carries every horizontal wire across a group, since the macros block M2 to M4 and M5 runs vertically. The restore and save data of the four lanes, striped over the four groups, need about 1,000 such wires at each cut, and global routing on M2 to M5 overflows on 28% of the store.
      - serious
      - Each group's slices of the four links are now pins over that group, so no link bit crosses a group inside the store and the top spreads them over the store on M6, where the statement expects the links. The strips between each group's macros are 30.24 wide and kept free of logic, since about 780 macro pin nets leave each one, and the band grows to 36.9 (store 131.76 tall, die 300.78). Global route then leaves 6 of overflow, and the store routes with no violations.

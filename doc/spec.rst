@@ -230,7 +230,7 @@ A header that finds no free slot is parked in a register of one header, so that 
 When the front end has no command for the lanes, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers.
 
 Dispatch.
-The front end takes every beat into a register at the port and then, in order, into a buffer of three beats, sends headers and payload beats to the lanes through per-lane queues of four commands and one beat, and places markers and candidates in an event queue of 64 entries.
+The front end takes beats in order through a buffer of two beats, sends headers and payload beats to the lanes through per-lane queues of four commands and one beat, and places markers and candidates in an event queue of 64 entries.
 Each lane's words leave through a link register and a skid register of one word each, so a word reaches ``disp_data`` one edge after it leaves the queue, and ``disp_ready`` loads only those registers.
 
 Evaluation.
@@ -554,8 +554,7 @@ The RTL is frozen at commit 8865b14, the last change that the first layout and s
 Every later change to ``rtl/`` needs a reason from a report, a review or a failing test.
 Since the freeze, ``busy`` is registered in the core domain before its synchronizer, because the top's crossings check found it formed by an OR in front of the first stage.
 Each dispatch link has a link register and a skid register in front of its lane, because the routed top missed setup by 179 ps at SS from the queue's word register to the pins of lanes 2 and 3 (run R26); the reference CTU then takes 75,751 cycles instead of 75,497.
-Each candidate beat is taken into a register at the port before the input buffer, which grows from two beats to three so that the registered ``cand_ready`` keeps full rate, because the routed top missed setup by 167 ps at SS from ``cand_valid`` to the buffer's load enables (run R28). The depth-0 node open marker is decoded at the port, and its CTU's λ and cycle count still start at the edge at which it is taken there; the reference CTU then takes 75,749 cycles.
-The known reason that stands is the reference CTU's cycle count (75,749 against 16,384).
+The known reason that stands is the reference CTU's cycle count (75,751 against 16,384).
 
 B0 changes
 ----------

@@ -48,58 +48,35 @@ module ctu_seq #(
     integer i;
     integer j;
 
-    // candidate input: a register at the port takes every beat as it is offered, so cand_valid and cand_data meet one
-    // register each at the pins (run R28 of the layout found cand_valid's enables of the buffer 167 ps late).
-    // The buffer behind it holds three beats, so that the registered ready keeps full rate with a beat in flight.
+    // candidate input buffer, two beats so that the registered ready keeps full rate.
     // The head beat always sits in the same register, since its fields fan out widely.
-    reg [255:0] cand_beat;
-    reg         cand_beat_valid;
-    reg         cand_root;
-    reg [23:0]  cand_lambda;
     reg [255:0] in_head;
     reg [255:0] in_next;
-    reg [255:0] in_last;
     reg [1:0]   in_count;
     reg         in_ready;
 
-    wire        cand_take = cand_valid && in_ready;
-    wire        in_push = cand_beat_valid;
+    wire        in_push = cand_valid && in_ready;
     wire        in_pop;
     wire [1:0]  in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
-    // the place that a pushed beat takes, after the head has moved on
-    wire [1:0]  in_place = in_count - {1'b0, in_pop};
 
     always @(posedge clk) begin
-        cand_beat <= cand_data;
-        cand_lambda <= lambda;
-        if (in_push && in_place == 2'd0) begin
-            in_head <= cand_beat;
+        if (in_push && (in_count == 2'd0 || (in_count == 2'd1 && in_pop))) begin
+            in_head <= cand_data;
         end else if (in_pop) begin
             in_head <= in_next;
         end
-        if (in_push && in_place == 2'd1) begin
-            in_next <= cand_beat;
-        end else if (in_pop) begin
-            in_next <= in_last;
-        end
-        if (in_push && in_place == 2'd2) begin
-            in_last <= cand_beat;
+        if (in_push && !(in_count == 2'd0 || (in_count == 2'd1 && in_pop))) begin
+            in_next <= cand_data;
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            cand_beat_valid <= 1'b0;
-            cand_root <= 1'b0;
             in_count <= 2'd0;
             in_ready <= 1'b0;
         end else begin
-            cand_beat_valid <= cand_take;
-            // a depth-0 node open marker, decoded at the port so that its CTU's count and lambda start there
-            cand_root <= cand_take && (cand_data[251:250] == 2'd3) && !cand_data[226] && (cand_data[248:246] == 3'd0);
             in_count <= in_count_next;
-            // a beat taken now arrives one edge later, so ready needs room for it and for the one in the port register
-            in_ready <= enable && ({1'b0, in_count_next} + {2'b00, cand_take} <= 3'd2);
+            in_ready <= enable && (in_count_next != 2'd2);
         end
     end
 
@@ -766,8 +743,7 @@ module ctu_seq #(
 
     // lambda and cycle count per ctu, two ctus may overlap at the ports
     wire root_open = take_marker && is_root_open;
-    // the marker was taken at the port one edge before it reaches cand_root
-    wire root_arrive = cand_root;
+    wire root_arrive = in_push && (cand_data[251:250] == 2'd3) && !cand_data[226] && (cand_data[248:246] == 3'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -795,8 +771,7 @@ module ctu_seq #(
             if (root_arrive) begin
                 arrive_ptr <= arrive_ptr + 2'd1;
                 ctu_running[arrive_ptr] <= 1'b1;
-                // one edge has passed since the marker was taken at the port
-                ctu_counter[arrive_ptr] <= 18'd1;
+                ctu_counter[arrive_ptr] <= 18'd0;
             end
             if (root_open) begin
                 front_ctu <= front_ctu + 2'd1;
@@ -809,7 +784,7 @@ module ctu_seq #(
     // lambda of each ctu from the edge at which its first beat is taken
     always @(posedge clk) begin
         if (root_arrive) begin
-            ctu_lambda[arrive_ptr] <= cand_lambda;
+            ctu_lambda[arrive_ptr] <= lambda;
         end
     end
 
@@ -903,6 +878,6 @@ module ctu_seq #(
         end
     end
 
-    assign busy = (ctu_open != 3'd0) || cand_root || busy_work;
+    assign busy = (ctu_open != 3'd0) || busy_work;
 
 endmodule
