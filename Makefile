@@ -50,7 +50,7 @@ INPUTS_ctx_top = $(VIEWS)
 # the stage whose netlist the equivalence check takes: the routed one once a level routes in CI
 EQUIV_STAGE_ctx_lane := 5_route
 EQUIV_STAGE_ctx_store := 5_route
-EQUIV_STAGE_ctx_top := 2_placed
+EQUIV_STAGE_ctx_top := 5_route
 
 EFFORT_ctx_lane := medium
 EFFORT_ctx_store := medium
@@ -223,8 +223,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 
-# the partitions take a few minutes each from their netlists to detailed routing at 8 threads, so CI routes them
-CI_TARGETS += route-ctx_lane route-ctx_store
+# every level takes a few minutes from its netlist to detailed routing at 8 threads (the top about 15 after its
+# partitions' views, run R28), so CI routes all three
+CI_TARGETS += route-ctx_lane route-ctx_store route-ctx_top
 
 # partition views for the top, one corner a session, from the routed database once the level routes
 VIEW_STAGE_ctx_lane := 5_route

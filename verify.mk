@@ -49,6 +49,6 @@ routed-%: $(BUILD)/%/5_route.odb
 # the flow to placement at every level, then its checks
 CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 CI_TARGETS += $(addprefix equiv-,$(LEVELS))
-CI_TARGETS += routed-ctx_lane routed-ctx_store
-CI_TARGETS += $(addprefix spares-,$(LEVELS)) spares-routed-ctx_lane spares-routed-ctx_store
+CI_TARGETS += $(addprefix routed-,$(LEVELS))
+CI_TARGETS += $(addprefix spares-,$(LEVELS)) $(addprefix spares-routed-,$(LEVELS))
 CI_TARGETS += $(addprefix slvt-,$(LEVELS)) scan four-state
