@@ -43,6 +43,9 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R27 ctx_lane  sign-off, whole         52,779 +10.70    0             +13.04    n/a      0          n/a                      :doc:`r27-repair-rounds`
    R27 ctx_store sign-off, whole         41,310 +0.93     0             +11.70    n/a      0          n/a                      :doc:`r27-repair-rounds`
    R27 ctx_top   global route            n/a    -211.44   n/a           -0.72     n/a      n/a        n/a                      :doc:`r27-repair-rounds`
+   R28 ctx_top   detailed route          n/a    -160.75   -94,508.79    +0.78     n/a      0          n/a                      :doc:`r28-top-routed`
+   R29 ctx_top   detailed route          n/a    -299.26   -96,219.06    +3.85     n/a      0          n/a                      :doc:`r28-top-routed`
+   R30 ctx_top   detailed route          n/a    -54.18    -20,523.11    +0.69     n/a      0          146,278, 86%             :doc:`r28-top-routed`
    === ========= ======================= ====== ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
