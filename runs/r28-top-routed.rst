@@ -82,6 +82,8 @@ The worst ends of the routed top are ``cand_valid`` to ``in_head`` (-54.18 ps) a
 One pin is over the slew limit, ``u_store/save_data[298]`` at 338.83 ps against 319.79.
 The design area is 146,278 um2 (86%).
 
+A trial of the routing stage on the same global route, with the top's setup repair at high effort and set to close the ends within reach (``set_effort high``, ``set_opt_config -close_reachable 1``, in a scratch copy of ``flow/route.tcl``), ended at -214.89 ps (TNS -20,625.41 ps, hold +0.96 ps), since its first round left the worst end outside the window of the further rounds; the flow keeps the normal effort.
+
 The spare check passes on the placed and the routed top (33.8 um at most).
 The routed top's netlist is equivalent to the RTL (``make equiv-ctx_top`` on ``5_route``, 19 s), and the scan shift passes through all 12 chains of the routed top and its partitions (62,150 flops).
 CI now routes the top and runs these checks on it.
