@@ -7,6 +7,10 @@ synth = "build/ctx_top/synth/ctx_top.v"
 def = "build/ctx_top/5_route.def"
 gds = "build/ctx_top/6_final.gds"
 
+# the workload's activity gives power; pclk runs at the constraints' 10 ns there, not at four core periods
+[power]
+workload = "test=workload +pclk_ns=10"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ctx_top.func.sdc"]

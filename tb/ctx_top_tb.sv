@@ -831,6 +831,8 @@ module ctx_top_tb;
         void'($value$plusargs("period_ns=%f", clk_period));
         void'($urandom(seed));
         pclk_period = (test_name == "apb") ? 10.0 : 4.0 * clk_period;
+        // +pclk_ns sets the APB clock's period in any run, such as the workload whose activity gives sign-off's power
+        void'($value$plusargs("pclk_ns=%f", pclk_period));
         pclk_phase = (test_name == "reset_min") ? ($urandom_range(999) / 1000.0) * pclk_period : 0.37 * pclk_period;
         $display("test %s seed %0d clk %.4f ns pclk %.4f ns", test_name, seed, clk_period, pclk_period);
 
