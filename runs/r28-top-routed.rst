@@ -21,16 +21,17 @@ The layout tool's list of failing registers on the routed database (``report_fai
 
 .. table:: worst ends of run R28 by group (SS)
 
-   ====================================== ========== ======== ===================================================
-   group                                  worst (ps) ends     where the time goes
-   ====================================== ========== ======== ===================================================
-   ``cand_valid`` to the input buffer and  -167.3     about    460 ps of input budget, 106 ps of clock skew against
-   the CTU counters (``in_head``,                     570      the port's reference register, 200 to 274 ps of
-   ``in_next``, ``ctu_*``)                                     buffers (fanout of the enables and hold buffers)
-   the evaluator (``n_tag``, ``cost_o``,   -104.6     638      wires of 340 to 585 um between its west and east
-   ``free_mask``)                                              parts
-   links between the store and the lanes   -108.6     about 50 350 to 370 ps of repeaters over 330 to 350 um
-   ====================================== ========== ======== ===================================================
+   =================== ========== ========== ===========================================================
+   group               worst (ps) ends       where the time goes
+   =================== ========== ========== ===========================================================
+   candidate input     -167.3     about 570  ``cand_valid`` to ``in_head``, ``in_next`` and ``ctu_*``:
+                                             460 ps of input budget, 106 ps of clock skew against the
+                                             port's reference register, 200 to 274 ps of buffers
+                                             (fanout of the enables and hold buffers)
+   evaluator           -104.6     638        ``n_tag``, ``cost_o``, ``free_mask``: wires of 340 to
+                                             585 um between its west and east parts
+   store-lane links    -108.6     about 50   350 to 370 ps of repeaters over 330 to 350 um
+   =================== ========== ========== ===========================================================
 
 The spare check failed on the placed top: a point in the strip under the store lay 45.1 um from the farthest cell of its nearest cluster, against 40 (40.8 um on the routed top).
 A replay of the placement script with the cluster's cells printed after each step showed the setup repair moving ``spare_58_flop3`` from (476.1, 2.4) to (501.7, 2.7) um.
