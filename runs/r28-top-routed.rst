@@ -59,6 +59,10 @@ Global placement then left the evaluator's middle stages out of the channel:
 The seed and density rows are placements alone, in scratch folders; their placed WNS was -169.24, -293.83 and -186.71 ps.
 At seed 1 the top's global route read -444.42 ps inside the evaluator (``d_valid`` to ``r_order``, ``r_cost_done`` to ``b_record``), and the routed top -299.26 ps (TNS -96,219.06 ps, hold +3.85 ps, no router violation).
 The port register was therefore taken back out (commit 8b88613).
+
+A later trial in a scratch folder synthesized and placed commit d8b303a (the port register and the firm spares) with the evaluator's registers that run R30 had put in the channel (``r_order``, ``r_node``, ``s_chain``, ``t_node``, ``t_source``, ``cost_o``; 586 registers) fenced into the channel during global placement, through a region of the layout database.
+Global placement then put 1,163 of the evaluator's cells in the channel, but the fenced registers stood far from the logic around them, and placement ended at -1,981.63 ps (TNS -2,157,523.40 ps).
+A fence of registers alone does not hold the evaluator's middle stages; their logic would need the same region, or the floorplan more room next to the channel.
 It stands as the fix for the candidate group above once the evaluator's placement is held by more than the density.
 
 R30: the top routed with the spares held
