@@ -78,5 +78,7 @@ A DRC-only run on the same GDS (``--only drc -j 10``) passes::
 State at the end of the session
 -------------------------------
 
-The whole run had not finished its DRC windows, mutants, clocks and the constraint audits (sdc, constrained, exceptions) when the session had to land its work, so it has no verdict and wrote no ``report.json``, and its figures are not in ``runs/signoff.csv``.
+At 20:30, after 3 hours 46 minutes, the whole run had gone through 207 of its 360 DRC windows and had not yet printed mutants, clocks or the constraint audits (sdc, constrained, exceptions); its mutant proofs had been running since 17:09.
+The session had to land its work then, so the run was stopped: it has no verdict, wrote no ``report.json``, and its figures are not in ``runs/signoff.csv``.
 The checks listed above are the ones that it finished.
+On two cores a whole run of the top takes about five to six hours, most of it in DRC, so the next one has to start at the beginning of a session, with nothing else heavy beside it.
