@@ -8,17 +8,18 @@ import sys
 
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
+LEVELS = ("ctx_lane", "ctx_store", "ctx_top")
 FIGURES = ("setup_ps", "setup_tns_ps", "hold_ps", "hold_tns_ps", "unconstrained")
 
 
 # one corner a session, since several corners in one session mix the clock latencies that the constraints measure
-def session(build, out, mode, corner, timeout):
+def session(build, out, mode, corner, timeout, stitched):
     folder = os.path.join(out, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     result = os.path.join(folder, "result.txt")
     if os.path.exists(result):
         os.remove(result)
-    environment = dict(os.environ, CORNER=corner, MODE=mode, BUILD=build, OUT=folder)
+    environment = dict(os.environ, CORNER=corner, MODE=mode, BUILD=build, OUT=folder, STITCHED=stitched)
     with open(os.path.join(folder, "sta.log"), "w") as log:
         try:
             code = subprocess.run(["sta", "-no_splash", "-exit", "scripts/flat_timing.tcl"], env=environment,
@@ -51,9 +52,27 @@ def main():
         print("FAIL sta is not on PATH")
         return 1
 
+    # once every level is routed, each net that crosses a partition's edge gets the wire of all its parts
+    spefs = {level: os.path.join(arguments.build, level, "5_route.spef") for level in LEVELS}
+    stitched = ""
+    if all(os.path.exists(path) for path in spefs.values()):
+        stitched = os.path.join(arguments.out, "stitched")
+        command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "spef_stitch.py"),
+                   "--top", spefs["ctx_top"], "--out", stitched]
+        for level in LEVELS[:-1]:
+            command += ["--partition", level, spefs[level]]
+        code = subprocess.run(command).returncode
+        if code != 0:
+            print(f"FAIL the partitions' parasitics could not be joined to the top's (exit {code})")
+            print("flat timing failed: 1 failures")
+            return 1
+    else:
+        print("note: not every level is routed, so nets that cross a partition's edge have only their driver's part")
+
     runs = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        futures = {run: pool.submit(session, arguments.build, arguments.out, *run, arguments.timeout) for run in runs}
+        futures = {run: pool.submit(session, arguments.build, arguments.out, *run, arguments.timeout, stitched)
+                   for run in runs}
         results = {run: future.result() for run, future in futures.items()}
 
     failures = []

@@ -45,8 +45,12 @@ foreach level [concat $partitions ctx_top] {
 link_design ctx_top
 step "linked"
 
-# parasitics of each instance, from the stage that wrote its netlist
-proc spef_of {level} {
+# parasitics of each instance, from the stage that wrote its netlist; once every level is routed, the copies in
+# which each net that crosses a partition's edge carries the wire of all its parts (scripts/spef_stitch.py)
+proc spef_of {level {instance ctx_top}} {
+  if {[info exists ::env(STITCHED)] && $::env(STITCHED) ne ""} {
+    return $::env(STITCHED)/[string map {/ __} $instance].spef
+  }
   return $::build/$level/$::stage($level).spef
 }
 
@@ -60,8 +64,8 @@ foreach cell [get_cells *] {
 set annotated {}
 set bare {}
 foreach {instance level} $instances {
-  if {[file exists [spef_of $level]]} {
-    read_spef -path $instance [spef_of $level]
+  if {[file exists [spef_of $level $instance]]} {
+    read_spef -path $instance [spef_of $level $instance]
     lappend annotated $instance
   } else {
     lappend bare $instance
@@ -75,6 +79,7 @@ if {[file exists $top_spef]} {
   lappend bare ctx_top
 }
 puts $result "parasitics [join $annotated ,]"
+puts $result "stitched [expr {[info exists ::env(STITCHED)] && $::env(STITCHED) ne "" ? 1 : 0}]"
 puts $result "no_parasitics [join $bare ,]"
 step "parasitics read"
 
