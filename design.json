@@ -65,7 +65,8 @@
       "+test=apb_reset",
       "+test=reset_min +seed=2",
       "+test=corners",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -370,8 +370,9 @@ module ctx_top_tb;
         expect_register(ADDR_INIT_INDEX, 32'd0);
     endtask
 
-    // sends the case one CTU at a time, writing each CTU's LAMBDA once the CTU before it has begun
-    task automatic send_case(input int first_ctu = 0);
+    // sends the case one CTU at a time, writing each CTU's LAMBDA once the CTU before it has begun,
+    // or once it has ended when each CTU is sent alone
+    task automatic send_case(input int first_ctu = 0, input bit alone = 1'b0);
         for (int k = first_ctu; k < ctu_count; k++) begin
             if (k > first_ctu && k == rewrite_ctu) begin
                 wait (ctus_finished >= k);
@@ -379,7 +380,7 @@ module ctx_top_tb;
                 apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
             end else if (k > first_ctu) begin
                 // the CTU ahead of a rewrite starts with the lanes idle, so that they load its table
-                if (k + 1 == rewrite_ctu) wait (ctus_finished >= k);
+                if (alone || k + 1 == rewrite_ctu) wait (ctus_finished >= k);
                 else wait (ctus_started >= k);
                 apb_write(ADDR_LAMBDA, meta_mem[4 + k]);
             end
@@ -502,6 +503,21 @@ module ctx_top_tb;
     task automatic test_protocol();
         run_case("protocol", 0, 100);
         check_status_idle(ctu_count);
+    endtask
+
+    // resave sends each CTU alone, so that no depth-0 node open marker moves the front end off the
+    // last node of the CTU before
+    task automatic test_race();
+        int finished;
+        run_case("race", 0, 100);
+        check_status_idle(ctu_count);
+        finished = ctu_count;
+        load_case("resave");
+        configure();
+        start_traffic();
+        send_case(0, 1'b1);
+        finish_case();
+        check_status_idle(finished + ctu_count);
     endtask
 
     logic [11:0] undefined_addresses [0:5] = '{12'h01C, 12'h020, 12'h100, 12'hFFC, 12'h002, 12'h005};
@@ -847,6 +863,7 @@ module ctx_top_tb;
             "reset_min": test_reset_min();
             "corners": test_corners();
             "protocol": test_protocol();
+            "race": test_race();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         done = 1'b1;
