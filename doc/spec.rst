@@ -228,6 +228,7 @@ Lanes are tried in turn from the one after the last placement, to spread the pay
 Otherwise it takes a free slot that is not being restored, in a lane without a restore in progress where there is one, and one ``RESTORE`` loads every such slot of that lane that lacks the table, so that one pass of the store serves them all and later candidates of the node find their table loaded.
 A header that finds no free slot is parked in a register of one header, so that payload beats of other candidates still pass, and only its own beats and the next header wait.
 When the front end has no command for the lanes, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers.
+Once the evaluator frees that entry table, which it can do while the node is still the deepest open one, nothing is loaded ahead from it until the next node open is notified, since a save can take the table again.
 
 Dispatch.
 The front end takes beats in order through a buffer of two beats, sends headers and payload beats to the lanes through per-lane queues of four commands and one beat, and places markers and candidates in an event queue of 64 entries.
@@ -554,6 +555,7 @@ The RTL is frozen at commit 8865b14, the last change that the first layout and s
 Every later change to ``rtl/`` needs a reason from a report, a review or a failing test.
 Since the freeze, ``busy`` is registered in the core domain before its synchronizer, because the top's crossings check found it formed by an OR in front of the first stage.
 Each dispatch link has a link register and a skid register in front of its lane, because the routed top missed setup by 179 ps at SS from the queue's word register to the pins of lanes 2 and 3 (run R26); the reference CTU then takes 75,751 cycles instead of 75,497.
+An ahead restore is held back from an entry table that has been freed since its node opened, because the bench's ``race`` run gave 37 wrong records: the restore loaded a table that a save then took again, and later headers used the old contents without a restore.
 The known reason that stands is the reference CTU's cycle count (75,751 against 16,384).
 
 B0 changes

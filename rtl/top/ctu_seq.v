@@ -190,7 +190,9 @@ module ctu_seq #(
     reg  [1:0]   front_open;
     reg  [1:0]   front_level;
     wire [3:0]   ahead_table = front_entry[front_level];
-    wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level] && table_alloc[ahead_table];
+    reg  [2:0]   front_freed;
+    wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level] && table_alloc[ahead_table]
+        && !free_mask[ahead_table] && !front_freed[front_level];
 
     // ctu bookkeeping
     reg [1:0]    front_ctu;
@@ -717,6 +719,23 @@ module ctu_seq #(
                 end
                 if (take_marker && head_type == 2'd3 && !head_close && head_depth == i[2:0]) begin
                     open_pending[i] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // a resolved node can free its entry table while it is still the deepest one open, and the table
+    // can then go to a save; nothing is loaded ahead from it until the next node open is notified
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            front_freed <= 3'd0;
+        end else begin
+            for (i = 0; i < 3; i = i + 1) begin
+                if (free_mask[front_entry[i]]) begin
+                    front_freed[i] <= 1'b1;
+                end
+                if (notify_valid && notify_index == open_index[i] && open_pending[i]) begin
+                    front_freed[i] <= 1'b0;
                 end
             end
         end
