@@ -192,7 +192,7 @@ module ctu_seq #(
     wire [3:0]   ahead_table = front_entry[front_level];
     reg  [2:0]   front_freed;
     wire         ahead_ready = (front_open != 2'd0) && !open_pending[front_level] && table_alloc[ahead_table]
-        && !free_mask[ahead_table] && !front_freed[front_level];
+        && !front_freed[front_level];
 
     // ctu bookkeeping
     reg [1:0]    front_ctu;
@@ -610,11 +610,12 @@ module ctu_seq #(
                     slot_hold[i] <= want_entry;
                     slot_hold_valid[i] <= 1'b1;
                 end
+                // a table freed in this cycle is still restored, but never held
                 if (ahead_issue && slot_lane[i] == ahead_lane && ahead_mask[slot_local[i]]) begin
                     slot_restore_pending[i] <= 1'b1;
                     slot_restore_table[i] <= ahead_table;
                     slot_hold[i] <= ahead_table;
-                    slot_hold_valid[i] <= 1'b1;
+                    slot_hold_valid[i] <= !free_mask[ahead_table];
                 end
                 if (place && pick_slot == i[SW-1:0]) begin
                     slot_busy[i] <= 1'b1;
