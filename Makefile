@@ -192,7 +192,7 @@ $(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/grt.sum
 grt-$(1): $(BUILD)/$(1)/4_grt.odb
 
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_grt.odb FORCE
-	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/route.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/route.tcl flow/reroute.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
 	$$(call snapshot,$(1))

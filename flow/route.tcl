@@ -4,56 +4,7 @@ source flow/ports.tcl
 # wire estimates follow the extraction rules, so that repair before routing sees the clock and data delays as routed
 set_extraction_rules_file $platform/rcx_patterns.rules
 
-# nets that the router leaves in violation lose their wires and are routed again, with every net that has a pin within
-# 0.5 um of the violation, at most three times: at a macro's pin edge the two nets alone met again on the same tracks
-proc reroute_violations {report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round(0.5 * $dbu)}]
-  for {set round 0} {$round < 3} {incr round} {
-    set channel [open $report]
-    set names {}
-    set boxes {}
-    foreach line [split [read $channel] \n] {
-      if {[regexp {srcs:(.*)} $line -> sources]} {
-        foreach source $sources {
-          if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
-        }
-      }
-      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-          [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-      }
-    }
-    close $channel
-    if {[llength $boxes]} {
-      foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial]} continue
-          set pin [$iterm getBBox]
-          foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
-              lappend names [$net getName]
-            }
-          }
-        }
-      }
-    }
-    set nets {}
-    foreach name [lsort -unique $names] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
-    }
-    if {![llength $nets]} return
-    puts "routing again [llength $nets] nets in or beside a violation"
-    foreach net $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $report -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-  }
-}
+source flow/reroute.tcl
 read_db $out/4_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -153,6 +104,14 @@ for {set round 2} {$round <= 4} {incr round} {
   if {!(($setup < 0 && $setup > $near) || ($hold < 0 && $hold > $near))} break
   puts [format "repair round %d: setup %.2f ps, hold %.2f ps" $round $setup $hold]
   repair_round $out/5_${round}_route.spef $fill
+  write_db $out/5_route.odb
+  write_def $out/5_route.def
+  write_verilog $out/5_route.v
+  final_extraction
+}
+
+for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  slew_round $fill
   write_db $out/5_route.odb
   write_def $out/5_route.def
   write_verilog $out/5_route.v
