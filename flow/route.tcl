@@ -96,12 +96,12 @@ write_verilog $out/5_route.v
 final_extraction
 
 # the last route can lengthen a net far past its repair (a store macro address took 421 ps of wire, 43 ps short), so
-# a miss within a tenth of the period gets up to three more rounds
-set near [expr {-0.1 * 841.7}]
+# a miss gets up to three more rounds; a round of the top takes about half a minute, and the rounds took its fixed
+# sequencer from -162.45 to -149.00 ps, where a tenth of the period had kept them out (run R34)
 for {set round 2} {$round <= 4} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  if {!(($setup < 0 && $setup > $near) || ($hold < 0 && $hold > $near))} break
+  if {$setup >= 0 && $hold >= 0} break
   puts [format "repair round %d: setup %.2f ps, hold %.2f ps" $round $setup $hold]
   repair_round $out/5_${round}_route.spef $fill
   write_db $out/5_route.odb
