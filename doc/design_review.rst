@@ -99,3 +99,11 @@ The flow has reached placement at every level, so the rows that depend on the cl
      - moderate
      - The top's columns were widened to 43.2 um (west) and 33.3 um (east), and the timing closes at placement (-10.6 ps). The pool sizes cover the cases but are not proven sufficient for every legal stream.
      - placement runs of ``ctx_top`` (R07, R14), ``checkpoint.m``, ``+test=protocol``
+   * - The evaluator can free the entry table of the deepest open node while that node is still the front end's target for loading free slots ahead. An ahead restore in the freeing cycle keeps its slot's hold record over the free, and one after a save has taken the table again loads its old contents, so a later header is coded on old states without a restore.
+     - serious
+     - Nothing is loaded ahead from a table that has been freed since its node opened, and a slot loaded ahead from a table freed in that very cycle is restored but not held. This was found by reading the RTL after the freeze and confirmed by a bench run that gave 37 wrong records.
+     - ``+test=race`` (runs ``race`` and ``resave``), run R34
+   * - The top's logic stands in the columns west and east of the store and along the channel above it, so the evaluator's stages split between the two columns and its worst paths cross the die and back. Which stage lands where changes with every netlist, and the routed top has read from -54 to -299 ps of setup.
+     - serious
+     - None yet. Placer settings, a register fence in the channel and a port register were tried (runs R29, R34). The evaluator needs room in one place, which is a floorplan change.
+     - runs R28 to R30 and R34

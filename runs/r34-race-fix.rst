@@ -68,14 +68,14 @@ These ran on B with the further rounds, in the work tree:
 
 .. table:: checks of the fixed top
 
-   ============================================ ==================================================================
-   check                                        result
-   ============================================ ==================================================================
-   bench (sign-off, 14 runs)                    PASS, reference CTU 75,751 cycles
-   equivalence of the routed netlist            EQUIVALENT
-   scan shift through every chain              PASS, 12 chains, 62,153 flops
-   four-state reset check of the netlist        PASS, 4,766 clk and 400 pclk edges
-   ============================================ ==================================================================
+   ============================================== ==================================================================
+   check                                          result
+   ============================================== ==================================================================
+   bench (sign-off, 14 runs)                      PASS, reference CTU 75,751 cycles
+   equivalence of the routed netlist              EQUIVALENT
+   scan shift through every chain                 PASS, 12 chains, 62,153 flops
+   four-state reset check of the netlist          PASS, 4,766 clk and 400 pclk edges
+   ============================================== ==================================================================
 
 A run of sign-off's layout and timing checks alone on this layout (``--only size,structure,design,equiv,placement,lvs,routing,parasitics,slack,electrical,corners,crossings -j 2``) printed::
 
