@@ -47,6 +47,7 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R29 ctx_top   detailed route          n/a    -299.26   -96,219.06    +3.85     n/a      0          n/a                      :doc:`r28-top-routed`
    R30 ctx_top   detailed route          n/a    -54.18    -20,523.11    +0.69     n/a      0          146,278, 86%             :doc:`r28-top-routed`
    R31 ctx_top   sign-off, not finished  66,350 -51.62    -17,110       -0.95     n/a      0          n/a                      :doc:`r31-top-signoff`
+   R32 ctx_top   sign-off, whole         66,350 -51.62    -17,110       -0.95     n/a      0          n/a                      :doc:`r32-top-signoff`
    R33 flat      timing, joined nets     n/a    -52.93    -5,170.74     -2.88     n/a      n/a        n/a                      :doc:`r33-flat-timing`
    R34 ctx_top   detailed route          66,253 -149.00   -74,192.57    +5.00     n/a      0          n/a                      :doc:`r34-race-fix`
    R34 ctx_top   sign-off, slack alone   66,253 -151.50   -74,260       +6.39     n/a      0          n/a                      :doc:`r34-race-fix`

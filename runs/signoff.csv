@@ -25,3 +25,17 @@ ctx_store,setup_slack_ns,0.000933
 ctx_store,synth_cells,41310
 ctx_store,timed_endpoints,61038
 ctx_store,wire_length_um,684262
+ctx_top,bench_ctu_cycles,75751
+ctx_top,cell_area_um2,13507.9
+ctx_top,core_area_um2,171059
+ctx_top,die_area_um2,172946
+ctx_top,excepted_endpoints,615
+ctx_top,exceptions,17
+ctx_top,hold_slack_ns,-0.000946
+ctx_top,max_delays_ns,0.8417
+ctx_top,period_ns,0.8417
+ctx_top,power_mw,55.2263
+ctx_top,setup_slack_ns,-0.051615
+ctx_top,synth_cells,66485
+ctx_top,timed_endpoints,75869
+ctx_top,wire_length_um,1.45025e+06
