@@ -497,6 +497,54 @@ Both limits hold only while the port and the links never wait, and the walk make
 
 The top testbench measures the figure ``ctu_cycles`` on this CTU at the ports, from the edge at which the depth-0 node open marker is taken to the edge at which the depth-0 record is taken.
 
+Cycle model
+~~~~~~~~~~~
+
+The first pass measured 75,751 cycles on the reference CTU, so the design is revised for throughput.
+``model/ctu_cycles.py`` is a cycle model of the candidate port, the dispatch path, the slots and their beat buffers, restores and saves, and the walk.
+It takes the neighbour's beats in the order that the reference model sends them and steps every unit once a cycle.
+On the first-pass design it gives 74,720 cycles, 1.4% below the bench's figure.
+
+The model leaves out or simplifies the following, and is therefore expected to read a little low.
+
+* Every restore pass begins as soon as its lane's restore engine is free, so the store's phases and macro conflicts are not modelled.
+* A save always finds a free table, and a record of what a slot holds is never dropped by a table number being taken again.
+* The evaluator is a fixed latency: seven cycles from a rate to its fold, one cycle a level to resolve a node, two cycles to notify an entry table, and three to the decision port.
+* Results reach the top one a cycle, three cycles after they leave a lane.
+
+The revision's changes were added one at a time, in the order of the table below (``model/ctu_cycles.py``, seed 2026).
+Beats are the port beats of the CTU, stall counts the cycles in which the port had a beat offered and did not take it, and bus is the share of cycles in which the dispatch bus carries a beat or a command.
+Blocks gives the mean and largest number of 8-word blocks in a restore pass, and the next column the restored blocks per candidate.
+
+.. table:: cycle model of the reference CTU
+
+   ==== ===================================== ======== ====== ======== ====== =========== ========= ==============
+   step design                                cycles   beats  stall    bus    blocks      per       full passes
+                                                                                          candidate
+   ==== ===================================== ======== ====== ======== ====== =========== ========= ==============
+   0    first pass                            74,720   13,250 61,409   -      16.00 / 16  13.86     1,145
+   1    packed uncoded groups                 63,439   9,789  53,575   -      16.00 / 16  13.81     1,141
+   2    dispatch bus, no pool                 63,071   9,789  53,213   0.15   16.00 / 16  13.81     1,141
+   3    beat pool of 64                       44,028   9,789  33,663   0.21   16.00 / 16  13.77     1,138
+   4    block masks                           18,500   9,789  8,305    0.49   3.84 / 16   3.30      10
+   5    entry numbering                       17,934   9,789  7,755    0.51   3.50 / 16   3.00      9
+   6    depth-2 best table at its leaves      14,184   9,789  3,977    0.66   3.54 / 16   3.46      10
+   7    restores of one table merged          13,527   9,789  3,387    0.69   3.76 / 16   3.05      10
+   8    pool of 48, three buffers a slot      13,354   9,789  3,269    0.70   3.73 / 16   3.03      9
+   ==== ===================================== ======== ====== ======== ====== =========== ========= ==============
+
+Steps 1 to 5 are the plan's revision.
+With all of them the model still gave 17,934 cycles, above the 14,000 that leave room for what it omits.
+The port then stalled because a depth-2 region could not start before the region ahead of it had resolved, and each region ended with a tail of about 350 cycles in which a few long candidates ran while the other slots stood idle.
+At depth 2 the best table is the best leaf's table whichever choice wins the node, so step 6 passes it on as soon as the node's leaf candidates are folded and its close marker has been taken, and the next region overlaps the tail of the one before.
+That left each slot restoring or queued for a restore for 35% of the time, against 44% coding, and each lane's restore engine busy 75% of the time, with requests for one table queued behind one another.
+Step 7 therefore serves every queued request for the table of the pass that begins, with the union of their blocks.
+Step 8 moves 16 beats of storage from the pool into the slots, which costs the same flops and gives 173 cycles.
+
+Step 8 is the design that the RTL follows.
+The remaining time is mostly in the slots, which code for 48% of the time and restore or wait for a restore for 31%, since every candidate after the first on a slot restores the blocks that its predecessor wrote.
+The early issue of B0 would overlap that restore with the candidate's first bins.
+
 Clocks, resets and modes
 ------------------------
 

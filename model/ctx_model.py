@@ -190,12 +190,24 @@ def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
 
 
+PACKED_GROUPS = 30
+
+
+def packed_group(word, i):
+    group = field(word, 246, 239) if i == 0 else field(word, 8 * i - 1, 8 * i - 8)
+    return group >> 5, (group >> 2) & 7, (group >> 1) & 1, group & 1
+
+
 def code_beat(coder, word):
     if field(word, 248, 248) == 0:
         count = field(word, 247, 244)
         for i in range(count):
             element = field(word, 20 * i + 19, 20 * i)
             code_element(coder, element >> 16, (element >> 14) & 3, element & 0x3FFF)
+    elif field(word, 238, 238):
+        for i in range(min(field(word, 237, 233), PACKED_GROUPS)):
+            xg, yg, right, below = packed_group(word, i)
+            code_group(coder, field(word, 247, 247), xg, yg, right, below, [0] * 16)
     else:
         levels = [field(word, 13 * n + 11, 13 * n) for n in range(16)]
         code_group(coder, field(word, 247, 247), field(word, 246, 244), field(word, 243, 241),
@@ -227,6 +239,49 @@ def residual_payload(chroma, xg, yg, right, below, coefficients):
     for n, (level, sign) in enumerate(coefficients):
         word |= ((sign << 12) | level) << (13 * n)
     return word
+
+
+def packed_payload(chroma, groups):
+    word = (1 << 248) | (chroma << 247) | (1 << 238) | (len(groups) << 233)
+    for i, (xg, yg, right, below) in enumerate(groups):
+        word |= ((xg << 5) | (yg << 2) | (right << 1) | below) << (239 if i == 0 else 8 * i - 8)
+    return word
+
+
+def is_packed(word):
+    return field(word, 248, 248) == 1 and field(word, 238, 238) == 1
+
+
+def uncoded_group(word):
+    return (field(word, 248, 248) == 1 and not is_packed(word)
+            and not any(field(word, 13 * n + 11, 13 * n) for n in range(16)))
+
+
+def pack_groups(beats):
+    packed = []
+    run = []
+
+    def flush():
+        for start in range(0, len(run), PACKED_GROUPS):
+            chunk = run[start:start + PACKED_GROUPS]
+            if len(chunk) == 1:
+                packed.append(chunk[0])
+                continue
+            groups = [(field(w, 246, 244), field(w, 243, 241), field(w, 240, 240), field(w, 239, 239))
+                      for w in chunk]
+            packed.append(packed_payload(field(chunk[0], 247, 247), groups))
+        run.clear()
+
+    for word in beats:
+        if not uncoded_group(word):
+            flush()
+            packed.append(word)
+            continue
+        if run and field(word, 247, 247) != field(run[0], 247, 247):
+            flush()
+        run.append(word)
+    flush()
+    return packed
 
 
 def payload_word(tag, payload, last):
@@ -545,9 +600,10 @@ def group_order(columns, rows):
     return order[::-1]
 
 
-def residual_beats(rng, width, height, chroma, share, hevc):
+def residual_beats(rng, width, height, chroma, share, hevc, packed=False):
     beats = []
     for columns, rows in transform_blocks(width, height, chroma, hevc):
+        block = []
         coded = {(xg, yg): rng.random() < share for xg in range(columns) for yg in range(rows)}
         coded[(0, 0)] = True
         for xg, yg in group_order(columns, rows):
@@ -557,7 +613,8 @@ def residual_beats(rng, width, height, chroma, share, hevc):
                 coefficients = [(level, rng.randrange(2) if level else 0) for level in draw_group(rng)]
             else:
                 coefficients = [(0, 0)] * 16
-            beats.append(residual_payload(chroma, xg, yg, right, below, coefficients))
+            block.append(residual_payload(chroma, xg, yg, right, below, coefficients))
+        beats += pack_groups(block) if packed else block
     return beats
 
 
@@ -565,7 +622,7 @@ def size_key(width, height):
     return max(width, height)
 
 
-def make_candidate(rng, node, intra, split_flags, can_split, hevc):
+def make_candidate(rng, node, intra, split_flags, can_split, hevc, packed=False):
     width, height = 4 << node.lw, 4 << node.lh
     size = size_key(width, height)
     elements = list(split_flags)
@@ -612,10 +669,10 @@ def make_candidate(rng, node, intra, split_flags, can_split, hevc):
             elements.append((QP_DELTA, 0, value))
         share = CODED_SHARE[size]
         if luma:
-            residual += residual_beats(rng, width, height, 0, share, hevc)
+            residual += residual_beats(rng, width, height, 0, share, hevc, packed)
         for component in chroma:
             if component:
-                residual += residual_beats(rng, width // 2, height // 2, 1, share, hevc)
+                residual += residual_beats(rng, width // 2, height // 2, 1, share, hevc, packed)
     payload = [syntax_payload(elements[i:i + 12]) for i in range(0, len(elements), 12)]
     payload += residual
     dist_scale = DIST_PER_SAMPLE[size] * (1.0 if intra else 0.9)
@@ -632,19 +689,19 @@ def split_flag_elements(rng, kind):
             (MTT_VERTICAL, rng.randrange(3), vertical), (MTT_BINARY, rng.randrange(4), binary)]
 
 
-def build_tree(rng, node, preset, hevc, split_flags=(), leaf_only=False):
+def build_tree(rng, node, preset, hevc, split_flags=(), leaf_only=False, packed=False):
     width, height = 4 << node.lw, 4 << node.lh
     leaves, splits = preset(width, height)
     if leaf_only:
         leaves, splits = True, []
     if leaves:
         for intra in (True, False):
-            node.items.append(make_candidate(rng, node, intra, split_flags, bool(splits), hevc))
+            node.items.append(make_candidate(rng, node, intra, split_flags, bool(splits), hevc, packed))
     for kind, child_leaf_only in splits:
         children = split_children(node, kind)
         flags = split_flag_elements(rng, kind)
         for i, child in enumerate(children):
-            build_tree(rng, child, preset, hevc, flags if i == 0 else (), child_leaf_only)
+            build_tree(rng, child, preset, hevc, flags if i == 0 else (), child_leaf_only, packed)
         node.items.append(Split(kind, children))
     return node
 
@@ -688,9 +745,9 @@ def random_table(rng, hevc):
     return table
 
 
-def make_ctu(rng, preset, lam, hevc=False):
+def make_ctu(rng, preset, lam, hevc=False, packed=False):
     root = Node(0, 0, 0, 5, 5)
-    build_tree(rng, root, preset, hevc)
+    build_tree(rng, root, preset, hevc, packed=packed)
     attach(root)
     return Ctu(root, lam)
 
@@ -1072,19 +1129,19 @@ def write_case(folder, name, ctus, table, hevc, max_open=16, seed=None):
     return beats, records
 
 
-def generate(folder, seed, max_open):
+def generate(folder, seed, max_open, packed=False):
     os.makedirs(folder, exist_ok=True)
     summary = []
 
     rng = random.Random(seed)
     table = random_table(rng, False)
-    ctus = [make_ctu(rng, reference_preset, 7680)]
+    ctus = [make_ctu(rng, reference_preset, 7680, packed=packed)]
     beats, records = write_case(folder, 'reference', ctus, table, False, max_open)
     summary.append(('reference', ctus, beats, records))
 
     rng = random.Random(seed + 1)
     hevc_table = random_table(rng, True)
-    ctus = [make_ctu(rng, hevc_preset, 5120, True)]
+    ctus = [make_ctu(rng, hevc_preset, 5120, True, packed)]
     serialize(ctus)
     _, entry = evaluate_ctus(ctus, hevc_table, True)
     ctus.append(sweep_ctu(hevc_state_sweep(entry), FINE_LAMBDA))
@@ -1093,17 +1150,17 @@ def generate(folder, seed, max_open):
     summary.append(('hevc', ctus, beats, records))
 
     rng = random.Random(seed + 2)
-    ctus = [make_ctu(rng, small_preset, 7680)]
+    ctus = [make_ctu(rng, small_preset, 7680, packed=packed)]
     beats, records = write_case(folder, 'small', ctus, table, False, max_open)
     summary.append(('small', ctus, beats, records))
 
     rng = random.Random(seed + 3)
-    ctus = [make_ctu(rng, chain_preset, lam) for lam in (7680, 2560, 12800)]
+    ctus = [make_ctu(rng, chain_preset, lam, packed=packed) for lam in (7680, 2560, 12800)]
     beats, records = write_case(folder, 'sequence', ctus, table, False, max_open, seed=seed + 3)
     summary.append(('sequence', ctus, beats, records))
 
     rng = random.Random(seed + 4)
-    ctus = [make_ctu(rng, chain_preset, lam) for lam in (7680, 1280)]
+    ctus = [make_ctu(rng, chain_preset, lam, packed=packed) for lam in (7680, 1280)]
     beats, records = write_case(folder, 'lambda', ctus, table, False, max_open)
     summary.append(('lambda', ctus, beats, records))
 
@@ -1119,9 +1176,13 @@ def generate(folder, seed, max_open):
 
     for name, ctus, beats, records in summary:
         rate_max = max(c.rate for ctu in ctus for c in ctu.root.candidates())
-        print('%-10s ctus %d beats %6d records %4d candidates %5d max rate %d' % (
+        line = '%-10s ctus %d beats %6d records %4d candidates %5d max rate %d' % (
             name, len(ctus), len(beats), len(records),
-            sum(1 for ctu in ctus for _ in ctu.root.candidates()), rate_max))
+            sum(1 for ctu in ctus for _ in ctu.root.candidates()), rate_max)
+        if packed:
+            counts = port_counts(beats)
+            line += ' packed %d (%d groups at most)' % (counts['packed'], counts['groups'])
+        print(line)
 
 
 # throughput bounds
@@ -1188,16 +1249,85 @@ def bounds(ctu, slots):
     }
 
 
-def print_bounds(seed):
+def port_counts(beats):
+    kinds = [field(word, 251, 250) for word in beats]
+    packed = [word for word, kind in zip(beats, kinds) if kind == 1 and is_packed(word)]
+    return {
+        'beats': len(beats),
+        'payload': kinds.count(1),
+        'headers': kinds.count(0),
+        'markers': kinds.count(2) + kinds.count(3),
+        'packed': len(packed),
+        'groups': max((min(field(word, 237, 233), PACKED_GROUPS) for word in packed), default=0),
+    }
+
+
+def node_order(node, nodes):
+    for item in node.items:
+        if isinstance(item, Split):
+            for child in item.children:
+                node_order(child, nodes)
+    nodes.append(node)
+    return nodes
+
+
+def reference_run(seed, packed):
     rng = random.Random(seed)
     table = random_table(rng, False)
-    ctu = make_ctu(rng, reference_preset, 7680)
-    serialize([ctu])
+    ctu = make_ctu(rng, reference_preset, 7680, packed=packed)
+    beats = serialize([ctu])
     records, _ = evaluate_ctus([ctu], table, False)
+    return ctu, beats, records
+
+
+def compare_packed(seed):
+    plain, _, plain_records = reference_run(seed, False)
+    ctu, beats, records = reference_run(seed, True)
+    failures = []
+    if port_counts(beats)['packed'] == 0:
+        failures.append('no packed beat')
+    plain_candidates = list(plain.root.candidates())
+    candidates = list(ctu.root.candidates())
+    if len(candidates) != len(plain_candidates) or len(records) != len(plain_records):
+        failures.append('%d candidates and %d records against %d and %d' % (
+            len(candidates), len(records), len(plain_candidates), len(plain_records)))
+    pairs = list(zip(plain_candidates, candidates))
+    for i, (a, b) in enumerate(pairs):
+        if (a.rate, a.context_bins, a.bypass_bins, a.cycles, a.cost) != \
+                (b.rate, b.context_bins, b.bypass_bins, b.cycles, b.cost):
+            failures.append('candidate %d rate %d against %d' % (i, b.rate, a.rate))
+
+    # tags are handed out in send order, so a packed walk can give the same winner another tag
+    tag_mask = ~(0xF << 36)
+    retagged = 0
+    for i, (a, b) in enumerate(zip(plain_records, records)):
+        if a & tag_mask != b & tag_mask:
+            failures.append('record %d %016x against %016x' % (i, b, a))
+        retagged += a != b
+
+    # a leaf decision must name the tag of the first cheapest leaf in both walks
+    for name, root, run_records in (('unpacked', plain.root, plain_records), ('packed', ctu.root, records)):
+        for i, (node, record) in enumerate(zip(node_order(root, []), run_records)):
+            leaves = [c for c in node.items if isinstance(c, Candidate)]
+            if field(record, 42, 40) == 0 and min(leaves, key=lambda c: c.cost).tag != field(record, 39, 36):
+                failures.append('%s record %d names tag %d' % (name, i, field(record, 39, 36)))
+    for failure in failures[:10]:
+        print('FAIL ' + failure)
+    print('packed against unpacked: %d candidates, %d records, %d with another tag, %s' % (
+        len(pairs), len(records), retagged, 'FAIL' if failures else 'PASS'))
+    return 1 if failures else 0
+
+
+def print_bounds(seed, packed=False):
+    ctu, port, records = reference_run(seed, packed)
     nodes = len(records)
     candidates = list(ctu.root.candidates())
     beats = sum(len(c.payload) for c in candidates)
     print('nodes %d candidates %d payload beats %d' % (nodes, len(candidates), beats))
+    counts = port_counts(port)
+    print('port beats %d: payload %d (packed %d, %d groups at most), headers %d, markers %d' % (
+        counts['beats'], counts['payload'], counts['packed'], counts['groups'], counts['headers'],
+        counts['markers']))
     by_size = {}
     for c in candidates:
         key = '%dx%d' % (4 << c.node.lw, 4 << c.node.lh)
@@ -1217,9 +1347,11 @@ def print_bounds(seed):
                   round(b['combined_early'])))
     b = bounds(ctu, 4)
     print('context bins %d bypass bins %d slot cycles %d' % (b['context_bins'], b['bypass_bins'], b['slot_cycles']))
-    groups = [p for c in candidates for p in c.payload if (p >> 248) & 1]
-    coded = sum(1 for p in groups if p & ((1 << 208) - 1))
-    print('residual beats %d, coded %d (%.1f%%)' % (len(groups), coded, 100.0 * coded / max(len(groups), 1)))
+    residual = [p for c in candidates for p in c.payload if (p >> 248) & 1]
+    groups = sum(min(field(p, 237, 233), PACKED_GROUPS) if is_packed(p) else 1 for p in residual)
+    coded = sum(1 for p in residual if not is_packed(p) and not uncoded_group(p))
+    print('residual beats %d, groups %d, coded %d (%.1f%%)' % (
+        len(residual), groups, coded, 100.0 * coded / max(groups, 1)))
     wins = {}
     for r in records:
         wins[(r >> 40) & 7] = wins.get((r >> 40) & 7, 0) + 1
@@ -1250,6 +1382,37 @@ def self_check():
         failures.append('vvc q0 update')
     if coder.rate != VVC_COST[(16 * 512 + 8192) >> 7]:
         failures.append('vvc cost')
+
+    # packed beats against single-group beats
+    rng = random.Random(1)
+    groups = [(rng.randrange(8), rng.randrange(8), rng.randrange(2), rng.randrange(2)) for _ in range(PACKED_GROUPS)]
+    for hevc in (False, True):
+        table = random_table(rng, hevc)
+        single, packed, capped = Coder(list(table), hevc), Coder(list(table), hevc), Coder(list(table), hevc)
+        for chroma in (0, 1):
+            for xg, yg, right, below in groups:
+                code_beat(single, residual_payload(chroma, xg, yg, right, below, [(0, 0)] * 16))
+            code_beat(packed, packed_payload(chroma, groups))
+            code_beat(capped, packed_payload(chroma, groups) | (31 << 233))
+        for name, coder in (('packed', packed), ('count 31', capped)):
+            if (coder.table, coder.rate, coder.context_bins) != (single.table, single.rate, single.context_bins):
+                failures.append('%s beat, hevc %d: rate %d against %d' % (name, hevc, coder.rate, single.rate))
+        empty = Coder(list(table), hevc)
+        code_beat(empty, packed_payload(1, []))
+        if (empty.table, empty.rate, empty.context_bins) != (table, 0, 0):
+            failures.append('packed beat of count 0, hevc %d' % hevc)
+
+    # drawn 32x32 blocks packed after the draw, the second with runs of 30, 30 and 3
+    table = random_table(rng, True)
+    for share in (0.1, 0.0):
+        blocks = [residual_beats(random.Random(5), 32, 32, 0, share, False, packed) for packed in (False, True)]
+        coders = [Coder(list(table), True) for _ in blocks]
+        for coder, block in zip(coders, blocks):
+            for word in block:
+                code_beat(coder, word)
+        if len(blocks[1]) >= len(blocks[0]) or (coders[0].table, coders[0].rate) != (coders[1].table, coders[1].rate):
+            failures.append('packed block at share %.1f: %d beats against %d, rate %d against %d' % (
+                share, len(blocks[1]), len(blocks[0]), coders[1].rate, coders[0].rate))
     for failure in failures:
         print('FAIL ' + failure)
     print('self-check %s' % ('FAIL' if failures else 'PASS'))
@@ -1263,15 +1426,23 @@ def main():
     cases.add_argument('--out', default='tests/cases')
     cases.add_argument('--seed', type=int, default=2026)
     cases.add_argument('--open', type=int, default=16, help='open candidates at most, 4 x SLOTS')
+    cases.add_argument('--packed', action='store_true', help='pack runs of uncoded groups in the drawn CTUs')
     throughput = sub.add_parser('bounds', help='print the throughput bounds of the reference CTU')
     throughput.add_argument('--seed', type=int, default=2026)
+    throughput.add_argument('--packed', action='store_true',
+                            help='pack runs of uncoded groups, and compare rates and records with the unpacked CTU')
     tables = sub.add_parser('tables', help='print the cost tables')
     sub.add_parser('check', help='check the cost tables and the coder')
     args = parser.parse_args()
     if args.command == 'cases':
-        generate(args.out, args.seed, args.open)
+        # the A0 lane cannot decode packed beats, so they never overwrite the committed cases
+        if args.packed and os.path.realpath(args.out) == os.path.realpath('tests/cases'):
+            parser.error('packed cases need another --out than tests/cases')
+        generate(args.out, args.seed, args.open, args.packed)
     elif args.command == 'bounds':
-        print_bounds(args.seed)
+        print_bounds(args.seed, args.packed)
+        if args.packed:
+            return compare_packed(args.seed)
     elif args.command == 'tables':
         print('vvc_cost', VVC_COST)
         print('hevc_lps', HEVC_LPS)
