@@ -527,19 +527,19 @@ Blocks gives the mean and largest number of 8-word blocks in a restore pass, and
    2    dispatch bus, no pool                 63,071   9,789  53,213   0.15   16.00 / 16  13.81     1,141
    3    beat pool of 64                       44,028   9,789  33,663   0.21   16.00 / 16  13.77     1,138
    4    block masks                           18,500   9,789  8,305    0.49   3.84 / 16   3.30      10
-   5    entry numbering                       17,934   9,789  7,755    0.51   3.50 / 16   3.00      9
-   6    depth-2 best table at its leaves      14,184   9,789  3,977    0.66   3.54 / 16   3.46      10
-   7    restores of one table merged          13,527   9,789  3,387    0.69   3.76 / 16   3.05      10
-   8    pool of 48, three buffers a slot      13,354   9,789  3,269    0.70   3.73 / 16   3.03      9
+   5    entry numbering                       17,950   9,789  7,771    0.51   3.49 / 16   2.99      9
+   6    depth-2 best table at its leaves      14,273   9,789  4,100    0.65   3.54 / 16   3.44      10
+   7    restores of one table merged          13,579   9,789  3,442    0.68   3.72 / 16   3.03      9
+   8    pool of 48, three buffers a slot      13,344   9,789  3,267    0.70   3.73 / 16   3.02      10
    ==== ===================================== ======== ====== ======== ====== =========== ========= ==============
 
 Steps 1 to 5 are the plan's revision.
-With all of them the model still gave 17,934 cycles, above the 14,000 that leave room for what it omits.
+With all of them the model still gave 17,950 cycles, above the 14,000 that leave room for what it omits.
 The port then stalled because a depth-2 region could not start before the region ahead of it had resolved, and each region ended with a tail of about 350 cycles in which a few long candidates ran while the other slots stood idle.
 At depth 2 the best table is the best leaf's table whichever choice wins the node, so step 6 passes it on as soon as the node's leaf candidates are folded and its close marker has been taken, and the next region overlaps the tail of the one before.
 That left each slot restoring or queued for a restore for 35% of the time, against 44% coding, and each lane's restore engine busy 75% of the time, with requests for one table queued behind one another.
 Step 7 therefore serves every queued request for the table of the pass that begins, with the union of their blocks.
-Step 8 moves 16 beats of storage from the pool into the slots, which costs the same flops and gives 173 cycles.
+Step 8 moves 16 beats of storage from the pool into the slots, which costs the same flops and gives 235 cycles.
 
 Step 8 is the design that the RTL follows.
 The remaining time is mostly in the slots, which code for 48% of the time and restore or wait for a restore for 31%, since every candidate after the first on a slot restores the blocks that its predecessor wrote.

@@ -58,27 +58,13 @@ def first_numbering():
 
 
 def grouped_numbering():
-    """Contexts that many candidates use share blocks, and chroma residual contexts are kept apart from luma."""
-    syntax = list(range(0, 33))
-    luma_residual = (list(range(128, 140)) + [150, 151] + list(range(160, 180))
-                     + list(range(192, 212)) + list(range(224, 244)))
-    chroma_residual = (list(range(140, 148)) + [152, 153] + list(range(180, 190))
-                       + list(range(212, 222)) + list(range(244, 254)))
-    order = []
-    # block 0: split flags and the CU syntax that every candidate codes, then the luma residual
-    order += syntax[:32]
-    order += luma_residual
-    order += [syntax[32]]
-    while len(order) % 32:
-        order.append(None)
-    order += chroma_residual
-    numbering = {}
-    used = set()
-    for entry, context in enumerate(order):
-        if context is not None:
-            numbering[context] = entry
-            used.add(entry)
-    spare = [e for e in range(512) if e not in used]
+    """CU syntax keeps entries 0 to 32, luma residual follows it, and chroma residual starts a block of its own."""
+    order = (list(range(0, 33)) + list(range(128, 140)) + [150, 151] + list(range(160, 180))
+             + list(range(192, 212)) + list(range(224, 244)))
+    order += [None] * (-len(order) % 32)
+    order += list(range(140, 148)) + [152, 153] + list(range(180, 190)) + list(range(212, 222)) + list(range(244, 254))
+    numbering = {context: entry for entry, context in enumerate(order) if context is not None}
+    spare = [entry for entry in range(512) if entry not in numbering.values()]
     for context in range(512):
         if context not in numbering:
             numbering[context] = spare.pop(0)
