@@ -233,7 +233,10 @@ VIEW_STAGE_ctx_store := 5_route
 
 define view_rules
 .PHONY: views-$(1)
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb FORCE
+	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/views.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/views.sum
 	$$(call snapshot,$(1))
 	mkdir -p $(BUILD)/$(1)/views
 	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) VIEW_STAGE=$(VIEW_STAGE_$(1)) CORNER=SS $$(call layout,flow/views.tcl,$(abspath $(BUILD)/$(1)/views_ss.log))

@@ -254,6 +254,7 @@ Both macros have a typical Liberty only, so their delays carry 10% either way, a
 Inputs, clocks included, are driven by ``BUFx4_ASAP7_75t_L``.
 Outputs carry 3 at the partitions (12 of channel wire and one input pin) and 5 at the top.
 The partitions' views are written without the driving cell, so that its delay does not enter their arcs.
+They are also written with ``scan_en`` free, so that each chain output keeps its arc from ``clk`` for the top's shift mode. In ``func`` the top holds those partition outputs at 0, as the partitions' gates do.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

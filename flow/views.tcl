@@ -15,6 +15,10 @@ if {$stage eq "2_placed"} {
   read_spef $out/$stage.spef
 }
 
+# scan_en is freed, since the func SDC holds it at 0 and the chain outputs' gates would then leave
+# those pins without an arc for the top's shift mode
+unset_case_analysis [get_ports scan_en]
+
 set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name $out/views/$name.lib
 if {$corner eq "SS"} {

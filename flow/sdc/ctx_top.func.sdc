@@ -58,6 +58,8 @@ set_input_delay {*}$apb -max 5000 [get_ports {scan_in[11]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[11]}]
 # scan_en is 0 here, so the partitions' scan flops never select the chain inputs that their views still time
 set_false_path -setup -from [get_ports $core_scan_in]
+# the partitions gate their chain outputs with scan_en, which their views cannot show
+set_case_analysis 0 [get_pins -of_objects [get_cells {u_lane* u_store}] -filter {direction == output && name =~ scan_out*}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[11]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 
