@@ -5,7 +5,7 @@ The architecture plan was reviewed before any design work, by reviewers who had 
 Each row gives such a case, its severity, the change that followed and the testbench run, model or flow run that covers it.
 
 The testbench runs are those of the top-level testbench, and the two protocol models run with ``make model``.
-The flow has reached placement at every level, so the rows that depend on the clock tree, routing or sign-off are not yet covered.
+Every level has been taken through routing and a whole sign-off run, and the runs named in the last column are recorded in ``runs/``.
 
 .. list-table:: review findings
    :header-rows: 1
@@ -107,3 +107,52 @@ The flow has reached placement at every level, so the rows that depend on the cl
      - serious
      - None yet. Placer settings, a register fence in the channel and a port register were tried (runs R29, R34). The evaluator needs room in one place, which is a floorplan change.
      - runs R28 to R30 and R34
+
+Revision 2
+----------
+
+The first pass missed the CTU budget by a factor of 4.6 and left the top's evaluator split across the die, so the architecture was revised for throughput and for the top's floorplan.
+The revision was reviewed in the same way, by a reviewer who had the statement of work, the plan and the specification and interface, and who recomputed the budgets with the reference model.
+The cycle model of the specification (section Cycle model) then added two findings of its own, which are the last two rows.
+The revision is being built, so most rows name the run that will cover them.
+
+.. list-table:: review findings of revision 2
+   :header-rows: 1
+   :widths: 40 9 31 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Twelve open candidates in turn with two beat buffers a slot. One candidate's coded groups have 26 bins and the others about 6, so at every turn of the slow one the port waits for its slot: 0.46 beats a cycle, and about 27,700 cycles for the CTU with packed beats and every slot restored in time.
+     - serious
+     - A shared pool of beats between the port and the dispatch bus, filled in port order and emptied to any slot that has room. The cycle model sizes it at 48 beats, with three buffers a slot.
+     - cycle model steps 3 and 8; a testbench run with one slow candidate among fast ones, printing the port's beat rate, is to come
+   * - A masked restore into a slot that is still being saved: with blocks {0, 4, 5, 6, 7} after a depth-2 leaf, the restore, held until the save reads word 0, writes word 32 fourteen cycles later, while the save reads word 32 only at the 32nd cycle, so the saved best table holds the entry table's words 32 to 63.
+     - serious
+     - A restore into a slot whose save is still reading waits until the save has read every word that the restore writes.
+     - ``checkpoint.m`` (masked restore into a saving slot); a testbench run with a saved and masked depth-2 leaf is to come
+   * - Lane 0 asks for block {4} and lane 2 for {0, 4} of one table. One pass sends 16 beats on a link that carries only valid and data, and lane 0 writes block 0 into words 32 to 39. A pass that never writes block 15 never ends under a rule that waits for word 127, so its table is never freed.
+     - serious
+     - Each restore beat carries its block number and a last-beat flag. The lane writes beat i of block b into word 8b + i of the blocks that it asked for, and its ``restored`` result follows the last beat.
+     - store testbench of masked passes; ``checkpoint.m`` (union across lanes)
+   * - Dropping the record of what a slot holds when its table is freed loses the old entry table before the next region's headers, so every hop restore is full. Keeping it by table number alone lets the next CTU match a table that software has rewritten with new initial states, and about twelve blocks keep the old CTU's states.
+     - serious
+     - A record is dropped when its table number is next saved into or written with initial states, and an initial-state write marks all sixteen blocks.
+     - ``checkpoint.m`` (initial-state rewrite); testbench runs for a hop after the old entry table is freed and for the first CTU after a rewrite are to come
+   * - The B0 early issue with a 7-bit word compare needs a word select (14 gates), a comparator (10), issue terms (8) and read enables (4), 36 gates against 30.
+     - serious
+     - The early issue compares the bin's block number with the block that the restore pass writes, about 26 gates; a word compare only if it fits 30.
+     - B0 gate list on the revised lane, to come
+   * - Lesser observations: the channel has about 160 free M6 tracks, too few for the bus; the lanes' south edges have about 31 um left for pins; the east decision buffer must hold every record in flight; after packing, 449 candidates are one beat long; a ``RESTORE`` on the new bus keeps its slot mask.
+     - moderate
+     - The bus passes through the lanes on M4 pins at their west and east edges, the east buffer holds at least six records and the CTU count takes the edge at which the depth-0 record is taken at the port, and one-beat candidates are covered by the pool rather than by the limit on open candidates.
+     - floorplan runs of the revised levels, to come
+   * - With every change of the plan in the cycle model, the reference CTU still took 17,950 cycles. Each 32x32 region could start only after the region before it had resolved, and ended with a tail of about 350 cycles in which a few long candidates ran while the other slots stood idle.
+     - serious
+     - At depth 2 the best table is the best leaf's whichever choice wins the node, so it is passed on once the node's leaf candidates are folded and its close marker has been taken (14,273 cycles in the model).
+     - cycle model step 6; the bench's ``FIGURE ctu_cycles``
+   * - Each candidate after the first on a slot restores the blocks that its predecessor wrote, and a lane's restore engine was then busy 75% of the time with requests for one table queued behind one another.
+     - moderate
+     - A restore that begins serves every queued request of its lane for the same table, with the union of their blocks (13,579 cycles in the model, and 13,344 with the pool of 48 and three buffers a slot).
+     - cycle model steps 7 and 8
