@@ -47,7 +47,9 @@ module slot_bin (
     // beat fields
     wire         head_last = head[249];
     wire         head_residual = head[248];
+    wire         head_packed = head[238];
     wire [3:0]   element_count = head[247:244];
+    wire [4:0]   group_count = (&head[237:233]) ? 5'd30 : head[237:233];
     wire [191:0] levels;
     wire [47:0]  elem_kind;
     wire [23:0]  elem_inc;
@@ -95,6 +97,17 @@ module slot_bin (
     );
 
     wire group_coded = |levels;
+
+    // right OR below of each group of a packed beat, group 0 first
+    wire [29:0] next_flags;
+
+    assign next_flags[0] = head[240] | head[239];
+
+    generate
+        for (j = 1; j < 30; j = j + 1) begin : g_group
+            assign next_flags[j] = head[8*j-7] | head[8*j-8];
+        end
+    endgenerate
 
     // item list of the head beat: cu element j, or coefficient 16 - j after the group flag
     wire [ITEMS-1:0]    next_mask;
@@ -146,12 +159,13 @@ module slot_bin (
                 assign cu_info = 19'd0;
             end
 
+            // a packed beat codes its groups as item 0, and item 1 is set only to show that more follow
             if (j == 0) begin : g_flag
-                assign res_mask = 1'b1;
+                assign res_mask = ~head_packed | (group_count != 5'd0);
                 assign res_first = flag_ctx;
                 assign res_rest = 6'd0;
                 assign res_last = 3'd0;
-                assign res_values = {4'd0, group_coded};
+                assign res_values = {4'd0, group_coded & ~head_packed};
                 assign res_info = 19'd0;
             end else begin : g_coef
                 wire [11:0] level = levels[12*(16-j) +: 12];
@@ -159,7 +173,7 @@ module slot_bin (
                 wire        above1 = |level[11:1];
                 wire        above3 = |level[11:2];
                 wire [10:0] remainder = level[11:1] - 11'd2;
-                assign res_mask = group_coded;
+                assign res_mask = head_packed ? (j == 1) && (group_count > 5'd1) : group_coded;
                 assign res_first = {1'b0, sig_ctx[5*(16-j) +: 5]};
                 assign res_rest = gt1_class[6*(16-j) +: 6];
                 assign res_last = above1 ? 3'd3 : {2'd0, above0};
@@ -186,6 +200,7 @@ module slot_bin (
     // beat being issued, the item in progress is held one-hot apart from the later ones
     reg                 issue_valid;
     reg                 issue_residual;
+    reg                 issue_packed;
     reg                 issue_last;
     reg                 issue_first;
     reg                 issue_empty;
@@ -200,6 +215,8 @@ module slot_bin (
     reg  [ITEMS*3-1:0]  item_last;
     reg  [ITEMS*5-1:0]  item_values;
     reg  [ITEMS*19-1:0] item_info;
+    reg  [29:0]         group_flags;
+    reg  [4:0]          group_left;
 
     wire [ITEMS-1:0] next_current = lowest(next_mask);
     wire [ITEMS-1:0] next_later = next_mask & ~next_current;
@@ -232,6 +249,10 @@ module slot_bin (
     wire item_done = (bin_index == current_last);
     wire [2:0] bin_next = bin_index + 3'd1;
 
+    // a later group of a packed beat changes only right OR below, which the flag context adds to its base,
+    // so the context is stepped by the change rather than rebuilt from the entry numbering
+    wire [5:0] flag_step = {{5{group_flags[0] & ~group_flags[1]}}, group_flags[0] ^ group_flags[1]};
+
     // finishing is 1 when the next bin to issue ends the beat, so that the reload does not wait for the compare
     wire beat_done = issue & finishing;
 
@@ -251,6 +272,7 @@ module slot_bin (
     always @(posedge clk) begin
         if (load) begin
             issue_residual <= head_residual;
+            issue_packed <= head_residual & head_packed;
             issue_last <= head_last;
             issue_first <= 1'b1;
             issue_empty <= ~|next_mask;
@@ -265,9 +287,16 @@ module slot_bin (
             item_last <= next_last;
             item_values <= next_values;
             item_info <= next_info;
+            group_flags <= next_flags;
+            group_left <= group_count;
         end else if (issue) begin
             issue_first <= 1'b0;
-            if (item_done) begin
+            if (issue_packed) begin
+                finishing <= (group_left == 5'd2);
+                group_flags <= {1'b0, group_flags[29:1]};
+                group_left <= group_left - 5'd1;
+                item_first[5:0] <= item_first[5:0] + flag_step;
+            end else if (item_done) begin
                 current <= following;
                 later <= after_following;
                 final_item <= ~|after_following;
@@ -390,7 +419,7 @@ module slot_bin (
             bypass_count_valid <= 1'b0;
             bypass_count <= 10'd0;
         end else begin
-            bypass_length_valid <= issue & issue_first;
+            bypass_length_valid <= issue & issue_first & ~issue_packed;
             bypass_count_valid <= bypass_length_valid;
             bypass_count <= bypass_length_valid ? bypass_sum : 10'd0;
         end
