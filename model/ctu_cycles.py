@@ -54,21 +54,13 @@ class Design:
 # entry numbering: context number to table entry
 
 def first_numbering():
-    return {context: context for context in range(512)}
+    """Residual at 128 to 253, in the order that random tables are still drawn in."""
+    return {entry: first for first, entry in enumerate(cm.DRAW_ENTRIES)}
 
 
 def grouped_numbering():
     """CU syntax keeps entries 0 to 32, luma residual follows it, and chroma residual starts a block of its own."""
-    order = (list(range(0, 33)) + list(range(128, 140)) + [150, 151] + list(range(160, 180))
-             + list(range(192, 212)) + list(range(224, 244)))
-    order += [None] * (-len(order) % 32)
-    order += list(range(140, 148)) + [152, 153] + list(range(180, 190)) + list(range(212, 222)) + list(range(244, 254))
-    numbering = {context: entry for entry, context in enumerate(order) if context is not None}
-    spare = [entry for entry in range(512) if entry not in numbering.values()]
-    for context in range(512):
-        if context not in numbering:
-            numbering[context] = spare.pop(0)
-    return numbering
+    return {entry: entry for entry in range(512)}
 
 
 NUMBERINGS = {'first': first_numbering, 'grouped': grouped_numbering}

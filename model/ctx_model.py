@@ -148,7 +148,7 @@ def code_element(coder, kind, inc, value):
 
 def code_group(coder, chroma, xg, yg, right, below, levels):
     coded = 1 if any(levels) else 0
-    coder.bin(150 + 2 * chroma + (right | below), coded)
+    coder.bin((136 if chroma else 45) + (right | below), coded)
     if not coded:
         return
     for n in range(15, -1, -1):
@@ -161,19 +161,21 @@ def code_group(coder, chroma, xg, yg, right, below, levels):
         d = 4 * xg + x + 4 * yg + y
         a = levels[n]
         if chroma:
-            sig_context = 140 + 4 * (0 if d < 2 else 1) + min((t + 1) >> 1, 3)
-            c = 180 + 5 * (0 if d == 0 else 1) + min(t - g, 4)
+            sig_context = 128 + 4 * (0 if d < 2 else 1) + min((t + 1) >> 1, 3)
+            c = 138 + 5 * (0 if d == 0 else 1) + min(t - g, 4)
+            level_step = 10
         else:
             dc = 0 if d < 2 else (1 if d < 5 else 2)
-            sig_context = 128 + 4 * dc + min((t + 1) >> 1, 3)
+            sig_context = 33 + 4 * dc + min((t + 1) >> 1, 3)
             dg = 0 if d == 0 else (1 if d < 3 else (2 if d < 10 else 3))
-            c = 160 + 5 * dg + min(t - g, 4)
+            c = 47 + 5 * dg + min(t - g, 4)
+            level_step = 20
         coder.bin(sig_context, 1 if a > 0 else 0)
         if a > 0:
             coder.bin(c, 1 if a > 1 else 0)
         if a > 1:
-            coder.bin(c + 32, a & 1)
-            coder.bin(c + 64, 1 if a > 3 else 0)
+            coder.bin(c + level_step, a & 1)
+            coder.bin(c + 2 * level_step, 1 if a > 3 else 0)
         if a > 3:
             r = (a - 4) >> 1
             k = RICE[s]
@@ -732,16 +734,34 @@ def hevc_preset(width, height):
     return width <= 64, ([(QT, False)] if width == height and width > 16 else [])
 
 
+# random tables are drawn in the order of the first numbering, which had the residual contexts at 128 to 253,
+# so that every context kept its drawn state, and every case its rates, when the entries were renumbered
+FIRST_NUMBERING = [(0, 0, 33), (128, 33, 12), (150, 45, 2), (160, 47, 20), (192, 67, 20), (224, 87, 20),
+                   (140, 128, 8), (152, 136, 2), (180, 138, 10), (212, 148, 10), (244, 158, 10)]
+
+
+def draw_entries():
+    entries = {}
+    for first, entry, count in FIRST_NUMBERING:
+        for k in range(count):
+            entries[first + k] = entry + k
+    spare = sorted(set(range(512)) - set(entries.values()))
+    return [entries[first] if first in entries else spare.pop(0) for first in range(512)]
+
+
+DRAW_ENTRIES = draw_entries()
+
+
 def random_table(rng, hevc):
-    table = []
-    for _ in range(512):
+    table = [0] * 512
+    for entry in DRAW_ENTRIES:
         top = rng.randrange(16) << 28
         if hevc:
-            table.append(top | (rng.randrange(1 << 21) << 7) | (rng.randrange(2) << 6) | rng.randrange(63))
+            table[entry] = top | (rng.randrange(1 << 21) << 7) | (rng.randrange(2) << 6) | rng.randrange(63)
         else:
             q0 = rng.randrange(1024)
             q1 = min(16383, max(0, 16 * q0 + rng.randrange(-512, 512)))
-            table.append(top | (rng.randrange(16) << 24) | (q1 << 10) | q0)
+            table[entry] = top | (rng.randrange(16) << 24) | (q1 << 10) | q0
     return table
 
 
@@ -1413,6 +1433,29 @@ def self_check():
         if len(blocks[1]) >= len(blocks[0]) or (coders[0].table, coders[0].rate) != (coders[1].table, coders[1].rate):
             failures.append('packed block at share %.1f: %d beats against %d, rate %d against %d' % (
                 share, len(blocks[1]), len(blocks[0]), coders[1].rate, coders[0].rate))
+
+    # entry numbering: the luma residual reaches exactly entries 33 to 106 and the chroma residual 128 to 167
+    if sorted(DRAW_ENTRIES) != list(range(512)):
+        failures.append('draw order is not a permutation of the entries')
+    rng = random.Random(2)
+    neighbours = [SCAN_INDEX[position] for position in TEMPLATE]
+    for chroma, expected in ((0, set(range(33, 107))), (1, set(range(128, 168)))):
+        coder = Coder([0] * 512, False)
+        coder.trace = []
+        # the DC coefficient of the first group is the only one at d = 0, so each of its classes is coded once
+        for excess in range(5):
+            levels = [4] + [0] * 15
+            for n in neighbours[:excess]:
+                levels[n] = 2
+            code_group(coder, chroma, 0, 0, 0, excess & 1, levels)
+        for i in range(200):
+            fill = rng.random()
+            levels = [rng.choice((1, 2, 4, 9)) if rng.random() < fill else 0 for _ in range(16)]
+            code_group(coder, chroma, i % 3, i % 2, i & 1, 0, levels)
+        reached = {context for context, _, _ in coder.trace}
+        if reached != expected:
+            failures.append('%s contexts: missing %s, outside %s' % (
+                'chroma' if chroma else 'luma', sorted(expected - reached), sorted(reached - expected)))
     for failure in failures:
         print('FAIL ' + failure)
     print('self-check %s' % ('FAIL' if failures else 'PASS'))

@@ -311,8 +311,23 @@ module slot_bin (
     end
 
     // context index and bin value
-    wire [4:0] gt1_offset = {select_rest[5:3], 2'b00} + {2'b00, select_rest[5:3]} + {2'b00, select_rest[2:0]};
-    wire [8:0] residual_ctx = (bin_index == 3'd0) ? {3'b010, select_first} : {2'b01, bin_index[1:0], gt1_offset};
+    // a later bin of an item issues a cycle or more after the item's first bin, so it takes the class from a register
+    reg  [5:0] issued_rest;
+
+    always @(posedge clk) begin
+        issued_rest <= select_rest;
+    end
+
+    // first entry of each gt1 class (luma bands 0 to 3, chroma far 0 and 1) for gt1, par and gt3
+    localparam [47:0] GT1_ENTRY = {8'd143, 8'd138, 8'd62, 8'd57, 8'd52, 8'd47};
+    localparam [47:0] PAR_ENTRY = {8'd153, 8'd148, 8'd82, 8'd77, 8'd72, 8'd67};
+    localparam [47:0] GT3_ENTRY = {8'd163, 8'd158, 8'd102, 8'd97, 8'd92, 8'd87};
+
+    wire [2:0] level_class = issued_rest[5:3];
+    wire [7:0] class_entry = bin_index[1] ? (bin_index[0] ? GT3_ENTRY[8*level_class +: 8] : PAR_ENTRY[8*level_class +: 8])
+                                          : GT1_ENTRY[8*level_class +: 8];
+    wire [8:0] first_entry = select_first[4] ? {5'b01000, select_first[3:0]} : 9'd33 + {5'd0, select_first[3:0]};
+    wire [8:0] residual_ctx = (bin_index == 3'd0) ? first_entry : {1'b0, class_entry + {5'd0, issued_rest[2:0]}};
     wire [8:0] syntax_ctx = {3'b000, (bin_index == 3'd0) ? select_first : select_rest};
     wire       select_value = |(select_values & (5'd1 << bin_index));
 

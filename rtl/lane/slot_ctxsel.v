@@ -56,8 +56,8 @@ module slot_ctxsel (
         end
     endgenerate
 
-    // coded-group flag
-    assign flag_ctx = 6'd22 + {4'd0, chroma, right_coded | below_coded};
+    // coded-group flag, whose code like every first-bin code of the residual is its entry less 33 (luma) or 112 (chroma)
+    assign flag_ctx = (chroma ? 6'd24 : 6'd12) + {5'd0, right_coded | below_coded};
 
     // per-coefficient level classes
     wire [31:0] level_min3;
@@ -125,9 +125,8 @@ module slot_ctxsel (
             wire       chroma_far = (diagonal != 6'd0);
             wire       chroma_sig_far = (diagonal >= 6'd2);
 
-            assign sig_ctx[5*n +: 5] = chroma ? (chroma_sig_far ? 5'd16 : 5'd12) + {3'd0, sig_step}
-                                              : {1'b0, sig_band, sig_step};
-            // gt1 context offset is 5 band + excess, added when the bin issues
+            assign sig_ctx[5*n +: 5] = chroma ? {2'b10, chroma_sig_far, sig_step} : {1'b0, sig_band, sig_step};
+            // gt1 class is the band (luma) or 4 + far (chroma), then the excess, and the entry is formed when the bin issues
             assign gt1_class[6*n +: 6] = {chroma ? {2'b10, chroma_far} : {1'b0, gt1_band}, excess_min4};
             // the rice parameter steps at template sums of 7, 14 and 28
             assign rice[2*n +: 2] = (sum_level >= 8'd28) ? 2'd3 : (sum_level >= 8'd14) ? 2'd2 : (sum_level >= 8'd7) ? 2'd1 : 2'd0;
