@@ -47,6 +47,7 @@ module seq_eval (
     localparam OP_NODE_CLOSE  = 4'd6;
     localparam OP_SPLIT_OPEN  = 4'd7;
     localparam OP_SPLIT_CLOSE = 4'd8;
+    localparam OP_PASS        = 4'd9;
 
     localparam [63:0] COST_MAX = {64{1'b1}};
 
@@ -118,6 +119,11 @@ module seq_eval (
     reg [7:0]  t_win_valid;
     reg [7:0]  t_win_own;
     reg [3:0]  t_win [0:7];
+    reg [7:0]  t_region;
+    reg [7:0]  t_closed;
+    reg [7:0]  t_passed;
+    reg [7:0]  t_entry_own;
+    reg [5:0]  t_leaves [0:7];
 
     // split contexts
     reg [SPLITS-1:0] s_valid;
@@ -126,6 +132,7 @@ module seq_eval (
     reg [2:0]  s_type [0:SPLITS-1];
     reg [63:0] s_sum [0:SPLITS-1];
     reg [2:0]  s_open [0:SPLITS-1];
+    reg [2:0]  s_unpassed [0:SPLITS-1];
     reg [2:0]  s_children [0:SPLITS-1];
     reg [7:0]  s_order [0:SPLITS-1];
     reg [4:0]  s_last_child [0:SPLITS-1];
@@ -209,6 +216,8 @@ module seq_eval (
     reg  [3:0]  split_pick;
     reg         notify_found;
     reg  [2:0]  notify_pick;
+    reg         pass_found;
+    reg  [2:0]  pass_pick;
 
     always @(*) begin
         fold_found = 1'b0;
@@ -247,6 +256,20 @@ module seq_eval (
             if (t_valid[i] && t_new[i]) begin
                 notify_found = 1'b1;
                 notify_pick = i[2:0];
+            end
+        end
+    end
+
+    // a depth-2 node passes its best table on once its close is scanned and its leaves are
+    // folded, since that table is its best leaf's whichever choice wins the node; one that
+    // resolves first passes it on as it resolves
+    always @(*) begin
+        pass_found = 1'b0;
+        pass_pick = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (t_valid[i] && t_region[i] && t_closed[i] && t_known[i] && !t_passed[i] && t_leaves[i] == 6'd0) begin
+                pass_found = 1'b1;
+                pass_pick = i[2:0];
             end
         end
     end
@@ -297,7 +320,7 @@ module seq_eval (
     reg [5:0]  b_index;
     reg [18:0] b_body;
 
-    wire take_resolve = !b_valid && !c_valid && !d_valid && (fold_found || split_found || node_found || notify_found);
+    wire take_resolve = !b_valid && !c_valid && !d_valid && (fold_found || split_found || node_found || pass_found || notify_found);
     wire take_scan = !b_valid && !c_valid && !d_valid && !take_resolve && head_any && scan_go;
     wire take = take_resolve || take_scan;
 
@@ -334,6 +357,9 @@ module seq_eval (
         end else if (node_found) begin
             a_op = OP_NODE_DONE;
             a_node = node_pick;
+        end else if (pass_found) begin
+            a_op = OP_PASS;
+            a_node = t_node[pass_pick];
         end else if (notify_found) begin
             a_op = OP_NOTIFY;
             a_node = t_node[notify_pick];
@@ -365,7 +391,7 @@ module seq_eval (
     reg [3:0]  pick_split;
     reg [2:0]  pick_tables;
     reg [2:0]  pick_depth;
-    reg        pick_node_done;
+    reg        pick_node_split;
     reg        pick_resolve;
     reg        pick_tables_given;
 
@@ -378,7 +404,7 @@ module seq_eval (
             b_node <= a_node;
             pick_split <= a_split;
             pick_depth <= head_depth;
-            pick_node_done <= !fold_found && !split_found && node_found;
+            pick_node_split <= !fold_found && !split_found && (node_found || pass_found);
             pick_resolve <= a_resolve;
             pick_tables_given <= (a_op == OP_NOTIFY) || (a_op == OP_NODE_OPEN);
             pick_tables <= (a_op == OP_NOTIFY) ? notify_pick : tables_free_id;
@@ -386,7 +412,7 @@ module seq_eval (
     end
 
     // stage b lookups, held for stages c and d
-    wire [3:0] split_b = pick_node_done ? n_split[b_node] : pick_split;
+    wire [3:0] split_b = pick_node_split ? n_split[b_node] : pick_split;
     wire [2:0] tables_b = pick_tables_given ? pick_tables : n_tables[b_node];
     wire [2:0] depth_b = pick_resolve ? n_depth[b_node] : pick_depth;
 
@@ -422,6 +448,7 @@ module seq_eval (
     wire        op_node_close = d_valid && (b_op == OP_NODE_CLOSE);
     wire        op_split_open = d_valid && (b_op == OP_SPLIT_OPEN);
     wire        op_split_close = d_valid && (b_op == OP_SPLIT_CLOSE);
+    wire        op_pass = d_valid && (b_op == OP_PASS);
 
     wire        shallow = (b_depth <= 3'd2);
     wire        chained = (b_depth <= 3'd1);
@@ -495,13 +522,13 @@ module seq_eval (
             open_source = parent_node;
             open_from_best = 1'b0;
         end else begin
-            open_known = (s_open[b_split] == 3'd0) && s_chain_valid[b_split];
+            open_known = (s_unpassed[b_split] == 3'd0) && s_chain_valid[b_split];
             open_entry = s_chain[b_split];
             open_source = s_last_child[b_split];
         end
     end
 
-    // best table of a finished node
+    // best table of a node, at depth 2 its best leaf's whichever choice wins
     wire [2:0] node_choice = n_choice[b_node];
     reg  [3:0] node_table;
     reg        node_own;
@@ -509,17 +536,17 @@ module seq_eval (
     always @(*) begin
         node_table = t_entry[b_tables];
         node_own = 1'b0;
-        if (node_choice == 3'd0) begin
-            node_table = t_leaf[b_tables];
-            node_own = 1'b1;
-        end else if (node_choice != 3'd7) begin
-            if (chained) begin
-                node_table = t_win[b_tables];
-                node_own = t_win_own[b_tables];
-            end else if (t_leaf_valid[b_tables]) begin
+        if (!chained) begin
+            if (t_leaf_valid[b_tables]) begin
                 node_table = t_leaf[b_tables];
                 node_own = 1'b1;
             end
+        end else if (node_choice == 3'd0) begin
+            node_table = t_leaf[b_tables];
+            node_own = 1'b1;
+        end else if (node_choice != 3'd7) begin
+            node_table = t_win[b_tables];
+            node_own = t_win_own[b_tables];
         end
     end
 
@@ -540,6 +567,9 @@ module seq_eval (
     reg [4:0] open_source_q;
     reg [35:0] record_cost_q;
     reg [3:0] result_tag_q;
+    reg passed_q;
+    reg entry_drop_q;
+    reg [3:0] entry_table_q;
 
     always @(posedge clk) begin
         if (c_valid) begin
@@ -556,8 +586,13 @@ module seq_eval (
             open_source_q <= open_source;
             record_cost_q <= record_cost;
             result_tag_q <= result_tag;
+            passed_q <= (b_depth == 3'd2) && t_passed[b_tables];
+            entry_drop_q <= t_entry_own[b_tables];
+            entry_table_q <= t_entry[b_tables];
         end
     end
+
+    wire pass_on = op_pass || (op_node_done && shallow && !passed_q);
 
     // less in the highest part that differs, or equal in all and earlier in order
     wire fold_best_d = fold_best_c[6] || (fold_best_c[5]
@@ -596,7 +631,11 @@ module seq_eval (
             end else if (node_choice != 3'd7 && chained && t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
-            if (node_own_q) begin
+            if (passed_q) begin
+                if (entry_drop_q) begin
+                    release_mask[entry_table_q] = 1'b1;
+                end
+            end else if (node_own_q) begin
                 if (b_depth == 3'd0) begin
                     release_mask[ctu_entry] = 1'b1;
                 end else if (s_chain_valid[b_split] && s_chain_own[b_split]) begin
@@ -741,7 +780,7 @@ module seq_eval (
             if (op_split_done) begin
                 s_valid[b_split] <= 1'b0;
             end
-            if (op_node_done && shallow && b_depth != 3'd0) begin
+            if (pass_on && b_depth != 3'd0) begin
                 if (node_own_q) begin
                     s_chain_valid[b_split] <= 1'b1;
                     s_chain_own[b_split] <= 1'b1;
@@ -759,6 +798,7 @@ module seq_eval (
             s_type[b_split] <= b_body[18:16];
             s_sum[b_split] <= 64'd0;
             s_open[b_split] <= 3'd0;
+            s_unpassed[b_split] <= 3'd0;
             s_children[b_split] <= 3'd0;
         end
         if (op_split_close) begin
@@ -772,7 +812,13 @@ module seq_eval (
         if (op_node_done && b_depth != 3'd0) begin
             s_open[b_split] <= s_open[b_split] - 3'd1;
             s_sum[b_split] <= sum_next_q;
-            if (shallow && (node_own_q || !s_chain_valid[b_split])) begin
+        end
+        if (op_node_open && shallow && b_depth != 3'd0) begin
+            s_unpassed[b_split] <= s_unpassed[b_split] + 3'd1;
+        end
+        if (pass_on && b_depth != 3'd0) begin
+            s_unpassed[b_split] <= s_unpassed[b_split] - 3'd1;
+            if (node_own_q || !s_chain_valid[b_split]) begin
                 s_chain[b_split] <= node_table_q;
             end
         end
@@ -787,6 +833,10 @@ module seq_eval (
             t_leaf_valid <= 8'd0;
             t_win_valid <= 8'd0;
             t_win_own <= 8'd0;
+            t_region <= 8'd0;
+            t_closed <= 8'd0;
+            t_passed <= 8'd0;
+            t_entry_own <= 8'd0;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
                 // a node that waited for this entry table gets it now
@@ -794,7 +844,7 @@ module seq_eval (
                     t_known[i] <= 1'b1;
                     t_new[i] <= 1'b1;
                 end
-                if (op_node_done && shallow && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
+                if (pass_on && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
                     t_known[i] <= 1'b1;
                     t_new[i] <= 1'b1;
                 end
@@ -808,6 +858,19 @@ module seq_eval (
                 t_new[b_tables] <= open_known_q;
                 t_leaf_valid[b_tables] <= 1'b0;
                 t_win_valid[b_tables] <= 1'b0;
+                t_region[b_tables] <= (b_depth == 3'd2);
+                t_closed[b_tables] <= 1'b0;
+                t_passed[b_tables] <= 1'b0;
+                t_entry_own[b_tables] <= 1'b0;
+            end
+            if (op_node_close && shallow) begin
+                t_closed[b_tables] <= 1'b1;
+            end
+            // the entry table that a passed table replaces is freed only when the node resolves,
+            // since the node's deeper candidates start from it
+            if (op_pass) begin
+                t_passed[b_tables] <= 1'b1;
+                t_entry_own[b_tables] <= node_own_q && s_chain_valid[b_split] && s_chain_own[b_split];
             end
             if (op_fold && fold_tables && fold_leaf_d) begin
                 t_leaf_valid[b_tables] <= 1'b1;
@@ -827,7 +890,7 @@ module seq_eval (
             if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == b_node) begin
                 t_entry[i] <= t_entry[b_tables];
             end
-            if (op_node_done && shallow && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
+            if (pass_on && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
                 t_entry[i] <= node_table_q;
             end
         end
@@ -845,6 +908,15 @@ module seq_eval (
         end
         if (op_split_done && chained && split_best_d) begin
             t_win[b_tables] <= s_chain[b_split];
+        end
+        if (op_node_open && shallow) begin
+            t_leaves[b_tables] <= 6'd0;
+        end
+        if (op_cand && shallow) begin
+            t_leaves[b_tables] <= t_leaves[b_tables] + 6'd1;
+        end
+        if (op_fold && shallow) begin
+            t_leaves[b_tables] <= t_leaves[b_tables] - 6'd1;
         end
     end
 
