@@ -66,7 +66,8 @@
       "+test=reset_min +seed=2",
       "+test=corners",
       "+test=protocol",
-      "+test=race"
+      "+test=race",
+      "+test=packed"
     ]
   },
   "spec": "doc/spec.rst",

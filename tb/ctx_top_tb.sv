@@ -505,6 +505,11 @@ module ctx_top_tb;
         check_status_idle(ctu_count);
     endtask
 
+    task automatic test_packed();
+        run_case("packed", 0, 100);
+        check_status_idle(ctu_count);
+    endtask
+
     // resave sends each CTU alone, so that no depth-0 node open marker moves the front end off the
     // last node of the CTU before
     task automatic test_race();
@@ -864,6 +869,7 @@ module ctx_top_tb;
             "corners": test_corners();
             "protocol": test_protocol();
             "race": test_race();
+            "packed": test_packed();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         done = 1'b1;
