@@ -52,3 +52,4 @@ CI_TARGETS += $(addprefix equiv-,$(LEVELS))
 CI_TARGETS += $(addprefix routed-,$(LEVELS))
 CI_TARGETS += $(addprefix spares-,$(LEVELS)) $(addprefix spares-routed-,$(LEVELS))
 CI_TARGETS += $(addprefix slvt-,$(LEVELS)) scan four-state
+CI_TARGETS += store-bench

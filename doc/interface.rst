@@ -94,7 +94,7 @@ Payload beats do not carry depth, position or size, and those bits hold the payl
 A node marker carries the node's own depth and geometry, and ``split`` is zero.
 A split marker carries the depth and geometry of the node that is split.
 
-Payload beats have two formats, chosen by bit [248].
+Payload beats have three formats, chosen by bits [248] and [238].
 
 .. table:: CU syntax payload (type 1, bit [248] = 0)
 
@@ -107,7 +107,7 @@ Payload beats have two formats, chosen by bit [248].
 
 An element holds ``kind`` in bits [19:16], ``inc`` in [15:14] and ``value`` in [13:0].
 
-.. table:: residual payload (type 1, bit [248] = 1), one 4x4 coefficient group
+.. table:: residual payload (type 1, bit [248] = 1, bit [238] = 0), one 4x4 coefficient group
 
    ============ ======= =========================================================
    bits         name    meaning
@@ -117,12 +117,46 @@ An element holds ``kind`` in bits [19:16], ``inc`` in [15:14] and ``value`` in [
    [243:241]    yg      group row inside the transform block, 0 to 7
    [240]        right   coded-group flag of the group to the right
    [239]        below   coded-group flag of the group below
+   [238]        packed  0
    [207:0]      coef    coefficient n in bits [13n+12:13n], n = 0 to 15
    ============ ======= =========================================================
 
 A coefficient holds its sign in bit 12 and its absolute level (0 to 4095) in bits [11:0].
 The index n is the position in the 4x4 diagonal scan, and the group is coded from n = 15 down to n = 0.
 Unused bits are zero; the block ignores them.
+
+.. table:: packed residual payload (type 1, bit [248] = 1, bit [238] = 1), uncoded 4x4 coefficient groups
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [247]        chroma  0 luma, 1 chroma
+   [246:239]    first   group 0
+   [238]        packed  1
+   [237:233]    count   number of groups, 0 to 30
+   [232]        -       zero
+   [231:0]      groups  group i in bits [8i-1:8i-8], i = 1 to 29
+   ============ ======= =========================================================
+
+.. table:: group of a packed beat
+
+   ============ ======= =========================================================
+   bits         name    meaning
+   ============ ======= =========================================================
+   [7:5]        xg      group column in the transform block (carried, not used)
+   [4:2]        yg      group row in the transform block (carried, not used)
+   [1]          right   coded-group flag of the group to the right
+   [0]          below   coded-group flag of the group below
+   ============ ======= =========================================================
+
+Every group of a packed beat has all its levels zero, so it codes only its coded-group flag, a 0 with context 150 + 2 ``chroma`` + (``right`` OR ``below``).
+Groups 0 to ``count`` - 1 are coded in order of i, and a ``count`` above 30 is taken as 30.
+A packed beat with ``count`` 0 codes no bin.
+The groups from ``count`` on are zero, and the block ignores them.
+The groups of one packed beat belong to one transform block and follow one another in its coding order, so the flags are coded in the same order as from single-group beats and the rate is the same.
+A run of more than 30 uncoded groups takes several packed beats, and a coded group always takes a single-group beat.
+Group 0 lies where the single-group format has its group.
+The A0 lane ignores bit [238] and reads bits [207:0] as levels, so it codes a packed beat correctly only when ``count`` is 1.
 
 Order of beats
 ~~~~~~~~~~~~~~
@@ -232,7 +266,10 @@ A ready input steers only the load of the register that drives its valid, becaus
    ``res_rate[39:0]``         out   rate in 1/32768 bit (rate results)
    ``restore_req``            out   restore request, one cycle
    ``restore_table[3:0]``     out   table to restore, with ``restore_req``
+   ``restore_mask[15:0]``     out   blocks to restore, one bit a block, with ``restore_req``
    ``restore_valid``          in    restore beat
+   ``restore_block[3:0]``     in    block of the restore beat
+   ``restore_last``           in    last beat of the restore pass
    ``restore_data[127:0]``    in    restore beat data
    ``save_req``               out   save request, one cycle
    ``save_table[3:0]``        out   table to save into, with ``save_req``
@@ -254,7 +291,10 @@ A ready input steers only the load of the register that drives its valid, becaus
    ``rst_n``                  in    synchronized core reset, active low, timed as a ``clk`` input
    ``restore_req[3:0]``       in    bit l: lane l's request
    ``restore_table[15:0]``    in    bits [4l+3:4l]: lane l's table
+   ``restore_mask[63:0]``     in    bits [16l+15:16l]: lane l's blocks
    ``restore_valid[3:0]``     out   bit l: a beat for lane l
+   ``restore_block[15:0]``    out   bits [4l+3:4l]: the block of lane l's beat
+   ``restore_last[3:0]``      out   bit l: the last beat of lane l's pass
    ``restore_data[511:0]``    out   bits [128l+127:128l]: lane l's beat
    ``save_req[3:0]``          in    bit l: lane l's request
    ``save_table[15:0]``       in    bits [4l+3:4l]: lane l's table
@@ -286,8 +326,11 @@ A dispatch message is one command word, followed by four data words for ``BEAT``
    [54:52]      slot    ``SAVE``, ``START``, ``BEAT``: the slot
    [51:48]      table   ``RESTORE``: source table; ``SAVE``: destination table
    [47:44]      tag     ``START``: the candidate's tag
-   [43:0]       -       zero
+   [43:28]      skip    ``RESTORE``: the blocks to leave as they are, one bit a block
+   [27:0]       -       zero
    ============ ======= ============================================================
+
+A ``RESTORE`` loads the blocks whose ``skip`` bit is 0, so a word with ``skip`` 0 loads the whole table.
 
 The data words of a ``BEAT`` carry one payload beat, bits [63:0] first and [255:192] last.
 A slot takes its commands in order:
@@ -304,7 +347,7 @@ When the slot named by a word cannot take it, the word and the words behind it w
 ``RESTORE`` and ``SAVE`` commands go to queues of four entries each, beside the restore and the save in progress, so a command that waits for a link does not hold up the words behind it.
 A command that finds its queue full waits like a blocked beat.
 
-A slot codes no bin from the taking of a ``RESTORE`` that names it until the restore has written word 127.
+A slot codes no bin from the taking of a ``RESTORE`` that names it until the last beat of its pass has reached the lane.
 Once a slot is idle, it also codes no bin from the taking of its ``SAVE`` until the save has read word 127.
 A ``START`` and its beats may therefore follow a ``SAVE`` into the same slot at once.
 
@@ -313,7 +356,7 @@ So is a ``RESTORE`` whose mask names no slot of the lane, and a ``SAVE``, ``STAR
 The four data words of such a ``BEAT`` are taken and dropped.
 
 Results on ``res_`` leave in the order in which they happen.
-A rate happens when its slot offers it, a ``restored`` result when the restore writes word 127 into the slot, and a ``saved`` result when the last save beat leaves the lane.
+A rate happens when its slot offers it, a ``restored`` result when the beat with ``restore_last`` is written or dropped, and a ``saved`` result when the last save beat leaves the lane.
 Results that happen in the same cycle leave lower slot first, and for one slot in the order rate, ``restored``, ``saved``.
 ``res_tag`` and ``res_rate`` are 0 in ``restored`` and ``saved`` results.
 A restore or a save does not begin while a result of its kind for one of its slots still waits for the port, so a held ``res_ready`` can delay the links but loses no result.
@@ -322,15 +365,23 @@ A ``RESTORE`` with several slots in its mask loads them together from one pass o
 Save and restore links
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A table moves as 128 beats of 128 bits in word order.
-Beat w holds entries 4w to 4w+3, entry 4w+k in bits [32k+31:32k].
+A table moves as beats of 128 bits in word order.
+Beat w holds word w, which is entries 4w to 4w+3, entry 4w+k in bits [32k+31:32k].
+The 128 words form 16 blocks of eight, block b holding words 8b to 8b+7.
 
 Restore.
-The lane raises ``restore_req`` for one cycle with ``restore_table``.
-The store answers with 128 beats on consecutive cycles, ``restore_valid`` high with each.
+The lane raises ``restore_req`` for one cycle with ``restore_table`` and ``restore_mask``, in which bit b asks for block b.
+The store answers with a pass of eight beats for each block of the pass, in ascending block order, on consecutive cycles.
+``restore_valid`` is high with each beat, ``restore_block`` gives its block, and ``restore_last`` marks the last beat of the pass.
+Beat i of block b is word 8b+i.
 A lane has at most one restore outstanding.
-With no other stream on the store's macros, the first beat leaves the store's output register at the fourth edge after the lane's request edge, so that the lane writes beat 127 at edge 133.
-The store serves requests for one table that arrive before a pass begins with that one pass; a request that arrives later waits for the next pass.
+With no other stream on the store's macros, the first beat leaves the store's output register at the fourth edge after the lane's request edge, so that the lane writes or drops the last beat of a pass of k blocks at edge 8k + 5 (133 for the whole table).
+
+Requests for one table that the store captures at one edge share a pass, and a later request joins a waiting pass of its table up to the cycle in which the pass begins.
+A shared pass carries the blocks of all its requests, and every lane in it receives every beat.
+The lane writes the blocks of its own mask into each slot that it restores, drops the other beats, and returns its ``restored`` results after the beat with ``restore_last``.
+A request that arrives after its pass has begun waits for the next pass.
+The store takes a request with an empty mask as one for block 0, so that the lane still receives a pass of eight beats, writes none of them, and returns its results after the last.
 
 Save.
 The lane raises ``save_req`` for one cycle with ``save_table``.
@@ -342,7 +393,10 @@ A save into a table that a restore pass is reading is granted after the pass end
 The sequencer never asks for either.
 
 In a slot, a save reads word w before a restore that follows it writes word w.
-The lane holds a restore into a slot until that slot's save has read word 0, and both then advance one word a cycle.
+The lane holds a restore into a slot until that slot's save has read word 8g, where g is the number of blocks below the highest block of the restore's mask that the mask leaves out.
+A mask that holds every block from 0 up to its highest, the whole table among them, has g = 0, so the restore waits for the save's read of word 0, and both then advance one word a cycle.
+Each block left out ahead of block b brings the beats of block b eight cycles earlier, so the beat of word w is written at least w - 8g + 6 edges after the request edge.
+The save reads word w at edge w after its read of word 0, and the hold therefore keeps every write at least seven edges behind the read of its word.
 
 Initial states
 ~~~~~~~~~~~~~~

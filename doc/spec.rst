@@ -66,6 +66,22 @@ A context table holds 512 entries of 32 bits.
 Bits that the update does not change are written back as they were read.
 ``CTRL.hevc`` chooses the model for every entry.
 
+Every context is one entry of the table, and a context's number is its entry.
+An initial-state table is written over APB by entry (``INIT_INDEX`` and ``INIT_DATA`` in :doc:`interface`), so its states must follow this numbering.
+The numbering keeps the contexts that a candidate codes in few blocks of eight words (32 entries, block e[8:5]), because a restore that brings back only the blocks that a slot's bins wrote is shorter for fewer blocks.
+
+.. table:: context blocks
+
+   =========== ============ =====================================
+   entries     blocks       contexts
+   =========== ============ =====================================
+   0 to 32     0 and 1      CU syntax
+   33 to 106   1 to 3       luma residual
+   128 to 167  4 and 5      chroma residual
+   =========== ============ =====================================
+
+A candidate without chroma residual therefore writes at most four blocks, and the luma residual shares block 1 with the CU syntax.
+
 VVC.
 With q0 = ``pStateIdx0``, q1 = ``pStateIdx1``, s0 = 2 + (``shiftIdx`` >> 2) and s1 = s0 + 3 + (``shiftIdx`` & 3), the probability of a 1 is p = 16 q0 + q1 in units of 1/32768.
 After a bin b:
@@ -144,21 +160,22 @@ Over the template, with a the absolute levels: t = Σ min(a, 3), g = number of a
 
 The group is coded as follows.
 
-1. The coded-group flag, 1 if any level is nonzero, with context 150 + 2 ``chroma`` + (``right`` OR ``below``). A group whose flag is 0 ends here.
+1. The coded-group flag, 1 if any level is nonzero, with context 45 + (``right`` OR ``below``) for luma and 136 + (``right`` OR ``below``) for chroma. A group whose flag is 0 ends here.
 2. For n = 15 down to 0, with the level a and the template of coefficient n:
 
-   a. ``sig`` = (a > 0), context 128 + 4 dc + min((t + 1) >> 1, 3) for luma, where dc is 0 for d < 2, 1 for d < 5 and 2 otherwise.
-      For chroma the context is 140 + 4 (0 for d < 2, else 1) + min((t + 1) >> 1, 3).
-   b. If a > 0: ``gt1`` = (a > 1) with context c = 160 + 5 dg + min(t - g, 4) for luma, where dg is 0 for d = 0, 1 for d < 3, 2 for d < 10 and 3 otherwise.
-      For chroma, c = 180 + 5 (0 for d = 0, else 1) + min(t - g, 4).
-   c. If a > 1: ``par`` = (a & 1) with context c + 32, then ``gt3`` = (a > 3) with context c + 64.
+   a. ``sig`` = (a > 0), context 33 + 4 dc + min((t + 1) >> 1, 3) for luma, where dc is 0 for d < 2, 1 for d < 5 and 2 otherwise.
+      For chroma the context is 128 + 4 (0 for d < 2, else 1) + min((t + 1) >> 1, 3).
+   b. If a > 0: ``gt1`` = (a > 1) with context c = 47 + 5 dg + min(t - g, 4) for luma, where dg is 0 for d = 0, 1 for d < 3, 2 for d < 10 and 3 otherwise.
+      For chroma, c = 138 + 5 (0 for d = 0, else 1) + min(t - g, 4).
+   c. If a > 1: ``par`` = (a & 1) with context c + 20, then ``gt3`` = (a > 3) with context c + 40 for luma.
+      For chroma the contexts are c + 10 and c + 20.
    d. If a > 3: the remainder r = (a - 4) >> 1 in bypass bins, with Rice parameter k = ``rice[s]``.
       With q = r >> k, that is q + 1 + k bins for q < 5, and otherwise 5 bins followed by the EG(k+1) code of r - (5 << k).
    e. If a > 0: one bypass bin for the sign.
 
 ``rice`` is {0,0,0,0,0,0,0,1,1,1,1,1,1,1,2,2,2,2,2,2,2,2,2,2,2,2,2,2,3,3,3,3} for s = 0 to 31.
 
-The contexts used are 0 to 32, 128 to 153, 160 to 189, 192 to 221 and 224 to 253.
+The contexts used are 0 to 32, 33 to 106 and 128 to 167.
 Other entries are carried through saves and restores and never read by a bin.
 
 Rate.
@@ -299,9 +316,11 @@ Checkpoint store
 The sixteen macros form four groups of four, one group under each lane.
 Group z holds bits 32z to 32z+31 of every beat of every table.
 Table t uses words 16 (t mod 4) to 16 (t mod 4) + 15 of macro t div 4 in each group, and word j of that range holds beats 8j to 8j+7, beat 8j+i in bits [32i+31:32i].
-A macro read therefore carries eight beats of one stream, and each stream touches a macro once in eight cycles.
+Word j of the range is therefore block j of the restore link.
+A macro read carries eight beats of one stream, and each stream touches a macro once in eight cycles.
 
-A restore pass reads each word of a table once, in word order, and drives the beats to every lane that asked for the table before the pass began.
+A restore pass reads the blocks that its requests ask for, each once and in ascending order, one macro word every eight cycles, so a pass of k blocks drives 8k beats on consecutive cycles.
+It drives every beat to every lane that asked for the table before the pass began, with the beat's block and a flag on the last beat.
 A save gathers eight beats per group before each macro write, since the macro has no write mask.
 Initial states arrive in entry order and are gathered the same way: entry e is beat e >> 2, group e mod 4.
 
@@ -332,6 +351,9 @@ Arbitration.
 A waiting restore pass begins in the first cycle whose phase is free on its macro and among passes, provided that no save into its table is in progress.
 Of the passes that could begin in one cycle, the one created first begins, and passes created in the same cycle go in lane order.
 Requests that the store captures at one edge share a pass, and a later request joins a waiting pass of its table up to the cycle in which the pass begins.
+The pass reads the union of the masks of the requests that it serves.
+A joining request adds its blocks to the union, and the first read takes the lowest block of the union as it stands in the cycle in which the pass begins.
+A request with an empty mask counts as one for block 0.
 A save is granted to one lane a cycle, the lowest lane first, with the lowest phase that is free on its macro and among saves.
 It is not granted while a pass of its table waits or runs, while any pass waits to begin on its macro, or in the cycle in which a restore request for its macro is captured and the cycle after, so that a save never takes a phase from a waiting pass.
 A save into a table that a pass reads is therefore granted one edge after the pass's last beat leaves the store at the earliest.
@@ -343,7 +365,9 @@ A lane's next save request can likewise arrive while its previous save still wai
 Worst case.
 A waiting pass competes with at most three saves on its macro, into the macro's other tables, and with at most three other passes, which together hold at most six phases.
 A pass created earlier takes only the phase in which it begins, so two phases stay free for the waiting pass within any eight cycles.
-A pass therefore begins at most six cycles later than an uncontended one: its first beat leaves the output register by the tenth edge after the lane's request edge, and the lane writes beat 127 by edge 139.
+A pass therefore begins at most six cycles later than an uncontended one: its first beat leaves the output register by the tenth edge after the lane's request edge, and the lane writes or drops the last beat of a pass of k blocks by edge 8k + 11 (139 for a whole table).
+The count does not depend on the length of the passes.
+A pass that ends only frees its phase, and a pass created later begins only in a phase that a save on the waiting pass's macro already holds, since the waiting pass would otherwise begin there first.
 A restore of a table that is being saved begins within six cycles of the save's last write, by the same count.
 
 Protocol models

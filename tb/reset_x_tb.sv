@@ -139,7 +139,10 @@ module reset_x_lane;
         .res_rate      (res_rate),
         .restore_req   (restore_req),
         .restore_table (restore_table),
+        .restore_mask  (),
         .restore_valid (1'b0),
+        .restore_block (4'd0),
+        .restore_last  (1'b0),
         .restore_data  (128'd0),
         .save_req      (save_req),
         .save_table    (save_table),
@@ -189,6 +192,8 @@ module reset_x_store;
     );
 
     wire [3:0]   restore_valid;
+    wire [15:0]  restore_block;
+    wire [3:0]   restore_last;
     wire [511:0] restore_data;
     wire [3:0]   save_grant;
     wire [1:0]   scan_out;
@@ -198,7 +203,10 @@ module reset_x_store;
         .rst_n         (rst_n),
         .restore_req   (4'd0),
         .restore_table (16'd0),
+        .restore_mask  (64'd0),
         .restore_valid (restore_valid),
+        .restore_block (restore_block),
+        .restore_last  (restore_last),
         .restore_data  (restore_data),
         .save_req      (4'd0),
         .save_table    (16'd0),
@@ -216,12 +224,12 @@ module reset_x_store;
     );
 
     reset_x_watch #(
-        .WIDTH (10),
-        .NAMES ("restore_valid[3:0], save_grant[3:0], scan_out[1:0]")
+        .WIDTH (14),
+        .NAMES ("restore_valid[3:0], restore_last[3:0], save_grant[3:0], scan_out[1:0]")
     ) watch (
         .clk     (clk),
         .armed   (core_armed),
-        .signals ({restore_valid, save_grant, scan_out})
+        .signals ({restore_valid, restore_last, save_grant, scan_out})
     );
 
     final begin

@@ -23,8 +23,18 @@ foreach slot [lsort -integer [array names slot_rams]] {
   place_macro -macro_name $east -location [list [expr {$left + $column - $ram_width}] $ram_top] -orientation R0
 }
 
-# link pins sit straight above the store's pins for this lane
-set links [link_ports 0 lane]
+# link pins sit straight above the store's pins for this lane, the restore mask after the table and the block and last
+# flag after the valid
+set links {}
+foreach name [link_ports 0 lane] {
+  lappend links $name
+  if {$name eq "restore_table\[3\]"} {
+    lappend links {*}[lsort -dictionary [lmap port [get_ports {restore_mask[*]}] { get_full_name $port }]]
+  }
+  if {$name eq "restore_valid"} {
+    lappend links {*}[lsort -dictionary [lmap port [get_ports {restore_block[*] restore_last}] { get_full_name $port }]]
+  }
+}
 set index 0
 foreach name $links {
   place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} \

@@ -54,10 +54,23 @@ foreach group [lsort -integer [array names group_rams]] {
 
 # the lanes' requests and grants serve the store's shared control, so they sit over the middle gap between groups 1 and
 # 2, which no macro blocks; over a group their wires had to drop to the band and climb back
-set links [control_ports]
+set links {}
+foreach name [control_ports] {
+  lappend links $name
+  if {[regexp {^restore_table\[(\d+)\]$} $name -> bit] && $bit % 4 == 3} {
+    set lane [expr {$bit / 4}]
+    for {set i 0} {$i < 16} {incr i} { lappend links "restore_mask\[[expr {16 * $lane + $i}]\]" }
+  }
+  if {[regexp {^restore_valid\[(\d+)\]$} $name -> lane]} {
+    for {set i 0} {$i < 4} {incr i} { lappend links "restore_block\[[expr {4 * $lane + $i}]\]" }
+    lappend links "restore_last\[$lane\]"
+  }
+}
+
+# with the restore masks, blocks and last flags the row holds 136 pins, which fit the 20.8 um gap at three tracks apart
 set index 0
 foreach name $links {
-  set x [link_pin_x [expr {$store_width / 2}] $index [llength $links]]
+  set x [link_pin_x [expr {$store_width / 2}] $index [llength $links] 0.144]
   place_pin -pin_name $name -layer M5 -pin_size {0.024 0.24} -location [list $x [expr {$store_height - 0.12}]]
   incr index
 }

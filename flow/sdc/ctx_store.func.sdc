@@ -28,10 +28,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # restore links
-set_input_delay {*}$outside -max 505 [get_ports {restore_req[*] restore_table[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {restore_req[*] restore_table[*]}]
-set_output_delay {*}$outside -max 505 [get_ports {restore_valid[*] restore_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {restore_valid[*] restore_data[*]}]
+set_input_delay {*}$outside -max 505 [get_ports {restore_req[*] restore_table[*] restore_mask[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {restore_req[*] restore_table[*] restore_mask[*]}]
+set_output_delay {*}$outside -max 505 [get_ports {restore_valid[*] restore_block[*] restore_last[*] restore_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {restore_valid[*] restore_block[*] restore_last[*] restore_data[*]}]
 
 # save links
 set_input_delay {*}$outside -max 505 [get_ports {save_req[*] save_table[*] save_valid[*] save_data[*]}]

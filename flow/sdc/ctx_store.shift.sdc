@@ -33,7 +33,7 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
-set_input_delay {*}$outside -max 4000 [get_ports {restore_req[*] restore_table[*] save_req[*] save_table[*] save_valid[*] save_data[*] init_valid init_table[*] init_entry[*] init_data[*] rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {restore_req[*] restore_table[*] save_req[*] save_table[*] save_valid[*] save_data[*] init_valid init_table[*] init_entry[*] init_data[*] rst_n}]
-set_output_delay {*}$outside -max 4000 [get_ports {restore_valid[*] restore_data[*] save_grant[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {restore_valid[*] restore_data[*] save_grant[*]}]
+set_input_delay {*}$outside -max 4000 [get_ports {restore_req[*] restore_table[*] restore_mask[*] save_req[*] save_table[*] save_valid[*] save_data[*] init_valid init_table[*] init_entry[*] init_data[*] rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {restore_req[*] restore_table[*] restore_mask[*] save_req[*] save_table[*] save_valid[*] save_data[*] init_valid init_table[*] init_entry[*] init_data[*] rst_n}]
+set_output_delay {*}$outside -max 4000 [get_ports {restore_valid[*] restore_block[*] restore_last[*] restore_data[*] save_grant[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {restore_valid[*] restore_block[*] restore_last[*] restore_data[*] save_grant[*]}]

@@ -18,7 +18,10 @@ module ctx_lane #(
 
     output wire         restore_req,
     output wire [3:0]   restore_table,
+    output wire [15:0]  restore_mask,
     input  wire         restore_valid,
+    input  wire [3:0]   restore_block,
+    input  wire         restore_last,
     input  wire [127:0] restore_data,
     output wire         save_req,
     output wire [3:0]   save_table,
@@ -79,7 +82,8 @@ module ctx_lane #(
     wire [127:0]           xfer_write_data;
 
     wire                   restore_push;
-    wire [SLOTS-1:0]       restore_mask;
+    wire [SLOTS-1:0]       restore_slots;
+    wire [15:0]            restore_blocks;
     wire [3:0]             restore_source;
     wire                   restore_full;
     wire                   save_push;
@@ -95,24 +99,25 @@ module ctx_lane #(
     lane_intake #(
         .SLOTS(SLOTS)
     ) u_intake (
-        .clk          (clk),
-        .reset_n      (lane_reset_n),
-        .disp_valid   (disp_valid),
-        .disp_ready   (disp_ready),
-        .disp_data    (disp_data),
-        .start_valid  (start_valid),
-        .start_tag    (start_tag),
-        .beat_valid   (beat_valid),
-        .beat_ready   (beat_ready),
-        .beat_data    (beat_data),
-        .restore_push (restore_push),
-        .restore_mask (restore_mask),
-        .restore_table(restore_source),
-        .restore_full (restore_full),
-        .save_push    (save_push),
-        .save_slot    (save_slot),
-        .save_table   (save_destination),
-        .save_full    (save_full)
+        .clk           (clk),
+        .reset_n       (lane_reset_n),
+        .disp_valid    (disp_valid),
+        .disp_ready    (disp_ready),
+        .disp_data     (disp_data),
+        .start_valid   (start_valid),
+        .start_tag     (start_tag),
+        .beat_valid    (beat_valid),
+        .beat_ready    (beat_ready),
+        .beat_data     (beat_data),
+        .restore_push  (restore_push),
+        .restore_slots (restore_slots),
+        .restore_blocks(restore_blocks),
+        .restore_table (restore_source),
+        .restore_full  (restore_full),
+        .save_push     (save_push),
+        .save_slot     (save_slot),
+        .save_table    (save_destination),
+        .save_full     (save_full)
     );
 
     lane_xfer #(
@@ -121,7 +126,8 @@ module ctx_lane #(
         .clk              (clk),
         .reset_n          (lane_reset_n),
         .restore_push     (restore_push),
-        .restore_mask     (restore_mask),
+        .restore_slots    (restore_slots),
+        .restore_blocks   (restore_blocks),
         .restore_source   (restore_source),
         .restore_full     (restore_full),
         .save_push        (save_push),
@@ -130,7 +136,10 @@ module ctx_lane #(
         .save_full        (save_full),
         .restore_req      (restore_req),
         .restore_table    (restore_table),
+        .restore_mask     (restore_mask),
         .restore_valid    (restore_valid),
+        .restore_block    (restore_block),
+        .restore_last     (restore_last),
         .restore_data     (restore_data),
         .save_req         (save_req),
         .save_table       (save_table),

@@ -15,7 +15,8 @@ module lane_intake #(
     output reg  [255:0]     beat_data,
 
     output wire             restore_push,
-    output wire [SLOTS-1:0] restore_mask,
+    output wire [SLOTS-1:0] restore_slots,
+    output wire [15:0]      restore_blocks,
     output wire [3:0]       restore_table,
     input  wire             restore_full,
     output wire             save_push,
@@ -105,6 +106,7 @@ module lane_intake #(
     wire [2:0]       head_slot = head_word[54:52];
     wire [3:0]       head_table = head_word[51:48];
     wire [3:0]       head_tag = head_word[47:44];
+    wire [15:0]      head_skip = head_word[43:28];
     wire [SLOTS-1:0] head_slot_select = SLOT_ZERO << head_slot;
     wire             head_slot_known = |head_slot_select;
 
@@ -131,7 +133,8 @@ module lane_intake #(
     wire data_take = data_phase & head_valid & beat_free;
 
     assign restore_push = word_pop & restore_wanted;
-    assign restore_mask = head_mask;
+    assign restore_slots = head_mask;
+    assign restore_blocks = ~head_skip;
     assign restore_table = head_table;
     assign save_push = word_pop & save_wanted;
     assign save_slot = head_slot;

@@ -5,7 +5,8 @@ module lane_xfer #(
     input  wire                   reset_n,
 
     input  wire                   restore_push,
-    input  wire [SLOTS-1:0]       restore_mask,
+    input  wire [SLOTS-1:0]       restore_slots,
+    input  wire [15:0]            restore_blocks,
     input  wire [3:0]             restore_source,
     output wire                   restore_full,
     input  wire                   save_push,
@@ -15,7 +16,10 @@ module lane_xfer #(
 
     output reg                    restore_req,
     output reg  [3:0]             restore_table,
+    output reg  [15:0]            restore_mask,
     input  wire                   restore_valid,
+    input  wire [3:0]             restore_block,
+    input  wire                   restore_last,
     input  wire [127:0]           restore_data,
     output reg                    save_req,
     output reg  [3:0]             save_table,
@@ -29,7 +33,7 @@ module lane_xfer #(
     output reg  [6:0]             xfer_read_addr,
     input  wire [128*SLOTS-1:0]   xfer_read_data,
     output wire [SLOTS-1:0]       xfer_write_enable,
-    output reg  [6:0]             xfer_write_addr,
+    output wire [6:0]             xfer_write_addr,
     output wire [127:0]           xfer_write_data,
 
     output reg  [SLOTS-1:0]       restored,
@@ -44,27 +48,51 @@ module lane_xfer #(
     integer j;
     integer k;
 
+    // blocks missing below the highest block asked for
+    function [3:0] gaps;
+        input [15:0] blocks;
+        integer index;
+        reg seen;
+        begin
+            gaps = 4'd0;
+            seen = 1'b0;
+            for (index = 15; index >= 0; index = index - 1) begin
+                if (seen && !blocks[index])
+                    gaps = gaps + 4'd1;
+                if (blocks[index])
+                    seen = 1'b1;
+            end
+        end
+    endfunction
+
     // link capture
     reg         restore_valid_in;
+    reg         restore_last_in;
+    reg [3:0]   restore_block_in;
     reg [127:0] restore_data_in;
     reg         save_grant_in;
 
     always @(posedge clk) begin
+        restore_block_in <= restore_block;
         restore_data_in <= restore_data;
     end
 
     always @(posedge clk) begin
         if (!reset_n) begin
             restore_valid_in <= 1'b0;
+            restore_last_in <= 1'b0;
             save_grant_in <= 1'b0;
         end else begin
             restore_valid_in <= restore_valid;
+            restore_last_in <= restore_last;
             save_grant_in <= save_grant;
         end
     end
 
     // restore queue
     reg [SLOTS-1:0] restore_queue_mask [0:3];
+    reg [15:0]      restore_queue_blocks [0:3];
+    reg [3:0]       restore_queue_gap [0:3];
     reg [3:0]       restore_queue_source [0:3];
     reg [SLOTS-1:0] restore_queue_wait [0:3];
     reg [3:0]       restore_queue_valid;
@@ -85,6 +113,7 @@ module lane_xfer #(
     // restore state
     reg             restore_active;
     reg [SLOTS-1:0] restore_run_mask;
+    reg [2:0]       restore_beat;
 
     // save state
     reg             save_active;
@@ -98,19 +127,19 @@ module lane_xfer #(
     reg [127:0]     stage_data;
     reg             save_last;
 
-    // restore write, straight from the link capture register
+    // restore write from the link capture registers, which drops the beats of blocks that another lane asked for
     wire restore_write = restore_active & restore_valid_in;
-    wire restore_done = restore_write & (xfer_write_addr == 7'd127);
+    wire restore_keep = restore_write & restore_mask[restore_block_in];
+    wire restore_done = restore_write & restore_last_in;
     wire [SLOTS-1:0] restore_done_mask = restore_done ? restore_run_mask : {SLOTS{1'b0}};
 
-    assign xfer_write_enable = restore_write ? restore_run_mask : {SLOTS{1'b0}};
+    assign xfer_write_enable = restore_keep ? restore_run_mask : {SLOTS{1'b0}};
+    assign xfer_write_addr = {restore_block_in, restore_beat};
     assign xfer_write_data = restore_data_in;
 
     // save read events
     wire save_read = |xfer_read_enable;
-    wire save_first_read = save_read & (xfer_read_addr == 7'd0);
     wire save_last_read = save_read & (xfer_read_addr == 7'd127);
-    wire [SLOTS-1:0] save_first_read_mask = save_first_read ? save_run_select : {SLOTS{1'b0}};
     wire [SLOTS-1:0] save_last_read_mask = save_last_read ? save_run_select : {SLOTS{1'b0}};
     wire save_done = save_valid & save_last;
 
@@ -130,12 +159,19 @@ module lane_xfer #(
     end
 
     wire [SLOTS-1:0] restore_open = restore_queued | (restore_active ? restore_run_mask : {SLOTS{1'b0}});
-    wire [SLOTS-1:0] save_before_first_read = save_queued | ((save_active & ~save_granted) ? save_run_select : {SLOTS{1'b0}});
     wire [SLOTS-1:0] save_unread = save_queued | ((save_active & (~save_granted | save_read)) ? save_run_select : {SLOTS{1'b0}});
     wire [SLOTS-1:0] save_slot_select = SLOT_ZERO << save_slot;
 
-    // a restore waits for saves of its slots that came before it, a save for earlier restores
-    wire [SLOTS-1:0] restore_push_wait = restore_mask & save_before_first_read & ~save_first_read_mask;
+    // a restore waits until the save of its slots that came before it reads word 8g, where g is the number of blocks
+    // missing below its highest block, since each missing block moves its later beats eight cycles earlier
+    wire [3:0] push_gap = gaps(restore_blocks);
+    wire [6:0] push_word = {push_gap, 3'd0};
+    wire push_word_read = save_read & (xfer_read_addr == push_word);
+    wire save_short = (save_active & ~save_granted) | (save_read & (xfer_read_addr < push_word));
+    wire [SLOTS-1:0] save_before_word = save_queued | (save_short ? save_run_select : {SLOTS{1'b0}});
+    wire [SLOTS-1:0] restore_push_wait = restore_slots & save_before_word & ~(push_word_read ? save_run_select : {SLOTS{1'b0}});
+
+    // a save waits for earlier restores
     wire save_push_wait = |(save_slot_select & restore_open & ~restore_done_mask);
 
     // restore issue
@@ -177,12 +213,15 @@ module lane_xfer #(
 
     always @(posedge clk) begin
         for (j = 0; j < 4; j = j + 1) begin
-            restore_queue_wait[j] <= restore_queue_wait[j] & ~save_first_read_mask;
+            if (save_read & (xfer_read_addr == {restore_queue_gap[j], 3'd0}))
+                restore_queue_wait[j] <= restore_queue_wait[j] & ~save_run_select;
             if (|(save_queue_select[j] & restore_done_mask))
                 save_queue_wait[j] <= 1'b0;
         end
         if (restore_push) begin
-            restore_queue_mask[restore_queue_tail] <= restore_mask;
+            restore_queue_mask[restore_queue_tail] <= restore_slots;
+            restore_queue_blocks[restore_queue_tail] <= restore_blocks;
+            restore_queue_gap[restore_queue_tail] <= push_gap;
             restore_queue_source[restore_queue_tail] <= restore_source;
             restore_queue_wait[restore_queue_tail] <= restore_push_wait;
         end
@@ -199,7 +238,7 @@ module lane_xfer #(
             restore_req <= 1'b0;
             restore_active <= 1'b0;
             restore_run_mask <= {SLOTS{1'b0}};
-            xfer_write_addr <= 7'd0;
+            restore_beat <= 3'd0;
         end else begin
             restore_req <= restore_issue;
             if (restore_issue) begin
@@ -209,15 +248,18 @@ module lane_xfer #(
                 restore_active <= 1'b0;
             end
             if (restore_write)
-                xfer_write_addr <= xfer_write_addr + 7'd1;
+                restore_beat <= restore_beat + 3'd1;
         end
     end
 
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             restore_table <= 4'd0;
-        else if (restore_issue)
+            restore_mask <= 16'd0;
+        end else if (restore_issue) begin
             restore_table <= restore_queue_source[restore_queue_head];
+            restore_mask <= restore_queue_blocks[restore_queue_head];
+        end
     end
 
     // save engine
@@ -303,7 +345,7 @@ module lane_xfer #(
     end
 
     // table state per slot
-    wire [SLOTS-1:0] restore_push_mask = restore_push ? restore_mask : {SLOTS{1'b0}};
+    wire [SLOTS-1:0] restore_push_mask = restore_push ? restore_slots : {SLOTS{1'b0}};
     wire [SLOTS-1:0] restore_open_next = restore_queued | restore_push_mask | ((restore_active & ~restore_done) ? restore_run_mask : {SLOTS{1'b0}});
 
     always @(posedge clk) begin

@@ -3,7 +3,10 @@ module ctx_store (
     input  wire         rst_n,
     input  wire [3:0]   restore_req,
     input  wire [15:0]  restore_table,
+    input  wire [63:0]  restore_mask,
     output wire [3:0]   restore_valid,
+    output wire [15:0]  restore_block,
+    output wire [3:0]   restore_last,
     output wire [511:0] restore_data,
     input  wire [3:0]   save_req,
     input  wire [15:0]  save_table,
@@ -23,6 +26,7 @@ module ctx_store (
     reg          reset_n_q;
     reg  [3:0]   restore_req_q;
     reg  [15:0]  restore_table_q;
+    reg  [63:0]  restore_mask_q;
     reg  [3:0]   save_req_q;
     reg  [15:0]  save_table_q;
     reg  [3:0]   save_valid_q;
@@ -68,6 +72,7 @@ module ctx_store (
         reset_n_q <= rst_n;
         restore_req_q <= restore_req;
         restore_table_q <= restore_table;
+        restore_mask_q <= restore_mask;
         save_req_q <= save_req;
         save_table_q <= save_table;
         save_valid_q <= save_valid;
@@ -93,6 +98,7 @@ module ctx_store (
         .phase             (phase),
         .request           (restore_req_q),
         .request_table     (restore_table_q),
+        .request_mask      (restore_mask_q),
         .save_phase_busy   (save_phase_busy),
         .save_table_busy   (save_table_busy),
         .read_valid        (read_valid),
@@ -102,6 +108,8 @@ module ctx_store (
         .lane_first        (lane_first),
         .lane_select       (lane_select),
         .restore_valid     (restore_valid),
+        .restore_block     (restore_block),
+        .restore_last      (restore_last),
         .pass_phase_busy   (pass_phase_busy),
         .pass_table_busy   (pass_table_busy),
         .pass_waiting_macro(pass_waiting_macro)

@@ -175,7 +175,10 @@ module ctx_top (
     // lanes and store, save and restore links connected straight
     wire [3:0]   restore_req;
     wire [15:0]  restore_table;
+    wire [63:0]  restore_mask;
     wire [3:0]   restore_valid;
+    wire [15:0]  restore_block;
+    wire [3:0]   restore_last;
     wire [511:0] restore_data;
     wire [3:0]   save_req;
     wire [15:0]  save_table;
@@ -198,7 +201,10 @@ module ctx_top (
         .res_rate      (res_rate[39:0]),
         .restore_req   (restore_req[0]),
         .restore_table (restore_table[3:0]),
+        .restore_mask  (restore_mask[15:0]),
         .restore_valid (restore_valid[0]),
+        .restore_block (restore_block[3:0]),
+        .restore_last  (restore_last[0]),
         .restore_data  (restore_data[127:0]),
         .save_req      (save_req[0]),
         .save_table    (save_table[3:0]),
@@ -226,7 +232,10 @@ module ctx_top (
         .res_rate      (res_rate[79:40]),
         .restore_req   (restore_req[1]),
         .restore_table (restore_table[7:4]),
+        .restore_mask  (restore_mask[31:16]),
         .restore_valid (restore_valid[1]),
+        .restore_block (restore_block[7:4]),
+        .restore_last  (restore_last[1]),
         .restore_data  (restore_data[255:128]),
         .save_req      (save_req[1]),
         .save_table    (save_table[7:4]),
@@ -254,7 +263,10 @@ module ctx_top (
         .res_rate      (res_rate[119:80]),
         .restore_req   (restore_req[2]),
         .restore_table (restore_table[11:8]),
+        .restore_mask  (restore_mask[47:32]),
         .restore_valid (restore_valid[2]),
+        .restore_block (restore_block[11:8]),
+        .restore_last  (restore_last[2]),
         .restore_data  (restore_data[383:256]),
         .save_req      (save_req[2]),
         .save_table    (save_table[11:8]),
@@ -282,7 +294,10 @@ module ctx_top (
         .res_rate      (res_rate[159:120]),
         .restore_req   (restore_req[3]),
         .restore_table (restore_table[15:12]),
+        .restore_mask  (restore_mask[63:48]),
         .restore_valid (restore_valid[3]),
+        .restore_block (restore_block[15:12]),
+        .restore_last  (restore_last[3]),
         .restore_data  (restore_data[511:384]),
         .save_req      (save_req[3]),
         .save_table    (save_table[15:12]),
@@ -300,7 +315,10 @@ module ctx_top (
         .rst_n         (core_rst_n),
         .restore_req   (restore_req),
         .restore_table (restore_table),
+        .restore_mask  (restore_mask),
         .restore_valid (restore_valid),
+        .restore_block (restore_block),
+        .restore_last  (restore_last),
         .restore_data  (restore_data),
         .save_req      (save_req),
         .save_table    (save_table),

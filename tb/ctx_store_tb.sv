@@ -1,0 +1,371 @@
+`timescale 1ns/1ps
+
+module ctx_store_tb;
+
+    typedef struct {
+        logic [127:0] data;
+        logic [3:0]   block;
+        logic         last;
+        int           at;
+    } beat_t;
+
+    logic         clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic [3:0]   restore_req = '0;
+    logic [15:0]  restore_table = '0;
+    logic [63:0]  restore_mask = '0;
+    wire  [3:0]   restore_valid;
+    wire  [15:0]  restore_block;
+    wire  [3:0]   restore_last;
+    wire  [511:0] restore_data;
+    logic [3:0]   save_req = '0;
+    logic [15:0]  save_table = '0;
+    wire  [3:0]   save_grant;
+    logic [3:0]   save_valid = '0;
+    logic [511:0] save_data = '0;
+    logic         init_valid = 1'b0;
+    logic [3:0]   init_table = '0;
+    logic [8:0]   init_entry = '0;
+    logic [31:0]  init_data = '0;
+    wire  [1:0]   scan_out;
+
+    ctx_store dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .restore_req  (restore_req),
+        .restore_table(restore_table),
+        .restore_mask (restore_mask),
+        .restore_valid(restore_valid),
+        .restore_block(restore_block),
+        .restore_last (restore_last),
+        .restore_data (restore_data),
+        .save_req     (save_req),
+        .save_table   (save_table),
+        .save_grant   (save_grant),
+        .save_valid   (save_valid),
+        .save_data    (save_data),
+        .init_valid   (init_valid),
+        .init_table   (init_table),
+        .init_entry   (init_entry),
+        .init_data    (init_data),
+        .scan_en      (1'b0),
+        .test_mode    (1'b0),
+        .scan_in      (2'b00),
+        .scan_out     (scan_out)
+    );
+
+    always #0.5 clk = ~clk;
+
+    // inputs change at falling edges, so they act as registers of the rising edge before, and the monitor dates what
+    // it samples at a rising edge to the edge before
+    int edge_no = 0;
+
+    logic [127:0] contents [16][128];
+    beat_t        expected [4][$];
+    bit           in_pass [4];
+    int           last_edge [4];
+    int           first_edge [4];
+    int           pass_end [4];
+    int           grant_edge [4];
+    int           request_edge [4];
+    int           errors = 0;
+    int           beats = 0;
+    int           passes = 0;
+    bit           checking = 1'b0;
+
+    function automatic logic [31:0] entry_state(int table_index, int entry, int version);
+        logic [8:0] mix;
+
+        mix = 9'(entry * 37 + table_index * 11 + version * 5);
+        return {8'(version), 4'(table_index), 11'(entry), mix};
+    endfunction
+
+    function automatic logic [127:0] beat_data(int table_index, int word, int version);
+        logic [127:0] data;
+
+        for (int k = 0; k < 4; k++)
+            data[32*k +: 32] = entry_state(table_index, 4 * word + k, version);
+        return data;
+    endfunction
+
+    task automatic set_contents(int table_index, int version);
+        for (int word = 0; word < 128; word++)
+            contents[table_index][word] = beat_data(table_index, word, version);
+    endtask
+
+    // the beats that a pass of these blocks gives one lane, from the contents as they stand
+    task automatic expect_pass(int lane, int table_index, logic [15:0] blocks, int first_at);
+        int count;
+        beat_t beat;
+
+        count = 0;
+        for (int block = 0; block < 16; block++) begin
+            if (blocks[block]) begin
+                for (int i = 0; i < 8; i++) begin
+                    beat.data = contents[table_index][8 * block + i];
+                    beat.block = 4'(block);
+                    beat.last = 1'b0;
+                    beat.at = (first_at < 0) ? -1 : first_at + count;
+                    expected[lane].push_back(beat);
+                    count++;
+                end
+            end
+        end
+        expected[lane][expected[lane].size() - 1].last = 1'b1;
+    endtask
+
+    // beat monitor, one pass a lane at a time
+    always @(posedge clk) begin
+        edge_no = edge_no + 1;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (restore_req[lane])
+                request_edge[lane] = edge_no - 1;
+            if (save_grant[lane])
+                grant_edge[lane] = edge_no - 1;
+        end
+        if (checking) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (restore_valid[lane]) begin
+                    int leave;
+                    beat_t beat;
+
+                    leave = edge_no - 1;
+                    beats++;
+                    if (expected[lane].size() == 0) begin
+                        $error("lane %0d: beat at edge %0d with none expected", lane, leave);
+                        errors++;
+                    end else begin
+                        beat = expected[lane].pop_front();
+                        if (restore_data[128*lane +: 128] !== beat.data) begin
+                            $error("lane %0d edge %0d: data %h, expected %h", lane, leave, restore_data[128*lane +: 128], beat.data);
+                            errors++;
+                        end
+                        if (restore_block[4*lane +: 4] !== beat.block) begin
+                            $error("lane %0d edge %0d: block %0d, expected %0d", lane, leave, restore_block[4*lane +: 4], beat.block);
+                            errors++;
+                        end
+                        if (restore_last[lane] !== beat.last) begin
+                            $error("lane %0d edge %0d: last %b, expected %b", lane, leave, restore_last[lane], beat.last);
+                            errors++;
+                        end
+                        if (beat.at >= 0 && leave != beat.at) begin
+                            $error("lane %0d: beat at edge %0d, expected at %0d", lane, leave, beat.at);
+                            errors++;
+                        end
+                    end
+                    if (!in_pass[lane])
+                        first_edge[lane] = leave;
+                    in_pass[lane] = !restore_last[lane];
+                    if (restore_last[lane]) begin
+                        pass_end[lane] = leave;
+                        passes++;
+                    end
+                    last_edge[lane] = leave;
+                end else begin
+                    if (in_pass[lane]) begin
+                        $error("lane %0d: no beat at edge %0d inside a pass", lane, edge_no - 1);
+                        errors++;
+                        in_pass[lane] = 1'b0;
+                    end
+                    if (restore_last[lane] !== 1'b0) begin
+                        $error("lane %0d: last without a beat at edge %0d", lane, edge_no - 1);
+                        errors++;
+                    end
+                end
+            end
+        end
+    end
+
+    // a request of one or more lanes for one cycle, returning its edge
+    task automatic request(logic [3:0] lanes, output int at);
+        @(negedge clk);
+        restore_req = lanes;
+        @(negedge clk);
+        restore_req = 4'd0;
+        for (int lane = 3; lane >= 0; lane--) begin
+            if (lanes[lane])
+                at = request_edge[lane];
+        end
+    endtask
+
+    task automatic ask(int lane, int table_index, logic [15:0] blocks);
+        restore_table[4*lane +: 4] = 4'(table_index);
+        restore_mask[16*lane +: 16] = blocks;
+    endtask
+
+    task automatic wait_passes;
+        int cycles;
+
+        cycles = 0;
+        while (expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size() != 0 && cycles < 2000) begin
+            @(negedge clk);
+            cycles++;
+        end
+        if (cycles >= 2000) begin
+            $error("expected beats still missing after 2000 cycles");
+            errors++;
+        end
+        repeat (4) @(negedge clk);
+    endtask
+
+    // a save as the lane sends it, beats from the fifth edge after the grant
+    task automatic save(int lane, int table_index, int version);
+        int asked;
+
+        @(negedge clk);
+        save_req[lane] = 1'b1;
+        save_table[4*lane +: 4] = 4'(table_index);
+        asked = edge_no;
+        @(negedge clk);
+        save_req[lane] = 1'b0;
+        while (grant_edge[lane] < asked)
+            @(negedge clk);
+        repeat (4) @(negedge clk);
+        for (int word = 0; word < 128; word++) begin
+            save_valid[lane] = 1'b1;
+            save_data[128*lane +: 128] = beat_data(table_index, word, version);
+            @(negedge clk);
+        end
+        save_valid[lane] = 1'b0;
+    endtask
+
+    task automatic write_initial(int table_index, int version);
+        for (int entry = 0; entry < 512; entry++) begin
+            @(negedge clk);
+            init_valid = 1'b1;
+            init_table = 4'(table_index);
+            init_entry = 9'(entry);
+            init_data = entry_state(table_index, entry, version);
+            @(negedge clk);
+            init_valid = 1'b0;
+            repeat (2) @(negedge clk);
+        end
+        repeat (8) @(negedge clk);
+    endtask
+
+    initial begin : run
+        int at;
+        int saving;
+        bit saved;
+
+        repeat (10) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(negedge clk);
+        checking = 1'b1;
+
+        // initial states in table 12, saves elsewhere
+        write_initial(12, 1);
+        set_contents(12, 1);
+        fork
+            save(0, 1, 2);
+            save(1, 5, 3);
+            save(2, 9, 4);
+            save(3, 2, 5);
+        join
+        set_contents(1, 2);
+        set_contents(5, 3);
+        set_contents(9, 4);
+        set_contents(2, 5);
+        repeat (30) @(negedge clk);
+
+        // one lane alone, block 4
+        ask(0, 1, 16'h0010);
+        request(4'b0001, at);
+        expect_pass(0, 1, 16'h0010, at + 4);
+        wait_passes();
+
+        // two lanes at one edge share a pass of the union, {4} and {0,4}
+        ask(1, 5, 16'h0010);
+        ask(2, 5, 16'h0011);
+        request(4'b0110, at);
+        expect_pass(1, 5, 16'h0011, at + 4);
+        expect_pass(2, 5, 16'h0011, at + 4);
+        wait_passes();
+
+        // a pass that never asks for block 15
+        ask(3, 9, 16'h7fff);
+        request(4'b1000, at);
+        expect_pass(3, 9, 16'h7fff, at + 4);
+        wait_passes();
+
+        // scattered blocks from initial states
+        ask(1, 12, 16'ha5a4);
+        request(4'b0010, at);
+        expect_pass(1, 12, 16'ha5a4, at + 4);
+        wait_passes();
+
+        // an empty mask is served as block 0
+        ask(2, 12, 16'h0000);
+        request(4'b0100, at);
+        expect_pass(2, 12, 16'h0001, at + 4);
+        wait_passes();
+
+        // requests wait while their table is saved, and the second joins with a lower block. The third comes after the
+        // pass has begun and takes a pass of its own.
+        saving = edge_no;
+        fork
+            begin
+                save(0, 2, 6);
+                saved = 1'b1;
+            end
+        join_none
+        while (grant_edge[0] < saving)
+            @(negedge clk);
+        set_contents(2, 6);
+        repeat (20) @(negedge clk);
+        ask(1, 2, 16'h0208);
+        request(4'b0010, at);
+        repeat (30) @(negedge clk);
+        ask(2, 2, 16'h0002);
+        request(4'b0100, at);
+        expect_pass(1, 2, 16'h020a, -1);
+        expect_pass(2, 2, 16'h020a, -1);
+        while (!in_pass[1])
+            @(negedge clk);
+        ask(3, 2, 16'h0020);
+        request(4'b1000, at);
+        expect_pass(3, 2, 16'h0020, -1);
+        wait (saved);
+        wait_passes();
+        if (first_edge[1] != first_edge[2]) begin
+            $error("joined lanes began at edges %0d and %0d", first_edge[1], first_edge[2]);
+            errors++;
+        end
+        if (first_edge[3] <= first_edge[1]) begin
+            $error("late request began at edge %0d, not after the pass that began at %0d", first_edge[3], first_edge[1]);
+            errors++;
+        end
+
+        // a save into the table right after a full pass of it
+        repeat (30) @(negedge clk);
+        ask(0, 1, 16'hffff);
+        request(4'b0001, at);
+        expect_pass(0, 1, 16'hffff, at + 4);
+        repeat (10) @(negedge clk);
+        save(3, 1, 7);
+        set_contents(1, 7);
+        wait_passes();
+        if (grant_edge[3] <= pass_end[0]) begin
+            $error("save granted at edge %0d, before the pass ended at %0d", grant_edge[3], pass_end[0]);
+            errors++;
+        end
+        repeat (30) @(negedge clk);
+        ask(2, 1, 16'h8001);
+        request(4'b0100, at);
+        expect_pass(2, 1, 16'h8001, at + 4);
+        wait_passes();
+
+        if (errors == 0 && passes == 11)
+            $display("STORE BENCH PASS: %0d passes, %0d beats", passes, beats);
+        else
+            $display("STORE BENCH FAIL: %0d errors, %0d passes, %0d beats", errors, passes, beats);
+        $finish;
+    end
+
+    initial begin : limit
+        #200000;
+        $display("STORE BENCH FAIL: time limit");
+        $finish;
+    end
+
+endmodule
