@@ -28,3 +28,11 @@ four-state-netlist:
 	  $(firstword $(wildcard $(BUILD)/ctx_top/5_route.v) $(BUILD)/ctx_top/2_placed.v) $(foreach level,$(PARTITIONS),$(firstword $(wildcard $(BUILD)/$(level)/5_route.v) $(BUILD)/$(level)/2_placed.v)) \
 	  $(FOURSTATE_BENCH) --top reset_x_top > $(FOURSTATE_OUT)/netlist.log 2>&1 || { tail -n 20 $(FOURSTATE_OUT)/netlist.log; exit 1; }
 	grep "RESET X PASS ctx_top" $(FOURSTATE_OUT)/netlist.log
+
+# restore passes of the store alone, against contents written by saves and initial states
+.PHONY: store-bench
+store-bench:
+	mkdir -p $(BUILD)/store_bench
+	$(FOURSTATE_SIM) $(RTL_ctx_store) tb/ctx_store_tb.sv --top ctx_store_tb > $(BUILD)/store_bench/sim.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/store_bench/sim.log; exit 1; }
+	grep "STORE BENCH PASS" $(BUILD)/store_bench/sim.log
