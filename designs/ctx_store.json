@@ -38,6 +38,7 @@
       "rtl/top/pass_pipe.v",
       "rtl/top/apb_regs.v",
       "rtl/top/seq_mul.v",
+      "rtl/top/seq_pool.v",
       "rtl/top/seq_dispatch.v",
       "rtl/top/seq_eval.v",
       "rtl/top/ctu_seq.v",

@@ -221,9 +221,14 @@ A ready input steers only the load of the register that drives its valid, becaus
    ``clk``                    in    core clock
    ``rst_n``                  in    synchronized core reset, active low, timed as a ``clk`` input
    ``cfg_hevc``               in    HEVC state model; changes only while the lane is idle
-   ``disp_valid``             in    dispatch word offered
-   ``disp_ready``             out   dispatch word taken
-   ``disp_data[63:0]``        in    dispatch word
+   ``disp_valid``             in    message from the west (the top for lane 0, the lane before for the others)
+   ``disp_data[255:0]``       in    message
+   ``disp_out_valid``         out   the same message, registered once, to the lane to the east
+   ``disp_out_data[255:0]``   out   message
+   ``disp_credit_in[11:0]``   in    credits from the lane to the east (zero for lane 3)
+   ``disp_credit[15:0]``      out   credits to the west: bits [3:0] this lane's slots, bits [15:4]
+                                    ``disp_credit_in`` registered
+   ``cfg_lane[1:0]``          in    the lane's own number, tied at the top
    ``res_valid``              out   result offered
    ``res_ready``              in    result taken
    ``res_kind[1:0]``          out   1 rate, 2 restored, 3 saved
@@ -271,25 +276,42 @@ A ready input steers only the load of the register that drives its valid, becaus
    ``scan_out[1:0]``          out   scan chains
    ========================== ===== ============================================================
 
-Dispatch words
-~~~~~~~~~~~~~~
+Dispatch bus
+~~~~~~~~~~~~
 
-A dispatch message is one command word, followed by four data words for ``BEAT``.
+The top sends one message a cycle on a bus that passes through the four lanes.
+It enters lane 0 at its west edge, and each lane captures ``disp_valid`` and ``disp_data`` in registers that also drive its ``disp_out_valid`` and ``disp_out_data``, so lane l sees a message l cycles after lane 0.
+A lane takes the messages whose ``lane`` field equals ``cfg_lane`` and passes every message on unchanged.
+The bus has no ready.
+The top sends a ``BEAT`` only against a credit of its slot, and the other messages need none.
 
-.. table:: command word
+.. table:: message on ``disp_data``
 
    ============ ======= ============================================================
    bits         name    meaning
    ============ ======= ============================================================
-   [63:60]      op      1 ``RESTORE``, 2 ``SAVE``, 3 ``START``, 4 ``BEAT``
-   [59:55]      mask    ``RESTORE``: the slots to load, one bit a slot
-   [54:52]      slot    ``SAVE``, ``START``, ``BEAT``: the slot
-   [51:48]      table   ``RESTORE``: source table; ``SAVE``: destination table
-   [47:44]      tag     ``START``: the candidate's tag
-   [43:0]       -       zero
+   [255:254]    kind    0 ``BEAT``, 1 ``START``, 2 ``RESTORE``, 3 ``SAVE``
+   [253:252]    lane    the lane that takes the message
+   [251:250]    slot    ``BEAT``, ``START``, ``SAVE``: the slot
+   [249:0]      payload ``BEAT``: bits [249:0] of the candidate's payload beat;
+                        commands: the arguments below, other bits zero
    ============ ======= ============================================================
 
-The data words of a ``BEAT`` carry one payload beat, bits [63:0] first and [255:192] last.
+.. table:: command arguments in the payload
+
+   ============ ======= ============================================================
+   bits         name    meaning
+   ============ ======= ============================================================
+   [3:0]        tag     ``START``: the candidate's tag
+   [3:0]        table   ``SAVE``: destination table
+   [23:20]      table   ``RESTORE``: source table
+   [19:16]      mask    ``RESTORE``: the slots to load, one bit a slot
+   [15:0]       blocks  ``RESTORE``: the 8-word blocks that the restore must write,
+                        all ones for a whole table
+   ============ ======= ============================================================
+
+The lane does not read ``blocks`` yet, and every restore writes the whole table.
+
 A slot takes its commands in order:
 
 1. ``RESTORE`` (optional) loads the slot's context table from a table of the store.
@@ -299,18 +321,21 @@ A slot takes its commands in order:
 5. ``SAVE`` (optional) copies the slot's table into a table of the store, and the slot is then free.
 
 ``RESTORE`` may name a slot only after that slot's rate result, and after its ``SAVE`` command if it gets one.
-A slot buffers two payload beats, and the lane holds one more beat and queues five dispatch words.
-When the slot named by a word cannot take it, the word and the words behind it wait, and ``disp_ready`` falls once the word queue is full.
-``RESTORE`` and ``SAVE`` commands go to queues of four entries each, beside the restore and the save in progress, so a command that waits for a link does not hold up the words behind it.
-A command that finds its queue full waits like a blocked beat.
+A ``RESTORE`` with no slot in its mask is ignored.
+
+Each slot buffers three payload beats.
+Each time a slot frees a buffer entry, the lane pulses the slot's bit of ``disp_credit`` for one cycle.
+Credits of the lanes to the east pass west through one register in each lane, so lane 0's ``disp_credit`` carries lane l's slots in bits [4l+3:4l].
+The top holds a count for each slot, which is 3 after reset, falls with each ``BEAT`` sent to the slot and rises with each credit.
+
+``START``, ``RESTORE`` and ``SAVE`` need no credit.
+A slot is named by at most one ``RESTORE`` that has not returned its ``restored`` result.
+It reaches its next ``SAVE`` only by coding a candidate, which waits until the save before has read word 127 and so has left the queue.
+A lane therefore never holds more than four queued restores and four queued saves, and its queues of four each, beside the restore and the save in progress, cannot overflow.
 
 A slot codes no bin from the taking of a ``RESTORE`` that names it until the restore has written word 127.
 Once a slot is idle, it also codes no bin from the taking of its ``SAVE`` until the save has read word 127.
 A ``START`` and its beats may therefore follow a ``SAVE`` into the same slot at once.
-
-A word with any other ``op`` is taken and ignored.
-So is a ``RESTORE`` whose mask names no slot of the lane, and a ``SAVE``, ``START`` or ``BEAT`` that names a slot that the lane does not have.
-The four data words of such a ``BEAT`` are taken and dropped.
 
 Results on ``res_`` leave in the order in which they happen.
 A rate happens when its slot offers it, a ``restored`` result when the restore writes word 127 into the slot, and a ``saved`` result when the last save beat leaves the lane.

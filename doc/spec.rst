@@ -224,15 +224,35 @@ A slot is free after its rate result, and, when it is saved, after its ``SAVE`` 
 The sequencer records which table each free slot holds unchanged: the source of its last ``RESTORE``, or its save table once the ``saved`` result has arrived.
 A record is dropped when its table is freed or rewritten with initial states.
 A header goes first to a free slot that holds its entry table, which then needs no restore.
-Lanes are tried in turn from the one after the last placement, to spread the payload beats over the four word links.
+Lanes are tried in turn from the one after the last placement, to spread the candidates over the lanes.
 Otherwise it takes a free slot that is not being restored, in a lane without a restore in progress where there is one, and one ``RESTORE`` loads every such slot of that lane that lacks the table, so that one pass of the store serves them all and later candidates of the node find their table loaded.
-A header that finds no free slot is parked in a register of one header, so that payload beats of other candidates still pass, and only its own beats and the next header wait.
-When the front end has no command for the lanes, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers.
+A header that needs a ``RESTORE`` sends it in one cycle and its ``START`` in the next.
+A header is placed only once the candidate before it with the same tag has sent its last beat, since the tag table then names the new candidate's slot.
+When the front end has nothing else to send, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers.
 Once the evaluator frees that entry table, which it can do while the node is still the deepest open one, nothing is loaded ahead from it until the next node open is notified, since a save can take the table again.
 
+Front end.
+The front end takes beats in order through a buffer of two beats, so that the registered ``cand_ready`` keeps the full rate.
+Markers go to an event queue of 64 entries, one a port cycle.
+A header takes a candidate record and a place in the event queue at the port, and then waits for a slot in a header queue of 16, oldest first.
+Each entry of that queue holds the header's entry table or, while the table is not yet known, the place of the node open whose notice will give it.
+Payload beats of open candidates go to a pool of 48 beats, each entry holding bits [249:0] of its beat and the candidate's tag.
+Headers count against the pool's 48 entries, and the port stops taking headers and payload beats while the pool and the header queue together hold 48, and headers also while the header queue holds 16.
+A payload beat of a tag that no header has opened is taken and dropped.
+A header that waits for its entry table or its slot therefore does not hold the port, and the markers, headers and beats behind it go on.
+A place in the event queue is not written again while the front end or a header still waits for the notice of the node open there, because a later node open in the same place would answer it.
+
 Dispatch.
-The front end takes beats in order through a buffer of two beats, sends headers and payload beats to the lanes through per-lane queues of four commands and one beat, and places markers and candidates in an event queue of 64 entries.
-Each lane's words leave through a link register and a skid register of one word each, so a word reaches ``disp_data`` one edge after it leaves the queue, and ``disp_ready`` loads only those registers.
+The front end sends at most one message a cycle on the dispatch bus.
+In order of priority it sends the ``START`` of a header whose ``RESTORE`` left in the cycle before, a ``SAVE`` for a finished slot, the oldest header once its entry table is known and a slot is found, the oldest payload beat in the pool whose candidate is placed and whose slot has a credit, and an ahead ``RESTORE``.
+A candidate's beats enter the pool in order, so its oldest beat in the pool is always its next one.
+The pool keeps its age order as one bit for each pair of its 48 entries, which a write sets to make the new entry the youngest.
+The beat is picked one cycle ahead of its use.
+In each cycle the oldest entry whose tag is placed and whose slot has a credit is registered as a one-hot pick, and in the next cycle that pick selects its beat into the bus register unless a message of higher priority leaves.
+The new pick leaves out the tag of the pick in hand, whether or not that one leaves, because only that tag's beats and its slot's credit can be used up in the meantime, so every pick in hand is still valid.
+A candidate's beats therefore leave at most every other cycle, which matters only while a single slot has beats to take.
+The message leaves the top from one register and enters lane 0's capture register at the next edge, and lane l acts on it l edges after lane 0.
+The top counts three credits for each slot after reset, takes one for each ``BEAT`` sent to the slot, and gets one back for each credit pulse that lane 0 passes on, which a register at the top captures.
 
 Evaluation.
 The evaluator scans the queue in order and never waits there for a result.
@@ -253,7 +273,7 @@ That wait ends because the depth-0 node close marker follows every payload beat 
 
 Entry tables.
 The entry table of a node at depth 0 to 2 is known once its node open has been scanned and, for a later child or the next CTU, once the node whose best table it starts from has been resolved.
-A header waits at the port until the entry table of its node, or of its depth-2 ancestor, is known.
+A header waits in the header queue until the entry table of its node, or of its depth-2 ancestor, is known.
 Rule 1 of :doc:`interface` makes every candidate that this table depends on complete before the header, so the wait ends.
 Rule 3 keeps the markers and headers behind an incomplete candidate within the event queue.
 

@@ -17,3 +17,16 @@ proc buffer_bare_ports {skip} {
     puts "buffered port [$bterm getName]"
   }
 }
+
+# dispatch bus pins of a lane from south to north, each a west pin with the east pin at its height, where credits 12
+# to 15 have none
+proc bus_pin_pairs {} {
+  set pairs [list {disp_valid disp_out_valid}]
+  for {set i 0} {$i < 256} {incr i} {
+    lappend pairs [list "disp_data\[$i\]" "disp_out_data\[$i\]"]
+  }
+  for {set i 0} {$i < 16} {incr i} {
+    lappend pairs [list "disp_credit\[$i\]" [expr {$i < 12 ? "disp_credit_in\[$i\]" : ""}]]
+  }
+  return $pairs
+}

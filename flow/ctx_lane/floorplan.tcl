@@ -32,9 +32,28 @@ foreach name $links {
   incr index
 }
 
+# Bus pins face the next lanes on M4, centred on the logic below the macros, with every west pin at the height of
+# its east partner so that the wires between lanes run straight. The lane's own M4 tracks sit half a pitch off the
+# top's, since the lane origin lies on a row.
+source flow/ports.tcl
+set bus_pairs [bus_pin_pairs]
+set bus_pitch 0.288
+set bus_middle [expr {(1.08 + $ram_top) / 2}]
+set bus_bottom [expr {0.012 + 0.048 * round(($bus_middle - [llength $bus_pairs] * $bus_pitch / 2 - 0.012) / 0.048)}]
+set index 0
+foreach pair $bus_pairs {
+  lassign $pair west east
+  set y [expr {$bus_bottom + $index * $bus_pitch}]
+  place_pin -pin_name $west -layer M4 -pin_size {0.24 0.024} -location [list 0.12 $y]
+  if {$east ne ""} {
+    place_pin -pin_name $east -layer M4 -pin_size {0.24 0.024} -location [list [expr {$lane_width - 0.12}] $y]
+  }
+  incr index
+}
+
 # scan chain 0 runs through the west half and chain 1 through the east half
 set_io_pin_constraint -region bottom:3-28 -pin_names \
-  [lmap port [get_ports {disp_* res_* scan_in[0] scan_out[0]}] { get_full_name $port }]
+  [lmap port [get_ports {res_* scan_in[0] scan_out[0]}] { get_full_name $port }]
 set_io_pin_constraint -region bottom:92-117 -pin_names \
-  [lmap port [get_ports {clk rst_n cfg_hevc scan_en test_mode scan_in[1] scan_out[1]}] { get_full_name $port }]
+  [lmap port [get_ports {clk rst_n cfg_hevc cfg_lane[*] scan_en test_mode scan_in[1] scan_out[1]}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

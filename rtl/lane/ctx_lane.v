@@ -6,8 +6,12 @@ module ctx_lane #(
     input  wire         cfg_hevc,
 
     input  wire         disp_valid,
-    output wire         disp_ready,
-    input  wire [63:0]  disp_data,
+    input  wire [255:0] disp_data,
+    output wire         disp_out_valid,
+    output wire [255:0] disp_out_data,
+    input  wire [11:0]  disp_credit_in,
+    output wire [15:0]  disp_credit,
+    input  wire [1:0]   cfg_lane,
 
     output reg          res_valid,
     input  wire         res_ready,
@@ -63,7 +67,13 @@ module ctx_lane #(
     wire [SLOTS-1:0]       start_valid;
     wire [3:0]             start_tag;
     wire [SLOTS-1:0]       beat_valid;
+    // the top's credits keep every buffer and queue from overflowing, so ready and the full flags are not read
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [SLOTS-1:0]       beat_ready;
+    wire                   restore_full;
+    wire                   save_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [SLOTS-1:0]       beat_freed;
     wire [255:0]           beat_data;
     wire [SLOTS-1:0]       table_ready;
     wire [SLOTS-1:0]       rate_valid;
@@ -81,11 +91,9 @@ module ctx_lane #(
     wire                   restore_push;
     wire [SLOTS-1:0]       restore_mask;
     wire [3:0]             restore_source;
-    wire                   restore_full;
     wire                   save_push;
     wire [2:0]             save_slot;
     wire [3:0]             save_destination;
-    wire                   save_full;
 
     wire [SLOTS-1:0]       restored;
     reg  [SLOTS-1:0]       restored_taken;
@@ -97,22 +105,24 @@ module ctx_lane #(
     ) u_intake (
         .clk          (clk),
         .reset_n      (lane_reset_n),
-        .disp_valid   (disp_valid),
-        .disp_ready   (disp_ready),
-        .disp_data    (disp_data),
-        .start_valid  (start_valid),
-        .start_tag    (start_tag),
-        .beat_valid   (beat_valid),
-        .beat_ready   (beat_ready),
-        .beat_data    (beat_data),
-        .restore_push (restore_push),
-        .restore_mask (restore_mask),
-        .restore_table(restore_source),
-        .restore_full (restore_full),
-        .save_push    (save_push),
-        .save_slot    (save_slot),
-        .save_table   (save_destination),
-        .save_full    (save_full)
+        .disp_valid     (disp_valid),
+        .disp_data      (disp_data),
+        .disp_out_valid (disp_out_valid),
+        .disp_out_data  (disp_out_data),
+        .disp_credit_in (disp_credit_in),
+        .disp_credit    (disp_credit),
+        .cfg_lane       (cfg_lane),
+        .start_valid    (start_valid),
+        .start_tag      (start_tag),
+        .beat_valid     (beat_valid),
+        .beat_data      (beat_data),
+        .beat_freed     (beat_freed),
+        .restore_push   (restore_push),
+        .restore_mask   (restore_mask),
+        .restore_table  (restore_source),
+        .save_push      (save_push),
+        .save_slot      (save_slot),
+        .save_table     (save_destination)
     );
 
     lane_xfer #(
@@ -164,6 +174,7 @@ module ctx_lane #(
                 .start_tag        (start_tag),
                 .beat_valid       (beat_valid[s]),
                 .beat_ready       (beat_ready[s]),
+                .beat_freed       (beat_freed[s]),
                 .beat_data        (beat_data),
                 .table_ready      (table_ready[s]),
                 .rate_valid       (rate_valid[s]),

@@ -7,6 +7,7 @@ module lane_slot (
     input  wire [3:0]   start_tag,
     input  wire         beat_valid,
     output wire         beat_ready,
+    output wire         beat_freed,
     // tag and type are the intake's, the slot reads bits [249:0]
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [255:0] beat_data,
@@ -28,6 +29,7 @@ module lane_slot (
     wire        gated_clk;
     wire        clock_enable;
     wire        pending;
+    wire        beat_taken;
     wire        last_issued;
     wire        bin_valid;
     wire [8:0]  bin_ctx;
@@ -96,6 +98,9 @@ module lane_slot (
                         | last_done
                         | rate_taken;
 
+    // the buffer moves only on an edge that the gate passes, and each move returns a credit
+    assign beat_freed = beat_taken & (clock_enable | test_mode);
+
     ctx_clk_gate u_clk_gate (
         .clk         (clk),
         .enable      (clock_enable),
@@ -108,6 +113,7 @@ module lane_slot (
         .rst_n        (rst_n),
         .beat_valid   (beat_valid),
         .beat_ready   (beat_ready),
+        .beat_taken   (beat_taken),
         .beat_data    (beat_data[249:0]),
         .issue_enable (issue_enable),
         .pending      (pending),

@@ -3,6 +3,7 @@ module slot_bin (
     input  wire         rst_n,
     input  wire         beat_valid,
     output wire         beat_ready,
+    output wire         beat_taken,
     input  wire [249:0] beat_data,
     input  wire         issue_enable,
     output wire         pending,
@@ -16,15 +17,17 @@ module slot_bin (
 
     localparam ITEMS = 17;
 
-    // beat buffer, two entries, head first
+    // beat buffer, three entries, head first
     reg  [249:0] head;
-    reg  [249:0] tail;
+    reg  [249:0] second;
+    reg  [249:0] third;
     reg  [1:0]   fill;
     wire         load;
     wire         push = beat_valid & beat_ready;
     wire         head_valid = (fill != 2'd0);
 
-    assign beat_ready = ~fill[1];
+    assign beat_ready = (fill != 2'd3);
+    assign beat_taken = load;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -38,10 +41,14 @@ module slot_bin (
     always @(posedge clk) begin
         if (push && (fill == 2'd0 || (fill == 2'd1 && load)))
             head <= beat_data;
-        else if (load && fill == 2'd2)
-            head <= tail;
-        if (push && fill == 2'd1 && !load)
-            tail <= beat_data;
+        else if (load && fill != 2'd1)
+            head <= second;
+        if (push && ((fill == 2'd1 && !load) || (fill == 2'd2 && load)))
+            second <= beat_data;
+        else if (load && fill == 2'd3)
+            second <= third;
+        if (push && fill == 2'd2 && !load)
+            third <= beat_data;
     end
 
     // beat fields

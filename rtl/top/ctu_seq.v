@@ -12,9 +12,9 @@ module ctu_seq #(
     input  wire         dec_ready,
     output wire [63:0]  dec_data,
 
-    output wire [3:0]   disp_valid,
-    input  wire [3:0]   disp_ready,
+    output wire         disp_valid,
     output wire [255:0] disp_data,
+    input  wire [15:0]  disp_credit,
 
     input  wire [3:0]   res_valid,
     output wire [3:0]   res_ready,
@@ -36,10 +36,13 @@ module ctu_seq #(
     localparam NS = 4 * SLOTS;
     localparam SW = (NS > 16) ? 5 : ((NS > 8) ? 4 : 3);
 
-    localparam OP_RESTORE = 4'd1;
-    localparam OP_SAVE    = 4'd2;
-    localparam OP_START   = 4'd3;
-    localparam OP_BEAT    = 4'd4;
+    localparam [1:0] KIND_BEAT    = 2'd0;
+    localparam [1:0] KIND_START   = 2'd1;
+    localparam [1:0] KIND_RESTORE = 2'd2;
+    localparam [1:0] KIND_SAVE    = 2'd3;
+
+    localparam POOL = 48;
+    localparam HEADERS = 16;
 
     localparam KIND_RATE     = 2'd1;
     localparam KIND_RESTORED = 2'd2;
@@ -161,8 +164,9 @@ module ctu_seq #(
     reg  [4:0]   readers_mask;
     reg [4:0]    table_readers [0:15];
 
-    // tag table
-    reg [15:0]   tag_valid;
+    // tag table, each tag open at the port until its last beat is taken and placed from its START until its last beat is sent
+    reg [15:0]   tag_open;
+    reg [15:0]   tag_placed;
     reg [1:0]    tag_lane [0:15];
     reg [2:0]    tag_local [0:15];
 
@@ -171,20 +175,19 @@ module ctu_seq #(
     reg [5:0]    open_index [0:2];
     reg [3:0]    front_entry [0:2];
 
-    wire [3:0]   head_entry = front_entry[head_level];
+    // header queue, oldest at entry 0, with each header's entry table or the node open that will give it
+    reg  [4:0]   hq_count;
+    reg  [3:0]   hq_tag [0:HEADERS-1];
+    reg  [2:0]   hq_depth [0:HEADERS-1];
+    reg  [39:0]  hq_dist [0:HEADERS-1];
+    reg  [4:0]   hq_record [0:HEADERS-1];
+    reg  [1:0]   hq_ctu [0:HEADERS-1];
+    reg  [3:0]   hq_entry [0:HEADERS-1];
+    reg          hq_known [0:HEADERS-1];
+    reg  [5:0]   hq_wait [0:HEADERS-1];
 
-    // a header that finds no free slot is parked, so that beats of other candidates go on
-    reg          park_valid;
-    reg  [3:0]   park_tag;
-    reg  [3:0]   park_entry;
-    reg  [2:0]   park_depth;
-    reg  [39:0]  park_dist;
-    reg  [4:0]   park_record;
-    reg  [1:0]   park_ctu;
-    reg  [15:0]  tag_parked;
-
-    wire [3:0]   want_tag = park_valid ? park_tag : head_tag;
-    wire [3:0]   want_entry = park_valid ? park_entry : head_entry;
+    wire [3:0]   want_tag = hq_tag[0];
+    wire [3:0]   want_entry = hq_entry[0];
 
     // the deepest node open up to depth 2, whose latest entry table is loaded ahead
     reg  [1:0]   front_open;
@@ -204,21 +207,23 @@ module ctu_seq #(
     reg [2:0]    ctu_open;
 
     // dispatch
-    wire [3:0]   room_one;
-    wire [3:0]   room_two;
-    wire [3:0]   data_free;
-    wire [3:0]   lane_idle;
-    reg  [3:0]   push_one;
-    reg  [3:0]   push_two;
-    reg  [19:0]  cmd_first;
-    reg  [19:0]  cmd_second;
-    reg  [3:0]   beat_load;
+    wire [15:0]  slot_credit;
+    wire         bus_idle;
+    reg          send_valid;
+    reg  [1:0]   send_kind;
+    reg  [1:0]   send_lane;
+    reg  [1:0]   send_slot;
+    reg  [23:0]  send_args;
+    reg          start_pending;
+    reg  [1:0]   start_lane;
+    reg  [1:0]   start_local;
+    reg  [3:0]   start_tag;
 
     // save issue: a finished slot at depth 0 to 2 takes a free table
     reg          save_found;
     reg  [SW-1:0] save_slot;
     reg  [1:0]   save_lane;
-    reg  [2:0]   save_local;
+    reg  [1:0]   save_local;
     reg          table_found;
     reg  [3:0]   free_table;
 
@@ -226,13 +231,13 @@ module ctu_seq #(
         save_found = 1'b0;
         save_slot = {SW{1'b0}};
         save_lane = 2'd0;
-        save_local = 3'd0;
+        save_local = 2'd0;
         for (i = NS - 1; i >= 0; i = i - 1) begin
-            if (slot_need_save[i] && room_one[slot_lane[i]]) begin
+            if (slot_need_save[i]) begin
                 save_found = 1'b1;
                 save_slot = i[SW-1:0];
                 save_lane = slot_lane[i];
-                save_local = slot_local[i];
+                save_local = slot_local[i][1:0];
             end
         end
     end
@@ -248,7 +253,7 @@ module ctu_seq #(
         end
     end
 
-    wire       save_issue = save_found && table_found;
+    wire       save_issue = save_found && table_found && !start_pending;
 
     // header slot choice: a free slot that holds the entry table first
     reg        match_found;
@@ -292,14 +297,14 @@ module ctu_seq #(
         for (j = 3; j >= 0; j = j - 1) begin
             for (i = NS - 1; i >= 0; i = i - 1) begin
                 if (slot_lane[i] == next_lane + j[1:0]) begin
-                    if (slot_match[i] && room_one[slot_lane[i]]) begin
+                    if (slot_match[i]) begin
                         match_found = 1'b1;
                         match_slot = i[SW-1:0];
                         match_lane = slot_lane[i];
                         match_local = slot_local[i];
                     end
                     // a lane that is not restoring is preferred, so that restores load more slots at once
-                    if (slot_idle[i] && room_two[slot_lane[i]] && !(idle_found && idle_quiet && lane_restoring[slot_lane[i]])) begin
+                    if (slot_idle[i] && !(idle_found && idle_quiet && lane_restoring[slot_lane[i]])) begin
                         idle_found = 1'b1;
                         idle_quiet = !lane_restoring[slot_lane[i]];
                         idle_slot = i[SW-1:0];
@@ -337,7 +342,7 @@ module ctu_seq #(
         ahead_found = 1'b0;
         ahead_lane = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
-            if (ahead_ready && !lane_restoring[i] && room_one[i] && (slot_stale & lane_slots[i]) != {NS{1'b0}}) begin
+            if (ahead_ready && !lane_restoring[i] && (slot_stale & lane_slots[i]) != {NS{1'b0}}) begin
                 ahead_found = 1'b1;
                 ahead_lane = i[1:0];
             end
@@ -350,13 +355,7 @@ module ctu_seq #(
         end
     end
 
-    // payload routing
-    wire [1:0] beat_lane = tag_lane[head_tag];
-    wire [2:0] beat_local = tag_local[head_tag];
-    wire       beat_known = tag_valid[head_tag];
-    wire       beat_parked = tag_parked[head_tag];
-
-    // front end
+    // port side of the front end
     wire is_header = (head_type == 2'd0);
     wire is_payload = (head_type == 2'd1);
     wire is_marker = head_type[1];
@@ -365,25 +364,83 @@ module ctu_seq #(
     // at most two ctus between the front end and their depth-0 record, so that no more
     // than four have arrived; the older ctu has all its beats, so this wait ends
     wire root_wait = is_root_open && front_open[1];
-    wire entry_known = !open_pending[head_level];
 
-    // A header waits here until the entry table of its node is known. The evaluator
-    // never waits for a result in its scan, so the table is known once the candidates
-    // that it depends on have their rates and saves, and rule 1 has sent all their beats
-    // ahead of this header. A header without a free slot is parked; with rule 2 some slot
-    // holds a candidate whose beats are all in, so a slot frees without help from the port.
-    wire take_marker = head_valid && is_marker && !queue_full && !save_issue && !root_wait;
-    wire slot_found = match_found || idle_found;
-    wire take_header = head_valid && is_header && entry_known && !queue_full && record_free && !park_valid && !save_issue;
-    wire place = !save_issue && slot_found && (park_valid || take_header);
-    wire park_set = take_header && !slot_found;
-    wire take_payload = head_valid && is_payload && !save_issue && !place && !beat_parked
-        && (!beat_known || (room_one[beat_lane] && data_free[beat_lane]));
+    wire [5:0]  pool_used;
+    wire [6:0]  pool_claim = {1'b0, pool_used} + {2'b00, hq_count};
+    wire        pool_room = (pool_claim < POOL);
+    wire        beat_open = tag_open[head_tag];
+
+    // A node open is notified by its place in the event queue, so that place is not written again while a header
+    // or the front end still waits for the notice; otherwise a later node open there could answer it.
+    reg         index_watched;
+
+    always @(*) begin
+        index_watched = 1'b0;
+        for (i = 0; i < 3; i = i + 1) begin
+            if (open_pending[i] && open_index[i] == write_index) begin
+                index_watched = 1'b1;
+            end
+        end
+        for (i = 0; i < HEADERS; i = i + 1) begin
+            if (i < hq_count && !hq_known[i] && hq_wait[i] == write_index) begin
+                index_watched = 1'b1;
+            end
+        end
+    end
+
+    wire event_room = !queue_full && !index_watched;
+
+    // A header waits for its entry table and its slot in the header queue, not here, so the port goes on behind it.
+    // A beat of a tag that no header opened is taken and dropped.
+    wire take_marker = head_valid && is_marker && event_room && !root_wait;
+    wire take_header = head_valid && is_header && event_room && record_free && pool_room && (hq_count != HEADERS);
+    wire take_payload = head_valid && is_payload && (pool_room || !beat_open);
+    wire pool_write = take_payload && beat_open;
 
     assign in_pop = take_marker || take_header || take_payload;
     assign push_valid = take_marker || take_header;
 
-    wire ahead_issue = ahead_found && !save_issue && !place && !(take_payload && beat_known);
+    // entry table of a new header, or the node open whose notice gives it
+    wire        notify_now = notify_valid && notify_index == open_index[head_level];
+    wire        header_known = !open_pending[head_level] || notify_now;
+    wire [3:0]  header_entry = open_pending[head_level] ? notify_entry : front_entry[head_level];
+
+    // bus side of the front end, one message a cycle in the order of the choice below
+    wire        slot_found = match_found || idle_found;
+    wire        header_ready = (hq_count != 5'd0) && hq_known[0] && !tag_placed[want_tag];
+    wire        place = !start_pending && !save_issue && header_ready && slot_found;
+
+    wire        pick_valid;
+    wire [3:0]  pick_tag;
+    wire [249:0] pick_data;
+    wire        pick_last = pick_data[249];
+    wire        beat_send = pick_valid && !start_pending && !save_issue && !place;
+    wire        ahead_issue = ahead_found && !start_pending && !save_issue && !place && !pick_valid;
+
+    // a tag may take a beat once its candidate is placed and its slot has a credit
+    reg  [15:0] tag_ready;
+
+    always @(*) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            tag_ready[i] = tag_placed[i] && slot_credit[{tag_lane[i], tag_local[i][1:0]}];
+        end
+    end
+
+    seq_pool #(
+        .ENTRIES (POOL)
+    ) u_pool (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .write_valid (pool_write),
+        .write_tag   (head_tag),
+        .write_data  (head[249:0]),
+        .used        (pool_used),
+        .tag_ready   (tag_ready),
+        .take        (beat_send),
+        .pick_valid  (pick_valid),
+        .pick_tag    (pick_tag),
+        .pick_data   (pick_data)
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -393,24 +450,20 @@ module ctu_seq #(
         end
     end
 
+    // the START of a header that needed a RESTORE leaves in the next cycle
     always @(posedge clk) begin
         if (!rst_n) begin
-            park_valid <= 1'b0;
-        end else if (park_set) begin
-            park_valid <= 1'b1;
-        end else if (place) begin
-            park_valid <= 1'b0;
+            start_pending <= 1'b0;
+        end else begin
+            start_pending <= place && need_restore;
         end
     end
 
     always @(posedge clk) begin
-        if (park_set) begin
-            park_tag <= head_tag;
-            park_entry <= head_entry;
-            park_depth <= head_depth;
-            park_dist <= head_dist;
-            park_record <= record_id;
-            park_ctu <= front_ctu;
+        if (place) begin
+            start_lane <= pick_lane;
+            start_local <= pick_local[1:0];
+            start_tag <= want_tag;
         end
     end
 
@@ -418,55 +471,102 @@ module ctu_seq #(
     wire         push_need_save = (head_depth <= 3'd2);
 
     always @(*) begin
-        push_one = 4'd0;
-        push_two = 4'd0;
-        cmd_first = 20'd0;
-        cmd_second = 20'd0;
-        beat_load = 4'd0;
-        if (save_issue) begin
-            push_one[save_lane] = 1'b1;
-            cmd_first = {OP_SAVE, 5'd0, save_local, free_table, 4'd0};
+        send_valid = 1'b1;
+        send_kind = KIND_BEAT;
+        send_lane = 2'd0;
+        send_slot = 2'd0;
+        send_args = 24'd0;
+        if (start_pending) begin
+            send_kind = KIND_START;
+            send_lane = start_lane;
+            send_slot = start_local;
+            send_args = {20'd0, start_tag};
+        end else if (save_issue) begin
+            send_kind = KIND_SAVE;
+            send_lane = save_lane;
+            send_slot = save_local;
+            send_args = {20'd0, free_table};
+        end else if (place && need_restore) begin
+            send_kind = KIND_RESTORE;
+            send_lane = pick_lane;
+            send_args = {want_entry, restore_mask[3:0], 16'hffff};
         end else if (place) begin
-            if (need_restore) begin
-                push_two[pick_lane] = 1'b1;
-                cmd_first = {OP_RESTORE, restore_mask, 3'd0, want_entry, 4'd0};
-                cmd_second = {OP_START, 5'd0, pick_local, 4'd0, want_tag};
-            end else begin
-                push_one[pick_lane] = 1'b1;
-                cmd_first = {OP_START, 5'd0, pick_local, 4'd0, want_tag};
-            end
-        end else if (take_payload && beat_known) begin
-            push_one[beat_lane] = 1'b1;
-            beat_load[beat_lane] = 1'b1;
-            cmd_first = {OP_BEAT, 5'd0, beat_local, 4'd0, 4'd0};
+            send_kind = KIND_START;
+            send_lane = pick_lane;
+            send_slot = pick_local[1:0];
+            send_args = {20'd0, want_tag};
+        end else if (beat_send) begin
+            send_lane = tag_lane[pick_tag];
+            send_slot = tag_local[pick_tag][1:0];
         end else if (ahead_issue) begin
-            push_one[ahead_lane] = 1'b1;
-            cmd_first = {OP_RESTORE, ahead_mask, 3'd0, ahead_table, 4'd0};
+            send_kind = KIND_RESTORE;
+            send_lane = ahead_lane;
+            send_args = {ahead_table, ahead_mask[3:0], 16'hffff};
+        end else begin
+            send_valid = 1'b0;
         end
     end
 
-    genvar lane;
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : g_dispatch
-            seq_dispatch u_dispatch (
-                .clk        (clk),
-                .rst_n      (rst_n),
-                .push_one   (push_one[lane]),
-                .push_two   (push_two[lane]),
-                .cmd_first  (cmd_first),
-                .cmd_second (cmd_second),
-                .beat_load  (beat_load[lane]),
-                .beat_data  (head),
-                .room_one   (room_one[lane]),
-                .room_two   (room_two[lane]),
-                .data_free  (data_free[lane]),
-                .idle       (lane_idle[lane]),
-                .disp_valid (disp_valid[lane]),
-                .disp_ready (disp_ready[lane]),
-                .disp_data  (disp_data[64 * lane +: 64])
-            );
+    seq_dispatch u_dispatch (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .send_valid  (send_valid),
+        .send_kind   (send_kind),
+        .send_lane   (send_lane),
+        .send_slot   (send_slot),
+        .send_args   (send_args),
+        .beat_data   (pick_data),
+        .slot_credit (slot_credit),
+        .idle        (bus_idle),
+        .disp_valid  (disp_valid),
+        .disp_data   (disp_data),
+        .disp_credit (disp_credit)
+    );
+
+    // header queue
+    integer k;
+
+    wire [4:0] hq_write = hq_count - {4'd0, place};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            hq_count <= 5'd0;
+        end else begin
+            hq_count <= hq_count + {4'd0, take_header} - {4'd0, place};
         end
-    endgenerate
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < HEADERS; k = k + 1) begin
+            if (take_header && hq_write == k[4:0]) begin
+                hq_tag[k] <= head_tag;
+                hq_depth[k] <= head_depth;
+                hq_dist[k] <= head_dist;
+                hq_record[k] <= record_id;
+                hq_ctu[k] <= front_ctu;
+                hq_entry[k] <= header_entry;
+                hq_known[k] <= header_known;
+                hq_wait[k] <= open_index[head_level];
+            end else if (place && k < HEADERS - 1) begin
+                hq_tag[k] <= hq_tag[k + 1];
+                hq_depth[k] <= hq_depth[k + 1];
+                hq_dist[k] <= hq_dist[k + 1];
+                hq_record[k] <= hq_record[k + 1];
+                hq_ctu[k] <= hq_ctu[k + 1];
+                hq_wait[k] <= hq_wait[k + 1];
+                if (!hq_known[k + 1] && notify_valid && notify_index == hq_wait[k + 1]) begin
+                    hq_entry[k] <= notify_entry;
+                    hq_known[k] <= 1'b1;
+                end else begin
+                    hq_entry[k] <= hq_entry[k + 1];
+                    hq_known[k] <= hq_known[k + 1];
+                end
+            end else if (!hq_known[k] && notify_valid && notify_index == hq_wait[k]) begin
+                hq_entry[k] <= notify_entry;
+                hq_known[k] <= 1'b1;
+            end
+        end
+    end
 
     // results, one lane a cycle in turn
     reg [3:0]   cap_valid;
@@ -620,10 +720,10 @@ module ctu_seq #(
                 if (place && pick_slot == i[SW-1:0]) begin
                     slot_busy[i] <= 1'b1;
                     slot_hold_valid[i] <= 1'b0;
-                    slot_depth[i] <= park_valid ? park_depth : head_depth;
-                    slot_dist[i] <= park_valid ? park_dist : head_dist;
-                    slot_record[i] <= park_valid ? park_record : record_id;
-                    slot_ctu[i] <= park_valid ? park_ctu : front_ctu;
+                    slot_depth[i] <= hq_depth[0];
+                    slot_dist[i] <= hq_dist[0];
+                    slot_record[i] <= hq_record[0];
+                    slot_ctu[i] <= hq_ctu[0];
                 end
             end
         end
@@ -684,20 +784,20 @@ module ctu_seq #(
     // tags
     always @(posedge clk) begin
         if (!rst_n) begin
-            tag_valid <= 16'd0;
-            tag_parked <= 16'd0;
+            tag_open <= 16'd0;
+            tag_placed <= 16'd0;
         end else begin
             if (take_payload && head_last) begin
-                tag_valid[head_tag] <= 1'b0;
+                tag_open[head_tag] <= 1'b0;
             end
             if (take_header) begin
-                tag_valid[head_tag] <= 1'b1;
+                tag_open[head_tag] <= 1'b1;
             end
-            if (park_set) begin
-                tag_parked[head_tag] <= 1'b1;
+            if (beat_send && pick_last) begin
+                tag_placed[pick_tag] <= 1'b0;
             end
-            if (place && park_valid) begin
-                tag_parked[park_tag] <= 1'b0;
+            if (place) begin
+                tag_placed[want_tag] <= 1'b1;
             end
         end
     end
@@ -892,7 +992,7 @@ module ctu_seq #(
         if (!rst_n) begin
             busy_work <= 1'b0;
         end else begin
-            busy_work <= !eval_idle || port_valid || skid_valid || (lane_idle != 4'hf) || (cap_valid != 4'd0)
+            busy_work <= !eval_idle || port_valid || skid_valid || !bus_idle || start_pending || (hq_count != 5'd0) || (pool_used != 6'd0) || (cap_valid != 4'd0)
                 || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
                 || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
         end

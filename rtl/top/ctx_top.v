@@ -120,9 +120,9 @@ module ctx_top (
     // sequencer
     wire         seq_ready;
     wire         seq_dec_valid;
-    wire [3:0]   disp_valid;
-    wire [3:0]   disp_ready;
+    wire         disp_valid;
     wire [255:0] disp_data;
+    wire [15:0]  disp_credit;
     wire [3:0]   res_valid;
     wire [3:0]   res_ready;
     wire [7:0]   res_kind;
@@ -139,9 +139,9 @@ module ctx_top (
         .dec_valid  (seq_dec_valid),
         .dec_ready  (dec_ready),
         .dec_data   (dec_data),
-        .disp_valid (disp_valid),
-        .disp_ready (disp_ready),
-        .disp_data  (disp_data),
+        .disp_valid  (disp_valid),
+        .disp_data   (disp_data),
+        .disp_credit (disp_credit),
         .res_valid  (res_valid),
         .res_ready  (res_ready),
         .res_kind   (res_kind),
@@ -172,6 +172,16 @@ module ctx_top (
         end
     end
 
+    // dispatch bus from the top through lanes 0 to 3, credits back the other way
+    // lane 3 passes the bus on to nothing, and the top bits of the far lanes' credits carry no slot
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]    bus_valid;
+    wire [1023:0] bus_data;
+    wire [63:0]   bus_credit;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign disp_credit = bus_credit[15:0];
+
     // lanes and store, save and restore links connected straight
     wire [3:0]   restore_req;
     wire [15:0]  restore_table;
@@ -187,9 +197,13 @@ module ctx_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .cfg_hevc      (cfg_hevc),
-        .disp_valid    (disp_valid[0]),
-        .disp_ready    (disp_ready[0]),
-        .disp_data     (disp_data[63:0]),
+        .disp_valid     (disp_valid),
+        .disp_data      (disp_data),
+        .disp_out_valid (bus_valid[0]),
+        .disp_out_data  (bus_data[255:0]),
+        .disp_credit_in (bus_credit[27:16]),
+        .disp_credit    (bus_credit[15:0]),
+        .cfg_lane       (2'd0),
         .res_valid     (res_valid[0]),
         .res_ready     (res_ready[0]),
         .res_kind      (res_kind[1:0]),
@@ -215,9 +229,13 @@ module ctx_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .cfg_hevc      (cfg_hevc),
-        .disp_valid    (disp_valid[1]),
-        .disp_ready    (disp_ready[1]),
-        .disp_data     (disp_data[127:64]),
+        .disp_valid     (bus_valid[0]),
+        .disp_data      (bus_data[255:0]),
+        .disp_out_valid (bus_valid[1]),
+        .disp_out_data  (bus_data[511:256]),
+        .disp_credit_in (bus_credit[43:32]),
+        .disp_credit    (bus_credit[31:16]),
+        .cfg_lane       (2'd1),
         .res_valid     (res_valid[1]),
         .res_ready     (res_ready[1]),
         .res_kind      (res_kind[3:2]),
@@ -243,9 +261,13 @@ module ctx_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .cfg_hevc      (cfg_hevc),
-        .disp_valid    (disp_valid[2]),
-        .disp_ready    (disp_ready[2]),
-        .disp_data     (disp_data[191:128]),
+        .disp_valid     (bus_valid[1]),
+        .disp_data      (bus_data[511:256]),
+        .disp_out_valid (bus_valid[2]),
+        .disp_out_data  (bus_data[767:512]),
+        .disp_credit_in (bus_credit[59:48]),
+        .disp_credit    (bus_credit[47:32]),
+        .cfg_lane       (2'd2),
         .res_valid     (res_valid[2]),
         .res_ready     (res_ready[2]),
         .res_kind      (res_kind[5:4]),
@@ -271,9 +293,13 @@ module ctx_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .cfg_hevc      (cfg_hevc),
-        .disp_valid    (disp_valid[3]),
-        .disp_ready    (disp_ready[3]),
-        .disp_data     (disp_data[255:192]),
+        .disp_valid     (bus_valid[2]),
+        .disp_data      (bus_data[767:512]),
+        .disp_out_valid (bus_valid[3]),
+        .disp_out_data  (bus_data[1023:768]),
+        .disp_credit_in (12'd0),
+        .disp_credit    (bus_credit[63:48]),
+        .cfg_lane       (2'd3),
         .res_valid     (res_valid[3]),
         .res_ready     (res_ready[3]),
         .res_kind      (res_kind[7:6]),
