@@ -5,11 +5,11 @@ set lane_pitch 126.144
 set store_width 470.016
 set store_height 131.76
 
-set top_width 574.992
+set top_width 631.152
 set top_height 300.78
-set store_origin {57.456 4.32}
-set lane_origin_y 147.96
-set lane_origin_x0 43.2
+set store_origin {113.616 4.32}
+set lane_origin_y 146.88
+set lane_origin_x0 99.36
 
 proc lane_origin {lane} {
   list [expr {$::lane_origin_x0 + $lane * $::lane_pitch}] $::lane_origin_y

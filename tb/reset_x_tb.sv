@@ -110,7 +110,9 @@ module reset_x_lane;
         .apb_armed  (apb_armed)
     );
 
-    wire         disp_ready;
+    wire         disp_out_valid;
+    wire [255:0] disp_out_data;
+    wire [15:0]  disp_credit;
     wire         res_valid;
     wire [1:0]   res_kind;
     wire [2:0]   res_slot;
@@ -128,9 +130,13 @@ module reset_x_lane;
         .clk           (clk),
         .rst_n         (rst_n),
         .cfg_hevc      (1'b0),
-        .disp_valid    (1'b0),
-        .disp_ready    (disp_ready),
-        .disp_data     (64'd0),
+        .disp_valid     (1'b0),
+        .disp_data      (256'd0),
+        .disp_out_valid (disp_out_valid),
+        .disp_out_data  (disp_out_data),
+        .disp_credit_in (12'd0),
+        .disp_credit    (disp_credit),
+        .cfg_lane       (2'd0),
         .res_valid     (res_valid),
         .res_ready     (1'b0),
         .res_kind      (res_kind),
@@ -153,12 +159,12 @@ module reset_x_lane;
     );
 
     reset_x_watch #(
-        .WIDTH (7),
-        .NAMES ("disp_ready, res_valid, restore_req, save_req, save_valid, scan_out[1:0]")
+        .WIDTH (23),
+        .NAMES ("disp_out_valid, disp_credit[15:0], res_valid, restore_req, save_req, save_valid, scan_out[1:0]")
     ) watch (
         .clk     (clk),
         .armed   (core_armed),
-        .signals ({disp_ready, res_valid, restore_req, save_req, save_valid, scan_out})
+        .signals ({disp_out_valid, disp_credit, res_valid, restore_req, save_req, save_valid, scan_out})
     );
 
     final begin

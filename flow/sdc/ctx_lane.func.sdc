@@ -27,11 +27,11 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# dispatch
-set_input_delay {*}$outside -max 505 [get_ports {disp_valid disp_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*]}]
-set_output_delay {*}$outside -max 505 [get_ports disp_ready]
-set_output_delay {*}$outside -min 0 [get_ports disp_ready]
+# dispatch bus, in from the west and on to the east, with credits back
+set_input_delay {*}$outside -max 505 [get_ports {disp_valid disp_data[*] disp_credit_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*] disp_credit_in[*]}]
+set_output_delay {*}$outside -max 505 [get_ports {disp_out_valid disp_out_data[*] disp_credit[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {disp_out_valid disp_out_data[*] disp_credit[*]}]
 
 # results
 set_input_delay {*}$outside -max 505 [get_ports res_ready]
@@ -52,8 +52,8 @@ set_input_delay {*}$outside -max 505 [get_ports save_grant]
 set_input_delay {*}$outside -min 0 [get_ports save_grant]
 
 # reset and configuration
-set_input_delay {*}$outside -max 505 [get_ports {rst_n cfg_hevc}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_hevc}]
+set_input_delay {*}$outside -max 505 [get_ports {rst_n cfg_hevc cfg_lane[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_hevc cfg_lane[*]}]
 
 # scan
 set_input_delay {*}$outside -max 505 [get_ports {scan_in[*]}]

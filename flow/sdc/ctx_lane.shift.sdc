@@ -33,7 +33,7 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
-set_input_delay {*}$outside -max 4000 [get_ports {disp_valid disp_data[*] res_ready restore_valid restore_data[*] save_grant rst_n cfg_hevc}]
-set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*] res_ready restore_valid restore_data[*] save_grant rst_n cfg_hevc}]
-set_output_delay {*}$outside -max 4000 [get_ports {disp_ready res_valid res_kind[*] res_slot[*] res_tag[*] res_rate[*] restore_req restore_table[*] save_req save_table[*] save_valid save_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {disp_ready res_valid res_kind[*] res_slot[*] res_tag[*] res_rate[*] restore_req restore_table[*] save_req save_table[*] save_valid save_data[*]}]
+set_input_delay {*}$outside -max 4000 [get_ports {disp_valid disp_data[*] disp_credit_in[*] res_ready restore_valid restore_data[*] save_grant rst_n cfg_hevc cfg_lane[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*] disp_credit_in[*] res_ready restore_valid restore_data[*] save_grant rst_n cfg_hevc cfg_lane[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {disp_out_valid disp_out_data[*] disp_credit[*] res_valid res_kind[*] res_slot[*] res_tag[*] res_rate[*] restore_req restore_table[*] save_req save_table[*] save_valid save_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {disp_out_valid disp_out_data[*] disp_credit[*] res_valid res_kind[*] res_slot[*] res_tag[*] res_rate[*] restore_req restore_table[*] save_req save_table[*] save_valid save_data[*]}]
