@@ -2,7 +2,7 @@ Floorplan
 =========
 
 Vinnytsia-CTX is laid out in three levels in ASAP7: four copies of the hardened lane ``ctx_lane``, one hardened store ``ctx_store``, and the top ``ctx_top``, which places them as blocks beside its own cells.
-The die is 574.992 by 300.78 um.
+The die is 631.152 by 300.78 um.
 The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane.
 Each store group has its own slices of the four lanes' save and restore links as pins over it, so the top carries each link bit from its lane across the 11.88 um channel to its group, spreading them over the store on M6.
 All sizes below are in um, times in ps and loads in fF.
@@ -16,11 +16,11 @@ Top
    =========== ============= ====================== ====================
    instance    block         origin (x, y)          size
    =========== ============= ====================== ====================
-   ``u_lane0`` ``ctx_lane``  43.2, 147.96           120.096 x 146.88
-   ``u_lane1`` ``ctx_lane``  169.344, 147.96        120.096 x 146.88
-   ``u_lane2`` ``ctx_lane``  295.488, 147.96        120.096 x 146.88
-   ``u_lane3`` ``ctx_lane``  421.632, 147.96        120.096 x 146.88
-   ``u_store`` ``ctx_store`` 57.456, 4.32           470.016 x 131.76
+   ``u_lane0`` ``ctx_lane``  99.36, 146.88          120.096 x 146.88
+   ``u_lane1`` ``ctx_lane``  225.504, 146.88        120.096 x 146.88
+   ``u_lane2`` ``ctx_lane``  351.648, 146.88        120.096 x 146.88
+   ``u_lane3`` ``ctx_lane``  477.792, 146.88        120.096 x 146.88
+   ``u_store`` ``ctx_store`` 113.616, 4.32          470.016 x 131.76
    =========== ============= ====================== ====================
 
 Every block is placed in R0.
@@ -34,18 +34,20 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    ============== ========================================== ===================================================
    area           extent                                     contents
    ============== ========================================== ===================================================
-   west column    x below 43.2 (57.456 beside the store)     sequencer, APB registers, reset synchronizers,
-                                                             candidate input, first pixel stage
-   channel        y from 136.08 to 147.96                    dispatch and result registers of each lane,
-                                                             ``cfg_`` and ``init_`` registers, repeaters
-   east column    x above 541.728                            decision output, second pixel stage
+   west column    x below 99.36 (113.616 beside the store)   sequencer with its beat pool and evaluator, APB
+                                                             registers, reset synchronizers, candidate input,
+                                                             first pixel stage
+   channel        y from 136.08 to 146.88                    result registers of each lane, ``cfg_`` and
+                                                             ``init_`` registers, repeaters
+   east column    x above 597.888                            decision output, second pixel stage
    ============== ========================================== ===================================================
 
 The placer is held to these areas by timing alone, since the detailed placer treats every region as a fence.
 The two stages of the reference-pixel bus are placed beside their pins and set firm before placement: bit i of the first stage stands in the row of ``pass_in[i]``, 2.16 from the west core edge, and bit i of the second stage in the row of ``pass_out[i]`` at the east edge.
 Where two bits fall into one row, the second takes a column 1.62 further in.
 The stage-to-stage wire then runs the whole width of the die and is repaired with buffers in the gaps between lanes.
-Each lane's dispatch link stage (the link and skid registers of its 64-bit word and their two valid bits) is set firm in the channel under the lane's dispatch pins, from the top row of the channel down, so that the long wire from the queue's word register is a cycle of its own.
+The dispatch bus leaves the sequencer's bus register in the west column for lane 0's west edge and passes from lane to lane straight across the gaps on M4, so no dispatch wire crosses the channel.
+The lanes stand at y = 146.88, a multiple of both the row height and 2.16, so that the lanes' M4 tracks, on which the bus pins lie, are also the top's.
 
 Lane
 ----
@@ -55,7 +57,7 @@ It is split into ``SLOTS`` columns of 30.024, one a slot.
 Each column holds the slot's two ``fakeregfile_128x64`` (8.36 by 33.6) at its north end, the lower-numbered one (``u_ram0``) in MY on the west and ``u_ram1`` in R0 on the east, so that both pin edges face the 13.304 strip of the slot's logic between them.
 Neighbouring columns put their macros back to back.
 The macros' tops sit 0.15 below the north edge, on the row grid.
-``lane_xfer`` and ``lane_intake`` are left to the placer, which draws them to the link and dispatch pins on the south edge.
+``lane_xfer`` is left to the placer, which draws it to the link pins on the south edge, and ``lane_intake`` to the bus pins on the west and east edges.
 The four rows along the south edge (1.08) carry no cells, so the pins there stay reachable.
 
 Store
@@ -91,9 +93,11 @@ Derivation of the main sizes
    group width           96.74       2 x 33.25 + 30.24
    store width           470.016     four groups and their gaps under the lane row, left as it was when the strips were 14.256
    store height          131.76      2 x 46.8 + 36.9 (band) + 0.18 to the row grid + 1.08 (pin rows); with a band of 26.1 global route overflowed by 5,300
-   channel               11.88       44 rows: one row of registers a lane, repeaters and spare cells
-   die height            300.78      4.32 + 131.76 (store) + 11.88 + 146.88 (lanes) + 5.94
-   die width             574.992     43.2 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
+   channel               10.8        40 rows: the result registers, repeaters and spare cells; the lanes' y is a multiple of 2.16
+   die height            300.78      4.32 + 131.76 (store) + 10.8 + 146.88 (lanes) + 7.02
+   west column           99.36       the sequencer with its 48-beat pool synthesizes to 16,205 um2 of cells; with about 20% of repair
+                                     and clock cells, at 65% it needs about 29,900 um2, which 99.36 x 298.62 and the 14.256 beside the store give
+   die width             631.152     99.36 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
    ===================== =========== ================================================================================
 
 .. table:: utilization (cells and macros over the core)
@@ -116,8 +120,12 @@ Pins
    =========== ======= ========== ===================================================================
    level       edge    layer      ports
    =========== ======= ========== ===================================================================
-   ctx_lane    south   M5         links in the middle, dispatch, results and chain 0 at 3 to 28,
-                                  clock, reset, ``cfg_hevc``, scan control and chain 1 at 92 to 117
+   ctx_lane    south   M5         links in the middle, results and chain 0 at 3 to 28,
+                                  clock, reset, ``cfg_hevc``, ``cfg_lane``, scan control and chain 1 at 92 to 117
+   ctx_lane    west    M4         ``disp_valid``, ``disp_data``, ``disp_credit``, from south to north at a pitch of
+                                  0.288, centred on the logic below the macros
+   ctx_lane    east    M4         ``disp_out_valid``, ``disp_out_data``, ``disp_credit_in``, each at the height of its
+                                  west partner
    ctx_store   north   M5         each group's link slices over that group, the lanes' link control in the middle,
                                   ``init_`` and chain 0 at 1 to 13,
                                   clock, reset, scan control and chain 1 at 458 to 469

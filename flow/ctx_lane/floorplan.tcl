@@ -33,8 +33,8 @@ foreach name $links {
 }
 
 # Bus pins face the next lanes on M4, centred on the logic below the macros, with every west pin at the height of
-# its east partner so that the wires between lanes run straight. The lane's own M4 tracks sit half a pitch off the
-# top's, since the lane origin lies on a row.
+# its east partner so that the wires between lanes run straight. The top places the lanes on a multiple of 2.16 um
+# in y, so these tracks are also the top's.
 source flow/ports.tcl
 set bus_pairs [bus_pin_pairs]
 set bus_pitch 0.288
