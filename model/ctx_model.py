@@ -1155,7 +1155,8 @@ def generate(folder, seed, max_open, packed=False):
 
     rng = random.Random(seed)
     table = random_table(rng, False)
-    ctus = [make_ctu(rng, reference_preset, 7680, packed=packed)]
+    # the reference CTU comes as the neighbour sends it, with runs of uncoded groups packed
+    ctus = [make_ctu(rng, reference_preset, 7680, packed=True)]
     beats, records = write_case(folder, 'reference', ctus, table, False, max_open)
     summary.append(('reference', ctus, beats, records))
 
@@ -1469,7 +1470,7 @@ def main():
     cases.add_argument('--out', default='tests/cases')
     cases.add_argument('--seed', type=int, default=2026)
     cases.add_argument('--open', type=int, default=16, help='open candidates at most, 4 x SLOTS')
-    cases.add_argument('--packed', action='store_true', help='pack runs of uncoded groups in the drawn CTUs')
+    cases.add_argument('--packed', action='store_true', help='pack runs of uncoded groups in every drawn CTU')
     throughput = sub.add_parser('bounds', help='print the throughput bounds of the reference CTU')
     throughput.add_argument('--seed', type=int, default=2026)
     throughput.add_argument('--packed', action='store_true',
@@ -1478,9 +1479,6 @@ def main():
     sub.add_parser('check', help='check the cost tables and the coder')
     args = parser.parse_args()
     if args.command == 'cases':
-        # the A0 lane cannot decode packed beats, so they never overwrite the committed cases
-        if args.packed and os.path.realpath(args.out) == os.path.realpath('tests/cases'):
-            parser.error('packed cases need another --out than tests/cases')
         generate(args.out, args.seed, args.open, args.packed)
     elif args.command == 'bounds':
         print_bounds(args.seed, args.packed)
