@@ -232,9 +232,10 @@ The store holds sixteen tables, named by pointer, with a free list and, for each
 A leaf candidate at depth 0 to 2 gets its save table when its rate result arrives, not when its header is taken, because sixteen open candidates at depths 0 to 2 would otherwise hold every table while their payload is still to come.
 A slot whose candidate finds no free table keeps the candidate's table until one is freed.
 When a leaf candidate is folded into its node, the node's best leaf keeps its table and the other table is freed.
+A node at depth 2 that passes on its best leaf's table keeps its entry table until it resolves, since the candidates of its deeper nodes start from it, and frees it then unless that table is also its parent's entry table.
 A table is freed only after every restore that reads it has finished (``restored`` results), and becomes an entry table only after its save has finished (``saved`` result).
-The walk itself holds at most eight tables: the entry and best leaf tables at depths 0 to 2, and the best split's table at depths 0 and 1.
-At least eight are therefore left for candidates that wait to be folded, and each fold frees one without the port.
+The walk itself holds at most ten tables: the entry, best leaf and best split's tables at depths 0 and 1, the entry and best leaf tables of the open node at depth 2, and the entry tables of up to two earlier children of its split that have passed their best table on and not yet resolved.
+At least six are therefore left for candidates that wait to be folded, and each fold frees one without the port.
 
 Slots.
 A slot is free after its rate result, and, when it is saved, after its ``SAVE`` has been issued.
@@ -276,7 +277,7 @@ The evaluator scans the queue in order and never waits there for a result.
 A node open takes one of 24 node contexts (and, at depths 0 to 2, one of 8 table contexts), a split open one of 12 split contexts, and a node close a place in a buffer of 32 decision records.
 A candidate is folded into its node once its rate and, at depths 0 to 2, its ``saved`` result have arrived.
 A split is resolved once all its children are, and a node once its candidates and splits are and its entry table is known.
-A resolved node writes its record into its place, adds its J to the sum of its parent's split, and passes its best table on.
+A resolved node writes its record into its place and adds its J to the sum of its parent's split, and a node at depth 0 or 1 also passes its best table on (see Entry tables).
 Records leave the buffer in the order of the node close markers.
 They pass to ``dec_data`` through a port register and a skid register of one record each, so ``dec_ready`` loads only registers beside its pin, and the sequencer sees the taking of a depth-0 record one edge later.
 Since results arrive out of order, every candidate and every split close takes an order number within its node at the scan, and equal J go to the lower number, which is the earlier choice.
@@ -289,7 +290,10 @@ The front end holds a depth-0 node open marker while two earlier CTUs still wait
 That wait ends because the depth-0 node close marker follows every payload beat of its CTU.
 
 Entry tables.
-The entry table of a node at depth 0 to 2 is known once its node open has been scanned and, for a later child or the next CTU, once the node whose best table it starts from has been resolved.
+The entry table of a node at depth 0 to 2 is known once its node open has been scanned and, for a later child or the next CTU, once the node whose best table it starts from has passed that table on.
+A node at depth 0 or 1 passes its best table on when it resolves, since the choice that wins it decides that table.
+A node at depth 2 passes it on once its node close marker has been scanned, its entry table is known and all its leaf candidates have been folded, because its best table is that of its best leaf candidate, or its entry table when it has none, whichever choice wins.
+The next child can then start while the candidates of the node's deeper nodes still run, and the node resolves once they have been folded.
 A header waits in the header queue until the entry table of its node, or of its depth-2 ancestor, is known.
 Rule 1 of :doc:`interface` makes every candidate that this table depends on complete before the header, so the wait ends.
 Rule 3 keeps the markers and headers behind an incomplete candidate within the event queue.
@@ -396,9 +400,17 @@ Protocol models
 Two Murphi models check the table protocol and the bin pipeline for ownership, data, order and deadlock, and ``make model`` runs them with rumur.
 A table's contents are a version number and a context state is a small count, so a restore or a bin that reads stale data is seen.
 
-``model/murphi/checkpoint.m`` has two lanes of one slot, five tables of two words and five one-beat leaf candidates: two on a root at depth 0, one on each of its two children at depth 1, and the root leaf of the next CTU, whose entry table software may rewrite first.
-The chain stops at depth 1, and markers, tags, timing and restores of several slots of one lane are left out.
+``model/murphi/checkpoint.m`` has two lanes of one slot, five tables of three blocks and six one-beat leaf candidates: two on a root at depth 0, one on each of its children A and B at depth 1, one below the chain under A, and the root leaf of the next CTU, whose entry table software may rewrite first.
+A block is one version number, and each candidate writes a fixed set of blocks.
+Depth 1 is the last chained depth here, so A passes its leaf's table on to B while A's deeper candidate still runs.
+After every restore the slot must equal its source table in every block, and a saved table must equal its slot.
+The run fails unless it reaches each of the following: masked passes, a pass shared by two lanes with different blocks, a hop restore with the winner's mask, a table freed while its pass runs, a table saved into while a slot holds it, initial states written over a held table and over a table whose base a slot holds, and a masked restore into a slot whose save still reads.
+A lane that writes every block of a shared pass reaches the same states, because a block outside its own request already holds the source's value.
+
+The chain stops at depth 1, and markers, tags, timing, restores of several slots of one lane and the early bin issue are left out.
+A restore request joins its pass when the lane takes it, and the store writes a saved table once its gather is complete.
 A save into a table waits for the last write of the save before it, which the store's timing ensures.
+A full restore into a slot whose save still reads is not reached, since every such restore here is masked, and neither is a table whose base is saved into again.
 
 ``model/murphi/bin_pipe.m`` follows one slot cycle by cycle through a candidate, its save, a restore and the next candidate, with three context-coded bins a candidate on six contexts.
 Entry e lies in macro e mod 2 and word e div 2 of a four-word table, and halves and bypass bins are left out.
