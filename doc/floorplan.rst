@@ -57,7 +57,10 @@ It is split into ``SLOTS`` columns of 30.024, one a slot.
 Each column holds the slot's two ``fakeregfile_128x64`` (8.36 by 33.6) at its north end, the lower-numbered one (``u_ram0``) in MY on the west and ``u_ram1`` in R0 on the east, so that both pin edges face the 13.304 strip of the slot's logic between them.
 Neighbouring columns put their macros back to back.
 The macros' tops sit 0.15 below the north edge, on the row grid.
-``lane_xfer`` is left to the placer, which draws it to the link pins on the south edge, and ``lane_intake`` to the bus pins on the west and east edges.
+``lane_xfer`` is left to the placer, which draws it to the link pins on the south edge.
+The bus register stands in a column at the middle of the lane, each bit in the row of its pins, and is set firm before placement, so that it draws no slot's beat buffers towards an edge.
+The strips between a slot's macros hold no cells, since every net of the macros' pin edges passes through them.
+With cells there and the bus register beside the west pins, global route overflowed on 791 edges under the macro row; with both changes it overflows on 202, about as before the bus.
 The four rows along the south edge (1.08) carry no cells, so the pins there stay reachable.
 
 Store

@@ -23,6 +23,17 @@ foreach slot [lsort -integer [array names slot_rams]] {
   place_macro -macro_name $east -location [list [expr {$left + $column - $ram_width}] $ram_top] -orientation R0
 }
 
+# The strip between a slot's macros carries every net of their pin edges, so it holds no cells. The blockage is
+# soft, which both placers keep cells out of, since the strip's taps stand under it.
+set block [ord::get_db_block]
+foreach slot [lsort -integer [array names slot_rams]] {
+  set left [expr {$slot * $column + $ram_width}]
+  set right [expr {($slot + 1) * $column - $ram_width}]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $ram_top] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $lane_height]]
+  $blockage setSoft
+}
+
 # link pins sit straight above the store's pins for this lane, the restore mask after the table and the block and last
 # flag after the valid
 set links {}
