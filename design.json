@@ -68,7 +68,8 @@
       "+test=corners",
       "+test=protocol",
       "+test=race",
-      "+test=packed"
+      "+test=packed",
+      "+test=masks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -268,7 +268,8 @@ A ready input steers only the load of the register that drives its valid, becaus
    ``res_kind[1:0]``          out   1 rate, 2 restored, 3 saved
    ``res_slot[2:0]``          out   slot
    ``res_tag[3:0]``           out   candidate tag (rate results)
-   ``res_rate[39:0]``         out   rate in 1/32768 bit (rate results)
+   ``res_rate[39:0]``         out   rate in 1/32768 bit (rate results), or the slot's written blocks in
+                                    bits [15:0] (saved results)
    ``restore_req``            out   restore request, one cycle
    ``restore_table[3:0]``     out   table to restore, with ``restore_req``
    ``restore_mask[15:0]``     out   blocks to restore, one bit a block, with ``restore_req``
@@ -346,11 +347,14 @@ The top sends a ``BEAT`` only against a credit of its slot, and the other messag
    [3:0]        table   ``SAVE``: destination table
    [23:20]      table   ``RESTORE``: source table
    [19:16]      mask    ``RESTORE``: the slots to load, one bit a slot
-   [15:0]       blocks  ``RESTORE``: the 8-word blocks that the restore must write,
-                        all ones for a whole table
+   [15:0]       blocks  ``RESTORE``: the 8-word blocks that the restore must write
+                        beside those that its slots have written, all ones for a
+                        whole table
    ============ ======= ============================================================
 
-The lane asks the store for ``blocks`` (see Save and restore links), and the sequencer sends all ones for now, so every restore writes the whole table.
+Each slot keeps a mask of the blocks that its bins have written since its last restore began, and a restore clears the masks of its slots when it begins.
+The lane asks the store for ``blocks`` ORed with the masks of the slots that the ``RESTORE`` names (see Save and restore links).
+A slot whose table differs from the source table only in blocks that the slot wrote therefore needs a ``RESTORE`` with ``blocks`` 0.
 
 A slot takes its commands in order:
 
@@ -380,9 +384,14 @@ A ``START`` and its beats may therefore follow a ``SAVE`` into the same slot at 
 Results on ``res_`` leave in the order in which they happen.
 A rate happens when its slot offers it, a ``restored`` result when the beat with ``restore_last`` is written or dropped, and a ``saved`` result when the last save beat leaves the lane.
 Results that happen in the same cycle leave lower slot first, and for one slot in the order rate, ``restored``, ``saved``.
-``res_tag`` and ``res_rate`` are 0 in ``restored`` and ``saved`` results.
+``res_tag`` and ``res_rate`` are 0 in ``restored`` results.
+A ``saved`` result has ``res_tag`` 0 and carries in ``res_rate[15:0]`` the slot's written mask as it stood when the save began, with bits [39:16] 0.
+The saved table differs from the source of the slot's last restore only in those blocks.
 A restore or a save does not begin while a result of its kind for one of its slots still waits for the port, so a held ``res_ready`` can delay the links but loses no result.
 A ``RESTORE`` with several slots in its mask loads them together from one pass of the store and returns one ``restored`` result for each slot.
+When a restore begins, the lane also serves in the same pass every later ``RESTORE`` in its queue from the same table, with the union of their blocks, unless a save of one of that ``RESTORE``'s slots is still to read its table.
+Every slot of such a pass is written with every block of the union.
+While a save of the first ``RESTORE``'s slots is still reading, a later one joins only if the union leaves out no more blocks below its highest block than the first one's mask did, so that the hold of Save and restore links still covers the save.
 
 Save and restore links
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -239,14 +239,36 @@ At least six are therefore left for candidates that wait to be folded, and each 
 
 Slots.
 A slot is free after its rate result, and, when it is saved, after its ``SAVE`` has been issued.
-The sequencer records which table each free slot holds unchanged: the source of its last ``RESTORE``, or its save table once the ``saved`` result has arrived.
-A record is dropped when its table is freed or rewritten with initial states.
-A header goes first to a free slot that holds its entry table, which then needs no restore.
+A slot's next ``SAVE`` waits for the ``saved`` result of the one before, because the sequencer finds the save table of a ``saved`` result by its slot.
+The sequencer records the table that each slot holds and whether a candidate has been placed on the slot since (a dirty slot).
+That table is the source of the slot's last ``RESTORE``, or the slot's save table once the ``saved`` result has arrived, provided that the slot has been neither placed nor restored since its ``SAVE``.
+The lane keeps, for each slot, the blocks that its bins have written since its last restore began, and a ``saved`` result carries them.
+For each saved table the sequencer records the candidate's entry table as the table's base, and the result's blocks as the table's mask, so that the table differs from its base only in those blocks.
+These records are dropped when the table that they name, as a slot's table, a saved table or a base, is next saved into or written with initial states.
+A free does not drop them, because a slot keeps its contents when the number of its table is freed.
+
+A ``RESTORE`` asks for the blocks in its block field and the lane adds the blocks that its slots have written since their last restore.
+The field follows from what the slot holds.
+
+.. table:: block field of a ``RESTORE``
+
+   ============================================== ==============================
+   the slot holds                                 block field
+   ============================================== ==============================
+   the entry table, no candidate placed since     no ``RESTORE``
+   the entry table, dirty                         0
+   the base of the entry table                    the entry table's mask
+   another table, or no record                    all ones
+   ============================================== ==============================
+
+A ``RESTORE`` that names several slots sends the widest field among them.
+A header goes first to a free slot that holds its entry table and is not dirty, which then needs no restore.
 Lanes are tried in turn from the one after the last placement, to spread the candidates over the lanes.
-Otherwise it takes a free slot that is not being restored, in a lane without a restore in progress where there is one, and one ``RESTORE`` loads every such slot of that lane that lacks the table, so that one pass of the store serves them all and later candidates of the node find their table loaded.
+Otherwise it takes a free slot that is not being restored, in a lane without a restore in progress where there is one, and with the narrowest field among those.
+One ``RESTORE`` loads every such slot of that lane that needs one for the table, so that one pass of the store serves them all and later candidates of the node find their table loaded.
 A header that needs a ``RESTORE`` sends it in one cycle and its ``START`` in the next.
 A header is placed only once the candidate before it with the same tag has sent its last beat, since the tag table then names the new candidate's slot.
-When the front end has nothing else to send, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers.
+When the front end has nothing else to send, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers, and takes the block field from the same table.
 Once the evaluator frees that entry table, which it can do while the node is still the deepest open one, nothing is loaded ahead from it until the next node open is notified, since a save can take the table again.
 
 Front end.

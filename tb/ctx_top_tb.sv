@@ -510,6 +510,11 @@ module ctx_top_tb;
         check_status_idle(ctu_count);
     endtask
 
+    task automatic test_masks();
+        run_case("masks", 0, 100);
+        check_status_idle(ctu_count);
+    endtask
+
     // resave sends each CTU alone, so that no depth-0 node open marker moves the front end off the
     // last node of the CTU before
     task automatic test_race();
@@ -870,6 +875,7 @@ module ctx_top_tb;
             "protocol": test_protocol();
             "race": test_race();
             "packed": test_packed();
+            "masks": test_masks();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         done = 1'b1;

@@ -90,6 +90,9 @@ module ctx_lane #(
     wire [SLOTS-1:0]       xfer_write_enable;
     wire [6:0]             xfer_write_addr;
     wire [127:0]           xfer_write_data;
+    wire [16*SLOTS-1:0]    slot_written;
+    wire [SLOTS-1:0]       written_clear;
+    wire [16*SLOTS-1:0]    saved_blocks;
 
     wire                   restore_push;
     wire [SLOTS-1:0]       restore_slots;
@@ -157,6 +160,9 @@ module ctx_lane #(
         .save_valid       (save_valid),
         .save_data        (save_data),
         .slot_busy        (slot_busy),
+        .slot_written     (slot_written),
+        .written_clear    (written_clear),
+        .saved_blocks     (saved_blocks),
         .table_ready      (table_ready),
         .xfer_read_enable (xfer_read_enable),
         .xfer_read_addr   (xfer_read_addr),
@@ -196,7 +202,9 @@ module ctx_lane #(
                 .xfer_read_data   (xfer_read_data[128 * s +: 128]),
                 .xfer_write_enable(xfer_write_enable[s]),
                 .xfer_write_addr  (xfer_write_addr),
-                .xfer_write_data  (xfer_write_data)
+                .xfer_write_data  (xfer_write_data),
+                .written_clear    (written_clear[s]),
+                .written          (slot_written[16 * s +: 16])
             );
         end
     endgenerate
@@ -212,7 +220,7 @@ module ctx_lane #(
             pending[3 * n + 2] = saved[n];
             source_entry[ENTRY * (3 * n) +: ENTRY] = {2'd1, n[2:0], rate_tag[4 * n +: 4], rate_value[40 * n +: 40]};
             source_entry[ENTRY * (3 * n + 1) +: ENTRY] = {2'd2, n[2:0], 44'd0};
-            source_entry[ENTRY * (3 * n + 2) +: ENTRY] = {2'd3, n[2:0], 44'd0};
+            source_entry[ENTRY * (3 * n + 2) +: ENTRY] = {2'd3, n[2:0], 28'd0, saved_blocks[16 * n +: 16]};
         end
     end
 

@@ -23,7 +23,9 @@ module lane_slot (
     output wire [127:0] xfer_read_data,
     input  wire         xfer_write_enable,
     input  wire [6:0]   xfer_write_addr,
-    input  wire [127:0] xfer_write_data
+    input  wire [127:0] xfer_write_data,
+    input  wire         written_clear,
+    output reg  [15:0]  written
 );
 
     wire        gated_clk;
@@ -187,5 +189,15 @@ module lane_slot (
     );
 
     assign xfer_read_data = {read_data1, read_data0};
+
+    // blocks written since the last restore, on the free-running clock since a restore clears them while the gate is shut
+    wire bins_write = bins_write_enable0 | bins_write_enable1;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            written <= 16'd0;
+        else
+            written <= (written & {16{~written_clear}}) | ({15'd0, bins_write} << bins_write_addr[6:3]);
+    end
 
 endmodule

@@ -28,6 +28,9 @@ module lane_xfer #(
     output reg  [127:0]           save_data,
 
     input  wire [SLOTS-1:0]       slot_busy,
+    input  wire [16*SLOTS-1:0]    slot_written,
+    output wire [SLOTS-1:0]       written_clear,
+    output reg  [16*SLOTS-1:0]    saved_blocks,
     output reg  [SLOTS-1:0]       table_ready,
     output reg  [SLOTS-1:0]       xfer_read_enable,
     output reg  [6:0]             xfer_read_addr,
@@ -47,21 +50,36 @@ module lane_xfer #(
     integer i;
     integer j;
     integer k;
+    integer m;
+    integer n;
+    integer h;
+    integer r;
+    integer p;
 
-    // blocks missing below the highest block asked for
+    // highest block asked for, 0 for none
+    function [3:0] highest;
+        input [15:0] blocks;
+        integer index;
+        begin
+            highest = 4'd0;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (blocks[index])
+                    highest = index[3:0];
+            end
+        end
+    endfunction
+
+    // blocks missing below the highest block asked for, as the blocks up to it less those asked for, which
+    // is shallower than a count along the mask
     function [3:0] gaps;
         input [15:0] blocks;
         integer index;
-        reg seen;
+        reg [4:0] count;
         begin
-            gaps = 4'd0;
-            seen = 1'b0;
-            for (index = 15; index >= 0; index = index - 1) begin
-                if (seen && !blocks[index])
-                    gaps = gaps + 4'd1;
-                if (blocks[index])
-                    seen = 1'b1;
-            end
+            count = 5'd0;
+            for (index = 0; index < 16; index = index + 1)
+                count = count + {4'd0, blocks[index]};
+            gaps = (|blocks) ? 4'd1 + highest(blocks) - count[3:0] : 4'd0;
         end
     endfunction
 
@@ -93,9 +111,11 @@ module lane_xfer #(
     reg [SLOTS-1:0] restore_queue_mask [0:3];
     reg [15:0]      restore_queue_blocks [0:3];
     reg [3:0]       restore_queue_gap [0:3];
+    reg [3:0]       restore_queue_top [0:3];
     reg [3:0]       restore_queue_source [0:3];
     reg [SLOTS-1:0] restore_queue_wait [0:3];
     reg [3:0]       restore_queue_valid;
+    reg [3:0]       restore_queue_older [0:3];
     reg [1:0]       restore_queue_head;
     reg [1:0]       restore_queue_tail;
 
@@ -107,11 +127,26 @@ module lane_xfer #(
     reg [1:0]       save_queue_head;
     reg [1:0]       save_queue_tail;
 
-    assign restore_full = restore_queue_valid[restore_queue_tail];
+    assign restore_full = &restore_queue_valid;
+
+    // a pass takes queued restores out of order, so a push fills the lowest free entry and the head is the
+    // entry with no older one
+    always @* begin
+        restore_queue_tail = 2'd0;
+        restore_queue_head = 2'd0;
+        for (h = 3; h >= 0; h = h - 1) begin
+            if (!restore_queue_valid[h])
+                restore_queue_tail = h[1:0];
+            if (restore_queue_valid[h] && ~|(restore_queue_older[h] & restore_queue_valid))
+                restore_queue_head = h[1:0];
+        end
+    end
     assign save_full = save_queue_valid[save_queue_tail];
 
     // restore state
     reg             restore_active;
+    reg  [SLOTS-1:0] restore_merge_mask;
+    reg  [15:0]      restore_merge_blocks;
     reg [SLOTS-1:0] restore_run_mask;
     reg [2:0]       restore_beat;
 
@@ -162,9 +197,20 @@ module lane_xfer #(
     wire [SLOTS-1:0] save_unread = save_queued | ((save_active & (~save_granted | save_read)) ? save_run_select : {SLOTS{1'b0}});
     wire [SLOTS-1:0] save_slot_select = SLOT_ZERO << save_slot;
 
+    // a request also brings back every block that its slots have written since their last restore
+    reg [15:0] push_blocks;
+
+    always @* begin
+        push_blocks = restore_blocks;
+        for (n = 0; n < SLOTS; n = n + 1) begin
+            if (restore_slots[n])
+                push_blocks = push_blocks | slot_written[16 * n +: 16];
+        end
+    end
+
     // a restore waits until the save of its slots that came before it reads word 8g, where g is the number of blocks
     // missing below its highest block, since each missing block moves its later beats eight cycles earlier
-    wire [3:0] push_gap = gaps(restore_blocks);
+    wire [3:0] push_gap = gaps(push_blocks);
     wire [6:0] push_word = {push_gap, 3'd0};
     wire push_word_read = save_read & (xfer_read_addr == push_word);
     wire save_short = (save_active & ~save_granted) | (save_read & (xfer_read_addr < push_word));
@@ -176,7 +222,35 @@ module lane_xfer #(
 
     // restore issue
     wire [SLOTS-1:0] restore_head_mask = restore_queue_mask[restore_queue_head];
+    wire [15:0] restore_head_blocks = restore_queue_blocks[restore_queue_head];
     wire restore_issue = ~restore_active & restore_queue_valid[restore_queue_head] & ~|restore_queue_wait[restore_queue_head] & ~|(restore_head_mask & restored);
+
+    // The pass also serves every queued restore of the same table whose slots have no save left to read. While a save
+    // of the head's slots is still reading, a joined request must not raise the head's gap, because every slot of the
+    // pass takes every block of the union, so it may not reach above the head's highest block.
+    wire head_reading = |(restore_head_mask & save_unread);
+    reg [3:0] restore_join;
+
+    always @* begin
+        restore_join = 4'd0;
+        restore_merge_mask = restore_head_mask;
+        restore_merge_blocks = restore_head_blocks;
+        for (m = 0; m < 4; m = m + 1) begin
+            if (restore_queue_valid[m] && m[1:0] != restore_queue_head
+                && restore_queue_source[m] == restore_queue_source[restore_queue_head]
+                && ~|(restore_queue_mask[m] & (save_unread | restored))
+                && (~head_reading || restore_queue_top[m] <= restore_queue_top[restore_queue_head]))
+                restore_join[m] = 1'b1;
+            if (restore_join[m]) begin
+                restore_merge_mask = restore_merge_mask | restore_queue_mask[m];
+                restore_merge_blocks = restore_merge_blocks | restore_queue_blocks[m];
+            end
+        end
+    end
+
+    wire [3:0] restore_taken = restore_issue ? (restore_join | (4'd1 << restore_queue_head)) : 4'd0;
+
+    assign written_clear = restore_issue ? restore_merge_mask : {SLOTS{1'b0}};
 
     // save issue
     wire [SLOTS-1:0] save_head_select = save_queue_select[save_queue_head];
@@ -186,19 +260,17 @@ module lane_xfer #(
     always @(posedge clk) begin
         if (!reset_n) begin
             restore_queue_valid <= 4'd0;
-            restore_queue_head <= 2'd0;
-            restore_queue_tail <= 2'd0;
+            for (r = 0; r < 4; r = r + 1)
+                restore_queue_older[r] <= 4'd0;
             save_queue_valid <= 4'd0;
             save_queue_head <= 2'd0;
             save_queue_tail <= 2'd0;
         end else begin
+            restore_queue_valid <= (restore_queue_valid & ~restore_taken) | (restore_push ? (4'd1 << restore_queue_tail) : 4'd0);
             if (restore_push) begin
-                restore_queue_valid[restore_queue_tail] <= 1'b1;
-                restore_queue_tail <= restore_queue_tail + 2'd1;
-            end
-            if (restore_issue) begin
-                restore_queue_valid[restore_queue_head] <= 1'b0;
-                restore_queue_head <= restore_queue_head + 2'd1;
+                for (r = 0; r < 4; r = r + 1)
+                    restore_queue_older[r][restore_queue_tail] <= 1'b0;
+                restore_queue_older[restore_queue_tail] <= restore_queue_valid & ~restore_taken;
             end
             if (save_push) begin
                 save_queue_valid[save_queue_tail] <= 1'b1;
@@ -220,8 +292,9 @@ module lane_xfer #(
         end
         if (restore_push) begin
             restore_queue_mask[restore_queue_tail] <= restore_slots;
-            restore_queue_blocks[restore_queue_tail] <= restore_blocks;
+            restore_queue_blocks[restore_queue_tail] <= push_blocks;
             restore_queue_gap[restore_queue_tail] <= push_gap;
+            restore_queue_top[restore_queue_tail] <= highest(push_blocks);
             restore_queue_source[restore_queue_tail] <= restore_source;
             restore_queue_wait[restore_queue_tail] <= restore_push_wait;
         end
@@ -243,7 +316,7 @@ module lane_xfer #(
             restore_req <= restore_issue;
             if (restore_issue) begin
                 restore_active <= 1'b1;
-                restore_run_mask <= restore_head_mask;
+                restore_run_mask <= restore_merge_mask;
             end else if (restore_done) begin
                 restore_active <= 1'b0;
             end
@@ -258,7 +331,7 @@ module lane_xfer #(
             restore_mask <= 16'd0;
         end else if (restore_issue) begin
             restore_table <= restore_queue_source[restore_queue_head];
-            restore_mask <= restore_queue_blocks[restore_queue_head];
+            restore_mask <= restore_merge_blocks;
         end
     end
 
@@ -298,6 +371,19 @@ module lane_xfer #(
             save_table <= 4'd0;
         else if (save_issue)
             save_table <= save_queue_destination[save_queue_head];
+    end
+
+    // blocks that the saved slot wrote since its last restore, for its saved result; a later restore can clear
+    // them before the save ends
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            saved_blocks <= {16*SLOTS{1'b0}};
+        end else begin
+            for (p = 0; p < SLOTS; p = p + 1) begin
+                if (save_issue && save_head_select[p])
+                    saved_blocks[16 * p +: 16] <= slot_written[16 * p +: 16];
+            end
+        end
     end
 
     // the macro output is unregistered in the slot, so the read word is staged once before the port register

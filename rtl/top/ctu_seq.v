@@ -130,7 +130,11 @@ module ctu_seq #(
     reg [NS-1:0] slot_save_pending;
     reg [NS-1:0] slot_restore_pending;
     reg [NS-1:0] slot_hold_valid;
+    reg [NS-1:0] slot_dirty;
+    reg [NS-1:0] slot_kept;
     reg [3:0]    slot_hold [0:NS-1];
+    reg [NS-1:0] slot_save_base_valid;
+    reg [3:0]    slot_save_base [0:NS-1];
     reg [3:0]    slot_restore_table [0:NS-1];
     reg [3:0]    slot_save_table [0:NS-1];
     reg [2:0]    slot_depth [0:NS-1];
@@ -163,6 +167,11 @@ module ctu_seq #(
     reg  [3:0]   readers_table;
     reg  [4:0]   readers_mask;
     reg [4:0]    table_readers [0:15];
+
+    // a saved table as its candidate's entry table and the blocks that the candidate's slot wrote
+    reg [15:0]   table_known;
+    reg [3:0]    table_base [0:15];
+    reg [15:0]   table_mask [0:15];
 
     // tag table, each tag open at the port until its last beat is taken and placed from its START until its last beat is sent
     reg [15:0]   tag_open;
@@ -233,7 +242,7 @@ module ctu_seq #(
         save_lane = 2'd0;
         save_local = 2'd0;
         for (i = NS - 1; i >= 0; i = i - 1) begin
-            if (slot_need_save[i]) begin
+            if (slot_need_save[i] && !slot_save_pending[i]) begin
                 save_found = 1'b1;
                 save_slot = i[SW-1:0];
                 save_lane = slot_lane[i];
@@ -260,8 +269,6 @@ module ctu_seq #(
     reg  [SW-1:0] match_slot;
     reg  [1:0] match_lane;
     reg  [2:0] match_local;
-    reg        idle_found;
-    reg        idle_quiet;
     reg  [1:0] next_lane;
     reg  [SW-1:0] idle_slot;
     reg  [1:0] idle_lane;
@@ -269,17 +276,56 @@ module ctu_seq #(
     reg  [NS-1:0] slot_idle;
     reg  [NS-1:0] slot_match;
     reg  [NS-1:0] slot_stale;
+    reg  [NS-1:0] want_same;
+    reg  [NS-1:0] want_hop;
+    reg  [NS-1:0] ahead_same;
+    reg  [NS-1:0] ahead_hop;
+    reg  [NS-1:0] slot_quiet;
+    reg  [NS-1:0] slot_choice;
     reg  [3:0]    lane_restoring;
 
+    // A slot that holds the table asks the lane only for the blocks that it wrote since. A slot that holds the
+    // table's base also asks for the blocks in which the table differs from it.
     always @(*) begin
         lane_restoring = 4'd0;
         for (i = 0; i < NS; i = i + 1) begin
-            slot_idle[i] = !slot_busy[i] && !slot_need_save[i] && !slot_restore_pending[i];
-            slot_match[i] = !slot_busy[i] && !slot_need_save[i] && slot_hold_valid[i] && (slot_hold[i] == want_entry);
-            slot_stale[i] = slot_idle[i] && !(slot_hold_valid[i] && slot_hold[i] == ahead_table);
             if (slot_restore_pending[i]) begin
                 lane_restoring[slot_lane[i]] = 1'b1;
             end
+        end
+        for (i = 0; i < NS; i = i + 1) begin
+            slot_idle[i] = !slot_busy[i] && !slot_need_save[i] && !slot_restore_pending[i];
+            want_same[i] = slot_hold_valid[i] && (slot_hold[i] == want_entry);
+            want_hop[i] = slot_hold_valid[i] && table_known[want_entry] && (table_base[want_entry] == slot_hold[i]);
+            ahead_same[i] = slot_hold_valid[i] && (slot_hold[i] == ahead_table);
+            ahead_hop[i] = slot_hold_valid[i] && table_known[ahead_table] && (table_base[ahead_table] == slot_hold[i]);
+            slot_match[i] = !slot_busy[i] && !slot_need_save[i] && want_same[i] && !slot_dirty[i];
+            slot_stale[i] = slot_idle[i] && !(ahead_same[i] && !slot_dirty[i]);
+            slot_quiet[i] = !lane_restoring[slot_lane[i]];
+        end
+    end
+
+    // A lane that is not restoring is preferred, so that restores load more slots at once, and then the shortest
+    // restore. The classes are formed side by side, since a search for the least cost would chain every slot.
+    wire [NS-1:0] quiet_same = slot_idle & slot_quiet & want_same;
+    wire [NS-1:0] quiet_hop = slot_idle & slot_quiet & ~want_same & want_hop;
+    wire [NS-1:0] quiet_full = slot_idle & slot_quiet & ~want_same & ~want_hop;
+    wire [NS-1:0] restoring_same = slot_idle & ~slot_quiet & want_same;
+    wire [NS-1:0] restoring_hop = slot_idle & ~slot_quiet & ~want_same & want_hop;
+
+    always @(*) begin
+        if (quiet_same != {NS{1'b0}}) begin
+            slot_choice = quiet_same;
+        end else if (quiet_hop != {NS{1'b0}}) begin
+            slot_choice = quiet_hop;
+        end else if (quiet_full != {NS{1'b0}}) begin
+            slot_choice = quiet_full;
+        end else if (restoring_same != {NS{1'b0}}) begin
+            slot_choice = restoring_same;
+        end else if (restoring_hop != {NS{1'b0}}) begin
+            slot_choice = restoring_hop;
+        end else begin
+            slot_choice = slot_idle;
         end
     end
 
@@ -288,8 +334,6 @@ module ctu_seq #(
         match_slot = {SW{1'b0}};
         match_lane = 2'd0;
         match_local = 3'd0;
-        idle_found = 1'b0;
-        idle_quiet = 1'b0;
         idle_slot = {SW{1'b0}};
         idle_lane = 2'd0;
         idle_local = 3'd0;
@@ -303,10 +347,7 @@ module ctu_seq #(
                         match_lane = slot_lane[i];
                         match_local = slot_local[i];
                     end
-                    // a lane that is not restoring is preferred, so that restores load more slots at once
-                    if (slot_idle[i] && !(idle_found && idle_quiet && lane_restoring[slot_lane[i]])) begin
-                        idle_found = 1'b1;
-                        idle_quiet = !lane_restoring[slot_lane[i]];
+                    if (slot_choice[i]) begin
                         idle_slot = i[SW-1:0];
                         idle_lane = slot_lane[i];
                         idle_local = slot_local[i];
@@ -316,27 +357,41 @@ module ctu_seq #(
         end
     end
 
+    // whether a slot is found does not wait for the choice among them
+    wire       idle_found = (slot_idle != {NS{1'b0}});
     wire       need_restore = !match_found;
     wire [SW-1:0] pick_slot = match_found ? match_slot : idle_slot;
     wire [1:0] pick_lane = match_found ? match_lane : idle_lane;
     wire [2:0] pick_local = match_found ? match_local : idle_local;
 
-    // every idle slot of the lane that lacks the entry table is loaded by the same restore
+    // every idle slot of the lane that lacks the entry table is loaded by the same restore, and the block field
+    // covers the slot that is furthest from it
     reg [4:0]  restore_mask;
+    reg [3:0]  lane_full;
+    reg [3:0]  lane_hop;
 
     always @(*) begin
         restore_mask = 5'd0;
+        lane_full = 4'd0;
+        lane_hop = 4'd0;
         for (i = 0; i < NS; i = i + 1) begin
             if (slot_lane[i] == pick_lane && slot_idle[i] && !slot_match[i]) begin
                 restore_mask[slot_local[i]] = 1'b1;
             end
+            if (slot_idle[i] && !slot_match[i] && !want_same[i]) begin
+                lane_full[slot_lane[i]] = lane_full[slot_lane[i]] | !want_hop[i];
+                lane_hop[slot_lane[i]] = lane_hop[slot_lane[i]] | want_hop[i];
+            end
         end
     end
+
+    wire [15:0] restore_blocks = lane_full[pick_lane] ? 16'hffff : (lane_hop[pick_lane] ? table_mask[want_entry] : 16'd0);
 
     // free slots of an idle lane are loaded with the latest entry table ahead of its headers
     reg        ahead_found;
     reg  [1:0] ahead_lane;
     reg  [4:0] ahead_mask;
+    reg  [15:0] ahead_blocks;
 
     always @(*) begin
         ahead_found = 1'b0;
@@ -348,9 +403,13 @@ module ctu_seq #(
             end
         end
         ahead_mask = 5'd0;
+        ahead_blocks = 16'd0;
         for (i = 0; i < NS; i = i + 1) begin
             if (slot_lane[i] == ahead_lane && slot_stale[i]) begin
                 ahead_mask[slot_local[i]] = 1'b1;
+                if (!ahead_same[i]) begin
+                    ahead_blocks = ahead_blocks | (ahead_hop[i] ? table_mask[ahead_table] : 16'hffff);
+                end
             end
         end
     end
@@ -489,7 +548,7 @@ module ctu_seq #(
         end else if (place && need_restore) begin
             send_kind = KIND_RESTORE;
             send_lane = pick_lane;
-            send_args = {want_entry, restore_mask[3:0], 16'hffff};
+            send_args = {want_entry, restore_mask[3:0], restore_blocks};
         end else if (place) begin
             send_kind = KIND_START;
             send_lane = pick_lane;
@@ -501,7 +560,7 @@ module ctu_seq #(
         end else if (ahead_issue) begin
             send_kind = KIND_RESTORE;
             send_lane = ahead_lane;
-            send_args = {ahead_table, ahead_mask[3:0], 16'hffff};
+            send_args = {ahead_table, ahead_mask[3:0], ahead_blocks};
         end else begin
             send_valid = 1'b0;
         end
@@ -676,9 +735,12 @@ module ctu_seq #(
             slot_save_pending <= {NS{1'b0}};
             slot_restore_pending <= {NS{1'b0}};
             slot_hold_valid <= {NS{1'b0}};
+            slot_dirty <= {NS{1'b0}};
+            slot_kept <= {NS{1'b0}};
         end else begin
             for (i = 0; i < NS; i = i + 1) begin
-                if (slot_hold_valid[i] && free_mask[slot_hold[i]]) begin
+                // a record stands until its table is written again, which a free does not do
+                if (save_issue && slot_hold[i] == free_table) begin
                     slot_hold_valid[i] <= 1'b0;
                 end
                 if (init_write && slot_hold[i] == ctu_entry) begin
@@ -686,9 +748,10 @@ module ctu_seq #(
                 end
                 if (got_saved && grant_slot == i[SW-1:0]) begin
                     slot_save_pending[i] <= 1'b0;
-                    if (!slot_busy[i] && !slot_need_save[i] && !slot_restore_pending[i] && !slot_hold_valid[i]) begin
+                    if (slot_kept[i]) begin
                         slot_hold_valid[i] <= 1'b1;
                         slot_hold[i] <= slot_save_table[i];
+                        slot_dirty[i] <= 1'b0;
                     end
                 end
                 if (got_restored && grant_slot == i[SW-1:0]) begin
@@ -698,17 +761,23 @@ module ctu_seq #(
                     slot_busy[i] <= 1'b0;
                     slot_need_save[i] <= (slot_depth[i] <= 3'd2);
                 end
+                // the slot's table stays its saved table until the slot is loaded again
                 if (save_issue && save_slot == i[SW-1:0]) begin
                     slot_need_save[i] <= 1'b0;
                     slot_save_pending[i] <= 1'b1;
                     slot_save_table[i] <= free_table;
                     slot_save_record[i] <= slot_record[i];
+                    slot_save_base[i] <= slot_hold[i];
+                    slot_save_base_valid[i] <= slot_hold_valid[i];
+                    slot_kept[i] <= 1'b1;
                 end
                 if (place && need_restore && slot_lane[i] == pick_lane && restore_mask[slot_local[i]]) begin
                     slot_restore_pending[i] <= 1'b1;
                     slot_restore_table[i] <= want_entry;
                     slot_hold[i] <= want_entry;
                     slot_hold_valid[i] <= 1'b1;
+                    slot_dirty[i] <= 1'b0;
+                    slot_kept[i] <= 1'b0;
                 end
                 // a table freed in this cycle is still restored, but never held
                 if (ahead_issue && slot_lane[i] == ahead_lane && ahead_mask[slot_local[i]]) begin
@@ -716,10 +785,13 @@ module ctu_seq #(
                     slot_restore_table[i] <= ahead_table;
                     slot_hold[i] <= ahead_table;
                     slot_hold_valid[i] <= !free_mask[ahead_table];
+                    slot_dirty[i] <= 1'b0;
+                    slot_kept[i] <= 1'b0;
                 end
                 if (place && pick_slot == i[SW-1:0]) begin
                     slot_busy[i] <= 1'b1;
-                    slot_hold_valid[i] <= 1'b0;
+                    slot_dirty[i] <= 1'b1;
+                    slot_kept[i] <= 1'b0;
                     slot_depth[i] <= hq_depth[0];
                     slot_dist[i] <= hq_dist[0];
                     slot_record[i] <= hq_record[0];
@@ -778,6 +850,33 @@ module ctu_seq #(
                     + ((readers_add && readers_table == i[3:0]) ? {2'b00, readers_count} : 5'd0)
                     - ((readers_done && readers_done_table == i[3:0]) ? 5'd1 : 5'd0);
             end
+        end
+    end
+
+    // A saved table records its base and mask. Every record that names a table, as the table or as its base,
+    // is dropped when the table is saved into or written with initial states.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_known <= 16'd0;
+        end else begin
+            for (i = 0; i < 16; i = i + 1) begin
+                if (save_issue && (i[3:0] == free_table || (table_known[i] && table_base[i] == free_table))) begin
+                    table_known[i] <= 1'b0;
+                end
+                if (init_write && (i[3:0] == ctu_entry || (table_known[i] && table_base[i] == ctu_entry))) begin
+                    table_known[i] <= 1'b0;
+                end
+            end
+            if (got_saved && slot_save_base_valid[grant_slot]) begin
+                table_known[slot_save_table[grant_slot]] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (got_saved) begin
+            table_base[slot_save_table[grant_slot]] <= slot_save_base[grant_slot];
+            table_mask[slot_save_table[grant_slot]] <= cap_rate[grant_lane][15:0];
         end
     end
 
