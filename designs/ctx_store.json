@@ -59,7 +59,10 @@
       "+test=apb_reset",
       "+test=reset_min +seed=2",
       "+test=corners",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=race",
+      "+test=packed",
+      "+test=masks"
     ],
     "instance": "dut.u_store"
   },
