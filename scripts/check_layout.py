@@ -24,7 +24,10 @@ CHAINS = {
     "ctx_top": {10: "clk", 11: "pclk"},
 }
 SIDES = {
-    "ctx_lane": [("*", "south")],
+    "ctx_lane": [
+        ("disp_out_*", "east"), ("disp_credit_in*", "east"), ("disp_*", "west"),
+        ("*", "south"),
+    ],
     "ctx_store": [("*", "north")],
     "ctx_top": [
         ("cand_*", "west"), ("pass_in*", "west"),
@@ -33,7 +36,7 @@ SIDES = {
     ],
 }
 PIN_LAYERS = {
-    "ctx_lane": [("restore_*", "M5"), ("save_*", "M5")],
+    "ctx_lane": [("restore_*", "M5"), ("save_*", "M5"), ("disp_*", "M4")],
     "ctx_store": [("restore_*", "M5"), ("save_*", "M5")],
     "ctx_top": [("pass_*", "M6")],
 }
@@ -442,8 +445,10 @@ def check_links(library, macros):
             inside = abs(x - store_width / 2) <= 10
         if not inside:
             astray.append(pin)
-    if compared != 4 * (2 * 128 + 2 * 4 + 5):
-        fail(f"ctx_top: {compared} store link pins found, expected {4 * (2 * 128 + 2 * 4 + 5)}")
+    # per lane: two data buses, two tables, five controls, the restore mask, block and last flag
+    expected = 4 * (2 * 128 + 2 * 4 + 5 + 16 + 4 + 1)
+    if compared != expected:
+        fail(f"ctx_top: {compared} store link pins found, expected {expected}")
     elif astray:
         fail(f"ctx_top: {len(astray)} store link pins away from their group or the middle gap, such as {astray[0]}")
     else:
