@@ -224,8 +224,9 @@ Sequencer operation
 This section gives the intended implementation; what the ports show is fixed by the sections above.
 
 Tags and candidate records.
-A 16-entry tag table gives the lane and slot of each open candidate, for its payload beats.
-Each candidate that is taken also gets one of 32 candidate records, which holds its tag, J, save table and state until the candidate is folded into its node.
+A 16-entry tag table gives the candidate record of the latest header of each tag, so that every payload beat is assigned to its candidate at the port.
+Each candidate that is taken gets one of 32 candidate records, which holds its tag, J, save table and state until the candidate is folded into its node.
+From its ``START`` until its last beat is sent, the record also holds the lane and slot on which the candidate is placed.
 
 Tables.
 The store holds sixteen tables, named by pointer, with a free list and, for each table, a count of the restores that still read it.
@@ -267,7 +268,7 @@ Lanes are tried in turn from the one after the last placement, to spread the can
 Otherwise it takes a free slot that is not being restored, in a lane without a restore in progress where there is one, and with the narrowest field among those.
 One ``RESTORE`` loads every such slot of that lane that needs one for the table, so that one pass of the store serves them all and later candidates of the node find their table loaded.
 A header that needs a ``RESTORE`` sends it in one cycle and its ``START`` in the next.
-A header is placed only once the candidate before it with the same tag has sent its last beat, since the tag table then names the new candidate's slot.
+Because the beats in the pool carry their candidate record rather than their tag, a tag can be used again as soon as the neighbor has sent the last beat of its candidate, and several candidates of one tag can wait in the pool or be placed at the same time.
 When the front end has nothing else to send, a lane without a restore in progress loads its free slots with the entry table of the deepest node open at depths 0 to 2, ahead of that node's headers, and takes the block field from the same table.
 Once the evaluator frees that entry table, which it can do while the node is still the deepest open one, nothing is loaded ahead from it until the next node open is notified, since a save can take the table again.
 
@@ -276,7 +277,7 @@ The front end takes beats in order through a buffer of two beats, so that the re
 Markers go to an event queue of 64 entries, one a port cycle.
 A header takes a candidate record and a place in the event queue at the port, and then waits for a slot in a header queue of 16, oldest first.
 Each entry of that queue holds the header's entry table or, while the table is not yet known, the place of the node open whose notice will give it.
-Payload beats of open candidates go to a pool of 48 beats, each entry holding bits [249:0] of its beat and the candidate's tag.
+Payload beats of open candidates go to a pool of 48 beats, each entry holding bits [249:0] of its beat and the candidate record that the tag table gives for the beat's tag.
 Headers count against the pool's 48 entries, and the port stops taking headers and payload beats while the pool and the header queue together hold 48, and headers also while the header queue holds 16.
 A payload beat of a tag that no header has opened is taken and dropped.
 A header that waits for its entry table or its slot therefore does not hold the port, and the markers, headers and beats behind it go on.
@@ -288,8 +289,8 @@ In order of priority it sends the ``START`` of a header whose ``RESTORE`` left i
 A candidate's beats enter the pool in order, so its oldest beat in the pool is always its next one.
 The pool keeps its age order as one bit for each pair of its 48 entries, which a write sets to make the new entry the youngest.
 The beat is picked one cycle ahead of its use.
-In each cycle the oldest entry whose tag is placed and whose slot has a credit is registered as a one-hot pick, and in the next cycle that pick selects its beat into the bus register unless a message of higher priority leaves.
-The new pick leaves out the tag of the pick in hand, whether or not that one leaves, because only that tag's beats and its slot's credit can be used up in the meantime, so every pick in hand is still valid.
+In each cycle the oldest entry whose candidate is placed and whose slot has a credit is registered as a one-hot pick, and in the next cycle that pick selects its beat into the bus register unless a message of higher priority leaves.
+The new pick leaves out the candidate of the pick in hand, whether or not that one leaves, because only that candidate's beats and its slot's credit can be used up in the meantime (a slot holds one placed candidate at a time), so every pick in hand is still valid.
 A candidate's beats therefore leave at most every other cycle, which matters only while a single slot has beats to take.
 The message leaves the top from one register and enters lane 0's capture register at the next edge, and lane l acts on it l edges after lane 0.
 The top counts three credits for each slot after reset, takes one for each ``BEAT`` sent to the slot, and gets one back for each credit pulse that lane 0 passes on, which a register at the top captures.

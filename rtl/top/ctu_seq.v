@@ -173,11 +173,14 @@ module ctu_seq #(
     reg [3:0]    table_base [0:15];
     reg [15:0]   table_mask [0:15];
 
-    // tag table, each tag open at the port until its last beat is taken and placed from its START until its last beat is sent
+    // tag table, each tag open at the port until its last beat is taken, with the record of its latest header
     reg [15:0]   tag_open;
-    reg [15:0]   tag_placed;
-    reg [1:0]    tag_lane [0:15];
-    reg [2:0]    tag_local [0:15];
+    reg [4:0]    tag_candidate [0:15];
+
+    // candidates by record, placed from their START until their last beat is sent
+    reg [31:0]   candidate_placed;
+    reg [1:0]    candidate_lane [0:31];
+    reg [1:0]    candidate_local [0:31];
 
     // entry table of the latest node open at each depth up to 2, once the evaluator knows it
     reg [2:0]    open_pending;
@@ -196,6 +199,7 @@ module ctu_seq #(
     reg  [5:0]   hq_wait [0:HEADERS-1];
 
     wire [3:0]   want_tag = hq_tag[0];
+    wire [4:0]   want_record = hq_record[0];
     wire [3:0]   want_entry = hq_entry[0];
 
     // the deepest node open up to depth 2, whose latest entry table is loaded ahead
@@ -466,39 +470,39 @@ module ctu_seq #(
 
     // bus side of the front end, one message a cycle in the order of the choice below
     wire        slot_found = match_found || idle_found;
-    wire        header_ready = (hq_count != 5'd0) && hq_known[0] && !tag_placed[want_tag];
+    wire        header_ready = (hq_count != 5'd0) && hq_known[0];
     wire        place = !start_pending && !save_issue && header_ready && slot_found;
 
     wire        pick_valid;
-    wire [3:0]  pick_tag;
+    wire [4:0]  pick_record;
     wire [249:0] pick_data;
     wire        pick_last = pick_data[249];
     wire        beat_send = pick_valid && !start_pending && !save_issue && !place;
     wire        ahead_issue = ahead_found && !start_pending && !save_issue && !place && !pick_valid;
 
-    // a tag may take a beat once its candidate is placed and its slot has a credit
-    reg  [15:0] tag_ready;
+    // a candidate may take a beat once it is placed and its slot has a credit
+    reg  [31:0] candidate_ready;
 
     always @(*) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            tag_ready[i] = tag_placed[i] && slot_credit[{tag_lane[i], tag_local[i][1:0]}];
+        for (i = 0; i < 32; i = i + 1) begin
+            candidate_ready[i] = candidate_placed[i] && slot_credit[{candidate_lane[i], candidate_local[i]}];
         end
     end
 
     seq_pool #(
         .ENTRIES (POOL)
     ) u_pool (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .write_valid (pool_write),
-        .write_tag   (head_tag),
-        .write_data  (head[249:0]),
-        .used        (pool_used),
-        .tag_ready   (tag_ready),
-        .take        (beat_send),
-        .pick_valid  (pick_valid),
-        .pick_tag    (pick_tag),
-        .pick_data   (pick_data)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .write_valid  (pool_write),
+        .write_record (tag_candidate[head_tag]),
+        .write_data   (head[249:0]),
+        .used         (pool_used),
+        .record_ready (candidate_ready),
+        .take         (beat_send),
+        .pick_valid   (pick_valid),
+        .pick_record  (pick_record),
+        .pick_data    (pick_data)
     );
 
     always @(posedge clk) begin
@@ -555,8 +559,8 @@ module ctu_seq #(
             send_slot = pick_local[1:0];
             send_args = {20'd0, want_tag};
         end else if (beat_send) begin
-            send_lane = tag_lane[pick_tag];
-            send_slot = tag_local[pick_tag][1:0];
+            send_lane = candidate_lane[pick_record];
+            send_slot = candidate_local[pick_record];
         end else if (ahead_issue) begin
             send_kind = KIND_RESTORE;
             send_lane = ahead_lane;
@@ -880,11 +884,11 @@ module ctu_seq #(
         end
     end
 
-    // tags
+    // tags and placed candidates
     always @(posedge clk) begin
         if (!rst_n) begin
             tag_open <= 16'd0;
-            tag_placed <= 16'd0;
+            candidate_placed <= 32'd0;
         end else begin
             if (take_payload && head_last) begin
                 tag_open[head_tag] <= 1'b0;
@@ -893,18 +897,22 @@ module ctu_seq #(
                 tag_open[head_tag] <= 1'b1;
             end
             if (beat_send && pick_last) begin
-                tag_placed[pick_tag] <= 1'b0;
+                candidate_placed[pick_record] <= 1'b0;
             end
             if (place) begin
-                tag_placed[want_tag] <= 1'b1;
+                candidate_placed[want_record] <= 1'b1;
             end
         end
     end
 
+    // a tag names its new candidate from the header on, while the beats of the one before may still be in the pool
     always @(posedge clk) begin
+        if (take_header) begin
+            tag_candidate[head_tag] <= record_id;
+        end
         if (place) begin
-            tag_lane[want_tag] <= pick_lane;
-            tag_local[want_tag] <= pick_local;
+            candidate_lane[want_record] <= pick_lane;
+            candidate_local[want_record] <= pick_local[1:0];
         end
     end
 

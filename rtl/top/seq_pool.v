@@ -5,14 +5,14 @@ module seq_pool #(
     input  wire         rst_n,
 
     input  wire         write_valid,
-    input  wire [3:0]   write_tag,
+    input  wire [4:0]   write_record,
     input  wire [249:0] write_data,
     output reg  [5:0]   used,
 
-    input  wire [15:0]  tag_ready,
+    input  wire [31:0]  record_ready,
     input  wire         take,
     output reg          pick_valid,
-    output reg  [3:0]   pick_tag,
+    output reg  [4:0]   pick_record,
     output reg  [249:0] pick_data
 );
 
@@ -22,7 +22,7 @@ module seq_pool #(
     integer j;
 
     reg [ENTRIES-1:0] valid;
-    reg [3:0]         tag [0:ENTRIES-1];
+    reg [4:0]         record [0:ENTRIES-1];
     reg [249:0]       data [0:ENTRIES-1];
     reg [PAIRS-1:0]   elder;
     reg [ENTRIES-1:0] pick;
@@ -45,7 +45,7 @@ module seq_pool #(
     always @(posedge clk) begin
         for (i = 0; i < ENTRIES; i = i + 1) begin
             if (write_select[i]) begin
-                tag[i] <= write_tag;
+                record[i] <= write_record;
                 data[i] <= write_data;
             end
         end
@@ -75,20 +75,20 @@ module seq_pool #(
         end
     end
 
-    // The pick is registered a cycle ahead of its use. It leaves out the tag of the pick in hand, whether or not
-    // that one is taken, so the new pick never names an entry or a credit that the one in hand uses up.
-    reg [15:0]        tag_allow;
+    // The pick is registered a cycle ahead of its use. It leaves out the candidate of the pick in hand, whether or
+    // not that one is taken, so the new pick never names an entry or a credit that the one in hand uses up.
+    reg [31:0]        record_allow;
     reg [ENTRIES-1:0] eligible;
     reg [ENTRIES-1:0] oldest;
     reg               blocked;
-    reg [3:0]         oldest_tag;
+    reg [4:0]         oldest_record;
 
     always @(*) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            tag_allow[i] = tag_ready[i] && !(pick_valid && pick_tag == i[3:0]);
+        for (i = 0; i < 32; i = i + 1) begin
+            record_allow[i] = record_ready[i] && !(pick_valid && pick_record == i[4:0]);
         end
         for (i = 0; i < ENTRIES; i = i + 1) begin
-            eligible[i] = valid[i] && tag_allow[tag[i]];
+            eligible[i] = valid[i] && record_allow[record[i]];
         end
         for (j = 0; j < ENTRIES; j = j + 1) begin
             blocked = 1'b0;
@@ -100,9 +100,9 @@ module seq_pool #(
             end
             oldest[j] = eligible[j] & ~blocked;
         end
-        oldest_tag = 4'd0;
+        oldest_record = 5'd0;
         for (i = 0; i < ENTRIES; i = i + 1) begin
-            oldest_tag = oldest_tag | ({4{oldest[i]}} & tag[i]);
+            oldest_record = oldest_record | ({5{oldest[i]}} & record[i]);
         end
     end
 
@@ -110,11 +110,11 @@ module seq_pool #(
         if (!rst_n) begin
             pick_valid <= 1'b0;
             pick <= {ENTRIES{1'b0}};
-            pick_tag <= 4'd0;
+            pick_record <= 5'd0;
         end else begin
             pick_valid <= |eligible;
             pick <= oldest;
-            pick_tag <= oldest_tag;
+            pick_record <= oldest_record;
         end
     end
 
