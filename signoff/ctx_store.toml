@@ -49,3 +49,9 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the store has no clock gate, so test_mode reaches no cell; it stays a port so that every partition has the same scan controls"
+
+# restore passes with masks that the top cannot ask for yet, against contents written by saves and initial states
+[[extra_bench]]
+top = "ctx_store_tb"
+files = ["tb/ctx_store_tb.sv"]
+plusargs = ["+seed=1"]

@@ -229,6 +229,28 @@ module ctx_store_tb;
         save_valid[lane] = 1'b0;
     endtask
 
+    // one save process a lane, so that saves of several lanes overlap without fork
+    bit [3:0] save_go;
+    bit [3:0] save_done;
+    int save_table_of [4];
+    int save_version_of [4];
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_saver
+        initial forever begin
+            wait (save_go[lane]);
+            save_go[lane] = 1'b0;
+            save(lane, save_table_of[lane], save_version_of[lane]);
+            save_done[lane] = 1'b1;
+        end
+    end
+
+    task automatic start_save(int lane, int table_index, int version);
+        save_table_of[lane] = table_index;
+        save_version_of[lane] = version;
+        save_done[lane] = 1'b0;
+        save_go[lane] = 1'b1;
+    endtask
+
     task automatic write_initial(int table_index, int version);
         for (int entry = 0; entry < 512; entry++) begin
             @(negedge clk);
@@ -246,7 +268,6 @@ module ctx_store_tb;
     initial begin : run
         int at;
         int saving;
-        bit saved;
 
         repeat (10) @(negedge clk);
         rst_n = 1'b1;
@@ -256,12 +277,11 @@ module ctx_store_tb;
         // initial states in table 12, saves elsewhere
         write_initial(12, 1);
         set_contents(12, 1);
-        fork
-            save(0, 1, 2);
-            save(1, 5, 3);
-            save(2, 9, 4);
-            save(3, 2, 5);
-        join
+        start_save(0, 1, 2);
+        start_save(1, 5, 3);
+        start_save(2, 9, 4);
+        start_save(3, 2, 5);
+        wait (save_done == 4'b1111);
         set_contents(1, 2);
         set_contents(5, 3);
         set_contents(9, 4);
@@ -303,12 +323,7 @@ module ctx_store_tb;
         // requests wait while their table is saved, and the second joins with a lower block. The third comes after the
         // pass has begun and takes a pass of its own.
         saving = edge_no;
-        fork
-            begin
-                save(0, 2, 6);
-                saved = 1'b1;
-            end
-        join_none
+        start_save(0, 2, 6);
         while (grant_edge[0] < saving)
             @(negedge clk);
         set_contents(2, 6);
@@ -325,7 +340,7 @@ module ctx_store_tb;
         ask(3, 2, 16'h0020);
         request(4'b1000, at);
         expect_pass(3, 2, 16'h0020, -1);
-        wait (saved);
+        wait (save_done[0]);
         wait_passes();
         if (first_edge[1] != first_edge[2]) begin
             $error("joined lanes began at edges %0d and %0d", first_edge[1], first_edge[2]);
@@ -355,16 +370,20 @@ module ctx_store_tb;
         expect_pass(2, 1, 16'h8001, at + 4);
         wait_passes();
 
-        if (errors == 0 && passes == 11)
+        if (errors == 0 && passes == 11) begin
             $display("STORE BENCH PASS: %0d passes, %0d beats", passes, beats);
-        else
+            $display("BENCH PASS");
+        end else begin
             $display("STORE BENCH FAIL: %0d errors, %0d passes, %0d beats", errors, passes, beats);
+            $display("BENCH FAIL");
+        end
         $finish;
     end
 
     initial begin : limit
         #200000;
         $display("STORE BENCH FAIL: time limit");
+        $display("BENCH FAIL");
         $finish;
     end
 
