@@ -610,6 +610,7 @@ Blocks gives the mean and largest number of 8-word blocks in a restore pass, and
    6    depth-2 best table at its leaves      14,273   9,789  4,100    0.65   3.54 / 16   3.44      10
    7    restores of one table merged          13,579   9,789  3,442    0.68   3.72 / 16   3.03      9
    8    pool of 48, three buffers a slot      13,344   9,789  3,267    0.70   3.73 / 16   3.02      10
+   9    step 8 with the pool keyed by tag     17,910   9,789  7,804    0.52   4.04 / 16   3.43      35
    ==== ===================================== ======== ====== ======== ====== =========== ========= ==============
 
 Steps 1 to 5 are the plan's revision.
@@ -621,6 +622,11 @@ Step 7 therefore serves every queued request for the table of the pass that begi
 Step 8 moves 16 beats of storage from the pool into the slots, which costs the same flops and gives 235 cycles.
 
 Step 8 is the design that the RTL follows.
+The bench measured 22,338 cycles on its first form, whose pool keyed its beats by tag and so held a header until every beat of its tag's last candidate had left the pool.
+With that wait the model gives 17,910 cycles (step 9).
+Keyed by candidate record, the pool took the bench to 21,603 cycles, still 62% above the model's 13,344.
+The oldest header then waits for a free slot for 13,097 of those cycles, with all sixteen slots busy, 11.2 of them on candidates that still receive beats and 5.1 being restored.
+The model leaves out the event queue, the header queue of 16 entries and the rule that a candidate's beats leave the pool at most every other cycle, and which of them makes the difference has not been found.
 The remaining time is mostly in the slots, which code for 48% of the time and restore or wait for a restore for 31%, since every candidate after the first on a slot restores the blocks that its predecessor wrote.
 The early issue of B0 would overlap that restore with the candidate's first bins.
 

@@ -43,6 +43,7 @@ class Design:
         self.max_open = 16
         self.early_best = False
         self.merge_restores = False
+        self.tag_wait = False
         self.bus_latency = 2
         self.credit_latency = 2
         for key, value in changes.items():
@@ -556,6 +557,8 @@ class Machine:
             return
         for index, item in enumerate(self.pool):
             if item[0] == 'header':
+                if self.design.tag_wait and self.tag_busy(item[1]):
+                    break
                 if self.entry_ready(item[1]) and self.place(item[1]):
                     del self.pool[index]
                     return
@@ -573,6 +576,11 @@ class Machine:
             self.send(slot.lane, ('beat', slot, candidate.beats[item[2]]))
             return
         self.ahead()
+
+    def tag_busy(self, candidate):
+        # a pool that keys its beats by tag holds a header while beats of its tag's last candidate are still in it
+        return any(item[0] == 'beat' and item[1] is not candidate and item[1].slot is not None
+                   and item[1].tag == candidate.tag for item in self.pool)
 
     def port_pool(self):
         if self.position >= len(self.stream):
@@ -816,6 +824,8 @@ STEPS = [
     ('restores of one table merged', dict(REVISION, early_best=True, merge_restores=True)),
     ('pool of 48, three buffers a slot', dict(REVISION, early_best=True, merge_restores=True, pool=48,
                                               slot_buffers=3)),
+    ('step 8 with the pool keyed by tag', dict(REVISION, early_best=True, merge_restores=True, pool=48,
+                                               slot_buffers=3, tag_wait=True)),
 ]
 
 
