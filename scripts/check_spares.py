@@ -389,7 +389,7 @@ def check_connections(level, design, library, clusters):
             if driver is None or driver[0] == "PIN":
                 return None if inverted else driver
             master = components[driver[0]][0]
-            if master.startswith("INV"):
+            if master.startswith(("INV", "CKINV")):
                 inverted = not inverted
             elif not master.startswith(("BUF", "HB")):
                 return driver
@@ -411,7 +411,7 @@ def check_connections(level, design, library, clusters):
                 if pin == "SI" and master.startswith("SDF"):
                     on_chain.add(instance)
                     nets.append(pin_net.get((instance, "QN")))
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and master.startswith(("BUF", "INV", "HB", "CKINV")):
                     nets.append(pin_net.get((instance, "Y")))
 
     spare_flops = {}
