@@ -113,8 +113,8 @@ Revision 2
 
 The first pass missed the CTU budget by a factor of 4.6 and left the top's evaluator split across the die, so the architecture was revised for throughput and for the top's floorplan.
 The revision was reviewed in the same way, by a reviewer who had the statement of work, the plan and the specification and interface, and who recomputed the budgets with the reference model.
-The cycle model of the specification (section Cycle model) then added two findings of its own, which are the last two rows.
-The revision is being built, so most rows name the run that will cover them.
+The cycle model of the specification (section Cycle model) then added two findings of its own, and the bench a third, which are the last three rows.
+The revision is being built, so some rows name the run that will cover them.
 
 .. list-table:: review findings of revision 2
    :header-rows: 1
@@ -127,19 +127,19 @@ The revision is being built, so most rows name the run that will cover them.
    * - Twelve open candidates in turn with two beat buffers a slot. One candidate's coded groups have 26 bins and the others about 6, so at every turn of the slow one the port waits for its slot: 0.46 beats a cycle, and about 27,700 cycles for the CTU with packed beats and every slot restored in time.
      - serious
      - A shared pool of beats between the port and the dispatch bus, filled in port order and emptied to any slot that has room. The cycle model sizes it at 48 beats, with three buffers a slot.
-     - cycle model steps 3 and 8; a testbench run with one slow candidate among fast ones, printing the port's beat rate, is to come
+     - cycle model steps 3 and 8, ``+test=workload`` (21,603 cycles); a testbench run with one slow candidate among fast ones, printing the port's beat rate, is to come
    * - A masked restore into a slot that is still being saved: with blocks {0, 4, 5, 6, 7} after a depth-2 leaf, the restore, held until the save reads word 0, writes word 32 fourteen cycles later, while the save reads word 32 only at the 32nd cycle, so the saved best table holds the entry table's words 32 to 63.
      - serious
      - A restore into a slot whose save is still reading waits until the save has read every word that the restore writes.
-     - ``checkpoint.m`` (masked restore into a saving slot); a testbench run with a saved and masked depth-2 leaf is to come
+     - ``checkpoint.m`` (masked restore into a saving slot), ``+test=masks`` (restores of a slot's own blocks issued while its save is pending)
    * - Lane 0 asks for block {4} and lane 2 for {0, 4} of one table. One pass sends 16 beats on a link that carries only valid and data, and lane 0 writes block 0 into words 32 to 39. A pass that never writes block 15 never ends under a rule that waits for word 127, so its table is never freed.
      - serious
      - Each restore beat carries its block number and a last-beat flag. The lane writes beat i of block b into word 8b + i of the blocks that it asked for, and its ``restored`` result follows the last beat.
-     - store testbench of masked passes; ``checkpoint.m`` (union across lanes)
+     - store testbench of masked passes (``make store-bench``, and in the store's sign-off), ``checkpoint.m`` (union across lanes)
    * - Dropping the record of what a slot holds when its table is freed loses the old entry table before the next region's headers, so every hop restore is full. Keeping it by table number alone lets the next CTU match a table that software has rewritten with new initial states, and about twelve blocks keep the old CTU's states.
      - serious
      - A record is dropped when its table number is next saved into or written with initial states, and an initial-state write marks all sixteen blocks.
-     - ``checkpoint.m`` (initial-state rewrite); testbench runs for a hop after the old entry table is freed and for the first CTU after a rewrite are to come
+     - ``checkpoint.m`` (initial-state rewrite), ``+test=masks`` (hops, a CTU after initial states are written again, and tables whose base is freed and saved into again before they are loaded); no run yet fails when a table's own record is kept over a save into it
    * - The B0 early issue with a 7-bit word compare needs a word select (14 gates), a comparator (10), issue terms (8) and read enables (4), 36 gates against 30.
      - serious
      - The early issue compares the bin's block number with the block that the restore pass writes, about 26 gates; a word compare only if it fits 30.
@@ -156,3 +156,7 @@ The revision is being built, so most rows name the run that will cover them.
      - moderate
      - A restore that begins serves every queued request of its lane for the same table, with the union of their blocks (13,579 cycles in the model, and 13,344 with the pool of 48 and three buffers a slot).
      - cycle model steps 7 and 8
+   * - Built as planned, the pool kept its beats by tag, so a header waited until every beat of its tag's last candidate had left the pool, and the reference CTU took 22,338 cycles in the bench against the model's 13,344.
+     - serious
+     - The pool keeps each beat's candidate record, so a tag is used again at once (21,603 cycles). The rest of the gap to the model is not yet explained.
+     - cycle model step 9, ``+test=workload``

@@ -689,7 +689,8 @@ Every later change to ``rtl/`` needs a reason from a report, a review or a faili
 Since the freeze, ``busy`` is registered in the core domain before its synchronizer, because the top's crossings check found it formed by an OR in front of the first stage.
 Each dispatch link has a link register and a skid register in front of its lane, because the routed top missed setup by 179 ps at SS from the queue's word register to the pins of lanes 2 and 3 (run R26); the reference CTU then takes 75,751 cycles instead of 75,497.
 An ahead restore is held back from an entry table that has been freed since its node opened, because the bench's ``race`` run gave 37 wrong records: the restore loaded a table that a save then took again, and later headers used the old contents without a restore.
-The known reason that stands is the reference CTU's cycle count (75,751 against 16,384).
+The reference CTU's cycle count (75,751 against 16,384) then called for the throughput revision of section Cycle model, which changed the RTL of every level, each commit naming its reason.
+The first-pass freeze therefore no longer holds, and the revised RTL will be frozen when the revised design closes.
 
 B0 changes
 ----------
