@@ -71,6 +71,8 @@ module ctx_store_tb;
     int           errors = 0;
     int           beats = 0;
     int           passes = 0;
+    int           passes_expected = 0;
+    int           last_version = 10;
     bit           checking = 1'b0;
 
     function automatic logic [31:0] entry_state(int table_index, int entry, int version);
@@ -112,6 +114,7 @@ module ctx_store_tb;
             end
         end
         expected[lane][expected[lane].size() - 1].last = 1'b1;
+        passes_expected++;
     endtask
 
     // beat monitor, one pass a lane at a time
@@ -265,6 +268,232 @@ module ctx_store_tb;
         repeat (8) @(negedge clk);
     endtask
 
+    // a request or save made next is registered at edge at
+    task automatic reach(int at);
+        while (edge_no < at - 1)
+            @(negedge clk);
+    endtask
+
+    task automatic new_version(output int next);
+        last_version++;
+        next = last_version;
+    endtask
+
+    task automatic wait_saves;
+        wait (save_done == 4'b1111);
+    endtask
+
+    task automatic check_grant(int lane, int expected_edge, string what);
+        if (grant_edge[lane] != expected_edge) begin
+            $error("%s: lane %0d granted at edge %0d, expected %0d", what, lane, grant_edge[lane], expected_edge);
+            errors++;
+        end
+    endtask
+
+    // four whole tables read back at once, one a lane
+    task automatic read_back(int table0, int table1, int table2, int table3);
+        int at;
+
+        ask(0, table0, 16'hffff);
+        ask(1, table1, 16'hffff);
+        ask(2, table2, 16'hffff);
+        ask(3, table3, 16'hffff);
+        request(4'b1111, at);
+        expect_pass(0, table0, 16'hffff, -1);
+        expect_pass(1, table1, 16'hffff, -1);
+        expect_pass(2, table2, 16'hffff, -1);
+        expect_pass(3, table3, 16'hffff, -1);
+        wait_passes();
+    endtask
+
+    task automatic scheduling_tests;
+        int at;
+        int start;
+        int versions [4];
+
+        // fresh contents for the tables below
+        for (int lane = 0; lane < 4; lane++)
+            new_version(versions[lane]);
+        start_save(0, 0, versions[0]);
+        start_save(1, 3, versions[1]);
+        start_save(2, 4, versions[2]);
+        start_save(3, 8, versions[3]);
+        wait_saves();
+        set_contents(0, versions[0]);
+        set_contents(3, versions[1]);
+        set_contents(4, versions[2]);
+        set_contents(8, versions[3]);
+        repeat (20) @(negedge clk);
+
+        // lane 3 alone, lowest blocks 2 and 6
+        ask(3, 3, 16'h0c04);
+        request(4'b1000, at);
+        expect_pass(3, 3, 16'h0c04, at + 4);
+        wait_passes();
+        ask(3, 4, 16'h80c0);
+        request(4'b1000, at);
+        expect_pass(3, 4, 16'h80c0, at + 4);
+        wait_passes();
+
+        // passes of lanes 0 and 2 side by side, with different blocks
+        ask(0, 0, 16'h0006);
+        ask(2, 8, 16'h3000);
+        request(4'b0101, at);
+        expect_pass(0, 0, 16'h0006, at + 4);
+        expect_pass(2, 8, 16'h3000, at + 5);
+        wait_passes();
+
+        // lane 0 joins waiting passes created by lanes 1 and 3 while their table is saved
+        for (int creator = 1; creator < 4; creator += 2) begin
+            new_version(versions[2]);
+            start = edge_no;
+            start_save(2, 8, versions[2]);
+            while (grant_edge[2] < start)
+                @(negedge clk);
+            repeat (10) @(negedge clk);
+            ask(creator, 8, (creator == 1) ? 16'h0012 : 16'h0081);
+            request(4'((1 << creator)), at);
+            repeat (5) @(negedge clk);
+            ask(0, 8, (creator == 1) ? 16'h0010 : 16'h0001);
+            request(4'b0001, at);
+            set_contents(8, versions[2]);
+            expect_pass(creator, 8, (creator == 1) ? 16'h0012 : 16'h0081, -1);
+            expect_pass(0, 8, (creator == 1) ? 16'h0012 : 16'h0081, -1);
+            wait (save_done[2]);
+            wait_passes();
+            if (first_edge[0] != first_edge[creator]) begin
+                $error("lane 0 joined lane %0d's pass but began at edge %0d, not %0d", creator, first_edge[0], first_edge[creator]);
+                errors++;
+            end
+        end
+
+        // a save requested with a restore of its table waits for the whole pass
+        for (int saver = 0; saver < 4; saver++) begin
+            int reader;
+            int saved;
+
+            reader = (saver + 1) % 4;
+            saved = (saver % 2 == 0) ? 5 : 9;
+            new_version(versions[saver]);
+            ask(reader, saved, 16'hffff);
+            start_save(saver, saved, versions[saver]);
+            request(4'(1 << reader), at);
+            expect_pass(reader, saved, 16'hffff, at + 4);
+            wait (save_done[saver]);
+            wait_passes();
+            if (grant_edge[saver] <= pass_end[reader]) begin
+                $error("save of lane %0d granted at edge %0d, before the pass ended at %0d", saver, grant_edge[saver], pass_end[reader]);
+                errors++;
+            end
+            set_contents(saved, versions[saver]);
+        end
+
+        // four passes on macro 0 hold four phases, three saves take phases 0 to 2, and a fourth save comes last. At
+        // one alignment to the frame only phase 7 is left for it.
+        for (int last = 0; last < 4; last++) begin
+            for (int offset = 0; offset < 8; offset++) begin
+                int base;
+                int table_of [4];
+                int next;
+                int first_grant;
+
+                repeat (20) @(negedge clk);
+                base = edge_no - edge_no % 8 + 16 + offset;
+                reach(base);
+                ask(0, 0, 16'hffff);
+                ask(1, 1, 16'hffff);
+                ask(2, 2, 16'hffff);
+                request(4'b0111, at);
+                expect_pass(0, 0, 16'hffff, base + 4);
+                expect_pass(1, 1, 16'hffff, base + 5);
+                expect_pass(2, 2, 16'hffff, base + 6);
+                ask(3, 0, 16'hffff);
+                request(4'b1000, at);
+                expect_pass(3, 0, 16'hffff, base + 7);
+
+                reach(base + 10);
+                next = 4;
+                for (int lane = 0; lane < 4; lane++) begin
+                    new_version(versions[lane]);
+                    table_of[lane] = (lane == last) ? 3 : next;
+                    if (lane != last) begin
+                        start_save(lane, next, versions[lane]);
+                        next += 4;
+                    end
+                end
+                reach(base + 14);
+                start_save(last, 3, versions[last]);
+                wait_saves();
+                wait_passes();
+
+                first_grant = (last == 0) ? 1 : 0;
+                for (int lane = first_grant + 1; lane < 4; lane++) begin
+                    if (lane != last)
+                        check_grant(lane, grant_edge[first_grant] + ((lane > last) ? lane - 1 : lane), "saves asked together");
+                end
+                check_grant(last, grant_edge[first_grant] + 4, "save asked last");
+                for (int lane = 0; lane < 4; lane++)
+                    set_contents(table_of[lane], versions[lane]);
+                read_back(table_of[0], table_of[1], table_of[2], table_of[3]);
+            end
+        end
+
+        // two passes hold phases among passes and two saves hold phases 0 and 1 on macro 0, so that a restore on
+        // macro 0 waits. A save into macro 0 asked while it waits must wait for it.
+        for (int saver = 0; saver < 4; saver++) begin
+            for (int offset = 0; offset < 8; offset++) begin
+                int base;
+                int holders [2];
+                int count;
+
+                count = 0;
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (lane != saver && count < 2) begin
+                        holders[count] = lane;
+                        count++;
+                    end
+                end
+
+                repeat (20) @(negedge clk);
+                base = edge_no - edge_no % 8 + 16 + offset;
+                reach(base);
+                ask(0, 4, 16'hffff);
+                ask(1, 5, 16'hffff);
+                request(4'b0011, at);
+                expect_pass(0, 4, 16'hffff, -1);
+                expect_pass(1, 5, 16'hffff, -1);
+                new_version(versions[holders[0]]);
+                new_version(versions[holders[1]]);
+                new_version(versions[saver]);
+                start_save(holders[0], 1, versions[holders[0]]);
+                start_save(holders[1], 2, versions[holders[1]]);
+                reach(base + 6);
+                ask(3, 0, 16'h0101);
+                request(4'b1000, at);
+                expect_pass(3, 0, 16'h0101, -1);
+                reach(base + 8);
+                start_save(saver, 3, versions[saver]);
+                wait_saves();
+                wait_passes();
+
+                if (first_edge[3] > base + 6 + 10) begin
+                    $error("pass asked at edge %0d gave its first beat at edge %0d, later than the worst case", base + 6, first_edge[3]);
+                    errors++;
+                end
+
+                // a pass begins three edges before its first beat leaves the store
+                if (grant_edge[saver] < first_edge[3] - 3) begin
+                    $error("lane %0d granted at edge %0d while a pass on its macro waited to begin at edge %0d", saver, grant_edge[saver], first_edge[3] - 3);
+                    errors++;
+                end
+                set_contents(1, versions[holders[0]]);
+                set_contents(2, versions[holders[1]]);
+                set_contents(3, versions[saver]);
+                read_back(1, 2, 3, 0);
+            end
+        end
+    endtask
+
     initial begin : run
         int at;
         int saving;
@@ -370,7 +599,9 @@ module ctx_store_tb;
         expect_pass(2, 1, 16'h8001, at + 4);
         wait_passes();
 
-        if (errors == 0 && passes == 11) begin
+        scheduling_tests();
+
+        if (errors == 0 && passes == passes_expected) begin
             $display("STORE BENCH PASS: %0d passes, %0d beats", passes, beats);
             $display("BENCH PASS");
         end else begin
