@@ -611,6 +611,9 @@ Blocks gives the mean and largest number of 8-word blocks in a restore pass, and
    7    restores of one table merged          13,579   9,789  3,442    0.68   3.72 / 16   3.03      9
    8    pool of 48, three buffers a slot      13,344   9,789  3,267    0.70   3.73 / 16   3.02      10
    9    step 8 with the pool keyed by tag     17,910   9,789  7,804    0.52   4.04 / 16   3.43      35
+   10   step 8, evaluator every 4th cycle     22,089   9,789  11,933   0.43   4.18 / 16   3.95      70
+   11   step 8, evaluator every cycle         13,352   9,789  3,270    0.70   3.73 / 16   3.03      10
+   12   step 8, evaluator every 2nd cycle     13,423   9,789  3,299    0.69   3.79 / 16   3.04      11
    ==== ===================================== ======== ====== ======== ====== =========== ========= ==============
 
 Steps 1 to 5 are the plan's revision.
@@ -626,7 +629,12 @@ The bench measured 22,338 cycles on its first form, whose pool keyed its beats b
 With that wait the model gives 17,910 cycles (step 9).
 Keyed by candidate record, the pool took the bench to 21,603 cycles, still 62% above the model's 13,344.
 The oldest header then waits for a free slot for 13,097 of those cycles, with all sixteen slots busy, 11.2 of them on candidates that still receive beats and 5.1 being restored.
-The model leaves out the event queue, the header queue of 16 entries and the rule that a candidate's beats leave the pool at most every other cycle, and which of them makes the difference has not been found.
+The cause is the evaluator, which the first model took as a fixed latency.
+It starts an operation at most every fourth cycle, and the reference CTU needs 5,387 of them (3,134 scans of the event queue and 2,253 resolve steps), so it is busy in 21,548 of the CTU's cycles.
+Its scan falls behind the port, the event queue of 64 entries fills, markers and headers stall the port, node opens are scanned late, and the oldest header waits for its entry table.
+Steps 10 to 12 model the evaluator as one engine that starts an operation every fourth, every or every second cycle, with the event queue in front of it.
+Step 10 gives 22,089 cycles against the bench's 21,603, and an evaluator that starts one operation a cycle (step 11) or every second cycle (step 12) takes the model back to 13,352 or 13,423.
+The header queue of 16 entries, the 32 candidate records and the pool's rule that a candidate's beats leave at most every other cycle each cost under 200 cycles in the model.
 The remaining time is mostly in the slots, which code for 48% of the time and restore or wait for a restore for 31%, since every candidate after the first on a slot restores the blocks that its predecessor wrote.
 The early issue of B0 would overlap that restore with the candidate's first bins.
 

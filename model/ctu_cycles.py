@@ -44,6 +44,7 @@ class Design:
         self.early_best = False
         self.merge_restores = False
         self.tag_wait = False
+        self.eval_cycles = 0
         self.bus_latency = 2
         self.credit_latency = 2
         for key, value in changes.items():
@@ -788,9 +789,136 @@ class Machine:
         return self.end - self.start
 
 
+class EvaluatedMachine(Machine):
+    """The evaluator as one engine that starts an operation every eval_cycles cycles: resolve work first, then the
+    scan of a 64-entry event queue that markers and headers enter at the port."""
+
+    EVENT_QUEUE = 64
+
+    def __init__(self, ctu, candidates, stream, design):
+        super().__init__(ctu, candidates, stream, design)
+        self.event_queue = deque()
+        self.operations = deque()
+        self.evaluator_free = 0
+        for candidate in candidates:
+            candidate.scanned = False
+        for node in self.nodes(ctu.root):
+            node.scanned = False
+        ctu.root.chain = ctu.root
+        for node in self.nodes(ctu.root):
+            for item in node.items:
+                if isinstance(item, cm.Split):
+                    for child in item.children:
+                        child.chain = child if child.depth <= cm.CHAIN_DEPTH else node.chain
+
+    # every step of the evaluator takes a turn of the engine
+    def table_known(self, table, time):
+        self.operations.append((self.notify, (table,)))
+
+    def notify(self, table):
+        if table.known is None:
+            table.known = self.now + 1
+
+    def node_item_done(self, node, time):
+        node.pending -= 1
+        if node.pending == 0:
+            self.operations.append((self.resolve_node, (node,)))
+
+    def resolve_node(self, node):
+        node.resolved = self.now
+        if node in self.open_nodes:
+            self.open_nodes.remove(node)
+        if node.depth <= cm.CHAIN_DEPTH and node.best is not None:
+            self.table_known(node.best, self.now)
+        if node.depth == 0:
+            self.end = self.now + RECORD_OUT
+            return
+        split = node.split
+        split.pending -= 1
+        if split.pending == 0:
+            self.operations.append((self.split_done, (split,)))
+
+    def split_done(self, split):
+        self.node_item_done(split.parent, self.now)
+
+    def rate_arrives(self, slot, candidate):
+        candidate.rate_at = self.now
+        slot.busy = False
+        if candidate.node.depth <= cm.CHAIN_DEPTH:
+            slot.need_save = True
+        else:
+            self.at(self.now + J_STAGES, self.fold_ready, candidate)
+
+    def saved_arrives(self, slot, candidate):
+        candidate.saved_at = self.now
+        if not slot.busy and not slot.restore_pending and slot.candidate is candidate:
+            slot.holds = candidate.final
+            slot.own = frozenset()
+        self.at(max(self.now, candidate.rate_at + J_STAGES), self.fold_ready, candidate)
+
+    def fold_ready(self, candidate):
+        self.operations.append((self.fold, (candidate,)))
+
+    def early_table(self, node):
+        if (self.design.early_best and node.depth == cm.CHAIN_DEPTH and node.leaves_left == 0
+                and node.closed is not None and not getattr(node, 'passed', False)):
+            node.passed = True
+            self.operations.append((self.notify, (node.best,)))
+
+    def entry_ready(self, candidate):
+        return super().entry_ready(candidate) and candidate.node.chain.scanned
+
+    def step_evaluator(self):
+        if self.now < self.evaluator_free:
+            return
+        if self.operations:
+            action, args = self.operations.popleft()
+            # a fold waits for its header's scan
+            if action == self.fold and not args[0].scanned:
+                self.operations.append((action, args))
+            else:
+                action(*args)
+                self.evaluator_free = self.now + self.design.eval_cycles
+                return
+        if self.event_queue:
+            item = self.event_queue.popleft()
+            if item[0] == 'header':
+                item[1].scanned = True
+            else:
+                if item[0] == 'open':
+                    item[1].scanned = True
+                self.take_marker(item)
+            self.evaluator_free = self.now + self.design.eval_cycles
+
+    def front_pool(self):
+        self.step_evaluator()
+        super().front_pool()
+
+    def port_pool(self):
+        if self.position >= len(self.stream):
+            return
+        item = self.stream[self.position]
+        if item[0] == 'beat':
+            super().port_pool()
+            return
+        if len(self.event_queue) >= self.EVENT_QUEUE:
+            self.stats['port_stall'] += 1
+            return
+        if item[0] == 'header':
+            if len(self.pool) >= self.design.pool:
+                self.stats['port_stall'] += 1
+                return
+            self.pool.append(item)
+        self.event_queue.append(item)
+        if self.start is None and item[0] == 'open':
+            self.start = self.now
+            item[1].entry.known = self.now
+        self.position += 1
+
+
 def model(seed, design):
     ctu, candidates, stream, tables = prepare(seed, design)
-    machine = Machine(ctu, candidates, stream, design)
+    machine = (EvaluatedMachine if design.eval_cycles else Machine)(ctu, candidates, stream, design)
     cycles = machine.run()
     counts = machine.block_counts
     port_beats = len(stream)
@@ -826,6 +954,12 @@ STEPS = [
                                               slot_buffers=3)),
     ('step 8 with the pool keyed by tag', dict(REVISION, early_best=True, merge_restores=True, pool=48,
                                                slot_buffers=3, tag_wait=True)),
+    ('step 8, evaluator every 4th cycle', dict(REVISION, early_best=True, merge_restores=True, pool=48,
+                                               slot_buffers=3, eval_cycles=4)),
+    ('step 8, evaluator every cycle', dict(REVISION, early_best=True, merge_restores=True, pool=48,
+                                           slot_buffers=3, eval_cycles=1)),
+    ('step 8, evaluator every 2nd cycle', dict(REVISION, early_best=True, merge_restores=True, pool=48,
+                                               slot_buffers=3, eval_cycles=2)),
 ]
 
 
