@@ -158,5 +158,5 @@ The revision is being built, so some rows name the run that will cover them.
      - cycle model steps 7 and 8
    * - Built as planned, the pool kept its beats by tag, so a header waited until every beat of its tag's last candidate had left the pool, and the reference CTU took 22,338 cycles in the bench against the model's 13,344.
      - serious
-     - The pool keeps each beat's candidate record, so a tag is used again at once (21,603 cycles). The rest of the gap to the model is not yet explained.
-     - cycle model step 9, ``+test=workload``
+     - The pool keeps each beat's candidate record, so a tag is used again at once (21,603 cycles). The rest of the gap is the evaluator, which starts an operation at most every fourth cycle (22,089 cycles in the model); an evaluator that starts one every cycle or every second cycle is not built yet.
+     - cycle model steps 9 to 12, ``+test=workload``

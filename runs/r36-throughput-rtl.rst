@@ -25,6 +25,8 @@ Cell counts are the synthesis reports' (the top's is the whole top, partitions a
    masked restore passes, full masks sent         74,236       53,809    42,275
    dispatch bus, pool of 48, credits              43,938       54,782              112,350
    reference case sent packed                     41,233
+   masked restores and table records              22,338       56,484              119,224
+   pool keyed by candidate record                 21,603                           117,236
    ============================================== ============ ========= ========= ==========
 
 The packed beats leave the bench figure unchanged until the reference case is sent packed, and the numbering only prepares the masked restores.
@@ -37,8 +39,10 @@ Checks
 Every step passed the top bench's runs (11 from the packing step on, with the ``packed`` run).
 Each new check was seen to fail on a deliberate fault: the ``packed`` run with a group read one late (131 wrong records), the bench with a wrong chroma context (4 of 14 runs pass), the early pass-on without its close-marker condition (record 41 of the reference case wrong), the store bench with joiners left out of a waiting pass (111 errors), and the top bench with three credits against two buffers (every run stalls or fails).
 
-Not yet
--------
+Masks, records and the evaluator
+--------------------------------
 
-Restores still move whole tables, since the sequencer asks for all 16 blocks; the slots' block masks and the sequencer's records follow.
-The bench has no run yet that drives a partial mask through the top.
+The slots' block masks and the sequencer's table records followed (commit 9813068): 22,338 cycles, with 999 restore passes of 3.66 blocks on average and 477 of 1,322 candidates placed with no restore.
+Keying the pool's beats by candidate record instead of tag (commit 57adf5d) gave 21,603 cycles.
+The remaining gap to the cycle model's 13,344 is the evaluator, which starts an operation at most every fourth cycle: the model with that limit gives 22,089 cycles (step 10).
+The new ``masks`` run drives partial masks, hops and a rewrite of initial states through the top; no run yet fails when a table's record is kept over a save into its table.
