@@ -157,6 +157,84 @@ module seq_eval (
 
     wire [5:0] rob_used = rob_tail - rob_head;
 
+    // stage a picks one operation, b reads its operands, c compares, d applies; a new
+    // operation enters every second cycle, beside one in c or d
+    reg        b_valid;
+    reg        c_valid;
+    reg        d_valid;
+    reg [3:0]  b_op;
+    reg [4:0]  b_record;
+    reg [4:0]  b_node;
+    reg [2:0]  b_tables;
+    reg [3:0]  b_split;
+    reg [2:0]  b_depth;
+    reg [5:0]  b_index;
+    reg [18:0] b_body;
+    reg [3:0]  d_op;
+    reg [4:0]  d_record;
+    reg [4:0]  d_node;
+    reg [5:0]  d_index;
+    reg [18:0] d_body;
+
+    always @(posedge clk) begin
+        if (c_valid) begin
+            d_op <= b_op;
+            d_record <= b_record;
+            d_node <= b_node;
+            d_index <= b_index;
+            d_body <= b_body;
+        end
+    end
+
+    // the operation in c or d has not written its contexts yet when the next one is
+    // picked, so its own entries are left out of the picks and free searches, and a path
+    // entry it opens is taken from it
+    wire       flight = c_valid || d_valid;
+    wire [3:0] flight_op = c_valid ? b_op : d_op;
+    wire [4:0] flight_record = c_valid ? b_record : d_record;
+    wire [4:0] flight_node = c_valid ? b_node : d_node;
+    wire       flight_fold = flight && (flight_op == OP_FOLD);
+    wire       flight_node_done = flight && (flight_op == OP_NODE_DONE);
+    wire       flight_split_done = flight && (flight_op == OP_SPLIT_DONE);
+    wire       flight_tables_op = flight && ((flight_op == OP_NODE_DONE) || (flight_op == OP_PASS) || (flight_op == OP_NOTIFY));
+    wire       flight_node_open = flight && (flight_op == OP_NODE_OPEN);
+    wire       flight_split_open = flight && (flight_op == OP_SPLIT_OPEN);
+    wire       flight_close = flight && (flight_op == OP_NODE_CLOSE);
+
+    // an operation in c writes a node's best result or a split's sum as the next one reads
+    // its operands, so work on that node or on the split's other children waits a cycle
+    wire       flight_best = c_valid && ((b_op == OP_FOLD) || (b_op == OP_SPLIT_DONE));
+    wire       flight_sum = c_valid && (b_op == OP_NODE_DONE) && (b_depth != 3'd0);
+
+    reg [31:0]       record_held;
+    reg [NODES-1:0]  node_held;
+    reg [SPLITS-1:0] split_held;
+    reg [7:0]        tables_held;
+    reg [NODES-1:0]  node_taken;
+    reg [SPLITS-1:0] split_taken;
+    reg [7:0]        tables_taken;
+
+    always @(*) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            record_held[i] = (flight_fold && flight_record == i[4:0]) || (flight_best && r_node[i] == b_node);
+        end
+        for (i = 0; i < NODES; i = i + 1) begin
+            node_held[i] = ((flight_node_done || flight_best) && flight_node == i[4:0])
+                || (flight_sum && n_split[i] == b_split && n_depth[i] != 3'd0);
+            node_taken[i] = n_valid[i] || (flight_node_open && flight_node == i[4:0]);
+        end
+        for (i = 0; i < SPLITS; i = i + 1) begin
+            split_held[i] = (flight_split_done && b_split == i[3:0]) || (flight_best && s_node[i] == b_node);
+            split_taken[i] = s_valid[i] || (flight_split_open && b_split == i[3:0]);
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            tables_held[i] = (flight_tables_op && b_tables == i[2:0]) || (flight_best && t_node[i] == b_node);
+            tables_taken[i] = t_valid[i] || (flight_node_open && b_depth <= 3'd2 && b_tables == i[2:0]);
+        end
+    end
+
+    wire rob_full = rob_used[5] || (flight_close && rob_used == 6'd31);
+
     // free entries
     reg        node_free;
     reg [4:0]  node_free_id;
@@ -177,7 +255,7 @@ module seq_eval (
             end
         end
         for (i = NODES - 1; i >= 0; i = i - 1) begin
-            if (!n_valid[i]) begin
+            if (!node_taken[i]) begin
                 node_free = 1'b1;
                 node_free_id = i[4:0];
             end
@@ -188,7 +266,7 @@ module seq_eval (
         tables_free = 1'b0;
         tables_free_id = 3'd0;
         for (i = 7; i >= 0; i = i - 1) begin
-            if (!t_valid[i]) begin
+            if (!tables_taken[i]) begin
                 tables_free = 1'b1;
                 tables_free_id = i[2:0];
             end
@@ -199,7 +277,7 @@ module seq_eval (
         split_free = 1'b0;
         split_free_id = 4'd0;
         for (i = SPLITS - 1; i >= 0; i = i - 1) begin
-            if (!s_valid[i]) begin
+            if (!split_taken[i]) begin
                 split_free = 1'b1;
                 split_free_id = i[3:0];
             end
@@ -207,7 +285,7 @@ module seq_eval (
     end
 
     // work that resolves outstanding results comes first
-    wire [31:0] fold_ready = r_valid & r_scanned & r_cost_done & (r_saved | ~r_need);
+    wire [31:0] fold_ready = r_valid & r_scanned & r_cost_done & (r_saved | ~r_need) & ~record_held;
     reg         fold_found;
     reg  [4:0]  fold_pick;
     reg         node_found;
@@ -231,7 +309,7 @@ module seq_eval (
             end
         end
         for (i = NODES - 1; i >= 0; i = i - 1) begin
-            if (n_valid[i] && n_closed[i] && n_pending[i] == 6'd0 && (n_depth[i] > 3'd2 || t_known[n_tables[i]])) begin
+            if (n_valid[i] && n_closed[i] && n_pending[i] == 6'd0 && (n_depth[i] > 3'd2 || t_known[n_tables[i]]) && !node_held[i]) begin
                 node_found = 1'b1;
                 node_pick = i[4:0];
             end
@@ -242,7 +320,7 @@ module seq_eval (
         split_found = 1'b0;
         split_pick = 4'd0;
         for (i = SPLITS - 1; i >= 0; i = i - 1) begin
-            if (s_valid[i] && s_closed[i] && s_open[i] == 3'd0) begin
+            if (s_valid[i] && s_closed[i] && s_open[i] == 3'd0 && !split_held[i]) begin
                 split_found = 1'b1;
                 split_pick = i[3:0];
             end
@@ -253,7 +331,7 @@ module seq_eval (
         notify_found = 1'b0;
         notify_pick = 3'd0;
         for (i = 7; i >= 0; i = i - 1) begin
-            if (t_valid[i] && t_new[i]) begin
+            if (t_valid[i] && t_new[i] && !tables_held[i]) begin
                 notify_found = 1'b1;
                 notify_pick = i[2:0];
             end
@@ -267,7 +345,7 @@ module seq_eval (
         pass_found = 1'b0;
         pass_pick = 3'd0;
         for (i = 7; i >= 0; i = i - 1) begin
-            if (t_valid[i] && t_region[i] && t_closed[i] && t_known[i] && !t_passed[i] && t_leaves[i] == 6'd0) begin
+            if (t_valid[i] && t_region[i] && t_closed[i] && t_known[i] && !t_passed[i] && t_leaves[i] == 6'd0 && !tables_held[i]) begin
                 pass_found = 1'b1;
                 pass_pick = i[2:0];
             end
@@ -276,7 +354,7 @@ module seq_eval (
 
     // head of the scan; it waits only for a free context or record place, and rule 3
     // bounds what the nodes behind an incomplete candidate can hold
-    // the head event is registered, since the scan picks at most every fourth cycle
+    // the head event is registered, so the scan takes at most every second cycle
     reg  [1:0]  head_type;
     reg  [2:0]  head_depth;
     reg  [19:0] head_body;
@@ -303,25 +381,12 @@ module seq_eval (
             scan_go = head_close || split_free;
         end else begin
             scan_op = head_close ? OP_NODE_CLOSE : OP_NODE_OPEN;
-            scan_go = head_close ? !rob_used[5] : (node_free && (tables_free || !head_shallow));
+            scan_go = head_close ? !rob_full : (node_free && (tables_free || !head_shallow));
         end
     end
 
-    // stage a picks one operation, b reads its operands, c compares, d applies
-    reg        b_valid;
-    reg        c_valid;
-    reg        d_valid;
-    reg [3:0]  b_op;
-    reg [4:0]  b_record;
-    reg [4:0]  b_node;
-    reg [2:0]  b_tables;
-    reg [3:0]  b_split;
-    reg [2:0]  b_depth;
-    reg [5:0]  b_index;
-    reg [18:0] b_body;
-
-    wire take_resolve = !b_valid && !c_valid && !d_valid && (fold_found || split_found || node_found || pass_found || notify_found);
-    wire take_scan = !b_valid && !c_valid && !d_valid && !take_resolve && head_any && scan_go;
+    wire take_resolve = !b_valid && (fold_found || split_found || node_found || pass_found || notify_found);
+    wire take_scan = !b_valid && !take_resolve && head_any && scan_go;
     wire take = take_resolve || take_scan;
 
     always @(posedge clk) begin
@@ -340,10 +405,14 @@ module seq_eval (
     reg [3:0]  a_split;
     reg        a_resolve;
 
+    wire [4:0] head_node = (flight_node_open && b_depth == head_depth) ? flight_node : path_node[head_depth];
+    wire [3:0] head_split = (flight_split_open && b_depth == head_depth) ? b_split : path_split[head_depth];
+    wire [3:0] parent_split = (flight_split_open && b_depth == head_depth - 3'd1) ? b_split : path_split[head_depth - 3'd1];
+
     always @(*) begin
         a_record = head_body[4:0];
         a_split = 4'd0;
-        a_node = path_node[head_depth];
+        a_node = head_node;
         a_op = scan_op;
         a_resolve = 1'b1;
         if (fold_found) begin
@@ -367,11 +436,11 @@ module seq_eval (
             a_resolve = 1'b0;
             if (scan_op == OP_NODE_OPEN) begin
                 a_node = node_free_id;
-                a_split = path_split[head_depth - 3'd1];
+                a_split = parent_split;
             end else if (scan_op == OP_SPLIT_OPEN) begin
                 a_split = split_free_id;
             end else if (scan_op == OP_SPLIT_CLOSE) begin
-                a_split = path_split[head_depth];
+                a_split = head_split;
             end
         end
     end
@@ -413,7 +482,8 @@ module seq_eval (
 
     // stage b lookups, held for stages c and d
     wire [3:0] split_b = pick_node_split ? n_split[b_node] : pick_split;
-    wire [2:0] tables_b = pick_tables_given ? pick_tables : n_tables[b_node];
+    wire       tables_open = d_valid && (d_op == OP_NODE_OPEN) && (d_node == b_node);
+    wire [2:0] tables_b = pick_tables_given ? pick_tables : (tables_open ? b_tables : n_tables[b_node]);
     wire [2:0] depth_b = pick_resolve ? n_depth[b_node] : pick_depth;
 
     always @(posedge clk) begin
@@ -439,20 +509,20 @@ module seq_eval (
     end
 
     // operation applied in stage d
-    wire        op_fold = d_valid && (b_op == OP_FOLD);
-    wire        op_split_done = d_valid && (b_op == OP_SPLIT_DONE);
-    wire        op_node_done = d_valid && (b_op == OP_NODE_DONE);
-    wire        op_notify = d_valid && (b_op == OP_NOTIFY);
-    wire        op_cand = d_valid && (b_op == OP_CAND);
-    wire        op_node_open = d_valid && (b_op == OP_NODE_OPEN);
-    wire        op_node_close = d_valid && (b_op == OP_NODE_CLOSE);
-    wire        op_split_open = d_valid && (b_op == OP_SPLIT_OPEN);
-    wire        op_split_close = d_valid && (b_op == OP_SPLIT_CLOSE);
-    wire        op_pass = d_valid && (b_op == OP_PASS);
+    wire        op_fold = d_valid && (d_op == OP_FOLD);
+    wire        op_split_done = d_valid && (d_op == OP_SPLIT_DONE);
+    wire        op_node_done = d_valid && (d_op == OP_NODE_DONE);
+    wire        op_notify = d_valid && (d_op == OP_NOTIFY);
+    wire        op_cand = d_valid && (d_op == OP_CAND);
+    wire        op_node_open = d_valid && (d_op == OP_NODE_OPEN);
+    wire        op_node_close = d_valid && (d_op == OP_NODE_CLOSE);
+    wire        op_split_open = d_valid && (d_op == OP_SPLIT_OPEN);
+    wire        op_split_close = d_valid && (d_op == OP_SPLIT_CLOSE);
+    wire        op_pass = d_valid && (d_op == OP_PASS);
 
     wire        shallow = (b_depth <= 3'd2);
     wire        chained = (b_depth <= 3'd1);
-    wire [7:0]  order_next = (n_order[b_node] == 8'hff) ? 8'hff : n_order[b_node] + 8'd1;
+    wire [7:0]  order_next = (n_order[d_node] == 8'hff) ? 8'hff : n_order[d_node] + 8'd1;
 
     // operands of the compares, read in stage b
     reg [41:0] cost_o;
@@ -482,7 +552,7 @@ module seq_eval (
     wire [41:0] fold_cost = cost_o;
     wire [63:0] fold_wide = {22'd0, fold_cost};
     wire [7:0]  fold_order = order_o;
-    wire        fold_tables = shallow && r_need[b_record];
+    wire        fold_tables = shallow && r_need[d_record];
     wire [63:0] split_cost = sum_o;
 
     // compares in parts of at most 22 bits, whose results stage d joins
@@ -530,6 +600,7 @@ module seq_eval (
 
     // best table of a node, at depth 2 its best leaf's whichever choice wins
     wire [2:0] node_choice = n_choice[b_node];
+    wire [2:0] node_choice_d = n_choice[d_node];
     reg  [3:0] node_table;
     reg        node_own;
 
@@ -609,7 +680,7 @@ module seq_eval (
         release_mask = 16'd0;
         if (op_fold && fold_tables) begin
             if (!fold_leaf_d) begin
-                release_mask[r_table[b_record]] = 1'b1;
+                release_mask[r_table[d_record]] = 1'b1;
             end else if (t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
@@ -624,11 +695,11 @@ module seq_eval (
             end
         end
         if (op_node_done && shallow) begin
-            if (node_choice == 3'd0) begin
+            if (node_choice_d == 3'd0) begin
                 if (chained && t_win_valid[b_tables] && t_win_own[b_tables]) begin
                     release_mask[t_win[b_tables]] = 1'b1;
                 end
-            end else if (node_choice != 3'd7 && chained && t_leaf_valid[b_tables]) begin
+            end else if (node_choice_d != 3'd7 && chained && t_leaf_valid[b_tables]) begin
                 release_mask[t_leaf[b_tables]] = 1'b1;
             end
             if (passed_q) begin
@@ -676,10 +747,10 @@ module seq_eval (
                 if (saved_valid && saved_record == i[4:0]) begin
                     r_saved[i] <= 1'b1;
                 end
-                if (op_cand && b_record == i[4:0]) begin
+                if (op_cand && d_record == i[4:0]) begin
                     r_scanned[i] <= 1'b1;
                 end
-                if (op_fold && b_record == i[4:0]) begin
+                if (op_fold && d_record == i[4:0]) begin
                     r_valid[i] <= 1'b0;
                 end
             end
@@ -695,8 +766,8 @@ module seq_eval (
             r_table[table_record] <= table_id;
         end
         if (op_cand) begin
-            r_node[b_record] <= b_node;
-            r_order[b_record] <= n_order[b_node];
+            r_node[d_record] <= d_node;
+            r_order[d_record] <= n_order[d_node];
         end
     end
 
@@ -707,55 +778,55 @@ module seq_eval (
             n_closed <= {NODES{1'b0}};
         end else begin
             if (op_node_open) begin
-                n_valid[b_node] <= 1'b1;
-                n_closed[b_node] <= 1'b0;
+                n_valid[d_node] <= 1'b1;
+                n_closed[d_node] <= 1'b0;
             end
             if (op_node_close) begin
-                n_closed[b_node] <= 1'b1;
+                n_closed[d_node] <= 1'b1;
             end
             if (op_node_done) begin
-                n_valid[b_node] <= 1'b0;
+                n_valid[d_node] <= 1'b0;
             end
         end
     end
 
     always @(posedge clk) begin
         if (op_node_open) begin
-            n_depth[b_node] <= b_depth;
-            n_best[b_node] <= COST_MAX;
-            n_choice[b_node] <= 3'd7;
-            n_tag[b_node] <= 4'd0;
-            n_best_order[b_node] <= 8'd0;
-            n_order[b_node] <= 8'd0;
-            n_pending[b_node] <= 6'd0;
-            n_split[b_node] <= b_split;
-            n_tables[b_node] <= b_tables;
+            n_depth[d_node] <= b_depth;
+            n_best[d_node] <= COST_MAX;
+            n_choice[d_node] <= 3'd7;
+            n_tag[d_node] <= 4'd0;
+            n_best_order[d_node] <= 8'd0;
+            n_order[d_node] <= 8'd0;
+            n_pending[d_node] <= 6'd0;
+            n_split[d_node] <= b_split;
+            n_tables[d_node] <= b_tables;
         end
         if (op_node_close) begin
-            n_slot[b_node] <= rob_tail[4:0];
+            n_slot[d_node] <= rob_tail[4:0];
         end
         if (op_cand || op_split_open) begin
-            n_pending[b_node] <= n_pending[b_node] + 6'd1;
+            n_pending[d_node] <= n_pending[d_node] + 6'd1;
         end
         if (op_cand || op_split_close) begin
-            n_order[b_node] <= order_next;
+            n_order[d_node] <= order_next;
         end
         if (op_fold) begin
-            n_pending[b_node] <= n_pending[b_node] - 6'd1;
+            n_pending[d_node] <= n_pending[d_node] - 6'd1;
             if (fold_best_d) begin
-                n_best[b_node] <= fold_wide;
-                n_choice[b_node] <= 3'd0;
-                n_tag[b_node] <= r_tag[b_record];
-                n_best_order[b_node] <= fold_order;
+                n_best[d_node] <= fold_wide;
+                n_choice[d_node] <= 3'd0;
+                n_tag[d_node] <= r_tag[d_record];
+                n_best_order[d_node] <= fold_order;
             end
         end
         if (op_split_done) begin
-            n_pending[b_node] <= n_pending[b_node] - 6'd1;
+            n_pending[d_node] <= n_pending[d_node] - 6'd1;
             if (split_best_d) begin
-                n_best[b_node] <= split_cost;
-                n_choice[b_node] <= s_type[b_split];
-                n_tag[b_node] <= 4'd0;
-                n_best_order[b_node] <= s_order[b_split];
+                n_best[d_node] <= split_cost;
+                n_choice[d_node] <= s_type[b_split];
+                n_tag[d_node] <= 4'd0;
+                n_best_order[d_node] <= s_order[b_split];
             end
         end
     end
@@ -794,20 +865,20 @@ module seq_eval (
 
     always @(posedge clk) begin
         if (op_split_open) begin
-            s_node[b_split] <= b_node;
-            s_type[b_split] <= b_body[18:16];
+            s_node[b_split] <= d_node;
+            s_type[b_split] <= d_body[18:16];
             s_sum[b_split] <= 64'd0;
             s_open[b_split] <= 3'd0;
             s_unpassed[b_split] <= 3'd0;
             s_children[b_split] <= 3'd0;
         end
         if (op_split_close) begin
-            s_order[b_split] <= n_order[b_node];
+            s_order[b_split] <= n_order[d_node];
         end
         if (op_node_open && b_depth != 3'd0) begin
             s_open[b_split] <= s_open[b_split] + 3'd1;
             s_children[b_split] <= s_children[b_split] + 3'd1;
-            s_last_child[b_split] <= b_node;
+            s_last_child[b_split] <= d_node;
         end
         if (op_node_done && b_depth != 3'd0) begin
             s_open[b_split] <= s_open[b_split] - 3'd1;
@@ -840,11 +911,11 @@ module seq_eval (
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
                 // a node that waited for this entry table gets it now
-                if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == b_node) begin
+                if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == d_node) begin
                     t_known[i] <= 1'b1;
                     t_new[i] <= 1'b1;
                 end
-                if (pass_on && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
+                if (pass_on && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == d_node) begin
                     t_known[i] <= 1'b1;
                     t_new[i] <= 1'b1;
                 end
@@ -887,22 +958,22 @@ module seq_eval (
 
     always @(posedge clk) begin
         for (i = 0; i < 8; i = i + 1) begin
-            if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == b_node) begin
+            if (op_notify && t_valid[i] && !t_known[i] && !t_from_best[i] && t_source[i] == d_node) begin
                 t_entry[i] <= t_entry[b_tables];
             end
-            if (pass_on && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == b_node) begin
+            if (pass_on && t_valid[i] && !t_known[i] && t_from_best[i] && t_source[i] == d_node) begin
                 t_entry[i] <= node_table_q;
             end
         end
         if (op_node_open && shallow) begin
-            t_node[b_tables] <= b_node;
+            t_node[b_tables] <= d_node;
             t_source[b_tables] <= open_source_q;
             t_from_best[b_tables] <= open_from_best_q;
-            t_index[b_tables] <= b_index;
+            t_index[b_tables] <= d_index;
             t_entry[b_tables] <= open_entry_q;
         end
         if (op_fold && fold_tables && fold_leaf_d) begin
-            t_leaf[b_tables] <= r_table[b_record];
+            t_leaf[b_tables] <= r_table[d_record];
             t_leaf_cost[b_tables] <= fold_cost;
             t_leaf_order[b_tables] <= fold_order;
         end
@@ -929,11 +1000,11 @@ module seq_eval (
         end else begin
             if (op_node_open && b_depth == 3'd0) begin
                 root_known <= 1'b0;
-                root_node <= b_node;
+                root_node <= d_node;
             end
             if (op_node_done && b_depth == 3'd0) begin
                 ctu_entry <= node_table_q;
-                if (root_node == b_node) begin
+                if (root_node == d_node) begin
                     root_known <= 1'b1;
                 end
             end
@@ -942,7 +1013,7 @@ module seq_eval (
 
     always @(posedge clk) begin
         if (op_node_open) begin
-            path_node[b_depth] <= b_node;
+            path_node[b_depth] <= d_node;
         end
         if (op_split_open) begin
             path_split[b_depth] <= b_split;
@@ -976,17 +1047,17 @@ module seq_eval (
                 rob_done[rob_tail[4:0]] <= 1'b0;
             end
             if (op_node_done) begin
-                rob_done[n_slot[b_node]] <= 1'b1;
+                rob_done[n_slot[d_node]] <= 1'b1;
             end
         end
     end
 
     always @(posedge clk) begin
         if (op_node_close) begin
-            rob_place[rob_tail[4:0]] <= {b_depth, b_body[15:0]};
+            rob_place[rob_tail[4:0]] <= {b_depth, d_body[15:0]};
         end
         if (op_node_done) begin
-            rob_result[n_slot[b_node]] <= {node_choice, result_tag_q, record_cost_q};
+            rob_result[n_slot[d_node]] <= {node_choice_d, result_tag_q, record_cost_q};
         end
     end
 
