@@ -127,7 +127,7 @@ The revision is being built, so some rows name the run that will cover them.
    * - Twelve open candidates in turn with two beat buffers a slot. One candidate's coded groups have 26 bins and the others about 6, so at every turn of the slow one the port waits for its slot: 0.46 beats a cycle, and about 27,700 cycles for the CTU with packed beats and every slot restored in time.
      - serious
      - A shared pool of beats between the port and the dispatch bus, filled in port order and emptied to any slot that has room. The cycle model sizes it at 48 beats, with three buffers a slot.
-     - cycle model steps 3 and 8, ``+test=workload`` (21,603 cycles); a testbench run with one slow candidate among fast ones, printing the port's beat rate, is to come
+     - cycle model steps 3 and 8, ``+test=workload`` (14,652 cycles); a testbench run with one slow candidate among fast ones, printing the port's beat rate, is to come
    * - A masked restore into a slot that is still being saved: with blocks {0, 4, 5, 6, 7} after a depth-2 leaf, the restore, held until the save reads word 0, writes word 32 fourteen cycles later, while the save reads word 32 only at the 32nd cycle, so the saved best table holds the entry table's words 32 to 63.
      - serious
      - A restore into a slot whose save is still reading waits until the save has read every word that the restore writes.
@@ -158,5 +158,5 @@ The revision is being built, so some rows name the run that will cover them.
      - cycle model steps 7 and 8
    * - Built as planned, the pool kept its beats by tag, so a header waited until every beat of its tag's last candidate had left the pool, and the reference CTU took 22,338 cycles in the bench against the model's 13,344.
      - serious
-     - The pool keeps each beat's candidate record, so a tag is used again at once (21,603 cycles). The rest of the gap is the evaluator, which starts an operation at most every fourth cycle (22,089 cycles in the model); an evaluator that starts one every cycle or every second cycle is not built yet.
+     - The pool keeps each beat's candidate record, so a tag is used again at once (21,603 cycles). The rest of the gap was the evaluator, which started an operation at most every fourth cycle (22,089 cycles in the model). It now picks one every second cycle, beside the one before it (13,423 cycles in the model, 14,652 in the bench).
      - cycle model steps 9 to 12, ``+test=workload``

@@ -301,6 +301,10 @@ A node open takes one of 24 node contexts (and, at depths 0 to 2, one of 8 table
 A candidate is folded into its node once its rate and, at depths 0 to 2, its ``saved`` result have arrived.
 A split is resolved once all its children are, and a node once its candidates and splits are and its entry table is known.
 A resolved node writes its record into its place and adds its J to the sum of its parent's split, and a node at depth 0 or 1 also passes its best table on (see Entry tables).
+Each operation, a scan of the queue's head or a resolve step, goes through four stages: pick, operand read, compare and write.
+A new operation is picked every second cycle, while the one before it is in its compare or write stage and has not yet written its contexts.
+The pick therefore leaves out the record, node, split and table entries of the operation in flight, counts an entry that it opens as taken, and takes a path entry that it opens from the operation itself.
+Work on a node whose best result, or on a split whose sum, the operation in the compare stage will write waits one cycle, since its operands are read in that write's cycle.
 Records leave the buffer in the order of the node close markers.
 They pass to ``dec_data`` through a port register and a skid register of one record each, so ``dec_ready`` loads only registers beside its pin, and the sequencer sees the taking of a depth-0 record one edge later.
 Since results arrive out of order, every candidate and every split close takes an order number within its node at the scan, and equal J go to the lower number, which is the earlier choice.
@@ -635,6 +639,8 @@ Its scan falls behind the port, the event queue of 64 entries fills, markers and
 Steps 10 to 12 model the evaluator as one engine that starts an operation every fourth, every or every second cycle, with the event queue in front of it.
 Step 10 gives 22,089 cycles against the bench's 21,603, and an evaluator that starts one operation a cycle (step 11) or every second cycle (step 12) takes the model back to 13,352 or 13,423.
 The header queue of 16 entries, the 32 candidate records and the pool's rule that a candidate's beats leave at most every other cycle each cost under 200 cycles in the model.
+The RTL follows step 12, with an evaluator that picks an operation every second cycle (see Evaluation), and the bench measures 14,652 cycles for the reference CTU (commit 410cf43), 9% above the model's 13,423.
+The model leaves out the cycle that work on a node waits behind an operation that writes it, the registered head of the event queue and the decision port's registers, and the difference has not been broken down further.
 The remaining time is mostly in the slots, which code for 48% of the time and restore or wait for a restore for 31%, since every candidate after the first on a slot restores the blocks that its predecessor wrote.
 The early issue of B0 would overlap that restore with the candidate's first bins.
 

@@ -188,52 +188,35 @@ module seq_eval (
 
     // the operation in c or d has not written its contexts yet when the next one is
     // picked, so its own entries are left out of the picks and free searches, and a path
-    // entry it opens is taken from it
-    wire       flight = c_valid || d_valid;
-    wire [3:0] flight_op = c_valid ? b_op : d_op;
-    wire [4:0] flight_record = c_valid ? b_record : d_record;
-    wire [4:0] flight_node = c_valid ? b_node : d_node;
-    wire       flight_fold = flight && (flight_op == OP_FOLD);
-    wire       flight_node_done = flight && (flight_op == OP_NODE_DONE);
-    wire       flight_split_done = flight && (flight_op == OP_SPLIT_DONE);
-    wire       flight_tables_op = flight && ((flight_op == OP_NODE_DONE) || (flight_op == OP_PASS) || (flight_op == OP_NOTIFY));
-    wire       flight_node_open = flight && (flight_op == OP_NODE_OPEN);
-    wire       flight_split_open = flight && (flight_op == OP_SPLIT_OPEN);
-    wire       flight_close = flight && (flight_op == OP_NODE_CLOSE);
+    // entry that it opens is taken from it; stage b registers these masks, which clear
+    // when the operation leaves d
+    reg [31:0]       record_hold;
+    reg [NODES-1:0]  node_hold;
+    reg [SPLITS-1:0] split_hold;
+    reg [7:0]        tables_hold;
+    reg [NODES-1:0]  node_open_hold;
+    reg [SPLITS-1:0] split_open_hold;
+    reg [7:0]        tables_open_hold;
+    reg              close_hold;
+    reg              path_node_hold;
+    reg              path_split_hold;
 
     // an operation in c writes a node's best result or a split's sum as the next one reads
     // its operands, so work on that node or on the split's other children waits a cycle
-    wire       flight_best = c_valid && ((b_op == OP_FOLD) || (b_op == OP_SPLIT_DONE));
-    wire       flight_sum = c_valid && (b_op == OP_NODE_DONE) && (b_depth != 3'd0);
+    reg [31:0]       record_wait;
+    reg [NODES-1:0]  node_wait;
+    reg [SPLITS-1:0] split_wait;
+    reg [7:0]        tables_wait;
 
-    reg [31:0]       record_held;
-    reg [NODES-1:0]  node_held;
-    reg [SPLITS-1:0] split_held;
-    reg [7:0]        tables_held;
-    reg [NODES-1:0]  node_taken;
-    reg [SPLITS-1:0] split_taken;
-    reg [7:0]        tables_taken;
+    wire [31:0]       record_held = record_hold | record_wait;
+    wire [NODES-1:0]  node_held = node_hold | node_wait;
+    wire [SPLITS-1:0] split_held = split_hold | split_wait;
+    wire [7:0]        tables_held = tables_hold | tables_wait;
+    wire [NODES-1:0]  node_taken = n_valid | node_open_hold;
+    wire [SPLITS-1:0] split_taken = s_valid | split_open_hold;
+    wire [7:0]        tables_taken = t_valid | tables_open_hold;
 
-    always @(*) begin
-        for (i = 0; i < 32; i = i + 1) begin
-            record_held[i] = (flight_fold && flight_record == i[4:0]) || (flight_best && r_node[i] == b_node);
-        end
-        for (i = 0; i < NODES; i = i + 1) begin
-            node_held[i] = ((flight_node_done || flight_best) && flight_node == i[4:0])
-                || (flight_sum && n_split[i] == b_split && n_depth[i] != 3'd0);
-            node_taken[i] = n_valid[i] || (flight_node_open && flight_node == i[4:0]);
-        end
-        for (i = 0; i < SPLITS; i = i + 1) begin
-            split_held[i] = (flight_split_done && b_split == i[3:0]) || (flight_best && s_node[i] == b_node);
-            split_taken[i] = s_valid[i] || (flight_split_open && b_split == i[3:0]);
-        end
-        for (i = 0; i < 8; i = i + 1) begin
-            tables_held[i] = (flight_tables_op && b_tables == i[2:0]) || (flight_best && t_node[i] == b_node);
-            tables_taken[i] = t_valid[i] || (flight_node_open && b_depth <= 3'd2 && b_tables == i[2:0]);
-        end
-    end
-
-    wire rob_full = rob_used[5] || (flight_close && rob_used == 6'd31);
+    wire rob_full = rob_used[5] || (close_hold && rob_used == 6'd31);
 
     // free entries
     reg        node_free;
@@ -405,9 +388,13 @@ module seq_eval (
     reg [3:0]  a_split;
     reg        a_resolve;
 
-    wire [4:0] head_node = (flight_node_open && b_depth == head_depth) ? flight_node : path_node[head_depth];
-    wire [3:0] head_split = (flight_split_open && b_depth == head_depth) ? b_split : path_split[head_depth];
-    wire [3:0] parent_split = (flight_split_open && b_depth == head_depth - 3'd1) ? b_split : path_split[head_depth - 3'd1];
+    reg  [2:0] path_depth;
+    reg  [4:0] path_node_next;
+    reg  [3:0] path_split_next;
+
+    wire [4:0] head_node = (path_node_hold && path_depth == head_depth) ? path_node_next : path_node[head_depth];
+    wire [3:0] head_split = (path_split_hold && path_depth == head_depth) ? path_split_next : path_split[head_depth];
+    wire [3:0] parent_split = (path_split_hold && path_depth == head_depth - 3'd1) ? path_split_next : path_split[head_depth - 3'd1];
 
     always @(*) begin
         a_record = head_body[4:0];
@@ -519,6 +506,81 @@ module seq_eval (
     wire        op_split_open = d_valid && (d_op == OP_SPLIT_OPEN);
     wire        op_split_close = d_valid && (d_op == OP_SPLIT_CLOSE);
     wire        op_pass = d_valid && (d_op == OP_PASS);
+
+    // masks for the next pick, from the operation in b
+    wire        b_best = (b_op == OP_FOLD) || (b_op == OP_SPLIT_DONE);
+    wire        b_sum = (b_op == OP_NODE_DONE) && (depth_b != 3'd0);
+    wire        b_tables_op = (b_op == OP_NODE_DONE) || (b_op == OP_PASS) || (b_op == OP_NOTIFY);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            record_hold <= 32'd0;
+            node_hold <= {NODES{1'b0}};
+            split_hold <= {SPLITS{1'b0}};
+            tables_hold <= 8'd0;
+            node_open_hold <= {NODES{1'b0}};
+            split_open_hold <= {SPLITS{1'b0}};
+            tables_open_hold <= 8'd0;
+            close_hold <= 1'b0;
+            path_node_hold <= 1'b0;
+            path_split_hold <= 1'b0;
+            record_wait <= 32'd0;
+            node_wait <= {NODES{1'b0}};
+            split_wait <= {SPLITS{1'b0}};
+            tables_wait <= 8'd0;
+        end else begin
+            if (b_valid) begin
+                for (i = 0; i < 32; i = i + 1) begin
+                    record_hold[i] <= (b_op == OP_FOLD) && (b_record == i[4:0]);
+                    // a candidate scanned in d this cycle names its node only from the next edge
+                    record_wait[i] <= b_best && (((op_cand && d_record == i[4:0]) ? d_node : r_node[i]) == b_node);
+                end
+                for (i = 0; i < NODES; i = i + 1) begin
+                    node_hold[i] <= (b_op == OP_NODE_DONE) && (b_node == i[4:0]);
+                    node_open_hold[i] <= (b_op == OP_NODE_OPEN) && (b_node == i[4:0]);
+                    node_wait[i] <= (b_best && b_node == i[4:0]) || (b_sum && n_split[i] == split_b && n_depth[i] != 3'd0);
+                end
+                for (i = 0; i < SPLITS; i = i + 1) begin
+                    split_hold[i] <= (b_op == OP_SPLIT_DONE) && (split_b == i[3:0]);
+                    split_open_hold[i] <= (b_op == OP_SPLIT_OPEN) && (split_b == i[3:0]);
+                    split_wait[i] <= b_best && (s_node[i] == b_node);
+                end
+                for (i = 0; i < 8; i = i + 1) begin
+                    tables_hold[i] <= b_tables_op && (tables_b == i[2:0]);
+                    tables_open_hold[i] <= (b_op == OP_NODE_OPEN) && (depth_b <= 3'd2) && (tables_b == i[2:0]);
+                    tables_wait[i] <= b_best && (t_node[i] == b_node);
+                end
+                close_hold <= (b_op == OP_NODE_CLOSE);
+                path_node_hold <= (b_op == OP_NODE_OPEN);
+                path_split_hold <= (b_op == OP_SPLIT_OPEN);
+            end else begin
+                record_wait <= 32'd0;
+                node_wait <= {NODES{1'b0}};
+                split_wait <= {SPLITS{1'b0}};
+                tables_wait <= 8'd0;
+                if (!c_valid) begin
+                    record_hold <= 32'd0;
+                    node_hold <= {NODES{1'b0}};
+                    split_hold <= {SPLITS{1'b0}};
+                    tables_hold <= 8'd0;
+                    node_open_hold <= {NODES{1'b0}};
+                    split_open_hold <= {SPLITS{1'b0}};
+                    tables_open_hold <= 8'd0;
+                    close_hold <= 1'b0;
+                    path_node_hold <= 1'b0;
+                    path_split_hold <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (b_valid) begin
+            path_depth <= depth_b;
+            path_node_next <= b_node;
+            path_split_next <= split_b;
+        end
+    end
 
     wire        shallow = (b_depth <= 3'd2);
     wire        chained = (b_depth <= 3'd1);
