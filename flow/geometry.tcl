@@ -1,8 +1,8 @@
 # block origins sit on 0.432 um in x (sites and M5 tracks) and on rows in y
 set lane_width 120.096
-set lane_height 146.88
+set lane_height 149.04
 set lane_pitch 126.144
-set store_width 470.016
+set store_width 460.512
 set store_height 131.76
 
 set top_width 631.152

@@ -67,7 +67,8 @@ foreach name [control_ports] {
   }
 }
 
-# with the restore masks, blocks and last flags the row holds 136 pins, which fit the 20.8 um gap at three tracks apart
+# With the restore masks, blocks and last flags the row holds 136 pins at three tracks apart, 19.4 um over a gap of
+# 18.2 um, so the last five pins at each end come down over the macros' edges on M5, which the macros leave free.
 set index 0
 foreach name $links {
   set x [link_pin_x [expr {$store_width / 2}] $index [llength $links] 0.144]
@@ -78,6 +79,7 @@ foreach name $links {
 # scan chain 0 runs through the west half and chain 1 through the east half
 set_io_pin_constraint -region top:1-13 -pin_names \
   [lmap port [get_ports {init_* scan_in[0] scan_out[0]}] { get_full_name $port }]
-set_io_pin_constraint -region top:458-469 -pin_names \
+set east_end [expr {round($store_width)}]
+set_io_pin_constraint -region top:[expr {$east_end - 12}]-[expr {$east_end - 1}] -pin_names \
   [lmap port [get_ports {clk rst_n scan_en test_mode scan_in[1] scan_out[1]}] { get_full_name $port }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
