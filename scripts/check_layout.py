@@ -5,14 +5,17 @@ import re
 import subprocess
 import sys
 
-USAGE = """usage: check_layout.py LEVEL DEF     a placed level and the flow's settings
+USAGE = """usage: check_layout.py LEVEL DEF     a placed or routed level and the flow's settings
        check_layout.py --settings     the flow's settings alone"""
 
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 LEVELS = ("ctx_lane", "ctx_store", "ctx_top")
 
-# floorplan targets: utilization of cells and macros over the core, in percent
-UTILIZATION = {"ctx_lane": (62, 8), "ctx_store": (56, 8)}
+# floorplan targets: utilization of cells and macros over the core in percent, with the points allowed under and over
+# it, and the outlines derived from it in um
+UTILIZATION = {"ctx_lane": (62, 4, 1), "ctx_store": (56, 4, 1)}
+OUTLINES = {"ctx_lane": (120.096, 149.04), "ctx_store": (460.512, 131.76)}
+GEOMETRY = "flow/geometry.tcl"
 TOP_UTILIZATION_MAX = 90
 KEEP_OUT = (1.08, 0.54)
 CHANNEL_MAX = 12.0
@@ -101,6 +104,24 @@ def check_settings():
         else:
             passed(f"{script}: straps up to {highest}")
 
+    check_geometry()
+
+
+def check_geometry():
+    settings = dict(re.findall(r"^set (\w+) (\S+)$", open(GEOMETRY).read(), re.MULTILINE))
+    for level, outline in OUTLINES.items():
+        block = level.split("_")[1]
+        names = (f"{block}_width", f"{block}_height")
+        try:
+            found = tuple(float(settings[name]) for name in names)
+        except (KeyError, ValueError):
+            fail(f"{GEOMETRY}: no numbers for {' and '.join(names)}")
+            continue
+        if any(abs(a - b) > 0.0005 for a, b in zip(found, outline)):
+            fail(f"{GEOMETRY}: {level} outline {found[0]} x {found[1]}, derived {outline[0]} x {outline[1]}")
+        else:
+            passed(f"{GEOMETRY}: {level} outline {found[0]} x {found[1]}")
+
 
 def read_lef(paths):
     macros = {}
@@ -119,7 +140,7 @@ def read_lef(paths):
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "CLASS" and pin is None:
-                macros[name]["class"] = words[1]
+                macros[name]["class"] = " ".join(words[1:]).rstrip(";").strip()
             elif words[0] == "PIN":
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin is not None:
@@ -216,6 +237,7 @@ def check_layout(level, def_path):
 
     macros = {name: item for name, item in components.items() if library[item[0]]["class"] == "BLOCK"}
     cells = {name: item for name, item in components.items() if name not in macros}
+    check_outline(level, design)
     check_utilization(level, design, library, macros, cells)
     check_keep_outs(level, library, macros, cells)
     check_orientations(level, macros)
@@ -235,6 +257,22 @@ def box(library, master, location):
     return (x, y, x + width, y + height)
 
 
+def check_outline(level, design):
+    if level not in OUTLINES:
+        return
+    die = design["die"]
+    if not die or len(die) != 4:
+        fail(f"{level}: no die area in the DEF")
+        return
+    width, height = die[2] - die[0], die[3] - die[1]
+    wanted = OUTLINES[level]
+    if die[0] != 0 or die[1] != 0 or abs(width - wanted[0]) > 0.0005 or abs(height - wanted[1]) > 0.0005:
+        fail(f"{level}: die {width:.3f} x {height:.3f} at ({die[0]:.3f}, {die[1]:.3f}), "
+             f"derived outline {wanted[0]} x {wanted[1]} at the origin")
+    else:
+        passed(f"{level}: die {width:.3f} x {height:.3f}")
+
+
 def check_utilization(level, design, library, macros, cells):
     rows = design["rows"]
     if not rows:
@@ -245,12 +283,14 @@ def check_utilization(level, design, library, macros, cells):
     x1 = max(row[2] for row in rows)
     ys = [row[1] for row in rows]
     core = (x1 - x0) * (max(ys) + height - min(ys))
-    area = sum(library[m]["size"][0] * library[m]["size"][1] for m, _ in list(macros.values()) + list(cells.values()))
+    # fill and decap cells of a routed level count as free space, as in the layout tool's own report
+    counted = [m for m, _ in list(macros.values()) + list(cells.values()) if library[m]["class"] != "CORE SPACER"]
+    area = sum(library[m]["size"][0] * library[m]["size"][1] for m in counted)
     utilization = 100.0 * area / core
     if level in UTILIZATION:
-        target, margin = UTILIZATION[level]
-        if abs(utilization - target) > margin:
-            fail(f"{level}: utilization {utilization:.1f}%, target {target}% within {margin} points")
+        target, under, over = UTILIZATION[level]
+        if not target - under <= utilization <= target + over:
+            fail(f"{level}: utilization {utilization:.1f}%, target {target}% from {under} points under to {over} over")
         else:
             passed(f"{level}: utilization {utilization:.1f}% (target {target}%)")
     elif utilization > TOP_UTILIZATION_MAX:
