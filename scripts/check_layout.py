@@ -226,6 +226,9 @@ def check_layout(level, def_path):
             return
     library = read_lef(lefs)
     design = read_def(def_path)
+    if not design["die"] or len(design["die"]) != 4:
+        fail(f"{level}: no die area in {def_path}")
+        return
     components = design["components"]
     unknown = sorted({master for master, _ in components.values() if master not in library})
     if unknown:
@@ -261,9 +264,6 @@ def check_outline(level, design):
     if level not in OUTLINES:
         return
     die = design["die"]
-    if not die or len(die) != 4:
-        fail(f"{level}: no die area in the DEF")
-        return
     width, height = die[2] - die[0], die[3] - die[1]
     wanted = OUTLINES[level]
     if die[0] != 0 or die[1] != 0 or abs(width - wanted[0]) > 0.0005 or abs(height - wanted[1]) > 0.0005:
