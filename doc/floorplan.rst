@@ -52,7 +52,7 @@ The lanes stand at y = 146.88, a multiple of both the row height and 2.16, so th
 Lane
 ----
 
-A lane is 120.096 by 146.88.
+A lane is 120.096 by 149.04.
 It is split into ``SLOTS`` columns of 30.024, one a slot.
 Each column holds the slot's two ``fakeregfile_128x64`` (8.36 by 33.6) at its north end, the lower-numbered one (``u_ram0``) in MY on the west and ``u_ram1`` in R0 on the east, so that both pin edges face the 13.304 strip of the slot's logic between them.
 Neighbouring columns put their macros back to back.
@@ -66,12 +66,13 @@ The four rows along the south edge (1.08) carry no cells, so the pins there stay
 Store
 -----
 
-The store is 470.016 by 131.76 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
-The groups share the width evenly, so group z is centred at x = 58.752 + 117.504 z in the store (rounded to the 0.432 grid), within 13 of the centre of lane z.
+The store is 460.512 by 131.76 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
+The groups share the width evenly, each centred on its quarter of the store and rounded to the 0.432 grid, at x = 57.456, 172.8, 287.712 and 403.056.
+With the store centred under the lane row, group z is centred within 16.5 of the centre of lane z, and the outer groups reach 4.7 past their lanes' inner edges into the gaps between lanes.
 Its north pair stands at y = 83.7 with the west macro in MY and the east one in R0, and its south pair at y = 0 with R180 on the west and MX on the east.
 All four pin edges face a vertical strip of 30.24 between the pairs.
 The strip carries about 780 nets from the macros' pin edges to the band (the shared write word, the four read words, addresses and enables), and soft placement blockages keep the group's logic out of it.
-The band of 36.9 between the north and south pairs holds that logic, and the gaps of about 21 between the groups take what the band cannot.
+The band of 36.9 between the north and south pairs holds that logic, and the gaps of 18.2 to 18.6 between the groups take what the band cannot.
 The four rows under the north edge carry no cells.
 
 Macro placement rules
@@ -91,10 +92,12 @@ Derivation of the main sizes
    ===================== =========== ================================================================================
    slot column           30.024      2 x 8.36 (macros) + 13.304 (strip); 11.144 of the strip is placeable after keep-outs
    lane width            120.096     4 columns of 30.024, on the 0.432 grid
-   lane height           146.88      544 rows: 1.08 of pin rows, 112.05 of logic below the macros, 33.6 + 0.15 of macros
+   lane height           149.04      552 rows: 1.08 of pin rows, 114.21 of logic below the macros, 33.6 + 0.15 of macros.
+                                     The 548 rows of the core hold the routed lane at 62% (below)
    strip                 30.24       about 780 nets leave a strip at its band end, on about 48 vertical tracks a um (M3 and M5), half used
    group width           96.74       2 x 33.25 + 30.24
-   store width           470.016     four groups and their gaps under the lane row, left as it was when the strips were 14.256
+   store width           460.512     1,066 steps of 0.432. The routed store needs 461.26 at 56% (below), and 461.376 would put
+                                     every group's centre exactly halfway between two grid points
    store height          131.76      2 x 46.8 + 36.9 (band) + 0.18 to the row grid + 1.08 (pin rows); with a band of 26.1 global route overflowed by 5,300
    channel               10.8        40 rows: the result registers, repeaters and spare cells; the lanes' y is a multiple of 2.16
    die height            300.78      4.32 + 131.76 (store) + 10.8 + 146.88 (lanes) + 7.02
@@ -103,17 +106,51 @@ Derivation of the main sizes
    die width             631.152     99.36 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
    ===================== =========== ================================================================================
 
-.. table:: utilization (cells and macros over the core)
+Partition outlines
+~~~~~~~~~~~~~~~~~~
 
-   =========== ======== =============================================
-   level       target   placed
-   =========== ======== =============================================
-   ctx_lane    62%      55.5%
-   ctx_store   56%      58.1%
-   ctx_top     (blocks) 84.8%, of which 77 points are the blocks
-   =========== ======== =============================================
+The lane's width is set by its slot columns and the store's height by its macro pairs and band, so each partition is sized in its other dimension.
+The outline is chosen so that the routed cells and macros fill the target share of the core, which is the extent of the rows (the die less the four pin rows).
+The cell area is that of the synthesized netlist at the cells' LEF sizes, together with what the flow adds to it.
+That addition was measured on the lane and the store routed from the same netlists at their former outlines (run R37), by comparing each routed cell with the netlist.
+Synthesis reports the same cell areas, but its totals (9,433.8 and 30,616.8 um2) count the macros by their Liberty areas, which are smaller than their outlines.
 
-The layout check holds each partition within 8 points of its target.
+.. table:: partition outlines from the routed cell area (areas in um2)
+
+   ============================================= ================== ==================
+   item                                          ``ctx_lane``       ``ctx_store``
+   ============================================= ================== ==================
+   synthesized cells                             7,232.3            6,338.2
+   flops swapped for their scan twins            +636.5             +953.4
+   taps and end caps                             +77.9              +248.3
+   spare clusters                                +203.4             +201.8
+   clock tree                                    +103.5             +108.9
+   hold buffers                                  +272.2             +628.3
+   other repair and port buffers, less removals  +243.3             +378.9
+   routed cells                                  8,769.1 (+21.3%)   8,857.7 (+39.8%)
+   macros                                        2,247.2            24,897.6
+   target                                        62%                56%
+   core at the target                            17,768             60,277
+   core                                          120.096 x 147.96   460.512 x 130.68
+   outline                                       120.096 x 149.04   460.512 x 131.76
+   ============================================= ================== ==================
+
+Taps scale with the core rather than the cells, but they are too small a share for the difference to matter.
+The store's addition is the larger because its registers are a larger share of its cells and its memory inputs need hold buffers.
+
+.. table:: utilization (cells and macros over the core, without fill and decap cells)
+
+   =========== ======== ============================================= ==============
+   level       target   placed                                        routed
+   =========== ======== ============================================= ==============
+   ctx_lane    62%      59.5%                                         62.0%
+   ctx_store   56%      54.8%                                         55.7%
+   ctx_top     (blocks) 84.8%, of which 77 points are the blocks      82% (run R38)
+   =========== ======== ============================================= ==============
+
+A placed partition reads lower than the routed one by the clock tree and the repair that follow placement.
+The store routed at its new outline with 250 um2 fewer hold buffers than at its former one, so it came in under its target (run R40).
+The layout check holds each partition's die to its outline, and its utilization on a placed or a routed DEF from 4 points under its target to 1 point over it.
 
 Pins
 ----
@@ -131,7 +168,7 @@ Pins
                                   west partner
    ctx_store   north   M5         each group's link slices over that group, the lanes' link control in the middle,
                                   ``init_`` and chain 0 at 1 to 13,
-                                  clock, reset, scan control and chain 1 at 458 to 469
+                                  clock, reset, scan control and chain 1 at 449 to 460
    ctx_top     west    M6         ``pass_in``, bit i at y = 150.96 + 0.256 i
    ctx_top     west    M4         ``cand_``, y from 10 to 120
    ctx_top     east    M6         ``pass_out``, at the same heights as ``pass_in``
