@@ -543,6 +543,28 @@ module ctx_store_tb;
         expect_pass(1, 12, 16'ha5a4, at + 4);
         wait_passes();
 
+        // A whole table with no other stream: the last beat leaves the store 8k + 3 edges after the request edge, so
+        // the lane writes it at edge 8k + 5, 133 for 16 blocks, within the 134 cycles of a restore in the throughput
+        // bounds
+        $display("case full_restore");
+        for (int lane = 0; lane < 4; lane++) begin
+            int written;
+
+            ask(lane, 12, 16'hffff);
+            request(4'(1 << lane), at);
+            expect_pass(lane, 12, 16'hffff, -1);
+            wait_passes();
+            written = pass_end[lane] + 2 - at;
+            $display("full_restore: lane %0d writes the last beat at edge %0d after its request", lane, written);
+            if (written > 134) begin
+                $error("full_restore: lane %0d takes %0d edges, over the 134 of the throughput bounds", lane, written);
+                errors++;
+            end else if (written != 133) begin
+                $error("full_restore: lane %0d takes %0d edges, not 8k + 5 = 133", lane, written);
+                errors++;
+            end
+        end
+
         // an empty mask is served as block 0
         ask(2, 12, 16'h0000);
         request(4'b0100, at);
