@@ -96,7 +96,10 @@ module ctx_top_tb;
     int send_limit = 0;
     int gap_percent = 0;
     int ready_percent = 100;
+    bit ready_hold = 1'b0;
     bit traffic_on = 1'b0;
+    int first_taken = 0;
+    int last_taken = 0;
     int record_index = 0;
     int ctus_started = 0;
     int ctus_finished = 0;
@@ -181,6 +184,8 @@ module ctx_top_tb;
                 if (ctus_started < MAX_CTUS) ctu_start[ctus_started] = cycle;
                 ctus_started++;
             end
+            if (send_index == 0) first_taken = cycle;
+            last_taken = cycle;
             send_index++;
             last_progress = cycle;
         end
@@ -216,7 +221,19 @@ module ctx_top_tb;
             if (verbose) $display("record %0d at cycle %0d: %s", record_index, cycle, record_text(dec_data));
             record_index++;
         end
-        dec_ready <= $urandom_range(99) < ready_percent;
+        dec_ready <= !ready_hold && $urandom_range(99) < ready_percent;
+    end
+
+    // a record offered and not taken stays as it is until it is taken
+    bit dec_stalled = 1'b0;
+    logic [63:0] dec_held;
+
+    always @(posedge clk) begin
+        if (dec_stalled && rst_n === 1'b1 && (dec_valid !== 1'b1 || dec_data !== dec_held))
+            fail($sformatf("dec_valid %b dec_data %016h at cycle %0d, after %016h was offered and not taken",
+                           dec_valid, dec_data, cycle, dec_held));
+        dec_stalled = rst_n === 1'b1 && dec_valid === 1'b1 && dec_ready === 1'b0;
+        dec_held = dec_data;
     end
 
     // reference-pixel bus
@@ -486,9 +503,63 @@ module ctx_top_tb;
         check_status_idle(ctu_count);
     endtask
 
+    // Twelve candidates are open in turn and one of them codes 26 bins a beat. A port that waited for that slot at
+    // each of its turns would take twelve payload beats in 26 cycles, about 0.5 beats a cycle with the headers and
+    // markers, so the run asks for 0.6 at least.
+    task automatic slow_candidate();
+        real rate;
+
+        $display("phase slow");
+        run_case("slow", 0, 100);
+        rate = real'(beat_count) / real'(last_taken - first_taken + 1);
+        $display("slow: %0d beats taken in %0d cycles", beat_count, last_taken - first_taken + 1);
+        $display("FIGURE slow_beat_rate %.3f", rate);
+        if (rate < 0.6)
+            fail($sformatf("slow: the port took %.3f beats a cycle behind the slow candidate, 0.6 at least", rate));
+    endtask
+
+    // dec_ready is held low until a record has waited for 64 cycles and the port has taken no beat for 200 cycles,
+    // so that every stage between the evaluator and the port is full
+    task automatic held_port();
+        int start;
+        int offered = 0;
+        int stopped = 0;
+
+        $display("phase backlog");
+        load_case("backlog");
+        configure();
+        gap_percent = 0;
+        ready_percent = 100;
+        ready_hold = 1'b1;
+        start_traffic();
+        send_case();
+        start = cycle;
+        while (offered < 64 || stopped < 200) begin
+            @(posedge clk);
+            if (dec_valid === 1'b1) offered++;
+            stopped = (cand_valid && cand_ready !== 1'b1) ? stopped + 1 : 0;
+            if (cycle - start > 40000) begin
+                fail($sformatf("backlog: the port still takes beats after %0d cycles of dec_ready low", cycle - start));
+                break;
+            end
+        end
+        $display("backlog: dec_ready low for %0d cycles, a record offered in %0d, beat %0d of %0d taken", cycle - start,
+                 offered, send_index, beat_count);
+        if (record_index != 0) fail("backlog: a record was taken while dec_ready was low");
+        ready_hold = 1'b0;
+        finish_case();
+    endtask
+
     task automatic test_stalls();
+        int finished;
         run_case("sequence", 35, 60);
         check_status_idle(3);
+        finished = 3;
+        slow_candidate();
+        finished += ctu_count;
+        check_status_idle(finished);
+        held_port();
+        check_status_idle(finished + ctu_count);
     endtask
 
     task automatic test_corners();
