@@ -568,6 +568,10 @@ module ctx_top_tb;
         check_status_idle(ctu_count);
         finished = ctu_count;
         run_case("edges", 0, 100);
+        finished += ctu_count;
+        check_status_idle(finished);
+        $display("phase lengths");
+        run_case("lengths", 0, 100);
         check_status_idle(finished + ctu_count);
     endtask
 
