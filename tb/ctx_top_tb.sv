@@ -739,6 +739,9 @@ module ctx_top_tb;
         bit slverr;
         int start;
 
+        credits_reset();
+
+        $display("phase mid_traffic");
         load_case("small");
         configure();
         start_traffic();
@@ -798,6 +801,58 @@ module ctx_top_tb;
         apb_write(ADDR_CTRL, 32'h0000_0001);
         last_progress = cycle;
         finish_case();
+        check_status_idle(1);
+    endtask
+
+    // no port takes a transfer at the edge at which the core enters reset
+    task automatic reset_edge(input string where);
+        @(negedge rst_n);
+        @(posedge clk);
+        if (cand_ready !== 1'b0 || dec_valid !== 1'b0)
+            fail($sformatf("%s: cand_ready %b dec_valid %b at the first edge of a core reset", where, cand_ready,
+                           dec_valid));
+    endtask
+
+    // Every slot codes 26 bins a beat, so half way through the CTU each holds three beats and its credits are used
+    // up when rst_n falls. The CTU is then sent whole, and a count of credits that the reset did not restore to
+    // three would stall a slot or overrun its buffer.
+    task automatic credits_reset();
+        $display("phase credits");
+        load_case("credits");
+        configure();
+        start_traffic();
+        send_case();
+        wait (send_index >= ctu_first[1] / 2);
+        repeat (30) @(posedge clk);
+        check_known = 1'b0;
+        fork
+            core_reset_pulse(12);
+            reset_edge("credits");
+        join
+        traffic_on = 1'b0;
+
+        // beat 0 waits at the port from the release, so it goes in the first cycle in which cand_ready is high
+        send_index = 0;
+        send_limit = ctu_first[1];
+        record_index = 0;
+        ctus_started = 0;
+        ctus_finished = 0;
+        cand_valid <= 1'b1;
+        cand_data <= beat_mem[0];
+        traffic_on = 1'b1;
+        repeat (2) @(posedge clk);
+        check_known = 1'b1;
+        fork
+            configure();
+            begin
+                do @(negedge clk); while (cand_ready !== 1'b1);
+                if (cand_valid !== 1'b1 || send_index != 0)
+                    fail("credits: beat 0 was not offered in the first cycle in which cand_ready was high");
+            end
+        join
+        last_progress = cycle;
+        finish_case();
+        if (send_index == 0) fail("credits: no beat taken after the core reset");
         check_status_idle(1);
     endtask
 
