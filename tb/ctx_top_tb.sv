@@ -89,6 +89,7 @@ module ctx_top_tb;
     int rewrite_ctu;
     bit case_hevc;
     int ctu_first [0:MAX_CTUS];
+    int ctu_records [0:MAX_CTUS];
 
     // traffic state
     int cycle = 0;
@@ -155,6 +156,16 @@ module ctx_top_tb;
         end
         ctu_first[k] = beat_count;
         if (k != ctu_count) fail($sformatf("case %s: %0d CTUs in the beats, %0d in the header", name, k, ctu_count));
+
+        // first record of each CTU
+        k = 0;
+        ctu_records[0] = 0;
+        for (int i = 0; i < record_count && k < MAX_CTUS; i++) begin
+            if (record_mem[i][61:59] == 3'd0) begin
+                k++;
+                ctu_records[k] = i + 1;
+            end
+        end
         if (rewrite_ctu >= ctu_count || (rewrite_ctu > 0 && $isunknown(table_mem[1023])))
             fail($sformatf("case %s: no initial states to write ahead of CTU %0d", name, rewrite_ctu));
         $display("case %s: %0d beats, %0d records, %0d CTUs, hevc %0d", name, beat_count, record_count, ctu_count, case_hevc);
@@ -957,6 +968,8 @@ module ctx_top_tb;
             apb_write(ADDR_LAMBDA, old_value + 1);
         end
 
+        inflight_resets();
+
         // both at their minimum, in each cycle of a write
         for (int k = 0; k <= transfer_cycles; k += 2) begin
             fork
@@ -977,6 +990,97 @@ module ctx_top_tb;
         // the block still works
         run_case("lambda", 0, 100);
         check_status_idle(2);
+    endtask
+
+    localparam int INFLIGHT_WINDOW = 48;
+    localparam int AHEAD_CYCLES = 300;
+
+    // Sends CTU k from its first beat and holds its first header until the lanes have had time to load the entry
+    // table ahead, so that the candidate goes to a loaded slot and its START and beats follow the header at once.
+    // Returns at the edge that takes the header.
+    task automatic send_held(input int k);
+        int header;
+        header = ctu_first[k] + 1;
+        while (header < ctu_first[k + 1] - 1 && beat_mem[header][251:250] != 2'd0) header++;
+        traffic_on = 1'b0;
+        send_index = ctu_first[k];
+        send_limit = header;
+        record_index = ctu_records[k];
+        ctus_started = 0;
+        ctus_finished = 0;
+        last_progress = cycle;
+        traffic_on = 1'b1;
+        wait (send_index == header);
+        repeat (AHEAD_CYCLES) @(posedge clk);
+        send_limit = ctu_first[k + 1];
+        wait (send_index > header);
+    endtask
+
+    task automatic wait_ctu(input int k);
+        wait_records(ctu_records[k + 1]);
+        if (send_index != ctu_first[k + 1])
+            fail($sformatf("case %s: CTU %0d ended with beat %0d of %0d taken", case_name, k, send_index,
+                           ctu_first[k + 1]));
+    endtask
+
+    // rst_n and then presetn at their minimum, asserted in each of the first cycles after the port takes the
+    // first header of a CTU, while that candidate's START and beats cross the dispatch bus
+    task automatic inflight_resets();
+        logic [31:0] value;
+        int finished;
+
+        $display("phase inflight");
+        load_case("inflight");
+        configure();
+        gap_percent = 0;
+        ready_percent = 100;
+
+        // CTU 0 has no candidate at depths 0 to 2, so it saves no table and every CTU of it starts from table 0
+        // as written. It places a candidate on every slot, so its records after each reset also show a slot that
+        // kept the cut CTU's table, beats or record.
+        for (int k = 0; k < INFLIGHT_WINDOW; k++) begin
+            send_held(0);
+            repeat (k) @(posedge clk);
+            check_known = 1'b0;
+            fork
+                core_reset_minimum();
+                reset_edge($sformatf("inflight, %0d cycles after the header", k));
+            join
+            traffic_on = 1'b0;
+            repeat (2) @(posedge clk);
+            check_known = 1'b1;
+            wait_core_ready();
+            if (cand_ready !== 1'b0 || dec_valid !== 1'b0)
+                fail($sformatf("inflight: cand_ready %b dec_valid %b after a core reset %0d cycles after a header",
+                               cand_ready, dec_valid, k));
+            expect_register(ADDR_STATUS, 32'd0, 32'h0000_0009);
+            expect_register(ADDR_CTRL, 32'd0);
+            expect_register(ADDR_LAMBDA, 32'd0);
+            expect_register(ADDR_INIT_INDEX, 32'd0);
+            expect_register(ADDR_CTU_COUNT, 32'd0);
+            apb_write(ADDR_LAMBDA, meta_mem[4]);
+            apb_write(ADDR_CTRL, 32'h0000_0001);
+            start_traffic();
+            send_limit = ctu_first[1];
+            wait_ctu(0);
+        end
+
+        // CTU 1 has bypass bins alone, so its record does not depend on the table that the CTU before leaves
+        apb_write(ADDR_LAMBDA, meta_mem[5]);
+        finished = 1;
+        for (int k = 0; k < INFLIGHT_WINDOW; k++) begin
+            send_held(1);
+            repeat (k) @(posedge clk);
+            apb_reset_pulse(2);
+            expect_register(ADDR_CTRL, 32'h0000_0001);
+            expect_register(ADDR_LAMBDA, meta_mem[5]);
+            apb_read(ADDR_STATUS, value);
+            if (ctus_finished == 0 && value[1] !== 1'b0)
+                fail($sformatf("inflight: STATUS.ctu_done is 1 after an APB reset %0d cycles after the header", k));
+            wait_ctu(1);
+            finished++;
+        end
+        check_status_idle(finished);
     endtask
 
     // main
