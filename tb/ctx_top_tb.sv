@@ -597,8 +597,13 @@ module ctx_top_tb;
     endtask
 
     task automatic test_masks();
+        int finished;
         run_case("masks", 0, 100);
         check_status_idle(ctu_count);
+        finished = ctu_count;
+        $display("phase rebase");
+        run_case("rebase", 0, 100);
+        check_status_idle(finished + ctu_count);
     endtask
 
     // resave sends each CTU alone, so that no depth-0 node open marker moves the front end off the
