@@ -127,7 +127,7 @@ The revision is being built, so some rows name the run that will cover them.
    * - Twelve open candidates in turn with two beat buffers a slot. One candidate's coded groups have 26 bins and the others about 6, so at every turn of the slow one the port waits for its slot: 0.46 beats a cycle, and about 27,700 cycles for the CTU with packed beats and every slot restored in time.
      - serious
      - A shared pool of beats between the port and the dispatch bus, filled in port order and emptied to any slot that has room. The cycle model sizes it at 48 beats, with three buffers a slot.
-     - cycle model steps 3 and 8, ``+test=workload`` (14,652 cycles); a testbench run with one slow candidate among fast ones, printing the port's beat rate, is to come
+     - cycle model steps 3 and 8, ``+test=workload`` (14,652 cycles), ``+test=stalls`` (one slow candidate among eleven fast ones in turn, ``FIGURE slow_beat_rate`` 0.888)
    * - A masked restore into a slot that is still being saved: with blocks {0, 4, 5, 6, 7} after a depth-2 leaf, the restore, held until the save reads word 0, writes word 32 fourteen cycles later, while the save reads word 32 only at the 32nd cycle, so the saved best table holds the entry table's words 32 to 63.
      - serious
      - A restore into a slot whose save is still reading waits until the save has read every word that the restore writes.
@@ -139,7 +139,7 @@ The revision is being built, so some rows name the run that will cover them.
    * - Dropping the record of what a slot holds when its table is freed loses the old entry table before the next region's headers, so every hop restore is full. Keeping it by table number alone lets the next CTU match a table that software has rewritten with new initial states, and about twelve blocks keep the old CTU's states.
      - serious
      - A record is dropped when its table number is next saved into or written with initial states, and an initial-state write marks all sixteen blocks.
-     - ``checkpoint.m`` (initial-state rewrite), ``+test=masks`` (hops, a CTU after initial states are written again, and tables whose base is freed and saved into again before they are loaded); no run yet fails when a table's own record is kept over a save into it
+     - ``checkpoint.m`` (initial-state rewrite), ``+test=masks`` (hops, a CTU after initial states are written again, tables whose base is freed and saved into again before they are loaded, and in the ``rebase`` case a record kept over a save into its base, which changes a winning leaf's rate); a table's own record kept over a save into it changes no port, since that save's ``saved`` result replaces the record before the table can be an entry table
    * - The B0 early issue with a 7-bit word compare needs a word select (14 gates), a comparator (10), issue terms (8) and read enables (4), 36 gates against 30.
      - serious
      - The early issue compares the bin's block number with the block that the restore pass writes, about 26 gates; a word compare only if it fits 30.

@@ -579,6 +579,8 @@ Each payload beat crosses a 64-bit dispatch link as five words, so the four link
 Both limits hold only while the port and the links never wait, and the walk makes them wait wherever a header waits for its entry table.
 
 The top testbench measures the figure ``ctu_cycles`` on this CTU at the ports, from the edge at which the depth-0 node open marker is taken to the edge at which the depth-0 record is taken.
+Its ``stalls`` run also measures the port alone, as ``slow_beat_rate``, on twelve candidates sent in turn of which one codes 26 bins a beat.
+A port that waited for the slow candidate's slot at each of its turns would take about 0.5 beats a cycle there, and the beat pool must keep it at 0.6 or more.
 
 Cycle model
 ~~~~~~~~~~~
