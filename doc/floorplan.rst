@@ -2,7 +2,7 @@ Floorplan
 =========
 
 Vinnytsia-CTX is laid out in three levels in ASAP7: four copies of the hardened lane ``ctx_lane``, one hardened store ``ctx_store``, and the top ``ctx_top``, which places them as blocks beside its own cells.
-The die is 631.152 by 300.78 um.
+The die is 631.152 by 302.94 um.
 The lanes stand in a row along the north and the store lies along the south, with one macro group under each lane.
 Each store group has its own slices of the four lanes' save and restore links as pins over it, so the top carries each link bit from its lane across the 11.88 um channel to its group, spreading them over the store on M6.
 All sizes below are in um, times in ps and loads in fF.
@@ -16,11 +16,11 @@ Top
    =========== ============= ====================== ====================
    instance    block         origin (x, y)          size
    =========== ============= ====================== ====================
-   ``u_lane0`` ``ctx_lane``  99.36, 146.88          120.096 x 146.88
-   ``u_lane1`` ``ctx_lane``  225.504, 146.88        120.096 x 146.88
-   ``u_lane2`` ``ctx_lane``  351.648, 146.88        120.096 x 146.88
-   ``u_lane3`` ``ctx_lane``  477.792, 146.88        120.096 x 146.88
-   ``u_store`` ``ctx_store`` 113.616, 4.32          470.016 x 131.76
+   ``u_lane0`` ``ctx_lane``  99.36, 146.88          120.096 x 149.04
+   ``u_lane1`` ``ctx_lane``  225.504, 146.88        120.096 x 149.04
+   ``u_lane2`` ``ctx_lane``  351.648, 146.88        120.096 x 149.04
+   ``u_lane3`` ``ctx_lane``  477.792, 146.88        120.096 x 149.04
+   ``u_store`` ``ctx_store`` 118.368, 4.32          460.512 x 131.76
    =========== ============= ====================== ====================
 
 Every block is placed in R0.
@@ -34,7 +34,7 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    ============== ========================================== ===================================================
    area           extent                                     contents
    ============== ========================================== ===================================================
-   west column    x below 99.36 (113.616 beside the store)   sequencer with its beat pool and evaluator, APB
+   west column    x below 99.36 (118.368 beside the store)   sequencer with its beat pool and evaluator, APB
                                                              registers, reset synchronizers, candidate input,
                                                              first pixel stage
    channel        y from 136.08 to 146.88                    result registers of each lane, ``cfg_`` and
@@ -100,9 +100,9 @@ Derivation of the main sizes
                                      every group's centre exactly halfway between two grid points
    store height          131.76      2 x 46.8 + 36.9 (band) + 0.18 to the row grid + 1.08 (pin rows); with a band of 26.1 global route overflowed by 5,300
    channel               10.8        40 rows: the result registers, repeaters and spare cells; the lanes' y is a multiple of 2.16
-   die height            300.78      4.32 + 131.76 (store) + 10.8 + 146.88 (lanes) + 7.02
+   die height            302.94      4.32 + 131.76 (store) + 10.8 + 149.04 (lanes) + 7.02
    west column           99.36       the sequencer with its 48-beat pool synthesizes to 16,205 um2 of cells; with about 20% of repair
-                                     and clock cells, at 65% it needs about 29,900 um2, which 99.36 x 298.62 and the 14.256 beside the store give
+                                     and clock cells, at 65% it needs about 29,900 um2, which 99.36 x 300.78 and the 19.008 beside the store give
    die width             631.152     99.36 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
    ===================== =========== ================================================================================
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Vinnytsia-CTX is delivered as one hard block, ``ctx_top``, of 574.992 by 300.78 um in ASAP7.
+Vinnytsia-CTX is delivered as one hard block, ``ctx_top``, of 631.152 by 302.94 um in ASAP7.
 An 8K30 encoder carries two of them, one in each encoder pipeline.
 This chapter gives what the chip needs to place, connect, time, power and test the block.
 The ports and registers are specified in :doc:`interface`, the function in :doc:`spec`, and the layout in :doc:`floorplan`.

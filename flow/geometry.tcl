@@ -6,8 +6,8 @@ set store_width 460.512
 set store_height 131.76
 
 set top_width 631.152
-set top_height 300.78
-set store_origin {113.616 4.32}
+set top_height 302.94
+set store_origin {118.368 4.32}
 set lane_origin_y 146.88
 set lane_origin_x0 99.36
 

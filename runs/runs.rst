@@ -57,6 +57,8 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R37 ctx_lane  detailed route          56,484  +8.73     0             +11.72    178      0          11,016, 63%              :doc:`r37-lane-bus-floorplan`
    R37 ctx_store detailed route          42,275  +1.22     0             +12.07    703      0          32,946, 54%              :doc:`r37-lane-bus-floorplan`
    R38 ctx_top   detailed route          117,236 -122.18   -68,918.02    +3.20     798      0          154,893, 82%             :doc:`r38-top-revised`
+   R40 ctx_lane  detailed route          65,284  +8.28     0             +12.85    239      0          11,016, 62%              :doc:`r40-outlines`
+   R40 ctx_store detailed route          52,446  +8.69     0             +10.22    491      0          33,516, 56%              :doc:`r40-outlines`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
