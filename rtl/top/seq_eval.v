@@ -280,6 +280,8 @@ module seq_eval (
     reg         pass_found;
     reg  [2:0]  pass_pick;
 
+    // a node at depths 0 to 2 resolves only after its entry table's notice, which its resolve would
+    // otherwise drop with the table context; a scan can now pass the notice while the open is in flight
     always @(*) begin
         fold_found = 1'b0;
         fold_pick = 5'd0;
@@ -292,7 +294,8 @@ module seq_eval (
             end
         end
         for (i = NODES - 1; i >= 0; i = i - 1) begin
-            if (n_valid[i] && n_closed[i] && n_pending[i] == 6'd0 && (n_depth[i] > 3'd2 || t_known[n_tables[i]]) && !node_held[i]) begin
+            if (n_valid[i] && n_closed[i] && n_pending[i] == 6'd0 && (n_depth[i] > 3'd2 || (t_known[n_tables[i]] && !t_new[n_tables[i]]))
+                && !node_held[i]) begin
                 node_found = 1'b1;
                 node_pick = i[4:0];
             end
