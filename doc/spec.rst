@@ -305,6 +305,7 @@ Each operation, a scan of the queue's head or a resolve step, goes through four 
 A new operation is picked every second cycle, while the one before it is in its compare or write stage and has not yet written its contexts.
 The pick therefore leaves out the record, node, split and table entries of the operation in flight, counts an entry that it opens as taken, and takes a path entry that it opens from the operation itself.
 Work on a node whose best result, or on a split whose sum, the operation in the compare stage will write waits one cycle, since its operands are read in that write's cycle.
+Because a scan can now be picked before a resolve step that the operation in flight makes ready, a node at depths 0 to 2 resolves only after the notice of its entry table has been sent, which the old order gave by itself (an empty node's close could otherwise be scanned before the notice, and its resolve would drop the notice with its table context).
 Records leave the buffer in the order of the node close markers.
 They pass to ``dec_data`` through a port register and a skid register of one record each, so ``dec_ready`` loads only registers beside its pin, and the sequencer sees the taking of a depth-0 record one edge later.
 Since results arrive out of order, every candidate and every split close takes an order number within its node at the scan, and equal J go to the lower number, which is the earlier choice.
