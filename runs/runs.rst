@@ -59,6 +59,7 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R38 ctx_top   detailed route          117,236 -122.18   -68,918.02    +3.20     798      0          154,893, 82%             :doc:`r38-top-revised`
    R40 ctx_lane  detailed route          65,284  +8.28     0             +12.85    239      0          11,016, 62%              :doc:`r40-outlines`
    R40 ctx_store detailed route          52,446  +8.69     0             +10.22    491      0          33,516, 56%              :doc:`r40-outlines`
+   R42 ctx_lane  sign-off, whole         56,476  +14.49    0             +12.29    n/a      0          17,899, n/a              :doc:`r42-lane-signoff`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.

@@ -1,17 +1,18 @@
 name,figure,value
-ctx_lane,bench_ctu_cycles,75751
-ctx_lane,cell_area_um2,7981.62
-ctx_lane,core_area_um2,17510
-ctx_lane,die_area_um2,17639.7
+ctx_lane,bench_ctu_cycles,14652
+ctx_lane,bench_slow_beat_rate,0.902
+ctx_lane,cell_area_um2,8689.61
+ctx_lane,core_area_um2,17769.4
+ctx_lane,die_area_um2,17899.1
 ctx_lane,excepted_endpoints,0
 ctx_lane,exceptions,4
-ctx_lane,hold_slack_ns,0.013039
+ctx_lane,hold_slack_ns,0.012293
 ctx_lane,period_ns,0.8417
-ctx_lane,power_mw,75.3591
-ctx_lane,setup_slack_ns,0.010702
-ctx_lane,synth_cells,52779
-ctx_lane,timed_endpoints,33466
-ctx_lane,wire_length_um,384943
+ctx_lane,power_mw,78.6922
+ctx_lane,setup_slack_ns,0.014485
+ctx_lane,synth_cells,56476
+ctx_lane,timed_endpoints,38218
+ctx_lane,wire_length_um,424290
 ctx_store,bench_ctu_cycles,75751
 ctx_store,cell_area_um2,8471.5
 ctx_store,core_area_um2,61421.7
