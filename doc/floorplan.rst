@@ -20,7 +20,7 @@ Top
    ``u_lane1`` ``ctx_lane``  225.504, 146.88        120.096 x 149.04
    ``u_lane2`` ``ctx_lane``  351.648, 146.88        120.096 x 149.04
    ``u_lane3`` ``ctx_lane``  477.792, 146.88        120.096 x 149.04
-   ``u_store`` ``ctx_store`` 118.368, 4.32          460.512 x 131.76
+   ``u_store`` ``ctx_store`` 113.616, 4.32          470.016 x 131.76
    =========== ============= ====================== ====================
 
 Every block is placed in R0.
@@ -34,7 +34,7 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    ============== ========================================== ===================================================
    area           extent                                     contents
    ============== ========================================== ===================================================
-   west column    x below 99.36 (118.368 beside the store)   sequencer with its beat pool and evaluator, APB
+   west column    x below 99.36 (113.616 beside the store)   sequencer with its beat pool and evaluator, APB
                                                              registers, reset synchronizers, candidate input,
                                                              first pixel stage
    channel        y from 136.08 to 146.88                    result registers of each lane, ``cfg_`` and
@@ -66,13 +66,12 @@ The four rows along the south edge (1.08) carry no cells, so the pins there stay
 Store
 -----
 
-The store is 460.512 by 131.76 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
-The groups share the width evenly, each centred on its quarter of the store and rounded to the 0.432 grid, at x = 57.456, 172.8, 287.712 and 403.056.
-With the store centred under the lane row, group z is centred within 16.5 of the centre of lane z, and the outer groups reach 4.7 past their lanes' inner edges into the gaps between lanes.
+The store is 470.016 by 131.76 and holds four groups of four ``fakeram7_64x256`` (33.25 by 46.8).
+The groups share the width evenly, so group z is centred at x = 58.752 + 117.504 z in the store (rounded to the 0.432 grid), within 13 of the centre of lane z.
 Its north pair stands at y = 83.7 with the west macro in MY and the east one in R0, and its south pair at y = 0 with R180 on the west and MX on the east.
 All four pin edges face a vertical strip of 30.24 between the pairs.
 The strip carries about 780 nets from the macros' pin edges to the band (the shared write word, the four read words, addresses and enables), and soft placement blockages keep the group's logic out of it.
-The band of 36.9 between the north and south pairs holds that logic, and the gaps of 18.2 to 18.6 between the groups take what the band cannot.
+The band of 36.9 between the north and south pairs holds that logic, and the gaps of about 21 between the groups take what the band cannot.
 The four rows under the north edge carry no cells.
 
 Macro placement rules
@@ -96,13 +95,15 @@ Derivation of the main sizes
                                      The 548 rows of the core hold the routed lane at 62% (below)
    strip                 30.24       about 780 nets leave a strip at its band end, on about 48 vertical tracks a um (M3 and M5), half used
    group width           96.74       2 x 33.25 + 30.24
-   store width           460.512     1,066 steps of 0.432. The routed store needs 461.26 at 56% (below), and 461.376 would put
-                                     every group's centre exactly halfway between two grid points
+   store width           470.016     1,088 steps of 0.432. The routed store needs 461.26 at 56% (below), but at 460.512 the
+                                     middle gap under the 136 link control pins shrank from 20.8 to 18.2 and the top's
+                                     detailed route stopped with 1,129 violations in the channel (run R41), so the store keeps
+                                     its former width, at 55.0% routed
    store height          131.76      2 x 46.8 + 36.9 (band) + 0.18 to the row grid + 1.08 (pin rows); with a band of 26.1 global route overflowed by 5,300
    channel               10.8        40 rows: the result registers, repeaters and spare cells; the lanes' y is a multiple of 2.16
    die height            302.94      4.32 + 131.76 (store) + 10.8 + 149.04 (lanes) + 7.02
    west column           99.36       the sequencer with its 48-beat pool synthesizes to 16,205 um2 of cells; with about 20% of repair
-                                     and clock cells, at 65% it needs about 29,900 um2, which 99.36 x 300.78 and the 19.008 beside the store give
+                                     and clock cells, at 65% it needs about 29,900 um2, which 99.36 x 300.78 and the 14.256 beside the store give
    die width             631.152     99.36 (west) + 3 x 126.144 + 120.096 (lanes) + 33.264 (east)
    ===================== =========== ================================================================================
 
@@ -131,8 +132,8 @@ Synthesis reports the same cell areas, but its totals (9,433.8 and 30,616.8 um2)
    macros                                        2,247.2            24,897.6
    target                                        62%                56%
    core at the target                            17,768             60,277
-   core                                          120.096 x 147.96   460.512 x 130.68
-   outline                                       120.096 x 149.04   460.512 x 131.76
+   core                                          120.096 x 147.96   461.26 x 130.68 (470.016 x 130.68 built)
+   outline                                       120.096 x 149.04   470.016 x 131.76
    ============================================= ================== ==================
 
 Taps scale with the core rather than the cells, but they are too small a share for the difference to matter.

@@ -2,12 +2,12 @@
 set lane_width 120.096
 set lane_height 149.04
 set lane_pitch 126.144
-set store_width 460.512
+set store_width 470.016
 set store_height 131.76
 
 set top_width 631.152
 set top_height 302.94
-set store_origin {118.368 4.32}
+set store_origin {113.616 4.32}
 set lane_origin_y 146.88
 set lane_origin_x0 99.36
 

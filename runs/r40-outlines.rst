@@ -127,3 +127,27 @@ Not checked
 No sign-off run, equivalence check, static IR drop or picture of record was made of the new layouts.
 The grid generator removed its M4 to M5 vias onto the store's macros at two strap positions (x = 42.186 and 387.786, 122 each) and placed none at a third (x = 188.016), against one such position before (x = 160.986).
 The macros keep their other straps, but the drop was not measured.
+
+The store's width in the top
+----------------------------
+
+The top was then built on the new outlines at one commit with the evaluator of run R41 (8 threads).
+With the store at 460.512 and x = 118.368, the top's detailed route stopped at its time limit with 1,129 violations, 1,041 of them between x = 300 and 365 um and y = 128 and 152 um, in the channel over the store's middle gap where the 136 link control pins come up (mostly end-of-line keep-outs, shorts and cuts on M6, M7 and V6).
+The same netlist on the R38 floorplan had routed with none.
+Two trials at 4 threads then took the top through detailed routing:
+
+.. table:: the top on two store geometries (SS setup, FF hold, ps)
+
+   ================================================ ========= ============ ========== ======= ==========
+   store                                            placed    global route routed     hold    violations
+   ================================================ ========= ============ ========== ======= ==========
+   460.512, groups spread evenly (18.2 middle gap)  -22.26    -255.89      stopped    n/a     1,129
+   460.512, groups from the edges (23.1 middle gap) -22.85    -500.28      -176.60    +0.90   0
+   470.016 at x = 113.616 (20.8 middle gap)         -29.94    -323.02      -118.38    +1.35   0
+   ================================================ ========= ============ ========== ======= ==========
+
+The router's first pass left 25,382 violations on the first geometry, 20,759 on the second and 18,584 on the third, and the second took 14 minutes to reach none against 5 for the third.
+The decision path's register stages are still to come into the same channel, so the store keeps its former width of 470.016, which routes at 55.0% (run R37), one point under its target and within the layout check's tolerance.
+The layout check, the top's geometry and the floorplan document hold it to 470.016.
+The lane keeps its derived height of 149.04.
+

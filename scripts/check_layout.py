@@ -14,7 +14,7 @@ LEVELS = ("ctx_lane", "ctx_store", "ctx_top")
 # floorplan targets: utilization of cells and macros over the core in percent, with the points allowed under and over
 # it, and the outlines derived from it in um
 UTILIZATION = {"ctx_lane": (62, 4, 1), "ctx_store": (56, 4, 1)}
-OUTLINES = {"ctx_lane": (120.096, 149.04), "ctx_store": (460.512, 131.76)}
+OUTLINES = {"ctx_lane": (120.096, 149.04), "ctx_store": (470.016, 131.76)}
 GEOMETRY = "flow/geometry.tcl"
 TOP_UTILIZATION_MAX = 90
 KEEP_OUT = (1.08, 0.54)

@@ -67,8 +67,7 @@ foreach name [control_ports] {
   }
 }
 
-# With the restore masks, blocks and last flags the row holds 136 pins at three tracks apart, 19.4 um over a gap of
-# 18.2 um, so the last five pins at each end come down over the macros' edges on M5, which the macros leave free.
+# with the restore masks, blocks and last flags the row holds 136 pins, which fit the 20.8 um gap at three tracks apart
 set index 0
 foreach name $links {
   set x [link_pin_x [expr {$store_width / 2}] $index [llength $links] 0.144]
