@@ -13,19 +13,20 @@ ctx_lane,setup_slack_ns,0.014485
 ctx_lane,synth_cells,56476
 ctx_lane,timed_endpoints,38218
 ctx_lane,wire_length_um,424290
-ctx_store,bench_ctu_cycles,75751
-ctx_store,cell_area_um2,8471.5
+ctx_store,bench_ctu_cycles,14652
+ctx_store,bench_slow_beat_rate,0.902
+ctx_store,cell_area_um2,8609.39
 ctx_store,core_area_um2,61421.7
 ctx_store,die_area_um2,61929.3
 ctx_store,excepted_endpoints,0
 ctx_store,exceptions,4
-ctx_store,hold_slack_ns,0.011696
+ctx_store,hold_slack_ns,0.011267
 ctx_store,period_ns,0.8417
-ctx_store,power_mw,141.182
-ctx_store,setup_slack_ns,0.000933
-ctx_store,synth_cells,41310
-ctx_store,timed_endpoints,61038
-ctx_store,wire_length_um,684262
+ctx_store,power_mw,141.38
+ctx_store,setup_slack_ns,0.000847
+ctx_store,synth_cells,42259
+ctx_store,timed_endpoints,61750
+ctx_store,wire_length_um,687629
 ctx_top,bench_ctu_cycles,75751
 ctx_top,cell_area_um2,13507.9
 ctx_top,core_area_um2,171059
