@@ -1,5 +1,7 @@
 module ctu_seq #(
-    parameter SLOTS = 4
+    parameter SLOTS = 4,
+    parameter DEC_CREDITS = 10,
+    parameter DEC_RETURN = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -8,9 +10,10 @@ module ctu_seq #(
     output wire         cand_ready,
     input  wire [255:0] cand_data,
 
-    output wire         dec_valid,
-    input  wire         dec_ready,
-    output wire [63:0]  dec_data,
+    output reg          dec_valid,
+    output reg  [63:0]  dec_data,
+    input  wire         dec_credit,
+    input  wire         dec_root,
 
     output wire         disp_valid,
     output wire [255:0] disp_data,
@@ -51,39 +54,64 @@ module ctu_seq #(
     integer i;
     integer j;
 
-    // candidate input buffer, two beats so that the registered ready keeps full rate.
+    // candidate port
+    // The pins meet registers alone: every cycle's cand_valid and cand_data are captured, and a beat counts as taken
+    // when the captured valid meets the ready of that edge. The buffer behind holds three beats, so that the
+    // registered ready keeps the full rate with a beat in the capture register.
     // The head beat always sits in the same register, since its fields fan out widely.
+    reg         cand_seen;
+    reg [255:0] cand_beat;
+    reg         cand_open;
+    reg [23:0]  cand_lambda;
+    reg         ready_pin;
     reg [255:0] in_head;
     reg [255:0] in_next;
+    reg [255:0] in_last;
     reg [1:0]   in_count;
     reg         in_ready;
 
-    wire        in_push = cand_valid && in_ready;
+    wire        in_push = cand_seen && cand_open;
     wire        in_pop;
     wire [1:0]  in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
+    wire [1:0]  in_place = in_count - {1'b0, in_pop};
 
     always @(posedge clk) begin
-        if (in_push && (in_count == 2'd0 || (in_count == 2'd1 && in_pop))) begin
-            in_head <= cand_data;
+        cand_seen <= cand_valid;
+        cand_beat <= cand_data;
+        cand_lambda <= lambda;
+        if (in_push && in_place == 2'd0) begin
+            in_head <= cand_beat;
         end else if (in_pop) begin
             in_head <= in_next;
         end
-        if (in_push && !(in_count == 2'd0 || (in_count == 2'd1 && in_pop))) begin
-            in_next <= cand_data;
+        if (in_push && in_place == 2'd1) begin
+            in_next <= cand_beat;
+        end else if (in_pop) begin
+            in_next <= in_last;
+        end
+        if (in_push && in_place == 2'd2) begin
+            in_last <= cand_beat;
         end
     end
+
+    // a ready that was high may still bring a beat, so the count of the next edge leaves room for it
+    wire ready_next = enable && ({1'b0, in_count_next} + {2'b00, in_ready} <= 3'd2);
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            cand_open <= 1'b0;
             in_count <= 2'd0;
             in_ready <= 1'b0;
+            ready_pin <= 1'b0;
         end else begin
+            cand_open <= in_ready;
             in_count <= in_count_next;
-            in_ready <= enable && (in_count_next != 2'd2);
+            in_ready <= ready_next;
+            ready_pin <= ready_next;
         end
     end
 
-    assign cand_ready = in_ready;
+    assign cand_ready = ready_pin;
 
     // head beat fields
     wire [255:0] head = in_head;
@@ -112,7 +140,7 @@ module ctu_seq #(
     wire         record_valid;
     wire         record_ready;
     wire [63:0]  record_data;
-    reg          root_taken;
+    wire         root_taken;
     wire         push_valid;
     wire         cost_valid;
     wire [41:0]  cost_value;
@@ -216,7 +244,7 @@ module ctu_seq #(
     reg [1:0]    arrive_ptr;
     reg [1:0]    done_ptr;
     reg [3:0]    ctu_running;
-    reg [17:0]   ctu_counter [0:3];
+    reg [18:0]   ctu_counter [0:3];
     reg [2:0]    ctu_open;
 
     // dispatch
@@ -970,7 +998,10 @@ module ctu_seq #(
 
     // lambda and cycle count per ctu, two ctus may overlap at the ports
     wire root_open = take_marker && is_root_open;
-    wire root_arrive = in_push && (cand_data[251:250] == 2'd3) && !cand_data[226] && (cand_data[248:246] == 3'd0);
+    wire root_arrive = in_push && (cand_beat[251:250] == 2'd3) && !cand_beat[226] && (cand_beat[248:246] == 3'd0);
+    localparam [18:0] COUNT_LIMIT = 19'h3ffff + DEC_RETURN;
+    localparam [17:0] RETURN_EDGES = DEC_RETURN;
+    wire [17:0] ctu_done_count = ctu_counter[done_ptr][17:0] - RETURN_EDGES;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -984,21 +1015,23 @@ module ctu_seq #(
             ctu_count <= 16'd0;
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
-                if (ctu_running[i] && ctu_counter[i] != {18{1'b1}}) begin
-                    ctu_counter[i] <= ctu_counter[i] + 18'd1;
+                if (ctu_running[i] && ctu_counter[i] != COUNT_LIMIT) begin
+                    ctu_counter[i] <= ctu_counter[i] + 19'd1;
                 end
             end
+            // The taking of the depth-0 record comes back DEC_RETURN edges late through the channel, so the counter
+            // has run on by that much. It saturates that much higher, so the count stays exact up to its limit.
             if (root_taken) begin
                 done_ptr <= done_ptr + 2'd1;
                 ctu_running[done_ptr] <= 1'b0;
-                // root_taken is an edge late, so the counter already holds the count
-                ctu_cycles <= ctu_counter[done_ptr];
+                ctu_cycles <= ctu_done_count;
                 ctu_count <= ctu_count + 16'd1;
             end
+            // root_arrive acts an edge after the port took the marker, so the count starts at 1
             if (root_arrive) begin
                 arrive_ptr <= arrive_ptr + 2'd1;
                 ctu_running[arrive_ptr] <= 1'b1;
-                ctu_counter[arrive_ptr] <= 18'd0;
+                ctu_counter[arrive_ptr] <= 19'd1;
             end
             if (root_open) begin
                 front_ctu <= front_ctu + 2'd1;
@@ -1008,10 +1041,10 @@ module ctu_seq #(
         end
     end
 
-    // lambda of each ctu from the edge at which its first beat is taken
+    // lambda of each ctu as it stood at the edge at which its first beat was taken
     always @(posedge clk) begin
         if (root_arrive) begin
-            ctu_lambda[arrive_ptr] <= lambda;
+            ctu_lambda[arrive_ptr] <= cand_lambda;
         end
     end
 
@@ -1048,47 +1081,38 @@ module ctu_seq #(
         .rec_data         (record_data)
     );
 
-    // decision port
-    // dec_ready only loads the port register and the skid register, which catches the
-    // record sent while the port stalls; a ctu's end is seen one edge after its depth-0
-    // record is taken
-    reg        port_valid;
-    reg [63:0] port_data;
-    reg        skid_valid;
-    reg [63:0] skid_data;
+    // decision records
+    // A record leaves for the east port only against a credit. The east buffer and the port register hold
+    // DEC_CREDITS records, and a credit comes back through the channel when its record is taken at the port.
+    localparam CREDIT_BITS = $clog2(DEC_CREDITS + 1);
 
-    wire port_take = port_valid && dec_ready;
-    wire port_load = !port_valid || port_take;
-    wire record_take = record_valid && !skid_valid;
+    reg [CREDIT_BITS-1:0] dec_credits;
+    reg                   dec_room;
+
+    wire record_send = record_valid && dec_room;
+    wire [CREDIT_BITS-1:0] credits_next = dec_credits - {{(CREDIT_BITS - 1){1'b0}}, record_send}
+        + {{(CREDIT_BITS - 1){1'b0}}, dec_credit};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            port_valid <= 1'b0;
-            skid_valid <= 1'b0;
-            root_taken <= 1'b0;
+            dec_valid <= 1'b0;
+            dec_credits <= DEC_CREDITS[CREDIT_BITS-1:0];
+            dec_room <= 1'b1;
         end else begin
-            if (port_load) begin
-                port_valid <= skid_valid || record_take;
-                skid_valid <= 1'b0;
-            end else if (record_take) begin
-                skid_valid <= 1'b1;
-            end
-            root_taken <= port_take && (port_data[61:59] == 3'd0);
+            dec_valid <= record_send;
+            dec_credits <= credits_next;
+            dec_room <= (credits_next != {CREDIT_BITS{1'b0}});
         end
     end
 
     always @(posedge clk) begin
-        if (port_load) begin
-            port_data <= skid_valid ? skid_data : record_data;
-        end
-        if (!port_load && record_take) begin
-            skid_data <= record_data;
+        if (record_send) begin
+            dec_data <= record_data;
         end
     end
 
-    assign record_ready = !skid_valid;
-    assign dec_valid = port_valid;
-    assign dec_data = port_data;
+    assign record_ready = dec_room;
+    assign root_taken = dec_root;
 
     assign init_table = ctu_entry;
     assign ctu_done = root_taken;
@@ -1099,12 +1123,12 @@ module ctu_seq #(
         if (!rst_n) begin
             busy_work <= 1'b0;
         end else begin
-            busy_work <= !eval_idle || port_valid || skid_valid || !bus_idle || start_pending || (hq_count != 5'd0) || (pool_used != 6'd0) || (cap_valid != 4'd0)
+            busy_work <= !eval_idle || (dec_credits != DEC_CREDITS[CREDIT_BITS-1:0]) || !bus_idle || start_pending || (hq_count != 5'd0) || (pool_used != 6'd0) || (cap_valid != 4'd0)
                 || (slot_busy != {NS{1'b0}}) || (slot_need_save != {NS{1'b0}})
                 || (slot_save_pending != {NS{1'b0}}) || (slot_restore_pending != {NS{1'b0}});
         end
     end
 
-    assign busy = (ctu_open != 3'd0) || busy_work;
+    assign busy = (ctu_open != 3'd0) || root_arrive || busy_work;
 
 endmodule

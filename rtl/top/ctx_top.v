@@ -49,7 +49,7 @@ module ctx_top (
         .rst_n_out (apb_rst_n)
     );
 
-    // a copy of the core reset for the cand_ready and dec_valid gates alone, away from the reset tree
+    // a copy of the core reset for the decision port in the east column, away from the core's reset tree
     wire port_rst_n;
 
     rst_sync u_port_rst (
@@ -117,9 +117,20 @@ module ctx_top (
 
     assign apb_pready = pready && apb_rst_n;
 
+    // decision path
+    // The record crosses the channel through DEC_STAGES register stages, and its credit and the CTU's end come back
+    // through the same stages. A credit is away from the edge at which the sequencer sends its record to the first
+    // edge at which it can send again on it: the sequencer's record register, the stages east, the port register,
+    // the port's return register, the stages west and the sequencer's credit count.
+    localparam DEC_STAGES = 3;
+    localparam DEC_CREDITS = 2 * DEC_STAGES + 4;
+
+    wire [DEC_STAGES:0]        stage_valid;
+    wire [64*DEC_STAGES+63:0]  stage_data;
+    wire [DEC_STAGES:0]        stage_credit;
+    wire [DEC_STAGES:0]        stage_root;
+
     // sequencer
-    wire         seq_ready;
-    wire         seq_dec_valid;
     wire         disp_valid;
     wire [255:0] disp_data;
     wire [15:0]  disp_credit;
@@ -130,15 +141,19 @@ module ctx_top (
     wire [15:0]  res_tag;
     wire [159:0] res_rate;
 
-    ctu_seq u_seq (
+    ctu_seq #(
+        .DEC_CREDITS (DEC_CREDITS),
+        .DEC_RETURN  (DEC_STAGES)
+    ) u_seq (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .cand_valid (cand_valid),
-        .cand_ready (seq_ready),
+        .cand_ready (cand_ready),
         .cand_data  (cand_data),
-        .dec_valid  (seq_dec_valid),
-        .dec_ready  (dec_ready),
-        .dec_data   (dec_data),
+        .dec_valid  (stage_valid[0]),
+        .dec_data   (stage_data[63:0]),
+        .dec_credit (stage_credit[0]),
+        .dec_root   (stage_root[0]),
         .disp_valid  (disp_valid),
         .disp_data   (disp_data),
         .disp_credit (disp_credit),
@@ -158,8 +173,37 @@ module ctx_top (
         .ctu_count  (ctu_count)
     );
 
-    assign cand_ready = seq_ready && port_rst_n;
-    assign dec_valid = seq_dec_valid && port_rst_n;
+    genvar stage;
+    generate
+        for (stage = 0; stage < DEC_STAGES; stage = stage + 1) begin : g_dec
+            dec_stage u_stage (
+                .clk            (clk),
+                .rst_n          (core_rst_n),
+                .rec_in_valid   (stage_valid[stage]),
+                .rec_in_data    (stage_data[64*stage +: 64]),
+                .rec_valid      (stage_valid[stage+1]),
+                .rec_data       (stage_data[64*stage+64 +: 64]),
+                .back_in_credit (stage_credit[stage+1]),
+                .back_in_root   (stage_root[stage+1]),
+                .back_credit    (stage_credit[stage]),
+                .back_root      (stage_root[stage])
+            );
+        end
+    endgenerate
+
+    dec_port #(
+        .DEPTH (DEC_CREDITS)
+    ) u_dec_port (
+        .clk       (clk),
+        .rst_n     (port_rst_n),
+        .rec_valid (stage_valid[DEC_STAGES]),
+        .rec_data  (stage_data[64*DEC_STAGES +: 64]),
+        .credit    (stage_credit[DEC_STAGES]),
+        .root      (stage_root[DEC_STAGES]),
+        .dec_valid (dec_valid),
+        .dec_ready (dec_ready),
+        .dec_data  (dec_data)
+    );
 
     // codec setting to the lanes
     reg cfg_hevc;
@@ -363,5 +407,113 @@ module ctx_top (
 
     // the top's own chains are stitched after placement
     assign scan_out[11:10] = 2'b00;
+
+endmodule
+
+// one stage of the decision path in the channel: a record east, a credit and the CTU's end west
+module dec_stage (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        rec_in_valid,
+    input  wire [63:0] rec_in_data,
+    output reg         rec_valid,
+    output reg  [63:0] rec_data,
+
+    input  wire        back_in_credit,
+    input  wire        back_in_root,
+    output reg         back_credit,
+    output reg         back_root
+);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rec_valid <= 1'b0;
+            back_credit <= 1'b0;
+            back_root <= 1'b0;
+        end else begin
+            rec_valid <= rec_in_valid;
+            back_credit <= back_in_credit;
+            back_root <= back_in_root;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rec_in_valid) begin
+            rec_data <= rec_in_data;
+        end
+    end
+
+endmodule
+
+// east end of the decision path: the port register at the pins, with a buffer behind it for every record that the
+// credits allow in flight
+module dec_port #(
+    parameter DEPTH = 10
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        rec_valid,
+    input  wire [63:0] rec_data,
+    output reg         credit,
+    output reg         root,
+
+    output reg         dec_valid,
+    input  wire        dec_ready,
+    output reg  [63:0] dec_data
+);
+
+    localparam ENTRIES = DEPTH - 1;
+    localparam INDEX_BITS = $clog2(ENTRIES);
+    localparam COUNT_BITS = $clog2(ENTRIES + 1);
+    localparam [INDEX_BITS-1:0] LAST = ENTRIES - 1;
+
+    reg [63:0]           entry [0:ENTRIES-1];
+    reg [INDEX_BITS-1:0] read_index;
+    reg [INDEX_BITS-1:0] write_index;
+    reg [COUNT_BITS-1:0] count;
+
+    wire take = dec_valid && dec_ready;
+    wire load = !dec_valid || take;
+    wire held = (count != {COUNT_BITS{1'b0}});
+    wire pop = load && held;
+    // a record that finds the buffer empty and the port register free goes straight to the port register
+    wire push = rec_valid && !(load && !held);
+
+    // An arriving record is written at write_index even when it goes straight on, which keeps dec_ready off the
+    // entries' enables. That entry is free, since a full buffer means that every credit is spent.
+    always @(posedge clk) begin
+        if (rec_valid) begin
+            entry[write_index] <= rec_data;
+        end
+        if (load) begin
+            dec_data <= held ? entry[read_index] : rec_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dec_valid <= 1'b0;
+            read_index <= {INDEX_BITS{1'b0}};
+            write_index <= {INDEX_BITS{1'b0}};
+            count <= {COUNT_BITS{1'b0}};
+            credit <= 1'b0;
+            root <= 1'b0;
+        end else begin
+            if (load) begin
+                dec_valid <= held || rec_valid;
+            end
+            if (pop) begin
+                read_index <= (read_index == LAST) ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
+            end
+            if (push) begin
+                write_index <= (write_index == LAST) ? {INDEX_BITS{1'b0}} : write_index + 1'b1;
+            end
+            count <= count + {{(COUNT_BITS - 1){1'b0}}, push} - {{(COUNT_BITS - 1){1'b0}}, pop};
+            credit <= take;
+            root <= take && (dec_data[61:59] == 3'd0);
+        end
+    end
 
 endmodule
