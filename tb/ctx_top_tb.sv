@@ -269,6 +269,19 @@ module ctx_top_tb;
         end
     end
 
+    // cand_ready and dec_valid stand in registers that the core reset clears at its first clk edge
+    // A reset that is low from the start clears the simulator's synchronizers only at the first edge, not at once as
+    // the flops' clear does, so there the ports are checked from the second edge.
+    bit reset_fell = 1'b0;
+    int reset_edges = 0;
+    always @(negedge rst_n) reset_fell <= 1'b1;
+    always @(posedge clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
+    always @(negedge clk) begin
+        if (!rst_n && reset_edges >= (reset_fell ? 1 : 2) && (cand_ready !== 1'b0 || dec_valid !== 1'b0))
+            fail($sformatf("cand_ready %b and dec_valid %b after %0d clk edges of the core reset, cycle %0d", cand_ready,
+                           dec_valid, reset_edges, cycle));
+    end
+
     // watchdog
     always @(posedge clk) begin
         if (!done && traffic_on && cycle - last_progress > progress_limit) begin
@@ -766,14 +779,24 @@ module ctx_top_tb;
         repeat (37) @(posedge clk);
 
         // core reset alone, in traffic
+        // The beats pause until cand_ready has stayed high for two cycles, after which it stays high, and a record is
+        // held at the port, so that the reset is seen to clear both ports.
+        traffic_on = 1'b0;
+        ready_percent = 0;
+        begin
+            int steady = 0;
+            while (steady < 2 || dec_valid !== 1'b1) begin
+                @(posedge clk);
+                #(clk_period * 0.1);
+                steady = (cand_ready === 1'b1 && cand_valid === 1'b0) ? steady + 1 : 0;
+            end
+        end
+        $display("core reset in cycle %0d, with record %0d waiting", cycle, record_index);
         check_known = 1'b0;
         fork
             core_reset_pulse(60);
             begin
                 #(clk_period * 2.0);
-                if (cand_ready !== 1'b0) fail("cand_ready high during the core reset");
-                repeat (4) @(posedge clk);
-                if (dec_valid !== 1'b0) fail("dec_valid high during the core reset");
                 apb_access(1'b1, ADDR_LAMBDA, 32'h0000_1234, value, slverr);
                 if (slverr !== 1'b1 || apb_wait != 0)
                     fail($sformatf("APB write during the core reset: pslverr %b after %0d wait cycles", slverr, apb_wait));
@@ -782,6 +805,7 @@ module ctx_top_tb;
             end
         join
         traffic_on = 1'b0;
+        ready_percent = 100;
 
         // every port in the first cycle after the reset
         send_index = 0;
