@@ -23,3 +23,145 @@ foreach stage {stage1 stage2} side {in out} near [list 2.16 [expr {$top_width - 
   }
 }
 puts "pixel stage flops set beside their pins: $placed"
+
+# registers of the decision path and the port registers
+# Each flop takes a spot of 1.62 um, room for its scan twin, in a row that the cutting left whole there. Taps and the
+# flops placed so far are kept clear of, and a flop that finds no spot in its row takes the nearest row that has one.
+set site [ord::microns_to_dbu 0.054]
+set spot [ord::microns_to_dbu 1.62]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  set high [$box xMax]
+  if {[string match DFF* [[$inst getMaster] getName]]} { set high [expr {[$box xMin] + $spot}] }
+  dict lappend row_taken [$box yMin] [list [$box xMin] $high]
+}
+
+proc spot_free {y x} {
+  set inside 0
+  foreach span [dict get $::row_spans $y] {
+    lassign $span low high
+    if {$x >= $low && $x + $::spot <= $high} { set inside 1 }
+  }
+  if {!$inside} { return 0 }
+  if {[dict exists $::row_taken $y]} {
+    foreach span [dict get $::row_taken $y] {
+      lassign $span low high
+      if {$x < $high && $x + $::spot > $low} { return 0 }
+    }
+  }
+  return 1
+}
+
+# rows by distance from y within [y_low, y_high], nearest first
+proc rows_near {y y_low y_high} {
+  set near {}
+  foreach row_y $::row_ys {
+    if {$row_y < $y_low || $row_y > $y_high} continue
+    lappend near [list [expr {abs($row_y - $y)}] $row_y]
+  }
+  lmap pair [lsort -integer -index 0 $near] { lindex $pair 1 }
+}
+
+# the first free spot from x towards x_end in the nearest row to y that has one
+proc place_flop {inst y x x_end {y_low 0} {y_high 1e12}} {
+  set step [expr {$x_end >= $x ? $::site : -$::site}]
+  foreach row_y [rows_near $y $y_low $y_high] {
+    set origin [lindex [dict get $::row_spans $row_y] 0 0]
+    set start [expr {$origin + (($x - $origin) / $::site) * $::site}]
+    for {set spot_x $start} {($step > 0 && $spot_x + $::spot <= $x_end) || ($step < 0 && $spot_x >= $x_end)} \
+      {incr spot_x $step} {
+      if {![spot_free $row_y $spot_x]} continue
+      $inst setOrient $::row_orient($row_y)
+      $inst setLocation $spot_x $row_y
+      $inst setPlacementStatus FIRM
+      dict lappend ::row_taken $row_y [list $spot_x [expr {$spot_x + $::spot}]]
+      return
+    }
+  }
+  error "no spot for [$inst getName] near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+# the flops below by name without escapes and without the synthesis suffix, such as u_seq/dec_data[5]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^(u_seq/(dec_|cand_|ready_pin)|g_dec\[|u_dec_port\.|u_port_rst\.)} $name]} continue
+  regsub {\$.*$} $name "" name
+  dict set flops $name $inst
+}
+
+proc flop {name} {
+  if {![dict exists $::flops $name]} { error "no flop $name" }
+  dict get $::flops $name
+}
+
+proc pin_y {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+# The record, its valid and the two return bits of each stage stand in one spot of the channel, bit i in the same
+# row at every stage, so that the wires between stages run along the rows. The sequencer's record register stands at
+# the channel's west end, and the stages are spread evenly from there to the east column.
+set channel_low [ord::microns_to_dbu [expr {[lindex $store_origin 1] + $store_height}]]
+set channel_high [ord::microns_to_dbu $lane_origin_y]
+set channel_rows {}
+foreach y $row_ys {
+  if {$y >= $channel_low && $y < $channel_high} { lappend channel_rows $y }
+}
+set stage_count 0
+foreach x [list $lane_origin_x0 240 400 560] stage {sender 0 1 2} {
+  if {$stage eq "sender"} {
+    set names [list u_seq/dec_valid]
+    for {set bit 0} {$bit < 64} {incr bit} { lappend names "u_seq/dec_data\[$bit\]" }
+  } else {
+    set prefix "g_dec\[$stage\].u_stage."
+    set names [list ${prefix}rec_valid]
+    for {set bit 0} {$bit < 64} {incr bit} { lappend names "${prefix}rec_data\[$bit\]" }
+    lappend names ${prefix}back_credit ${prefix}back_root
+  }
+  set index 0
+  foreach name $names {
+    set row_y [lindex $channel_rows [expr {$index % [llength $channel_rows]}]]
+    set column [expr {$index / [llength $channel_rows]}]
+    set spot_x [ord::microns_to_dbu [expr {$x + 2 * 1.62 * $column}]]
+    place_flop [flop $name] $row_y $spot_x [expr {$spot_x + 2 * $spot}] $channel_low $channel_high
+    incr index
+  }
+  incr stage_count $index
+}
+puts "decision stage flops set in the channel: $stage_count"
+
+# port registers in the rows of their pins at the east edge, and the buffer's entries of each bit behind its port
+# register towards the west, one entry after another, short of the east column's edge
+set east_near [ord::microns_to_dbu [expr {$top_width - 1.08 - 2.16 - 1.35}]]
+set east_end [ord::microns_to_dbu [expr {[lindex [lane_origin 3] 0] + $lane_width}]]
+set entries [llength [lsearch -all -glob [dict keys $flops] {u_dec_port.entry\[*\]\[0\]}]]
+place_flop [flop u_dec_port.dec_valid] [pin_y dec_valid] $east_near $east_end
+for {set bit 0} {$bit < 64} {incr bit} {
+  place_flop [flop "u_dec_port.dec_data\[$bit\]"] [pin_y "dec_data\[$bit\]"] $east_near $east_end
+}
+for {set entry 0} {$entry < $entries} {incr entry} {
+  for {set bit 0} {$bit < 64} {incr bit} {
+    place_flop [flop "u_dec_port.entry\[$entry\]\[$bit\]"] [pin_y "dec_data\[$bit\]"] $east_near $east_end
+  }
+}
+foreach name {u_port_rst.stage1 u_port_rst.stage2} {
+  place_flop [flop $name] [pin_y dec_valid] $east_near $east_end
+}
+puts "decision port flops set at the east edge: [expr {65 + 64 * $entries + 2}]"
+
+# candidate registers in the rows of their pins at the west edge
+set west_near [ord::microns_to_dbu 2.16]
+set west_end [ord::microns_to_dbu $lane_origin_x0]
+for {set bit 0} {$bit < 256} {incr bit} {
+  place_flop [flop "u_seq/cand_beat\[$bit\]"] [pin_y "cand_data\[$bit\]"] $west_near $west_end
+}
+place_flop [flop u_seq/cand_seen] [pin_y cand_valid] $west_near $west_end
+place_flop [flop u_seq/ready_pin] [pin_y cand_ready] $west_near $west_end
+puts "candidate port flops set at the west edge: 258"
