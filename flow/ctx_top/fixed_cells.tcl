@@ -108,6 +108,8 @@ proc pin_y {name} {
 # The record, its valid and the two return bits of each stage stand in one spot of the channel, bit i in the same
 # row at every stage, so that the wires between stages run along the rows. The sequencer's record register stands at
 # the channel's west end, and the stages are spread evenly from there to the east column.
+# Each spot takes every other row and leaves a spot free between its columns, because two full columns of flops
+# at x = 240 um left three shorts on M4 that the router could not clear among the channel's wires.
 set channel_low [ord::microns_to_dbu [expr {[lindex $store_origin 1] + $store_height}]]
 set channel_high [ord::microns_to_dbu $lane_origin_y]
 set channel_rows {}
@@ -126,9 +128,10 @@ foreach x [list $lane_origin_x0 240 400 560] stage {sender 0 1 2} {
     lappend names ${prefix}back_credit ${prefix}back_root
   }
   set index 0
+  set rows [expr {([llength $channel_rows] + 1) / 2}]
   foreach name $names {
-    set row_y [lindex $channel_rows [expr {$index % [llength $channel_rows]}]]
-    set column [expr {$index / [llength $channel_rows]}]
+    set row_y [lindex $channel_rows [expr {2 * ($index % $rows)}]]
+    set column [expr {$index / $rows}]
     set spot_x [ord::microns_to_dbu [expr {$x + 2 * 1.62 * $column}]]
     place_flop [flop $name] $row_y $spot_x [expr {$spot_x + 2 * $spot}] $channel_low $channel_high
     incr index
