@@ -159,6 +159,32 @@ foreach name {u_port_rst.stage1 u_port_rst.stage2} {
 }
 puts "decision port flops set at the east edge: [expr {65 + 64 * $entries + 2}]"
 
+# The sequencer's logic stays out of the east column and out of the gap beside the store that leads to it during
+# global placement, but for the rows of the decision port and 10 um either side, where the port's own logic stands.
+# Without this the placer put the evaluator's node contexts and record buffer there, as in run R38, and a record ran
+# from there to the channel's west end and back. The blockages go after global placement, with those of the strips.
+set port_low $channel_high
+set port_high 0
+foreach name [dict keys $flops] {
+  if {![string match u_dec_port.* $name] || [[flop $name] getPlacementStatus] ne "FIRM"} continue
+  set y [lindex [[flop $name] getLocation] 1]
+  set port_low [expr {min($port_low, $y)}]
+  set port_high [expr {max($port_high, $y)}]
+}
+set margin [ord::microns_to_dbu 10]
+set gap_x [ord::microns_to_dbu [expr {[lindex $store_origin 0] + $store_width}]]
+set core_x [ord::microns_to_dbu [expr {$top_width - 1.08}]]
+set core_low [ord::microns_to_dbu 1.08]
+set core_high [ord::microns_to_dbu [expr {$top_height - 1.08}]]
+foreach box [list [list $gap_x $core_low $core_x [expr {$port_low - $margin}]] \
+  [list $gap_x [expr {$port_high + $margin}] $east_end $channel_low] \
+  [list $east_end [expr {$port_high + $margin}] $core_x $core_high]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+puts "east column kept for the decision port from [ord::dbu_to_microns [expr {$port_low - $margin}]] to\
+  [ord::dbu_to_microns [expr {$port_high + $margin}]] um"
+
 # candidate registers in the rows of their pins at the west edge
 set west_near [ord::microns_to_dbu 2.16]
 set west_end [ord::microns_to_dbu $lane_origin_x0]
