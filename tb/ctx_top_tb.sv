@@ -269,17 +269,21 @@ module ctx_top_tb;
         end
     end
 
-    // cand_ready and dec_valid stand in registers that the core reset clears at its first clk edge
+    // cand_ready and dec_valid stand in registers that the core reset clears, cand_ready at its first clk edge and
+    // dec_valid at its fourth, once the reset has passed the decision path's three stages
     // A reset that is low from the start clears the simulator's synchronizers only at the first edge, not at once as
-    // the flops' clear does, so there the ports are checked from the second edge.
+    // the flops' clear does, so there the ports are checked an edge later.
     bit reset_fell = 1'b0;
     int reset_edges = 0;
     always @(negedge rst_n) reset_fell <= 1'b1;
     always @(posedge clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
     always @(negedge clk) begin
-        if (!rst_n && reset_edges >= (reset_fell ? 1 : 2) && (cand_ready !== 1'b0 || dec_valid !== 1'b0))
-            fail($sformatf("cand_ready %b and dec_valid %b after %0d clk edges of the core reset, cycle %0d", cand_ready,
-                           dec_valid, reset_edges, cycle));
+        int late;
+        late = reset_fell ? 0 : 1;
+        if (!rst_n && reset_edges >= 1 + late && cand_ready !== 1'b0)
+            fail($sformatf("cand_ready %b after %0d clk edges of the core reset, cycle %0d", cand_ready, reset_edges, cycle));
+        if (!rst_n && reset_edges >= 4 + late && dec_valid !== 1'b0)
+            fail($sformatf("dec_valid %b after %0d clk edges of the core reset, cycle %0d", dec_valid, reset_edges, cycle));
     end
 
     // watchdog

@@ -49,15 +49,6 @@ module ctx_top (
         .rst_n_out (apb_rst_n)
     );
 
-    // a copy of the core reset for the decision port in the east column, away from the core's reset tree
-    wire port_rst_n;
-
-    rst_sync u_port_rst (
-        .clk       (clk),
-        .arst_n    (rst_n),
-        .rst_n_out (port_rst_n)
-    );
-
     // core reset seen in pclk: asserts with rst_n, releases two pclk edges after the core
     rst_sync u_core_rst_pclk (
         .clk       (pclk),
@@ -122,9 +113,12 @@ module ctx_top (
     // through the same stages. A credit is away from the edge at which the sequencer sends its record to the first
     // edge at which it can send again on it: the sequencer's record register, the stages east, the port register,
     // the port's return register, the stages west and the sequencer's credit count.
+    // The core reset travels east with the records, a stage an edge, because rst_n could not reach a synchronizer
+    // beside the port within the period that bounds it (1,010 ps at the clock tree stage).
     localparam DEC_STAGES = 3;
     localparam DEC_CREDITS = 2 * DEC_STAGES + 4;
 
+    wire [DEC_STAGES:0]        stage_rst_n;
     wire [DEC_STAGES:0]        stage_valid;
     wire [64*DEC_STAGES+63:0]  stage_data;
     wire [DEC_STAGES:0]        stage_credit;
@@ -173,12 +167,15 @@ module ctx_top (
         .ctu_count  (ctu_count)
     );
 
+    assign stage_rst_n[0] = core_rst_n;
+
     genvar stage;
     generate
         for (stage = 0; stage < DEC_STAGES; stage = stage + 1) begin : g_dec
             dec_stage u_stage (
                 .clk            (clk),
-                .rst_n          (core_rst_n),
+                .rst_n          (stage_rst_n[stage]),
+                .rst_out_n      (stage_rst_n[stage+1]),
                 .rec_in_valid   (stage_valid[stage]),
                 .rec_in_data    (stage_data[64*stage +: 64]),
                 .rec_valid      (stage_valid[stage+1]),
@@ -195,7 +192,7 @@ module ctx_top (
         .DEPTH (DEC_CREDITS)
     ) u_dec_port (
         .clk       (clk),
-        .rst_n     (port_rst_n),
+        .rst_n     (stage_rst_n[DEC_STAGES]),
         .rec_valid (stage_valid[DEC_STAGES]),
         .rec_data  (stage_data[64*DEC_STAGES +: 64]),
         .credit    (stage_credit[DEC_STAGES]),
@@ -410,10 +407,11 @@ module ctx_top (
 
 endmodule
 
-// one stage of the decision path in the channel: a record east, a credit and the CTU's end west
+// one stage of the decision path in the channel: a record and the core reset east, a credit and the CTU's end west
 module dec_stage (
     input  wire        clk,
     input  wire        rst_n,
+    output reg         rst_out_n,
 
     input  wire        rec_in_valid,
     input  wire [63:0] rec_in_data,
@@ -439,6 +437,7 @@ module dec_stage (
     end
 
     always @(posedge clk) begin
+        rst_out_n <= rst_n;
         if (rec_in_valid) begin
             rec_data <= rec_in_data;
         end
