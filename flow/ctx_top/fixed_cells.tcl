@@ -90,7 +90,7 @@ proc place_flop {inst y x x_end {y_low 0} {y_high 1e12}} {
 # the flops below by name without escapes and without the synthesis suffix, such as u_seq/dec_data[5]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {^(u_seq/(dec_|cand_|ready_pin)|g_dec\[|u_dec_port\.|u_port_rst\.)} $name]} continue
+  if {![regexp {^(u_seq/(dec_|cand_|ready_pin)|g_dec\[|u_dec_port\.)} $name]} continue
   regsub {\$.*$} $name "" name
   dict set flops $name $inst
 }
@@ -105,9 +105,9 @@ proc pin_y {name} {
   expr {([$box yMin] + [$box yMax]) / 2}
 }
 
-# The record, its valid and the two return bits of each stage stand in one spot of the channel, bit i in the same
-# row at every stage, so that the wires between stages run along the rows. The sequencer's record register stands at
-# the channel's west end, and the stages are spread evenly from there to the east column.
+# The record, its valid, the two return bits and the reset of each stage stand in one spot of the channel, bit i in
+# the same row at every stage, so that the wires between stages run along the rows. The sequencer's record register
+# stands at the channel's west end, and the stages are spread evenly from there to the east column.
 # Each spot takes every other row and leaves a spot free between its columns, because two full columns of flops
 # at x = 240 um left three shorts on M4 that the router could not clear among the channel's wires.
 set channel_low [ord::microns_to_dbu [expr {[lindex $store_origin 1] + $store_height}]]
@@ -125,7 +125,7 @@ foreach x [list $lane_origin_x0 240 400 560] stage {sender 0 1 2} {
     set prefix "g_dec\[$stage\].u_stage."
     set names [list ${prefix}rec_valid]
     for {set bit 0} {$bit < 64} {incr bit} { lappend names "${prefix}rec_data\[$bit\]" }
-    lappend names ${prefix}back_credit ${prefix}back_root
+    lappend names ${prefix}back_credit ${prefix}back_root ${prefix}rst_out_n
   }
   set index 0
   set rows [expr {([llength $channel_rows] + 1) / 2}]
@@ -154,10 +154,7 @@ for {set entry 0} {$entry < $entries} {incr entry} {
     place_flop [flop "u_dec_port.entry\[$entry\]\[$bit\]"] [pin_y "dec_data\[$bit\]"] $east_near $east_end
   }
 }
-foreach name {u_port_rst.stage1 u_port_rst.stage2} {
-  place_flop [flop $name] [pin_y dec_valid] $east_near $east_end
-}
-puts "decision port flops set at the east edge: [expr {65 + 64 * $entries + 2}]"
+puts "decision port flops set at the east edge: [expr {65 + 64 * $entries}]"
 
 # The sequencer's logic stays out of the east column and out of the gap beside the store that leads to it during
 # global placement, but for the rows of the decision port and 10 um either side, where the port's own logic stands.
