@@ -159,7 +159,9 @@ puts "decision port flops set at the east edge: [expr {65 + 64 * $entries}]"
 # The sequencer's logic stays out of the east column and out of the gap beside the store that leads to it during
 # global placement, but for the rows of the decision port and 10 um either side, where the port's own logic stands.
 # Without this the placer put the evaluator's node contexts and record buffer there, as in run R38, and a record ran
-# from there to the channel's west end and back. The blockages go after global placement, with those of the strips.
+# from there to the channel's west end and back. It also stays out of the channel east of the store's west edge,
+# where the record buffer had spread out to x = 554 um, which cost 424 ps at global route on its read into the
+# record register. The blockages go after global placement, with those of the strips.
 set port_low $channel_high
 set port_high 0
 foreach name [dict keys $flops] {
@@ -175,7 +177,8 @@ set core_low [ord::microns_to_dbu 1.08]
 set core_high [ord::microns_to_dbu [expr {$top_height - 1.08}]]
 foreach box [list [list $gap_x $core_low $core_x [expr {$port_low - $margin}]] \
   [list $gap_x [expr {$port_high + $margin}] $east_end $channel_low] \
-  [list $east_end [expr {$port_high + $margin}] $core_x $core_high]] {
+  [list $east_end [expr {$port_high + $margin}] $core_x $core_high] \
+  [list [ord::microns_to_dbu [lindex $store_origin 0]] $channel_low $east_end $channel_high]] {
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setSoft
 }
