@@ -44,6 +44,13 @@ Top ports
 ``pass_out`` is ``pass_in`` delayed by exactly two ``clk`` cycles.
 The two stages have no reset and no enable, so the bus keeps moving through either reset.
 
+``cand_valid`` and ``cand_data`` are captured by registers at the pins, and ``cand_ready``, ``dec_valid`` and ``dec_data`` are driven by registers with no gate between the register and the pin.
+``dec_ready`` steers only the decision port's register and the buffer behind it, which stand beside its pin.
+The core reset clears ``cand_ready`` at the first ``clk`` edge after ``rst_n`` falls, or at the second when ``rst_n`` falls less than a period before the first, and ``dec_valid`` three edges later (:doc:`spec`, section Clocks, resets and modes).
+A beat taken at the edge at which ``cand_ready`` clears is dropped with the rest of its CTU.
+Records can still be taken until ``dec_valid`` clears, and each of them is a whole record of the work before the reset.
+At power-up both ports are unknown until they clear.
+
 Scan chains are assigned as follows.
 Chains 0 and 1 run through lane 0, 2 and 3 through lane 1, 4 and 5 through lane 2, 6 and 7 through lane 3, 8 and 9 through the store, 10 through the top's ``clk`` registers and 11 through the top's ``pclk`` registers.
 In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is driven low.
@@ -184,6 +191,7 @@ Decision records
 
 One record leaves on ``dec_data`` for each closed node, in the order of the node close markers.
 The record of the depth-0 node ends the CTU.
+The block holds every record that it has released for the port in a buffer beside the pins, so ``dec_ready`` may stay 0 for any number of cycles without a record being lost.
 
 .. table:: decision record
 

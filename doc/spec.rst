@@ -33,6 +33,8 @@ The first synthesis gave 39,833 cells at 3 slots, 53,272 at 4 and 66,362 at 5, s
    ``apb_regs``     top        registers and the crossings to and from ``pclk``
    ``pass_pipe``    top        the two stages of the reference-pixel bus
    ``rst_sync``     top        reset synchronizers
+   ``dec_stage``    top        one register stage of the decision path and its reset, three copies
+   ``dec_port``     top        east buffer and port registers of the decision path
    ``lane_intake``  lane       dispatch words into slot commands and beat buffers
    ``lane_slot``    lane       one candidate slot, ``SLOTS`` copies
    ``slot_bin``     lane       binarization of CU syntax and residual
@@ -273,7 +275,9 @@ When the front end has nothing else to send, a lane without a restore in progres
 Once the evaluator frees that entry table, which it can do while the node is still the deepest open one, nothing is loaded ahead from it until the next node open is notified, since a save can take the table again.
 
 Front end.
-The front end takes beats in order through a buffer of two beats, so that the registered ``cand_ready`` keeps the full rate.
+``cand_valid`` and ``cand_data`` are captured in registers at the pins in every cycle, and a captured beat counts as taken when ``cand_ready`` was 1 at the same edge.
+The front end takes the beats in order from there through a buffer of three beats, so that the registered ``cand_ready`` keeps the full rate with one beat in the capture registers.
+``cand_ready`` is set for the next edge only while the buffer's count after this edge, plus one for a beat that the present ``cand_ready`` may still bring, is at most two.
 Markers go to an event queue of 64 entries, one a port cycle.
 A header takes a candidate record and a place in the event queue at the port, and then waits for a slot in a header queue of 16, oldest first.
 Each entry of that queue holds the header's entry table or, while the table is not yet known, the place of the node open whose notice will give it.
@@ -306,15 +310,14 @@ A new operation is picked every second cycle, while the one before it is in its 
 The pick therefore leaves out the record, node, split and table entries of the operation in flight, counts an entry that it opens as taken, and takes a path entry that it opens from the operation itself.
 Work on a node whose best result, or on a split whose sum, the operation in the compare stage will write waits one cycle, since its operands are read in that write's cycle.
 Because a scan can now be picked before a resolve step that the operation in flight makes ready, a node at depths 0 to 2 resolves only after the notice of its entry table has been sent, which the old order gave by itself (an empty node's close could otherwise be scanned before the notice, and its resolve would drop the notice with its table context).
-Records leave the buffer in the order of the node close markers.
-They pass to ``dec_data`` through a port register and a skid register of one record each, so ``dec_ready`` loads only registers beside its pin, and the sequencer sees the taking of a depth-0 record one edge later.
+Records leave the buffer in the order of the node close markers, through the decision path below.
 Since results arrive out of order, every candidate and every split close takes an order number within its node at the scan, and equal J go to the lower number, which is the earlier choice.
 Order numbers stop at 255, so ties between later choices of a node with more than 255 choices are not ordered.
 The scan stops only when a pool or the record buffer is full, and goes on when a result arrives.
 
 J = D + ((λ R) >> 23) is formed by a pipelined multiplier of six stages that the four lanes share, one rate a cycle.
 λ is taken from ``LAMBDA`` at the edge at which a depth-0 node open marker is taken, and each CTU's candidates use their own CTU's λ and cycle counter, of four each.
-The front end holds a depth-0 node open marker while two earlier CTUs still wait for their depth-0 record.
+The front end holds a depth-0 node open marker while two earlier CTUs still wait for their depth-0 record to be taken and its return to reach the sequencer (see Decision path).
 That wait ends because the depth-0 node close marker follows every payload beat of its CTU.
 
 Entry tables.
@@ -330,6 +333,46 @@ CTU cycle count.
 The count starts at the cycle in which the depth-0 node open marker is taken at the port, and stops at the cycle in which the depth-0 decision record is taken.
 It is the number of ``clk`` edges from the one edge to the other, so a record taken 100 edges after the marker gives 100.
 It saturates at 2^18 - 1.
+The sequencer sees the marker one edge after the port takes it, so its counter starts at 1.
+It learns that the depth-0 record was taken three edges after the port took it, through the decision path's return stages, and takes three from its counter, which runs to 2^18 + 2 so that the count stays exact up to its limit.
+
+Decision path.
+The sequencer stands in the west column and the ``dec_`` pins on the east edge, about 530 um away, so a record crosses the die through register stages rather than in one cycle.
+The sequencer's record register takes a record from the record buffer when it holds a credit, and sends it east through three stages in the channel between the lane row and the store.
+The stages stand about 160 um apart (:doc:`floorplan`), so that no register of the path is more than about 180 um from the next.
+The last stage feeds the east buffer and the port register beside the ``dec_`` pins.
+A record that finds the east buffer empty and the port register free or taken goes straight to the port register, and any other record waits in the buffer, oldest first.
+``dec_ready`` steers only the port register and the buffer's count and pointers, which stand beside its pin.
+An arriving record is written into the buffer's next free entry even when it goes straight on, so that ``dec_ready`` does not reach the entries' enables.
+
+Each record takes one credit when it leaves the record buffer.
+The credit comes back when the record is taken at the port.
+A return register beside the port captures the taking, with a flag for a depth-0 record, and the same three stages carry both back west.
+The east buffer and the port register together hold as many records as there are credits, so ``dec_ready`` held at 0 stops the records in the east and loses none.
+For the full rate of one record a cycle with ``dec_ready`` held at 1, every credit must be back in time to send again.
+A credit is away for ten edges, counted from the edge at which its record leaves the record buffer.
+
+.. table:: credit loop of the decision path
+
+   ========================================= ======= =================
+   register                                  edges   stands in
+   ========================================= ======= =================
+   sequencer's record register               1       west column
+   stages east                               3       channel
+   port register                             1       east column
+   return register, the record taken         1       east column
+   stages west                               3       channel
+   credit count and its ready register       1       west column
+   total                                     10
+   ========================================= ======= =================
+
+The path therefore has ten credits, and the east buffer nine entries behind the port register.
+With nine credits the path carries at most nine records in ten cycles.
+A record stands at ``dec_data`` four edges after the edge at which it leaves the record buffer, where the port register alone took it at that edge.
+
+Every unit that counts the end of a CTU sees the records on this path.
+``busy`` stays 1 while any credit is away, so while a record is in a stage, in the east buffer or at the port, or its credit is on the way back.
+``ctu_done``, ``CTU_CYCLES`` and ``CTU_COUNT`` change when the depth-0 record's return reaches the sequencer, three edges after the taking.
 
 Bin pipeline
 ------------
@@ -667,7 +710,14 @@ Resets.
 Both resets assert asynchronously and release through a two-flop synchronizer in their own domain.
 Functional registers use a synchronous reset from those synchronizers, because ASAP7 scan flops have none.
 The partitions receive the core reset already synchronized and capture it in a register.
-``cand_ready`` and ``dec_valid`` are forced low by the asynchronous output of the core's synchronizer, and ``apb_pready`` by that of the APB's, so no port takes a transfer on the edge at which its logic enters reset and no record is offered before the decision register has been cleared.
+``cand_ready``, ``dec_valid`` and ``dec_data`` are driven by registers with no gate between the register and the pin.
+The core reset clears the ``cand_ready`` register at the first ``clk`` edge at which the synchronizer's output is low.
+That output falls with ``rst_n`` without waiting for an edge, and the constraints bound its path to the register by one period, so ``cand_ready`` clears at the first edge after ``rst_n`` falls, or at the second when ``rst_n`` falls within that bound of the first.
+The decision port takes the reset through the three stages of the decision path, an edge a stage, because ``rst_n`` cannot reach a synchronizer beside the port within that bound, so ``dec_valid`` clears three edges after ``cand_ready``.
+A beat taken at the edge at which ``cand_ready`` clears is dropped with every other candidate of the CTU.
+Until ``dec_valid`` clears, records that were in the stages and the east buffer still reach the port and can be taken, and each is a whole record of the work before the reset.
+At power-up both registers are unknown until they clear, so the neighbor must not take a transfer before then.
+``apb_pready`` is forced low by the asynchronous output of the APB's synchronizer, so that port takes no transfer on the edge at which its logic enters reset.
 
 .. table:: reset behaviour
 
@@ -694,7 +744,7 @@ Modes.
 In ``func`` both clocks run at speed and ``scan_en`` and ``test_mode`` are 0.
 In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 Scan is full scan with chains of one clock each and no lockup latches, stitched by location after global placement.
-The eight flops of the four reset synchronizers (``rst_sync``) clear asynchronously and have no scan twin in the kit, so they are the only flops left off the chains.
+The six flops of the three reset synchronizers (``rst_sync``) clear asynchronously and have no scan twin in the kit, so they are the only flops left off the chains.
 In ``shift`` every scan port has 4 ns outside the block, on the clock of its chain.
 In ``func`` the scan inputs reach no register, and the scan outputs are held low.
 
