@@ -35,19 +35,53 @@ The top's own cells fill the rest of the core, which is the die less 1.08 at eac
    area           extent                                     contents
    ============== ========================================== ===================================================
    west column    x below 99.36 (113.616 beside the store)   sequencer with its beat pool and evaluator, APB
-                                                             registers, reset synchronizers, candidate input,
-                                                             first pixel stage
-   channel        y from 136.08 to 146.88                    result registers of each lane, ``cfg_`` and
-                                                             ``init_`` registers, repeaters
-   east column    x above 597.888                            decision output, second pixel stage
+                                                             registers, reset synchronizers, candidate capture
+                                                             registers, first pixel stage
+   channel        y from 136.08 to 146.88                    the sequencer's record register at the west end,
+                                                             three decision stages, result registers of each
+                                                             lane, ``cfg_`` and ``init_`` registers, repeaters
+   east column    x above 597.888                            east buffer and port registers of the decision
+                                                             path, second pixel stage
    ============== ========================================== ===================================================
 
 The placer is held to these areas by timing alone, since the detailed placer treats every region as a fence.
+The exceptions are the registers at the ports and on the decision path, which are placed by hand and set firm before placement, and soft blockages that keep the sequencer out of the channel and the east column during global placement.
 The two stages of the reference-pixel bus are placed beside their pins and set firm before placement: bit i of the first stage stands in the row of ``pass_in[i]``, 2.16 from the west core edge, and bit i of the second stage in the row of ``pass_out[i]`` at the east edge.
 Where two bits fall into one row, the second takes a column 1.62 further in.
 The stage-to-stage wire then runs the whole width of the die and is repaired with buffers in the gaps between lanes.
 The dispatch bus leaves the sequencer's bus register in the west column for lane 0's west edge and passes from lane to lane straight across the gaps on M4, so no dispatch wire crosses the channel.
 The lanes stand at y = 146.88, a multiple of both the row height and 2.16, so that the lanes' M4 tracks, on which the bus pins lie, are also the top's.
+
+The decision record runs from the sequencer's record register at the channel's west end (x = 99.36) through three stages at x = 240, 400 and 560 to the east buffer beside the ``dec_`` pins, and its credits and the CTU's end return through the same stages (:doc:`spec`, section Decision path).
+Each stage puts bit i of the record into the same channel row, so that the wires between stages run along the channel, and takes every other row and four columns with a free spot between them.
+Two full columns of flops at x = 240 left three shorts on M4 among the channel's wires, which the router could not clear.
+Each port register stands in the row of its ``dec_`` pin at the east edge, as the pixel stages do, and the nine entries of the east buffer for that bit stand behind it towards the west, inside the east column.
+The candidate capture registers and the ``cand_ready`` register stand in the rows of their ``cand_`` pins at the west edge.
+A flop whose spot holds a tap or another flop takes the nearest free spot in its row, or in the nearest row with one.
+
+Global placement put the evaluator's node contexts and record buffer into the east column (5,748 of its registers, and 5,600 on the first revised top of run R38), which would send a record from there to the channel's west end and back.
+Kept out of the east column, the record buffer spread along the channel instead, out to x = 554.
+Soft blockages therefore cover the east column and the gap east of the store, except the rows of the decision port and 10 um either side, where the port's own logic stands, and the channel east of the store's west edge.
+They hold during global placement alone and go with the blockages over the strips, so repeaters, spare cells and the repair can still use those rows.
+The sequencer then fills the west column, as the area table intends, and the record buffer stands within about 90 of the record register (run R39).
+
+.. table:: spans of the decision path (um, Manhattan between cell origins, placed top of run R39)
+
+   ===================================== ========================================= =========
+   from                                  to                                        longest
+   ===================================== ========================================= =========
+   record buffer                         record register (x = 99.36)               88
+   record register                       stage 1 (x = 240)                         142
+   stage 1                               stage 2 (x = 400)                         161
+   stage 2                               stage 3 (x = 560)                         162
+   stage 3                               east buffer entries                       173
+   stage 3                               port registers, a record going straight   175
+   port's return register                stage 3                                   132
+   stage 1                               credit count                              172
+   ===================================== ========================================= =========
+
+The stages split the 460 um from the channel's west end to x = 560 evenly, and the last span reaches down the east column to the pin rows.
+With two stages the spans would be about 230 um along the channel and the last one over 250 um to the pin rows.
 
 Lane
 ----
@@ -100,7 +134,7 @@ Derivation of the main sizes
                                      detailed route stopped with 1,129 violations in the channel (run R41), so the store keeps
                                      its former width, at 55.0% routed
    store height          131.76      2 x 46.8 + 36.9 (band) + 0.18 to the row grid + 1.08 (pin rows); with a band of 26.1 global route overflowed by 5,300
-   channel               10.8        40 rows: the result registers, repeaters and spare cells; the lanes' y is a multiple of 2.16
+   channel               10.8        40 rows: the result registers, decision stages, repeaters and spare cells; the lanes' y is a multiple of 2.16
    die height            302.94      4.32 + 131.76 (store) + 10.8 + 149.04 (lanes) + 7.02
    west column           99.36       the sequencer with its 48-beat pool synthesizes to 16,205 um2 of cells; with about 20% of repair
                                      and clock cells, at 65% it needs about 29,900 um2, which 99.36 x 300.78 and the 14.256 beside the store give
