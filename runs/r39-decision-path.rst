@@ -27,7 +27,8 @@ Floorplan (``flow/ctx_top/fixed_cells.tcl``, commits 0f3c50e to cee6a5c): the re
 Runs
 ----
 
-Each run is the committed flow at 4 threads in a separate build folder, with the partitions' views of the integration build.
+Runs A, B and D are ``make route-ctx_top`` at 4 threads in a build folder of their own, with the partitions' views copied from the integration build.
+Run C ran the flow's floorplan, placement, clock tree and global route scripts by hand in a scratch folder, on run B's netlist with the channel blockage before it was committed.
 
 .. table:: top, SS setup and FF hold (ps)
 
@@ -46,8 +47,8 @@ Cells are the synthesis report's, blocks and all.
 The before row is read from the stage reports of run R38's database in the integration build, whose clock tree and global route figures differ from the table of run R38.
 Every figure is the stage report's worst slack over all path groups, so the asynchronous reset paths count too.
 Run A ended its routing stage with three shorts on M4 at x = 240 um, in the two full columns of stage 1, which the extraction refused.
-Run B routed clean in its first round, but the evaluator's record buffer had spread along the channel out to x = 554 um, and its read into the record register read -258.03 ps; the second repair round left 1,726 router violations after six rounds and was stopped, so its row gives the first round, with the TNS from a timing session of its own.
-Run C was taken to global route only, in a scratch folder; its clock tree figure is the path from ``rst_n`` to the port's synchronizer, which run D no longer has.
+Run B routed clean in its first round, but the evaluator's record buffer had spread along the channel out to x = 554 um, and its read into the record register read -258.03 ps; the second repair round's routing still had about 1,700 violations after two calls and was stopped, so its row gives the first round, with the TNS from a timing session of its own.
+Run C's clock tree figure is the path from ``rst_n`` to the port's synchronizer, which run D no longer has.
 Run D's placed misses are the pixel bus's second stage (-43.38 ps) and the pool's pick, and its clock tree miss is the core reset into the store (-136.17 ps); global route and routing repair both.
 
 Run D is ``make route-ctx_top`` on commit cee6a5c.
