@@ -61,7 +61,7 @@ Every level has been taken through routing and a whole sign-off run, and the run
      - clock tree runs of ``ctx_lane`` and ``ctx_store``, not yet covered
    * - ``rst_n`` falls 300 ps before an edge at which ``cand_valid`` and ``cand_ready`` are both high. Synchronously reset flops clear only at that edge, so the neighbor retires a beat into logic that is entering reset.
      - moderate
-     - ``cand_ready`` and ``apb_pready`` are forced low by the asynchronously asserted output of their domain's reset synchronizer.
+     - ``cand_ready`` is a register that clears at the reset's first edge, and a beat taken then is dropped with its CTU; ``dec_valid`` clears at the fourth edge, since the decision port takes its reset through the three channel stages. ``apb_pready`` is forced low by the asynchronously asserted output of the APB reset synchronizer.
      - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_min``
    * - B0 overrun flag: a CTU ends at 40,000 cycles and its count holds there. After a W1C clear, the compare sets the flag again in the next cycle.
      - moderate
@@ -105,8 +105,8 @@ Every level has been taken through routing and a whole sign-off run, and the run
      - ``+test=race`` (runs ``race`` and ``resave``), run R34
    * - The top's logic stands in the columns west and east of the store and along the channel above it, so the evaluator's stages split between the two columns and its worst paths cross the die and back. Which stage lands where changes with every netlist, and the routed top has read from -54 to -299 ps of setup.
      - serious
-     - None yet. Placer settings, a register fence in the channel and a port register were tried (runs R29, R34). The evaluator needs room in one place, which is a floorplan change.
-     - runs R28 to R30 and R34
+     - The decision record reaches the east port through three register stages in the channel, and soft blockages keep the sequencer in the west column during global placement (run R39). Placer settings, a register fence in the channel and a port register had been tried before (runs R29, R34).
+     - runs R28 to R30, R34 and R39
 
 Revision 2
 ----------
@@ -147,7 +147,7 @@ The revision is being built, so some rows name the run that will cover them.
    * - Lesser observations: the channel has about 160 free M6 tracks, too few for the bus; the lanes' south edges have about 31 um left for pins; the east decision buffer must hold every record in flight; after packing, 449 candidates are one beat long; a ``RESTORE`` on the new bus keeps its slot mask.
      - moderate
      - The bus passes through the lanes on M4 pins at their west and east edges, the east buffer holds at least six records and the CTU count takes the edge at which the depth-0 record is taken at the port, and one-beat candidates are covered by the pool rather than by the limit on open candidates.
-     - floorplan runs of the revised levels, to come
+     - runs R37 to R39; the east buffer holds nine records against a credit loop of ten edges (specification, decision path)
    * - With every change of the plan in the cycle model, the reference CTU still took 17,950 cycles. Each 32x32 region could start only after the region before it had resolved, and ended with a tail of about 350 cycles in which a few long candidates ran while the other slots stood idle.
      - serious
      - At depth 2 the best table is the best leaf's whichever choice wins the node, so it is passed on once the node's leaf candidates are folded and its close marker has been taken (14,273 cycles in the model).

@@ -31,6 +31,8 @@ Both resets may be asserted at any time, asynchronously, and are released synchr
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles.
 After a core reset, software must write the 512 initial context states again before the next CTU.
 ``pass_out`` keeps following ``pass_in`` through either reset.
+``cand_ready`` clears at the first ``clk`` edge of a core reset and ``dec_valid`` at the fourth.
+A beat taken at the first edge is dropped, and records taken before ``dec_valid`` clears are whole records.
 
 Timing budgets
 --------------
