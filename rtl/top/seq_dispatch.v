@@ -38,30 +38,36 @@ module seq_dispatch (
     // credits, three a slot after reset, with lane 0's returns captured once
     reg [15:0] credit_back;
     reg [1:0]  credit [0:15];
+    reg [1:0]  credit_next [0:15];
+    reg [15:0] credit_ok;
 
     wire [3:0]  beat_slot = {send_lane, send_slot};
     wire        beat_sent = send_valid && (send_kind == KIND_BEAT);
 
+    always @(*) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            credit_next[i] = credit[i] + {1'b0, credit_back[i]} - {1'b0, beat_sent && beat_slot == i[3:0]};
+        end
+    end
+
+    // a slot's nonzero count is registered beside the count, since the pool's pick starts from it
     always @(posedge clk) begin
         if (!rst_n) begin
             credit_back <= 16'd0;
+            credit_ok <= 16'hffff;
             for (i = 0; i < 16; i = i + 1) begin
                 credit[i] <= 2'd3;
             end
         end else begin
             credit_back <= disp_credit;
             for (i = 0; i < 16; i = i + 1) begin
-                credit[i] <= credit[i] + {1'b0, credit_back[i]} - {1'b0, beat_sent && beat_slot == i[3:0]};
+                credit[i] <= credit_next[i];
+                credit_ok[i] <= (credit_next[i] != 2'd0);
             end
         end
     end
 
-    genvar slot;
-    generate
-        for (slot = 0; slot < 16; slot = slot + 1) begin : g_credit
-            assign slot_credit[slot] = (credit[slot] != 2'd0);
-        end
-    endgenerate
+    assign slot_credit = credit_ok;
 
     assign idle = !disp_valid;
 
