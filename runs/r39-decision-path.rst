@@ -15,14 +15,14 @@ That top routed at -122.18 ps.
 Fix
 ---
 
-RTL (commits faf6eff and 781ee85):
+RTL (commits 4574f1c and db89e19):
 
 * The sequencer's record register sends a record only against a credit, through three register stages to an east buffer of nine records behind the port register (``dec_stage`` and ``dec_port`` in ``rtl/top/ctx_top.v``). Credits and the taking of the depth-0 record return through the same stages. Ten credits cover the loop of ten edges, derived in the specification (section Decision path).
 * ``cand_ready``, ``dec_valid`` and ``dec_data`` are driven by registers with no gate in front of the pin. ``cand_valid`` and ``cand_data`` are captured at the pins every cycle, and the input buffer behind them holds three beats.
 * ``busy`` counts every credit that is away, and the CTU counter takes off the three edges that the depth-0 record's return spends in the stages.
 * The core reset reaches the port through the stages, so ``dec_valid`` clears at the fourth edge of a core reset and ``cand_ready`` at the first. A synchronizer of its own beside the port had missed its one-period bound from ``rst_n`` by 144.71 ps at the clock tree stage.
 
-Floorplan (``flow/ctx_top/fixed_cells.tcl``, commits 0f3c50e to cee6a5c): the record register, the stages, the east buffer, the port registers and the candidate capture registers are set firm (``doc/floorplan.rst``), and soft blockages keep the sequencer out of the east column and the channel during global placement.
+Floorplan (``flow/ctx_top/fixed_cells.tcl``, commits fb9c5a6 to c10a239): the record register, the stages, the east buffer, the port registers and the candidate capture registers are set firm (``doc/floorplan.rst``), and soft blockages keep the sequencer out of the east column and the channel during global placement.
 
 Runs
 ----
@@ -51,7 +51,7 @@ Run B routed clean in its first round, but the evaluator's record buffer had spr
 Run C's clock tree figure is the path from ``rst_n`` to the port's synchronizer, which run D no longer has.
 Run D's placed misses are the pixel bus's second stage (-43.38 ps) and the pool's pick, and its clock tree miss is the core reset into the store (-136.17 ps); global route and routing repair both.
 
-Run D is ``make route-ctx_top`` on commit cee6a5c.
+Runs A to D were made on the RTL of run R38 with the decision path added, before the pipelined evaluator of run R41 joined it, so their bench figure is 21,612 cycles; run R41 gives the top with both.
 The detailed router ended with no violation, and the extractions after the first three repair rounds read -0.49, -0.29 and -0.21 ps, and after the fourth +0.18 ps.
 
 Paths of the decision path and the ports

@@ -57,6 +57,8 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R37 ctx_lane  detailed route          56,484  +8.73     0             +11.72    178      0          11,016, 63%              :doc:`r37-lane-bus-floorplan`
    R37 ctx_store detailed route          42,275  +1.22     0             +12.07    703      0          32,946, 54%              :doc:`r37-lane-bus-floorplan`
    R38 ctx_top   detailed route          117,236 -122.18   -68,918.02    +3.20     798      0          154,893, 82%             :doc:`r38-top-revised`
+   R39 ctx_top   placement, trials A-D   125,963 -43.38    -615.14       -7.66     n/a      n/a        155,608, 83%             :doc:`r39-decision-path`
+   R39 ctx_top   detailed route          125,963 +0.18     0             +5.11     n/a      0          156,592, 83%             :doc:`r39-decision-path`
    R40 ctx_lane  detailed route          65,284  +8.28     0             +12.85    239      0          11,016, 62%              :doc:`r40-outlines`
    R40 ctx_store detailed route          52,446  +8.69     0             +10.22    491      0          33,516, 56%              :doc:`r40-outlines`
    R42 ctx_lane  sign-off, whole         56,476  +14.49    0             +12.29    n/a      0          17,899, n/a              :doc:`r42-lane-signoff`
