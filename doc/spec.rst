@@ -757,7 +757,9 @@ Since the freeze, ``busy`` is registered in the core domain before its synchroni
 Each dispatch link has a link register and a skid register in front of its lane, because the routed top missed setup by 179 ps at SS from the queue's word register to the pins of lanes 2 and 3 (run R26); the reference CTU then takes 75,751 cycles instead of 75,497.
 An ahead restore is held back from an entry table that has been freed since its node opened, because the bench's ``race`` run gave 37 wrong records: the restore loaded a table that a save then took again, and later headers used the old contents without a restore.
 The reference CTU's cycle count (75,751 against 16,384) then called for the throughput revision of section Cycle model, which changed the RTL of every level, each commit naming its reason.
-The first-pass freeze therefore no longer holds, and the revised RTL will be frozen when the revised design closes.
+The first-pass freeze therefore no longer holds.
+The revised RTL is frozen at commit bdfa482, where every level of the revised design is placed and routed on its revised floorplan and the reference CTU takes 14,761 cycles.
+Every later change to ``rtl/`` again needs a reason from a report, a review or a failing test.
 
 B0 changes
 ----------

@@ -52,22 +52,36 @@ Results
 
 The bench is 9% above the model's 13,423, which leaves out the cycle that work waits behind an operation that writes it, the registered head of the event queue and the port's registers.
 
-.. table:: top, SS setup at placement (layout tool, 8 threads)
+.. table:: top, SS setup and FF hold (layout tool, 8 threads, ps)
 
-   ============================================== ======== ========= ============ ==========
-   netlist and floorplan                          cells    placed    global route routed
-   ============================================== ======== ========= ============ ==========
-   four-cycle evaluator, run R38                  117,236  +5.89     -421.50      -122.18
-   masks in stage a, R38 floorplan                122,080  -333.44   not run      not run
-   masks in stage b, R38 floorplan                122,947  -110.27   -479.43      -139.29
-   masks in stage b, outlines of run R40          122,947  -22.26    -255.89      stopped
-   ============================================== ======== ========= ============ ==========
+   ================================================= ======== ========= ========= ========= ========= ======= ==========
+   netlist and floorplan                             cells    placed    clock     global    routed    hold    violations
+                                                                        tree      route
+   ================================================= ======== ========= ========= ========= ========= ======= ==========
+   four-cycle evaluator, run R38                     117,236  +5.89     -80.60    -421.50   -122.18   +3.20   0
+   masks in stage a, R38 floorplan                   122,080  -333.44   stopped
+   masks in stage b, R38 floorplan                   122,947  -110.27             -479.43   -139.29   +4.54   0
+   masks in stage b, outlines of run R40             122,947  -22.26    -309.40   -255.89   stopped           1,129
+   with the decision path of run R39                 123,290  -87.03    stopped
+   and each slot's credit test registered (bdfa482)  127,747  -61.15    -23.05    -0.07     +0.06     +6.74   0
+   ================================================= ======== ========= ========= ========= ========= ======= ==========
 
-The evaluator adds about 5,700 cells.
-In every one of these placements the evaluator's registers stand in the east column beside the decision port (median x of 597.6 um of the 631.152 um die), away from the rest of the sequencer in the west column, as in run R34.
-The worst paths after the clock tree run from stage d's record and node into the table contexts (``d_record`` to ``t_leaf``, -255.89 ps at global route).
-Moving the decision record's register stages into the channel, so that the port no longer pulls the evaluator east, is the next change.
-With the outlines of run R40, detailed routing of the top stopped at its time limit with 1,129 violations between x = 300 and 365 um in the channel, against none on the R38 floorplan.
+Cells are the synthesis report's.
+Until the decision path joined it, the evaluator's registers stood in the east column beside the decision port (median x of 597.6 um of the 631.152 um die), away from the rest of the sequencer in the west column, as in run R34, and the worst paths after the clock tree ran from stage d's record and node into the table contexts (``d_record`` to ``t_leaf``, -255.89 ps at global route).
+With the decision stages of run R39 and their blockages, its registers stand in the west column (median x of 58.5 um).
+The top on the store of 460.512 um stopped in detailed routing, which record R40 gives.
+
+The first merged netlist then placed at -87.03 ps on the pool's pick, which started from each slot's credit count::
+
+   u_seq/u_dispatch.credit[12][0]$_SDFF_PP1_/QN -> u_seq/_129654_/Y (AND2x4, fanout 27) -> ... -> u_seq/u_pool.pick_record[3]
+                                                                                   -87.03   slack (VIOLATED)
+
+The dispatch unit now registers each slot's nonzero count beside the count, from the count's next value, so the pick sees the same value in the same cycle as before and the bench is unchanged.
+The pick still places 61.15 ps short, from a candidate's slot through the slot's credit, record and age selection (about 25 levels), and the pixel bus's second stage reads -50.64 ps.
+Global route and routing repair both: the routed top meets setup by 0.06 ps and hold by 6.74 ps with no router violation.
+The revision asks for the top placed within 42 ps of the period, so the placed miss stays in the pending list with these three attempts.
+
+Checks on the routed top at bdfa482: the routed netlist is equivalent to the RTL (eqcheck), the spare check passes (2.27%), SLVT is 12.53% of 159,945 cells, and the layout check passes.
 
 Not checked
 -----------

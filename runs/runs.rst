@@ -61,6 +61,8 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R39 ctx_top   detailed route          125,963 +0.18     0             +5.11     n/a      0          156,592, 83%             :doc:`r39-decision-path`
    R40 ctx_lane  detailed route          65,284  +8.28     0             +12.85    239      0          11,016, 62%              :doc:`r40-outlines`
    R40 ctx_store detailed route          52,446  +8.69     0             +10.22    491      0          33,516, 56%              :doc:`r40-outlines`
+   R41 ctx_top   placement               127,747 -61.15    -739.62       -7.66     n/a      n/a        156,907, 83%             :doc:`r41-evaluator-pipeline`
+   R41 ctx_top   detailed route          127,747 +0.06     0             +6.74     n/a      0          158,004, 84%             :doc:`r41-evaluator-pipeline`
    R42 ctx_lane  sign-off, whole         56,476  +14.49    0             +12.29    n/a      0          17,899, n/a              :doc:`r42-lane-signoff`
    R43 ctx_store sign-off, whole         42,259  +0.85     0             +11.27    n/a      0          61,929, n/a              :doc:`r43-store-signoff`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
