@@ -574,7 +574,13 @@ module ctx_top_tb;
         $display("backlog: dec_ready low for %0d cycles, a record offered in %0d, beat %0d of %0d taken", cycle - start,
                  offered, send_index, beat_count);
         if (record_index != 0) fail("backlog: a record was taken while dec_ready was low");
+
+        // The port drains the backlog slowly at first, so that records released by the returned credits arrive while
+        // others still wait behind the port register, some of them at the edge at which the port is taken.
+        ready_percent = 30;
         ready_hold = 1'b0;
+        repeat (200) @(posedge clk);
+        ready_percent = 100;
         finish_case();
     endtask
 
