@@ -852,6 +852,37 @@ module ctx_top_tb;
         last_progress = cycle;
         finish_case();
         check_status_idle(1);
+
+        release_edge();
+    endtask
+
+    // The core's synchronizer releases at the second clk edge after rst_n rises, and STATUS.core_reset falls two pclk
+    // edges after that. rst_n rises so that a pclk edge lies between the first two clk edges, and an access that
+    // starts one pclk cycle before core_reset falls must still end at once with apb_pslverr. A core synchronizer that
+    // released at the first edge would move the fall one pclk edge earlier and let that access reach the core.
+    task automatic release_edge();
+        logic [31:0] value;
+        bit slverr;
+        realtime pclk_edge;
+
+        $display("phase release");
+        traffic_on = 1'b0;
+        @(posedge pclk);
+        pclk_edge = $realtime + pclk_period * 3;
+        rst_n = 1'b0;
+        repeat (10) @(posedge clk);
+        while ($realtime + 2 * clk_period < pclk_edge) @(posedge clk);
+        if ($realtime + clk_period >= pclk_edge) fail("release: no pclk edge between two clk edges");
+        #(clk_period * 0.5);
+        rst_n = 1'b1;
+        @(posedge pclk);
+        apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0055, value, slverr);
+        if (slverr !== 1'b1 || apb_wait != 0)
+            fail($sformatf("release: write begun a pclk cycle before core_reset falls: pslverr %b, %0d wait cycles",
+                           slverr, apb_wait));
+        apb_access(1'b0, ADDR_LAMBDA, 32'd0, value, slverr);
+        if (slverr !== 1'b0 || value !== 32'd0)
+            fail($sformatf("release: a read begun as core_reset falls: pslverr %b, LAMBDA %h", slverr, value));
     endtask
 
     // no port takes a transfer at the edge at which the core enters reset
