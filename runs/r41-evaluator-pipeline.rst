@@ -83,8 +83,11 @@ The revision asks for the top placed within 42 ps of the period, so the placed m
 
 Checks on the routed top at bdfa482: the routed netlist is equivalent to the RTL (eqcheck), the spare check passes (2.27%), SLVT is 12.53% of 159,945 cells, and the layout check passes.
 
+The sign-off command's function checks on the frozen RTL (``make function``, in CI) give the top 99.7% of lines and 99.6% of branches covered, and 27 of 30 drawn mutants caught (bar 26) but 13 of 20 in control logic (bar 14), with the backlog's new drain pattern and the release phase of ``core_reset``.
+In that run the equivalence and spread proofs of the survivors were killed for memory (yosys exited with -9) while a sign-off slack run of the top ran beside it, so the survivors were not tried for equivalence.
+Flat timing of all three levels' routed netlists meets setup by 9.16 ps at SS and hold by 7.72 ps at FF in ``func``.
+
 Not checked
 -----------
 
-The top's mutants and coverage were not run on this RTL.
 No sign-off slack run was made of these layouts, so the figures are the layout tool's.
