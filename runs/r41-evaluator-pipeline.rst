@@ -87,7 +87,16 @@ The sign-off command's function checks on the frozen RTL (``make function``, in 
 In that run the equivalence and spread proofs of the survivors were killed for memory (yosys exited with -9) while a sign-off slack run of the top ran beside it, so the survivors were not tried for equivalence.
 Flat timing of all three levels' routed netlists meets setup by 9.16 ps at SS and hold by 7.72 ps at FF in ``func``.
 
+Sign-off's slack and electrical checks alone (``signoff run signoff/ctx_top.toml --only slack,electrical``) on the routed top read::
+
+   PASS  electrical   13 of 13 items passed, 1347 s
+   OPEN  slack        41 of 42 items passed, 1350 s
+           fail setup/func/SS: -0.000955 ns (at least 0), cand_data[217] to u_seq/cand_beat[217]$_DFF_P_/D; 9 of 68275 endpoints miss, by 0.00465 ns in all
+   figures: period_ns=0.8417 setup_slack_ns=-0.000955 hold_slack_ns=0.005626
+
+The nine misses are candidate inputs whose paths to their capture registers carry five hold buffers from the routing stage's repair.
+
 Not checked
 -----------
 
-No sign-off slack run was made of these layouts, so the figures are the layout tool's.
+No whole sign-off run was made of the top, and the figures in the tables are the layout tool's.
