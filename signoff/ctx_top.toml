@@ -83,6 +83,6 @@ reason = "asynchronous assertion of the three reset synchronizers, whose release
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_lane*.scan_out", "u_store.scan_out"]
+from = ["scan_in"]
 modes = ["func"]
-reason = "scan chain data, which in func mode reaches only scan inputs that scan_en holds unselected, and is timed on its chain's clock in shift mode"
+reason = "scan chain data from the top's scan inputs, which in func mode reaches only scan inputs that scan_en holds unselected, and is timed on its chain's clock in shift mode; the partitions' chain outputs have arcs in their views and are timed as synchronous"
