@@ -48,9 +48,17 @@ LEFS_ctx_top = $(VIEW_LEFS)
 INPUTS_ctx_top = $(VIEWS)
 
 # the stage whose netlist the equivalence check takes: the routed one once a level routes in CI
+# the database that the GDS, the pictures and sign-off take: the top's ECO stage follows its routing
+FINAL_STAGE_ctx_lane := 5_route
+FINAL_STAGE_ctx_store := 5_route
+FINAL_STAGE_ctx_top := 6_eco
+FINAL_REPORT_ctx_lane := route
+FINAL_REPORT_ctx_store := route
+FINAL_REPORT_ctx_top := eco
+
 EQUIV_STAGE_ctx_lane := 5_route
 EQUIV_STAGE_ctx_store := 5_route
-EQUIV_STAGE_ctx_top := 5_route
+EQUIV_STAGE_ctx_top := 6_eco
 
 EFFORT_ctx_lane := medium
 EFFORT_ctx_store := medium
@@ -168,8 +176,8 @@ stage_env = $(call layout_env,$(1)) CORNERS='$(STAGE_CORNERS)' ROUTE_TIME_LIMIT=
 define stage_rules
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) picture-routed-$(1) spares-routed-$(1)
 
-spares-routed-$(1): $(BUILD)/$(1)/5_route.odb
-	python3 scripts/check_spares.py $(1) $(BUILD)/$(1)/5_route.def
+spares-routed-$(1): $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
+	python3 scripts/check_spares.py $(1) $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/2_placed.odb FORCE
 	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
@@ -201,21 +209,21 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
 
 route-$(1): $(BUILD)/$(1)/5_route.odb
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/5_route.odb $$(BLOCK_GDS_$(1)) FORCE
-	@STAMP_TEXT="$(KIT_GDS) $(GDS_ALLOW_EMPTY)" scripts/stamp.sh $$@ $$< $(BUILD)/$(1)/5_route.def flow/gds.py $$(BLOCK_GDS_$(1))
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $$(BLOCK_GDS_$(1)) FORCE
+	@STAMP_TEXT="$(KIT_GDS) $(GDS_ALLOW_EMPTY)" scripts/stamp.sh $$@ $$< $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def flow/gds.py $$(BLOCK_GDS_$(1))
 
 # the GDS merge is KLayout's, with the platform's layer map and every cell kept as an instance
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_$(1))" \
 	  -rd gds_files="$(KIT_GDS) $$(BLOCK_GDS_$(1))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -rd def_file=$(BUILD)/$(1)/5_route.def -rd out_file=$$@
+	  -rd def_file=$(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def -rd out_file=$$@
 
 final-$(1): $(BUILD)/$(1)/6_final.gds
 
-$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/5_route.odb FORCE
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb FORCE
 	$$(call snapshot,$(1))
-	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) PICTURE_STAGE=5_route $$(call picture,flow/picture.tcl,$(abspath $(BUILD)/$(1)/picture_routed.log))
+	cd $(BUILD)/$(1)/src && $$(call layout_env,$(1)) PICTURE_STAGE=$(FINAL_STAGE_$(1)) $$(call picture,flow/picture.tcl,$(abspath $(BUILD)/$(1)/picture_routed.log))
 
 picture-routed-$(1): $(BUILD)/$(1)/$(1)_routed.png
 	convert $$< -colors 64 runs/$(1)_routed.png
@@ -223,9 +231,32 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 
+# the ECO stage mends the last setup misses of the routed top by resizing the hold and port buffers on their paths,
+# so that FF hold keeps its own target; sign-off read the routed top 1.0 ps worse in setup and 1.1 ps worse in hold
+# than the layout tool (run R41), so each target leaves several times that
+ECO_LEVELS := ctx_top
+ECO_SETUP_PS := 8
+ECO_HOLD_PS := 5
+
+define eco_rules
+.PHONY: eco-$(1)
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/5_route.odb FORCE
+	@STAMP_TEXT="$$(call stage_env,$(1)) $(ECO_SETUP_PS) $(ECO_HOLD_PS)" scripts/stamp.sh $$@ $$< flow/eco.tcl flow/reroute.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/eco.sum
+	$$(call snapshot,$(1))
+	cd $(BUILD)/$(1)/src && $$(call stage_env,$(1)) ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_HOLD_PS=$(ECO_HOLD_PS) \
+	  $$(call layout,flow/eco.tcl,$(abspath $(BUILD)/$(1)/eco.log))
+	@cat $(BUILD)/$(1)/reports/eco.rpt
+
+eco-$(1): $(BUILD)/$(1)/6_eco.odb
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
 # every level takes a few minutes from its netlist to detailed routing at 8 threads (the top about 15 after its
 # partitions' views, run R28), so CI routes all three
-CI_TARGETS += route-ctx_lane route-ctx_store route-ctx_top
+CI_TARGETS += route-ctx_lane route-ctx_store route-ctx_top eco-ctx_top
 
 # partition views for the top, one corner a session, from the routed database once the level routes
 VIEW_STAGE_ctx_lane := 5_route

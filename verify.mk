@@ -42,9 +42,13 @@ slack-%: $(BUILD)/%/2_placed.odb
 	python3 scripts/check_placed.py $* $(BUILD)/$*/reports/placed.rpt signoff/pending
 
 # routed slack, router violations and open nets, held to the pending list
-routed-%: $(BUILD)/%/5_route.odb
-	python3 scripts/check_routed.py $* $(BUILD)/$*/reports/route.rpt $(BUILD)/$*/reports/route_drc.rpt \
-	  $(BUILD)/$*/5_route.def signoff/pending
+define routed_rule
+routed-$(1): $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
+	python3 scripts/check_routed.py $(1) $(BUILD)/$(1)/reports/$(FINAL_REPORT_$(1)).rpt \
+	  $(BUILD)/$(1)/reports/$(FINAL_REPORT_$(1))_drc.rpt $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def signoff/pending
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call routed_rule,$(level))))
 
 # the flow to placement at every level, then its checks
 CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS)) $(addprefix early-,$(LEVELS))

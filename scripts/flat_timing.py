@@ -39,6 +39,15 @@ def session(build, out, mode, corner, timeout, stitched):
     return values
 
 
+# the ECO stage's parasitics where a level has one, as for its netlist in flat_timing.tcl
+def last_spef(build, level):
+    for stage in ("6_eco", "5_route"):
+        path = os.path.join(build, level, stage + ".spef")
+        if os.path.exists(path):
+            return path
+    return os.path.join(build, level, "5_route.spef")
+
+
 def main():
     parser = argparse.ArgumentParser(description="flat timing of ctx_top and its partitions")
     parser.add_argument("--build", default="build")
@@ -53,7 +62,7 @@ def main():
         return 1
 
     # once every level is routed, each net that crosses a partition's edge gets the wire of all its parts
-    spefs = {level: os.path.join(arguments.build, level, "5_route.spef") for level in LEVELS}
+    spefs = {level: last_spef(arguments.build, level) for level in LEVELS}
     stitched = ""
     if all(os.path.exists(path) for path in spefs.values()):
         stitched = os.path.join(arguments.out, "stitched")

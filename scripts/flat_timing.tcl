@@ -30,7 +30,7 @@ foreach macro $typical_macros {
 # last netlist of each level; only a routed level has a clock tree and parasitics
 foreach level [concat $partitions ctx_top] {
   set stage($level) ""
-  foreach candidate {5_route 2_placed} {
+  foreach candidate {6_eco 5_route 2_placed} {
     if {[file exists $build/$level/$candidate.v]} {
       set stage($level) $candidate
       break
@@ -90,7 +90,7 @@ read_sdc flow/sdc/ctx_top.$mode.sdc
 set_propagated_clock [all_clocks]
 set without_tree {}
 foreach level [concat $partitions ctx_top] {
-  if {$stage($level) ne "5_route"} { lappend without_tree $level }
+  if {$stage($level) eq "2_placed"} { lappend without_tree $level }
 }
 puts $result "no_clock_tree [join $without_tree ,]"
 

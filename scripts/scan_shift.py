@@ -23,7 +23,9 @@ class TraceError(Exception):
 
 
 def last_netlist(build, level):
-    routed = build / level / "5_route.v"
+    routed = build / level / "6_eco.v"
+    if not routed.exists():
+        routed = build / level / "5_route.v"
     placed = build / level / "2_placed.v"
     if routed.exists():
         if placed.exists() and placed.stat().st_mtime > routed.stat().st_mtime:
@@ -31,7 +33,7 @@ def last_netlist(build, level):
         return routed
     if placed.exists():
         return placed
-    raise FileNotFoundError(f"no 5_route.v or 2_placed.v in {build / level}")
+    raise FileNotFoundError(f"no 6_eco.v, 5_route.v or 2_placed.v in {build / level}")
 
 
 class Design:

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/ctx_top/synth/ctx_top.v"
-def = "build/ctx_top/5_route.def"
+def = "build/ctx_top/6_eco.def"
 gds = "build/ctx_top/6_final.gds"
 
 # the workload's activity gives power; pclk runs at the constraints' 10 ns there, not at four core periods
