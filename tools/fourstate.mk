@@ -20,12 +20,12 @@ four-state-ctx_lane four-state-ctx_store four-state-ctx_top: four-state-%:
 	  --top $(FOURSTATE_TOP_$*) > $(FOURSTATE_OUT)/$*.log 2>&1 || { tail -n 20 $(FOURSTATE_OUT)/$*.log; exit 1; }
 	grep "RESET X PASS $*" $(FOURSTATE_OUT)/$*.log
 
-# the top's last netlist with the partitions' routed netlists where they exist, else their placed ones
+# the top's last netlist (its ECO stage's where it has one) with the partitions' routed netlists where they exist, else their placed ones
 four-state-netlist:
 	mkdir -p $(FOURSTATE_OUT)
 	python3 scripts/cell_models.py $(FOURSTATE_OUT)/models
 	$(FOURSTATE_SIM) -nospecify $(FOURSTATE_OUT)/models/cells.v $(FOURSTATE_OUT)/models/physical.v $(call sources,rtl/macros) \
-	  $(firstword $(wildcard $(BUILD)/ctx_top/5_route.v) $(BUILD)/ctx_top/2_placed.v) $(foreach level,$(PARTITIONS),$(firstword $(wildcard $(BUILD)/$(level)/5_route.v) $(BUILD)/$(level)/2_placed.v)) \
+	  $(firstword $(wildcard $(BUILD)/ctx_top/6_eco.v $(BUILD)/ctx_top/5_route.v) $(BUILD)/ctx_top/2_placed.v) $(foreach level,$(PARTITIONS),$(firstword $(wildcard $(BUILD)/$(level)/5_route.v) $(BUILD)/$(level)/2_placed.v)) \
 	  $(FOURSTATE_BENCH) --top reset_x_top > $(FOURSTATE_OUT)/netlist.log 2>&1 || { tail -n 20 $(FOURSTATE_OUT)/netlist.log; exit 1; }
 	grep "RESET X PASS ctx_top" $(FOURSTATE_OUT)/netlist.log
 
