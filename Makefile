@@ -94,7 +94,7 @@ define level_rules
 
 $(BUILD)/$(1)/synth.sum: $$(INPUTS_$(1)) FORCE
 	@STAMP_TEXT="$(EFFORT_$(1)) $(BOXES_$(1)) $(INCLUDES_$(1)) $(LIBS_$(1)) $(ALLOW_$(1)) $(KEEP_$(1))" \
-	  scripts/stamp.sh $$@ $$(RTL_$(1)) tools flow/sdc/$(1).func.sdc $$(INPUTS_$(1))
+	  scripts/stamp.sh $$@ $$(RTL_$(1)) tools/synth.tcl tools/tools.mk flow/sdc/$(1).func.sdc $$(INPUTS_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	$$(call snapshot,$(1))
@@ -108,8 +108,10 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
+# each stage's stamp lists the scripts that it sources, so that a new stage's script reruns nothing before it
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v FORCE
-	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow $$(INPUTS_$(1))
+	@STAMP_TEXT="$$(call layout_env,$(1))" scripts/stamp.sh $$@ $$< flow/floorplan.tcl flow/setup.tcl flow/geometry.tcl \
+	  flow/taps.tcl flow/scan.tcl flow/ports.tcl $(PDN_$(1)) flow/$(1) flow/sdc/$(1).func.sdc $$(INPUTS_$(1))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	$$(call snapshot,$(1))
@@ -180,7 +182,7 @@ spares-routed-$(1): $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
 	python3 scripts/check_spares.py $(1) $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/2_placed.odb FORCE
-	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/cts.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/$(1) flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call snapshot,$(1))
@@ -190,7 +192,7 @@ $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/cts.sum
 cts-$(1): $(BUILD)/$(1)/3_cts.odb
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/3_cts.odb FORCE
-	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/grt.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl tools/top_route.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/grt.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl tools/top_route.tcl flow/$(1) flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/grt.sum
 	$$(call snapshot,$(1))
@@ -200,7 +202,7 @@ $(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/grt.sum
 grt-$(1): $(BUILD)/$(1)/4_grt.odb
 
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_grt.odb FORCE
-	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/route.tcl flow/reroute.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call stage_env,$(1))" scripts/stamp.sh $$@ $$< flow/route.tcl flow/reroute.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/$(1) flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
 	$$(call snapshot,$(1))
@@ -241,7 +243,7 @@ ECO_HOLD_PS := 5
 define eco_rules
 .PHONY: eco-$(1)
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/5_route.odb FORCE
-	@STAMP_TEXT="$$(call stage_env,$(1)) $(ECO_SETUP_PS) $(ECO_HOLD_PS)" scripts/stamp.sh $$@ $$< flow/eco.tcl flow/reroute.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/sdc/$(1).func.sdc
+	@STAMP_TEXT="$$(call stage_env,$(1)) $(ECO_SETUP_PS) $(ECO_HOLD_PS)" scripts/stamp.sh $$@ $$< flow/eco.tcl flow/reroute.tcl flow/clocks.tcl flow/ports.tcl flow/setup.tcl flow/$(1) flow/sdc/$(1).func.sdc
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(call snapshot,$(1))
