@@ -609,9 +609,44 @@ module ctx_top_tb;
         check_status_idle(finished + ctu_count);
     endtask
 
+    // The second candidate of the stray case waits for the table that the first one saves, and its header and 47
+    // beats fill the pool of 48 meanwhile. A beat of a tag that no header opened follows, and must be taken and
+    // dropped while the pool is still full, so the markers behind it pass within 64 cycles, well ahead of the
+    // 128-cycle save. The case codes bypass bins alone, so it starts from whatever table the run left.
+    task automatic stray_beat(input int finished);
+        int stray = -1;
+        int taken;
+        bit [15:0] open_tags = '0;
+
+        $display("phase stray");
+        load_case("stray");
+        for (int i = 0; i < beat_count && stray < 0; i++) begin
+            if (beat_mem[i][251:250] == 2'd0) open_tags[beat_mem[i][255:252]] = 1'b1;
+            else if (beat_mem[i][251:250] == 2'd1 && !open_tags[beat_mem[i][255:252]]) stray = i;
+            else if (beat_mem[i][251:250] == 2'd1 && beat_mem[i][249]) open_tags[beat_mem[i][255:252]] = 1'b0;
+        end
+        if (stray < 0) begin
+            fail("case stray has no beat of an unopened tag");
+            return;
+        end
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        start_traffic();
+        send_case();
+        wait (send_index > stray);
+        taken = cycle;
+        wait (send_index == beat_count);
+        $display("stray: the %0d beats after the stray beat taken in %0d cycles", beat_count - stray - 1, cycle - taken);
+        if (cycle - taken > 64)
+            fail($sformatf("stray: the %0d markers after a stray beat took %0d cycles, so the beat waited for the pool",
+                           beat_count - stray - 1, cycle - taken));
+        finish_case();
+        check_status_idle(finished + 1);
+    endtask
+
     task automatic test_protocol();
         run_case("protocol", 0, 100);
         check_status_idle(ctu_count);
+        stray_beat(ctu_count);
     endtask
 
     task automatic test_packed();
