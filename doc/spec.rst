@@ -765,52 +765,58 @@ B0 changes
 ----------
 
 B0 is a metal-only stepping that adds two changes to A0, each within 30 spare gates.
+The A0 RTL stays frozen, and each change is kept as a patch over it in ``eco/`` (``b0_top.patch`` and ``b0_lane.patch``), with the bench change that checks it.
+Each gate list is a netlist of spare cells in ``eco/b0_top_gates.v`` and ``eco/b0_lane_gates.v``, whose ports are the pins of the A0 routed netlists that it taps or drives.
 
 Overrun flag.
-``STATUS[2]`` ``overrun`` is a sticky core-domain bit, set in the cycle in which the CTU cycle count steps from 32,768 to 32,769, and cleared by a write of 1 to ``STATUS[2]`` through the existing W1C request; a set wins over a clear in the same cycle.
-A count that is held at its maximum does not set it again after a clear.
-It reaches ``pclk`` through a new two-flop synchronizer built from spare flops.
+``STATUS[2]`` ``overrun`` is set when a CTU cycle count steps from 32,768 to 32,769, and cleared by a write of 1 to ``STATUS[2]``; a set wins over a clear in the same ``pclk`` cycle.
+Each of the sequencer's four counters is watched, and a counter stands at 32,768 in the cycle after its bit 15 rises while bits 18 to 16 are 0.
+The counter runs three edges ahead of the count that ``CTU_CYCLES`` reports, so a CTU that ends at a count of 32,766 to 32,768 can also set the flag.
+A counter that has stopped or saturated does not step, so it does not set the flag again after a clear.
+The set is carried to ``pclk`` as a toggle through a new two-flop synchronizer of spare flops, and its edge is ignored while ``ctu_done``'s is, during a core reset and for two ``pclk`` cycles after it.
+``presetn`` clears the flag.
 
 Early bin issue.
-After a restore, a slot's bin may issue once the word that holds its context has been written, rather than after the whole table: a bin on entry e issues when e[8:2] is below the restore's count of written words.
-The count steps at the edge that writes the word, so a bin on that word issues one edge later at the earliest.
-A count of captured beats would run one word ahead, and the bin would read the old word at the edge that writes it.
-The comparison is made once, in ``lane_xfer``, for the slot being restored, and the bin waits through a term in its slot's clock-gate enable.
-While the slot's own save is still reading, bins do not issue, since the save holds the macro's read port.
-The same term disables the macro's read enable, so that a bin held in stage S keeps its read data instead of taking the next bin's word.
-The restore keeps the write port, so an uncontended restore still writes a word at every edge from 6 to 133.
-A bin that is in W at an edge at which the restore writes waits there through the same term.
-Its write request stays asserted while the gate is closed and loses the port to the restore at such an edge, and writing the same state again at another edge is harmless.
-The gain is the pipeline fill and the gaps that contention leaves.
+After a restore, a slot's bin may issue once the block that holds its context has been written, rather than after the whole table.
+A pass writes its blocks in ascending order, so a bin on entry e issues when e[7:5] is below the block of the beat in the lane's link capture register.
+Coded contexts lie below entry 256, so e[8] is always 0.
+A bin on the last word of a block therefore issues one edge after that word is written, one on the first word seven edges later, and either long before the pass ends when later blocks follow.
+The blocks of the next bins of all slots in the pass are ORed into one compare, which is at least each of them, so a bin can only be held back by another slot.
+While the slot's own save is still reading, its bins do not issue, because the save holds the read port.
 
-Draft gate lists.
-Both lists are counted from the A0 RTL as it stands and are not yet built as netlist patches.
+The restore keeps the write port, so a bin in W must not reach an edge at which the restore writes its slot.
+The built form holds the whole slot at such an edge by closing its clock gate, and during a restore a bin issues only while stage I is empty, so that I and S never both hold a bin while the slot waits.
+That hold is wrong, because a ``BEAT`` reaches the slot's buffer as a single-cycle write on the same gated clock, and a beat that arrives while the slot waits is lost.
+The top bench fails with this form in 11 of its 12 runs, with wrong rates and candidates that never end.
+A hold that keeps the beat buffer running needs the bin pipeline on a clock gate of its own, and the spare clusters hold no clock-gate cell, so the early issue stays open.
+Without a hold, a bin can issue early only when no beat of its slot's own blocks follows within two edges, which gains at most two cycles a restore.
 
-.. table:: B0 overrun flag, drafted gates
-
-   ====================================================== ======= =====================================================
-   function                                               gates   from
-   ====================================================== ======= =====================================================
-   count equal to 32,768 while it steps (18 bits)         7       NOR4, AND4 and NAND cells on the existing count
-   toggle in the core domain                              2       one flop, one XOR
-   two-flop synchronizer into ``pclk``                    2       two flops
-   edge detect and sticky bit with W1C, set wins          5       two flops, XOR, AO21, the existing W1C decode of bit 2
-   read mux of ``STATUS[2]``                              1       AND
-   total                                                  17
-   ====================================================== ======= =====================================================
-
-.. table:: B0 early bin issue, drafted gates at ``SLOTS`` = 4
+.. table:: B0 overrun flag, built gates
 
    ====================================================== ======= =====================================================
-   function                                               gates   from
+   function                                               gates   cells
    ====================================================== ======= =====================================================
-   word of the waiting bin of the restored slot (7 bits)  7       MUX4 cells on the slots' next-bin entries
-   that word below the written-word count (7 bits)        10      comparator
-   early issue term into each slot's issue enable         8       AND and OR per slot
-   read enables held with the issue term                  4       AND per slot
-   total                                                  29
+   counter at 32,768 while it runs, four counters         12      per counter: SDFHx1 (bit 15 a cycle ago), NOR3, AND4
+   any counter                                            1       OR4
+   toggle in the core domain, cleared by the core reset   3       SDFHx1, XOR2, NAND2
+   two-flop synchronizer into ``pclk``                    2       two SDFHx1
+   edge, ignored as ``ctu_done``'s is                     3       SDFHx1, XNOR2, AND4
+   sticky bit with W1C of ``STATUS[2]``, set wins         5       SDFHx1, AND4, INV, AO21, NAND2
+   read of ``STATUS[2]``                                  2       AND2, AO21
+   total                                                  28      nine of them flops
    ====================================================== ======= =====================================================
 
-The lane's A0 already holds a slot's bins while its own save reads the table, so that term costs nothing in B0.
-At 29 of its 30 gates, the early issue has no margin, and it stays open if the built patch needs more.
-The draft counts a multiplexer cell, which the kit does not have: built from ``AO222`` and ``AO21``, the word select takes 14 gates, and the patch about 36.
+.. table:: B0 early bin issue, built gates at ``SLOTS`` = 4 (open, fails the bench)
+
+   ====================================================== ======= =====================================================
+   function                                               gates   cells
+   ====================================================== ======= =====================================================
+   next-bin block of the pass's slots (3 bits)            6       AO222 and AO21 a bit, on the run mask
+   that block below the captured beat's block             4       OR2, two AO222 as a carry chain, AO21
+   issue term of each slot                                8       OR4 and AND2 a slot, on the ready register's loads
+   write hold of each slot                                8       NAND2 and AND2 a slot, on the clock gate's enable
+   total                                                  26
+   ====================================================== ======= =====================================================
+
+Each gate list is proved equal to the terms that its patch adds to the RTL, with the A0 pins as inputs and the spare flops cut at their pins.
+The proof of the early issue's list shows only that it matches its patch, not that the patch is right.

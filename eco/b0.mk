@@ -1,7 +1,7 @@
 # B0 stepping: both metal-only changes as patches over the frozen RTL, and their benches
 
 B0_OUT = $(abspath $(BUILD))/b0
-B0_PATCHES := eco/b0_lane.patch eco/b0_top.patch
+B0_PATCHES ?= eco/b0_lane.patch eco/b0_top.patch
 
 .PHONY: b0-src b0-bench b0-bench-ctx_top b0-bench-ctx_lane
 
