@@ -11,7 +11,7 @@ b0-src:
 	git archive $(REV) rtl tb tests design.json designs signoff doc | tar -x -C $(B0_OUT)/src
 	for patch in $(B0_PATCHES); do \
 	  git show $(REV):$$patch > $(B0_OUT)/$$(basename $$patch) || exit 1; \
-	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(B0_OUT)/src < $(B0_OUT)/$$(basename $$patch) || exit 1; \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(B0_OUT)/src < $(B0_OUT)/$$(basename $$patch) || exit 1; \
 	done
 	! find $(B0_OUT)/src -name '*.rej' | grep .
 
