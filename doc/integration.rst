@@ -33,6 +33,7 @@ After a core reset, software must write the 512 initial context states again bef
 ``pass_out`` keeps following ``pass_in`` through either reset.
 ``cand_ready`` clears at the first ``clk`` edge of a core reset and ``dec_valid`` at the fourth.
 A beat taken at the first edge is dropped, and records taken before ``dec_valid`` clears are whole records.
+At power-up both ports are unknown until they clear, so the neighbours must take no transfer before the fourth ``clk`` edge of the core reset.
 
 Timing budgets
 --------------

@@ -232,7 +232,7 @@ module ctx_top_tb;
             if (verbose) $display("record %0d at cycle %0d: %s", record_index, cycle, record_text(dec_data));
             record_index++;
         end
-        dec_ready <= !ready_hold && $urandom_range(99) < ready_percent;
+        dec_ready <= port_cleared && !ready_hold && $urandom_range(99) < ready_percent;
     end
 
     // a record offered and not taken stays as it is until it is taken
@@ -284,6 +284,14 @@ module ctx_top_tb;
             fail($sformatf("cand_ready %b after %0d clk edges of the core reset, cycle %0d", cand_ready, reset_edges, cycle));
         if (!rst_n && reset_edges >= 4 + late && dec_valid !== 1'b0)
             fail($sformatf("dec_valid %b after %0d clk edges of the core reset, cycle %0d", dec_valid, reset_edges, cycle));
+    end
+
+    // at power-up the decision port is unknown until the fourth clk edge of the core reset, so the receiver takes
+    // nothing before then
+    bit port_cleared = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n && reset_edges >= 4)
+            port_cleared <= 1'b1;
     end
 
     // watchdog
