@@ -685,6 +685,20 @@ module ctx_top_tb;
         send_case(0, 1'b1);
         finish_case();
         check_status_idle(finished + ctu_count);
+        joined_pass(finished + ctu_count);
+    endtask
+
+    // Every leaf of the joins case is a node of one candidate, so a slot that a restore left with wrong blocks
+    // changes a record. Lane 0 joins a pass that lane 1 created while it waits for a phase, and must take each
+    // beat with the block of that pass. The case starts from the table that resave leaves.
+    task automatic joined_pass(input int finished);
+        $display("phase joins");
+        load_case("joins");
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        start_traffic();
+        send_case();
+        finish_case();
+        check_status_idle(finished + ctu_count);
     endtask
 
     logic [11:0] undefined_addresses [0:5] = '{12'h01C, 12'h020, 12'h100, 12'hFFC, 12'h002, 12'h005};
