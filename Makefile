@@ -296,5 +296,5 @@ clean-%:
 print-%:
 	@echo '$($*)'
 
-# simulation, models and the B0 stepping keep their own make includes beside their sources
--include $(wildcard tb/*.mk model/*/*.mk eco/*.mk)
+# simulation, models, the hand-off and the B0 stepping keep their own make includes beside their sources
+-include $(wildcard tb/*.mk model/*/*.mk flow/handoff.mk eco/*.mk)
