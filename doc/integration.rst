@@ -78,9 +78,49 @@ In func, ``scan_en`` and ``test_mode`` must be 0, and every ``scan_out`` is then
 Hand-off views
 --------------
 
-``make`` builds from a clean checkout the gate netlist and SDC of each level, and LEF and Liberty (SS, TT and FF) of the two partitions.
-The lane is routed, with its SPEF, GDS and views from the routed database; the store and the top stop at placement, since the store's global route overflows.
+Each revision is handed off as one folder a level, ``build/handoff/REV/LEVEL/``, where REV is ``a0`` or ``b0``.
+Every file is taken from the level's final database, which is ``5_route`` for the partitions and for the top until its ECO stage is in the flow (``FINAL_STAGE_LEVEL``, then ``6_eco`` at the top).
+
+.. table:: hand-off files of one level
+
+   ====================== ==========================================================================
+   file                   contents
+   ====================== ==========================================================================
+   ``LEVEL.gds``          merged layout (``6_final.gds``), the top's with the partitions' own
+   ``LEVEL.lef``          abstract with pins and obstructions
+   ``LEVEL_ss.lib``       timing model at SS, and likewise ``_tt.lib`` and ``_ff.lib``
+   ``LEVEL.v``            routed netlist
+   ``LEVEL.spef``         parasitics of the routed database
+   ``LEVEL.func.sdc``     constraints of the functional mode, and ``LEVEL.shift.sdc`` of scan shift
+   ``manifest.txt``       sha256 and size in bytes of every file above
+   ====================== ==========================================================================
+
+``make handoff`` builds the A0 folders of all three levels, and ``make handoff-LEVEL`` one of them.
+``make REVISION=b0 handoff`` builds B0's from the databases in ``build/b0/LEVEL/``, which must hold each level's final database, netlist, SPEF and GDS, and the partitions' views.
 The block is not signed off, and the README gives its status.
+
+LEF and Liberty are written by the layout tool from the final database and its SPEF, in one session a corner, since a session with several corners gives the fast model the slow clock-to-output.
+The partitions' views are those that the top is built on (``make views-LEVEL``).
+The top's own (``make views-ctx_top``) are written the same way, from a copy of its functional SDC without ``set_driving_cell``, because the timing model would otherwise count the driver's delay into every arc.
+
+The flow's SDCs source the sign-off command's helper, ``/opt/signoff/sdc.tcl``, which counts the port budgets from the register clock pin nearest the mean clock arrival.
+The hand-off SDC stands alone.
+It is read on the final database with the SPEF at SS, TT and FF, each helper call is replaced by the ``-reference_pin`` that it picks there, and ``set_propagated_clock [all_clocks]`` takes the place of the ``source`` line.
+A second session then reads the hand-off SDC without the helper, and the file is kept only if ``write_sdc`` gives exactly the same constraints in both sessions.
+Sign-off picks the pin again in each corner's session, so its budgets can count from another register of the same clock.
+In A0 the pins of the hand-off SDCs lie within 0.15 ps of the mean arrival at SS, TT and FF at every level.
+
+GDS XOR
+-------
+
+B0 changes metal and vias only, so every layer below V0 must be the same as in A0.
+``make xor-LEVEL`` compares ``build/LEVEL/6_final.gds`` with ``build/b0/LEVEL/6_final.gds`` layer by layer with KLayout (``scripts/xor_gds.py``, hierarchical).
+It prints the XOR shape count of every layer and datatype, and writes the same table to ``build/xor/LEVEL.txt``.
+The target fails if a layer below V0 differs, if a layer is in one file only, or if either file is missing or can't be read.
+Layers below V0 are the front end, LIG and LISD, SDT, the threshold implants, the cell boundaries and the die area, and layers that the kit's layer map does not name are held to the same rule.
+V0 and every metal and via above it may change, and those that do are listed with their counts.
+Labels are not compared.
+The top takes about 5 minutes and 1.5 GB.
 
 Revisions
 ---------

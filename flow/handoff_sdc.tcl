@@ -4,7 +4,10 @@ read_db $out/$stage.odb
 
 # parasitics before the constraints, as in sign-off, since the port budgets measure the routed tree
 foreach corner $corners {
-  read_spef -corner [string tolower $corner] $out/$stage.spef
+  if {[llength $corners] > 1} {
+    set scene [list -corner [string tolower $corner]]
+  }
+  read_spef {*}$scene $out/$stage.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
