@@ -1,5 +1,3 @@
-# hand-off views of each level and revision, and the GDS XOR between revisions
-
 REVISION ?= a0
 FINAL_STAGE_ctx_lane ?= 5_route
 FINAL_STAGE_ctx_store ?= 5_route
@@ -48,8 +46,8 @@ $(TOP_VIEWS) &: $(TOP_DIR)/views.sum
 
 views-ctx_top: $(TOP_VIEWS)
 
-# SDC by mode, read on the final database and written again without the clock-arrival helper; the copy is taken only
-# if a second session that reads it alone sets exactly the constraints that the original set
+# SDC by mode, written again from the final database without the clock-arrival helper. It is kept only if a second
+# session that reads it alone sets exactly the constraints that the original set
 define handoff_sdc_rules
 $(HANDOFF_WORK)/$(1).$(2).sum: $(LAYOUT_DIR)/$(1)/$(FINAL_STAGE_$(1)).odb $$(call handoff_inputs,$(1)) FORCE
 	@STAMP_TEXT="$$(call handoff_env,$(1)) $(HANDOFF_CORNERS)" scripts/stamp.sh $$@ $$< \
@@ -102,7 +100,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 handoff: $(addprefix handoff-,$(LEVELS))
 
-# A0 against B0, layer by layer; every layer below V0 must match, and a missing GDS fails
+# A0 against B0 layer by layer, which fails on any change below V0 and on a missing GDS
 $(addprefix xor-,$(LEVELS)): xor-%:
 	mkdir -p $(XOR_OUT)
 	klayout -zz -r scripts/xor_gds.py -rd a=$(BUILD)/$*/6_final.gds -rd b=$(BUILD)/b0/$*/6_final.gds \
