@@ -120,7 +120,7 @@ The target fails if a layer below V0 differs, if a layer is in one file only, or
 Layers below V0 are the front end, LIG and LISD, SDT, the threshold implants, the cell boundaries and the die area, and layers that the kit's layer map does not name are held to the same rule.
 V0 and every metal and via above it may change, and those that do are listed with their counts.
 Labels are not compared.
-The top takes about 5 minutes and 1.5 GB.
+At the top it takes 5 minutes and 1.5 GB when the files match, and 7 minutes and 1.6 GB when they differ.
 
 Revisions
 ---------
