@@ -11,9 +11,10 @@ function-%:
 
 function: $(addprefix function-,$(LEVELS))
 
-# one whole sign-off run per level, never two at once
+# one whole sign-off run per level, never two at once; four jobs keep the top's run inside this machine's 47 GB
+SIGNOFF_JOBS := 4
 signoff-%:
-	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$*
 
 # every level to its GDS, one whole sign-off run after another, then the project's own checks of what the command
 # does not judge; -k lets every run report before the target fails
