@@ -46,7 +46,7 @@ Every level has been taken through routing and a whole sign-off run, and the run
    * - B0 early issue: restore beat w writes word w of both macros at every edge from 6 to 133, so every early bin's write-back meets a beat. Holding the bin, holding the beat or dropping the write each break a rule, and a compare per slot costs 32 to 60 gates at four slots.
      - serious
      - The restore keeps the write port, and the bin waits through a term in its slot's clock-gate enable. One compare in ``lane_xfer`` serves the slot being restored, and the specification states the small gain. Both B0 patches are drafted with gate lists before ``SLOTS`` is fixed, and a patch over 30 gates stays open.
-     - ``bin_pipe.m``; testbench on the B0 netlist not yet covered
+     - ``bin_pipe.m``; the built patch (``eco/b0_lane.patch``) fails the top bench in 11 of its 12 runs, because a beat that reaches the slot while its gate holds the bin is lost, so the early issue is open (specification, B0 changes)
    * - A slot cannot hold a candidate's payload, so a large candidate streams at the bin rate and holds the in-order port for about 1,333 cycles. A node of sixteen such candidates runs at 0.9 bins a cycle.
      - serious
      - Every beat carries a tag, and the neighbor may interleave up to sixteen open candidates.
@@ -66,7 +66,7 @@ Every level has been taken through routing and a whole sign-off run, and the run
    * - B0 overrun flag: a CTU ends at 40,000 cycles and its count holds there. After a W1C clear, the compare sets the flag again in the next cycle.
      - moderate
      - The flag is set on the step from 32,768 to 32,769 only, and a set wins over a clear in the same cycle.
-     - testbench on the B0 netlist, not yet covered
+     - the patched bench's overrun phase in ``+test=packed`` (set, cleared, set again) on the patched RTL; the same-cycle set and clear is not exercised, and the bench on the B0 netlist is not run yet
    * - The 64x256 macro has no write mask, so an initial-state write to entry 1 rewrites the bits of entry 0.
      - moderate
      - Initial states are written for a whole table in entry order and gathered into macro words.
@@ -86,7 +86,7 @@ Every level has been taken through routing and a whole sign-off run, and the run
    * - B0 early bins share the macro's one read port with the slot's save. A slot whose gate is closed keeps its macros clocked, so a bin held in I reads again at every edge and replaces the word that the bin held in S is using.
      - serious
      - Bins do not issue while the slot's save reads, and the gate term also disables the macro's read enable. A bin held in W at an edge at which the restore writes loses the port to it and waits.
-     - ``bin_pipe.m``; testbench on the B0 netlist not yet covered
+     - ``bin_pipe.m``; the early issue is open, as in the row on the restore's write port
    * - The reference CTU sends 13,250 beats through a port that takes one a cycle, and each payload beat crosses a 64-bit dispatch link as five words, so the port and the links alone need 81% of the 16,384-cycle budget. With the walk's waits on entry tables and a 134-cycle restore ahead of every candidate, the slots code bins about a tenth of their busy time.
      - serious
      - None yet. The specification now states both limits beside the chain, links and bins, and the miss stands in the pending list with its figure. The candidates are a wider dispatch link or a routing of payload beats by tag that drops the command word, restores of only the words that a candidate changed, and fewer beats for uncoded groups.
@@ -143,7 +143,7 @@ The revision is being built, so some rows name the run that will cover them.
    * - The B0 early issue with a 7-bit word compare needs a word select (14 gates), a comparator (10), issue terms (8) and read enables (4), 36 gates against 30.
      - serious
      - The early issue compares the bin's block number with the block that the restore pass writes, about 26 gates; a word compare only if it fits 30.
-     - B0 gate list on the revised lane, to come
+     - the built block compare takes 26 spare gates (``eco/b0_lane_gates.v``), proved equal to its patch, and fails the bench for the reason of the row on the restore's write port
    * - Lesser observations: the channel has about 160 free M6 tracks, too few for the bus; the lanes' south edges have about 31 um left for pins; the east decision buffer must hold every record in flight; after packing, 449 candidates are one beat long; a ``RESTORE`` on the new bus keeps its slot mask.
      - moderate
      - The bus passes through the lanes on M4 pins at their west and east edges, the east buffer holds at least six records and the CTU count takes the edge at which the depth-0 record is taken at the port, and one-beat candidates are covered by the pool rather than by the limit on open candidates.
