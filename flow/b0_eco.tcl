@@ -296,6 +296,7 @@ foreach gate $gates {
 foreach gate $gates {
   set inst [$block findInst [lindex $assigned($gate) 0]]
   dict for {pin signal} $gate_pins($gate) {
+    if {$signal in $clocks || $signal in $kept} continue
     if {[dict exists $ports $signal] && ![is_output $gate_master($gate) $pin]} {
       lappend touched [[[a0_iterm $signal] getNet] getName]
     }
