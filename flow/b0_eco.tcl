@@ -285,6 +285,7 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 global_route -start_incremental
 
+# the spare gates are held from repair, and are let go while they are connected
 set touched {}
 set moved_pins {}
 set used {}
@@ -292,6 +293,8 @@ foreach gate $gates {
   set inst [$block findInst [lindex $assigned($gate) 0]]
   lappend used [$inst getName]
   lappend touched spare_[lindex [split [$inst getName] _] 1]_low
+  set held($gate) [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
 }
 foreach gate $gates {
   set inst [$block findInst [lindex $assigned($gate) 0]]
@@ -337,8 +340,6 @@ foreach gate $gates {
 
 foreach gate $gates {
   set inst [$block findInst [lindex $assigned($gate) 0]]
-  set keep_flag [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [[$iterm getMTerm] getName]
@@ -353,7 +354,6 @@ foreach gate $gates {
     $iterm disconnect
     $iterm connect $net
   }
-  $inst setDoNotTouch $keep_flag
 }
 
 # an output port's pin leaves its A0 net for the gate's output
@@ -364,6 +364,9 @@ dict for {signal direction} $ports {
   $iterm connect [dict get $output_net $signal]
 }
 set touched [lsort -unique $touched]
+foreach gate $gates {
+  [$block findInst [lindex $assigned($gate) 0]] setDoNotTouch $held($gate)
+}
 
 # only the spares and the moved pins may have joined or left an A0 net
 foreach name [array names before] {
