@@ -59,11 +59,24 @@ $(B0_TOP)/6_final.gds: $(B0_TOP)/final.sum
 
 b0-final-ctx_top: $(B0_TOP)/6_final.gds
 
-# the B0 netlist against the patched RTL, with the A0 synthesis stages as hints
+# the patched RTL synthesized as A0's was, so that its stages guide the equivalence check, since A0's lead it
+# nowhere; no layout takes this netlist
+$(B0_TOP)/synth.sum: FORCE
+	@STAMP_TEXT="$(EFFORT_ctx_top) $(BOXES_ctx_top) $(INCLUDES_ctx_top) $(LIBS_ctx_top) $(ALLOW_ctx_top) $(KEEP_ctx_top) $(B0_PATCHES)" \
+	  scripts/stamp.sh $@ $(RTL_ctx_top) $(B0_PATCHES) tools/synth.tcl tools/tools.mk flow/sdc/ctx_top.func.sdc $(INPUTS_ctx_top)
+
+$(B0_TOP)/synth/ctx_top.v: $(B0_TOP)/synth.sum | b0-src
+	rm -rf $(B0_TOP)/synth && mkdir -p $(B0_TOP)/synth
+	cd $(B0_OUT)/src && RTL_FILES='$(RTL_ctx_top)' RTL_INCLUDES='$(INCLUDES_ctx_top)' \
+	  BLACKBOXES='$(BOXES_ctx_top)' MACRO_LIBS='$(abspath $(LIBS_ctx_top))' SDC_FILE=flow/sdc/ctx_top.func.sdc \
+	  LIB_DIR=$(LIB_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS='$(CELL_LEFS) $(abspath $(LEFS_ctx_top))' SYNTH_EFFORT=$(EFFORT_ctx_top) ALLOW_CELLS='$(ALLOW_ctx_top)' \
+	  KEEP_MODULES='$(KEEP_ctx_top)' $(call synthesize,ctx_top,$(B0_TOP)/synth)
+
+# the B0 netlist against the patched RTL
 B0_EQUIV_DB = $(B0_TOP)/6_eco.odb
 
-b0-equiv-ctx_top: b0-src $(B0_TOP)/6_eco.odb
-	rm -rf $(B0_TOP)/synth && mkdir -p $(B0_TOP)/synth && cp -r $(BUILD)/ctx_top/synth/stages $(B0_TOP)/synth/
+b0-equiv-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v $(B0_TOP)/6_eco.odb
 	cd $(B0_OUT)/src && RTL_FILES='$(RTL_ctx_top)' RTL_INCLUDES='$(INCLUDES_ctx_top)' BLACKBOXES='$(BOXES_ctx_top)' \
 	  BLOCK_LIBS='$(abspath $(LIBS_ctx_top))' LIB_DIR=$(LIB_DIR) EQUIV_DB=$(abspath $(B0_EQUIV_DB)) \
 	  $(call equivalence,ctx_top,$(B0_TOP))
