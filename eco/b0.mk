@@ -59,8 +59,8 @@ $(B0_TOP)/6_final.gds: $(B0_TOP)/final.sum
 
 b0-final-ctx_top: $(B0_TOP)/6_final.gds
 
-# the patched RTL synthesized as A0's was, so that its stages guide the equivalence check, since A0's lead it
-# nowhere; no layout takes this netlist
+# the patched RTL synthesized as A0's was, for the equivalence check's hints and sign-off's files.synth; no layout
+# takes this netlist
 $(B0_TOP)/synth.sum: FORCE
 	@STAMP_TEXT="$(EFFORT_ctx_top) $(BOXES_ctx_top) $(INCLUDES_ctx_top) $(LIBS_ctx_top) $(ALLOW_ctx_top) $(KEEP_ctx_top) $(B0_PATCHES)" \
 	  scripts/stamp.sh $@ $(RTL_ctx_top) $(B0_PATCHES) tools/synth.tcl tools/tools.mk flow/sdc/ctx_top.func.sdc $(INPUTS_ctx_top)
