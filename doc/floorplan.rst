@@ -332,7 +332,7 @@ The B0 overrun flag (:doc:`spec`, section B0 changes) takes its 28 gates from si
 ``flow/b0_eco.tcl`` gives each gate of ``eco/b0_top_gates.v`` the unused spare of its cell that lies nearest its connections, by the sum of Manhattan distances to its A0 pins and to the other gates.
 A flop takes only a spare whose clock comes from the gate's clock port through buffers and an even number of inverters, so never a gated leaf.
 The four counters' watchers take the ``NOR3`` and ``AND4`` of the four clusters around the counters, the toggle and the synchronizer's first stage go to ``spare_47``, and the sticky bit and the read of ``STATUS[2]`` to ``spare_37`` near the read data register.
-``make -f Makefile -f eco/b0.mk b0-eco-ctx_top`` builds the B0 top this way, routes only the changed nets again, and stops if any cell differs from A0 in place, orientation or master.
+``make b0-eco-ctx_top`` builds the B0 top this way, routes only the changed nets again, and stops if any cell differs from A0 in place, orientation or master.
 The farthest connection in the table is the Manhattan distance from the gate to the farthest A0 pin or gate that it connects to.
 The longest are the edge detector's output to the set gate (68.6, on ``pclk``) and the watchers' outputs to the OR of the four counters (40.5).
 

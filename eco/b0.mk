@@ -1,5 +1,5 @@
 # B0 stepping: metal-only changes as patches over the frozen RTL, their benches, and the top's spare-cell layout
-# (make -f Makefile -f eco/b0.mk TARGET)
+# (the Makefile includes this file)
 
 B0_OUT = $(abspath $(BUILD))/b0
 # the lane's early issue is open and fails the top bench, so B0 holds the top's patch alone
