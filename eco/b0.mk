@@ -89,3 +89,10 @@ b0-frozen-ctx_top: b0-src $(B0_TOP)/6_eco.odb
 
 b0-signoff-ctx_top: b0-src $(B0_TOP)/6_final.gds
 	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml $(B0_SIGNOFF_ARGS) --out $(B0_OUT)/signoff/ctx_top-b0
+
+# B0 changes the top alone, so its partitions' folders are A0's, for the hand-off and the XOR
+B0_SAME := ctx_lane ctx_store
+.PHONY: b0-partitions
+b0-partitions:
+	mkdir -p $(B0_OUT)
+	for level in $(B0_SAME); do ln -sfn $(abspath $(BUILD))/$$level $(B0_OUT)/$$level; done
