@@ -65,6 +65,8 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R41 ctx_top   detailed route          127,747 +0.06     0             +6.74     n/a      0          158,004, 84%             :doc:`r41-evaluator-pipeline`
    R42 ctx_lane  sign-off, whole         56,476  +14.49    0             +12.29    n/a      0          17,899, n/a              :doc:`r42-lane-signoff`
    R43 ctx_store sign-off, whole         42,259  +0.85     0             +11.27    n/a      0          61,929, n/a              :doc:`r43-store-signoff`
+   R44 ctx_top   ECO stage               127,747 +7.78     0             +6.29     n/a      0          158,000, 84%             :doc:`r44-top-eco`
+   R45 ctx_top   B0 metal ECO            127,747 +7.70     0             +6.33     n/a      0          158,000, 84%             :doc:`r45-b0`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
