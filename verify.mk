@@ -17,9 +17,9 @@ signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$*
 
 # every level to its GDS, one whole sign-off run after another, then the project's own checks of what the command
-# does not judge; -k lets every run report before the target fails
+# does not judge, and B0's top with its XOR against A0; -k lets every run report before the target fails
 signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
-	$(MAKE) -k $(addprefix signoff-,$(LEVELS)) own-checks
+	$(MAKE) -k $(addprefix signoff-,$(LEVELS)) own-checks b0-signoff-ctx_top xor-ctx_top
 
 OWN_CHECKS := $(addprefix check-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix spares-routed-,$(LEVELS))
 OWN_CHECKS += $(addprefix slvt-,$(LEVELS)) scan four-state four-state-netlist ir-sum flat-timing

@@ -82,7 +82,7 @@ b0-equiv-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v $(B0_TOP)/6_eco.odb
 	  $(call equivalence,ctx_top,$(B0_TOP))
 
 # sign-off of the B0 top from the patched tree; the frozen comparison with A0 and the lock alone while working
-B0_SIGNOFF_ARGS ?=
+B0_SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
 
 b0-frozen-ctx_top: b0-src $(B0_TOP)/6_eco.odb
 	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml --only frozen,lock --out $(B0_OUT)/signoff/ctx_top-b0.frozen
