@@ -87,7 +87,7 @@ B0_SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
 b0-frozen-ctx_top: b0-src $(B0_TOP)/6_eco.odb
 	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml --only frozen,lock --out $(B0_OUT)/signoff/ctx_top-b0.frozen
 
-b0-signoff-ctx_top: b0-src $(B0_TOP)/6_final.gds
+b0-signoff-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v $(B0_TOP)/6_final.gds
 	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml $(B0_SIGNOFF_ARGS) --out $(B0_OUT)/signoff/ctx_top-b0
 
 # B0 changes the top alone, so its partitions' folders are A0's, for the hand-off and the XOR
