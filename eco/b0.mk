@@ -11,7 +11,7 @@ B0_PATCHES ?= eco/b0_top.patch
 # name the same paths from here as from the repository
 b0-src:
 	rm -rf $(B0_OUT)/src && mkdir -p $(B0_OUT)/src
-	git archive $(REV) rtl tb tests design.json designs signoff doc flow tools | tar -x -C $(B0_OUT)/src
+	git archive $(REV) rtl tb tests model design.json designs signoff doc flow tools | tar -x -C $(B0_OUT)/src
 	for patch in $(B0_PATCHES); do \
 	  git show $(REV):$$patch > $(B0_OUT)/$$(basename $$patch) || exit 1; \
 	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(B0_OUT)/src < $(B0_OUT)/$$(basename $$patch) || exit 1; \

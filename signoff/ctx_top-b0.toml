@@ -70,8 +70,8 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 # clock-domain crossings of the APB registers, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core", "u_regs.overrun_toggle"]
-reason = "four-phase handshake of an APB access to a core register, the CTU-done and overrun toggles and the busy flag, each into a two-flop synchronizer"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core", "spare_47_flop2"]
+reason = "four-phase handshake of an APB access to a core register, the CTU-done toggle, the overrun toggle (the spare flop spare_47_flop2, which keeps its spare name in the B0 netlist) and the busy flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
