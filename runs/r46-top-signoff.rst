@@ -1,0 +1,65 @@
+R46 top sign-off on the ECO database
+====================================
+
+The top's ECO database (run R44) was taken through sign-off at commit 4ac71dc in two partial runs side by side: every check but ``drc`` with two jobs, and ``drc`` alone with four.
+The ``drc`` check of the top takes its windows one at a time per job, about 41 s each, and 397 windows at four jobs took about 80 minutes.
+A first partial run before the ECO stage (on the routed database of run R41) and a first run of the same checks with four jobs were both stopped, the second by the kernel's out-of-memory killer with a layout run and a ``drc`` run beside it.
+
+Results
+-------
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        42 of 43 items passed
+           fail pending/*: nothing fails under the pending row ctx_top:slack: remove the row
+   PASS  corners      11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed, 3330 s
+           note: the deck ran on 397 of the die's 1984 windows; --seed draws others
+           note: 244296 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The only failing item of ``slack`` was the pending row of run R41, which was removed.
+
+.. table:: figures of the run (worst of each mode and corner, from the timing reports)
+
+   ============================== ================= =================
+   figure                         func              shift
+   ============================== ================= =================
+   setup at SS                    +7.2 ps           +324.9 ps
+   hold at FF                     +4.6 ps           +4.6 ps
+   hold at SS                     +10.4 ps          +10.4 ps
+   static IR drop, VDD and VSS    0.70%, 0.50%      n/a
+   ============================== ================= =================
+
+The layout tool read +7.78 ps and +6.29 ps on the same database, so sign-off read setup 0.6 ps and hold 1.7 ps lower.
+With the lane's 0.61% (run R42), the drop of the top and the worst partition adds up to 1.31% on VDD, against 3%.
+
+Two faults of the configuration and the bench were found on the way and fixed before this run:
+
+- ``crossings`` failed on the run before the ECO stage, because its ``other`` entry still named the partitions' ``scan_out`` pins, which have arcs in their views since run R38 and are timed as synchronous. The entry now names the top's ``scan_in`` alone.
+- ``gatesim`` failed every run from three of its four start states (seed 2, seed 3 and all ones), at the first cycle: ``case : record 0 not expected``. At power-up the decision port is unknown until the fourth ``clk`` edge of the core reset, and the bench's receiver took a record then, which the specification forbids. The receiver now takes nothing before that edge. The fixed bench passed the synthesized netlist from seed 2, seed 3 and all ones before this run.
+
+Not run
+-------
+
+The out-of-memory stop came after the checks above had reported, and before ``mutants``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` had.
+The ``mutants`` figure of run R41 (27 of 30, 13 of 20) therefore stands, and the ``stray`` phase's catch of control mutant 100 rests on a hand-made copy of that mutant, not on the check.
+The timing checks that were not reported passed on the top's first pass (run R32), and ``constrained`` read no unconstrained end in sign-off's early run of run R41; the ECO stage changed only buffer cells on input paths.
+No whole run of the top was made, so the top is not signed off.
