@@ -125,5 +125,10 @@ At the top it takes 5 minutes and 1.5 GB when the files match, and 7 minutes and
 Revisions
 ---------
 
-B0 is a metal-only stepping of A0 that adds a sticky overrun flag at ``STATUS[2]`` and an earlier bin issue after a restore inside the lanes.
-Its pins, outline, base layers and port timing are those of A0.
+B0 is a metal-only stepping of A0 that adds a sticky overrun flag at ``STATUS[2]``.
+Its pins, outline, base layers and port timing are those of A0, and its lanes and store are A0's.
+The earlier bin issue after a restore, which the statement of work also asks of B0, is not in it, because its patch fails the bench (specification, B0 changes).
+
+Software reads ``STATUS[2]`` as 1 once a CTU's cycle count has passed 32,768, and clears it by writing 1 to that bit, as for ``ctu_done``.
+The flag stays set until it is cleared, and a CTU that passes 32,768 again after the clear sets it again.
+``presetn`` clears it, and on A0 the bit reads 0.

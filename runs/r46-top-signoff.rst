@@ -56,6 +56,19 @@ Two faults of the configuration and the bench were found on the way and fixed be
 - ``crossings`` failed on the run before the ECO stage, because its ``other`` entry still named the partitions' ``scan_out`` pins, which have arcs in their views since run R38 and are timed as synchronous. The entry now names the top's ``scan_in`` alone.
 - ``gatesim`` failed every run from three of its four start states (seed 2, seed 3 and all ones), at the first cycle: ``case : record 0 not expected``. At power-up the decision port is unknown until the fourth ``clk`` edge of the core reset, and the bench's receiver took a record then, which the specification forbids. The receiver now takes nothing before that edge. The fixed bench passed the synthesized netlist from seed 2, seed 3 and all ones before this run.
 
+B0 top
+------
+
+The B0 top (run R45) went through two partial runs from the patched copy of the tree, with two jobs each: most checks but ``drc``, ``mutants``, ``coverage``, ``rtl``, ``power`` and ``ir``, and ``gatesim`` alone.
+
+.. code-block:: text
+
+   B0_LINES
+
+The patched bench passes on the B0 synthesized and final netlists from all four start states, and its ``packed`` run reads the overrun flag set, cleared and set again on the final netlist (``overrun: CTU 0 sets STATUS[2] by a count of 32775``).
+``equiv`` pairs registers by name, and the nine spare flops of the overrun flag keep their spare names in the B0 netlist, so ``apb_prdata[2]``, whose next state reads them, does not match the patched synthesis.
+``design`` failed because the patched copy lacked the reference model that ``design.json`` names, and ``crossings`` because its entry named the overrun toggle by its RTL name; both are fixed in the configuration and the copy, B0_RERUN
+
 Not run
 -------
 
