@@ -63,11 +63,30 @@ The B0 top (run R45) went through two partial runs from the patched copy of the 
 
 .. code-block:: text
 
-   B0_LINES
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 134 s
+   FAIL  design       13 of 14 items passed, 144 s
+   PASS  grid         7 of 7 items passed, 223 s
+   PASS  frozen       7 of 7 items passed, 277 s
+   FAIL  crossings    5 of 7 items passed, 362 s
+   PASS  lvs          7 of 7 items passed, 605 s
+   FAIL  equiv        5 of 6 items passed, 931 s
+   PASS  parasitics   3 of 3 items passed, 1942 s
+   PASS  electrical   13 of 13 items passed, 1942 s
+   PASS  slack        42 of 42 items passed, 1948 s
+   PASS  corners      11 of 11 items passed, 1948 s
+   PASS  bench        16 of 16 items passed, 2009 s
+   PASS  macros       11 of 11 items passed, 2076 s
+   PASS  routing      6 of 6 items passed, 2665 s
+   PASS  gatesim      24 of 24 items passed, 1233 s
 
+Sign-off read the B0 top at +5.0 ps of setup at SS and +4.6 ps of hold at FF in ``func``, against +7.2 ps and +4.6 ps for A0.
 The patched bench passes on the B0 synthesized and final netlists from all four start states, and its ``packed`` run reads the overrun flag set, cleared and set again on the final netlist (``overrun: CTU 0 sets STATUS[2] by a count of 32775``).
 ``equiv`` pairs registers by name, and the nine spare flops of the overrun flag keep their spare names in the B0 netlist, so ``apb_prdata[2]``, whose next state reads them, does not match the patched synthesis.
-``design`` failed because the patched copy lacked the reference model that ``design.json`` names, and ``crossings`` because its entry named the overrun toggle by its RTL name; both are fixed in the configuration and the copy, B0_RERUN
+``design`` failed because the patched copy lacked the reference model that ``design.json`` names, and ``crossings`` because its entry named the overrun toggle by its RTL name; both are fixed in the configuration and the copy, and a run of the two checks alone then passed (``design`` 14 of 14, ``crossings`` 7 of 7).
+``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` of the first B0 run had not reported when this record was written.
 
 Not run
 -------
