@@ -86,12 +86,13 @@ Sign-off read the B0 top at +5.0 ps of setup at SS and +4.6 ps of hold at FF in 
 The patched bench passes on the B0 synthesized and final netlists from all four start states, and its ``packed`` run reads the overrun flag set, cleared and set again on the final netlist (``overrun: CTU 0 sets STATUS[2] by a count of 32775``).
 ``equiv`` pairs registers by name, and the nine spare flops of the overrun flag keep their spare names in the B0 netlist, so ``apb_prdata[2]``, whose next state reads them, does not match the patched synthesis.
 ``design`` failed because the patched copy lacked the reference model that ``design.json`` names, and ``crossings`` because its entry named the overrun toggle by its RTL name; both are fixed in the configuration and the copy, and a run of the two checks alone then passed (``design`` 14 of 14, ``crossings`` 7 of 7).
-``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` of the first B0 run had not reported when this record was written.
+``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` of the first B0 run had not reported after 98 minutes, and the run was stopped.
 
 Not run
 -------
 
 The out-of-memory stop came after the checks above had reported, and before ``mutants``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` had.
 The ``mutants`` figure of run R41 (27 of 30, 13 of 20) therefore stands, and the ``stray`` phase's catch of control mutant 100 rests on a hand-made copy of that mutant, not on the check.
+A run of ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels`` and ``goals`` alone was started afterwards and stopped after 40 minutes without a verdict, since its constraint audit of the whole top is single-threaded.
 The timing checks that were not reported passed on the top's first pass (run R32), and ``constrained`` read no unconstrained end in sign-off's early run of run R41; the ECO stage changed only buffer cells on input paths.
 No whole run of the top was made, so the top is not signed off.
