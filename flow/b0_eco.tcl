@@ -32,9 +32,10 @@ foreach statement [split $text ";"] {
     continue
   }
   if {[regexp {^wire\s+[A-Za-z_]\w*$} $statement]} continue
-  if {![regexp {^([A-Za-z_]\w*)\s+([A-Za-z_]\w*)\s*\((.*)\)$} $statement -> master gate body]} {
+  if {![regexp {^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)$} $statement -> master gate body]} {
     error "b0: statement not understood: $statement"
   }
+  set gate [string trimleft $gate \\]
   set pins [dict create]
   foreach {match pin signal} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+|[A-Za-z_]\w*)\s*\)} $body] {
     dict set pins $pin [string trimleft $signal \\]
@@ -368,6 +369,16 @@ foreach gate $gates {
   [$block findInst [lindex $assigned($gate) 0]] setDoNotTouch $held($gate)
 }
 
+# a flop named as a register of the patched RTL takes that name, so that equivalence pairs it by name
+set renamed [dict create]
+foreach gate $gates {
+  if {![is_flop $gate_master($gate)] || ![string match */* $gate]} continue
+  if {[$block findInst $gate] ne "NULL"} { error "b0: instance $gate exists in A0" }
+  set spare [lindex $assigned($gate) 0]
+  [$block findInst $spare] rename $gate
+  dict set renamed $gate $spare
+}
+
 # only the spares and the moved pins may have joined or left an A0 net
 foreach name [array names before] {
   set after [members [$block findNet $name]]
@@ -393,6 +404,7 @@ reroute_violations $out/reports/eco_drc.rpt
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $renamed $name]} { set name [dict get $renamed $name] }
   if {![dict exists $placed $name]} {
     lappend changed "$name added"
   } elseif {[dict get $placed $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
@@ -427,11 +439,12 @@ proc slack_through {pin delay scene} {
 # gates, their spares and the farthest connection of each
 set report $out/reports/eco_gates.rpt
 file delete $report
-append_line $report [format "%-16s %-20s %-22s %8s %8s %9s %9s %9s" gate master spare x y farthest setup_ss hold_ff]
+append_line $report [format "%-30s %-20s %-22s %8s %8s %9s %9s %9s" gate master spare x y farthest setup_ss hold_ff]
 set worst_setup 1e9
 set worst_hold 1e9
 foreach gate $gates {
-  lassign $assigned($gate) name master clock x y
+  lassign $assigned($gate) spare master clock x y
+  set name [expr {[dict exists $renamed $gate] ? $gate : $spare}]
   set farthest 0.0
   foreach point [gate_points $gate] {
     set farthest [expr {max($farthest, [distance [list $x $y] $point])}]
@@ -441,13 +454,14 @@ foreach gate $gates {
   set hold [slack_through $name/$output min ff]
   set worst_setup [expr {min($worst_setup, $setup)}]
   set worst_hold [expr {min($worst_hold, $hold)}]
-  append_line $report [format "%-16s %-20s %-22s %8.2f %8.2f %9.2f %9.2f %9.2f" $gate $master $name $x $y $farthest $setup $hold]
+  append_line $report [format "%-30s %-20s %-22s %8.2f %8.2f %9.2f %9.2f %9.2f" $gate $master $spare $x $y $farthest $setup $hold]
 }
 append_line $report [format "worst through the gates: setup %.2f ps at SS, hold %.2f ps at FF" $worst_setup $worst_hold]
 
 set report $out/reports/eco.rpt
 file delete $report
 append_line $report "gates [llength $gates] of $gate_limit: [lmap gate $gates {lindex $assigned($gate) 0}]"
+append_line $report "flops renamed [dict size $renamed]: [dict values $renamed]"
 append_line $report "nets routed again [llength $touched]"
 foreach corner {ss ff} {
   append_line $report "$corner setup"

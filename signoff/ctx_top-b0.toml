@@ -12,7 +12,8 @@ gds = "build/b0/ctx_top/6_final.gds"
 start = "build/ctx_top/6_eco.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = []
-reason = "B0 is a metal-only stepping of A0. Every cell keeps its master and place, and the overrun flag is built from spare cells that A0 already holds, so only their connections and the wires of the changed nets may differ."
+except = ["spare_37_flop3", "spare_47_flop0", "spare_47_flop2", "spare_47_flop3", "spare_48_flop0", "spare_48_flop1", "spare_48_flop3", "spare_60_flop2", "spare_61_flop0"]
+reason = "B0 is a metal-only stepping of A0. Every cell keeps its master and place, and the overrun flag is built from spare cells that A0 already holds, so only their connections and the wires of the changed nets may differ. The nine spare flops that the flag uses take the names of the patched RTL's registers, so that equivalence pairs them, and are listed under except with their A0 names."
 
 # the workload's activity gives power; pclk runs at the constraints' 10 ns there, not at four core periods
 [power]
@@ -70,8 +71,8 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 # clock-domain crossings of the APB registers, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core", "spare_47_flop2"]
-reason = "four-phase handshake of an APB access to a core register, the CTU-done toggle, the overrun toggle (the spare flop spare_47_flop2, which keeps its spare name in the B0 netlist) and the busy flag, each into a two-flop synchronizer"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core", "u_regs.overrun_toggle"]
+reason = "four-phase handshake of an APB access to a core register, the CTU-done toggle, the overrun toggle and the busy flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
