@@ -369,16 +369,6 @@ foreach gate $gates {
   [$block findInst [lindex $assigned($gate) 0]] setDoNotTouch $held($gate)
 }
 
-# a flop named as a register of the patched RTL takes that name, so that equivalence pairs it by name
-set renamed [dict create]
-foreach gate $gates {
-  if {![is_flop $gate_master($gate)] || ![string match */* $gate]} continue
-  if {[$block findInst $gate] ne "NULL"} { error "b0: instance $gate exists in A0" }
-  set spare [lindex $assigned($gate) 0]
-  [$block findInst $spare] rename $gate
-  dict set renamed $gate $spare
-}
-
 # only the spares and the moved pins may have joined or left an A0 net
 foreach name [array names before] {
   set after [members [$block findNet $name]]
@@ -389,6 +379,16 @@ foreach name [array names before] {
       error "b0: $inst_name/$pin changed net $name"
     }
   }
+}
+
+# a flop named as a register of the patched RTL takes that name, so that equivalence pairs it by name
+set renamed [dict create]
+foreach gate $gates {
+  if {![is_flop $gate_master($gate)] || ![string match */* $gate]} continue
+  if {[$block findInst $gate] ne "NULL"} { error "b0: instance $gate exists in A0" }
+  set spare [lindex $assigned($gate) 0]
+  [$block findInst $spare] rename $gate
+  dict set renamed $gate $spare
 }
 
 foreach name $touched {
