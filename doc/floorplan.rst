@@ -333,43 +333,44 @@ The B0 overrun flag (:doc:`spec`, section B0 changes) takes its 28 gates from si
 A flop takes only a spare whose clock comes from the gate's clock port through buffers and an even number of inverters, so never a gated leaf.
 The four counters' watchers take the ``NOR3`` and ``AND4`` of the four clusters around the counters, the toggle and the synchronizer's first stage go to ``spare_47``, and the sticky bit and the read of ``STATUS[2]`` to ``spare_37`` near the read data register.
 ``make b0-eco-ctx_top`` builds the B0 top this way, routes only the changed nets again, and stops if any cell differs from A0 in place, orientation or master.
+The nine flops are renamed to the registers of the patched RTL that they hold (``u_regs/overrun_sticky``, for example), so that the equivalence checks pair them by name, and the table gives each gate by that name.
 The farthest connection in the table is the Manhattan distance from the gate to the farthest A0 pin or gate that it connects to.
 The longest are the edge detector's output to the set gate (68.6, on ``pclk``) and the watchers' outputs to the OR of the four counters (40.5).
 
 .. table:: B0 overrun gates on the top's spares
 
-   ============= ======= ======== ============== ===================
-   gate          cell    cluster  spare          farthest connection
-   ============= ======= ======== ============== ===================
-   u_high0       SDFHx1  spare_61 spare_61_flop0 15.55
-   u_rising0     NOR3x1  spare_61 spare_61_nor30 14.47
-   u_passing0    AND4x1  spare_61 spare_61_and40 40.50
-   u_high1       SDFHx1  spare_60 spare_60_flop2 11.18
-   u_rising1     NOR3x1  spare_60 spare_60_nor30 10.21
-   u_passing1    AND4x1  spare_60 spare_60_and40 17.12
-   u_high2       SDFHx1  spare_48 spare_48_flop0 24.62
-   u_rising2     NOR3x1  spare_48 spare_48_nor30 27.70
-   u_passing2    AND4x1  spare_48 spare_48_and40 27.70
-   u_high3       SDFHx1  spare_47 spare_47_flop0 25.27
-   u_rising3     NOR3x1  spare_47 spare_47_nor30 26.24
-   u_passing3    AND4x1  spare_47 spare_47_and40 28.24
-   u_step        OR4x1   spare_47 spare_47_or40  40.50
-   u_toggle_flip XOR2x1  spare_47 spare_47_xor0  2.35
-   u_toggle_next NAND2x1 spare_47 spare_47_nand0 30.54
-   u_toggle      SDFHx1  spare_47 spare_47_flop2 3.16
-   u_stage1      SDFHx1  spare_47 spare_47_flop3 24.46
-   u_stage2      SDFHx1  spare_48 spare_48_flop1 24.46
-   u_seen        SDFHx1  spare_48 spare_48_flop3 1.89
-   u_edge        XNOR2x1 spare_48 spare_48_xnor0 68.61
-   u_set         AND4x1  spare_37 spare_37_and40 68.61
-   u_clear       AND4x1  spare_38 spare_38_and40 37.04
-   u_clear_n     INVx1   spare_37 spare_37_inv1  24.03
-   u_kept        AO21x1  spare_37 spare_37_ao210 2.13
-   u_sticky_next NAND2x1 spare_37 spare_37_nand0 27.57
-   u_sticky      SDFHx1  spare_37 spare_37_flop3 2.40
-   u_status_read AND2x2  spare_37 spare_37_and1  10.80
-   u_read        AO21x1  spare_37 spare_37_ao211 22.33
-   ============= ======= ======== ============== ===================
+   ============================ ======= ======== ============== ===================
+   gate                         cell    cluster  spare          farthest connection
+   ============================ ======= ======== ============== ===================
+   u_seq/count_high[0]          SDFHx1  spare_61 spare_61_flop0 15.55
+   u_rising0                    NOR3x1  spare_61 spare_61_nor30 14.47
+   u_passing0                   AND4x1  spare_61 spare_61_and40 40.50
+   u_seq/count_high[1]          SDFHx1  spare_60 spare_60_flop2 11.18
+   u_rising1                    NOR3x1  spare_60 spare_60_nor30 10.21
+   u_passing1                   AND4x1  spare_60 spare_60_and40 17.12
+   u_seq/count_high[2]          SDFHx1  spare_48 spare_48_flop0 24.62
+   u_rising2                    NOR3x1  spare_48 spare_48_nor30 27.70
+   u_passing2                   AND4x1  spare_48 spare_48_and40 27.70
+   u_seq/count_high[3]          SDFHx1  spare_47 spare_47_flop0 25.27
+   u_rising3                    NOR3x1  spare_47 spare_47_nor30 26.24
+   u_passing3                   AND4x1  spare_47 spare_47_and40 28.24
+   u_step                       OR4x1   spare_47 spare_47_or40  40.50
+   u_toggle_flip                XOR2x1  spare_47 spare_47_xor0  2.35
+   u_toggle_next                NAND2x1 spare_47 spare_47_nand0 30.54
+   u_regs/overrun_toggle        SDFHx1  spare_47 spare_47_flop2 3.16
+   u_regs/u_sync_overrun.stage1 SDFHx1  spare_47 spare_47_flop3 24.46
+   u_regs/u_sync_overrun.stage2 SDFHx1  spare_48 spare_48_flop1 24.46
+   u_regs/overrun_seen          SDFHx1  spare_48 spare_48_flop3 1.89
+   u_edge                       XNOR2x1 spare_48 spare_48_xnor0 68.61
+   u_set                        AND4x1  spare_37 spare_37_and40 68.61
+   u_clear                      AND4x1  spare_38 spare_38_and40 37.04
+   u_clear_n                    INVx1   spare_37 spare_37_inv1  24.03
+   u_kept                       AO21x1  spare_37 spare_37_ao210 2.13
+   u_sticky_next                NAND2x1 spare_37 spare_37_nand0 27.57
+   u_regs/overrun_sticky        SDFHx1  spare_37 spare_37_flop3 2.40
+   u_status_read                AND2x2  spare_37 spare_37_and1  10.80
+   u_read                       AO21x1  spare_37 spare_37_ao211 22.33
+   ============================ ======= ======== ============== ===================
 
 Constraints
 -----------
