@@ -88,6 +88,14 @@ step "parasitics read"
 set ::clock_tree_built 1
 read_sdc flow/sdc/ctx_top.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# this timer passes no clock edge through a clock gate whose test enable is held at 1, which leaves the gated
+# registers untimed in shift, so test_mode is freed there; that times the shift paths and the enables' paths besides.
+# test_mode is static through a test, so it gets a late arrival only, and a whole shift period to the gates
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  set_input_delay 0 -max -clock clk [get_ports test_mode]
+}
 set without_tree {}
 foreach level [concat $partitions ctx_top] {
   if {$stage($level) eq "2_placed"} { lappend without_tree $level }
