@@ -12,8 +12,11 @@ gds = "build/b0/ctx_top/6_final.gds"
 start = "build/ctx_top/6_eco.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = []
-except = ["spare_37_flop3", "spare_47_flop0", "spare_47_flop2", "spare_47_flop3", "spare_48_flop0", "spare_48_flop1", "spare_48_flop3", "spare_60_flop2", "spare_61_flop0"]
-reason = "B0 is a metal-only stepping of A0. Every cell keeps its master and place, and the overrun flag is built from spare cells that A0 already holds, so only their connections and the wires of the changed nets may differ. The nine spare flops that the flag uses take the names of the patched RTL's registers, so that equivalence pairs them, and are listed under except with their A0 names."
+except = ["spare_37_flop3", "spare_47_flop0", "spare_47_flop2", "spare_47_flop3", "spare_48_flop0", "spare_48_flop1", "spare_48_flop3", "spare_60_flop2", "spare_61_flop0",
+          "u_regs.overrun_seen", "u_regs.overrun_sticky", "u_regs.overrun_toggle", "u_regs.u_sync_overrun.stage1",
+          "u_regs.u_sync_overrun.stage2", "u_seq.count_high[0]", "u_seq.count_high[1]", "u_seq.count_high[2]",
+          "u_seq.count_high[3]"]
+reason = "B0 is a metal-only stepping of A0. Every cell keeps its master and place, and the overrun flag is built from spare cells that A0 already holds, so only their connections and the wires of the changed nets may differ. The nine spare flops that the flag uses take the names of the patched RTL's registers, so that equivalence pairs them, and are listed under except by their A0 and B0 names."
 
 # the workload's activity gives power; pclk runs at the constraints' 10 ns there, not at four core periods
 [power]
