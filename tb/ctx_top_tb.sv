@@ -133,6 +133,9 @@ module ctx_top_tb;
     task automatic load_case(string name);
         int k;
         case_name = name;
+
+        // a missing file leaves the arrays as the case before left them, so clear the header first
+        foreach (meta_mem[i]) meta_mem[i] = 'x;
         $readmemh({"tests/cases/", name, ".meta.hex"}, meta_mem);
         $readmemh({"tests/cases/", name, ".beats.hex"}, beat_mem);
         $readmemh({"tests/cases/", name, ".records.hex"}, record_mem);
@@ -685,7 +688,10 @@ module ctx_top_tb;
         send_case(0, 1'b1);
         finish_case();
         check_status_idle(finished + ctu_count);
-        joined_pass(finished + ctu_count);
+        finished = finished + ctu_count;
+        joined_pass(finished);
+        finished = finished + ctu_count;
+        phase_meets(finished);
     endtask
 
     // Every leaf of the joins case is a node of one candidate, so a slot that a restore left with wrong blocks
@@ -694,6 +700,20 @@ module ctx_top_tb;
     task automatic joined_pass(input int finished);
         $display("phase joins");
         load_case("joins");
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        start_traffic();
+        send_case();
+        finish_case();
+        check_status_idle(finished + ctu_count);
+    endtask
+
+    // A restore request and a save request for one macro reach the store within a cycle of each other in this
+    // CTU, and the save must leave the phase of the new pass alone, or the pass reads zeros where the save
+    // writes and a later record changes. The sequencer's timing decides where they meet, as for joins. The case
+    // starts from the table that joins leaves.
+    task automatic phase_meets(input int finished);
+        $display("phase meets");
+        load_case("meets");
         apb_write(ADDR_LAMBDA, meta_mem[4]);
         start_traffic();
         send_case();
