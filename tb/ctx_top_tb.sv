@@ -691,7 +691,9 @@ module ctx_top_tb;
         finished = finished + ctu_count;
         joined_pass(finished);
         finished = finished + ctu_count;
-        phase_meets(finished);
+        store_meeting("meets", finished);
+        finished = finished + ctu_count;
+        store_meeting("waits", finished);
     endtask
 
     // Every leaf of the joins case is a node of one candidate, so a slot that a restore left with wrong blocks
@@ -707,13 +709,14 @@ module ctx_top_tb;
         check_status_idle(finished + ctu_count);
     endtask
 
-    // A restore request and a save request for one macro reach the store within a cycle of each other in this
-    // CTU, and the save must leave the phase of the new pass alone, or the pass reads zeros where the save
-    // writes and a later record changes. The sequencer's timing decides where they meet, as for joins. The case
-    // starts from the table that joins leaves.
-    task automatic phase_meets(input int finished);
-        $display("phase meets");
-        load_case("meets");
+    // In the meets and waits cases a restore request and a save request for one macro reach the store within a
+    // few cycles of each other. In meets lane 0 asks a cycle after a restore whose pass begins at once, and in
+    // waits lane 1 asks while a restore waits a cycle for its phase. Either save must take a phase other than
+    // that pass's, or the pass reads no data where the save writes and a later record changes. The sequencer's
+    // timing decides where they meet, as for joins. Each case starts from the table that the one before leaves.
+    task automatic store_meeting(input string name, input int finished);
+        $display("phase %s", name);
+        load_case(name);
         apb_write(ADDR_LAMBDA, meta_mem[4]);
         start_traffic();
         send_case();
