@@ -69,6 +69,7 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R45 ctx_top   B0 metal ECO            127,747 +7.70     0             +6.33     n/a      0          158,000, 84%             :doc:`r45-b0`
    R46 ctx_top   sign-off, two partial   127,747 +7.2      0             +4.6      n/a      0          158,000, 84%             :doc:`r46-top-signoff`
    R47 ctx_top   sign-off, whole run     127,747 +7.2      0             +4.6      n/a      0          158,000, 84%             :doc:`r47-top-signoff-whole`
+   R48 ctx_top   B0 names, store mutants 127,747 +7.70     0             +6.33     n/a      0          158,000, 84%             :doc:`r48-b0-names-store-mutants`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
