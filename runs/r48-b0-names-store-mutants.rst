@@ -74,3 +74,6 @@ The survivors by the top bench alone are mutants 8 and 32, which only the store'
 Mutant 32 only delays a save's grant when the other seven phases of its macro are taken, and no top traffic tried reached more than four taken phases.
 The ``release_store_mutants`` row is removed.
 The top's own mutants were not measured again after the new phases.
+
+With the new phases, ``make function-ctx_top`` at commit 90e4675 reads 27 of 30 and 14 of 20 for the top's mutants, and 99.8% of lines and 99.7% of branches covered, and ``make function-ctx_lane`` passes.
+The B0 patches still apply to the tree with the new phases, and the patched bench passes (``make b0-bench-ctx_top``, 16 of 16).
