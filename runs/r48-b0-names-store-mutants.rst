@@ -25,8 +25,12 @@ The B0 configuration lists the nine flops under ``except`` of ``[frozen]`` by th
 The first frozen run listed only the A0 names and failed on the clock tree, which prints the renamed flops as nine added sinks.
 With the names matched the nine registers still have no partner.
 Seven of the nine hold the complement of their register (the four counter watchers, the toggle, the synchronizer's second stage and the sticky bit), because a spare scan flop has only an inverted output and each flop takes the output of the one before it.
-This is the likely cause, and it was not tested.
-Storing every value in its own polarity takes about seven more gates (an inverter before each watcher and synchronizer stage, and the sticky bit's next state in true form), 35 against the limit of 30.
+To test this, a form of the gate list that stores every register in its own polarity was built on a scratch copy of the A0 database, with the gate limit raised for the trial only.
+It takes 40 gates: an inverter ahead of each watcher flop and each synchronizer stage, one after each watcher flop for its edge term, one for the sticky bit, and the toggle's and sticky bit's next states in true form (``AND2`` and ``XNOR2`` in place of ``NAND2`` and ``XOR2``).
+Sign-off's equivalence check, run alone on that layout with the same patched synthesis, passes every item in 82 s (its only failure was the pending row, under which nothing then failed).
+So the polarity is the cause.
+The trial form is over the statement of work's 30 gates and was not kept.
+A form within 30 would need the true counter bits and running flags from A0's own gates, in place of the four input inverters, and an ``OAI21`` for the sticky bit's hold term, and it is estimated at 31 to 32 gates. It has not been built.
 The ``b0_equivalence`` and ``ctx_top-b0:equiv`` rows stay.
 
 The project's equivalence job on the renamed B0 netlist (``make b0-equiv-ctx_top``) again ends INCONCLUSIVE (exit 2).
