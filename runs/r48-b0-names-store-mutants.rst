@@ -30,7 +30,8 @@ It takes 40 gates: an inverter ahead of each watcher flop and each synchronizer 
 Sign-off's equivalence check, run alone on that layout with the same patched synthesis, passes every item in 82 s (its only failure was the pending row, under which nothing then failed).
 So the polarity is the cause.
 The trial form is over the statement of work's 30 gates and was not kept.
-A form within 30 would need the true counter bits and running flags from A0's own gates, in place of the four input inverters, and an ``OAI21`` for the sticky bit's hold term, and it is estimated at 31 to 32 gates. It has not been built.
+A form within 30 would need the true form of each counter's bit 15 and running flag from A0's own gates, in place of inverters of the spare mix.
+In the A0 top only four of those eight signals drive an inverter whose output could be tapped (counter bits 2 and 3, running flags 0 and 3), so such a form is estimated at about 35 gates, and it has not been built.
 The ``b0_equivalence`` and ``ctx_top-b0:equiv`` rows stay.
 
 The project's equivalence job on the renamed B0 netlist (``make b0-equiv-ctx_top``) again ends INCONCLUSIVE (exit 2).
