@@ -61,7 +61,7 @@
       "+test=workload",
       "+test=hevc",
       "+test=stalls +seed=1",
-      "+test=apb",
+      "+test=apb +pclk_ns=9.877",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min +seed=2",

@@ -77,6 +77,7 @@ module ctx_top_tb;
     int errors = 0;
     bit done = 1'b0;
     bit verbose = 1'b0;
+    bit crossing = 1'b0;
 
     // case
     logic [255:0] beat_mem [0:MAX_BEATS-1];
@@ -108,6 +109,10 @@ module ctx_top_tb;
     int last_ctu_cycles = 0;
     int ctu_cycles [0:MAX_CTUS-1];
     int last_progress = 0;
+    realtime open_time = 0;
+    realtime end_time = 0;
+    int end_cycles [0:1];
+    int ready_edges [0:1] = '{-1, -1};
     int progress_limit = 60000;
     int cycle_limit = 400000;
     bit check_pass = 1'b0;
@@ -195,6 +200,7 @@ module ctx_top_tb;
         taken = cand_valid && cand_ready;
         if (taken) begin
             if (is_ctu_open(cand_data)) begin
+                open_time = $realtime;
                 if (ctus_started < MAX_CTUS) ctu_start[ctus_started] = cycle;
                 ctus_started++;
             end
@@ -227,6 +233,8 @@ module ctx_top_tb;
                                dec_data, record_text(dec_data)));
             end
             if (dec_data[61:59] == 3'd0) begin
+                end_time = $realtime;
+                if (ctus_finished < 2) end_cycles[ctus_finished] = cycle;
                 last_ctu_cycles = cycle - ctu_start[ctus_finished < MAX_CTUS ? ctus_finished : 0];
                 if (ctus_finished < MAX_CTUS) ctu_cycles[ctus_finished] = last_ctu_cycles;
                 $display("CTU %0d of case %s: %0d cycles", ctus_finished, case_name, last_ctu_cycles);
@@ -235,7 +243,9 @@ module ctx_top_tb;
             if (verbose) $display("record %0d at cycle %0d: %s", record_index, cycle, record_text(dec_data));
             record_index++;
         end
-        dec_ready <= port_cleared && !ready_hold && $urandom_range(99) < ready_percent;
+        // ready_edges take a held record at those edges alone
+        dec_ready <= port_cleared && ((!ready_hold && $urandom_range(99) < ready_percent) ||
+                                      cycle + 1 == ready_edges[0] || cycle + 1 == ready_edges[1]);
     end
 
     // a record offered and not taken stays as it is until it is taken
@@ -316,6 +326,7 @@ module ctx_top_tb;
     int apb_resets = 0;
     int apb_wait = 0;
     bit apb_dropped = 1'b0;
+    realtime apb_sampled;
 
     // an access that an APB reset cuts is dropped without a result
     task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -335,6 +346,7 @@ module ctx_top_tb;
         end
         @(posedge pclk);
         if (apb_resets == resets) apb_penable <= 1'b1;
+        apb_sampled = $realtime;
         @(posedge pclk);
         while (apb_resets == resets && apb_pready !== 1'b1) begin
             apb_wait++;
@@ -396,6 +408,80 @@ module ctx_top_tb;
     task automatic write_table();
         apb_write(ADDR_INIT_INDEX, 32'd0);
         for (int i = 0; i < 512; i++) apb_write(ADDR_INIT_DATA, table_mem[i]);
+    endtask
+
+    // a read whose sampling edge comes this long after the event shows it in STATUS, for a CTU end with no other
+    // end in the 9 pclk cycles before it
+    function automatic realtime busy_bound();
+        return 2 * clk_period + 4 * pclk_period;
+    endfunction
+
+    function automatic realtime done_bound();
+        return 4 * clk_period + 5 * pclk_period;
+    endfunction
+
+    // CTU 1 of the inflight case is a depth-0 leaf of bypass bins alone, so its record does not depend on the table
+    // that it starts from, and it can be sent again at any time
+    task automatic add_leaf_copy();
+        int length;
+        length = ctu_first[2] - ctu_first[1];
+        for (int i = 0; i < length; i++) beat_mem[beat_count + i] = beat_mem[ctu_first[1] + i];
+        record_mem[record_count] = record_mem[record_count - 1];
+        beat_count += length;
+        record_count++;
+        ctu_count = 3;
+        ctu_first[3] = beat_count;
+        ctu_records[3] = record_count;
+    endtask
+
+    // the leaf's record is held at the port until ready_edges or ready_hold let it go
+    task automatic send_leaf(input int copies = 1);
+        traffic_on = 1'b0;
+        ready_hold = 1'b1;
+        send_index = ctu_first[1];
+        send_limit = ctu_first[1 + copies];
+        record_index = ctu_records[1];
+        ctus_started = 0;
+        ctus_finished = 0;
+        last_progress = cycle;
+        traffic_on = 1'b1;
+    endtask
+
+    // takes the held record at the second clk edge from now, and returns at that edge
+    task automatic take_leaf();
+        @(posedge clk);
+        ready_edges[0] = cycle + 2;
+        wait (ctus_finished >= 1);
+        ready_edges[0] = -1;
+    endtask
+
+    // A write cut by a reset may take effect or not, but one that ends with apb_pslverr must not. One that ends
+    // normally has taken effect, though a core reset may clear it again afterwards.
+    function automatic logic [31:0] written_value(logic [11:0] address, logic [31:0] data, logic [31:0] old_value);
+        case (address)
+            ADDR_CTRL: return data & 32'h0000_0003;
+            ADDR_LAMBDA: return data & 32'h00FF_FFFF;
+            ADDR_INIT_INDEX: return data & 32'h0000_01FF;
+            default: return (old_value + 1) & 32'h0000_01FF;
+        endcase
+    endfunction
+
+    task automatic check_cut_write(input string where, input logic [11:0] address, input logic [31:0] data,
+                                   input logic [31:0] old_value, input bit slverr, input bit dropped, input bit core);
+        logic [31:0] value;
+        logic [31:0] new_value;
+        bit good;
+        string ending;
+        ending = dropped ? "an APB reset" : slverr ? "pslverr" : "pready";
+        new_value = written_value(address, data, old_value);
+        apb_read(address == ADDR_INIT_DATA ? ADDR_INIT_INDEX : address, value);
+        if (dropped) good = value === old_value || value === new_value;
+        else if (slverr) good = value === old_value;
+        else good = value === new_value || (core && value === old_value);
+        if (!good)
+            fail($sformatf("%s: write of %h to %h ended with %s, and %h then reads %h (%h before, %h written)",
+                           where, data, address, ending,
+                           address == ADDR_INIT_DATA ? ADDR_INIT_INDEX : address, value, old_value, new_value));
     endtask
 
     task automatic configure();
@@ -851,6 +937,128 @@ module ctx_top_tb;
             if (k == ctu_count - 1 && value[1] !== 1'b0) fail("a clear well after the set of ctu_done leaves it set");
         end
         finish_case();
+
+        load_case("inflight");
+        add_leaf_copy();
+        apb_write(ADDR_LAMBDA, meta_mem[5]);
+        status_delays();
+        close_ends();
+    endtask
+
+    // STATUS is read back to back around a depth-0 leaf. For busy's rise (from the open marker), ctu_done's set
+    // and busy's fall (both from the record), the largest delay is printed from the event to the sampling edge of
+    // the last read that missed it and of the first that showed it.
+    realtime busy_missed = 0;
+    realtime busy_shown = 0;
+    realtime done_missed = 0;
+    realtime done_shown = 0;
+    realtime idle_shown = 0;
+
+    task automatic status_delays();
+        realtime sample_times [$];
+        logic [31:0] samples [$];
+        logic [31:0] value;
+        bit polling;
+
+        $display("phase status_delays");
+        for (int i = 0; i < 8; i++) begin
+            realtime shown [0:2];
+            realtime missed [0:1];
+
+            apb_write(ADDR_STATUS, 32'h0000_0002);
+            expect_register(ADDR_STATUS, 32'd0);
+            sample_times.delete();
+            samples.delete();
+            polling = 1'b1;
+            fork
+                while (polling) begin
+                    apb_read(ADDR_STATUS, value);
+                    sample_times.push_back(apb_sampled);
+                    samples.push_back(value);
+                end
+                begin
+                    repeat ($urandom_range(40)) @(posedge clk);
+                    send_leaf(1);
+                    wait (send_index == ctu_first[2] && dec_valid === 1'b1);
+                    repeat (60 + $urandom_range(40)) @(posedge clk);
+                    take_leaf();
+                    repeat (600) @(posedge clk);
+                    polling = 1'b0;
+                end
+            join
+
+            shown = '{-1.0, -1.0, -1.0};
+            missed = '{0.0, 0.0};
+            foreach (samples[j]) begin
+                realtime after_open;
+                realtime after_end;
+                after_open = sample_times[j] - open_time;
+                after_end = sample_times[j] - end_time;
+                if (after_open > 0 && after_end < 0) begin
+                    if (samples[j][0] === 1'b1 && shown[0] < 0) shown[0] = after_open;
+                    if (samples[j][0] !== 1'b1 && after_open > missed[0]) missed[0] = after_open;
+                end
+                if (after_end > 0) begin
+                    if (samples[j][1] === 1'b1 && shown[1] < 0) shown[1] = after_end;
+                    if (samples[j][1] !== 1'b1 && after_end > missed[1]) missed[1] = after_end;
+                    if (samples[j][0] === 1'b0 && shown[2] < 0) shown[2] = after_end;
+                end
+            end
+            if (shown[0] < 0 || shown[1] < 0 || shown[2] < 0)
+                fail($sformatf("status_delays: busy's rise, ctu_done or busy's fall never showed (%.2f %.2f %.2f ns)",
+                               shown[0], shown[1], shown[2]));
+            if (missed[0] >= busy_bound())
+                fail($sformatf("status_delays: a read %.2f ns after the open marker missed busy, past 2 clk and 4 pclk cycles",
+                               missed[0]));
+            if (missed[1] >= done_bound())
+                fail($sformatf("status_delays: a read %.2f ns after the record missed ctu_done, past 4 clk and 5 pclk cycles",
+                               missed[1]));
+            if (missed[0] > busy_missed) busy_missed = missed[0];
+            if (shown[0] > busy_shown) busy_shown = shown[0];
+            if (missed[1] > done_missed) done_missed = missed[1];
+            if (shown[1] > done_shown) done_shown = shown[1];
+            if (shown[2] > idle_shown) idle_shown = shown[2];
+        end
+        print_delay("busy rise, from the open marker", busy_missed, busy_shown);
+        print_delay("ctu_done set, from the depth-0 record", done_missed, done_shown);
+        $display("status delay busy fall, from the depth-0 record (with the leaf's drain): first read showing it %.2f ns",
+                 idle_shown);
+        ready_hold = 1'b0;
+    endtask
+
+    task automatic print_delay(input string what, input realtime missed, input realtime shown);
+        $display("status delay %s: last read missing it %.2f ns (%.1f clk, %.2f pclk), first showing it %.2f ns (%.1f clk, %.2f pclk)",
+                 what, missed, missed / clk_period, missed / pclk_period, shown, shown / clk_period, shown / pclk_period);
+    endtask
+
+    // Two CTU ends, k clk edges apart, must both reach ctu_done. Its first set is cleared ahead, and each pair
+    // of held depth-0 records is then taken k edges apart.
+    task automatic close_ends();
+        logic [31:0] value;
+
+        $display("phase close_ends");
+        for (int k = 1; k <= 14; k++) begin
+            send_leaf(2);
+            wait (send_index == ctu_first[3] && dec_valid === 1'b1);
+            repeat (300) @(posedge clk);
+            apb_write(ADDR_STATUS, 32'h0000_0002);
+            expect_register(ADDR_STATUS, 32'h0000_0001);
+            @(posedge clk);
+            ready_edges[0] = cycle + 2;
+            ready_edges[1] = cycle + 2 + k;
+            wait (ctus_finished >= 2);
+            ready_edges = '{-1, -1};
+            if (end_cycles[1] - end_cycles[0] != k)
+                fail($sformatf("close_ends: the depth-0 records were taken %0d edges apart, not %0d",
+                               end_cycles[1] - end_cycles[0], k));
+            repeat (200) @(posedge clk);
+            apb_read(ADDR_STATUS, value);
+            $display("close_ends: ends %0d clk edges apart, STATUS %h", k, value);
+            if (value !== 32'h0000_0002)
+                fail($sformatf("close_ends: STATUS reads %h after two CTU ends %0d clk edges apart, expected 00000002",
+                               value, k));
+        end
+        ready_hold = 1'b0;
     endtask
 
     task automatic test_core_reset();
@@ -884,9 +1092,16 @@ module ctx_top_tb;
         $display("core reset in cycle %0d, with record %0d waiting", cycle, record_index);
         check_known = 1'b0;
         fork
-            core_reset_pulse(60);
+            core_reset_pulse(240);
             begin
+                int reads = 0;
                 #(clk_period * 2.0);
+                do begin
+                    apb_read(ADDR_STATUS, value);
+                    reads++;
+                end while (value[3] !== 1'b1 && reads < 4);
+                $display("STATUS.core_reset read 1 in read %0d after rst_n fell", reads);
+                if (value[3] !== 1'b1) fail($sformatf("STATUS.core_reset is 0 during the core reset (%h)", value));
                 apb_access(1'b1, ADDR_LAMBDA, 32'h0000_1234, value, slverr);
                 if (slverr !== 1'b1 || apb_wait != 0)
                     fail($sformatf("APB write during the core reset: pslverr %b after %0d wait cycles", slverr, apb_wait));
@@ -934,16 +1149,44 @@ module ctx_top_tb;
         check_status_idle(1);
 
         release_edge();
+        refused_writes();
     endtask
 
-    // The core's synchronizer releases at the second clk edge after rst_n rises, and STATUS.core_reset falls two pclk
-    // edges after that. rst_n rises so that a pclk edge lies between the first two clk edges, and an access that
-    // starts one pclk cycle before core_reset falls must still end at once with apb_pslverr. A core synchronizer that
-    // released at the first edge would move the fall one pclk edge earlier and let that access reach the core.
+    // With the core idle and the port disabled, rst_n falls at its minimum length just after the pclk edge that
+    // follows the end of a write's setup phase. The write may end either way, but once refused it must not take
+    // effect when the core leaves its reset.
+    logic [11:0] cut_registers [0:3] = '{ADDR_CTRL, ADDR_LAMBDA, ADDR_INIT_INDEX, ADDR_INIT_DATA};
+
+    task automatic refused_writes();
+        logic [31:0] written [0:3] = '{32'h0000_0001, 32'h0000_1234, 32'h0000_0155, 32'h1234_5678};
+        logic [31:0] value;
+        bit slverr;
+
+        $display("phase refused");
+        for (int i = 0; i < 8; i++) begin
+            wait_core_ready();
+            apb_write(ADDR_CTRL, 32'd0);
+            fork
+                apb_access(1'b1, cut_registers[i % 4], written[i % 4], value, slverr);
+                begin
+                    repeat (3) @(posedge pclk);
+                    core_reset_minimum();
+                end
+            join
+            $display("refused: write of %h to %h ended with pslverr %b", written[i % 4], cut_registers[i % 4], slverr);
+            wait_core_ready();
+            check_cut_write("refused", cut_registers[i % 4], written[i % 4], 32'd0, slverr, 1'b0, 1'b1);
+        end
+    endtask
+
+    // rst_n rises so that a pclk edge lies between the first two clk edges, and LAMBDA writes then follow each other
+    // from the first pclk edge until one ends without apb_pslverr. That one must be in LAMBDA, so no write ends
+    // normally while the core is still in reset, and the ones refused before it change nothing.
     task automatic release_edge();
         logic [31:0] value;
         bit slverr;
         realtime pclk_edge;
+        int refused = 0;
 
         $display("phase release");
         traffic_on = 1'b0;
@@ -955,14 +1198,13 @@ module ctx_top_tb;
         if ($realtime + clk_period >= pclk_edge) fail("release: no pclk edge between two clk edges");
         #(clk_period * 0.5);
         rst_n = 1'b1;
-        @(posedge pclk);
-        apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0055, value, slverr);
-        if (slverr !== 1'b1 || apb_wait != 0)
-            fail($sformatf("release: write begun a pclk cycle before core_reset falls: pslverr %b, %0d wait cycles",
-                           slverr, apb_wait));
-        apb_access(1'b0, ADDR_LAMBDA, 32'd0, value, slverr);
-        if (slverr !== 1'b0 || value !== 32'd0)
-            fail($sformatf("release: a read begun as core_reset falls: pslverr %b, LAMBDA %h", slverr, value));
+        do begin
+            apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0050 + refused, value, slverr);
+            if (slverr === 1'b1) refused++;
+        end while (slverr === 1'b1 && refused < 20);
+        $display("release: %0d LAMBDA writes refused after the core reset", refused);
+        if (refused == 0) fail("release: a write begun at the first pclk edge after the core reset was taken");
+        expect_register(ADDR_LAMBDA, 32'h0000_0050 + refused);
     endtask
 
     // no port takes a transfer at the edge at which the core enters reset
@@ -1056,6 +1298,32 @@ module ctx_top_tb;
         expect_register(ADDR_LAMBDA, meta_mem[6]);
         finish_case();
         check_status_idle(3);
+        busy_after_reset();
+    endtask
+
+    // A depth-0 leaf's record is held at the port, so the core stays busy, while presetn is low for 2 or 3 pclk
+    // cycles. The STATUS read whose setup phase begins at the first pclk edge after presetn rises must show busy.
+    task automatic busy_after_reset();
+        logic [31:0] value;
+
+        $display("phase busy_after_reset");
+        load_case("inflight");
+        apb_write(ADDR_LAMBDA, meta_mem[5]);
+        send_leaf(1);
+        wait (send_index == ctu_first[2] && dec_valid === 1'b1);
+        repeat (50) @(posedge clk);
+        for (int i = 0; i < 6; i++) begin
+            repeat (13 * i) @(posedge clk);
+            apb_reset_pulse(2 + i % 2);
+            apb_read(ADDR_STATUS, value);
+            $display("busy_after_reset: APB reset of %0d pclk cycles, STATUS %h in the first access after", 2 + i % 2,
+                     value);
+            if (value !== 32'h0000_0001)
+                fail($sformatf("busy_after_reset: STATUS reads %h in the first access after an APB reset of %0d pclk cycles, with a CTU in flight, expected 00000001",
+                               value, 2 + i % 2));
+        end
+        ready_hold = 1'b0;
+        wait_records(ctu_records[2]);
     endtask
 
     task automatic test_reset_min();
@@ -1083,71 +1351,162 @@ module ctx_top_tb;
         expect_register(ADDR_CTRL, 32'd0);
         expect_register(ADDR_LAMBDA, 32'd0);
 
-        // length of a LAMBDA write in clk cycles
+        // length of a LAMBDA write in clk cycles, from the edge that begins its setup phase
         begin
             int start;
-            start = cycle;
-            apb_write(ADDR_LAMBDA, 32'h0000_0100);
-            transfer_cycles = cycle - start + 6;
-        end
-
-        // core reset at its minimum, in each cycle of a write
-        for (int k = 0; k <= transfer_cycles; k++) begin
             fork
-                apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0200 + k, value, slverr);
+                apb_write(ADDR_LAMBDA, 32'h0000_0100);
                 begin
-                    repeat (k) @(posedge clk);
-                    core_reset_minimum();
+                    @(posedge pclk);
+                    start = cycle;
                 end
             join
-            wait_core_ready();
-            expect_register(ADDR_LAMBDA, 32'd0);
+            transfer_cycles = cycle - start + 4;
+            $display("a LAMBDA write takes %0d clk cycles", cycle - start);
         end
 
-        // APB reset at its minimum, in each cycle of a write
-        apb_write(ADDR_LAMBDA, 32'h0000_0300);
-        for (int k = 0; k <= transfer_cycles; k++) begin
-            logic [31:0] old_value;
-            old_value = 32'h0000_0300 + k;
-            fork
-                apb_access(1'b1, ADDR_LAMBDA, old_value + 1, value, slverr);
-                begin
-                    repeat (k) @(posedge clk);
-                    apb_reset_pulse(2);
-                end
-            join
-            apb_read(ADDR_LAMBDA, value);
-            if (value !== old_value && value !== old_value + 1)
-                fail($sformatf("LAMBDA reads %h after an APB reset at cycle %0d of a write of %h over %h", value, k,
-                               old_value + 1, old_value));
-            apb_write(ADDR_LAMBDA, old_value + 1);
-        end
-
+        // each reset at its minimum in each clk cycle of a write, alone and together
+        for (int k = 0; k <= transfer_cycles; k++) cut_write(k, 1'b1, 1'b0);
+        for (int k = 0; k <= transfer_cycles; k++) cut_write(k, 1'b0, 1'b1);
+        for (int k = 0; k <= transfer_cycles; k += 2) cut_write(k, 1'b1, 1'b1);
         inflight_resets();
+        ends_resets();
 
-        // both at their minimum, in each cycle of a write
-        for (int k = 0; k <= transfer_cycles; k += 2) begin
-            fork
-                apb_access(1'b1, ADDR_LAMBDA, 32'h0000_0400 + k, value, slverr);
-                begin
-                    repeat (k) @(posedge clk);
-                    fork
-                        core_reset_minimum();
-                        apb_reset_pulse(2);
-                    join
-                end
-            join
-            wait_core_ready();
-            expect_register(ADDR_LAMBDA, 32'd0);
-            expect_register(ADDR_CTRL, 32'd0);
-        end
-
-        // the block still works
-        run_case("lambda", 0, 100);
+        // the block still works: both CTUs of the inflight case from table 0 as written
+        $display("phase whole");
+        core_reset_minimum();
+        wait_core_ready();
+        apb_read(ADDR_CTU_COUNT, value);
+        if (value !== 32'd0) fail($sformatf("CTU_COUNT reads %h after a core reset", value));
+        apb_write(ADDR_LAMBDA, meta_mem[4]);
+        apb_write(ADDR_CTRL, 32'h0000_0001);
+        start_traffic();
+        send_case();
+        finish_case();
         check_status_idle(2);
     endtask
 
+    // The write goes to a register drawn from the seed, and a reset at its minimum length falls k clk edges after
+    // the pclk edge that begins its setup phase. Another access begins at the first pclk edge after the later
+    // release, or after the write if it is still running then. After presetn alone that access reads STATUS in
+    // every other try.
+    task automatic cut_write(input int k, input bit core, input bit apb);
+        logic [11:0] address;
+        logic [11:0] next_address;
+        logic [31:0] data;
+        logic [31:0] next_data;
+        logic [31:0] old_value = 32'd0;
+        logic [31:0] next_old = 32'd0;
+        logic [31:0] value;
+        bit slverr;
+        bit dropped;
+        bit next_slverr;
+        bit write_over = 1'b0;
+        bit status_next;
+        string where;
+
+        where = core && apb ? "rst_n and presetn" : core ? "rst_n" : "presetn";
+        where = $sformatf("%s at clk cycle %0d of a write", where, k);
+        address = cut_registers[$urandom_range(3)];
+        data = $urandom;
+        next_address = (address == ADDR_LAMBDA) ? ADDR_INIT_INDEX : ADDR_LAMBDA;
+        next_data = $urandom;
+        status_next = !core && k % 2 == 0;
+        if (!core) begin
+            apb_read(address == ADDR_INIT_DATA ? ADDR_INIT_INDEX : address, old_value);
+            apb_read(next_address, next_old);
+        end
+        fork
+            begin
+                apb_access(1'b1, address, data, value, slverr);
+                dropped = apb_dropped;
+                write_over = 1'b1;
+            end
+            begin
+                @(posedge pclk);
+                repeat (k) @(posedge clk);
+                fork
+                    if (core) core_reset_minimum();
+                    if (apb) apb_reset_pulse(2);
+                join
+                wait (write_over);
+                if (status_next) begin
+                    apb_read(ADDR_STATUS, value);
+                    if (value !== 32'd0) fail($sformatf("%s: STATUS reads %h in the first access after", where, value));
+                end else begin
+                    apb_access(1'b1, next_address, next_data, value, next_slverr);
+                end
+            end
+        join
+        wait_core_ready();
+        check_cut_write(where, address, data, old_value, slverr, dropped, core);
+        if (!status_next) begin
+            if (!core && next_slverr) fail($sformatf("%s: the write after the APB reset ended with pslverr", where));
+            check_cut_write({where, ", the write after"}, next_address, next_data, next_old, next_slverr, 1'b0,
+                            1'b0);
+        end
+    endtask
+
+    // Each reset at its minimum falls k clk edges after a CTU's end, while ctu_done crosses to pclk, with the kind
+    // turning with k (rst_n, presetn, both). STATUS is read in the first access after. rst_n alone never loses the
+    // end, and presetn clears it once it has had time to show.
+    localparam int ENDS_WINDOW = 66;
+
+    task automatic ends_resets();
+        logic [31:0] value;
+        int kept = 0;
+        int near = 0;
+
+        $display("phase ends");
+        load_case("inflight");
+        for (int k = 0; k < ENDS_WINDOW; k++) begin
+            bit core;
+            bit apb;
+            bit shown;
+            realtime fell;
+
+            core = k % 3 != 1;
+            apb = k % 3 != 0;
+            apb_write(ADDR_LAMBDA, meta_mem[5]);
+            apb_write(ADDR_CTRL, 32'h0000_0001);
+            apb_write(ADDR_STATUS, 32'h0000_0002);
+            send_leaf(1);
+            wait (send_index == ctu_first[2] && dec_valid === 1'b1);
+            repeat (20) @(posedge clk);
+            take_leaf();
+            repeat (k) @(posedge clk);
+            fell = $realtime;
+            shown = fell - end_time >= done_bound();
+            fork
+                if (core) core_reset_minimum();
+                if (apb) apb_reset_pulse(2);
+            join
+            apb_read(ADDR_STATUS, value);
+            if (shown && apb && value[1] !== 1'b0)
+                fail($sformatf("ends: STATUS reads %h in the first access after an APB reset %0d clk edges after a CTU end",
+                               value, k));
+            wait_core_ready();
+            repeat (200) @(posedge clk);
+            apb_read(ADDR_STATUS, value);
+            if (core && !apb && value[1] !== 1'b1)
+                fail($sformatf("ends: ctu_done lost by rst_n %0d clk edges after a CTU end (STATUS %h)", k, value));
+            if (shown && apb && value[1] !== 1'b0)
+                fail($sformatf("ends: ctu_done kept by presetn %0d clk edges after a CTU end (STATUS %h)", k, value));
+            if (!shown && apb) begin
+                near++;
+                if (value[1] === 1'b1) kept++;
+            end
+            if (core) begin
+                expect_register(ADDR_CTRL, 32'd0);
+                expect_register(ADDR_CTU_COUNT, 32'd0);
+            end
+        end
+        $display("ends: ctu_done set after %0d of %0d APB resets that fell before the end could show", kept, near);
+        ready_hold = 1'b0;
+    endtask
+
     localparam int INFLIGHT_WINDOW = 48;
+    localparam int BUSY_WINDOW = 32;
     localparam int AHEAD_CYCLES = 300;
 
     // Sends CTU k from its first beat and holds its first header until the lanes have had time to load the entry
@@ -1194,6 +1553,7 @@ module ctx_top_tb;
         // as written. It places a candidate on every slot, so its records after each reset also show a slot that
         // kept the cut CTU's table, beats or record.
         for (int k = 0; k < INFLIGHT_WINDOW; k++) begin
+            bit slverr;
             send_held(0);
             repeat (k) @(posedge clk);
             check_known = 1'b0;
@@ -1201,16 +1561,23 @@ module ctx_top_tb;
                 core_reset_minimum();
                 reset_edge($sformatf("inflight, %0d cycles after the header", k));
             join
-            traffic_on = 1'b0;
-            repeat (2) @(posedge clk);
-            check_known = 1'b1;
+
+            // LAMBDA written from the first pclk edge after the release
+            fork
+                apb_access(1'b1, ADDR_LAMBDA, meta_mem[4], value, slverr);
+                begin
+                    traffic_on = 1'b0;
+                    repeat (2) @(posedge clk);
+                    check_known = 1'b1;
+                end
+            join
             wait_core_ready();
             if (cand_ready !== 1'b0 || dec_valid !== 1'b0)
                 fail($sformatf("inflight: cand_ready %b dec_valid %b after a core reset %0d cycles after a header",
                                cand_ready, dec_valid, k));
             expect_register(ADDR_STATUS, 32'd0, 32'h0000_0009);
             expect_register(ADDR_CTRL, 32'd0);
-            expect_register(ADDR_LAMBDA, 32'd0);
+            expect_register(ADDR_LAMBDA, slverr ? 32'd0 : meta_mem[4]);
             expect_register(ADDR_INIT_INDEX, 32'd0);
             expect_register(ADDR_CTU_COUNT, 32'd0);
             apb_write(ADDR_LAMBDA, meta_mem[4]);
@@ -1220,18 +1587,22 @@ module ctx_top_tb;
             wait_ctu(0);
         end
 
-        // CTU 1 has bypass bins alone, so its record does not depend on the table that the CTU before leaves
+        // presetn in each of the first cycles after the open marker of CTU 1, while busy crosses to pclk, with the
+        // record held so that busy stays 1
         apb_write(ADDR_LAMBDA, meta_mem[5]);
         finished = 1;
-        for (int k = 0; k < INFLIGHT_WINDOW; k++) begin
-            send_held(1);
+        for (int k = 0; k < BUSY_WINDOW; k++) begin
+            send_leaf(1);
+            wait (ctus_started >= 1);
             repeat (k) @(posedge clk);
             apb_reset_pulse(2);
+            apb_read(ADDR_STATUS, value);
+            if (value[3:1] !== 3'd0 || (apb_sampled - open_time >= busy_bound() && value[0] !== 1'b1))
+                fail($sformatf("inflight: STATUS reads %h in the first access after an APB reset %0d cycles after the open marker",
+                               value, k));
             expect_register(ADDR_CTRL, 32'h0000_0001);
             expect_register(ADDR_LAMBDA, meta_mem[5]);
-            apb_read(ADDR_STATUS, value);
-            if (ctus_finished == 0 && value[1] !== 1'b0)
-                fail($sformatf("inflight: STATUS.ctu_done is 1 after an APB reset %0d cycles after the header", k));
+            ready_hold = 1'b0;
             wait_ctu(1);
             finished++;
         end
@@ -1245,11 +1616,15 @@ module ctx_top_tb;
         verbose = $test$plusargs("verbose");
         void'($value$plusargs("period_ns=%f", clk_period));
         void'($urandom(seed));
-        pclk_period = (test_name == "apb") ? 10.0 : 4.0 * clk_period;
+        // The reset and crossing runs keep pclk a little slower than 10 ns, so that its phase drifts against clk
+        // and the accesses meet clk in every phase. The others run it at four clk periods to shorten table writes.
+        crossing = test_name inside {"apb", "core_reset", "apb_reset", "reset_min"};
+        pclk_period = crossing ? 10.0 * 1.0037 : 4.0 * clk_period;
         // +pclk_ns sets the APB clock's period in any run, such as the workload whose activity gives sign-off's power
         void'($value$plusargs("pclk_ns=%f", pclk_period));
-        pclk_phase = (test_name == "reset_min") ? ($urandom_range(999) / 1000.0) * pclk_period : 0.37 * pclk_period;
-        $display("test %s seed %0d clk %.4f ns pclk %.4f ns", test_name, seed, clk_period, pclk_period);
+        pclk_phase = crossing ? ($urandom_range(999) / 1000.0) * pclk_period : 0.37 * pclk_period;
+        $display("test %s seed %0d clk %.4f ns pclk %.4f ns phase %.3f ns", test_name, seed, clk_period, pclk_period,
+                 pclk_phase);
 
         if (test_name != "reset_min") power_up();
         case (test_name)
