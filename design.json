@@ -25,6 +25,7 @@
     "rtl/top/seq_dispatch.v",
     "rtl/top/seq_eval.v",
     "rtl/top/ctu_seq.v",
+    "rtl/top/dec_stage.v",
     "rtl/top/ctx_top.v"
   ],
   "inc": [

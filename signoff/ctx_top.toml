@@ -63,8 +63,8 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 # clock-domain crossings of the APB registers, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core"]
-reason = "four-phase handshake of an APB access to a core register, the CTU-done toggle and the busy flag, each into a two-flop synchronizer"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.done_seen", "u_regs.busy_core", "u_apb_rst.stage2"]
+reason = "four-phase handshake of an APB access to a core register; the CTU-done toggle and its seen copy returned to the core, which flips the toggle again only once the copy matches it, so each flip holds for the synchronizer's two edges however close the CTU ends come, and later ends wait in the core; the busy flag; and the APB reset into the core, which returns the toggle to 0 with the pclk side; each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,7 +79,7 @@ reason = "read data and error of an access, held in the core domain while the ac
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "u_core_rst.stage2"]
-reason = "asynchronous assertion of the three reset synchronizers, whose release is synchronized in their own domain; the core reset also asserts its pclk copy"
+reason = "asynchronous assertion of the three reset synchronizers, whose release is synchronized in their own domain; the core reset also clears its pclk copy, which the register block reads only through a further two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -48,18 +48,22 @@ module apb_regs (
     reg  [31:0] request_data;
     reg         done_sticky;
     reg         done_seen;
-    reg  [1:0]  settle;
 
     wire        acknowledge_pclk;
     wire        busy_pclk;
     wire        done_toggle_pclk;
+    wire        core_reset_seen;
 
     // core side
     wire        request_core;
     reg         acknowledge;
     reg  [31:0] read_core;
     reg         error_core;
+    reg         core_live;
     reg         done_toggle;
+    reg         done_pending;
+    wire        done_seen_core;
+    wire        apb_rst_core_n;
     reg  [8:0]  init_index;
 
     // address decode
@@ -68,10 +72,19 @@ module apb_regs (
     wire        is_status = (address_reg == REG_STATUS);
 
     wire        start = apb_psel && !apb_pready && (state != STATE_REQUEST);
-    wire        start_local = start && (!address_ok || is_status || core_reset_pclk);
+    wire        start_local = start && (!address_ok || is_status || core_reset_seen);
     wire        start_core = start && !start_local && (state == STATE_IDLE) && !acknowledge_pclk;
 
-    wire [31:0] status_word = {28'd0, core_reset_pclk, 1'b0, done_sticky, busy_pclk};
+    wire [31:0] status_word = {28'd0, core_reset_seen, 1'b0, done_sticky, busy_pclk};
+
+    // The core reset clears the pclk copy asynchronously, which stretches a short reset to a pclk edge, and the state
+    // machine sees it only through a second synchronizer, so that its flops never take the reset at different edges.
+    ctx_sync2 u_sync_core_reset (
+        .clk      (pclk),
+        .reset_n  (1'b1),
+        .data_in  (core_reset_pclk),
+        .data_out (core_reset_seen)
+    );
 
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
@@ -95,12 +108,12 @@ module apb_regs (
                 end
 
                 STATE_REQUEST: begin
-                    // a core reset drops the access; the acknowledge then falls with the core
-                    if (core_reset_pclk || acknowledge_pclk) begin
+                    // the core answers every request, refusing it while in reset, so only its answer ends the access
+                    if (acknowledge_pclk) begin
                         state <= STATE_DRAIN;
                         request <= 1'b0;
                         apb_pready <= 1'b1;
-                        apb_pslverr <= core_reset_pclk || error_core;
+                        apb_pslverr <= error_core;
                     end
                 end
 
@@ -128,44 +141,69 @@ module apb_regs (
     always @(posedge pclk) begin
         if (start_local) begin
             apb_prdata <= (address_ok && is_status) ? status_word : 32'd0;
-        end else if (state == STATE_REQUEST && acknowledge_pclk && !core_reset_pclk) begin
+        end else if (state == STATE_REQUEST && acknowledge_pclk) begin
             apb_prdata <= read_core;
         end
     end
 
-    // status, ctu_done set by a toggle from the core; a set wins over a clear.
-    // The clear is taken when the write is decoded, so it does not depend on when the
-    // master drops psel after the response.
-    // The toggle synchronizer has no reset and the last level follows it through an
-    // APB reset, so no edge is lost or made up there. A core reset returns the toggle to 0,
-    // so edges are ignored until two pclk cycles after the core reset indicator falls.
-    wire suppress = core_reset_pclk || (settle != 2'd0);
-
-    always @(posedge pclk) begin
-        done_seen <= done_toggle_pclk;
-    end
+    // ctu_done
+    // The core flips the toggle for a CTU end only once the pclk side has seen its last flip, and holds a later end
+    // until then, so ends closer than a pclk period are kept. Only the APB reset returns both sides to 0 together;
+    // the core reset leaves the crossing alone.
+    wire clear_done = start_local && apb_pwrite && address_ok && is_status && apb_pwdata[1];
 
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
+            done_seen <= 1'b0;
             done_sticky <= 1'b0;
-            settle <= 2'd0;
         end else begin
-            if (core_reset_pclk) begin
-                settle <= 2'd2;
-            end else if (settle != 2'd0) begin
-                settle <= settle - 2'd1;
-            end
-            if (!suppress && done_toggle_pclk != done_seen) begin
+            done_seen <= done_toggle_pclk;
+            if (done_toggle_pclk != done_seen) begin
                 done_sticky <= 1'b1;
-            end else if (start_local && apb_pwrite && address_ok && is_status && apb_pwdata[1]) begin
+            end else if (clear_done) begin
                 done_sticky <= 1'b0;
             end
         end
     end
 
-    ctx_sync2 u_sync_acknowledge (
+    ctx_sync2 u_sync_done (
         .clk      (pclk),
         .reset_n  (apb_rst_n),
+        .data_in  (done_toggle),
+        .data_out (done_toggle_pclk)
+    );
+
+    ctx_sync2 u_sync_done_seen (
+        .clk      (clk),
+        .reset_n  (1'b1),
+        .data_in  (done_seen),
+        .data_out (done_seen_core)
+    );
+
+    ctx_sync2 u_sync_apb_reset (
+        .clk      (clk),
+        .reset_n  (1'b1),
+        .data_in  (apb_rst_n),
+        .data_out (apb_rst_core_n)
+    );
+
+    wire done_want = ctu_done || done_pending;
+    wire done_flip = done_want && (done_toggle == done_seen_core);
+
+    always @(posedge clk) begin
+        if (!apb_rst_core_n) begin
+            done_toggle <= 1'b0;
+            done_pending <= 1'b0;
+        end else begin
+            done_toggle <= done_toggle ^ done_flip;
+            done_pending <= done_want && !done_flip;
+        end
+    end
+
+    // the acknowledge and busy follow the core through an APB reset, so the first access after it sees them as they are
+    ctx_sync2 u_sync_acknowledge (
+        .clk      (pclk),
+        .reset_n  (1'b1),
         .data_in  (acknowledge),
         .data_out (acknowledge_pclk)
     );
@@ -182,60 +220,61 @@ module apb_regs (
 
     ctx_sync2 u_sync_busy (
         .clk      (pclk),
-        .reset_n  (apb_rst_n),
+        .reset_n  (1'b1),
         .data_in  (busy_core),
         .data_out (busy_pclk)
     );
 
-    ctx_sync2 u_sync_done (
-        .clk      (pclk),
-        .reset_n  (1'b1),
-        .data_in  (done_toggle),
-        .data_out (done_toggle_pclk)
-    );
-
+    // core side of the handshake
+    // The responder is left out of the core reset and refuses a request that it sees during the reset, so every access
+    // ends and one that ends with an error has changed nothing. core_live is the one flop that samples the reset for
+    // it, so the answer and the register writes take the same decision.
     ctx_sync2 u_sync_request (
         .clk      (clk),
-        .reset_n  (core_rst_n),
+        .reset_n  (1'b1),
         .data_in  (request),
         .data_out (request_core)
     );
 
-    // core side of the handshake; request fields are stable while request is high
+    always @(posedge clk) begin
+        core_live <= core_rst_n;
+    end
+
+    // request fields are stable while request is high
     wire access = request_core && !acknowledge;
-    wire write_ctrl = access && request_write && (request_reg == REG_CTRL);
-    wire write_init = access && request_write && (request_reg == REG_INIT_DATA);
+    wire perform = access && core_live;
+    wire write_ctrl = perform && request_write && (request_reg == REG_CTRL);
+    wire write_lambda = perform && request_write && (request_reg == REG_LAMBDA);
+    wire write_index = perform && request_write && (request_reg == REG_INIT_INDEX);
+    wire write_init = perform && request_write && (request_reg == REG_INIT_DATA);
     wire refuse_ctrl = busy && (request_data[1] != hevc);
 
     always @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (access) begin
+            acknowledge <= 1'b1;
+            error_core <= !core_live || (write_ctrl && refuse_ctrl) || (write_init && busy);
+        end else if (!request_core) begin
             acknowledge <= 1'b0;
-            error_core <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
             enable <= 1'b0;
             hevc <= 1'b0;
             lambda <= 24'd0;
             init_index <= 9'd0;
             init_valid <= 1'b0;
-            done_toggle <= 1'b0;
         end else begin
             init_valid <= 1'b0;
-            if (ctu_done) begin
-                done_toggle <= !done_toggle;
-            end
-            if (access) begin
-                acknowledge <= 1'b1;
-                error_core <= (write_ctrl && refuse_ctrl) || (write_init && busy);
-            end else if (!request_core) begin
-                acknowledge <= 1'b0;
-            end
             if (write_ctrl && !refuse_ctrl) begin
                 enable <= request_data[0];
                 hevc <= request_data[1];
             end
-            if (access && request_write && request_reg == REG_LAMBDA) begin
+            if (write_lambda) begin
                 lambda <= request_data[23:0];
             end
-            if (access && request_write && request_reg == REG_INIT_INDEX) begin
+            if (write_index) begin
                 init_index <= request_data[8:0];
             end
             if (write_init && !busy) begin
@@ -254,7 +293,9 @@ module apb_regs (
     end
 
     always @(posedge clk) begin
-        if (access) begin
+        if (access && !core_live) begin
+            read_core <= 32'd0;
+        end else if (access) begin
             case (request_reg)
                 REG_CTRL: read_core <= {30'd0, hevc, enable};
                 REG_LAMBDA: read_core <= {8'd0, lambda};
