@@ -22,7 +22,7 @@ signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
 	$(MAKE) -k $(addprefix signoff-,$(LEVELS)) own-checks b0-signoff-ctx_top xor-ctx_top
 
 OWN_CHECKS := $(addprefix check-,$(LEVELS)) $(addprefix routed-,$(LEVELS)) $(addprefix spares-routed-,$(LEVELS))
-OWN_CHECKS += $(addprefix slvt-,$(LEVELS)) scan four-state four-state-netlist ir-sum flat-timing
+OWN_CHECKS += $(addprefix slvt-,$(LEVELS)) scan four-state four-state-netlist formal-apb ir-sum flat-timing
 .PHONY: own-checks ir-sum flat-timing
 own-checks: $(OWN_CHECKS)
 
@@ -56,5 +56,5 @@ CI_TARGETS += function $(addprefix check-,$(LEVELS)) $(addprefix slack-,$(LEVELS
 CI_TARGETS += $(addprefix equiv-,$(LEVELS))
 CI_TARGETS += $(addprefix routed-,$(LEVELS))
 CI_TARGETS += $(addprefix spares-,$(LEVELS)) $(addprefix spares-routed-,$(LEVELS))
-CI_TARGETS += $(addprefix slvt-,$(LEVELS)) scan four-state
+CI_TARGETS += $(addprefix slvt-,$(LEVELS)) scan four-state formal-apb
 CI_TARGETS += store-bench
