@@ -31,9 +31,9 @@ Both resets may be asserted at any time, asynchronously, and are released synchr
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles.
 After a core reset, software must write the 512 initial context states again before the next CTU.
 ``pass_out`` keeps following ``pass_in`` through either reset.
-``cand_ready`` clears at the first ``clk`` edge of a core reset and ``dec_valid`` at the fourth.
-A beat taken at the first edge is dropped, and records taken before ``dec_valid`` clears are whole records.
-At power-up both ports are unknown until they clear, so the neighbours must take no transfer before the fourth ``clk`` edge of the core reset.
+``cand_ready`` clears at the first or second ``clk`` edge after ``rst_n`` falls, and ``dec_valid`` three edges after it.
+A beat taken at the edge at which ``cand_ready`` clears is dropped, and records taken before ``dec_valid`` clears are whole records.
+At power-up both ports are unknown until they clear, so the neighbours must take no transfer at or before the fifth ``clk`` edge of the core reset.
 
 Timing budgets
 --------------
@@ -57,6 +57,7 @@ Neighbour rules
 ---------------
 
 The RDOQ stage must send a CTU as the depth-first walk that :doc:`interface` describes, and keep its three rules on the order of beats.
+The cycle budget assumes that each run of two or more uncoded groups of a transform block is sent in packed beats; sent one group a beat, the reference CTU takes 20,333 cycles (run R49).
 The block may hold ``cand_ready`` low for as long as it needs while those rules are kept, and it never deadlocks under them.
 The decision port must be drained for the walk to go on.
 
@@ -129,6 +130,6 @@ B0 is a metal-only stepping of A0 that adds a sticky overrun flag at ``STATUS[2]
 Its pins, outline, base layers and port timing are those of A0, and its lanes and store are A0's.
 The earlier bin issue after a restore, which the statement of work also asks of B0, is not in it, because its patch fails the bench (specification, B0 changes).
 
-Software reads ``STATUS[2]`` as 1 once a CTU's cycle count has passed 32,768, and clears it by writing 1 to that bit, as for ``ctu_done``.
+Software reads ``STATUS[2]`` as 1 once a CTU's cycle count has passed 32,768, or has reached 32,765 to 32,768, and clears it by writing 1 to that bit, as for ``ctu_done``.
 The flag stays set until it is cleared, and a CTU that passes 32,768 again after the clear sets it again.
 ``presetn`` clears it, and on A0 the bit reads 0.

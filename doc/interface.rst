@@ -46,7 +46,7 @@ The two stages have no reset and no enable, so the bus keeps moving through eith
 
 ``cand_valid`` and ``cand_data`` are captured by registers at the pins, and ``cand_ready``, ``dec_valid`` and ``dec_data`` are driven by registers with no gate between the register and the pin.
 ``dec_ready`` steers only the decision port's register and the buffer behind it, which stand beside its pin.
-The core reset clears ``cand_ready`` at the first ``clk`` edge after ``rst_n`` falls, or at the second when ``rst_n`` falls less than a period before the first, and ``dec_valid`` three edges later (:doc:`spec`, section Clocks, resets and modes).
+The core reset clears ``cand_ready`` at the first or second ``clk`` edge after ``rst_n`` falls, and ``dec_valid`` three edges after it (:doc:`spec`, section Clocks, resets and modes).
 A beat taken at the edge at which ``cand_ready`` clears is dropped with the rest of its CTU.
 Records can still be taken until ``dec_valid`` clears, and each of them is a whole record of the work before the reset.
 At power-up both ports are unknown until they clear.
@@ -163,7 +163,6 @@ The groups from ``count`` on are zero, and the block ignores them.
 The groups of one packed beat belong to one transform block and follow one another in its coding order, so the flags are coded in the same order as from single-group beats and the rate is the same.
 A run of more than 30 uncoded groups takes several packed beats, and a coded group always takes a single-group beat.
 Group 0 lies where the single-group format has its group.
-The A0 lane ignores bit [238] and reads bits [207:0] as levels, so it codes a packed beat correctly only when ``count`` is 1.
 
 Order of beats
 ~~~~~~~~~~~~~~
@@ -172,19 +171,20 @@ The neighbor sends one CTU as a depth-first walk:
 
 * a node marker opens each node, and a node marker closes it;
 * between them come the node's headers (leaf candidates) and its split markers, in any order, except that a split's child nodes lie between its open and close markers;
+* a split's markers enclose exactly its child nodes, four for QT, two for BT and three for TT;
 * each candidate's payload beats follow its header, and beats of up to sixteen open candidates may be interleaved;
 * payload beats may come after later headers and markers, the close markers of their own node and its ancestors included, but the depth-0 node close marker follows every payload beat of its CTU;
 * a tag is free again once the last payload beat of its candidate has been sent.
 
 The neighbor must keep three rules, and the block may stall the port for as long as it likes when one is broken:
 
-1. The header of a candidate is sent only after the last payload beat of every candidate whose result decides the candidate's entry table (the earlier siblings of its node and of its ancestors at depths up to the chain depth).
+1. The header of a candidate is sent only after the last payload beat of every candidate whose result decides the candidate's entry table (the candidates of the earlier children in the same split, of its node and of each ancestor at depths 1 and 2).
 2. At most 4 x ``SLOTS`` candidates are open at once.
 3. After the header of a candidate, at most 48 headers and markers are sent until its last payload beat has been sent.
 
 Rule 3 is needed because the sequencer keeps markers and candidates in order in a queue of 64 entries, and its pools of open and unresolved nodes are finite (:doc:`spec`, section Sequencer operation).
 With the three rules kept, the port never stays stalled for ever.
-The block takes one beat in a cycle at most, and a marker or header may be held back until the tables and slots that it needs are free.
+The block takes one beat in a cycle at most, and a marker or header may be held back until the tables and slots that it needs are free, or while the sequencer's queue of 64 events is full, which it empties at most one event every second cycle.
 
 Decision records
 ----------------
@@ -214,10 +214,12 @@ APB registers
 
 The registers are 32 bits wide at word addresses.
 Bits not listed read 0 and ignore writes.
-A write to an RO register is ignored and ends without ``apb_pslverr``, and a read of ``INIT_DATA`` returns 0.
+Outside a core reset, a write to an RO register is ignored and ends without ``apb_pslverr``, and a read of ``INIT_DATA`` returns 0.
 An access to any other address ends with ``apb_pslverr``.
 Core-domain registers (all but ``STATUS``) are reached through a handshake to the ``clk`` domain, so ``apb_pready`` follows a few cycles of both clocks after ``apb_penable``.
-While the core is in reset, an access to a core-domain register ends in its first cycle with ``apb_pslverr``, and a write then changes nothing.
+While ``STATUS.core_reset`` reads 1, every access to a core-domain register, RO and WO ones included, ends with ``apb_pslverr`` in its first cycle, or in its second when it follows another access with no idle cycle, and a write then changes nothing.
+An access that has reached the core before then either takes effect and ends normally, or ends with ``apb_pslverr`` and changes nothing, because the core refuses every request that it sees during its reset.
+A core reset never lets a refused write take effect afterwards, so ``CTRL``, ``LAMBDA`` and ``INIT_INDEX`` read 0 after it unless a later write has ended normally.
 
 .. table:: registers
 
@@ -233,17 +235,21 @@ While the core is in reset, an access to a core-domain register ends in its firs
    0x018    ``CTU_COUNT``  RO     [15:0] CTUs finished since the core reset, wrapping
    ======== ============== ====== ==========================================================
 
-``STATUS`` is kept in the ``pclk`` domain: ``busy`` (registered once in the core domain) and ``core_reset`` arrive through two-flop synchronizers, and ``ctu_done`` is a sticky bit set by a synchronized pulse at the end of each CTU.
+``STATUS`` is kept in the ``pclk`` domain: ``busy`` (registered once in the core domain) and ``core_reset`` arrive through two-flop synchronizers, and ``ctu_done`` is a sticky bit set at the end of each CTU by a toggle that the core flips again only after the ``pclk`` side has seen it, so no end is lost however close the ends come.
 ``busy`` is 1 from the taking of a depth-0 node open marker until the depth-0 record has been taken and every save and restore has ended.
 A write of 1 to ``ctu_done`` clears it, and a set in the same cycle wins.
-``core_reset`` is 1 from the assertion of ``rst_n`` (asynchronously) until two ``pclk`` edges after its synchronized release.
+``core_reset`` rises two or three ``pclk`` edges after ``rst_n`` falls, and falls four or five ``pclk`` edges after the core's synchronized release; a core reset shorter than a ``pclk`` period still shows.
+A read samples ``STATUS`` at the ``pclk`` edge that ends its setup phase.
+A change of ``busy`` shows there when that edge comes at least 2 ``clk`` cycles and 4 ``pclk`` cycles after its cause.
+A set of ``ctu_done`` shows when it comes at least 4 ``clk`` cycles and 5 ``pclk`` cycles after the depth-0 record is taken, or 8 ``clk`` cycles and 9 ``pclk`` cycles when another CTU ended in the 9 ``pclk`` cycles before.
+``presetn`` does not reset the ``busy`` synchronizer, so the first access after it reads ``busy`` as it is. A CTU that ends during an APB reset, or within 3 ``clk`` cycles of its release, does not set ``ctu_done``.
 B0 adds ``overrun`` at ``STATUS[2]`` (:doc:`spec`, section B0).
 
 ``CTRL``, ``LAMBDA`` and the initial-state registers may be written at any time, with these outcomes:
 
 * ``CTRL`` writes that change ``hevc`` and ``INIT_DATA`` writes while ``busy`` is 1 end with ``apb_pslverr`` and change nothing. A ``CTRL`` write that keeps ``hevc`` is taken.
 * A ``LAMBDA`` write takes effect at the next CTU's first beat; the CTU in flight keeps the λ that it started with.
-* Clearing ``CTRL.enable`` stops the port after the current beat. The CTU in flight resumes when it is set again.
+* Clearing ``CTRL.enable`` stops the port before the write ends. The CTU in flight resumes when it is set again.
 * ``INIT_DATA`` writes fill the table that depth 0 of the next CTU starts from. After a core reset that table is table 0.
   Each write is forwarded to the store at once; the 512 entries must be written in order (``INIT_INDEX`` 0 to 511) for the table to be whole.
 

@@ -572,6 +572,7 @@ D is the CU's area in samples times k, times 0.9 for inter, times a uniform fact
 
 Neighbor.
 The neighbor sends a header or marker as soon as the rules of :doc:`interface` allow, and otherwise the next payload beat of its open candidates in turn, with up to 16 candidates open.
+It packs each run of two or more uncoded groups of a transform block into packed beats of up to 30 groups (9,789 port beats in all).
 It offers a beat in every cycle, and ``dec_ready`` is held at 1.
 
 Bounds.
@@ -618,7 +619,7 @@ At ``SLOTS`` = 2 the bins bound alone still meets the budget, but the links boun
 The chain does not depend on ``SLOTS``.
 
 Two more limits lie close to the budget and are not in the estimate above.
-The candidate port takes one beat a cycle, and the reference CTU sends 13,250 beats (10,116 payload beats, 1,322 headers and 1,812 markers), so the port alone needs 13,250 cycles, 81% of the budget.
+The candidate port takes one beat a cycle, and the reference CTU sent one group a beat, as the first pass did, is 13,250 beats (10,116 payload beats, 1,322 headers and 1,812 markers), so the port alone needs 13,250 cycles, 81% of the budget. Packed, it is 9,789 beats, 60% of the budget.
 Each payload beat crosses a 64-bit dispatch link as five words, so the four links carry at least 10,116 x 5 + 1,322 ``START`` + 337 ``RESTORE`` + 42 ``SAVE`` = 52,281 words, 13,071 cycles when spread evenly.
 Both limits hold only while the port and the links never wait, and the walk makes them wait wherever a header waits for its entry table.
 
@@ -703,7 +704,7 @@ Clocks, resets and modes
    ========= ============================== ========= =========
 
 ``pclk`` is asynchronous to ``clk``.
-The only crossings are at the top: APB accesses to core-domain registers cross as one four-phase handshake, with address and data held in the ``pclk`` domain until the core acknowledges, and ``busy``, ``ctu_done`` and the core's reset state reach ``pclk`` through two-flop synchronizers.
+The only crossings are at the top: APB accesses to core-domain registers cross as one four-phase handshake, with address and data held in the ``pclk`` domain until the core acknowledges, and ``busy``, the ``ctu_done`` toggle and the core's reset state reach ``pclk`` through two-flop synchronizers. The ``ctu_done`` toggle's copy in ``pclk`` and the APB reset return to the core through two more.
 ``cfg_hevc`` and the initial-state writes leave the top from core-domain registers.
 
 Resets.
@@ -728,8 +729,9 @@ At power-up both registers are unknown until they clear, so the neighbor must no
                 dropped, ``dec_valid`` falls, and the core-domain registers return to their reset values
                 (``CTRL`` 0, ``LAMBDA`` 0, ``INIT_INDEX`` 0). Macro contents are kept but no longer trusted:
                 the next CTU starts from table 0, which software must write again. ``STATUS.core_reset``
-                is 1, and accesses to core-domain registers end at once with ``apb_pslverr``. The
-                reference-pixel bus keeps moving.
+                is 1, and accesses to core-domain registers end at once with ``apb_pslverr``. ``CTU_CYCLES``
+                and ``CTU_COUNT`` read 0 until a CTU ends, and ``STATUS.ctu_done`` and ``overrun`` keep
+                their values. The reference-pixel bus keeps moving.
    ``presetn``  The ``pclk`` side of the registers returns to idle and ``STATUS.ctu_done`` clears. An access in
                 flight is dropped; a write that had already crossed takes effect, one that had not does
                 not, and no other register changes. The core keeps working.
@@ -737,8 +739,9 @@ At power-up both registers are unknown until they clear, so the neighbor must no
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles, and ``presetn`` low for at least 2 ``pclk`` cycles.
 The core pipeline and the partitions' captured resets clear in 4 cycles.
-The ``pclk`` side sees the core reset at once through the asynchronous assertion of its synchronizer.
-Two ``pclk`` cycles let the handshake's request fall, and the core drops its acknowledge within three ``clk`` cycles of seeing that.
+The core reset clears its ``pclk`` copy asynchronously, so a reset shorter than a ``pclk`` period still reaches ``pclk``, and the register block reads that copy through a further two-flop synchronizer, so that its state machine takes the reset at one edge.
+The core's side of the handshake is not reset by ``rst_n``. It answers every request, and refuses one that it sees while the core is in reset, so an access that has crossed before ``STATUS.core_reset`` rises still ends, and a refused write never takes effect after the reset.
+The ``ctu_done`` toggle is not reset by ``rst_n`` either. The APB reset returns it and its ``pclk`` copy to 0 together, through a synchronizer of the APB reset into ``clk``.
 
 Modes.
 In ``func`` both clocks run at speed and ``scan_en`` and ``test_mode`` are 0.
@@ -771,7 +774,7 @@ Each gate list is a netlist of spare cells in ``eco/b0_top_gates.v`` and ``eco/b
 Overrun flag.
 ``STATUS[2]`` ``overrun`` is set when a CTU cycle count steps from 32,768 to 32,769, and cleared by a write of 1 to ``STATUS[2]``; a set wins over a clear in the same ``pclk`` cycle.
 Each of the sequencer's four counters is watched, and a counter stands at 32,768 in the cycle after its bit 15 rises while bits 18 to 16 are 0.
-The counter runs three edges ahead of the count that ``CTU_CYCLES`` reports, so a CTU that ends at a count of 32,766 to 32,768 can also set the flag.
+The counter runs three edges ahead of the count that ``CTU_CYCLES`` reports, so a CTU that ends at a count of 32,765 to 32,768 can also set the flag.
 A counter that has stopped or saturated does not step, so it does not set the flag again after a clear.
 The set is carried to ``pclk`` as a toggle through a new two-flop synchronizer of spare flops, and its edge is ignored while ``ctu_done``'s is, during a core reset and for two ``pclk`` cycles after it.
 ``presetn`` clears the flag.

@@ -1149,14 +1149,14 @@ def write_case(folder, name, ctus, table, hevc, max_open=16, seed=None):
     return beats, records
 
 
-def generate(folder, seed, max_open, packed=False):
+def generate(folder, seed, max_open, packed=False, reference_unpacked=False):
     os.makedirs(folder, exist_ok=True)
     summary = []
 
     rng = random.Random(seed)
     table = random_table(rng, False)
     # the reference CTU comes as the neighbour sends it, with runs of uncoded groups packed
-    ctus = [make_ctu(rng, reference_preset, 7680, packed=True)]
+    ctus = [make_ctu(rng, reference_preset, 7680, packed=not reference_unpacked)]
     beats, records = write_case(folder, 'reference', ctus, table, False, max_open)
     summary.append(('reference', ctus, beats, records))
 
@@ -1471,6 +1471,8 @@ def main():
     cases.add_argument('--seed', type=int, default=2026)
     cases.add_argument('--open', type=int, default=16, help='open candidates at most, 4 x SLOTS')
     cases.add_argument('--packed', action='store_true', help='pack runs of uncoded groups in every drawn CTU')
+    cases.add_argument('--reference-unpacked', action='store_true',
+                       help='send the reference CTU one uncoded group a beat, for its cycle count only')
     throughput = sub.add_parser('bounds', help='print the throughput bounds of the reference CTU')
     throughput.add_argument('--seed', type=int, default=2026)
     throughput.add_argument('--packed', action='store_true',
@@ -1479,7 +1481,7 @@ def main():
     sub.add_parser('check', help='check the cost tables and the coder')
     args = parser.parse_args()
     if args.command == 'cases':
-        generate(args.out, args.seed, args.open, args.packed)
+        generate(args.out, args.seed, args.open, args.packed, args.reference_unpacked)
     elif args.command == 'bounds':
         print_bounds(args.seed, args.packed)
         if args.packed:
