@@ -69,7 +69,8 @@
       "+test=protocol",
       "+test=race",
       "+test=packed",
-      "+test=masks"
+      "+test=masks",
+      "+test=trees"
     ]
   },
   "spec": "doc/spec.rst",

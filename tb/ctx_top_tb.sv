@@ -1265,6 +1265,7 @@ module ctx_top_tb;
             "race": test_race();
             "packed": test_packed();
             "masks": test_masks();
+            "trees": run_case("trees", 0, 100);
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         done = 1'b1;
