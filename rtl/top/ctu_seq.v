@@ -461,25 +461,12 @@ module ctu_seq #(
     wire        pool_room = (pool_claim < POOL);
     wire        beat_open = tag_open[head_tag];
 
-    // A node open is notified by its place in the event queue, so that place is not written again while a header
-    // or the front end still waits for the notice; otherwise a later node open there could answer it.
-    reg         index_watched;
+    // A node open up to depth 2 is notified by its place in the event queue, so the place is not written again
+    // until that notice has been sent. The evaluator can still owe it after the front end and the headers have
+    // moved on, and a later node open in the same place would take it.
+    reg  [63:0] place_owed;
 
-    always @(*) begin
-        index_watched = 1'b0;
-        for (i = 0; i < 3; i = i + 1) begin
-            if (open_pending[i] && open_index[i] == write_index) begin
-                index_watched = 1'b1;
-            end
-        end
-        for (i = 0; i < HEADERS; i = i + 1) begin
-            if (i < hq_count && !hq_known[i] && hq_wait[i] == write_index) begin
-                index_watched = 1'b1;
-            end
-        end
-    end
-
-    wire event_room = !queue_full && !index_watched;
+    wire event_room = !queue_full && !place_owed[write_index];
 
     // A header waits for its entry table and its slot in the header queue, not here, so the port goes on behind it.
     // A beat of a tag that no header opened is taken and dropped.
@@ -490,6 +477,21 @@ module ctu_seq #(
 
     assign in_pop = take_marker || take_header || take_payload;
     assign push_valid = take_marker || take_header;
+
+    wire        open_push = take_marker && head_type == 2'd3 && !head_close && head_depth <= 3'd2;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            place_owed <= 64'd0;
+        end else begin
+            if (notify_valid) begin
+                place_owed[notify_index] <= 1'b0;
+            end
+            if (open_push) begin
+                place_owed[write_index] <= 1'b1;
+            end
+        end
+    end
 
     // entry table of a new header, or the node open whose notice gives it
     wire        notify_now = notify_valid && notify_index == open_index[head_level];
