@@ -285,7 +285,8 @@ Payload beats of open candidates go to a pool of 48 beats, each entry holding bi
 Headers count against the pool's 48 entries, and the port stops taking headers and payload beats while the pool and the header queue together hold 48, and headers also while the header queue holds 16.
 A payload beat of a tag that no header has opened is taken and dropped.
 A header that waits for its entry table or its slot therefore does not hold the port, and the markers, headers and beats behind it go on.
-A place in the event queue is not written again while the front end or a header still waits for the notice of the node open there, because a later node open in the same place would answer it.
+A place in the event queue that holds a node open at depths 0 to 2 is not written again until the notice of that node open has been sent, even when nothing waits for the notice any more, because a later node open in the same place would take it.
+The wait ends, since the notice depends only on candidates whose headers were taken before the node open, and by rule 3 of :doc:`interface` their last payload beats have been taken before the front end comes back to the place.
 
 Dispatch.
 The front end sends at most one message a cycle on the dispatch bus.
