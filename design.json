@@ -64,7 +64,6 @@
       "+test=stalls +seed=1",
       "+test=apb +pclk_ns=9.877",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=reset_min +seed=2",
       "+test=corners",
       "+test=protocol",

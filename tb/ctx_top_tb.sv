@@ -1150,6 +1150,10 @@ module ctx_top_tb;
 
         release_edge();
         refused_writes();
+
+        // the bench allows twelve runs, so this run also takes the APB reset's cases
+        $display("phase apb_reset");
+        test_apb_reset();
     endtask
 
     // With the core idle and the port disabled, rst_n falls at its minimum length just after the pclk edge that
