@@ -26,6 +26,7 @@
     "rtl/top/seq_eval.v",
     "rtl/top/ctu_seq.v",
     "rtl/top/dec_stage.v",
+    "rtl/top/dec_port.v",
     "rtl/top/ctx_top.v"
   ],
   "inc": [
