@@ -90,7 +90,7 @@ proc place_flop {inst y x x_end {y_low 0} {y_high 1e12}} {
 # the flops below by name without escapes and without the synthesis suffix, such as u_seq/dec_data[5]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {^(u_seq/(dec_|cand_|ready_pin)|g_dec\[|u_dec_port\.)} $name]} continue
+  if {![regexp {^(u_seq/(dec_|cand_|cap_|ready_pin)|g_dec\[|u_dec_port\.)} $name]} continue
   regsub {\$.*$} $name "" name
   dict set flops $name $inst
 }
@@ -139,6 +139,29 @@ foreach x [list $lane_origin_x0 240 400 560] stage {sender 0 1 2} {
   incr stage_count $index
 }
 puts "decision stage flops set in the channel: $stage_count"
+
+# The result capture registers of each lane stand in the channel midway between the lane's result pins and the west
+# region's edge, so that neither the lane's output nor the pick among the four captures into the multiplier crosses
+# the die in one cycle. Left to the placer, lane 3's captures were split between x = 109 and 587 um (run R49).
+set capture_count 0
+foreach lane {0 1 2 3} {
+  set pin_box [[[$block findInst u_lane$lane] findITerm res_valid] getBBox]
+  set x [expr {([$pin_box xMin] + [ord::microns_to_dbu $lane_origin_x0]) / 2}]
+  set names [list "u_seq/cap_valid\[$lane\]" "u_seq/cap_ready\[$lane\]"]
+  foreach field {kind slot tag rate} width {2 3 4 40} {
+    for {set bit 0} {$bit < $width} {incr bit} { lappend names "u_seq/cap_${field}\[$lane\]\[$bit\]" }
+  }
+  set index 0
+  set rows [expr {([llength $channel_rows] + 1) / 2}]
+  foreach name $names {
+    set row_y [lindex $channel_rows [expr {2 * ($index % $rows)}]]
+    set spot_x [expr {$x + 2 * $spot * ($index / $rows)}]
+    place_flop [flop $name] $row_y $spot_x [expr {$spot_x + 4 * $spot}] $channel_low $channel_high
+    incr index
+  }
+  incr capture_count $index
+}
+puts "result capture flops set in the channel: $capture_count"
 
 # port registers in the rows of their pins at the east edge, and the buffer's entries of each bit behind its port
 # register towards the west, one entry after another, short of the east column's edge
