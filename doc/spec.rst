@@ -762,7 +762,8 @@ Each dispatch link has a link register and a skid register in front of its lane,
 An ahead restore is held back from an entry table that has been freed since its node opened, because the bench's ``race`` run gave 37 wrong records: the restore loaded a table that a save then took again, and later headers used the old contents without a restore.
 The reference CTU's cycle count (75,751 against 16,384) then called for the throughput revision of section Cycle model, which changed the RTL of every level, each commit naming its reason.
 The first-pass freeze therefore no longer holds.
-The revised RTL is frozen at commit bdfa482, where every level of the revised design is placed and routed on its revised floorplan and the reference CTU takes 14,761 cycles.
+The revised RTL was frozen at commit bdfa482, where every level of the revised design was placed and routed on its revised floorplan.
+Failing tests then called for changes to the top's event queue, APB register block and decision path (run R49), and the RTL is frozen again at commit 941f5db, where the top is laid out again and the reference CTU takes 14,670 cycles.
 Every later change to ``rtl/`` again needs a reason from a report, a review or a failing test.
 
 B0 changes

@@ -70,6 +70,9 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R46 ctx_top   sign-off, two partial   127,747 +7.2      0             +4.6      n/a      0          158,000, 84%             :doc:`r46-top-signoff`
    R47 ctx_top   sign-off, whole run     127,747 +7.2      0             +4.6      n/a      0          158,000, 84%             :doc:`r47-top-signoff-whole`
    R48 ctx_top   B0 names, store mutants 127,747 +7.70     0             +6.33     n/a      0          158,000, 84%             :doc:`r48-b0-names-store-mutants`
+   R49 ctx_top   placement               129,237 -123.96   n/a           -7.66     n/a      n/a        n/a                      :doc:`r49-reset-crossings`
+   R49 ctx_top   placement               129,237 +21.89    0             -7.66     n/a      n/a        157,307, 83%             :doc:`r49-reset-crossings`
+   R49 ctx_top   ECO stage               129,237 +7.94     0             +3.89     n/a      0          158,367, 84%             :doc:`r49-reset-crossings`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
