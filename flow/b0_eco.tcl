@@ -40,7 +40,7 @@ foreach statement [split $text ";"] {
   foreach {match pin signal} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+|[A-Za-z_]\w*)\s*\)} $body] {
     dict set pins $pin [string trimleft $signal \\]
   }
-  if {[dict size $pins] != [regexp -all {\.} $body]} {
+  if {[dict size $pins] != [regexp -all {\.\w+\s*\(} $body]} {
     error "b0: pins of $gate not understood: $body"
   }
   if {[$db findMaster $master] eq "NULL"} { error "b0: $gate has no master $master" }
