@@ -49,17 +49,17 @@ module b0_top_gates (
     AND4x1_ASAP7_75t_R u_near2 (.A(\u_seq/ctu_counter[2][15]$_DFFE_PP_/D ), .B(\u_seq/ctu_counter[2][15]$_DFFE_PP_/QN ), .C(\u_seq/ctu_counter[2][16]$_DFFE_PP_/QN ), .D(\u_seq/ctu_counter[2][17]$_DFFE_PP_/QN ), .Y(near2));
     AND4x1_ASAP7_75t_R u_near3 (.A(\u_seq/ctu_counter[3][15]$_DFFE_PP_/D ), .B(\u_seq/ctu_counter[3][15]$_DFFE_PP_/QN ), .C(\u_seq/ctu_counter[3][16]$_DFFE_PP_/QN ), .D(\u_seq/ctu_counter[3][17]$_DFFE_PP_/QN ), .Y(near3));
 
-    // pending set
-    wire due012;
-    wire due3;
+    // pending set, counters 2 and 3 nearest the flop, since their next states come latest
+    wire due01;
+    wire due23;
     wire pending_next;
     wire pending_n;
     wire match;
     wire kept;
-    AO222x2_ASAP7_75t_R u_due012 (.A1(near0), .A2(\u_seq/ctu_running[0]$_SDFFE_PP0P_/D ), .B1(near1), .B2(\u_seq/ctu_running[1]$_SDFFE_PP0P_/D ), .C1(near2), .C2(\u_seq/ctu_running[2]$_SDFFE_PP0P_/D ), .Y(due012));
     NOR2x1_ASAP7_75t_R u_kept (.A(pending_n), .B(match), .Y(kept));
-    AO21x1_ASAP7_75t_R u_due3 (.A1(near3), .A2(\u_seq/ctu_running[3]$_SDFFE_PP0P_/D ), .B(kept), .Y(due3));
-    OR2x2_ASAP7_75t_R u_pending_next (.A(due012), .B(due3), .Y(pending_next));
+    AO222x2_ASAP7_75t_R u_due01 (.A1(near0), .A2(\u_seq/ctu_running[0]$_SDFFE_PP0P_/D ), .B1(near1), .B2(\u_seq/ctu_running[1]$_SDFFE_PP0P_/D ), .C1(kept), .C2(kept), .Y(due01));
+    AO22x1_ASAP7_75t_R u_due23 (.A1(near2), .A2(\u_seq/ctu_running[2]$_SDFFE_PP0P_/D ), .B1(near3), .B2(\u_seq/ctu_running[3]$_SDFFE_PP0P_/D ), .Y(due23));
+    OR2x2_ASAP7_75t_R u_pending_next (.A(due01), .B(due23), .Y(pending_next));
     SDFHx1_ASAP7_75t_L \u_regs/overrun_pending (.CLK(clk), .D(pending_next), .SE(scan_en), .SI(scan_in), .QN(pending_n));
 
     // toggle, flipped to the complement of the returned copy
