@@ -12,11 +12,10 @@ gds = "build/b0/ctx_top/6_final.gds"
 start = "build/ctx_top/6_eco.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = []
-except = ["spare_37_flop3", "spare_47_flop0", "spare_47_flop2", "spare_47_flop3", "spare_48_flop0", "spare_48_flop1", "spare_48_flop3", "spare_60_flop2", "spare_61_flop0",
-          "u_regs.overrun_seen", "u_regs.overrun_sticky", "u_regs.overrun_toggle", "u_regs.u_sync_overrun.stage1",
-          "u_regs.u_sync_overrun.stage2", "u_seq.count_high[0]", "u_seq.count_high[1]", "u_seq.count_high[2]",
-          "u_seq.count_high[3]"]
-reason = "B0 is a metal-only stepping of A0. Every cell keeps its master and place, and the overrun flag is built from spare cells that A0 already holds, so only their connections and the wires of the changed nets may differ. The nine spare flops that the flag uses take the names of the patched RTL's registers, so that equivalence pairs them, and are listed under except by their A0 and B0 names."
+except = ["spare_35_flop0", "spare_35_flop1", "spare_35_flop3", "spare_38_flop3", "spare_48_flop0", "spare_61_flop0", "spare_61_flop1", "spare_61_flop2",
+          "u_regs.overrun_pending", "u_regs.overrun_toggle", "u_regs.overrun_return", "u_regs.overrun_return_n",
+          "u_regs.overrun_sync_n", "u_regs.overrun_sync", "u_regs.overrun_seen_n", "u_regs.overrun_sticky_n"]
+reason = "B0 is a metal-only stepping of A0. Every cell keeps its master and place, and the overrun flag is built from spare cells that A0 already holds, so only their connections and the wires of the changed nets may differ. The eight spare flops that the flag uses take the names of the patched RTL's registers, so that equivalence pairs them, and are listed under except by their A0 and B0 names."
 
 # the workload's activity gives power; pclk runs at the constraints' 10 ns there, not at four core periods
 [power]
@@ -74,8 +73,13 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 # clock-domain crossings of the APB registers, and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.busy_core", "u_regs.overrun_toggle"]
-reason = "four-phase handshake of an APB access to a core register, the CTU-done toggle, the overrun toggle and the busy flag, each into a two-flop synchronizer"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.done_toggle", "u_regs.done_seen", "u_regs.busy_core", "u_apb_rst.stage2"]
+reason = "four-phase handshake of an APB access to a core register; the CTU-done toggle and its seen copy returned to the core, which flips the toggle again only once the copy matches it, so each flip holds for the synchronizer's two edges however close the CTU ends come, and later ends wait in the core; the busy flag; and the APB reset into the core, which returns the toggle to 0 with the pclk side; each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.overrun_toggle", "u_regs.overrun_seen_n"]
+reason = "the overrun toggle and its seen copy returned to the core, each into a two-flop synchronizer; the core flips the toggle only once the returned copy matches it, so each flip holds for both synchronizers' edges and the seen copy's however close the sets come, and a set that comes meanwhile waits in the pending register and flips the toggle after the match; the flops of each chain hold alternate polarities, because a spare scan flop has an inverted output alone, and each feeds the next with no gate between"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +94,7 @@ reason = "read data and error of an access, held in the core domain while the ac
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "u_core_rst.stage2"]
-reason = "asynchronous assertion of the three reset synchronizers, whose release is synchronized in their own domain; the core reset also asserts its pclk copy"
+reason = "asynchronous assertion of the three reset synchronizers, whose release is synchronized in their own domain; the core reset also clears its pclk copy, which the register block reads only through a further two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
