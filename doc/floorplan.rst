@@ -328,49 +328,49 @@ Clusters needed only for the 40 reach go into the free rows that remain (the cha
 ``scripts/check_spares.py`` holds a placed or routed DEF to the share, the 40 reach (rows sampled every 2), the ties and the flops' clocks and chains.
 After routing, the lane's spares are 2.22% of its cell area (168 flops, farthest row point 32.8 from a cluster) and the store's 2.42% with the 3.1% share (60 clusters, 136 flops, 30.6), from ``make spares-routed-LEVEL`` on the builds of runs R24 and R25.
 
-The B0 overrun flag (:doc:`spec`, section B0 changes) takes its 28 gates from six clusters of the top, ``spare_37``, ``spare_38``, ``spare_47``, ``spare_48``, ``spare_60`` and ``spare_61``, all in the west column between x = 50 and 90, beside the sequencer's CTU counters and the APB registers.
+The B0 overrun flag (:doc:`spec`, section B0 changes) takes its 26 gates from six clusters of the top, ``spare_35``, ``spare_38``, ``spare_48``, ``spare_60``, ``spare_61`` and ``spare_62``, all in the west column between x = 50 and 91, beside the sequencer's CTU counters and the APB registers.
 ``flow/b0_eco.tcl`` gives each gate of ``eco/b0_top_gates.v`` the unused spare of its cell that lies nearest its connections, by the sum of Manhattan distances to its A0 pins and to the other gates.
 A flop takes only a spare whose clock comes from the gate's clock port through buffers and an even number of inverters, so never a gated leaf.
-The four counters' watchers take the ``NOR3`` and ``AND4`` of the four clusters around the counters, the toggle and the synchronizer's first stage go to ``spare_47``, and the sticky bit and the read of ``STATUS[2]`` to ``spare_37`` near the read data register.
-``make b0-eco-ctx_top`` builds the B0 top this way, routes only the changed nets again, and stops if any cell differs from A0 in place, orientation or master.
-The nine flops are renamed to the registers of the patched RTL that they hold (``u_regs/overrun_sticky``, for example), so that the equivalence checks pair them by name, and the table gives each gate by that name.
+The counter terms, the pending set and the toggle gather in ``spare_61`` and its neighbours around the counters, the synchronizer's second stage, the seen copy and its return in ``spare_35``, and the sticky bit and the read of ``STATUS[2]`` in ``spare_38`` near the read data register.
+``make b0-eco-ctx_top`` builds the B0 top this way, routes only the changed nets again, and stops if any cell differs from A0 in place, orientation or master, or if the list has more than 30 gates.
+The eight flops are renamed to the registers of the patched RTL that they hold (``u_regs/overrun_sticky_n``, for example), so that the equivalence checks pair them by name, and the table gives each gate by that name.
 The farthest connection in the table is the Manhattan distance from the gate to the farthest A0 pin or gate that it connects to.
-The longest are the edge detector's output to the set gate (68.6, on ``pclk``) and the watchers' outputs to the OR of the four counters (40.5).
+The longest are the toggle's reset input from the APB reset synchronizer (81.0) and the change of the seen copy to the sticky bit's next state (71.1, on ``pclk``).
+Counter 2's next state comes latest, so counters 2 and 3 reach the pending flop through one ``AO22`` and the ``OR2``, and the two others through the ``AO222``.
+The layout tool reads +9.33 ps of setup at SS and +14.56 ps of hold at FF through the new gates.
 
 .. table:: B0 overrun gates on the top's spares
 
-   ============================ ======= ======== ============== ===================
-   gate                         cell    cluster  spare          farthest connection
-   ============================ ======= ======== ============== ===================
-   u_seq/count_high[0]          SDFHx1  spare_61 spare_61_flop0 15.55
-   u_rising0                    NOR3x1  spare_61 spare_61_nor30 14.47
-   u_passing0                   AND4x1  spare_61 spare_61_and40 40.50
-   u_seq/count_high[1]          SDFHx1  spare_60 spare_60_flop2 11.18
-   u_rising1                    NOR3x1  spare_60 spare_60_nor30 10.21
-   u_passing1                   AND4x1  spare_60 spare_60_and40 17.12
-   u_seq/count_high[2]          SDFHx1  spare_48 spare_48_flop0 24.62
-   u_rising2                    NOR3x1  spare_48 spare_48_nor30 27.70
-   u_passing2                   AND4x1  spare_48 spare_48_and40 27.70
-   u_seq/count_high[3]          SDFHx1  spare_47 spare_47_flop0 25.27
-   u_rising3                    NOR3x1  spare_47 spare_47_nor30 26.24
-   u_passing3                   AND4x1  spare_47 spare_47_and40 28.24
-   u_step                       OR4x1   spare_47 spare_47_or40  40.50
-   u_toggle_flip                XOR2x1  spare_47 spare_47_xor0  2.35
-   u_toggle_next                NAND2x1 spare_47 spare_47_nand0 30.54
-   u_regs/overrun_toggle        SDFHx1  spare_47 spare_47_flop2 3.16
-   u_regs/u_sync_overrun.stage1 SDFHx1  spare_47 spare_47_flop3 24.46
-   u_regs/u_sync_overrun.stage2 SDFHx1  spare_48 spare_48_flop1 24.46
-   u_regs/overrun_seen          SDFHx1  spare_48 spare_48_flop3 1.89
-   u_edge                       XNOR2x1 spare_48 spare_48_xnor0 68.61
-   u_set                        AND4x1  spare_37 spare_37_and40 68.61
-   u_clear                      AND4x1  spare_38 spare_38_and40 37.04
-   u_clear_n                    INVx1   spare_37 spare_37_inv1  24.03
-   u_kept                       AO21x1  spare_37 spare_37_ao210 2.13
-   u_sticky_next                NAND2x1 spare_37 spare_37_nand0 27.57
-   u_regs/overrun_sticky        SDFHx1  spare_37 spare_37_flop3 2.40
-   u_status_read                AND2x2  spare_37 spare_37_and1  10.80
-   u_read                       AO21x1  spare_37 spare_37_ao211 22.33
-   ============================ ======= ======== ============== ===================
+   =========================== ======== ========= ================ ===================
+   gate                        cell     cluster   spare            farthest connection
+   =========================== ======== ========= ================ ===================
+   u_near0                     AND4x1   spare_61  spare_61_and40   5.72
+   u_near1                     AND4x1   spare_60  spare_60_and40   23.95
+   u_near2                     AND4x1   spare_62  spare_62_and40   24.57
+   u_near3                     AND4x1   spare_48  spare_48_and40   31.54
+   u_kept                      NOR2x1   spare_61  spare_61_nor1    1.70
+   u_due01                     AO222x2  spare_61  spare_61_ao2220  23.95
+   u_due23                     AO22x1   spare_61  spare_61_ao220   23.71
+   u_pending_next              OR2x2    spare_61  spare_61_or0     2.51
+   u_regs/overrun_pending      SDFHx1   spare_61  spare_61_flop0   2.51
+   u_match                     XOR2x1   spare_61  spare_61_xor0    15.66
+   u_hold                      AND2x2   spare_61  spare_61_and0    17.50
+   u_toggle_flip               XOR2x1   spare_48  spare_48_xor0    17.50
+   u_toggle_next               NOR2x1   spare_48  spare_48_nor1    81.03
+   u_regs/overrun_toggle       SDFHx1   spare_61  spare_61_flop2   15.96
+   u_regs/overrun_sync_n       SDFHx1   spare_61  spare_61_flop1   33.16
+   u_regs/overrun_sync         SDFHx1   spare_35  spare_35_flop3   33.16
+   u_regs/overrun_seen_n       SDFHx1   spare_35  spare_35_flop1   1.92
+   u_regs/overrun_return       SDFHx1   spare_35  spare_35_flop0   20.63
+   u_regs/overrun_return_n     SDFHx1   spare_48  spare_48_flop0   20.63
+   u_set_n                     XOR2x1   spare_35  spare_35_xor0    71.06
+   u_status_read               AND4x1   spare_38  spare_38_and40   12.47
+   u_clear_n                   NAND3x1  spare_38  spare_38_nand30  38.45
+   u_keep_n                    NAND2x1  spare_38  spare_38_nand0   2.46
+   u_sticky_next               AO21x1   spare_38  spare_38_ao211   71.06
+   u_regs/overrun_sticky_n     SDFHx1   spare_38  spare_38_flop3   2.46
+   u_read                      OR2x2    spare_38  spare_38_or0     14.31
+   =========================== ======== ========= ================ ===================
 
 Constraints
 -----------

@@ -132,4 +132,5 @@ The earlier bin issue after a restore, which the statement of work also asks of 
 
 Software reads ``STATUS[2]`` as 1 once a CTU's cycle count has passed 32,768, or has reached 32,765 to 32,768, and clears it by writing 1 to that bit, as for ``ctu_done``.
 The flag stays set until it is cleared, and a CTU that passes 32,768 again after the clear sets it again.
-``presetn`` clears it, and on A0 the bit reads 0.
+The flag crosses from the core as ``ctu_done`` does, so CTUs that pass 32,768 a few cycles apart never cancel each other's set.
+``presetn`` clears it, a core reset leaves it, and on A0 the bit reads 0.

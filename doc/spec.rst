@@ -773,12 +773,22 @@ The A0 RTL stays frozen, and each change is kept as a patch over it in ``eco/`` 
 Each gate list is a netlist of spare cells in ``eco/b0_top_gates.v`` and ``eco/b0_lane_gates.v``, whose ports are the pins of the A0 routed netlists that it taps or drives.
 
 Overrun flag.
-``STATUS[2]`` ``overrun`` is set when a CTU cycle count steps from 32,768 to 32,769, and cleared by a write of 1 to ``STATUS[2]``; a set wins over a clear in the same ``pclk`` cycle.
-Each of the sequencer's four counters is watched, and a counter stands at 32,768 in the cycle after its bit 15 rises while bits 18 to 16 are 0.
-The counter runs three edges ahead of the count that ``CTU_CYCLES`` reports, so a CTU that ends at a count of 32,765 to 32,768 can also set the flag.
+``STATUS[2]`` ``overrun`` is set when a CTU cycle count steps from 32,768 to 32,769 and is cleared by a write of 1 to ``STATUS[2]``.
+A set in the same ``pclk`` cycle as a clear wins.
+Each of the sequencer's four counters is watched a cycle ahead of the step, from A0's own next states of the counter and its running flag.
+A counter's term is bit 15's next state with bits 15 to 17 at 0, which holds only as the counter steps from 32,767 to 32,768, together with the running flag's next state.
+Bit 18 is not tested, because below the limit of 262,146 it is 1 only at the three counts from 262,144, where bits 14 to 0 are not all 1.
+The counter runs three edges ahead of the count that ``CTU_CYCLES`` reports, so a CTU that ends at a count of 32,765 to 32,768 also sets the flag.
 A counter that has stopped or saturated does not step, so it does not set the flag again after a clear.
-The set is carried to ``pclk`` as a toggle through a new two-flop synchronizer of spare flops, and its edge is ignored while ``ctu_done``'s is, during a core reset and for two ``pclk`` cycles after it.
-``presetn`` clears the flag.
+A core reset in the cycle at 32,768 holds the counter, and the set still stands.
+
+The set crosses to ``pclk`` as ``ctu_done``'s does.
+It is held in a pending register, and a toggle flips to the complement of its returned copy only when that copy matches it, so a set that comes while a flip is still crossing waits, and none is lost.
+The toggle passes a two-flop synchronizer into a seen copy, whose change sets the sticky bit, and the seen copy returns to the core through two more flops.
+The APB reset returns the toggle to 0, and the chain behind it has no reset and settles to 0 before the APB reset ends, while the sticky bit is held clear.
+A step during an APB reset, or within 3 ``clk`` cycles of its release, does not set the flag, ``presetn`` clears it, and a core reset leaves it.
+A spare scan flop has only an inverted output, so each flop takes the complement of the one before it, and each register of the patch holds what its flop stores (``overrun_sync_n``, ``overrun_sync`` and ``overrun_seen_n`` along the synchronizer, for example).
+The equivalence checks then pair every flop with its register without an inverter.
 
 Early bin issue.
 After a restore, a slot's bin may issue once the block that holds its context has been written, rather than after the whole table.
@@ -800,14 +810,14 @@ Without a hold, a bin can issue early only when no beat of its slot's own blocks
    ====================================================== ======= =====================================================
    function                                               gates   cells
    ====================================================== ======= =====================================================
-   counter at 32,768 while it runs, four counters         12      per counter: SDFHx1 (bit 15 a cycle ago), NOR3, AND4
-   any counter                                            1       OR4
-   toggle in the core domain, cleared by the core reset   3       SDFHx1, XOR2, NAND2
-   two-flop synchronizer into ``pclk``                    2       two SDFHx1
-   edge, ignored as ``ctu_done``'s is                     3       SDFHx1, XNOR2, AND4
-   sticky bit with W1C of ``STATUS[2]``, set wins         5       SDFHx1, AND4, INV, AO21, NAND2
-   read of ``STATUS[2]``                                  2       AND2, AO21
-   total                                                  28      nine of them flops
+   counter stepping from 32,767 to 32,768, four counters  4       AND4 a counter, on bit 15's next state
+   pending set, with the running flags' next states       5       SDFHx1, AO222, AO22, OR2, NOR2
+   toggle, flipped to the complement of its copy          5       SDFHx1, two XOR2, AND2, NOR2 with the APB reset
+   two-flop synchronizer into ``pclk`` and seen copy      3       three SDFHx1
+   seen copy back into ``clk``                            2       two SDFHx1
+   sticky bit with W1C of ``STATUS[2]``, set wins         5       SDFHx1, XOR2, NAND3, NAND2, AO21
+   read of ``STATUS[2]``                                  2       AND4, OR2
+   total                                                  26      eight of them flops
    ====================================================== ======= =====================================================
 
 .. table:: B0 early bin issue, built gates at ``SLOTS`` = 4 (open, fails the bench)
