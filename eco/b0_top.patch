@@ -26,8 +26,8 @@ diff -ruN a/rtl/top/apb_regs.v b/rtl/top/apb_regs.v
 +    // overrun
 +    // Carried as ctu_done is, with a pending set and a toggle that flips only when its returned copy matches. Each
 +    // register holds what its spare flop stores, and a spare scan flop has only an inverted output, so the
-+    // polarity alternates along the chain. The APB reset returns the toggle to 0 and the chain behind it follows
-+    // unreset, within the reset's two pclk cycles, while the sticky bit is held clear.
++    // polarity alternates along the chain. The APB reset returns the toggle to 0, and the chain behind it has no
++    // reset and settles before the APB reset ends, while the sticky bit is held clear.
 +    reg         overrun_pending;
 +    reg         overrun_toggle;
 +    reg         overrun_return;
