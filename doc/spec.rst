@@ -833,5 +833,5 @@ Without a hold, a bin can issue early only when no beat of its slot's own blocks
    total                                                  26
    ====================================================== ======= =====================================================
 
-Each gate list is proved equal to the terms that its patch adds to the RTL, with the A0 pins as inputs and the spare flops cut at their pins.
-The proof of the early issue's list shows only that it matches its patch, not that the patch is right.
+Sign-off's equivalence check proves the B0 top's netlist equal to the patched RTL, every register paired (run R50).
+The early issue's list was proved equal to the terms that its patch adds (run R45), which shows only that it matches its patch, not that the patch is right.
