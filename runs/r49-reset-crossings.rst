@@ -128,5 +128,5 @@ Not run
 -------
 
 The B0 top was not laid out again here.
-Flat timing was not run on this layout in this record.
+Flat timing and the whole sign-off run of this layout are in run R51.
 ``make scan`` shifts all twelve chains of the top (81,792 flops) and both chains of each partition, and ``make four-state four-state-netlist`` passes at every level and on the top's netlist.

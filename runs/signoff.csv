@@ -27,18 +27,18 @@ ctx_store,setup_slack_ns,0.000847
 ctx_store,synth_cells,42259
 ctx_store,timed_endpoints,61750
 ctx_store,wire_length_um,687629
-ctx_top,bench_ctu_cycles,14761
+ctx_top,bench_ctu_cycles,14670
 ctx_top,bench_slow_beat_rate,0.906
-ctx_top,cell_area_um2,24156.8
+ctx_top,cell_area_um2,24523.5
 ctx_top,core_area_um2,189188
 ctx_top,die_area_um2,191201
-ctx_top,excepted_endpoints,607
+ctx_top,excepted_endpoints,615
 ctx_top,exceptions,18
-ctx_top,hold_slack_ns,0.004577
+ctx_top,hold_slack_ns,0.001419
 ctx_top,max_delays_ns,0.8417
 ctx_top,period_ns,0.8417
-ctx_top,power_mw,91.3897
-ctx_top,setup_slack_ns,0.007222
-ctx_top,synth_cells,127742
-ctx_top,timed_endpoints,137873
-ctx_top,wire_length_um,1.68722e+06
+ctx_top,power_mw,90.9952
+ctx_top,setup_slack_ns,0.007941
+ctx_top,synth_cells,129232
+ctx_top,timed_endpoints,138153
+ctx_top,wire_length_um,1.79151e+06
