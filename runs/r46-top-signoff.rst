@@ -63,7 +63,7 @@ The B0 top (run R45) went through two partial runs from the patched copy of the 
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock beside the patched tree's folder, so nothing was compared)
    PASS  size         2 of 2 items passed, 53 s
    PASS  structure    6 of 6 items passed, 70 s
    PASS  placement    4 of 4 items passed, 134 s
