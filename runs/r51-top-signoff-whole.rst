@@ -62,4 +62,5 @@ B0 top, checks run alone
 ------------------------
 
 On the B0 top of run R50, sign-off's size, structure, placement, routing, parasitics, electrical, slack and corners checks were run alone with two jobs; they pass, with +8.3 ps of setup at SS and +1.4 ps of hold at FF.
-Its DRC, gate-level simulation, mutants, IR drop and constraint checks were not run, so B0 has no whole run.
+A further run alone with four jobs passes bench (16 of 16), grid, macros, LVS (7 of 7) and gate-level simulation (24 of 24).
+Its DRC, mutants, coverage, power, IR drop and constraint checks were not run, so B0 has no whole run.
