@@ -8,7 +8,7 @@ B0_PATCHES ?= eco/b0_top.patch
 .PHONY: b0-src b0-bench b0-bench-ctx_top b0-bench-ctx_lane
 
 # the committed tree with the patches, which must apply exactly; its build link lets the B0 sign-off configuration
-# name the same paths from here as from the repository
+# name the same paths from here as from the repository, and its runs link puts B0's recorded figures beside A0's
 b0-src:
 	rm -rf $(B0_OUT)/src && mkdir -p $(B0_OUT)/src
 	git archive $(REV) rtl tb tests model design.json designs signoff doc flow tools | tar -x -C $(B0_OUT)/src
@@ -18,6 +18,7 @@ b0-src:
 	done
 	! find $(B0_OUT)/src -name '*.rej' | grep .
 	ln -s $(abspath $(BUILD)) $(B0_OUT)/src/build
+	ln -s $(CURDIR)/runs $(B0_OUT)/src/runs
 
 # the patched benches through the sign-off command, a folder per level
 b0-bench: b0-bench-ctx_top b0-bench-ctx_lane
@@ -88,7 +89,7 @@ b0-frozen-ctx_top: b0-src $(B0_TOP)/6_eco.odb
 	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml --only frozen,lock --out $(B0_OUT)/signoff/ctx_top-b0.frozen
 
 b0-signoff-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v $(B0_TOP)/6_final.gds
-	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml $(B0_SIGNOFF_ARGS) --out $(B0_OUT)/signoff/ctx_top-b0
+	cd $(B0_OUT)/src && signoff run signoff/ctx_top-b0.toml $(B0_SIGNOFF_ARGS) --record --out $(B0_OUT)/signoff/ctx_top-b0
 
 # B0 changes the top alone, so its partitions' folders are A0's, for the hand-off and the XOR
 B0_SAME := ctx_lane ctx_store
