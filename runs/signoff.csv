@@ -1,6 +1,6 @@
 name,figure,value
-ctx_lane,bench_ctu_cycles,14652
-ctx_lane,bench_slow_beat_rate,0.902
+ctx_lane,bench_ctu_cycles,14670
+ctx_lane,bench_slow_beat_rate,0.906
 ctx_lane,cell_area_um2,8689.61
 ctx_lane,core_area_um2,17769.4
 ctx_lane,die_area_um2,17899.1
@@ -8,13 +8,13 @@ ctx_lane,excepted_endpoints,0
 ctx_lane,exceptions,4
 ctx_lane,hold_slack_ns,0.012293
 ctx_lane,period_ns,0.8417
-ctx_lane,power_mw,78.6922
+ctx_lane,power_mw,78.9172
 ctx_lane,setup_slack_ns,0.014485
 ctx_lane,synth_cells,56476
 ctx_lane,timed_endpoints,38218
 ctx_lane,wire_length_um,424290
-ctx_store,bench_ctu_cycles,14652
-ctx_store,bench_slow_beat_rate,0.902
+ctx_store,bench_ctu_cycles,14670
+ctx_store,bench_slow_beat_rate,0.906
 ctx_store,cell_area_um2,8609.39
 ctx_store,core_area_um2,61421.7
 ctx_store,die_area_um2,61929.3
@@ -22,7 +22,7 @@ ctx_store,excepted_endpoints,0
 ctx_store,exceptions,4
 ctx_store,hold_slack_ns,0.011267
 ctx_store,period_ns,0.8417
-ctx_store,power_mw,141.38
+ctx_store,power_mw,141.319
 ctx_store,setup_slack_ns,0.000847
 ctx_store,synth_cells,42259
 ctx_store,timed_endpoints,61750
@@ -42,3 +42,4 @@ ctx_top,setup_slack_ns,0.007941
 ctx_top,synth_cells,129232
 ctx_top,timed_endpoints,138153
 ctx_top,wire_length_um,1.79151e+06
+ctx_top-b0,synth_cells,129114
