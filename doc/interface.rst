@@ -242,7 +242,7 @@ A write of 1 to ``ctu_done`` clears it, and a set in the same cycle wins.
 A read samples ``STATUS`` at the ``pclk`` edge that ends its setup phase.
 A change of ``busy`` shows there when that edge comes at least 2 ``clk`` cycles and 4 ``pclk`` cycles after its cause.
 A set of ``ctu_done`` shows when it comes at least 4 ``clk`` cycles and 5 ``pclk`` cycles after the depth-0 record is taken, or 8 ``clk`` cycles and 9 ``pclk`` cycles when another CTU ended in the 9 ``pclk`` cycles before.
-``presetn`` does not reset the ``busy`` synchronizer, so the first access after it reads ``busy`` as it is. A CTU that ends during an APB reset, or within 3 ``clk`` cycles of its release, does not set ``ctu_done``.
+``presetn`` does not reset the ``busy`` synchronizer, so the first access after it reads ``busy`` as it is. A CTU that ends while ``presetn`` is low does not set ``ctu_done``, and one that ends within 2 ``pclk`` cycles and 3 ``clk`` cycles after ``presetn`` rises may not.
 A core reset does not clear ``ctu_done``, and a CTU whose depth-0 record is taken before ``dec_valid`` clears at a core reset still sets it.
 B0 adds ``overrun`` at ``STATUS[2]`` (:doc:`spec`, section B0 changes), whose set shows when the sampling edge comes at least 1 ``clk`` cycle and 5 ``pclk`` cycles after a counter steps from 32,768 to 32,769, or 7 ``clk`` cycles and 9 ``pclk`` cycles when another counter stepped in the 9 ``pclk`` cycles before.
 

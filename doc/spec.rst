@@ -730,9 +730,9 @@ At power-up both registers are unknown until they clear, so the neighbor must no
                 dropped, ``dec_valid`` falls, and the core-domain registers return to their reset values
                 (``CTRL`` 0, ``LAMBDA`` 0, ``INIT_INDEX`` 0). Macro contents are kept but no longer trusted:
                 the next CTU starts from table 0, which software must write again. ``STATUS.core_reset``
-                is 1, and accesses to core-domain registers end at once with ``apb_pslverr``. ``CTU_CYCLES``
-                and ``CTU_COUNT`` read 0 until a CTU ends, and ``STATUS.ctu_done`` and ``overrun`` keep
-                their values. The reference-pixel bus keeps moving.
+                is 1, and while it reads 1, accesses to core-domain registers end at once with
+                ``apb_pslverr``. ``CTU_CYCLES`` and ``CTU_COUNT`` read 0 until a CTU ends, and
+                ``STATUS.ctu_done`` and ``overrun`` keep their values. The reference-pixel bus keeps moving.
    ``presetn``  The ``pclk`` side of the registers returns to idle and ``STATUS.ctu_done`` clears. An access in
                 flight is dropped; a write that had already crossed takes effect, one that had not does
                 not, and no other register changes. The core keeps working.
@@ -787,7 +787,7 @@ The set crosses to ``pclk`` as ``ctu_done``'s does.
 It is held in a pending register, and a toggle flips to the complement of its returned copy only when that copy matches it, so a set that comes while a flip is still crossing waits, and none is lost.
 The toggle passes a two-flop synchronizer into a seen copy, whose change sets the sticky bit, and the seen copy returns to the core through two more flops.
 The APB reset returns the toggle to 0, and the chain behind it has no reset and settles to 0 before the APB reset ends, while the sticky bit is held clear.
-A step during an APB reset, or within 3 ``clk`` cycles of its release, does not set the flag, ``presetn`` clears it, and a core reset leaves it.
+A step while ``presetn`` is low does not set the flag, and one within 2 ``pclk`` cycles and 3 ``clk`` cycles after ``presetn`` rises may not. ``presetn`` clears the flag, and a core reset leaves it.
 A spare scan flop has only an inverted output, so each flop takes the complement of the one before it, and each register of the patch holds what its flop stores (``overrun_sync_n``, ``overrun_sync`` and ``overrun_seen_n`` along the synchronizer, for example).
 The equivalence checks then pair every flop with its register without an inverter.
 
