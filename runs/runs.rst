@@ -76,6 +76,7 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R50 ctx_top   B0 metal ECO            129,237 +6.80     0             +3.34     n/a      0          158,367, 84%             :doc:`r50-b0-overrun`
    R51 ctx_top   sign-off, whole run     129,232 +7.9      0             +1.4      n/a      0          158,367, 84%             :doc:`r51-top-signoff-whole`
    R52 ctx_top   B0 sign-off, whole run  129,114 +8.3      0             +1.4      n/a      0          158,367, 84%             :doc:`r52-b0-signoff-whole`
+   R53 ctx_top   B0 sign-off, whole run  129,114 +8.3      0             +1.4      n/a      0          158,367, 84%             :doc:`r53-b0-signoff-pass`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.

@@ -42,4 +42,18 @@ ctx_top,setup_slack_ns,0.007941
 ctx_top,synth_cells,129232
 ctx_top,timed_endpoints,138153
 ctx_top,wire_length_um,1.79151e+06
+ctx_top-b0,bench_ctu_cycles,14670
+ctx_top-b0,bench_slow_beat_rate,0.906
+ctx_top-b0,cell_area_um2,24523.5
+ctx_top-b0,core_area_um2,189188
+ctx_top-b0,die_area_um2,191201
+ctx_top-b0,excepted_endpoints,623
+ctx_top-b0,exceptions,18
+ctx_top-b0,hold_slack_ns,0.001405
+ctx_top-b0,max_delays_ns,0.8417
+ctx_top-b0,period_ns,0.8417
+ctx_top-b0,power_mw,90.9968
+ctx_top-b0,setup_slack_ns,0.008331
 ctx_top-b0,synth_cells,129114
+ctx_top-b0,timed_endpoints,138169
+ctx_top-b0,wire_length_um,1.79227e+06
