@@ -14,6 +14,9 @@ CTS_ARGS := -latency_as_skew
 # equivalence of the placed netlist with the RTL: $(call equivalence,LEVEL,LEVEL_DIR)
 equivalence = tools/equiv/run.sh $(1) $(2)
 
+# the layout's netlist against a synthesized one, register by register: $(call equivalence_pair,LEVEL,LEVEL_DIR,NETLIST)
+equivalence_pair = tools/equiv/pair.sh $(1) $(2) $(3)
+
 # the layout tool writes its own database, so pictures start from DEF in OpenROAD
 picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>&1
 

@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: tools/equiv/run.sh LEVEL LEVEL_DIR, from the level's snapshot, with RTL_FILES, RTL_INCLUDES,
-# BLACKBOXES, BLOCK_LIBS and LIB_DIR in the environment
+# BLACKBOXES, BLOCK_LIBS and LIB_DIR in the environment; EQUIV_NETLIST takes a synthesized netlist instead
+# of the layout's, and EQUIV_NAME names the output folder
 set -euo pipefail
 level=$1
 budget=1800
@@ -8,7 +9,8 @@ jobs=$PWD/tools/equiv
 
 # the checker refuses paths through links (build/ is one) and inputs in its working folder
 work=$(realpath "$2")
-out=$work/equiv
+name=${EQUIV_NAME:-equiv}
+out=$work/$name
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -31,7 +33,11 @@ for lib in $BLOCK_LIBS; do
 done
 
 # reference
-options=(--top "$level" --remove-port scan_out --findings "$out/findings.txt" -o "$out/ref.v")
+# a synthesized netlist keeps the RTL's scan outputs, which the layout stitches
+options=(--top "$level" --findings "$out/findings.txt" -o "$out/ref.v")
+if [ -z "${EQUIV_NETLIST:-}" ]; then
+  options+=(--remove-port scan_out)
+fi
 for lib in "${libs[@]}"; do
   options+=(--lib "$lib")
 done
@@ -44,18 +50,22 @@ done
 gatesyn ref "${options[@]}" $RTL_FILES > "$out/ref.log" 2>&1
 
 # the level's last netlist, scan stitched (EQUIV_DB, else the placed database)
-PLACED_DB=${EQUIV_DB:-$work/2_placed.odb} NETLIST=$out/net.v \
-  laypnr -threads 4 -no_splash -exit -log "$out/netlist.log" "$jobs/netlist.tcl" > /dev/null 2>&1
+if [ -n "${EQUIV_NETLIST:-}" ]; then
+  cp "$EQUIV_NETLIST" "$out/net.v"
+else
+  PLACED_DB=${EQUIV_DB:-$work/2_placed.odb} NETLIST=$out/net.v \
+    laypnr -threads 4 -no_splash -exit -log "$out/netlist.log" "$jobs/netlist.tcl" > /dev/null 2>&1
+fi
 
 # job
 {
-  sed -e "s/@LEVEL@/$level/g" -e "s/@BUDGET@/$budget/" "$jobs/job.yaml"
+  sed -e "s/@LEVEL@/$level/g" -e "s/@BUDGET@/$budget/" -e "s#equiv/#$name/#g" "$jobs/job.yaml"
   printf "liberty_files: ['%s']\n" "$(printf "%s', '" "${libs[@]}" | sed "s/', '$//")"
   cat "$jobs/$level.yaml"
 } > "$out/job.yaml"
 
 cd "$work"
 status=0
-timeout $((budget + 300)) eqcheck --config equiv/job.yaml > equiv/eqcheck.out 2>&1 || status=$?
-grep -h "Verdict" equiv/eqcheck.out || echo "equiv: $level gave no verdict, exit $status"
+timeout $((budget + 300)) eqcheck --config "$name/job.yaml" > "$name/eqcheck.out" 2>&1 || status=$?
+grep -h "Verdict" "$name/eqcheck.out" || echo "equiv: $level gave no verdict, exit $status"
 exit $status
