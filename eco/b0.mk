@@ -27,7 +27,8 @@ b0-bench-ctx_top b0-bench-ctx_lane: b0-bench-%: b0-src
 	cd $(B0_OUT)/src && signoff run signoff/$*.toml --only bench --out $(B0_OUT)/signoff/$*
 
 # top layout: the gate list on spare cells of the A0 routed database, with only the changed nets routed again
-.PHONY: b0-eco-ctx_top b0-final-ctx_top b0-equiv-ctx_top b0-frozen-ctx_top b0-signoff-ctx_top
+.PHONY: b0-eco-ctx_top b0-final-ctx_top b0-equiv-ctx_top b0-equiv-synth-ctx_top b0-equiv-pair-ctx_top b0-frozen-ctx_top \
+  b0-signoff-ctx_top
 
 B0_TOP = $(B0_OUT)/ctx_top
 B0_TOP_GATES ?= eco/b0_top_gates.v
@@ -81,6 +82,17 @@ b0-equiv-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v $(B0_TOP)/6_eco.odb
 	cd $(B0_OUT)/src && RTL_FILES='$(RTL_ctx_top)' RTL_INCLUDES='$(INCLUDES_ctx_top)' BLACKBOXES='$(BOXES_ctx_top)' \
 	  BLOCK_LIBS='$(abspath $(LIBS_ctx_top))' LIB_DIR=$(LIB_DIR) EQUIV_DB=$(abspath $(B0_EQUIV_DB)) \
 	  $(call equivalence,ctx_top,$(B0_TOP))
+
+# the same proof in two steps: the patched synthesis against the patched RTL with its own stages as hints, then
+# the B0 netlist against that synthesis register by register
+b0-equiv-synth-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v
+	cd $(B0_OUT)/src && RTL_FILES='$(RTL_ctx_top)' RTL_INCLUDES='$(INCLUDES_ctx_top)' BLACKBOXES='$(BOXES_ctx_top)' \
+	  BLOCK_LIBS='$(abspath $(LIBS_ctx_top))' LIB_DIR=$(LIB_DIR) EQUIV_NETLIST=$(abspath $(B0_TOP)/synth/ctx_top.v) \
+	  EQUIV_NAME=equiv_synth $(call equivalence,ctx_top,$(B0_TOP))
+
+b0-equiv-pair-ctx_top: b0-src $(B0_TOP)/synth/ctx_top.v $(B0_TOP)/6_eco.odb
+	cd $(B0_OUT)/src && BLOCK_LIBS='$(abspath $(LIBS_ctx_top))' LIB_DIR=$(LIB_DIR) EQUIV_DB=$(abspath $(B0_EQUIV_DB)) \
+	  $(call equivalence_pair,ctx_top,$(B0_TOP),$(abspath $(B0_TOP)/synth/ctx_top.v))
 
 # sign-off of the B0 top from the patched tree; the frozen comparison with A0 and the lock alone while working
 B0_SIGNOFF_ARGS ?= -j $(SIGNOFF_JOBS)
