@@ -834,4 +834,5 @@ Without a hold, a bin can issue early only when no beat of its slot's own blocks
    ====================================================== ======= =====================================================
 
 Sign-off's equivalence check proves the B0 top's netlist equal to the patched RTL, every register paired (run R50).
+The project's jobs prove the same in two steps: the patched synthesis equal to the patched RTL, then the B0 netlist equal to that synthesis register by register, with the unused spare flops tied low (run R54).
 The early issue's list was proved equal to the terms that its patch adds (run R45), which shows only that it matches its patch, not that the patch is right.

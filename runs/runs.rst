@@ -77,6 +77,7 @@ Clock tree and routing runs (R15 to R17) are read with propagated clocks, hold a
    R51 ctx_top   sign-off, whole run     129,232 +7.9      0             +1.4      n/a      0          158,367, 84%             :doc:`r51-top-signoff-whole`
    R52 ctx_top   B0 sign-off, whole run  129,114 +8.3      0             +1.4      n/a      0          158,367, 84%             :doc:`r52-b0-signoff-whole`
    R53 ctx_top   B0 sign-off, whole run  129,114 +8.3      0             +1.4      n/a      0          158,367, 84%             :doc:`r53-b0-signoff-pass`
+   R54 ctx_top   B0 equivalence, 2 steps 129,114 n/a       n/a           n/a       n/a      n/a        n/a                      :doc:`r54-b0-equiv-two-steps`
    === ========= ======================= ======= ========= ============= ========= ======== ========== ======================== =============================
 
 The top's cell counts are its own cells, without the five blocks.
