@@ -11,7 +11,7 @@ The proof is therefore split at the patched synthesis netlist, which no layout t
    step                                    golden against candidate           result                  wall time
    ======================================= ================================== ======================= ============
    ``make b0-equiv-synth-ctx_top``         patched RTL, patched synthesis     equal, exit 0           23 s
-   ``make b0-equiv-pair-ctx_top``          patched synthesis, B0 netlist      EQUIVALENT, exit 0      5 s
+   ``make b0-equiv-pair-ctx_top``          patched synthesis, B0 netlist      equal, exit 0           5 s
    ======================================= ================================== ======================= ============
 
 The first step is the job that proves each A0 level, run on the synthesized netlist with that synthesis's own stages as hints.
