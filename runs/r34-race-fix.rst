@@ -72,7 +72,7 @@ These ran on B with the further rounds, in the work tree:
    check                                          result
    ============================================== ==================================================================
    bench (sign-off, 14 runs)                      PASS, reference CTU 75,751 cycles
-   equivalence of the routed netlist              EQUIVALENT
+   equivalence of the routed netlist              equal
    scan shift through every chain                 PASS, 12 chains, 62,153 flops
    four-state reset check of the netlist          PASS, 4,766 clk and 400 pclk edges
    ============================================== ==================================================================

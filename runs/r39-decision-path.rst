@@ -133,7 +133,7 @@ Checks
                                                   edges of the core reset``; ``cand_ready`` register unreset:
                                                   ``cand_ready 1 after 1 clk edges of the core reset``
    four-state reset check of the RTL              PASS, 4,766 clk and 400 pclk edges
-   equivalence of the routed netlist              EQUIVALENT
+   equivalence of the routed netlist              equal
    scan shift through every chain                 PASS, 12 chains, 81,440 flops
    spares, placed and routed                      PASS, farthest row point 30.4 um from its cluster
    layout check                                   FAIL, 1,405 cells inside a macro keep-out (3,696 on run R38's

@@ -81,7 +81,7 @@ The pick still places 61.15 ps short, from a candidate's slot through the slot's
 Global route and routing repair both: the routed top meets setup by 0.06 ps and hold by 6.74 ps with no router violation.
 The revision asks for the top placed within 42 ps of the period, so the placed miss stays in the pending list with these three attempts.
 
-Checks on the routed top at bdfa482: the routed netlist is equivalent to the RTL (eqcheck), the spare check passes (2.27%), SLVT is 12.53% of 159,945 cells, and the layout check passes.
+Checks on the routed top at bdfa482: the routed netlist is equivalent to the RTL (the project's equivalence job), the spare check passes (2.27%), SLVT is 12.53% of 159,945 cells, and the layout check passes.
 
 The sign-off command's function checks on the frozen RTL (``make function``, in CI) give the top 99.7% of lines and 99.6% of branches covered, and 27 of 30 drawn mutants caught (bar 26) but 13 of 20 in control logic (bar 14), with the backlog's new drain pattern and the release phase of ``core_reset``.
 In that run the equivalence and spread proofs of the survivors were killed for memory (yosys exited with -9) while a sign-off slack run of the top ran beside it, so the survivors were not tried for equivalence.

@@ -60,6 +60,6 @@ The lane and the store do not change in B0, and their XOR is not run.
 What failed or was not run
 --------------------------
 
-- The project's equivalence job on the B0 netlist against the patched RTL ended INCONCLUSIVE (exit 2) in every form tried: with A0's synthesis stages as hints (388 s), with those of a synthesis of the patched RTL (337 s, one point undecided, ``apb_prdata[2]``), with the spare flops renamed to their RTL registers, and with the resets named (out of its 1,800 s budget). It is listed.
+- The project's equivalence job on the B0 netlist against the patched RTL ended undecided (exit 2) in every form tried: with A0's synthesis stages as hints (388 s), with those of a synthesis of the patched RTL (337 s, one point undecided, ``apb_prdata[2]``), with the spare flops renamed to their RTL registers, and with the resets named (out of its 1,800 s budget). It is listed.
 - The lane's early issue (``eco/b0_lane.patch``, a block compare in 26 spare gates) fails the top bench in 11 of its 12 runs, because a ``BEAT`` reaches the slot's buffer on the same gated clock that holds an early bin, and is lost (``corners``: record 2 cost 25,215 against 25,596; ``workload``: no beat or record for 60,000 cycles). It is listed, with the forms tried, in the specification and the pending list.
 - No whole sign-off run of B0, and no simulation of the B0 netlist outside sign-off's checks.

@@ -34,7 +34,7 @@ A form within 30 would need the true form of each counter's bit 15 and running f
 In the A0 top only four of those eight signals drive an inverter whose output could be tapped (counter bits 2 and 3, running flags 0 and 3), so such a form is estimated at about 35 gates, and it has not been built.
 The ``b0_equivalence`` and ``ctx_top-b0:equiv`` rows stay.
 
-The project's equivalence job on the renamed B0 netlist (``make b0-equiv-ctx_top``) again ends INCONCLUSIVE (exit 2).
+The project's equivalence job on the renamed B0 netlist (``make b0-equiv-ctx_top``) again ends undecided (exit 2).
 Its hints are the patched synthesis's stages, whose last step runs out of budget with 135,010 points undecided, because the B0 layout is A0's with spare gates and not a layout of that synthesis.
 It then finds no relation between the registers.
 
