@@ -1,7 +1,7 @@
 R53 B0 top signed off
 =====================
 
-The B0 top of run R50 went through a second whole sign-off run, ``make b0-signoff-ctx_top`` with four jobs, at commit 02d0c74, with the target that records its figures (run R52).
+The B0 top of run R50 went through a second whole sign-off run, ``make b0-signoff-ctx_top`` with four jobs, at commit 63378fc, with the target that records its figures (run R52).
 It took 3 h 19 min (11,930 s), with up to 4 GB of the swap file in use and nothing else running beside it.
 It ends SIGNOFF PASS with 28 checks passed, and wrote 15 figures for ``ctx_top-b0`` into ``runs/signoff.csv``.
 

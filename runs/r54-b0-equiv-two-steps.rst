@@ -3,7 +3,7 @@ R54 B0 top proved equal to its patched RTL in two steps
 
 The project's equivalence job compares the B0 top's netlist with the patched RTL directly and stays undecided (runs R50 and R52).
 Its hints are the stages of the patched synthesis, and the B0 layout is not made from that synthesis but from A0's with spare cells, so the hints relate nothing.
-The proof is therefore split at the patched synthesis netlist, which no layout takes, at commit 861427e with its make targets.
+The proof is therefore split at the patched synthesis netlist, which no layout takes, with the tools of commit 861427e and the make targets of commit 779bd57.
 
 .. table:: the two steps (equivalence tool, four threads)
 
